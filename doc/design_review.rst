@@ -1,0 +1,133 @@
+..
+   ============================================================================
+   design_review.rst: review findings, fixes and their tests
+   ============================================================================
+
+==========================
+Allanite-PWE Design Review
+==========================
+
+.. sectnum::
+   :suffix: .
+
+Findings
+========
+
+The plan was reviewed twice before design work, each time against the
+requirements and the plan alone, by working concrete cases through it. The
+first review gave findings R1 to R7 and the second gave S1 to S4. Every finding
+below held, and its fix is part of the specification. The runs named are
+those of the top-level testbench (``+test=NAME``), ``make latency``, ``make
+model``, and the flow's floorplan check script, flat insertion and skew
+script, and bus plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Cores 12 to 15 advance at one edge. With credits sent as messages on a
+       round-robin lane, the last count changes 7 cycles later, against the
+       bound of 4.
+     - high
+     - One credit strobe per core on each lane, raised the cycle after the
+       ADVANCE and added into the counts without a register. A credit is
+       applied before an OPEN of the same cycle.
+     - ``credit_burst``, ``make latency``
+   * - R2
+     - Every OPEN fetched a whole 4 KB window. With 1518-byte frames at line
+       rate the fill bus would need about 133 GB/s of its 64.
+     - high
+     - LENGTH command. The OPEN message carries the length in beats, only
+       packet beats are fetched, and the slice makes a half without packet
+       beats valid itself.
+     - ``short``, ``workload``
+   * - R3
+     - After a core reset a LOAD or ADVANCE is presented with no window open.
+       No beat ever comes, and the in-order port never takes the OPEN behind
+       it.
+     - high
+     - Open bit per core. Without a window a LOAD returns zero data with
+       ``ld_error`` in its normal slot, an ADVANCE is dropped, and both set
+       the error bit. Loads accepted before a reset are never answered.
+     - ``core_reset``
+   * - R4
+     - The trunk clocked ST2 and the hub at 330 to 370 ps and the partitions
+       at 480 to 570 ps. Skew reached 240 ps, F2 setup about -10 ps and F3
+       hold at FF about -45 ps.
+     - high
+     - A tap for every partition, the hub and ST2, balanced at 300 to 330 ps
+       within 20 ps, with 170 to 220 ps below every tap. Flat insertion 470
+       to 550 ps, skew at most 80 ps.
+     - Flat insertion and skew script, bus plan (F2 and F3 slack)
+   * - R5
+     - A slot is held at least ``L + 3`` cycles. A packet buffer answering
+       in up to 256 cycles gives about 31 GB/s, under line rate.
+     - medium
+     - The response time is an integration requirement: one beat per cycle
+       within 60 cycles, 50 GB/s with a mean under about 75. The 256 cycles
+       only set the quiet period. The workload answers in 16 to 48 cycles.
+     - ``workload`` (``FIGURE fill_gbps``)
+   * - R6
+     - Read against the clock pin, the 450 ps output budget misses slice 3's
+       ``ld_data`` by 160 to 210 ps, unseen at the partition.
+     - medium
+     - Port budgets count from the mean clock arrival at the registers
+       behind the port. A partition's budget is the top's plus 40 ps.
+     - Top-level sign-off timing of the ports, with the mean arrival from
+       the flat insertion and skew script
+   * - R7
+     - 10 um channels less 2 um halos leave 6 um rows, which get no taps.
+       ST2's 620 flip-flops and the west strip's 616 port buffers have no
+       legal rows.
+     - medium
+     - Station channel and west strip 18 um wide. Plain channels at most
+       10 um with no rows. Die about 835 x 196 um.
+     - Floorplan check script, ``signoff run --early`` on the top's placed
+       DEF
+   * - S1
+     - After a short packet, halves that the slice made valid let two
+       ADVANCEs through, each with a credit. The 2-bit count overflows, the
+       next OPEN's first fetch is lost, and that OPEN waits for good.
+     - high
+     - An ADVANCE whose next half holds no packet beat is dropped with the
+       error bit and no credit, so the count never exceeds 2.
+     - ``advance_end``, ``make model``
+   * - S2
+     - After a reset of one domain alone, the ring registers and the core's
+       copies of the settings disagree, for example ENABLE read as 1 while
+       the core stays disabled.
+     - high
+     - Settings are held in the ring domain and transferred in both
+       directions continuously, so either reset is repaired within 8 ring
+       cycles, before the 256-cycle quiet period ends.
+     - ``ring_reset``, ``core_reset``
+   * - S3
+     - A poison bit left by an earlier packet sets ``ld_error`` on a load at
+       the end of a later, shorter packet whose beats do not reach it.
+     - medium
+     - A half's poison bits are cleared whenever OPEN or ADVANCE invalidates
+       it. Bytes outside the fetched beats are unspecified.
+     - ``ecc``
+   * - S4
+     - A read reply that waits for the core domain meets bytes forwarded
+       behind the read frame and overwrites them.
+     - high
+     - Every register is readable in the ring domain, and the node replaces
+       the read frame's data bytes in place, with no wait.
+     - ``ring_regs``
+
+Checked and sound
+=================
+
+The reviews also worked through load addressing across words, halves and the
+window end, the slice select and lane shifts in all four positions, the 2-bit
+epoch with one OPEN in flight, tag reuse with a full or empty staging buffer
+and long request stalls, the fill latency of 3 and 4 cycles, macro packing in
+both partitions, pin counts on every edge, the feedthrough and F2 timing with
+ST2, and the partitions' share of IR drop. They found no fault there.

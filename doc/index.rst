@@ -1,0 +1,27 @@
+..
+   ============================================================================
+   index.rst: contents of the engine documents
+   ============================================================================
+
+==========================
+Allanite-PWE Documentation
+==========================
+
+Allanite-PWE is the payload window engine of an 800G handler NIC, in ASAP7 at
+1.0 GHz. Its documents are listed below.
+
+=================================================  ==================================================
+Document                                           Contents
+=================================================  ==================================================
+`Specification <specification.html>`_              Design, operation, latency, clocks, resets, modes,
+                                                   estimates
+`Interface <interface.html>`_                      Ports, commands, load timing, ring frames and
+                                                   registers, conflict outcomes
+`Floorplan <floorplan.html>`_                      Floorplan, power grid and clock tree
+`Timing Budgets <budgets.html>`_                   Port budgets and bus segment budgets
+`Integration Notes <integration.html>`_            Requirements on the chip around the engine
+`Design Review <design_review.html>`_              Review findings, fixes and their tests
+=================================================  ==================================================
+
+Each document builds on its own with docutils (``python3 -m docutils
+NAME.rst NAME.html``).

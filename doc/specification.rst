@@ -1,0 +1,400 @@
+..
+   ============================================================================
+   specification.rst: design specification of the engine
+   ============================================================================
+
+==========================
+Allanite-PWE Specification
+==========================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Allanite-PWE is the payload window engine of an 800G handler NIC, built in
+ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C. One engine serves one 400 Gb/s port
+and 16 handler cores. A handler opens a 4 KB window onto a packet held in the
+packet buffer, loads 16 bytes from it at any byte offset, and advances it by
+half a window at a time. The engine prefetches the packet into the window
+ahead of the handler, so a load that finds its half filled returns in a fixed
+4 cycles.
+
+The main figures are listed below. The ports, commands and registers are
+specified in the Allanite-PWE Interface document.
+
+=================================  ==============================================
+Figure                             Value
+=================================  ==============================================
+Core clock                         1.0 GHz
+Configuration ring clock           100 MHz, asynchronous to the core clock
+Handler cores                      16, in 4 window slices of 4
+Window                             4 KB per core, two 2 KB halves
+Load                               16 bytes at any byte offset, 4 cycles
+Loads per cycle                    4 per slice (``ALIGN_LANES`` = 4)
+Fill bus                           one 64-byte beat per cycle, 64 GB/s
+Line rate to sustain               50 GB/s
+Fill latency, slices 0 to 3        3, 3, 4, 4 cycles (bound 6)
+Credit latency, slices 0 to 3      2, 2, 3, 3 cycles (bound 4)
+Outstanding reads                  64, programmable from 1
+=================================  ==============================================
+
+Levels and units
+================
+
+The engine is a top level with two hardened partitions. The prefetch partition
+is placed once at the west end, against the packet buffer, and the window
+slice is placed four times in a row east of it. The levels are listed below
+with their planned sizes. Utilization counts standard cells, taps and macros
+over the core area, as placed.
+
+==========  ================  ======  ==========  ==========================  ===========
+Level       Module            Copies  Cells       Macros                      Utilization
+==========  ================  ======  ==========  ==========================  ===========
+top         ``pwe_top``       1       12,000      none                        outline
+prefetch    ``pwe_prefetch``  1       20,000      8 x ``fakeregfile_64x64``   54%
+slice       ``pwe_slice``     4       22,000      8 x ``fakeram7_64x256``     52%
+==========  ================  ======  ==========  ==========================  ===========
+
+The units instantiated in the top are listed below.
+
+==================  ===================  ===================================================
+Instance            Module               Contents
+==================  ===================  ===================================================
+``u_prefetch``      ``pwe_prefetch``     Request scheduler, ECC, staging buffer, fill output
+``u_slice0`` to 3   ``pwe_slice``        Four cores' windows, commands, aligners, lane logic
+``u_st2``           ``pwe_station``      Fill station and return station ST2
+``u_hub``           ``pwe_hub``          Reset synchronizers, ring node, transfers, error bits
+==================  ===================  ===================================================
+
+Clock gates, synchronizers and SRAMs are used only through wrappers
+(``pwe_clock_gate`` on ``ICGx1``, ``pwe_sync``, ``pwe_sram_window`` and
+``pwe_sram_staging``).
+
+The slice parameter ``ALIGN_LANES`` sets the number of aligner lanes per slice,
+from 2 to 4. It is 4 as planned, and it is the parameter that moves the slice
+size most. It is set in the module's default and never at instantiation.
+Core ``k`` of a slice uses lane ``k mod ALIGN_LANES``, and cores that share a
+lane are served in round-robin order at the SRAM read stage. With two lanes a
+slice returns at most two loads per cycle.
+
+Operation
+=========
+
+Windows
+-------
+
+Each core owns one window of two 2 KB halves, stored in its slice in a pair of
+single-port 64 x 256 SRAMs. The even SRAM holds the even 32-byte words of both
+halves and the odd SRAM the odd words. The core keeps the first logical half
+``h`` of its window, and logical half ``j`` lives in physical half
+``j mod 2``. Window byte offset ``b`` therefore lies in logical half
+``h + b[11]``, in the 32-byte word ``w = b[10:5]`` of bank ``w[0]``, at SRAM
+address ``{physical half, w[5:1]}``. Logical half ``j`` covers packet beats
+``32j`` to ``32j + 31``.
+
+OPEN starts a new window at a packet's first beat address, invalidates both
+halves and sends an OPEN message to the prefetcher, which fetches the packet's
+beats into both halves. ADVANCE moves the window on by one half once the next
+half is valid. The old first half is invalidated and returned to the
+prefetcher as a credit, and the prefetcher refills it with the packet half two
+ahead. A LOAD waits only while a half that it touches is still being filled.
+
+The packet length, set by LENGTH before OPEN, limits every fetch to the beats
+inside the packet, so short packets use only their own beats of fill bus and
+packet buffer bandwidth. A half that holds no packet beat is made valid by the
+slice itself, without a fetch or a credit. An ADVANCE into such a half is an
+error and is dropped.
+
+Each OPEN increments the core's 2-bit epoch, which travels with the OPEN
+message and with every beat fetched for it. The slice writes only beats of the
+core's current epoch and drops the rest, so refills of an older window that
+are still in flight never reach the new one. A second OPEN waits until the
+first beat of the previous OPEN has arrived. Because the staging buffer
+returns beats in request order, no beat older than the previous epoch can
+then be in flight, and at most two epochs are in flight for one core.
+
+Prefetcher
+----------
+
+The prefetcher keeps the state of every core's window: the beat address, the
+packet length in beats, the next half to fetch, a credit count from 0 to 2
+and the epoch. An OPEN message sets the count to 2, or to 1 when the packet
+fits in one half, and each credit adds one.
+
+The scheduler picks a core with a credit in round-robin order, after the core
+served last, and issues the requests of one half at one per cycle before it
+picks again. An OPEN for the core being served ends its half after the request
+on the port. A request reserves the next staging slot in order, and its tag is
+the slot index. It issues only while the engine is enabled, a slot is free and
+the reserved slots are fewer than the outstanding limit.
+
+Responses may return in any order. Each beat is checked and corrected by eight
+(72,64) SEC-DED codes, marked poisoned when a word was uncorrectable, and
+written into its slot. The staging buffer is eight 64 x 64 two-port SRAMs,
+SRAM ``i`` holding bits ``64i + 63`` to ``64i`` of every beat, and it is read
+in order as a 64-entry reorder buffer. The head slot is read as soon as it is
+valid and its beat is sent on the fill bus. The response port has no ready,
+because every response has a reserved slot.
+
+Fill bus
+--------
+
+The fill bus carries one beat per cycle from the prefetcher to all four
+slices, with the target slice as a one-hot select. A slice takes the beat when
+``sel[0]`` is set and passes the bus east with ``sel`` shifted down by one bit,
+so every slice sees itself as slice 0 and one design serves in every position.
+The beat is registered in the slice's fill input register and written at the
+next edge into both SRAMs of the core's pair, the even word from
+``data[255:0]`` and the odd word from ``data[511:256]``. A written beat sets
+its poison bit, and the last beat of a half makes the half valid. Station ST2,
+between slices 1 and 2, registers the bus once for slices 2 and 3.
+
+Return lanes
+------------
+
+Each slice has its own return lane to the prefetcher. A lane carries four
+credit strobes, one per core, and one OPEN message field. A strobe is raised
+for one cycle in the cycle after an ADVANCE is accepted, so credits never wait
+for each other. Every core has a one-message buffer for OPEN, and the four
+cores share the lane's message field in round-robin order. A slice drives its
+own lane as lane 0 of its west output and moves lanes 0 to 2 of its east input
+to lanes 1 to 3 without a register, so the prefetcher sees slice ``k`` on lane
+``k``. ST2 registers the lanes of slices 2 and 3.
+
+Configuration ring
+------------------
+
+Configuration and status travel on an 8-bit daisy-chained ring at 100 MHz. The
+engine's ring node sits in the hub, forwards every byte after one register
+stage, and serves the frames addressed to it by hop count. Every register is
+held in the ring domain, so a read is answered by replacing the data bytes of
+the frame as it passes, without a wait. Settings are carried to the core
+domain, and status back from it, by two handshakes that repeat continuously.
+The registers and transfers are specified in the Allanite-PWE Interface
+document.
+
+Pipeline and latency
+====================
+
+Fill path
+---------
+
+The fill path is counted in edges of ``clk`` from the edge at which the
+staging SRAMs sample the head slot's read address. Slices 0 and 1 capture the
+beat directly from the prefetcher fill output register, and slices 2 and 3 one
+cycle later from ST2, as the table below shows.
+
+====  ==================================  ==================================
+Edge  Slices 0 and 1                      Slices 2 and 3
+====  ==================================  ==================================
+0     Staging SRAM read                   Staging SRAM read
+1     Prefetcher fill output register     Prefetcher fill output register
+2     Slice fill input register           Station ST2
+3     Window SRAM write                   Slice fill input register
+4                                         Window SRAM write
+====  ==================================  ==================================
+
+The fill latency is 3 cycles to slices 0 and 1 and 4 to slices 2 and 3,
+against the bound of 6. A fill write is never held back, because it has
+priority over loads at the SRAM pair.
+
+Credit path
+-----------
+
+The credit path is counted from the edge ``E`` that accepts an ADVANCE to the
+edge at which the prefetcher's credit count for the core changes. The
+prefetcher adds the strobes into the counts with no further register, so the
+latency holds whatever the other cores do.
+
+=====  ==================================  ==================================
+Edge   Slices 0 and 1                      Slices 2 and 3
+=====  ==================================  ==================================
+E      ADVANCE accepted                    ADVANCE accepted
+E+1    Slice lane register, strobe set     Slice lane register, strobe set
+E+2    Prefetcher credit count             Station ST2
+E+3                                        Prefetcher credit count
+=====  ==================================  ==================================
+
+The credit latency is 2 cycles from slices 0 and 1 and 3 from slices 2 and 3,
+against the bound of 4. OPEN messages take the same path through the lane
+register and ST2 and are registered once more on entry to the prefetcher.
+
+Load path
+---------
+
+A load accepted at edge ``n`` passes the stages below, and the handler
+samples ``ld_valid`` at edge ``n + 4``.
+
+=====  ========================================================
+Edge   Stage
+=====  ========================================================
+n      LOAD accepted (``cmd_valid`` and ``cmd_ready`` sampled)
+n+1    Even and odd SRAMs sample their addresses
+n+2    Select register: word order and 16-byte half
+n+3    Output register: ``ld_valid``, ``ld_data``, ``ld_error``
+=====  ========================================================
+
+The load latency is 4 cycles when nothing stalls. A fill write to the same
+pair, a half not yet valid, or a lane shared with another core delays the
+SRAM read, and later commands of the core slip with it.
+
+Throughput
+----------
+
+The fill bus carries 64 bytes per cycle, 64 GB/s against 50 GB/s of line
+rate. A staging slot is held for at least ``L + 3`` cycles when the packet
+buffer answers in ``L`` cycles, so the 64 slots sustain about ``64 / (L + 3)``
+beats per cycle. Within 60 cycles this is one beat per cycle, and at a mean of
+75 cycles it is 0.82 beats per cycle (52 GB/s), just above line rate. These
+response times are a requirement on the packet buffer, given in the
+Allanite-PWE Integration Notes. The workload testbench answers in 16 to 48
+cycles.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The two clocks are asynchronous to each other, and their settings in both
+modes are listed below.
+
+============  ============  ==========  ==========  =================  ================
+Clock         Port          Functional  Scan shift  Setup uncertainty  Hold uncertainty
+============  ============  ==========  ==========  =================  ================
+``clk``       ``clk``       1000 ps     10 ns       30 ps              10 ps
+``ring_clk``  ``ring_clk``  10 ns       10 ns       300 ps (3%)        10 ps
+============  ============  ==========  ==========  =================  ================
+
+Every flip-flop is a scan flip-flop with a synchronous reset or none, since no
+ASAP7 scan flip-flop has an asynchronous reset. The only crossings between the
+clocks are the two transfer handshakes and the reset synchronizers in the hub,
+each through ``pwe_sync``.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
+asserted asynchronously at its port and released through a two-stage
+synchronizer in its own domain. In the core domain, one register per
+partition and one for the top's own logic then drive a synchronous reset to
+that logic. Each domain can be reset alone while the other keeps running.
+
+A core reset closes every window and returns all core-domain state to its
+reset values. Loads accepted before the reset are never answered. For 256
+cycles after the reset ends (the quiet period), the prefetcher ignores
+responses and issues no requests, because a request issued before the reset
+may still be answered within the packet buffer's longest response time of 256
+cycles. The sticky error bits and the ECC counters, which live in the core
+domain, are cleared. The ring domain keeps serving frames. Ring reads return
+the status copy last transferred until the first status transfer after the
+reset, which brings zeros, and the settings held in the ring domain are
+transferred again into the core domain within 8 ring cycles, long before the
+quiet period ends.
+
+A ring reset returns the ring registers to their reset values and drops the
+bytes arriving on ``ring_in``. The core domain keeps running with the settings
+last transferred until the first transfer after the ring reset, which brings
+the reset values (enabled, limit 64). Clears that were written but not yet
+transferred are lost. The sticky error bits and the ECC counters are kept.
+
+No port accepts a transfer while the logic behind it is in reset. The
+behaviour of every port during each reset is listed below.
+
+=======================  ======================================  ==============================
+Port                     Core reset (``rst_n``)                  Ring reset (``ring_rst_n``)
+=======================  ======================================  ==============================
+``coreN_cmd_ready``      Low                                     Unaffected
+``coreN_ld_valid``       Low, pending loads never answered       Unaffected
+``pb_req_valid``         Low, and during the quiet period        Unaffected
+``pb_rsp_*``             Ignored, and during the quiet period    Unaffected
+``ring_in``              Frames served, status copy held         Bytes dropped
+``ring_out``             Unaffected                              Idle (0x00)
+=======================  ======================================  ==============================
+
+Modes and scan
+--------------
+
+The engine has two modes. In ``func`` both clocks run at their functional
+periods, and in ``shift`` the scan chains shift at 100 MHz on both clocks.
+Every flip-flop is scanned and every wide register group with an enable is
+clock gated. ``scan_en`` drives the test enable of every clock gate, and
+``test_mode`` makes the reset synchronizers pass the reset ports through
+directly. Each partition has 8 scan chains and the top 2, 42 in total, whose
+numbering is given in the Allanite-PWE Integration Notes. The RTL ties every
+``scan_out`` to zero, and the chains are stitched by location in the layout
+flow.
+
+Cell and area estimates
+=======================
+
+The planned sizes add up to the engine's budget of about 120,000 cells and 40
+macros, as the table below shows.
+
+==========  ======  ===============  ===========  =========
+Level       Copies  Cells per copy   Cells        Macros
+==========  ======  ===============  ===========  =========
+top         1       12,000           12,000       0
+prefetch    1       20,000           20,000       8
+slice       4       22,000           88,000       32
+total                                120,000      40
+==========  ======  ===============  ===========  =========
+
+The partition areas follow from the macros and the utilization targets. A
+window SRAM is 33.25 x 46.80 um (1,556 um²) and a staging SRAM 8.36 x 28.00 um
+(234 um²), as the kit's abstracts give them. The table below gives each
+partition's core area, the area placed at its target utilization, and the
+area left for each standard cell once the macros are taken off.
+
+==========  ==================  ===============  ==============  ==================
+Level       Core area, um²      Macro area, um²  Placed, um²     Per cell, um²
+==========  ==================  ===============  ==============  ==================
+slice       176 x 180 = 31,680  12,450 (39%)     16,470 (52%)    0.18
+prefetch    60 x 156 = 9,360    1,870 (20%)      5,050 (54%)     0.16
+==========  ==================  ===============  ==============  ==================
+
+The die is about 835 x 196 um. The outline and ``ALIGN_LANES`` are set again
+from the first synthesis, before the outline is frozen.
+
+Power and IR drop
+=================
+
+The static IR drop is limited to 3% per rail, 18.9 mV at 0.63 V. Because the
+drop inside a partition adds to the drop of the top's grid up to the
+partition's supply pins, the limit is shared out as a derived budget of 0.8%
+(5.0 mV) inside each partition, from its M6 supply pins to every cell, and
+2.2% (13.9 mV) at the top, from the bumps to those pins. The partitions get
+the smaller share because their grid spans at most 180 um and their current
+enters on M6 straps over the whole area. The macro power estimates at full
+rate are 3 mW per window SRAM and 1 mW per staging SRAM, 104 mW for the 40
+macros.
+
+Floorplan, power grid and clocking
+==================================
+
+The floorplan, the power grid and the clock tree are specified in
+`Allanite-PWE Floorplan <floorplan.html>`_. In short, the die is about 4:1,
+the prefetcher sits at the west end over the hub, the slices follow in a row,
+and the clock enters at the southwest corner. Partitions route on M1 to M6,
+the top on M1 to M7, and M8 and M9 carry power only.
+
+Timing budgets
+==============
+
+The port budgets of each partition and the budgets of the fill and return
+bus segments are given in `Allanite-PWE Timing Budgets <budgets.html>`_.
+Every port budget counts from the mean clock arrival at the registers behind
+the port.
+
+Verification
+============
+
+The window refill protocol (OPEN, ADVANCE, credits, epochs and in-order
+fill) is model-checked with ``make model`` before its RTL. A Python reference
+model gives the expected load data, and the self-checking top-level testbench
+compares every port against it in the runs listed in the Allanite-PWE Design
+Review. ``make latency`` measures the fill latency to each slice and the credit
+latency of each core cycle-exact and fails unless they equal the figures of
+the `Pipeline and latency`_ section.

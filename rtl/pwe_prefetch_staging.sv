@@ -40,16 +40,28 @@ module pwe_prefetch_staging (
 
     logic [63:0] filled;
     logic [5:0]  head;
+    logic [5:0]  head_after;
+    logic        head_filled_next;
 
-    assign head_read = filled[head];
+    // head_read is kept equal to filled[head] one cycle ahead, so the read
+    // enable and the scheduler's slot count start from a register.
+    always_comb begin
+        if (head_read) begin
+            head_filled_next = filled[head_after] || (write_valid && write_tag == head_after);
+        end else begin
+            head_filled_next = write_valid && write_tag == head;
+        end
+    end
 
     // A slot waits from its reservation to its first response, and is filled
     // from its SRAM write to its head read. The two never meet on one slot.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            waiting <= '0;
-            filled  <= '0;
-            head    <= '0;
+            waiting    <= '0;
+            filled     <= '0;
+            head       <= 6'd0;
+            head_after <= 6'd1;
+            head_read  <= 1'b0;
         end else begin
             for (int slot = 0; slot < 64; slot++) begin
                 if (reserve_valid && reserve_slot == slot[5:0]) begin
@@ -64,7 +76,11 @@ module pwe_prefetch_staging (
                     filled[slot] <= 1'b0;
                 end
             end
-            head <= head + {5'd0, head_read};
+            if (head_read) begin
+                head       <= head_after;
+                head_after <= head_after + 6'd1;
+            end
+            head_read <= head_filled_next;
         end
     end
 

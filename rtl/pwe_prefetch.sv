@@ -6,8 +6,12 @@ module pwe_prefetch (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_en,
+    // scan_in is read once the layout stitches the chains, and no logic here
+    // needs test_mode
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic         test_mode,
     input  logic [7:0]   scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [7:0]   scan_out,
 
     output logic         pb_req_valid,
@@ -51,11 +55,7 @@ module pwe_prefetch (
     // Test
     // ------------------------------------------------------------------------
 
-    // Chains are stitched in the layout, which drives scan_out
     assign scan_out = '0;
-
-    logic unused_test;
-    assign unused_test = ^{test_mode, scan_in};
 
     // ------------------------------------------------------------------------
     // Configuration registers

@@ -77,18 +77,27 @@ Reset sequencing
 ================
 
 ``rst_n`` and ``ring_rst_n`` are independent, and either can be asserted at
-any time in any order while the other domain runs. Each is asserted
-asynchronously at its port and released through a two-stage synchronizer in
-its own domain, so its clock must run while it is low. The core domain adds
-one register to each partition's reset. A reset must be held low for at least
-four cycles of its own clock.
+any time in any order while the other domain runs. Both edges of each reset
+pass a two-stage synchronizer in its own domain, so its clock must run while
+it is low, and it must be held low for at least four cycles of that clock. The
+core domain adds one register to each partition's reset.
 
-After ``rst_n`` rises, the handler ports take commands as soon as
-``cmd_ready`` is high, and the engine issues no request for the 256-cycle
-quiet period. After ``ring_rst_n`` rises, the ring master can send a frame
-in the first cycle in which the node forwards bytes. In ``test_mode`` the
-synchronizers are bypassed, and both resets act directly through the
-partition registers.
+The table below counts from edge ``P``, the first edge of the reset's own
+clock that samples the port high.
+
+=============================================  ======================
+Event after the reset port rises               Edge
+=============================================  ======================
+Partition reset inputs released                P + 2
+``cmd_ready`` set                              P + 3
+Earliest command accepted                      P + 4
+Earliest ``pb_req_valid`` set                  P + 259
+Earliest frame byte taken by the ring node     P + 2 (ring clock)
+=============================================  ======================
+
+Responses to requests issued before a core reset are ignored until the quiet
+period ends, 256 cycles after the prefetcher leaves reset. In ``test_mode``
+the synchronizers are bypassed and each edge above comes 2 cycles earlier.
 
 Scan
 ====

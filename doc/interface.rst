@@ -352,9 +352,13 @@ Handler interface
 Command port
 ------------
 
-A core takes at most one command per cycle. ``cmd_ready`` is a register
-output, low in reset and low whenever the core cannot take a command, and
-``cmd_valid`` may be raised whatever the state of ``cmd_ready``. Commands
+A core takes at most one command per cycle and holds up to two: the command
+being executed and one accepted behind it. ``cmd_ready`` is a register output.
+It falls at the edge that accepts a command while an earlier one still waits,
+and it rises again at the edge at which the waiting command completes. It is
+low in reset and rises at the first edge at which the slice samples its reset
+released. ``cmd_valid`` may be raised whatever the state of ``cmd_ready``, and
+once raised it must be held with the same command until accepted. Commands
 execute in the order accepted. The command is decoded from
 ``cmd_data[31:30]``, and bits that the table below does not name are ignored.
 
@@ -422,13 +426,16 @@ error event. Neither waits.
 Load timing
 -----------
 
-A LOAD accepted at edge ``n`` reads the SRAM pair at edge ``n + 1`` and sets
-``ld_valid``, ``ld_data`` and ``ld_error`` in the output register at edge
-``n + 3``. The handler samples ``ld_valid`` at edge ``n + 4``, so the latency
-is 4 cycles when nothing stalls. ``ld_valid`` is high for exactly one cycle
-per load, and loads return in command order. A stall adds its cycles to the
-latency of the LOAD that waits and of every later command of the core. A
-LOAD stalls for:
+A LOAD accepted at edge ``n``, with no earlier command of the core waiting,
+reads the SRAM pair at edge ``n + 1`` and sets ``ld_valid``, ``ld_data`` and
+``ld_error`` in the output register at edge ``n + 3``. The handler samples
+``ld_valid`` at edge ``n + 4``, so the latency is 4 cycles when nothing
+stalls. A command accepted behind a waiting one starts at the edge at which
+that one completes. ``ld_valid`` is high for exactly one cycle per load, and
+loads return in command order. ``ld_error`` is low and ``ld_data`` holds the
+previous load's data while ``ld_valid`` is low. A stall adds its cycles to the
+latency of the LOAD that waits and of every later command of the core. A LOAD
+stalls for:
 
 * one cycle for each fill write to the core's SRAM pair in the cycle of its
   read,
@@ -446,8 +453,8 @@ Error events
 ------------
 
 Each error event raises a one-cycle pulse on the slice's ``sts_error`` for
-the core and sets the core's sticky bit in CORE_ERROR. The events are listed
-below.
+the core at the edge after the command executes, and the core's sticky bit in
+CORE_ERROR is set at the edge after that. The events are listed below.
 
 =====================================  ==========================================
 Event                                  Effect on the command
@@ -467,16 +474,20 @@ Requests
 
 ``pb_req_valid``, ``pb_req_addr`` and ``pb_req_tag`` are registers. Once
 ``pb_req_valid`` is high, the request is held unchanged until
-``pb_req_ready`` is sampled high. A request is raised only while ENABLE is
-set, the quiet period after a core reset is over, a staging slot is free, and
-fewer slots are reserved than LIMIT.
+``pb_req_ready`` is sampled high, whatever ENABLE, LIMIT or an OPEN do
+meanwhile. A request is raised only while ENABLE is set, the quiet period
+after a core reset is over, and fewer slots are reserved than LIMIT. A slot is
+reserved from its request until its beat has been read out to the fill bus,
+so answered beats that wait for the head count against LIMIT. The quiet period
+lasts 256 cycles from the first edge at which the prefetcher samples its reset
+released.
 
 For a core at base address ``A`` with ``N`` beats, half ``n`` is fetched as
 beats ``k = 32n`` to ``min(32n + 32, N) - 1`` at addresses ``A + k`` modulo
 ``2^24``, in increasing order and at most one per cycle. The tag is the index
 of the staging slot reserved for the request. Slots are reserved in order 0,
-1, to 63 and back to 0, and a slot is free again once its beat has been read
-out to the fill bus.
+1, to 63 and back to 0, and a slot is free again from the edge at which its
+beat is read out of the staging SRAMs.
 
 Responses
 ---------
@@ -515,7 +526,7 @@ The word is decoded as the table below gives.
 1      0                   ``p[7]`` flipped, corrected
 1      power of two        Check bit flipped, corrected, data unchanged
 1      equal to ``c_j``    ``d[j]`` flipped and corrected
-1      any other value     Uncorrectable
+1      72 to 127           Uncorrectable
 0      not 0               Uncorrectable (double error)
 =====  ==================  ==================================================
 
@@ -573,15 +584,17 @@ Registers
 ---------
 
 The registers are listed below. An address that the table does not list reads
-zero and ignores writes, and so do bits that a register does not define.
+zero and ignores writes, and so do bits that a register does not define. A
+read returns the register's value at the edge that takes the frame's address
+byte, and a write takes effect at the edge that takes its last data byte.
 
 =======  =====================  ======  ==============  ===========================================
 Address  Register               Access  Reset           Contents
 =======  =====================  ======  ==============  ===========================================
 0        ID                     RO      0x50574531      Engine identifier
 1        CONTROL                RW      0x00000001      Bit 0 ENABLE: requests may issue
-2        LIMIT                  RW      0x00000040      Bits 6:0, outstanding reads, 0 taken as 1,
-                                                        above 64 taken as 64
+2        LIMIT                  RW      0x00000040      Bits 6:0, reserved slots, read as written,
+                                                        0 taken as 1, above 64 taken as 64
 3        SCRATCH                RW      0x00000000      32 bits for software
 4        ECC_CORRECTED          RO      0x00000000      Bits 15:0, corrected beats, saturating
 5        ECC_UNCORRECTABLE      RO      0x00000000      Bits 15:0, uncorrectable beats, saturating
@@ -620,9 +633,11 @@ Settings after a reset of either domain       Restored within 8 ring cycles afte
                                               domain leaves reset
 ============================================  ===============================================
 
-The core-domain copies reset to ENABLE 1 and LIMIT 64. A read of a status
-register can show a clear that was written before it only after the clear's
-settings transfer and the status transfer that follows it.
+The core-domain copies reset to ENABLE 1 and LIMIT 64, and the ring-domain
+status copies to zero. After a ring reset the status registers read zero until
+the first status transfer, within 8 ring cycles after the reset ends. A read
+of a status register can show a clear that was written before it only after
+the clear's settings transfer and the status transfer that follows it.
 
 Where requests meet
 ===================
@@ -675,3 +690,18 @@ address or resource, or states that their order is free.
    * - Ring write while the core domain is in reset
      - Taken in the ring domain at once. It reaches the core with the
        first transfer after the reset.
+   * - OPEN executing at the edge that writes a beat of the old window
+     - The SRAM write takes place, but the OPEN's changes to the valid and
+       poison bits win, so the beat never validates or poisons a half of the
+       new window.
+   * - Second OPEN while ENABLE is clear
+     - The first OPEN's first beat cannot arrive, so the second OPEN, and
+       every later command of the core, waits until ENABLE is set again.
+   * - Error event and CORE_ERROR clear of one core at one edge
+     - The error wins, and the sticky bit stays set.
+   * - ECC clear and a counted beat at one edge
+     - The clear wins, and the beat is not counted.
+   * - Ring write frame followed by a read frame of the same register
+     - The read returns the written value for CONTROL, LIMIT and SCRATCH.
+       For CORE_ERROR and CLEAR it returns the status copy, which shows the
+       clear only after the transfers that carry it.

@@ -276,11 +276,14 @@ each through ``pwe_sync``.
 Resets
 ------
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
-asserted asynchronously at its port and released through a two-stage
-synchronizer in its own domain. In the core domain, one register per
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each may
+change at its port at any time, and both its assertion and its release pass a
+two-stage synchronizer in its own domain. In the core domain, one register per
 partition and one for the top's own logic then drive a synchronous reset to
-that logic. Each domain can be reset alone while the other keeps running.
+that logic, so the core domain follows ``rst_n`` 3 cycles later and the ring
+node follows ``ring_rst_n`` 2 ring cycles later. In ``test_mode`` the
+synchronizers are bypassed. Each domain can be reset alone while the other
+keeps running.
 
 A core reset closes every window and returns all core-domain state to its
 reset values. Loads accepted before the reset are never answered. For 256
@@ -294,11 +297,13 @@ reset, which brings zeros, and the settings held in the ring domain are
 transferred again into the core domain within 8 ring cycles, long before the
 quiet period ends.
 
-A ring reset returns the ring registers to their reset values and drops the
-bytes arriving on ``ring_in``. The core domain keeps running with the settings
-last transferred until the first transfer after the ring reset, which brings
-the reset values (enabled, limit 64). Clears that were written but not yet
-transferred are lost. The sticky error bits and the ECC counters are kept.
+A ring reset returns the ring registers to their reset values, sets the
+status copies to zero and drops the bytes arriving on ``ring_in``. The core
+domain keeps running with the settings last transferred until the first
+transfer after the ring reset, which brings the reset values (enabled, limit
+64). Clears that were written but not yet transferred are lost. The sticky
+error bits and the ECC counters are kept in the core domain and reach the
+status copies again with the first status transfer, within 8 ring cycles.
 
 No port accepts a transfer while the logic behind it is in reset. The
 behaviour of every port during each reset is listed below.

@@ -45,28 +45,40 @@ Levels and units
 
 The engine is a top level with two hardened partitions. The prefetch partition
 is placed once at the west end, against the packet buffer, and the window
-slice is placed four times in a row east of it. The levels are listed below
-with their planned sizes. Utilization counts standard cells, taps and macros
-over the core area, as placed.
-
-==========  ================  ======  ==========  ==========================  ===========
-Level       Module            Copies  Cells       Macros                      Utilization
-==========  ================  ======  ==========  ==========================  ===========
-top         ``pwe_top``       1       12,000      none                        outline
-prefetch    ``pwe_prefetch``  1       20,000      8 x ``fakeregfile_64x64``   54%
-slice       ``pwe_slice``     4       22,000      8 x ``fakeram7_64x256``     52%
-==========  ================  ======  ==========  ==========================  ===========
-
-The units instantiated in the top are listed below.
+slice is placed four times in a row east of it. The top holds the hub and the
+fill and return station ST2. The instances of the top are listed below, and
+their sizes are estimated in the `Cell and area estimates`_ section.
 
 ==================  ===================  ===================================================
 Instance            Module               Contents
 ==================  ===================  ===================================================
-``u_prefetch``      ``pwe_prefetch``     Request scheduler, ECC, staging buffer, fill output
-``u_slice0`` to 3   ``pwe_slice``        Four cores' windows, commands, aligners, lane logic
+``u_prefetch``      ``pwe_prefetch``     Partition: scheduler, ECC, staging buffer, fill output
+``u_slice0`` to 3   ``pwe_slice``        Partition: four cores' windows, aligners, lane logic
 ``u_st2``           ``pwe_station``      Fill station and return station ST2
 ``u_hub``           ``pwe_hub``          Reset synchronizers, ring node, transfers, error bits
 ==================  ===================  ===================================================
+
+The units inside the partitions and the hub are listed below.
+
+==========  ============================  ===============================================
+Level       Module                        Function
+==========  ============================  ===============================================
+prefetch    ``pwe_prefetch_window``       Per-core window table and credit counts
+prefetch    ``pwe_prefetch_scheduler``    Round-robin half scheduler, request port, quiet
+                                          period
+prefetch    ``pwe_prefetch_response``     Response input register, two ECC stages, ECC
+                                          counters
+prefetch    ``pwe_prefetch_staging``      64-slot reorder buffer on eight staging SRAMs
+prefetch    ``pwe_prefetch_fill``         Fill output register
+slice       ``pwe_slice_core``            Command and skid registers, window state, SRAM
+                                          pair, load output register (one per core)
+slice       ``pwe_slice_lane``            Aligner lane: arbitration, select and byte rotation
+slice       ``pwe_slice_fill``            Fill feedthrough and fill input register
+slice       ``pwe_slice_return``          Return lane register and OPEN message arbiter
+hub         ``pwe_reset_sync``            Reset synchronizer with test bypass
+hub         ``pwe_ring_node``             Ring node and register map
+hub         ``pwe_handshake``             Repeating four-phase transfer between the clocks
+==========  ============================  ===============================================
 
 Clock gates, synchronizers and SRAMs are used only through wrappers
 (``pwe_clock_gate`` on ``ICGx1``, ``pwe_sync``, ``pwe_sram_window`` and
@@ -336,16 +348,17 @@ Cell and area estimates
 =======================
 
 The planned sizes add up to the engine's budget of about 120,000 cells and 40
-macros, as the table below shows.
+macros, as the table below shows. Utilization counts standard cells, taps and
+macros over the core area, as placed.
 
-==========  ======  ===============  ===========  =========
-Level       Copies  Cells per copy   Cells        Macros
-==========  ======  ===============  ===========  =========
-top         1       12,000           12,000       0
-prefetch    1       20,000           20,000       8
-slice       4       22,000           88,000       32
-total                                120,000      40
-==========  ======  ===============  ===========  =========
+==========  ======  ==============  ===========  ==========================  ===========
+Level       Copies  Cells per copy  Cells        Macros per copy             Utilization
+==========  ======  ==============  ===========  ==========================  ===========
+top         1       12,000          12,000       none                        outline
+prefetch    1       20,000          20,000       8 x ``fakeregfile_64x64``   54%
+slice       4       22,000          88,000       8 x ``fakeram7_64x256``     52%
+total                               120,000      40
+==========  ======  ==============  ===========  ==========================  ===========
 
 The partition areas follow from the macros and the utilization targets. A
 window SRAM is 33.25 x 46.80 um (1,556 um²) and a staging SRAM 8.36 x 28.00 um
@@ -360,8 +373,10 @@ slice       176 x 180 = 31,680  12,450 (39%)     16,470 (52%)    0.18
 prefetch    60 x 156 = 9,360    1,870 (20%)      5,050 (54%)     0.16
 ==========  ==================  ===============  ==============  ==================
 
-The die is about 835 x 196 um. The outline and ``ALIGN_LANES`` are set again
-from the first synthesis, before the outline is frozen.
+The die is about 835 x 196 um, and the outline is set again from the first
+synthesis before it is frozen. At first synthesis the slice came to about
+12,000 cells with four aligner lanes, 11,000 with three and 10,100 with two.
+Four lanes bring the slice nearest its estimate, so ``ALIGN_LANES`` stays at 4.
 
 Power and IR drop
 =================

@@ -358,9 +358,14 @@ It falls at the edge that accepts a command while an earlier one still waits,
 and it rises again at the edge at which the waiting command completes. It is
 low in reset and rises at the first edge at which the slice samples its reset
 released. ``cmd_valid`` may be raised whatever the state of ``cmd_ready``, and
-once raised it must be held with the same command until accepted. Commands
-execute in the order accepted. The command is decoded from
-``cmd_data[31:30]``, and bits that the table below does not name are ignored.
+once raised it must be held with the same command until accepted.
+
+Commands execute in the order accepted. A command executes at the edge at
+which its state changes take effect: edge ``n + 1`` for a command accepted at
+edge ``n`` with no earlier command waiting, or else the first edge at which the
+command ahead of it has executed and its own wait condition is clear. The
+command is decoded from ``cmd_data[31:30]``, and bits that the table below
+does not name are ignored.
 
 ====  ========  ================================  ===========================================
 Code  Command   Operand                           Action
@@ -378,18 +383,18 @@ Each core keeps the state below. The packet length in beats is
 ``N = ceil(length / 64)``, and logical half ``j`` holds packet beats when
 ``32j < N``.
 
-=======================  ====  ==========  =================================================
-State                    Bits  Reset       Meaning
-=======================  ====  ==========  =================================================
-open                     1     0           A window is open
-epoch ``e``              2     0           Incremented by every OPEN
-first half ``h``         5     0           Logical index of the first half
-length in beats ``N``    11    0           Latched from LENGTH at OPEN, 1 to 1024
-half valid ``v``         2     0           Per physical half
-poison                   64    0           Per beat of the window
-first beat pending       1     0           The current OPEN's first beat has not arrived
-LENGTH                   16    65535       Packet length in bytes, 0 taken as 1
-=======================  ====  ==========  =================================================
+=======================  ====  ============  =================================================
+State                    Bits  Reset         Meaning
+=======================  ====  ============  =================================================
+open                     1     0             A window is open
+epoch ``e``              2     0             Incremented by every OPEN
+first half ``h``         5     set by OPEN   Logical index of the first half
+length in beats ``N``    11    set by OPEN   Latched from LENGTH at OPEN, 1 to 1024
+half valid ``v``         2     set by OPEN   Per physical half
+poison                   64    set by OPEN   Per beat of the window
+first beat pending       1     0             The current OPEN's first beat has not arrived
+LENGTH                   16    65535         Packet length in bytes, 0 taken as 1
+=======================  ====  ============  =================================================
 
 Commands
 --------
@@ -404,17 +409,18 @@ event. ``ld_error`` is set when any beat that the load touches is poisoned.
 
 ADVANCE waits while half ``h + 1`` is invalid. If half ``h + 1`` holds no
 packet beat, the ADVANCE is dropped with an error event and no credit.
-Otherwise physical half ``h mod 2`` becomes invalid, its 32 poison bits are
-cleared, and ``h`` becomes ``h + 1``. If the new half ``h + 1`` holds packet
-beats, the core's credit strobe is raised on the lane register at the next
-edge. If not, the slice makes that half valid at the next edge.
+Otherwise, at the edge at which it executes, physical half ``h mod 2`` becomes
+invalid, its 32 poison bits are cleared, and ``h`` becomes ``h + 1``. At the
+same edge, the core's credit strobe is set on the lane register if the new
+half ``h + 1`` holds packet beats, and the slice makes that half valid if it
+holds none.
 
 OPEN at beat address ``A`` waits while the core's first beat is pending or its
-message buffer is full. It then invalidates both halves, clears all 64 poison
-bits, sets open, increments ``e``, sets ``h`` to 0, latches ``N`` from LENGTH,
-sets first beat pending, and puts ``{core, e, A, N}`` into the message buffer.
-Half 0 always holds packet beats. Half 1 is made valid by the slice at the next
-edge when ``N <= 32``.
+message buffer is full. At the edge at which it executes, it invalidates both
+halves, clears all 64 poison bits, sets open, increments ``e``, sets ``h`` to
+0, latches ``N`` from LENGTH, sets first beat pending, and puts
+``{core, e, A, N}`` into the message buffer. Half 0 always holds packet beats.
+When ``N <= 32``, half 1 is made valid by the slice at the same edge.
 
 LENGTH latches its operand for later OPENs and has no other effect. The
 window that is open keeps the length latched at its OPEN.
@@ -427,12 +433,11 @@ Load timing
 -----------
 
 A LOAD accepted at edge ``n``, with no earlier command of the core waiting,
-reads the SRAM pair at edge ``n + 1`` and sets ``ld_valid``, ``ld_data`` and
-``ld_error`` in the output register at edge ``n + 3``. The handler samples
-``ld_valid`` at edge ``n + 4``, so the latency is 4 cycles when nothing
-stalls. A command accepted behind a waiting one starts at the edge at which
-that one completes. ``ld_valid`` is high for exactly one cycle per load, and
-loads return in command order. ``ld_error`` is low and ``ld_data`` holds the
+executes at edge ``n + 1``, when the SRAM pair samples its address, and sets
+``ld_valid``, ``ld_data`` and ``ld_error`` in the output register at edge
+``n + 3``. The handler samples ``ld_valid`` at edge ``n + 4``, so the latency
+is 4 cycles when nothing stalls. ``ld_valid`` is high for exactly one cycle
+per load, and loads return in command order. ``ld_error`` is low and ``ld_data`` holds the
 previous load's data while ``ld_valid`` is low. A stall adds its cycles to the
 latency of the LOAD that waits and of every later command of the core. A LOAD
 stalls for:
@@ -452,9 +457,9 @@ the packet buffer's bytes.
 Error events
 ------------
 
-Each error event raises a one-cycle pulse on the slice's ``sts_error`` for
-the core at the edge after the command executes, and the core's sticky bit in
-CORE_ERROR is set at the edge after that. The events are listed below.
+Each error event sets the slice's ``sts_error`` bit of the core for one cycle
+at the edge at which the command executes, and the core's sticky bit in
+CORE_ERROR at the next edge. The events are listed below.
 
 =====================================  ==========================================
 Event                                  Effect on the command

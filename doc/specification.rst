@@ -216,7 +216,8 @@ Credit path
 -----------
 
 The credit path is counted from the edge ``E`` that accepts an ADVANCE to the
-edge at which the prefetcher's credit count for the core changes. The
+edge at which the prefetcher's credit count for the core changes, for an
+ADVANCE that finds no earlier command waiting and its next half valid. The
 prefetcher adds the strobes into the counts with no further register, so the
 latency holds whatever the other cores do.
 

@@ -1,7 +1,6 @@
 // ============================================================================
 // ICGx1_ASAP7_75t_R.v: simulation model of the kit clock gate
 // ============================================================================
-
 module ICGx1_ASAP7_75t_R (
     output GCLK,
     input  ENA,
@@ -12,7 +11,7 @@ module ICGx1_ASAP7_75t_R (
     reg enable_latch;
 
     // transparent while the clock is low
-    always @(CLK or ENA or SE) begin
+    always_latch begin
         if (!CLK)
             enable_latch <= ENA | SE;
     end

@@ -1,6 +1,7 @@
 // ============================================================================
 // ICGx1_ASAP7_75t_R.v: simulation model of the kit clock gate
 // ============================================================================
+
 module ICGx1_ASAP7_75t_R (
     output GCLK,
     input  ENA,
@@ -13,7 +14,7 @@ module ICGx1_ASAP7_75t_R (
     // transparent while the clock is low
     always_latch begin
         if (!CLK)
-            enable_latch <= ENA | SE;
+            enable_latch = ENA | SE;
     end
 
     assign GCLK = CLK & enable_latch;

@@ -1,0 +1,132 @@
+# ============================================================================
+# flow.mk: layout stages from netlist to placed design
+# ============================================================================
+
+include tools/pnr.mk
+
+FLOW_DIR      := flow
+FLOW_BUILD    ?= build
+PYTHON        ?= python3
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+FLOW_TIMEOUT  ?= 5400
+FLOW_MODE     ?= func
+FLOW_LEVELS   := pwe_slice pwe_prefetch pwe_top
+FLOW_STAGES   := floorplan scan_swap tapcells pdn global_place detail_place
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+KIT_LEF_DIR   := $(PLATFORM_DIR)/lef
+KIT_LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEFS      := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# $(1) corner, SS or FF
+kit_libs       = $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_, \
+                   AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                   OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                   SEQ_$(vt)_$(1)_nldm_220123.lib))
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+FLOW_PLAN_pwe_slice      := slice
+FLOW_PLAN_pwe_prefetch   := prefetch
+FLOW_PLAN_pwe_top        := top
+FLOW_MACROS_pwe_slice    := fakeram7_64x256
+FLOW_MACROS_pwe_prefetch := fakeregfile_64x64
+FLOW_BLOCKS_pwe_top      := pwe_slice pwe_prefetch
+
+# Macro views are typical only and serve every corner
+flow_macro_lefs  = $(foreach m,$(FLOW_MACROS_$(1)),$(KIT_LEF_DIR)/$(m).lef) \
+                   $(foreach b,$(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/$(b)/$(b).lef)
+flow_macro_libs  = $(foreach m,$(FLOW_MACROS_$(1)),$(KIT_LIB_DIR)/$(m).lib) \
+                   $(foreach b,$(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/$(b)/$(b)_$(2).lib)
+flow_netlist     = $(or $(FLOW_NETLIST_$(1)),$(FLOW_BUILD)/$(1)/synth.v)
+flow_sdc         = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of an input or of its own settings changes,
+# never for a date alone. $(1) level, $(2) setting prefixes of the stage
+flow_stamp = mkdir -p $(@D) && { md5sum $(filter-out flow-force,$^); \
+  grep -E '^($(2))_' $(FLOW_DIR)/$(1).cfg; } > $@.new && \
+  if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# $(1) level, $(2) stage, $(3) input database, $(4) corner
+flow_env = eval "$$($(PYTHON) $(FLOW_DIR)/settings.py $(FLOW_DIR)/$(1).cfg)" && \
+  export FLOW_DESIGN=$(1) FLOW_STAGE=$(2) FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_DIR)/scripts \
+    FLOW_LEVEL_DIR=$(FLOW_BUILD)/$(1) FLOW_OUTPUT=$(FLOW_BUILD)/$(1)/$(2).odb \
+    FLOW_PLAN_LEVEL=$(FLOW_PLAN_$(1)) FLOW_NETLIST=$(call flow_netlist,$(1)) \
+    FLOW_SDC=$(call flow_sdc,$(1)) SIGNOFF_MODE=$(FLOW_MODE) FLOW_CORNER=$(4) \
+    FLOW_LEFS="$(KIT_LEFS) $(call flow_macro_lefs,$(1))" \
+    FLOW_LIBS="$(call kit_libs,$(4)) $(call flow_macro_libs,$(1),$(if $(filter SS,$(4)),ss,ff))" \
+    PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) $(if $(3),FLOW_INPUT=$(3)) \
+    $(if $(filter pwe_prefetch,$(1)),FLOW_SLICE_PLAN=$(FLOW_BUILD)/pwe_slice/floorplan.json)
+
+# $(1) level, $(2) stage, $(3) input database, $(4) corner, $(5) log name
+flow_run = $(call flow_env,$(1),$(2),$(3),$(4)) && \
+  timeout $(FLOW_TIMEOUT) $(call pnr_run,$(FLOW_DIR)/scripts/$(2).tcl,$(FLOW_BUILD)/$(1)/$(or $(5),$(2)).log) \
+  || { tail -40 $(FLOW_BUILD)/$(1)/$(or $(5),$(2)).log; rm -f $@; exit 1; }
+
+.PHONY: flow-force
+flow-force:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# $(1) level, $(2) stage, $(3) input database, $(4) other inputs, $(5) setting prefixes
+define flow_stage
+$(FLOW_BUILD)/$(1)/$(2).stamp: $(3) $(FLOW_DIR)/scripts/$(2).tcl $(FLOW_DIR)/scripts/load.tcl \
+    $(FLOW_DIR)/settings.py $(4) flow-force
+	@$$(call flow_stamp,$(1),FLOW|$(5))
+
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp
+	@echo "layout $(1) $(2)"
+	@$$(call flow_run,$(1),$(2),$(3),SS)
+endef
+
+flow_level_inputs_pwe_prefetch = $(FLOW_BUILD)/pwe_slice/floorplan.json
+flow_level_inputs_pwe_top      = $(foreach b,$(FLOW_BLOCKS_pwe_top),$(FLOW_BUILD)/$(b)/$(b).lef \
+                                   $(FLOW_BUILD)/$(b)/$(b)_ss.lib $(FLOW_BUILD)/$(b)/$(b)_ff.lib)
+
+define flow_level
+$(call flow_stage,$(1),floorplan,,$(call flow_netlist,$(1)) $(FLOW_DIR)/floorplan.py \
+  $(flow_level_inputs_$(1)),FP|PIN|SCAN)
+$(call flow_stage,$(1),scan_swap,$(FLOW_BUILD)/$(1)/floorplan.odb,,SCAN)
+$(call flow_stage,$(1),tapcells,$(FLOW_BUILD)/$(1)/scan_swap.odb,,TAP)
+$(call flow_stage,$(1),pdn,$(FLOW_BUILD)/$(1)/tapcells.odb,,PDN)
+$(call flow_stage,$(1),global_place,$(FLOW_BUILD)/$(1)/pdn.odb,$(call flow_sdc,$(1)),PLACE|ROUTE|REPAIR)
+$(call flow_stage,$(1),detail_place,$(FLOW_BUILD)/$(1)/global_place.odb,$(call flow_sdc,$(1)),PLACE|ROUTE|DETAIL)
+
+# Floorplan summary, read by the prefetcher and the checks
+$(FLOW_BUILD)/$(1)/floorplan.json: $(FLOW_BUILD)/$(1)/floorplan.odb
+
+# Placed timing at SS and the placed design's figures
+$(FLOW_BUILD)/$(1)/report.stamp: $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_DIR)/scripts/report.tcl \
+    $(FLOW_DIR)/scripts/load.tcl $(call flow_sdc,$(1)) flow-force
+	@$$(call flow_stamp,$(1),FLOW|REPORT|ROUTE)
+$(FLOW_BUILD)/$(1)/report.txt: $(FLOW_BUILD)/$(1)/report.stamp
+	@echo "layout $(1) report"
+	@$$(call flow_run,$(1),report,$(FLOW_BUILD)/$(1)/detail_place.odb,SS)
+
+# Abstract and timing views, one session a corner
+$(FLOW_BUILD)/$(1)/abstract.stamp: $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_DIR)/scripts/abstract.tcl \
+    $(FLOW_DIR)/scripts/load.tcl $(call flow_sdc,$(1)) flow-force
+	@$$(call flow_stamp,$(1),FLOW|ABSTRACT|ROUTE)
+$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(1)_ff.lib &: \
+    $(FLOW_BUILD)/$(1)/abstract.stamp
+	@echo "layout $(1) abstract"
+	@$$(call flow_run,$(1),abstract,$(FLOW_BUILD)/$(1)/detail_place.odb,SS,abstract_ss)
+	@$$(call flow_run,$(1),abstract,$(FLOW_BUILD)/$(1)/detail_place.odb,FF,abstract_ff)
+
+.PHONY: floorplan-$(1) place-$(1) abstract-$(1)
+floorplan-$(1): $(FLOW_BUILD)/$(1)/pdn.odb
+place-$(1): $(FLOW_BUILD)/$(1)/report.txt
+abstract-$(1): $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(1)_ff.lib
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+.PHONY: place-all
+place-all: place-pwe_slice place-pwe_prefetch place-pwe_top

@@ -1,0 +1,78 @@
+# ============================================================================
+# synth.mk: synthesis, simulation and equivalence tool lines
+# ============================================================================
+
+GATESYN        ?= gatesyn
+EQCHECK        ?= eqcheck
+POPPY          ?= poppy
+PYTHON         ?= python3
+SYNTH_BUILD    ?= build
+SYNTH_TIMEOUT  ?= 1800
+EQUIV_TIMEOUT  ?= 1800
+SYNTH_LEVELS   := pwe_slice pwe_prefetch pwe_top
+
+# $(1) level: the RTL files its design file lists
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The top is built around the partitions, from their placed abstracts once
+# the layout flow has written them.
+SYNTH_OPTIONS_pwe_top = blackbox=pwe_slice blackbox=pwe_prefetch \
+  $(foreach block,pwe_slice pwe_prefetch,$(addprefix box_lib=,$(wildcard $(SYNTH_BUILD)/$(block)/$(block)_ss.lib)))
+
+# $(1) level, $(2) output folder, $(3) extra options
+synth_run = mkdir -p $(2) && \
+  timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl $(1) $(2) $(SYNTH_OPTIONS_$(1)) $(3) -- $(call design_files,$(1)) \
+    > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }; \
+  grep -E 'FLOW-04[0-4]' $(2)/synth.log | sed 's/^/estimate         /' >> $(2)/synth_report.txt
+
+define synth_level
+$(SYNTH_BUILD)/$(1)/synth.v: designs/$(1).json $(call design_files,$(1)) constraints/$(1).sdc \
+    tools/synth.tcl tools/synth.mk $(foreach block,pwe_slice pwe_prefetch,$(if $(filter pwe_top,$(1)),$(wildcard $(SYNTH_BUILD)/$(block)/$(block)_ss.lib)))
+	@echo "synthesis $(1)"
+	@$$(call synth_run,$(1),$(SYNTH_BUILD)/$(1))
+	@grep -E '^(cells|area_um2|worst_slack_ps|slvt_percent) ' $(SYNTH_BUILD)/$(1)/synth_report.txt
+
+.PHONY: synth-$(1)
+synth-$(1): $(SYNTH_BUILD)/$(1)/synth.v
+endef
+
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
+
+# Scratch runs with a parameter override, never shipped:
+# make synth-trial LEVEL=pwe_slice PARAMETER=ALIGN_LANES=2
+.PHONY: synth-trial
+synth-trial:
+	@echo "synthesis $(LEVEL) with $(PARAMETER)"
+	@$(call synth_run,$(LEVEL),$(SYNTH_BUILD)/synth_trials/$(LEVEL)-$(subst =,-,$(PARAMETER)),parameter=$(PARAMETER))
+	@grep -E '^(cells|area_um2|worst_slack_ps|slvt_percent) ' $(SYNTH_BUILD)/synth_trials/$(LEVEL)-$(subst =,-,$(PARAMETER))/synth_report.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_LIB_DIR  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS     := $(foreach vt,RVT LVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_, \
+                    INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                    AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
+                  $(EQUIV_LIB_DIR)/fakeram7_64x256.lib $(EQUIV_LIB_DIR)/fakeregfile_64x64.lib
+EQUIV_CLOCKS_pwe_slice    := clk
+EQUIV_CLOCKS_pwe_prefetch := clk
+EQUIV_CLOCKS_pwe_top      := clk ring_clk
+EQUIV_REF_OPTIONS_pwe_top := --blackbox pwe_slice --blackbox pwe_prefetch
+
+# eqcheck refuses paths through a link and inputs in its working folder, so
+# the job runs in the real build folder with its inputs one folder below.
+# $(1) level, $(2) netlist, $(3) work folder under the build
+equiv_run = base=$$(realpath $(SYNTH_BUILD)) && [ -n "$$base" ] && work=$$base/$(3) && \
+  rm -rf $$work && mkdir -p $$work/in && echo "equivalence $(1): $(2)" && \
+  $(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(EQUIV_REF_OPTIONS_$(1)) --remove-port scan_out \
+    --findings $$work/in/findings.txt -o $$work/in/ref.v $(call design_files,$(1)) > $$work/ref.log 2>&1 && \
+  cp -r $(SYNTH_BUILD)/$(1)/stages $$work/in/stages && \
+  $(PYTHON) tools/equiv_prep.py --top $(1) --netlist $(2) --work $$work $(addprefix --lib ,$(EQUIV_LIBS)) \
+    $(addprefix --clock ,$(EQUIV_CLOCKS_$(1))) --remove-port scan_out && \
+  cd $$work && timeout $(EQUIV_TIMEOUT) $(EQCHECK) --config job.yaml > run.log 2>&1; \
+  status=$$?; grep -h 'Verdict' $$work/run.log 2>/dev/null || tail -5 $$work/run.log $$work/ref.log 2>/dev/null; exit $$status

@@ -1,0 +1,65 @@
+# ============================================================================
+# tb.mk: testbench runs, latency test and case generation
+# ============================================================================
+
+TB_BUILD     := build/tb
+TB_RUNS      := workload short long credit_burst core_reset ring_reset ecc reopen \
+                offsets ring_regs advance_end limits
+TB_PERIOD_NS := 1
+
+TB_PACKAGES  := $(wildcard rtl/*_pkg.sv)
+TB_RTL       := $(wildcard macros/*.v) $(TB_PACKAGES) $(filter-out $(TB_PACKAGES),$(wildcard rtl/*.sv))
+TB_BENCH     := tb/pwe_tb_pkg.sv tb/pwe_tb.sv
+TB_LATENCY   := tb/pwe_tb_pkg.sv tb/pwe_latency_tb.sv
+TB_CASES     := $(wildcard tests/cases/*.hex)
+
+TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2
+
+.PHONY: bench latency cases
+
+# ----------------------------------------------------------------------------
+# Builds
+# ----------------------------------------------------------------------------
+
+$(TB_BUILD)/bench/pwe_tb_sim: $(TB_RTL) $(TB_BENCH)
+	@mkdir -p $(TB_BUILD)
+	$(TB_VERILATOR) --top-module pwe_tb -Mdir $(TB_BUILD)/bench -o pwe_tb_sim \
+	    $(TB_RTL) $(TB_BENCH) > $(TB_BUILD)/bench_build.log 2>&1 \
+	    || { grep -A4 '%Error' $(TB_BUILD)/bench_build.log | head -40; exit 1; }
+
+$(TB_BUILD)/latency/pwe_latency_sim: $(TB_RTL) $(TB_LATENCY)
+	@mkdir -p $(TB_BUILD)
+	$(TB_VERILATOR) --top-module pwe_latency_tb -Mdir $(TB_BUILD)/latency -o pwe_latency_sim \
+	    $(TB_RTL) $(TB_LATENCY) > $(TB_BUILD)/latency_build.log 2>&1 \
+	    || { grep -A4 '%Error' $(TB_BUILD)/latency_build.log | head -40; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+# A run passes only when its last verdict line is BENCH PASS and no line
+# says BENCH FAIL; a crash or a missing verdict fails it.
+bench: $(TB_BUILD)/bench/pwe_tb_sim $(TB_CASES)
+	@failed=0; \
+	for run in $(TB_RUNS); do \
+	    log=$(TB_BUILD)/run_$$run.log; \
+	    $(TB_BUILD)/bench/pwe_tb_sim +test=$$run +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	    if grep -q '^BENCH FAIL' $$log || [ "$$verdict" != "BENCH PASS" ]; then \
+	        failed=$$((failed + 1)); \
+	        [ -n "$$verdict" ] || verdict="BENCH FAIL no verdict"; \
+	    fi; \
+	    printf '%-14s %s\n' $$run "$$(echo $$verdict | cut -c1-150)"; \
+	    grep '^FIGURE' $$log | sed 's/^/               /'; \
+	done; \
+	echo "$$failed of $(words $(TB_RUNS)) runs failed"; \
+	test $$failed -eq 0
+
+latency: $(TB_BUILD)/latency/pwe_latency_sim
+	@log=$(TB_BUILD)/latency.log; \
+	$(TB_BUILD)/latency/pwe_latency_sim > $$log 2>&1; \
+	grep -E '^(fill|credit|LATENCY|\[)' $$log; \
+	grep -q '^LATENCY PASS' $$log && ! grep -q '^LATENCY FAIL' $$log
+
+cases:
+	python3 model/gen_cases.py --out tests/cases

@@ -131,7 +131,7 @@ class Plan:
     def __init__(self, design):
         self.design = design
         self.lines = []
-        self.summary = {"design": design, "macros": [], "pins": {}, "blockages": [], "regions": []}
+        self.summary = {"design": design, "macros": [], "pins": {}, "blockages": []}
 
     def outline(self, width, height):
         self.summary["die"] = [0.0, 0.0, round(width, 4), round(height, 4)]
@@ -155,12 +155,6 @@ class Plan:
     def blockage(self, box, reason):
         self.summary["blockages"].append({"box": [round(v, 4) for v in box], "reason": reason})
         self.lines.append("odb::dbBlockage_create [ord::get_db_block] " + " ".join(
-            str(int(round(v * 1000))) for v in box))
-
-    def region(self, name, box, prefix):
-        self.summary["regions"].append({"name": name, "box": [round(v, 4) for v in box],
-                                        "instances": prefix})
-        self.lines.append(f"flow_region {name} {{{prefix}}} " + " ".join(
             str(int(round(v * 1000))) for v in box))
 
     def write(self, tcl_path, json_path):
@@ -541,14 +535,13 @@ def plan_top(query, config, tracks):
     plan.summary["channels"] = [[round(low, 4), round(high, 4)] for low, high in gaps]
 
     # Plain channels and the east channel hold no rows
+    # Short row pieces there are dropped with the taps; the blockages keep
+    # cells out of the channels, and the hub's rows run on under the first.
     plan.lines += ["", "# Channels without rows"]
-    for low, high in gaps:
-        plan.blockage((low, y_slices, high, y_slices + slice_height), "channel")
+    for index, (low, high) in enumerate(gaps):
+        bottom = y_prefetch if index == 0 else y_slices
+        plan.blockage((low, bottom, high, y_slices + slice_height), "channel")
 
-    # Hub and station logic in their own boxes
-    plan.lines += ["", "# Hub and station"]
-    plan.region("hub", hub_box, config["FP_HUB_INSTANCES"])
-    plan.region("station", station_box, config["FP_STATION_INSTANCES"])
 
     # Ports level with the partition pins that they feed
     masters = query["masters"]

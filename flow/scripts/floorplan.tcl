@@ -90,20 +90,6 @@ close $handle
 # ----------------------------------------------------------------------------
 # Plan
 # ----------------------------------------------------------------------------
-proc flow_region {name prefix xl yl xh yh} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region $xl $yl $xh $yh
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string match "$prefix*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      $region addInst $inst
-      incr count
-    }
-  }
-  puts "region $name: $count instances"
-}
-
 set plan_tcl $::env(FLOW_LEVEL_DIR)/floorplan_plan.tcl
 set plan_json $::env(FLOW_LEVEL_DIR)/floorplan.json
 set planner [list $::env(PYTHON) $::env(FLOW_DIR)/floorplan.py --level $::env(FLOW_PLAN_LEVEL) \

@@ -46,8 +46,12 @@ foreach inst [$block getInsts] {
     }
   }
   set dont_touch [$inst isDoNotTouch]
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block $twin $name]
+  if {$region ne "NULL"} {
+    $region addInst $scan
+  }
   dict for {pin net} $nets {
     [$scan findITerm $pin] connect $net
   }

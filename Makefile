@@ -1,0 +1,116 @@
+# ============================================================================
+# Makefile: synthesis, layout, equivalence and sign-off of the engine
+# ============================================================================
+
+SHELL   := bash
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+BUILD   ?= build
+LEVELS  := pwe_slice pwe_prefetch pwe_top
+
+.PHONY: all
+all: synth
+
+include tools/synth.mk
+-include tools/pnr.mk
+-include flow/flow.mk
+-include tb/tb.mk
+-include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(addprefix synth-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The placed slice from the layout flow, or any netlist of a level:
+# make equiv EQUIV_LEVEL=pwe_prefetch EQUIV_NETLIST=build/pwe_prefetch/synth.v
+EQUIV_LEVEL   ?= pwe_slice
+EQUIV_NETLIST ?= $(BUILD)/$(EQUIV_LEVEL)/synth.v
+
+.PHONY: equiv equiv-synth equiv-placed
+equiv: $(EQUIV_NETLIST) $(BUILD)/$(EQUIV_LEVEL)/synth.v
+	@$(call equiv_run,$(EQUIV_LEVEL),$(EQUIV_NETLIST),$(EQUIV_LEVEL)/equiv_$(basename $(notdir $(EQUIV_NETLIST))))
+
+equiv-synth: $(BUILD)/pwe_slice/synth.v
+	@$(call equiv_run,pwe_slice,$<,pwe_slice/equiv_synth)
+
+equiv-placed: $(BUILD)/pwe_slice/global_place.v $(BUILD)/pwe_slice/synth.v
+	@$(call equiv_run,pwe_slice,$<,pwe_slice/equiv_global_place)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Mutants join these checks once the testbench passes.
+SIGNOFF_FN_CHECKS ?= lock,design,bench
+
+# $(1) level, $(2) words for signoff run, $(3) output folder
+signoff_run = mkdir -p $(dir $(3)) && $(SIGNOFF) run signoff/$(1).toml $(2) --out $(3) > $(3).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)|^ +(fail|error) ' $(3).log | cut -c1-240; exit $$status
+
+# Placed DEF of a level when the layout flow has one, else its netlist
+early_input = $(firstword $(wildcard $(BUILD)/$(1)/global_place.def) $(BUILD)/$(1)/synth.v)
+
+define signoff_level
+.PHONY: signoff-fn-$(1) early-$(1) signoff-$(1)
+signoff-fn-$(1):
+	@echo "sign-off $(1): $(SIGNOFF_FN_CHECKS)"
+	@$$(call signoff_run,$(1),--only $$(SIGNOFF_FN_CHECKS),$(BUILD)/signoff-fn/$(1))
+
+early-$(1): $(BUILD)/$(1)/synth.v
+	@echo "early sign-off $(1) on $$(call early_input,$(1))"
+	@$$(call signoff_run,$(1),--early $$(call early_input,$(1)),$(BUILD)/signoff-early/$(1))
+
+signoff-$(1):
+	@echo "sign-off $(1)"
+	@$$(call signoff_run,$(1),,$(BUILD)/signoff-full/$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+
+.PHONY: signoff-fn early signoff
+signoff-fn: $(addprefix signoff-fn-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+
+# The flow's target that lays out every level
+SIGNOFF_LAYOUT ?= place-all
+
+# The partitions first, since the top reads their views and their verdicts.
+signoff:
+	@$(MAKE) --no-print-directory synth
+	@$(MAKE) --no-print-directory $(SIGNOFF_LAYOUT)
+	@$(MAKE) --no-print-directory $(addprefix signoff-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The layout flow gives place-ci (the slice through global placement) and the
+# check of the placed slice against its floorplan and scan targets.
+LAYOUT_CHECK ?= check-floorplan
+TEST_STEPS   ?= signoff-fn synth place-ci early equiv-placed layout-check
+
+.PHONY: layout-check test
+layout-check:
+	@$(MAKE) --no-print-directory $(LAYOUT_CHECK)
+
+test:
+	@passed=0; failed=0; missed=; \
+	for step in $(TEST_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); verdict=PASS; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAIL; missed="$$missed $$step"; \
+	  fi; \
+	  echo "$$verdict $$step, $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ -z "$$missed" ] || echo "failed:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

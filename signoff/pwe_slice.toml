@@ -1,0 +1,113 @@
+# ============================================================================
+# pwe_slice.toml: window slice sign-off configuration
+# ============================================================================
+
+include = "signoff/pwe_slice.limits.toml"
+design  = "designs/pwe_slice.json"
+
+[files]
+synth = "build/pwe_slice/synth.v"
+def   = "build/pwe_slice/final.def"
+gds   = "build/pwe_slice/final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros and inserted logic
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+# Only the top's testbench, which tests the partition where it stands, uses the other
+# partition's SRAM
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches the eight chains by placement"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pwe_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pwe_slice.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Handler ports face the top's 450 ps ports, plus 40 ps of top buffer and wire
+[[timing.port]]
+name      = "core*"
+input_ns  = [0.0, 0.490]
+output_ns = [0.0, 0.490]
+
+# Fill bus, west in and east out
+[[timing.port]]
+name     = "fill_in_*"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "fill_out_*"
+output_ns = [0.0, 0.320]
+
+# Return lanes: the own lane register leaves 100 ps to the pin
+[[timing.port]]
+name = [
+    "ret_out_credit[0]", "ret_out_credit[1]", "ret_out_credit[2]", "ret_out_credit[3]", "ret_out_valid[0]",
+    "ret_out_core[0]", "ret_out_core[1]", "ret_out_epoch[0]", "ret_out_epoch[1]", "ret_out_addr[0]",
+    "ret_out_addr[1]", "ret_out_addr[2]", "ret_out_addr[3]", "ret_out_addr[4]", "ret_out_addr[5]",
+    "ret_out_addr[6]", "ret_out_addr[7]", "ret_out_addr[8]", "ret_out_addr[9]", "ret_out_addr[10]",
+    "ret_out_addr[11]", "ret_out_addr[12]", "ret_out_addr[13]", "ret_out_addr[14]", "ret_out_addr[15]",
+    "ret_out_addr[16]", "ret_out_addr[17]", "ret_out_addr[18]", "ret_out_addr[19]", "ret_out_addr[20]",
+    "ret_out_addr[21]", "ret_out_addr[22]", "ret_out_addr[23]", "ret_out_beats[0]", "ret_out_beats[1]",
+    "ret_out_beats[2]", "ret_out_beats[3]", "ret_out_beats[4]", "ret_out_beats[5]", "ret_out_beats[6]",
+    "ret_out_beats[7]", "ret_out_beats[8]", "ret_out_beats[9]", "ret_out_beats[10]",
+]
+output_ns = [0.0, 0.870]
+
+[[timing.port]]
+name      = "ret_out_*"
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name     = "ret_in_*"
+input_ns = [0.0, 0.400]
+
+# Control, along the south strip from the hub
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = "sts_error*"
+output_ns = [0.0, 0.450]
+
+# Scan chains, a fifth of the period at the top plus 40 ps
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.240]
+output_ns = [0.0, 0.240]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.040]
+output_ns = [0.0, 2.040]
+
+# Every port, the clock too, is driven and loaded as at the top
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,121 @@
+# ============================================================================
+# pwe_top.toml: engine top level sign-off configuration
+# ============================================================================
+
+include = "signoff/pwe_top.limits.toml"
+design  = "designs/pwe_top.json"
+
+[files]
+synth = "build/pwe_top/synth.v"
+def   = "build/pwe_top/final.def"
+gds   = "build/pwe_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros and hardened partitions
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "pwe_slice"
+lef  = "build/pwe_slice/pwe_slice.lef"
+gds  = "build/pwe_slice/final.gds"
+lib  = { slow = "build/pwe_slice/pwe_slice_ss.lib", fast = "build/pwe_slice/pwe_slice_ff.lib" }
+
+[[macro]]
+name = "pwe_prefetch"
+lef  = "build/pwe_prefetch/pwe_prefetch.lef"
+gds  = "build/pwe_prefetch/final.gds"
+lib  = { slow = "build/pwe_prefetch/pwe_prefetch_ss.lib", fast = "build/pwe_prefetch/pwe_prefetch_ff.lib" }
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches the top's two chains by placement"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pwe_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pwe_top.sdc"]
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "raw resets, each released through the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the raw resets are timed inputs in shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_hub.u_settings.src_req", "u_hub.u_settings.dst_ack", "u_hub.u_status.src_req", "u_hub.u_status.dst_ack"]
+reason = "request and acknowledge of the settings and status handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_hub.u_settings.src_payload", "u_hub.u_status.src_payload"]
+reason = "held from the load until the acknowledge returns, and captured only on the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+# Functional ports keep their budgets in the shift mode
+[[timing.port]]
+name      = "pb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "core*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = ["ring_in*", "ring_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Scan chains and the resets in shift, a fifth of the period
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "rst_n", "ring_rst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Every port, the clocks too
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

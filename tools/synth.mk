@@ -1,10 +1,9 @@
 # ============================================================================
-# synth.mk: synthesis, simulation and equivalence tool lines
+# synth.mk: synthesis and equivalence tool lines
 # ============================================================================
 
 GATESYN        ?= gatesyn
 EQCHECK        ?= eqcheck
-POPPY          ?= poppy
 PYTHON         ?= python3
 SYNTH_BUILD    ?= build
 SYNTH_TIMEOUT  ?= 1800

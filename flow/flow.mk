@@ -130,3 +130,67 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 .PHONY: place-all
 place-all: place-pwe_slice place-pwe_prefetch place-pwe_top
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The slice through global placement, held to its constraints, macros and
+# supplies; global_place.def then goes to the early sign-off run.
+FLOW_CI_LEVEL ?= pwe_slice
+
+$(FLOW_BUILD)/$(FLOW_CI_LEVEL)/place_check.txt: $(FLOW_BUILD)/$(FLOW_CI_LEVEL)/global_place.odb \
+    $(FLOW_DIR)/scripts/place_check.tcl $(call flow_sdc,$(FLOW_CI_LEVEL))
+	@echo "layout $(FLOW_CI_LEVEL) placement check"
+	@$(call flow_run,$(FLOW_CI_LEVEL),place_check,$<,SS)
+
+.PHONY: place-ci
+place-ci: $(FLOW_BUILD)/$(FLOW_CI_LEVEL)/place_check.txt
+	@echo "placed DEF for the early sign-off run: $(FLOW_BUILD)/$(FLOW_CI_LEVEL)/global_place.def"
+
+# The same check on bad constraints must fail, for both of their faults
+FLOW_BAD_SDC    := tests/cases/place_check_bad.sdc
+FLOW_BAD_FOLDER := $(FLOW_BUILD)/flow_cases/$(FLOW_CI_LEVEL)
+
+.PHONY: place-ci-bad
+place-ci-bad: $(FLOW_BUILD)/$(FLOW_CI_LEVEL)/global_place.odb
+	@mkdir -p $(FLOW_BAD_FOLDER)
+	@$(call flow_env,$(FLOW_CI_LEVEL),place_check,$<,SS) FLOW_SDC=$(FLOW_BAD_SDC) FLOW_LEVEL_DIR=$(FLOW_BAD_FOLDER) && \
+	  if timeout $(FLOW_TIMEOUT) $(call pnr_run,$(FLOW_DIR)/scripts/place_check.tcl,$(FLOW_BAD_FOLDER)/place_check.log); \
+	  then echo "place-ci-bad: the bad constraints passed"; exit 1; fi; \
+	  cat $(FLOW_BAD_FOLDER)/place_check.txt; \
+	  grep -q "^constraint matches nothing: get_ports fill_input_" $(FLOW_BAD_FOLDER)/place_check.txt && \
+	  grep -q "unconstrained endpoints" $(FLOW_BAD_FOLDER)/place_check.txt || \
+	    { echo "place-ci-bad: an expected fault is missing"; exit 1; }; \
+	  echo "place-ci-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+# $(1) level, $(2) DEF
+flow_check_floorplan = $(PYTHON) $(FLOW_DIR)/check_floorplan.py --level $(1) --def $(2) \
+  --settings $(FLOW_DIR)/$(1).cfg --lef $(KIT_LEFS) $(call flow_macro_lefs,$(1))
+
+define flow_check_level
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $(FLOW_BUILD)/$(1)/detail_place.odb
+	@$(call flow_check_floorplan,$(1),$(FLOW_BUILD)/$(1)/detail_place.def)
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_check_level,$(level))))
+
+.PHONY: check-floorplan
+check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
+
+# The bad case must fail, and for the faults that it was made with
+FLOW_BAD_CASE := tests/cases/floorplan_bad_slice.def
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	@mkdir -p $(FLOW_BUILD)
+	@$(call flow_check_floorplan,pwe_slice,$(FLOW_BAD_CASE)) > $(FLOW_BUILD)/floorplan_bad_case.txt; \
+	  status=$$?; cat $(FLOW_BUILD)/floorplan_bad_case.txt; \
+	  test $$status -eq 1 || { echo "check-floorplan-bad: the bad case did not fail"; exit 1; }; \
+	  for fault in "orientation" "on the east side, planned west" "not level" "not swapped for scan" \
+	               "rows shorter than" "utilization"; do \
+	    grep -q "^FAIL .*$$fault" $(FLOW_BUILD)/floorplan_bad_case.txt || \
+	      { echo "check-floorplan-bad: no fault for '$$fault'"; exit 1; }; \
+	  done; echo "check-floorplan-bad: failed as expected"

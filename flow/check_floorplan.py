@@ -1,0 +1,483 @@
+# ============================================================================
+# check_floorplan.py: placed design against floorplan and scan targets
+# ============================================================================
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import settings as flow_settings
+
+# ----------------------------------------------------------------------------
+# Targets of the specification
+# ----------------------------------------------------------------------------
+TARGETS = {
+    "pwe_slice":    {"utilization": 0.52, "top_layer": "M6", "supply_layer": "M6"},
+    "pwe_prefetch": {"utilization": 0.54, "top_layer": "M6", "supply_layer": "M6"},
+    "pwe_top":      {"utilization": None, "top_layer": "M7", "supply_layer": "M9"},
+}
+UTILIZATION_TOLERANCE = 0.015
+LEAST_TAPPED_ROW = 14.0
+PLAIN_CHANNEL_MOST = 10.0
+STATION_CHANNEL_LEAST = 18.0
+WEST_STRIP_LEAST = 18.0
+EDGE_STRIP_LEAST = 8.0
+
+# DEF orientations by the names that the flow uses
+ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R90", "W": "R270",
+          "FE": "MXR90", "FW": "MYR90"}
+# Window SRAMs: pins east for the even bank, west for the odd one, and the
+# address end towards the spine in both rows
+SLICE_ORIENT = {("north", "even"): "R180", ("north", "odd"): "MX",
+                ("south", "even"): "MY", ("south", "odd"): "R0"}
+PREFETCH_ORIENT = {"west": "MY", "east": "R0"}
+UNSCANNED = re.compile(r"^(DFFHQN|DFFLQN|DFFHQx|DFFLQx|DFFASRHQN)")
+SCAN_FLOP = re.compile(r"^SDF[HL]x")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+BUFFER = re.compile(r"^(BUFx|HB\dx|INVx)")
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def layer_number(layer):
+    match = re.match(r"^M(\d+)$", layer)
+    return int(match.group(1)) if match else 0
+
+
+class Design:
+    def __init__(self, path):
+        self.units = 1000.0
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.supply_layers = set()
+        self.read(path)
+
+    def read(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+        if units:
+            self.units = float(units.group(1))
+        die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        if not die:
+            raise SystemExit(f"{path}: no DIEAREA")
+        self.die = [int(value) / self.units for value in die.groups()]
+        for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)"
+                                 r"\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+            x, y, orient, count_x, count_y, step_x, step_y = match.groups()
+            length = int(count_x) * int(step_x) / self.units
+            self.rows.append((int(x) / self.units, int(y) / self.units, length))
+        self.read_components(self.section(text, "COMPONENTS"))
+        self.read_pins(self.section(text, "PINS"))
+        self.read_nets(self.section(text, "NETS"))
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", self.section(text, "SPECIALNETS")):
+            self.supply_layers.add(layer)
+
+    @staticmethod
+    def section(text, name):
+        match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+        return match.group(1) if match else ""
+
+    def read_components(self, text):
+        for entry in text.split(";"):
+            match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+            if not match:
+                continue
+            place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", entry)
+            name = match.group(1).replace("\\", "")
+            self.components[name] = {
+                "master": match.group(2),
+                "status": place.group(1) if place else "UNPLACED",
+                "x": int(place.group(2)) / self.units if place else None,
+                "y": int(place.group(3)) / self.units if place else None,
+                "orient": ORIENT.get(place.group(4), place.group(4)) if place else None,
+            }
+
+    def read_pins(self, text):
+        for entry in text.split(";"):
+            match = re.search(r"-\s+(\S+)", entry)
+            if not match:
+                continue
+            layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+            place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            use = re.search(r"\+\s+USE\s+(\S+)", entry)
+            name = match.group(1).replace("\\", "")
+            self.pins[name] = {
+                "layer": layer.group(1) if layer else None,
+                "x": int(place.group(1)) / self.units if place else None,
+                "y": int(place.group(2)) / self.units if place else None,
+                "use": use.group(1) if use else "SIGNAL",
+            }
+
+    def read_nets(self, text):
+        for entry in text.split(";"):
+            match = re.search(r"-\s+(\S+)", entry)
+            if not match:
+                continue
+            terminals = [(instance.replace("\\", ""), pin.replace("\\", ""))
+                         for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+                         if not re.match(r"^-?\d+$", instance)]
+            self.nets[match.group(1).replace("\\", "")] = terminals
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+class Checker:
+    def __init__(self, level, design, sizes, config):
+        self.level = level
+        self.design = design
+        self.sizes = sizes
+        self.config = config
+        self.faults = []
+        self.notes = []
+        self.target = TARGETS[level]
+
+    def fault(self, text):
+        self.faults.append(text)
+
+    def macros(self):
+        return {name: component for name, component in self.design.components.items()
+                if self.sizes.get(component["master"], (0, 0))[1] > 0.27 + 1e-6}
+
+    def box(self, name):
+        component = self.design.components[name]
+        width, height = self.sizes[component["master"]]
+        if component["orient"] in ("R90", "R270", "MXR90", "MYR90"):
+            width, height = height, width
+        return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+    # Settings against the specification
+    def check_settings(self):
+        config = self.config
+        if self.target["utilization"] is not None:
+            planned = float(config["FP_UTILIZATION"])
+            if abs(planned - self.target["utilization"]) > 1e-9:
+                self.fault(f"settings: utilization {planned} planned, "
+                           f"the specification asks {self.target['utilization']}")
+        top = self.target["top_layer"]
+        for key in ("ROUTE_SIGNAL_LAYERS", "ROUTE_CLOCK_LAYERS"):
+            highest = config[key].split("-")[-1]
+            if layer_number(highest) > layer_number(top):
+                self.fault(f"settings: {key} reaches {highest}, above {top}")
+        if int(config["FLOW_THREADS"]) > 4:
+            self.fault(f"settings: {config['FLOW_THREADS']} threads, more than 4")
+        if float(config["TAP_MIN_ROW"]) < LEAST_TAPPED_ROW:
+            self.fault(f"settings: rows down to {config['TAP_MIN_ROW']} um kept, under {LEAST_TAPPED_ROW}")
+
+    # Utilization: cells, taps and macros over the core
+    def check_utilization(self):
+        die = self.design.die
+        core = (die[2] - die[0]) * (die[3] - die[1])
+        area = 0.0
+        missing = set()
+        for component in self.design.components.values():
+            if re.match(r"^(FILLER|DECAP)", component["master"]):
+                continue
+            if component["master"] not in self.sizes:
+                missing.add(component["master"])
+                continue
+            width, height = self.sizes[component["master"]]
+            area += width * height
+        if missing:
+            self.fault("no LEF size for " + " ".join(sorted(missing)[:8]))
+        utilization = area / core
+        self.notes.append(f"utilization {100 * utilization:.2f} % of {core:.1f} um2")
+        target = self.target["utilization"]
+        if target is not None and abs(utilization - target) > UTILIZATION_TOLERANCE:
+            self.fault(f"utilization {100 * utilization:.2f} %, target {100 * target:.0f} % "
+                       f"within {100 * UTILIZATION_TOLERANCE:.1f}")
+
+    # Every cell placed, rows long enough for taps, halos clear
+    def check_placement(self):
+        unplaced = [name for name, component in self.design.components.items()
+                    if component["status"] == "UNPLACED"]
+        if unplaced:
+            self.fault(f"{len(unplaced)} instances unplaced, first {unplaced[0]}")
+        short = [row for row in self.design.rows if row[2] < LEAST_TAPPED_ROW - 1e-6]
+        if short:
+            x, y, length = short[0]
+            self.fault(f"{len(short)} rows shorter than {LEAST_TAPPED_ROW} um, first at "
+                       f"({x:.3f}, {y:.3f}), {length:.3f} um")
+        macros = self.macros()
+        for name, component in macros.items():
+            if component["status"] not in ("FIXED", "COVER"):
+                self.fault(f"macro {name} is {component['status'].lower()}, not fixed")
+        halo = float(self.config["FP_MACRO_HALO"])
+        boxes = [self.box(name) for name in macros]
+        intruders = 0
+        for name, component in self.design.components.items():
+            if name in macros or component["x"] is None or PHYSICAL.match(component["master"]):
+                continue
+            size = self.sizes.get(component["master"])
+            if not size:
+                continue
+            x0, y0 = component["x"], component["y"]
+            x1, y1 = x0 + size[0], y0 + size[1]
+            for box in boxes:
+                if (x0 < box[2] + halo - 1e-6 and box[0] - halo + 1e-6 < x1 and
+                        y0 < box[3] + halo - 1e-6 and box[1] - halo + 1e-6 < y1):
+                    intruders += 1
+                    break
+        if intruders:
+            self.fault(f"{intruders} cells inside a macro halo of {halo} um")
+
+    # Pins on the side of their interface, on allowed layers
+    def check_pins(self):
+        die = self.design.die
+        top = layer_number(self.target["top_layer"])
+        sides = {side: self.config.get(f"PIN_{side}", "").split() for side in ("WEST", "EAST", "NORTH", "SOUTH")}
+        for name, pin in self.design.pins.items():
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            if pin["x"] is None or pin["layer"] is None:
+                self.fault(f"pin {name} is not placed")
+                continue
+            if layer_number(pin["layer"]) > top:
+                self.fault(f"pin {name} on {pin['layer']}, above {self.target['top_layer']}")
+            planned = [side for side, patterns in sides.items() if matches(name, patterns)]
+            if not planned:
+                self.fault(f"pin {name} belongs to no interface side")
+                continue
+            actual = edge_of(pin["x"], pin["y"], die)
+            if actual != planned[0]:
+                self.fault(f"pin {name} on the {actual.lower()} side, planned {planned[0].lower()}")
+
+    # Spine pins of the slice at equal heights on both edges
+    def check_spine(self):
+        pins = self.design.pins
+        pairs = 0
+        for name, pin in pins.items():
+            for west, east in (("fill_in_", "fill_out_"), ("ret_out_", "ret_in_")):
+                if name.startswith(west):
+                    partner = east + name[len(west):]
+                    if partner in pins:
+                        pairs += 1
+                        other = pins[partner]
+                        if other["y"] != pin["y"] or other["layer"] != pin["layer"]:
+                            self.fault(f"pins {name} and {partner} are not level "
+                                       f"({pin['layer']} {pin['y']}, {other['layer']} {other['y']})")
+        self.notes.append(f"{pairs} spine pin pairs")
+        if pairs == 0:
+            self.fault("no fill or return pin pairs found")
+
+    def check_slice_macros(self):
+        macros = self.macros()
+        if len(macros) != 8:
+            self.fault(f"{len(macros)} window SRAMs, expected 8")
+        middle = (self.design.die[1] + self.design.die[3]) / 2
+        core_pattern = re.compile(self.config["FP_SRAM_CORE_PATTERN"])
+        odd_pattern = re.compile(self.config["FP_SRAM_ODD_PATTERN"])
+        for name, component in macros.items():
+            core = core_pattern.search(name)
+            bank = "odd" if odd_pattern.search(name) else "even"
+            box = self.box(name)
+            row = "north" if (box[1] + box[3]) / 2 > middle else "south"
+            if core and (int(core.group(1)) < 2) != (row == "north"):
+                self.fault(f"SRAM {name} in the {row} row, its core belongs to the other")
+            expected = SLICE_ORIENT[(row, bank)]
+            if component["orient"] != expected:
+                self.fault(f"SRAM {name} orientation {component['orient']}, expected {expected} "
+                           f"({bank} bank, {row} row)")
+
+    def check_prefetch_macros(self):
+        macros = self.macros()
+        if len(macros) != 8:
+            self.fault(f"{len(macros)} staging SRAMs, expected 8")
+        middle = (self.design.die[0] + self.design.die[2]) / 2
+        columns = {"west": 0, "east": 0}
+        for name, component in macros.items():
+            box = self.box(name)
+            column = "west" if (box[0] + box[2]) / 2 < middle else "east"
+            columns[column] += 1
+            if component["orient"] != PREFETCH_ORIENT[column]:
+                self.fault(f"SRAM {name} orientation {component['orient']}, expected "
+                           f"{PREFETCH_ORIENT[column]} in the {column} column")
+        if columns != {"west": 4, "east": 4}:
+            self.fault(f"staging SRAM columns hold {columns['west']} and {columns['east']}, expected 4 and 4")
+
+    def check_top_outline(self):
+        macros = self.macros()
+        boxes = sorted((self.box(name) + (name,) for name in macros), key=lambda box: box[0])
+        die = self.design.die
+        if not boxes:
+            self.fault("no partitions placed")
+            return
+        for name, component in macros.items():
+            if component["orient"] != "R0":
+                self.fault(f"partition {name} orientation {component['orient']}, expected R0")
+        west = boxes[0][0] - die[0]
+        if west < WEST_STRIP_LEAST - 1e-6:
+            self.fault(f"west strip {west:.3f} um, under {WEST_STRIP_LEAST}")
+        south = min(box[1] for box in boxes) - die[1]
+        north = die[3] - max(box[3] for box in boxes)
+        for side, width in (("south", south), ("north", north)):
+            if width < EDGE_STRIP_LEAST - 1e-6:
+                self.fault(f"{side} strip {width:.3f} um, under {EDGE_STRIP_LEAST}")
+        station_after = int(self.config["FP_STATION_AFTER"])
+        slices = [box for box in boxes if box[4] in self.config["FP_SLICE_INSTANCES"].split()]
+        for index in range(len(boxes) - 1):
+            gap = boxes[index + 1][0] - boxes[index][2]
+            name = boxes[index + 1][4]
+            is_station = slices.index(boxes[index + 1]) == station_after + 1 if boxes[index + 1] in slices else False
+            if is_station and gap < STATION_CHANNEL_LEAST - 1e-6:
+                self.fault(f"station channel before {name} is {gap:.3f} um, under {STATION_CHANNEL_LEAST}")
+            if not is_station and gap > PLAIN_CHANNEL_MOST + 1e-6:
+                self.fault(f"channel before {name} is {gap:.3f} um, over {PLAIN_CHANNEL_MOST}")
+            if not is_station:
+                for x, y, length in self.design.rows:
+                    if x < boxes[index + 1][0] and x + length > boxes[index][2] and boxes[index][1] <= y < boxes[index][3]:
+                        self.fault(f"a row runs in the plain channel before {name} at y {y:.3f}")
+                        break
+
+    # Supply wires on allowed layers
+    def check_supplies(self):
+        supply = layer_number(self.target["supply_layer"])
+        high = [layer for layer in self.design.supply_layers if layer_number(layer) > supply]
+        if high:
+            self.fault("supply wires on " + " ".join(sorted(high)) + f", above {self.target['supply_layer']}")
+        if not self.design.supply_layers:
+            self.fault("no supply wires")
+
+    # Scan flops swapped; chains complete once stitched
+    def check_scan(self):
+        components = self.design.components
+        plain = [name for name, component in components.items() if UNSCANNED.match(component["master"])]
+        scan = {name for name, component in components.items() if SCAN_FLOP.match(component["master"])}
+        if plain:
+            self.fault(f"{len(plain)} flip-flops not swapped for scan, first {plain[0]} "
+                       f"({components[plain[0]]['master']})")
+        if not scan:
+            self.fault("no scan flip-flops")
+            return
+        pin_net = {}
+        for net, terminals in self.design.nets.items():
+            for instance, pin in terminals:
+                pin_net[(instance, pin)] = net
+        self.pin_net = pin_net
+        loops = sum(1 for name in scan if pin_net.get((name, "SI")) is not None
+                    and self.source(pin_net[(name, "SI")]) == pin_net.get((name, "QN")))
+        floating = [name for name in scan if (name, "SI") not in pin_net]
+        if floating:
+            self.fault(f"{len(floating)} scan inputs float, first {floating[0]}")
+        if loops == len(scan):
+            self.notes.append(f"{len(scan)} scan flip-flops, chains not stitched yet (each scan input on its own output)")
+            return
+        self.check_chains(scan, pin_net)
+
+    def source(self, net):
+        """The net ahead of the repair buffers and inverters that drive this one."""
+        for _ in range(64):
+            upstream = None
+            for instance, pin in self.design.nets.get(net, []):
+                master = self.design.components.get(instance, {}).get("master", "")
+                if pin == "Y" and BUFFER.match(master):
+                    upstream = self.pin_net.get((instance, "A"))
+            if upstream is None:
+                return net
+            net = upstream
+        return net
+
+    def check_chains(self, scan, pin_net):
+        by_net = {}
+        for (instance, pin), net in pin_net.items():
+            if pin == "SI" and instance in scan:
+                by_net.setdefault(self.source(net), []).append(instance)
+        inputs = sorted(name for name in self.design.pins if name.startswith("scan_in"))
+        reached = set()
+        for port in inputs:
+            net = pin_net.get(("PIN", port))
+            length = 0
+            while net is not None:
+                loads = by_net.get(net, [])
+                if len(loads) != 1:
+                    break
+                flop = loads[0]
+                if flop in reached:
+                    self.fault(f"chain from {port} loops at {flop}")
+                    break
+                reached.add(flop)
+                length += 1
+                net = pin_net.get((flop, "QN"))
+            output = port.replace("scan_in", "scan_out")
+            if net is None or self.source(pin_net.get(("PIN", output), "")) != net:
+                self.fault(f"chain from {port} does not end at {output}")
+            self.notes.append(f"chain {port}: {length} flip-flops")
+        missing = scan - reached
+        if missing:
+            self.fault(f"{len(missing)} scan flip-flops on no chain")
+
+    def run(self):
+        self.check_settings()
+        self.check_placement()
+        self.check_pins()
+        self.check_supplies()
+        self.check_scan()
+        if self.level == "pwe_slice":
+            self.check_utilization()
+            self.check_spine()
+            self.check_slice_macros()
+        elif self.level == "pwe_prefetch":
+            self.check_utilization()
+            self.check_prefetch_macros()
+        else:
+            self.check_utilization()
+            self.check_top_outline()
+
+
+def matches(name, patterns):
+    base = re.sub(r"\[\d+\]$", "", name)
+    return any(fnmatch.fnmatchcase(base, pattern) or fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def edge_of(x, y, die):
+    distance = {"WEST": x - die[0], "EAST": die[2] - x, "SOUTH": y - die[1], "NORTH": die[3] - y}
+    return min(distance, key=distance.get)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    arguments = parser.parse_args()
+
+    for path in [arguments.def_file, arguments.settings] + arguments.lef:
+        if not os.path.isfile(path):
+            raise SystemExit(f"check_floorplan: {path} is missing")
+    checker = Checker(arguments.level, Design(arguments.def_file), read_lef_sizes(arguments.lef),
+                      flow_settings.load(arguments.settings))
+    checker.run()
+    for note in checker.notes:
+        print(f"note: {note}")
+    for fault in checker.faults:
+        print(f"FAIL {fault}")
+    verdict = "FAIL" if checker.faults else "PASS"
+    print(f"floorplan check {arguments.level}: {verdict}, {len(checker.faults)} faults")
+    sys.exit(1 if checker.faults else 0)
+
+
+if __name__ == "__main__":
+    main()

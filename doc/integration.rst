@@ -137,17 +137,22 @@ Hand-off views
 ==============
 
 The views below are handed over for each hardened level (``pwe_top``,
-``pwe_prefetch`` and ``pwe_slice``). Timing views are given at the SS and FF
-corners. Figures that rest on the kit's typical-only SRAM models are
-estimates.
+``pwe_prefetch`` and ``pwe_slice``), built by make into ``build/LEVEL/``. Timing
+views are given at the SS and FF corners. Figures that rest on the kit's
+typical-only SRAM models are estimates.
 
-========  ====================================================
-View      Contents
-========  ====================================================
-GDS       Layout, the top assembled with both partitions
-LEF       Abstract for placement and routing
-Liberty   Timing model of the ports, per corner
-netlist   Routed Verilog netlist
-SPEF      Extracted parasitics, per corner
-SDC       Constraints, per mode
-========  ====================================================
+========  =============================  ==========================  =========================================
+View      Make target                    File                        Contents
+========  =============================  ==========================  =========================================
+netlist   ``synth-LEVEL``                ``synth.v``                 Synthesized Verilog netlist
+LEF       ``abstract-LEVEL``             ``LEVEL.lef``               Abstract for placement and routing
+Liberty   ``abstract-LEVEL``             ``LEVEL_ss.lib``,           Timing model of the ports, per corner
+                                         ``LEVEL_ff.lib``
+SDC       none, a source file            ``constraints/LEVEL.sdc``   Constraints of both modes, selected by
+                                                                     ``SIGNOFF_MODE``
+GDS       not yet a make target                                      Layout, the top with both partitions
+SPEF      not yet a make target                                      Extracted parasitics, per corner
+========  =============================  ==========================  =========================================
+
+The abstracts are written from the placed design until the routed views
+exist, and the routed netlist, GDS and SPEF are not yet built by make.

@@ -665,8 +665,10 @@ address or resource, or states that their order is free.
        ends the core's current half after the request on the port, and that
        request's beat is dropped too.
    * - OPEN while the previous OPEN's first beat is pending
-     - The OPEN waits until that beat has been written, so at most two
-       epochs of one core are in flight.
+     - The OPEN can be accepted, like any command, but it executes only at
+       an edge after that beat has been written into the window, so at most
+       two epochs of one core are in flight. Later commands of the core wait
+       behind it.
    * - Credit and OPEN of one core at the prefetcher in one cycle
      - The credit is applied first and the OPEN second, so the count takes
        the OPEN's value (2, or 1 when ``N <= 32``).

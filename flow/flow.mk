@@ -2,7 +2,9 @@
 # flow.mk: layout stages from netlist to placed design
 # ============================================================================
 
+ifndef pnr_run
 include tools/pnr.mk
+endif
 
 FLOW_DIR      := flow
 FLOW_BUILD    ?= build
@@ -144,7 +146,7 @@ $(FLOW_BUILD)/$(FLOW_CI_LEVEL)/place_check.txt: $(FLOW_BUILD)/$(FLOW_CI_LEVEL)/g
 	@$(call flow_run,$(FLOW_CI_LEVEL),place_check,$<,SS)
 
 .PHONY: place-ci
-place-ci: $(FLOW_BUILD)/$(FLOW_CI_LEVEL)/place_check.txt
+place-ci: $(FLOW_BUILD)/$(FLOW_CI_LEVEL)/place_check.txt place-ci-bad
 	@echo "placed DEF for the early sign-off run: $(FLOW_BUILD)/$(FLOW_CI_LEVEL)/global_place.def"
 
 # The same check on bad constraints must fail, for both of their faults
@@ -157,7 +159,7 @@ place-ci-bad: $(FLOW_BUILD)/$(FLOW_CI_LEVEL)/global_place.odb
 	@$(call flow_env,$(FLOW_CI_LEVEL),place_check,$<,SS) FLOW_SDC=$(FLOW_BAD_SDC) FLOW_LEVEL_DIR=$(FLOW_BAD_FOLDER) && \
 	  if timeout $(FLOW_TIMEOUT) $(call pnr_run,$(FLOW_DIR)/scripts/place_check.tcl,$(FLOW_BAD_FOLDER)/place_check.log); \
 	  then echo "place-ci-bad: the bad constraints passed"; exit 1; fi; \
-	  cat $(FLOW_BAD_FOLDER)/place_check.txt; \
+	  sed 's/^/expected: /' $(FLOW_BAD_FOLDER)/place_check.txt; \
 	  grep -q "^constraint matches nothing: get_ports fill_input_" $(FLOW_BAD_FOLDER)/place_check.txt && \
 	  grep -q "unconstrained endpoints" $(FLOW_BAD_FOLDER)/place_check.txt || \
 	    { echo "place-ci-bad: an expected fault is missing"; exit 1; }; \
@@ -178,7 +180,7 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_check_level,$(level))))
 
 .PHONY: check-floorplan
-check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
+check-floorplan: check-floorplan-bad $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
 
 # The bad case must fail, and for the faults that it was made with
 FLOW_BAD_CASE := tests/cases/floorplan_bad_slice.def
@@ -187,10 +189,38 @@ FLOW_BAD_CASE := tests/cases/floorplan_bad_slice.def
 check-floorplan-bad:
 	@mkdir -p $(FLOW_BUILD)
 	@$(call flow_check_floorplan,pwe_slice,$(FLOW_BAD_CASE)) > $(FLOW_BUILD)/floorplan_bad_case.txt; \
-	  status=$$?; cat $(FLOW_BUILD)/floorplan_bad_case.txt; \
+	  status=$$?; sed 's/^/expected: /' $(FLOW_BUILD)/floorplan_bad_case.txt; \
 	  test $$status -eq 1 || { echo "check-floorplan-bad: the bad case did not fail"; exit 1; }; \
 	  for fault in "orientation" "on the east side, planned west" "not level" "not swapped for scan" \
 	               "rows shorter than" "utilization"; do \
 	    grep -q "^FAIL .*$$fault" $(FLOW_BUILD)/floorplan_bad_case.txt || \
 	      { echo "check-floorplan-bad: no fault for '$$fault'"; exit 1; }; \
 	  done; echo "check-floorplan-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# The layout viewer draws the placed DEF; the committed pictures are made here.
+OPENROAD_VIEWER     ?= openroad
+PICTURE_DIR         := doc/images
+PICTURE_LAYERS_pwe_slice    := M5 M6
+PICTURE_LAYERS_pwe_prefetch := M5 M6
+PICTURE_LAYERS_pwe_top      := M6 M7 M9
+PICTURE_WIDTH_pwe_slice     := 800
+PICTURE_WIDTH_pwe_prefetch  := 320
+PICTURE_WIDTH_pwe_top       := 1200
+
+define flow_picture
+$(PICTURE_DIR)/$(1)_placed.png: $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_DIR)/scripts/picture.tcl
+	@mkdir -p $(PICTURE_DIR)
+	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(KIT_LEFS) $(call flow_macro_lefs,$(1))" \
+	  PICTURE_DEF=$(FLOW_BUILD)/$(1)/detail_place.def PICTURE_FILE=$$@ \
+	  PICTURE_LAYERS="$(PICTURE_LAYERS_$(1))" PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) \
+	  timeout 600 $(OPENROAD_VIEWER) -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl \
+	  > $(FLOW_BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/picture.log; exit 1; }
+	@echo "picture $$@"
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture,$(level))))
+
+.PHONY: layout-pictures
+layout-pictures: $(foreach level,$(FLOW_LEVELS),$(PICTURE_DIR)/$(level)_placed.png)

@@ -17,8 +17,10 @@ foreach lib $::env(FLOW_LIBS) {
 }
 
 proc flow_save {} {
+  set stage [file rootname $::env(FLOW_OUTPUT)]
   write_db $::env(FLOW_OUTPUT)
-  write_def [file rootname $::env(FLOW_OUTPUT)].def
+  write_def $stage.def
+  write_verilog $stage.v
 }
 
 proc flow_constraints {} {

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl: layout picture from a DEF
+# picture.tcl: layout picture of a placed DEF
 # ============================================================================
 
 foreach lef $::env(FLOW_LEFS) {
@@ -7,11 +7,9 @@ foreach lef $::env(FLOW_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
+set options [list -display_option {Layers/* false}]
 foreach layer $::env(PICTURE_LAYERS) {
-  gui::set_display_controls "Layers/$layer" visible true
+  lappend options -display_option [list Layers/$layer true]
 }
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+lappend options -display_option {Nets/Signal false}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_FILE)

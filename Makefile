@@ -40,8 +40,9 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/$(EQUIV_LEVEL)/synth.v
 equiv-synth: $(BUILD)/pwe_slice/synth.v
 	@$(call equiv_run,pwe_slice,$<,pwe_slice/equiv_synth)
 
-equiv-placed: $(BUILD)/pwe_slice/global_place.v $(BUILD)/pwe_slice/synth.v
-	@$(call equiv_run,pwe_slice,$<,pwe_slice/equiv_global_place)
+# The layout flow writes each stage's netlist beside its database.
+equiv-placed: $(BUILD)/pwe_slice/global_place.odb $(BUILD)/pwe_slice/synth.v
+	@$(call equiv_run,pwe_slice,$(BUILD)/pwe_slice/global_place.v,pwe_slice/equiv_global_place)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -92,8 +93,9 @@ signoff:
 # ----------------------------------------------------------------------------
 
 # The layout flow gives place-ci (the slice through global placement) and the
-# check of the placed slice against its floorplan and scan targets.
-LAYOUT_CHECK ?= check-floorplan
+# check of the placed slice against its floorplan and scan targets, with the
+# check's own bad case.
+LAYOUT_CHECK ?= check-floorplan-bad check-floorplan-pwe_slice
 TEST_STEPS   ?= signoff-fn synth place-ci early equiv-placed layout-check
 
 .PHONY: layout-check test

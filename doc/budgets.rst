@@ -13,7 +13,10 @@ Allanite-PWE Timing Budgets
 Basis
 =====
 
-Every budget holds at SS, 0.63 V, 100 C, with 5% on-chip variation on cell and
+The engine is timed in three levels. Each partition is closed alone against
+budgets at its ports, and the budgets of the partitions, the channels and the
+top's stations add up to every flat path within one core period. Every budget
+holds at SS, 0.63 V, 100 C, with 5% on-chip variation on cell and
 net delays, early and late. The window and staging SRAMs have a typical view
 only and are derated by 10% each way. The clocks are listed below. They are
 asynchronous to each other.

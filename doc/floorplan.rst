@@ -1,0 +1,368 @@
+..
+   ============================================================================
+   floorplan.rst: floorplan, power grid and clock plan of the engine
+   ============================================================================
+
+======================
+Allanite-PWE Floorplan
+======================
+
+.. sectnum::
+   :suffix: .
+
+Die
+===
+
+The engine is a row of hardened partitions under a thin top level. The
+prefetch partition stands at the west end over the hub, against the packet
+buffer, and the four window slices follow it to the east. The top's own cells
+sit in strips around the row, in the hub and in the station channel between
+slices 1 and 2. Every partition is placed in its own orientation (R0), so that
+the fill and return buses join neighbouring partitions with straight wires
+across the channels.
+
+.. image:: images/pwe_top_placed.png
+   :width: 100%
+
+The regions of the die are listed below, with their sizes as placed from the
+first synthesis. The origin is the southwest corner.
+
+=====================  ======================  =======================================================
+Region                 Size, um                Contents
+=====================  ======================  =======================================================
+Die                    838.404 x 176.310       The engine
+West strip             18.432 wide             Packet buffer and ring port buffers, clock and reset pins
+South and north strip  8.640 high              Handler and scan port buffers; the clock trunk runs south
+Hub                    62.100 x 25.920         Ring node, transfers, reset synchronizers, clock root
+Prefetcher             62.100 x 133.110        ``u_prefetch`` at (18.432, 34.560)
+Slices                 176.148 x 159.030       ``u_slice0`` to ``u_slice3`` at x = 90.432, 276.480, 471.168, 657.216
+Plain channels         9.900 wide              Between the prefetcher and slice 0 and between slices 0 and 1, 2 and 3
+Station channel        18.540 wide             ST2, between slices 1 and 2
+East channel           5.040 wide              Wires to slice 3's east pins
+=====================  ======================  =======================================================
+
+Partitions route on M1 to M6 and the top on M1 to M7, with M7 used only in
+the strips and channels, since it is the only layer above a partition and it
+runs north to south. M8 and M9 carry power only.
+
+Sizes
+=====
+
+Window slice
+------------
+
+The slice width follows from its SRAMs. A row holds two cores, each with its
+even SRAM, a 20 um aligner channel and its odd SRAM, so the width is four
+SRAM widths (33.25 um), two aligner channels, 1.5 um between the two pairs and
+0.8 um at each edge, 176.148 um on the site grid.
+
+The height follows from the utilization target of the specification, 52% of
+the core for cells, taps and macros. The synthesized slice has 2,887
+flip-flops, which grow by a quarter when they become scan flip-flops, and
+placement adds buffers and taps, counted as 6% of the scan netlist's area.
+The derivation is listed below.
+
+==============================================  ==============
+Quantity                                        Value
+==============================================  ==============
+Macro area, 8 x ``fakeram7_64x256``             12,448.8 um²
+Cell area, scan netlist and 6% for placement    2,115.1 um²
+Width                                           176.148 um
+Height for 52%                                  159.0 um
+Height on the row grid                          159.030 um
+Placed utilization                              52.28%
+==============================================  ==============
+
+Each SRAM row lies 8.0 um from its edge, which leaves the spine 49.43 um
+between the rows (45.43 um of rows inside the halos). The spine must also
+hold the 705 fill and return pins of one edge, which needs 40.3 um, so the
+pins do not bind at this size. The planned 60 um spine belonged to the
+planned 22,000 cells; the synthesized slice has 13,900 cells after
+placement, and its outline shrinks with them.
+
+Prefetch partition
+------------------
+
+The prefetcher stands in a column as high as a slice, on top of the hub, so
+its height is the slice height less the hub. Its width follows from the 54%
+target, but the two staging columns need three bands of tapped rows beside
+them, which sets a least width.
+
+==============================================  ==============
+Quantity                                        Value
+==============================================  ==============
+Macro area, 8 x ``fakeregfile_64x64``           1,872.6 um²
+Cell area, scan netlist and 6% for placement    2,590.8 um²
+Height, slice less hub                          159.030 - 25.920 = 133.110 um
+Width for 54%                                   62.1 um
+Least width, two columns and three row bands    61.77 um
+Width on the site grid                          62.100 um
+Placed utilization                              53.81%
+==============================================  ==============
+
+Top
+---
+
+The hub height is 25.92 um, 96 rows, chosen as a multiple of both the row
+height and the 0.192 um pitch common to the M4 and M6 tracks. The prefetcher's
+origin then lies on those tracks too, and its east pins meet the slice pins
+at the same height. Partition origins lie on a 0.576 um grid in x and a
+0.192 um grid in y, which keeps every track from M3 to M7 of a partition on
+the top's tracks. The channels are the plan's widths rounded to that grid,
+down for a plain channel and up for the station channel.
+
+Window slice
+============
+
+.. image:: images/pwe_slice_placed.png
+   :width: 60%
+
+Macros
+------
+
+Cores 0 and 1 sit in the north row and cores 2 and 3 in the south row, each
+beside its handler ports. A pair is the even SRAM mirrored with its pins east,
+the aligner channel, and the odd SRAM with its pins west. Both rows turn the
+end of the SRAM that holds the address, enable and clock pins towards the
+spine, where the command and fill logic drive them, and the end with the read
+data towards the handler port registers at the edge. The placements are
+listed below.
+
+======================  ==================  ===========  ============================
+SRAM                    Origin, um          Orientation  Pins
+======================  ==================  ===========  ============================
+Core 0 even             (0.810, 104.230)    R180         East, address south
+Core 0 odd              (54.054, 104.230)   MX           West, address south
+Core 1 even             (88.776, 104.230)   R180         East, address south
+Core 1 odd              (142.074, 104.230)  MX           West, address south
+Core 2 even             (0.810, 8.000)      MY           East, address north
+Core 2 odd              (54.054, 8.000)     R0           West, address north
+Core 3 even             (88.776, 8.000)     MY           East, address north
+Core 3 odd              (142.074, 8.000)    R0           West, address north
+======================  ==================  ===========  ============================
+
+The SRAMs are found by their instance names, which hold the core
+(``u_core0`` to ``u_core3``) and the bank (``u_sram_even``, ``u_sram_odd``),
+and their positions are computed from the sizes in their abstracts.
+
+Rows
+----
+
+Every SRAM has a 2 um halo. Rows remain in the spine, in the two 20 um
+aligner channels of each row (16 um of rows) and in the 8 um port bands
+between each SRAM row and its edge. A row piece that would be shorter than
+14 um inside its end caps is removed when the rows are cut, because it would
+get no tap, so no cell can be placed beside an SRAM in a narrow gap.
+
+Pins
+----
+
+The pins are placed by interface, as listed below. The west and east spine
+pins of a bus bit stand at exactly the same height and on the same layer, so
+abutting copies join with straight wires. Return lane 3 of ``ret_out_*`` has
+no east partner.
+
+===============================  ======  ==========  ==========================================
+Interface                        Edge    Layer       Place
+===============================  ======  ==========  ==========================================
+``fill_in_*``, ``ret_out_*``     West    M4, M6      Spine, 59.41 to 99.73 um, every other track
+``fill_out_*``, ``ret_in_*``     East    M4, M6      Level with their west partners
+``core0_*``, ``core1_*``         North   M5          Beside the core's pair, in port order
+``core2_*``, ``core3_*``         South   M5          Beside the core's pair, in port order
+``clk``                          South   M5          Middle, x = 88.092 um
+``rst_n``, ``sts_error``, scan   South   M5          Beside the clock pin, two tracks apart
+===============================  ======  ==========  ==========================================
+
+Pins keep 0.1 um clear of the power straps of their layer (M6 at the east and
+west edges, M5 at the north and south edges).
+
+Prefetch partition
+==================
+
+.. image:: images/pwe_prefetch_placed.png
+   :width: 25%
+
+The eight staging SRAMs stand in two columns of four, stacked without gaps
+and centred in the height. The west column (SRAMs 0 to 3) is mirrored with
+its pins east, and the east column (SRAMs 4 to 7) has its pins west, so both
+face the middle band, where the shared slot addresses and the write and read
+data meet. The west band holds the response input register and the ECC
+pipeline next to the packet buffer pins, and the east band holds the fill
+output register next to the fill pins. The staging SRAMs have a 0.5 um halo,
+and the bands are set so that every row piece keeps 14 um between its end
+caps, as listed below.
+
+==========================  =============  ====================================
+Part                        Width, um      Contents
+==========================  =============  ====================================
+West band                   15.012         Response register, ECC
+West column, SRAMs 0 to 3   8.360          Origin x = 15.012, MY
+Middle band                 15.400         Slot addresses, write and read data
+East column, SRAMs 4 to 7   8.360          Origin x = 38.772, R0
+East band                   14.968         Fill output register, return lanes
+==========================  =============  ====================================
+
+The pins are placed as listed below.
+
+=====================================  ======  ======  =====================================================
+Interface                              Edge    Layer   Place
+=====================================  ======  ======  =====================================================
+``pb_*``                               West    M4, M6  Over the whole edge, 2 um from the corners
+``fill_out_*``, ``ret_in_*``           East    M4, M6  Level with the slice's west pins, 25.92 um lower
+``clk``                                South   M5      Middle, x = 31.068 um, facing the hub
+``rst_n``, ``cfg_*``, ``sts_*``, scan  South   M5      Beside the clock pin
+=====================================  ======  ======  =====================================================
+
+Top
+===
+
+The partitions are placed from their abstracts, and every top port that
+feeds a single partition pin is placed on the die edge in line with it, on
+the same layer. The packet buffer ports thus stand at the prefetcher's pin
+heights on the west edge, and the handler and scan ports of each slice above
+and below its pins. The clocks, resets, ring ports, ``scan_en`` and
+``test_mode`` stand at the south end of the west edge, beside the hub, and the
+top's own scan chains 40 and 41 on the south edge under the hub.
+
+Port buffers are added at the top only. The nets that join two partition
+pins directly (the fill and return buses across the plain channels) are kept
+as plain wires, because a repair buffer on them could only be placed in a
+distant strip. The plain channels and the east channel have no rows, and the
+first channel's blockage starts above the hub, whose rows run on under it.
+
+Power grid
+==========
+
+The static IR drop limit of 3% per rail is shared as 0.8% inside a partition
+and 2.2% at the top, as the Allanite-PWE Specification gives in its section
+on power and IR drop. The grids are listed below. Each pair of straps is a
+VDD and a VSS strap, with the spacing between them.
+
+=========  =====  ============  ==========  ========  =========  ==================================
+Level      Layer  Direction     Width, um   Spacing   Pitch, um  Joins
+=========  =====  ============  ==========  ========  =========  ==================================
+Partition  M1     Rails         0.018       none      0.54       Cells, to M5
+Partition  M5     North-south   0.120       0.072     5.4        SRAM M4 pins, M1, M6
+Partition  M6     East-west     0.288       0.096     10.8       Supply pins of the partition
+Top        M1     Rails         0.018       none      0.54       Top cells, to M7
+Top        M7     North-south   0.288       0.096     10.8       Partition M6 pins, M1, M8
+Top        M8     East-west     0.960       0.960     21.6       M7, M9
+Top        M9     North-south   1.600       23.400    50.0       Bumps, supply pins of the top
+=========  =====  ============  ==========  ========  =========  ==================================
+
+The SRAM supply pins are M4 stripes across each macro, and the partition's M5
+straps cross them and join them with vias. The partition's M6 straps are its
+supply pins. The prefetcher's M6 straps start 7.38 um from its origin, so that
+across the 25.92 um hub they lie level with the slice straps, which start at
+0.9 um. The vias between the top's M7 straps and the partitions' M6 pins have
+a cut pitch of 0.34 by 0.08 um, because the default arrays stand closer than
+the cut spacing rule of V6 allows. At the top, the bumps on a 50 um pitch for
+each rail feed the M9 straps.
+
+Clock plan
+==========
+
+``clk`` enters at the south end of the west edge. A trunk of placed buffers in
+the south strip, on M6 with double width and spacing, feeds one tap for each
+partition's clock pin, one for the hub and one for ST2. The slice clock pins
+are at the middle of their south edges and the prefetcher's at the middle of
+its south edge, facing the hub, so every tap lies at the south strip. The
+targets of the tree are listed below.
+
+==================================  ==================
+Quantity                            Target
+==================================  ==================
+Trunk to every tap                  300 to 330 ps
+Tap to tap                          within 20 ps
+Tree below a tap                    170 to 220 ps
+Flat insertion, pin to every flop   470 to 550 ps
+and SRAM (limit 600 ps)
+Skew (limit 100 ps)                 80 ps at most
+==================================  ==================
+
+The top's own registers (hub and ST2) get trees of the same insertion as a
+partition's, so that they are clocked with the partition registers that they
+exchange data with. The clock tree is not built yet: the placed timing below
+uses ideal clocks.
+
+Scan
+====
+
+After the floorplan, every ``DFFHQNx1``, ``x2`` and ``x3`` is replaced in place
+by ``SDFHx1``, ``x2`` or ``x3`` of the same threshold voltage, with its scan
+enable on ``scan_en``. Until the chains are stitched by location after a first
+global placement, each scan input is held on the flip-flop's own output, so
+that no input floats. A flip-flop without a scan twin stops the flow. Each
+partition has 8 chains and the top 2, numbered as the Allanite-PWE
+Integration Notes give them.
+
+Flow
+====
+
+The layout flow runs the stages below for each level, each in a session of
+its own, with four threads. A stage saves its database, a DEF and a netlist,
+and reruns only when the content of one of its inputs changes: its input
+database, its script, the netlist or constraints that it reads, or the
+settings of its stage. The settings of each level are grouped by stage (``FP``
+and ``PIN`` for the floorplan, ``SCAN``, ``TAP``, ``PDN``, ``PLACE`` and
+``REPAIR``, ``REPORT``).
+
+============  ==================================================================
+Stage         Work
+============  ==================================================================
+floorplan     Outline, macro and pin plan computed from the netlist, tracks
+scan_swap     Scan flip-flops in place of plain ones
+tapcells      Rows cut around macros, end caps and taps every 25 um
+pdn           Power grid and supply pins
+global_place  Port buffers (top), timing-driven global placement, repair of
+              slew, load and setup
+detail_place  Legal placement, improvement and mirroring
+report        Placed timing at SS with 5% OCV and 10% on typical-only SRAMs,
+              worst paths, utilization
+abstract      Abstract LEF, and timing views at SS and FF, each in a session
+              of its own and from constraints without driving cells
+============  ==================================================================
+
+The top is placed with both partitions as placed blocks, from their
+abstracts and timing views. ``make place-ci`` runs the slice through global
+placement and fails on a constraint that matches nothing, an unconstrained
+endpoint, a macro that is not fixed, outside the core, off the grid or
+overlapping another, and a supply pin or grid that is not connected. Its DEF
+is the input of the early sign-off run.
+
+``make check-floorplan`` holds each placed level and its settings to the
+targets listed below, after showing that a bad slice floorplan fails.
+
+================================  ==========================================================
+Target                            Rule
+================================  ==========================================================
+Utilization                       52% in the slice, 54% in the prefetcher, within 1.5 points
+Rows                              None shorter than 14 um
+Halos                             No cell inside a macro halo
+Pins                              Each on the edge of its interface; spine pins level
+Macro orientation                 As in the tables above
+Top outline                       West strip and station channel 18 um at least, plain
+                                  channels 10 um at most and without rows, strips 8 um
+Layers                            Signals and pins to M6 in partitions and M7 at the top,
+                                  supply wires to M6 and M9
+Scan                              No plain flip-flop left; chains complete once stitched
+================================  ==========================================================
+
+Placed results
+==============
+
+The results below were placed from the first synthesis and read at SS with
+ideal clocks. They rest on typical-only SRAM views and on estimated wires,
+so they are estimates. The top is timed with the partitions' placed views,
+so its figures leave out paths inside the partitions.
+
+=============  ====================  ======  ===========  ============  ============
+Level          Size, um              Cells   Utilization  Setup WNS     Setup TNS
+=============  ====================  ======  ===========  ============  ============
+Slice          176.148 x 159.030     13,912  52.28%       +12.3 ps      0 ps
+Prefetcher     62.100 x 133.110      14,875  53.81%       +7.0 ps       0 ps
+Top            838.404 x 176.310     7,011   outline      +85.8 ps      0 ps
+=============  ====================  ======  ===========  ============  ============
+
+The clock tree, routing, scan stitching and IR drop analysis have not been
+run on these placements.

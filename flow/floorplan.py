@@ -8,10 +8,6 @@ import json
 import math
 import os
 import re
-import sys
-
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import settings as flow_settings
 
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
@@ -440,8 +436,6 @@ def plan_prefetch(query, config, tracks, slice_plan):
     plan.lines += ["", "# Fill and return pins, level with the slice spine"]
     for west_name, (layer, y) in slice_plan["spine_pins"].items():
         name = partner_of(west_name)
-        if west_name.startswith("ret_out_"):
-            name = west_name.replace("ret_out_", "ret_in_", 1)
         if name in ports:
             plan.pin(name, layer, width, round(y - hub, 4), "EAST")
     bands = {layer: strap_bands(config, layer, height) for layer in config["PIN_SPINE_LAYERS"].split()

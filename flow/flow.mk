@@ -55,6 +55,8 @@ flow_stamp = mkdir -p $(@D) && { md5sum $(filter-out flow-force,$^); \
   grep -E '^($(2))_' $(FLOW_DIR)/$(1).cfg; } > $@.new && \
   if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
+flow_lower = $(subst SS,ss,$(subst FF,ff,$(subst TT,tt,$(1))))
+
 # $(1) level, $(2) stage, $(3) input database, $(4) corner
 flow_env = eval "$$($(PYTHON) $(FLOW_DIR)/settings.py $(FLOW_DIR)/$(1).cfg)" && \
   export FLOW_DESIGN=$(1) FLOW_STAGE=$(2) FLOW_DIR=$(FLOW_DIR) FLOW_SCRIPTS=$(FLOW_DIR)/scripts \
@@ -62,7 +64,7 @@ flow_env = eval "$$($(PYTHON) $(FLOW_DIR)/settings.py $(FLOW_DIR)/$(1).cfg)" && 
     FLOW_PLAN_LEVEL=$(FLOW_PLAN_$(1)) FLOW_NETLIST=$(call flow_netlist,$(1)) \
     FLOW_SDC=$(call flow_sdc,$(1)) SIGNOFF_MODE=$(FLOW_MODE) FLOW_CORNER=$(4) \
     FLOW_LEFS="$(KIT_LEFS) $(call flow_macro_lefs,$(1))" \
-    FLOW_LIBS="$(call kit_libs,$(4)) $(call flow_macro_libs,$(1),$(if $(filter SS,$(4)),ss,ff))" \
+    FLOW_LIBS="$(call kit_libs,$(4)) $(call flow_macro_libs,$(1),$(call flow_lower,$(4)))" \
     PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) $(if $(3),FLOW_INPUT=$(3)) \
     $(if $(filter pwe_prefetch,$(1)),FLOW_SLICE_PLAN=$(FLOW_BUILD)/pwe_slice/floorplan.json)
 
@@ -86,6 +88,8 @@ $(FLOW_BUILD)/$(1)/$(2).stamp: $(3) $(FLOW_DIR)/scripts/$(2).tcl $(FLOW_DIR)/scr
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp
 	@echo "layout $(1) $(2)"
 	@$$(call flow_run,$(1),$(2),$(3),SS)
+
+$(FLOW_BUILD)/$(1)/$(2).def $(FLOW_BUILD)/$(1)/$(2).v: $(FLOW_BUILD)/$(1)/$(2).odb ;
 endef
 
 flow_level_inputs_pwe_prefetch = $(FLOW_BUILD)/pwe_slice/floorplan.json
@@ -112,20 +116,23 @@ $(FLOW_BUILD)/$(1)/report.txt: $(FLOW_BUILD)/$(1)/report.stamp
 	@echo "layout $(1) report"
 	@$$(call flow_run,$(1),report,$(FLOW_BUILD)/$(1)/detail_place.odb,SS)
 
-# Abstract and timing views, one session a corner
+# Abstract and timing views, one session a corner; the typical view serves
+# the sign-off checks that read one
 $(FLOW_BUILD)/$(1)/abstract.stamp: $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_DIR)/scripts/abstract.tcl \
     $(FLOW_DIR)/scripts/load.tcl $(call flow_sdc,$(1)) flow-force
 	@$$(call flow_stamp,$(1),FLOW|ABSTRACT|ROUTE)
-$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(1)_ff.lib &: \
-    $(FLOW_BUILD)/$(1)/abstract.stamp
+$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(1)_ff.lib \
+    $(FLOW_BUILD)/$(1)/$(1)_tt.lib &: $(FLOW_BUILD)/$(1)/abstract.stamp
 	@echo "layout $(1) abstract"
 	@$$(call flow_run,$(1),abstract,$(FLOW_BUILD)/$(1)/detail_place.odb,SS,abstract_ss)
 	@$$(call flow_run,$(1),abstract,$(FLOW_BUILD)/$(1)/detail_place.odb,FF,abstract_ff)
+	@$$(call flow_run,$(1),abstract,$(FLOW_BUILD)/$(1)/detail_place.odb,TT,abstract_tt)
 
 .PHONY: floorplan-$(1) place-$(1) abstract-$(1)
 floorplan-$(1): $(FLOW_BUILD)/$(1)/pdn.odb
 place-$(1): $(FLOW_BUILD)/$(1)/report.txt
-abstract-$(1): $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(1)_ff.lib
+abstract-$(1): $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(1)_ff.lib \
+  $(FLOW_BUILD)/$(1)/$(1)_tt.lib
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))

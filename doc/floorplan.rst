@@ -319,8 +319,8 @@ global_place  Port buffers (top), timing-driven global placement, repair of
 detail_place  Legal placement, improvement and mirroring
 report        Placed timing at SS with 5% OCV and 10% on typical-only SRAMs,
               worst paths, utilization
-abstract      Abstract LEF, and timing views at SS and FF, each in a session
-              of its own and from constraints without driving cells
+abstract      Abstract LEF, and timing views at SS, FF and TT, each in a
+              session of its own and from constraints without driving cells
 ============  ==================================================================
 
 The top is placed with both partitions as placed blocks, from their
@@ -363,6 +363,15 @@ Slice          176.148 x 159.030     13,912  52.28%       +12.3 ps      0 ps
 Prefetcher     62.100 x 133.110      14,875  53.81%       +7.0 ps       0 ps
 Top            838.404 x 176.310     7,011   outline      +85.8 ps      0 ps
 =============  ====================  ======  ===========  ============  ============
+
+The worst setup paths are port paths that end within their budgets. In the
+slice, the own lane register drives ``ret_out_*`` within the 100 ps that the
+lane keeps for register and wire (12.3 ps left). In the prefetcher, the fill
+output register drives ``fill_out_data`` within its 100 ps (7.0 ps left). At
+the top, ``pb_req_ready`` reaches the prefetcher through its port buffer with
+85.8 ps left. With ideal clocks, the prefetcher's response input register
+misses hold from ``pb_rsp_*`` by 8.9 ps, which the hold repair after the
+clock tree covers.
 
 The clock tree, routing, scan stitching and IR drop analysis have not been
 run on these placements.

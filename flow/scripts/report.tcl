@@ -37,10 +37,10 @@ puts $handle [format "setup WNS %.1f ps, TNS %.1f ps, %d of %d endpoints failing
 puts $handle [format "hold WNS %.1f ps (ideal clocks)" $whs]
 close $handle
 
-report_checks -path_delay max -format end -group_path_count [expr {$paths * 5}] >> $report
-report_checks -path_delay max -group_path_count $paths -endpoint_path_count 1 \
+report_checks -path_delay max -format end -group_path_count [expr {$paths * 5}] -sort_by_slack >> $report
+report_checks -path_delay max -group_path_count $paths -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout input_pins} -digits 1 >> $report
-report_checks -path_delay min -format end -group_path_count $paths >> $report
+report_checks -path_delay min -format end -group_path_count $paths -sort_by_slack >> $report
 check_setup -verbose -unconstrained_endpoints >> $report
 
 # ----------------------------------------------------------------------------

@@ -224,6 +224,12 @@ and below its pins. The clocks, resets, ring ports, ``scan_en`` and
 ``test_mode`` stand at the south end of the west edge, beside the hub, and the
 top's own scan chains 40 and 41 on the south edge under the hub.
 
+The hub's logic is placed in the hub box and the station's in the station
+channel. Each box takes the instances under its hierarchy name (``u_hub``,
+``u_st2``) and the unnamed logic between them, which synthesis leaves without
+a hierarchy name: a cell joins when most of the cells on its nets of 16 pins
+or fewer are members already, in four passes.
+
 Port buffers are added at the top only. The nets that join two partition
 pins directly (the fill and return buses across the plain channels) are kept
 as plain wires, because a repair buffer on them could only be placed in a
@@ -361,7 +367,7 @@ Level          Size, um              Cells   Utilization  Setup WNS     Setup TN
 =============  ====================  ======  ===========  ============  ============
 Slice          176.148 x 159.030     13,912  52.28%       +12.3 ps      0 ps
 Prefetcher     62.100 x 133.110      14,875  53.81%       +7.0 ps       0 ps
-Top            838.404 x 176.310     7,011   outline      +85.8 ps      0 ps
+Top            838.404 x 176.310     7,103   outline      +50.1 ps      0 ps
 =============  ====================  ======  ===========  ============  ============
 
 The worst setup paths are port paths that end within their budgets. In the
@@ -369,7 +375,8 @@ slice, the own lane register drives ``ret_out_*`` within the 100 ps that the
 lane keeps for register and wire (12.3 ps left). In the prefetcher, the fill
 output register drives ``fill_out_data`` within its 100 ps (7.0 ps left). At
 the top, ``pb_req_ready`` reaches the prefetcher through its port buffer with
-85.8 ps left. With ideal clocks, the prefetcher's response input register
+50.1 ps left, and the hub's reset register for slice 3 reaches its pin across
+the die with 58.1 ps left. With ideal clocks, the prefetcher's response input register
 misses hold from ``pb_rsp_*`` by 8.9 ps, which the hold repair after the
 clock tree covers.
 

@@ -153,6 +153,12 @@ class Plan:
         self.lines.append("odb::dbBlockage_create [ord::get_db_block] " + " ".join(
             str(int(round(v * 1000))) for v in box))
 
+    def region(self, name, box, prefix):
+        self.summary.setdefault("regions", []).append({"name": name, "box": [round(v, 4) for v in box],
+                                                       "instances": prefix})
+        self.lines.append(f"flow_region {name} {{{prefix}}} " + " ".join(
+            str(int(round(v * 1000))) for v in box))
+
     def write(self, tcl_path, json_path):
         with open(tcl_path, "w") as handle:
             handle.write("# floorplan plan of " + self.design + ", written by flow/floorplan.py\n")
@@ -536,6 +542,11 @@ def plan_top(query, config, tracks):
         bottom = y_prefetch if index == 0 else y_slices
         plan.blockage((low, bottom, high, y_slices + slice_height), "channel")
 
+
+    # The hub's logic in its box, the station's in its channel
+    plan.lines += ["", "# Hub and station"]
+    plan.region("hub", hub_box, config["FP_HUB_INSTANCES"])
+    plan.region("station", station_box, config["FP_STATION_INSTANCES"])
 
     # Ports level with the partition pins that they feed
     masters = query["masters"]

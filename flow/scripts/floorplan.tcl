@@ -90,6 +90,57 @@ close $handle
 # ----------------------------------------------------------------------------
 # Plan
 # ----------------------------------------------------------------------------
+# A region takes the instances under its hierarchy name, then the unnamed
+# logic between them: a cell joins when most of the cells on its nets of low
+# fanout are members already. Non-members cannot enter a region's box.
+proc flow_region {name prefix xl yl xh yh} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $xl $yl $xh $yh
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match "$prefix.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      dict set members [$inst getName] 1
+    }
+  }
+  set named [dict size $members]
+  for {set pass 0} {$pass < $::env(FP_REGION_PASSES)} {incr pass} {
+    foreach inst [$block getInsts] {
+      if {[dict exists $members [$inst getName]] || [[$inst getMaster] isBlock] ||
+          [$inst getRegion] ne "NULL"} {
+        continue
+      }
+      set inside 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+            [llength [$net getITerms]] > $::env(FP_REGION_FANOUT)} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          if {[dict exists $members [$neighbour getName]]} {
+            incr inside
+          } else {
+            incr outside
+          }
+        }
+      }
+      if {$inside > 0 && $inside >= $outside} {
+        dict set members [$inst getName] 1
+      }
+    }
+  }
+  dict for {member value} $members {
+    $region addInst [$block findInst $member]
+  }
+  puts "region $name: $named named and [expr {[dict size $members] - $named}] joined instances"
+}
+
 set plan_tcl $::env(FLOW_LEVEL_DIR)/floorplan_plan.tcl
 set plan_json $::env(FLOW_LEVEL_DIR)/floorplan.json
 set planner [list $::env(PYTHON) $::env(FLOW_DIR)/floorplan.py --level $::env(FLOW_PLAN_LEVEL) \

@@ -348,7 +348,8 @@ Halos                             No cell inside a macro halo
 Pins                              Each on the edge of its interface; spine pins level
 Macro orientation                 As in the tables above
 Top outline                       West strip and station channel 18 um at least, plain
-                                  channels 10 um at most and without rows, strips 8 um
+                                  channels 10 um at most and without rows, strips 8 um,
+                                  hub and ST2 logic inside their boxes
 Layers                            Signals and pins to M6 in partitions and M7 at the top,
                                   supply wires to M6 and M9
 Scan                              No plain flip-flop left; chains complete once stitched

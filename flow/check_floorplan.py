@@ -345,11 +345,34 @@ class Checker:
                 self.fault(f"station channel before {name} is {gap:.3f} um, under {STATION_CHANNEL_LEAST}")
             if not is_station and gap > PLAIN_CHANNEL_MOST + 1e-6:
                 self.fault(f"channel before {name} is {gap:.3f} um, over {PLAIN_CHANNEL_MOST}")
+            if is_station:
+                self.check_inside(self.config["FP_STATION_INSTANCES"], "station channel",
+                                  (boxes[index][2], die[1] + south, boxes[index + 1][0], die[3] - north))
             if not is_station:
                 for x, y, length in self.design.rows:
                     if x < boxes[index + 1][0] and x + length > boxes[index][2] and boxes[index][1] <= y < boxes[index][3]:
                         self.fault(f"a row runs in the plain channel before {name} at y {y:.3f}")
                         break
+
+        prefetch = self.box(self.config["FP_PREFETCH_INSTANCE"])
+        self.check_inside(self.config["FP_HUB_INSTANCES"], "hub",
+                          (prefetch[0], die[1] + south, prefetch[2], prefetch[1]))
+
+    def check_inside(self, prefix, region, box):
+        outside = 0
+        count = 0
+        for name, component in self.design.components.items():
+            if not name.startswith(prefix + "."):
+                continue
+            count += 1
+            if not (box[0] - 1e-6 <= component["x"] < box[2] and box[1] - 1e-6 <= component["y"] < box[3]):
+                outside += 1
+        if count == 0:
+            self.fault(f"no {prefix} instances for the {region}")
+        elif outside:
+            self.fault(f"{outside} of {count} {prefix} instances lie outside the {region}")
+        else:
+            self.notes.append(f"{count} {prefix} instances in the {region}")
 
     # Supply wires on allowed layers
     def check_supplies(self):

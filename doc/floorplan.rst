@@ -345,7 +345,8 @@ Target                            Rule
 Utilization                       52% in the slice, 54% in the prefetcher, within 1.5 points
 Rows                              None shorter than 14 um
 Halos                             No cell inside a macro halo
-Pins                              Each on the edge of its interface; spine pins level
+Pins                              Each on the edge of its interface; spine pins level,
+                                  and every net between two partitions joins level pins
 Macro orientation                 As in the tables above
 Top outline                       West strip and station channel 18 um at least, plain
                                   channels 10 um at most and without rows, strips 8 um,

@@ -57,6 +57,23 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_pins(paths, masters):
+    """Pin centres of the named masters, from the first rectangle of each pin."""
+    pins = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for macro, body in re.findall(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            if macro not in masters:
+                continue
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+                shape = re.search(r"LAYER\s+(\S+)\s*;\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", pin_body)
+                if shape:
+                    x0, y0, x1, y1 = (float(value) for value in shape.groups()[1:])
+                    pins[(macro, pin)] = (shape.group(1), (x0 + x1) / 2, (y0 + y1) / 2)
+    return pins
+
+
 def layer_number(layer):
     match = re.match(r"^M(\d+)$", layer)
     return int(match.group(1)) if match else 0
@@ -145,8 +162,9 @@ class Design:
 # Checks
 # ----------------------------------------------------------------------------
 class Checker:
-    def __init__(self, level, design, sizes, config):
+    def __init__(self, level, design, sizes, config, lef_paths):
         self.level = level
+        self.lef_paths = lef_paths
         self.design = design
         self.sizes = sizes
         self.config = config
@@ -354,9 +372,37 @@ class Checker:
                         self.fault(f"a row runs in the plain channel before {name} at y {y:.3f}")
                         break
 
+        self.check_joins(macros)
+
         prefetch = self.box(self.config["FP_PREFETCH_INSTANCE"])
         self.check_inside(self.config["FP_HUB_INSTANCES"], "hub",
                           (prefetch[0], die[1] + south, prefetch[2], prefetch[1]))
+
+    # Nets from partition to partition join pins at one height and layer
+    def check_joins(self, macros):
+        masters = {component["master"] for component in macros.values()}
+        pins = read_lef_pins(self.lef_paths, masters)
+        joins = 0
+        for net, terminals in self.design.nets.items():
+            ends = [(instance, pin) for instance, pin in terminals if instance in macros]
+            if len(ends) != 2 or len(ends) != len(terminals):
+                continue
+            places = []
+            for instance, pin in ends:
+                key = (macros[instance]["master"], pin)
+                if key not in pins:
+                    self.fault(f"no abstract pin {pin} of {key[0]}")
+                    break
+                layer, x, y = pins[key]
+                places.append((layer, round(macros[instance]["y"] + y, 4)))
+            else:
+                joins += 1
+                if places[0] != places[1]:
+                    self.fault(f"net {net} joins {ends[0][0]}/{ends[0][1]} and {ends[1][0]}/{ends[1][1]} "
+                               f"at {places[0]} and {places[1]}")
+        self.notes.append(f"{joins} partition joins level")
+        if joins == 0:
+            self.fault("no nets join two partitions")
 
     def check_inside(self, prefix, region, box):
         outside = 0
@@ -491,7 +537,7 @@ def main():
         if not os.path.isfile(path):
             raise SystemExit(f"check_floorplan: {path} is missing")
     checker = Checker(arguments.level, Design(arguments.def_file), read_lef_sizes(arguments.lef),
-                      flow_settings.load(arguments.settings))
+                      flow_settings.load(arguments.settings), arguments.lef)
     checker.run()
     for note in checker.notes:
         print(f"note: {note}")

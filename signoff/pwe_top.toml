@@ -26,13 +26,13 @@ model = ["macros/fakeregfile_64x64.v"]
 name = "pwe_slice"
 lef  = "build/pwe_slice/pwe_slice.lef"
 gds  = "build/pwe_slice/final.gds"
-lib  = { slow = "build/pwe_slice/pwe_slice_ss.lib", fast = "build/pwe_slice/pwe_slice_ff.lib" }
+lib  = { slow = "build/pwe_slice/pwe_slice_ss.lib", typical = "build/pwe_slice/pwe_slice_tt.lib", fast = "build/pwe_slice/pwe_slice_ff.lib" }
 
 [[macro]]
 name = "pwe_prefetch"
 lef  = "build/pwe_prefetch/pwe_prefetch.lef"
 gds  = "build/pwe_prefetch/final.gds"
-lib  = { slow = "build/pwe_prefetch/pwe_prefetch_ss.lib", fast = "build/pwe_prefetch/pwe_prefetch_ff.lib" }
+lib  = { slow = "build/pwe_prefetch/pwe_prefetch_ss.lib", typical = "build/pwe_prefetch/pwe_prefetch_tt.lib", fast = "build/pwe_prefetch/pwe_prefetch_ff.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0 }

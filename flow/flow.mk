@@ -13,7 +13,6 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 FLOW_TIMEOUT  ?= 5400
 FLOW_MODE     ?= func
 FLOW_LEVELS   := pwe_slice pwe_prefetch pwe_top
-FLOW_STAGES   := floorplan scan_swap tapcells pdn global_place detail_place
 
 # ----------------------------------------------------------------------------
 # Kit views
@@ -22,7 +21,7 @@ KIT_LEF_DIR   := $(PLATFORM_DIR)/lef
 KIT_LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEFS      := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-# $(1) corner, SS or FF
+# $(1) corner, SS, FF or TT
 kit_libs       = $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_, \
                    AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
                    OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -52,7 +51,7 @@ flow_sdc         = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
 # A stage reruns when the content of an input or of its own settings changes,
 # never for a date alone. $(1) level, $(2) setting prefixes of the stage
 flow_stamp = mkdir -p $(@D) && { md5sum $(filter-out flow-force,$^); \
-  grep -E '^($(2))_' $(FLOW_DIR)/$(1).cfg; } > $@.new && \
+  grep -E '^($(2))_' $(FLOW_DIR)/$(1).cfg || test $$? -eq 1; } > $@.new && \
   if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 flow_lower = $(subst SS,ss,$(subst FF,ff,$(subst TT,tt,$(1))))

@@ -241,6 +241,11 @@ prefetch    20,000           40,000    8 x ``fakeregfile_64x64``, 1,873 um²  9,
 top         12,000           24,000    5 partitions                          outline          outline
 ==========  ===============  ========  ====================================  ===============  ===========  ================
 
+The layout flow set the outlines again from the first synthesis, as the
+Allanite-PWE Floorplan derives: slices of 176.148 x 159.030 um, a prefetcher
+of 62.100 x 133.110 um and a die of 838.404 x 176.310 um. The strip wire to
+slice 3 stays near 700 um in that outline.
+
 The first synthesis at SS (``make synth-LEVEL``) gave the figures below, with
 ``ALIGN_LANES`` = 4. Cell area leaves out the macros. The top is counted with
 the partitions as black boxes, so its figure holds the hub and ST2 alone.

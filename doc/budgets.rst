@@ -247,13 +247,14 @@ of 62.100 x 133.110 um and a die of 838.404 x 176.310 um. The strip wire to
 slice 3 stays near 700 um in that outline.
 
 The first synthesis at SS (``make synth-LEVEL``) gave the figures below, with
-``ALIGN_LANES`` = 4. Cell area leaves out the macros. The top is counted with
+``ALIGN_LANES`` = 4. Cell area leaves out the macros, and the slack is the
+synthesis estimate of the layout at 1000 ps. The top is counted with
 the partitions as black boxes, so its figure holds the hub and ST2 alone.
 
 ==========  ======  ==========  ===============  ==============  ====================
 Level       Cells   Registers   Cell area, um²   Of estimate     Slack, estimate
 ==========  ======  ==========  ===============  ==============  ====================
-slice       11,995  2,887       1,784            55%             met, 7 ps
-prefetch    13,807  4,285       2,134            69%             4 ps short
+slice       11,998  2,887       1,785            55%             met, 5 ps
+prefetch    13,800  4,285       2,132            69%             met, 1 ps
 top         2,281   917         359              19%             met, 45 ps
 ==========  ======  ==========  ===============  ==============  ====================

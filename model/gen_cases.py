@@ -82,22 +82,22 @@ class Run:
         self.open(core, addr, junk=junk)
         return addr, beats
 
-    def random_loads(self, core, count, next_half_share=0.2):
+    def random_loads(self, core, count, next_half_share=0.2, highest=4095):
         for _ in range(count):
             if self.rng.random() < next_half_share:
-                offset = self.rng.randrange(2048, 4096)
+                offset = self.rng.randrange(2048, highest + 1)
             else:
                 offset = self.rng.randrange(0, 2048)
             self.load(core, offset)
 
     def walk(self, core, loads_per_half=3, extra_advance=False, next_half_share=0.2,
-             fixed_offsets=()):
+             fixed_offsets=(), highest=4095):
         """Loads in every half of the open packet, advancing to its end."""
         win = self.window(core)
         while True:
             for offset in fixed_offsets:
                 self.load(core, offset)
-            self.random_loads(core, loads_per_half, next_half_share)
+            self.random_loads(core, loads_per_half, next_half_share, highest)
             if m.HALF_BEATS * (win.half + 1) >= win.beats:
                 break
             self.advance(core)
@@ -242,10 +242,19 @@ def core_reset(run):
 
 
 def ring_reset(run):
+    # error bits and ECC counts set before the ring reset must survive it
+    for core in range(1, CORES, 4):
+        run.load(core, run.rng.randrange(0, 4096))
+    run.next_phase()
     for core in range(CORES):
-        for _ in range(2):
-            run.new_packet(core, run.rng.randrange(3000, 7000))
-            run.walk(core, loads_per_half=3)
+        addr, beats = run.new_packet(core, run.rng.randrange(3000, 7000))
+        run.packets.add_flip(addr + 1, core % 8, flip_mask(run.rng, "data"))
+        run.packets.add_flip(addr + 2, 7 - core % 8, flip_mask(run.rng, "datacheck"))
+        run.load(core, 64 + 8)
+        run.load(core, 128 + 8)
+        run.walk(core, loads_per_half=3, highest=4080)
+        run.new_packet(core, run.rng.randrange(3000, 7000))
+        run.walk(core, loads_per_half=3, highest=4080)
 
 
 FLIP_KINDS = [

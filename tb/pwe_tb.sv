@@ -197,13 +197,14 @@ module pwe_tb;
 
     string test = "";
     int    errors = 0;
+    int    errors_shown = 40;
     string first_error = "";
 
     task automatic fail(input string message);
         errors++;
         if (errors == 1)
             first_error = message;
-        if (errors <= 40)
+        if (errors <= errors_shown)
             $display("[%0.1f ns] ERROR %s", $realtime, message);
     endtask
 
@@ -1175,6 +1176,7 @@ module pwe_tb;
             fail($sformatf("%0d requests for %0d packet beats", req_total, expected_requests));
         $display("short: %0d packets, %0d requests", packet_n, req_total);
         check_core_error(errors_through(0), "short error bits");
+        check_ecc_counters("short ECC counters");
     endtask
 
     task automatic run_long();
@@ -1182,6 +1184,7 @@ module pwe_tb;
         run_phase(0, 60000);
         drain(64);
         check_core_error(errors_through(0), "long error bits");
+        check_ecc_counters("long ECC counters");
     endtask
 
     task automatic check_burst(input int round);
@@ -1237,6 +1240,7 @@ module pwe_tb;
             check_burst(round);
         end
         check_core_error(errors_through(4), "credit_burst error bits");
+        check_ecc_counters("credit_burst ECC counters");
     endtask
 
     task automatic run_core_reset();
@@ -1288,7 +1292,8 @@ module pwe_tb;
         setting(REG_LIMIT, 2);
         limit_expect = 2;
         ring_write(REG_SCRATCH, 32'hC0FF_EE11);
-        phase_now = 0;
+        run_phase(0, 1000);
+        phase_now = 1;
         cycles(1500);
         if (max_out != 2)
             fail($sformatf("ring_reset: %0d reads outstanding at most, limit 2", max_out));
@@ -1298,8 +1303,10 @@ module pwe_tb;
         cycles(1000);
         if (req_total != requests_before)
             fail($sformatf("ring_reset: %0d requests with ENABLE off", req_total - requests_before));
-        if (phase_done(0))
+        if (phase_done(1))
             fail("ring_reset: no demand left while ENABLE was off");
+        check_core_error(errors_through(0), "ring_reset error bits before the ring reset");
+        check_ecc_counters("ring_reset ECC counters before the ring reset");
 
         // ring reset alone, with frames on the ring
         fork
@@ -1326,11 +1333,11 @@ module pwe_tb;
         expect_register(REG_ID, ID_VALUE, "ring_reset ID after reset");
         if (req_total == requests_before)
             fail("ring_reset: no request within 8 ring cycles of settings after the ring reset");
-        run_phase(0, 60000);
+        run_phase(1, 60000);
         drain(64);
         if (max_out <= 2)
             fail($sformatf("ring_reset: limit of 64 not restored, %0d reads outstanding at most", max_out));
-        check_core_error(errors_through(0), "ring_reset error bits");
+        check_core_error(errors_through(1), "ring_reset error bits");
         check_ecc_counters("ring_reset ECC counters");
     endtask
 
@@ -1356,6 +1363,7 @@ module pwe_tb;
         run_phase(0, 40000);
         drain(64);
         check_core_error(errors_through(0), "reopen error bits");
+        check_ecc_counters("reopen ECC counters");
     endtask
 
     task automatic run_offsets();
@@ -1363,6 +1371,7 @@ module pwe_tb;
         run_phase(0, 40000);
         drain(64);
         check_core_error(errors_through(0), "offsets error bits");
+        check_ecc_counters("offsets ECC counters");
     endtask
 
     task automatic run_ring_regs();
@@ -1401,6 +1410,7 @@ module pwe_tb;
         run_phase(1, 40000);
         drain(64);
         check_core_error(err_mem[1], "advance_end error bits of the second phase");
+        check_ecc_counters("advance_end ECC counters");
     endtask
 
     task automatic limit_segment(input int phase, input int limit, input int expected);
@@ -1467,6 +1477,7 @@ module pwe_tb;
         real budget_ns;
         if (!$value$plusargs("test=%s", test))
             test = "workload";
+        void'($value$plusargs("errors_shown=%d", errors_shown));
         if ($value$plusargs("period_ns=%f", period_ns) && period_ns <= 0.0)
             period_ns = 1.0;
         for (int c = 0; c < CORES; c++) begin

@@ -11,6 +11,10 @@ optimize_mirroring
 detailed_placement
 check_placement -verbose
 
+# Every placed cell on the rails of both supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -322,7 +322,8 @@ tapcells      Rows cut around macros, end caps and taps every 25 um
 pdn           Power grid and supply pins
 global_place  Port buffers (top), timing-driven global placement, repair of
               slew, load and setup
-detail_place  Legal placement, improvement and mirroring
+detail_place  Legal placement, improvement and mirroring, every cell checked
+              on the rails of both supplies
 report        Placed timing at SS with 5% OCV and 10% on typical-only SRAMs,
               worst paths, utilization
 abstract      Abstract LEF, and timing views at SS, FF and TT, each in a

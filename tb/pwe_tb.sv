@@ -612,12 +612,11 @@ module pwe_tb;
         if (open_count[c] > 0) begin
             previous = open_addr[c][0];
             if (!rsp_cycle.exists(int'(previous)) || rsp_cycle[int'(previous)] <= open_cycle[c])
-                fail($sformatf("core%0d OPEN accepted at cycle %0d before the first beat %06h of its previous OPEN (cycle %0d) was answered (%0d)",
-                               c, cycle, previous, open_cycle[c],
-                               rsp_cycle.exists(int'(previous)) ? rsp_cycle[int'(previous)] : -1));
+                fail($sformatf("core%0d OPEN accepted at cycle %0d, but the packet buffer has not yet answered beat %06h, the first beat of the core's previous OPEN (accepted at cycle %0d)",
+                               c, cycle, previous, open_cycle[c]));
             else if (cycle - rsp_cycle[int'(previous)] < 5)
-                fail($sformatf("core%0d OPEN accepted %0d cycles after the previous first beat reached the port",
-                               c, cycle - rsp_cycle[int'(previous)]));
+                fail($sformatf("core%0d OPEN accepted at cycle %0d, only %0d cycles after the first beat %06h of the previous OPEN reached the port, at least 5 are needed",
+                               c, cycle, cycle - rsp_cycle[int'(previous)], previous));
         end
         open_addr[c][1]  = open_addr[c][0];
         open_beats[c][1] = open_beats[c][0];

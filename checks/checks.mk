@@ -75,8 +75,27 @@ xcheck-bad:
 	@$(call xcheck_run,xcheck bad case,checks_simulate_netlist,$(XCHECK_BUILD)/bad/netlist.f,$(XCHECK_BUILD)/bad/netlist.log,--expect-case $(XCHECK_BAD_CASE))
 
 # ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+# make slvt-share LEVEL=pwe_slice for one level; every level and the whole
+# engine otherwise. The DEF of each level is counted, or CHECKS_SLVT_LEVEL.
+CHECKS_SLVT_LIMIT := 32
+CHECKS_PHYSICAL   := 'TAPCELL_.*' 'FILLER.*' 'DECAP.*'
+checks_slvt_input = $(or $(CHECKS_SLVT_$(1)),$(call checks_def,$(1)))
+slvt_share = $(PYTHON) $(CHECKS_DIR)/slvt_share.py --physical $(CHECKS_PHYSICAL) --limit $(CHECKS_SLVT_LIMIT)
+
+.PHONY: slvt-share slvt-share-bad
+slvt-share:
+	@$(slvt_share) $(if $(LEVEL),--level $(LEVEL)=$(call checks_slvt_input,$(LEVEL)), \
+	  --top $(CHECKS_TOP) --level $(foreach level,$(CHECKS_LEVELS),$(level)=$(call checks_slvt_input,$(level))))
+
+slvt-share-bad:
+	@if $(slvt_share) --level pwe_slice=$(CHECKS_CASES)/slvt_over.def; then \
+	  echo "slvt-share-bad: the bad case passed"; exit 1; fi; echo "slvt-share-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 .PHONY: checks checks-bad
-checks: xcheck
-checks-bad: xcheck-bad
+checks: xcheck slvt-share
+checks-bad: xcheck-bad slvt-share-bad

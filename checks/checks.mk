@@ -94,8 +94,128 @@ slvt-share-bad:
 	  echo "slvt-share-bad: the bad case passed"; exit 1; fi; echo "slvt-share-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
+# Placed parasitics
+# ----------------------------------------------------------------------------
+# Until the router and extraction run, each level's wires are estimated from
+# its placed database, and the reports say so. The estimate is redone at every
+# run, since a prerequisite on the database would let make rebuild the layout.
+
+# Extracted parasitics of a level at a corner where given, else the placed
+# estimate of its database. $(1) level, $(2) corner
+checks_spef      = $(or $(CHECKS_SPEF_$(1)_$(2)),$(CHECKS_BUILD)/parasitics/$(1).spef)
+checks_estimated = $(strip $(foreach level,$(CHECKS_LEVELS),$(if $(CHECKS_SPEF_$(level)_$(1)),,$(level))))
+checks_kind      = $(if $(call checks_estimated,$(1)),estimated from placement for $(call checks_estimated,$(1)),extracted)
+
+CHECKS_LIB_DIR        := $(CHECKS_PLATFORM)/lib/NLDM
+CHECKS_TYPICAL_MACROS := fakeram7_64x256 fakeregfile_64x64
+# $(1) corner; the macros have a typical view only
+checks_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(CHECKS_LIB_DIR)/asap7sc7p5t_, \
+                AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                SEQ_$(vt)_$(1)_nldm_220123.lib)) \
+              $(foreach macro,$(CHECKS_TYPICAL_MACROS),$(CHECKS_LIB_DIR)/$(macro).lib)
+
+.PHONY: checks-force
+checks-force:
+
+define checks_estimate
+$(CHECKS_BUILD)/parasitics/$(1).spef: $(CHECKS_DIR)/estimate_parasitics.tcl checks-force
+	@echo "parasitics $(1) estimated from $(call checks_db,$(1))"
+	@mkdir -p $$(@D) && rm -f $$@ && CHECKS_THREADS=$(CHECKS_THREADS) CHECKS_LIBS="$(call checks_libs,SS)" \
+	  CHECKS_DB=$(call checks_db,$(1)) CHECKS_SPEF=$$@ PLATFORM_DIR=$(CHECKS_PLATFORM) \
+	  timeout $(CHECKS_TIMEOUT) $(call checks_pnr_run,$(CHECKS_DIR)/estimate_parasitics.tcl,$$(@D)/$(1).log) \
+	  || { tail -5 $$(@D)/$(1).log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_estimate,$(level))))
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+FLAT_BUILD      := $(CHECKS_BUILD)/flat
+CHECKS_SDC      := constraints/$(CHECKS_TOP).sdc
+CHECKS_SEGMENTS := $(CHECKS_BUILD)/bus_plan/segments.tcl
+FLAT_SCRIPTS    := $(CHECKS_DIR)/flat_load.tcl $(CHECKS_DIR)/flat_timing.tcl
+
+# A clock net with more sinks than this is taken for the clock port's own net,
+# before any tree is built
+CHECKS_TREE_FANOUT  := 64
+CHECKS_MACRO_DERATE := 0.10
+
+# $(1) mode, $(2) corner, $(3) SDC, $(4) output folder, $(5) segments or none
+checks_flat_env = CHECKS_THREADS=$(CHECKS_THREADS) CHECKS_LIBS="$(call checks_libs,$(2))" \
+  CHECKS_NETLISTS="$(CHECKS_NETLISTS)" CHECKS_TOP=$(CHECKS_TOP) \
+  CHECKS_SPEFS="$(foreach level,$(CHECKS_LEVELS),$(level) $(call checks_spef,$(level),$(2)))" \
+  CHECKS_PARASITICS_KIND="$(call checks_kind,$(2))" CHECKS_SDC=$(3) SIGNOFF_MODE=$(1) CHECKS_CORNER=$(2) \
+  CHECKS_TREE_FANOUT=$(CHECKS_TREE_FANOUT) CHECKS_MACRO_DERATE=$(CHECKS_MACRO_DERATE) \
+  CHECKS_TYPICAL_MACROS="$(CHECKS_TYPICAL_MACROS)" CHECKS_OUT=$(4) CHECKS_SEGMENTS=$(5) CHECKS_CLOCK=clk
+
+checks_flat_inputs = $(wildcard $(CHECKS_NETLISTS)) $(foreach level,$(CHECKS_LEVELS),$(call checks_spef,$(level),$(1)))
+
+# $(1) script, $(2) log, $(3) to $(7) the environment's words, $(8) output
+# removed on failure, since the session writes it before its last queries
+checks_flat_run = $(call checks_flat_env,$(3),$(4),$(5),$(6),$(7)) \
+  timeout $(CHECKS_TIMEOUT) $(call checks_pnr_run,$(1),$(2)) \
+  || { grep -E "^CHECKS FAIL|^Error" $(2) | head -5; rm -f $(8); exit 1; }
+
+define checks_flat_session
+$(FLAT_BUILD)/$(1)_$(2).json: $(call checks_flat_inputs,$(2)) $(CHECKS_SDC) $(FLAT_SCRIPTS) \
+    $(if $(filter func,$(1)),$(CHECKS_SEGMENTS))
+	@echo "flat timing $(1) $(2), parasitics $(call checks_kind,$(2))"
+	@mkdir -p $$(@D) && rm -f $$@ && \
+	  $$(call checks_flat_run,$(CHECKS_DIR)/flat_timing.tcl,$$(@D)/$(1)_$(2).log,$(1),$(2),$(CHECKS_SDC),$$(@D),$(if $(filter func,$(1)),$(CHECKS_SEGMENTS)),$$@)
+endef
+$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(eval $(call checks_flat_session,$(mode),$(corner)))))
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing: $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner).json))
+	@$(PYTHON) $(CHECKS_DIR)/flat_timing.py --folder $(FLAT_BUILD) --modes $(CHECKS_MODES) --corners $(CHECKS_CORNERS)
+
+# Constraints with 700 ps more setup uncertainty must show negative slack
+FLAT_BAD_SDC   := $(CHECKS_CASES)/flat_timing_uncertainty.sdc
+FLAT_BAD_BUILD := $(CHECKS_BUILD)/flat_bad
+
+flat-timing-bad: $(call checks_flat_inputs,SS)
+	@mkdir -p $(FLAT_BAD_BUILD) && rm -f $(FLAT_BAD_BUILD)/func_SS.json && \
+	  $(call checks_flat_run,$(CHECKS_DIR)/flat_timing.tcl,$(FLAT_BAD_BUILD)/func_SS.log,func,SS,$(FLAT_BAD_SDC),$(FLAT_BAD_BUILD),,$(FLAT_BAD_BUILD)/func_SS.json)
+	@$(PYTHON) $(CHECKS_DIR)/flat_timing.py --folder $(FLAT_BAD_BUILD) --modes func --corners SS --bad-case
+
+# ----------------------------------------------------------------------------
+# Bus plan
+# ----------------------------------------------------------------------------
+BUS_PLAN     := doc/bus_plan.rst
+BUS_PLAN_RTL := $(wildcard rtl/*.sv)
+# $(1) setup folder, $(2) output
+bus_plan_write = $(PYTHON) $(CHECKS_DIR)/bus_plan.py write \
+  --top-netlist $(call checks_netlist,$(CHECKS_TOP)) \
+  --partition-netlists $(foreach level,$(CHECKS_PARTITIONS),$(call checks_netlist,$(level))) \
+  --levels $(CHECKS_LEVELS) --netlists $(CHECKS_NETLISTS) --defs $(foreach level,$(CHECKS_LEVELS),$(level)=$(call checks_def,$(level))) \
+  --setup-folder $(1) --hold-folder $(FLAT_BUILD)/segments_func_FF \
+  --setup-summary $(FLAT_BUILD)/func_SS.json --hold-summary $(FLAT_BUILD)/func_FF.json --out $(2)
+
+$(CHECKS_SEGMENTS): $(CHECKS_DIR)/bus_plan.py $(BUS_PLAN_RTL) $(wildcard $(CHECKS_NETLISTS))
+	@$(PYTHON) $(CHECKS_DIR)/bus_plan.py segments --rtl rtl --top-netlist $(call checks_netlist,$(CHECKS_TOP)) \
+	  --partition-netlists $(foreach level,$(CHECKS_PARTITIONS),$(call checks_netlist,$(level))) --out $@
+
+.PHONY: bus-plan bus-plan-bad
+bus-plan: $(FLAT_BUILD)/func_SS.json $(FLAT_BUILD)/func_FF.json
+	@$(call bus_plan_write,$(FLAT_BUILD)/segments_func_SS,$(BUS_PLAN))
+
+# A segment whose report holds no path must stop the document
+BUS_PLAN_BAD := $(CHECKS_BUILD)/bus_plan/bad_case
+
+bus-plan-bad: $(FLAT_BUILD)/func_SS.json $(FLAT_BUILD)/func_FF.json
+	@rm -rf $(BUS_PLAN_BAD) && mkdir -p $(BUS_PLAN_BAD) && cp $(FLAT_BUILD)/segments_func_SS/*.json $(BUS_PLAN_BAD)/
+	@cp $(CHECKS_CASES)/bus_plan_no_path.json $(BUS_PLAN_BAD)/F3_slice_2_setup.json
+	@$(call bus_plan_write,$(BUS_PLAN_BAD),$(BUS_PLAN_BAD)/bus_plan.rst) > $(BUS_PLAN_BAD).txt 2>&1; \
+	  status=$$?; sed 's/^/expected: /' $(BUS_PLAN_BAD).txt; \
+	  test $$status -ne 0 || { echo "bus-plan-bad: the bad case passed"; exit 1; }; \
+	  grep -q "F3_slice_2_setup.json: no path between the stations" $(BUS_PLAN_BAD).txt \
+	    || { echo "bus-plan-bad: the missing path is not reported"; exit 1; }; \
+	  echo "bus-plan-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 .PHONY: checks checks-bad
-checks: xcheck slvt-share
-checks-bad: xcheck-bad slvt-share-bad
+checks: xcheck slvt-share flat-timing bus-plan
+checks-bad: xcheck-bad slvt-share-bad flat-timing-bad bus-plan-bad

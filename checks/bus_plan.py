@@ -1,0 +1,433 @@
+#!/usr/bin/env python3
+# ============================================================================
+# bus_plan.py: fill bus and return lane plan from flat timing
+# ============================================================================
+
+import argparse
+import json
+import re
+import sys
+from collections import Counter
+from dataclasses import dataclass
+from pathlib import Path
+
+
+def fail(message):
+    print(f"bus-plan: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# ----------------------------------------------------------------------------
+# Stations and segments
+# ----------------------------------------------------------------------------
+
+# A station is a group of registers, or the SRAMs, at one end of a segment.
+# The path is in the flat netlist's names: partition instance, a slash, then
+# the RTL instance path inside the partition joined by dots. Registers are
+# found in the RTL module by prefix, SRAMs by the macro that the module holds.
+@dataclass(frozen=True)
+class Station:
+    name: str
+    path: str
+    module: str
+    prefixes: tuple = ()
+    macro: str = ""
+
+
+def fill_input(slice_index):
+    return Station(f"slice {slice_index} fill input register", f"u_slice{slice_index}/u_fill",
+                   "pwe_slice_fill", prefixes=("write_",))
+
+
+def lane_register(slice_index):
+    return Station(f"slice {slice_index} lane register", f"u_slice{slice_index}/u_return",
+                   "pwe_slice_return", prefixes=("lane_",))
+
+
+def window_srams(slice_index):
+    return Station(f"slice {slice_index} window SRAMs", f"u_slice{slice_index}/u_core*.u_sram_*",
+                   "pwe_sram_window", macro="fakeram7_64x256")
+
+
+STAGING = Station("staging SRAMs", "u_prefetch/u_staging.*", "pwe_sram_staging", macro="fakeregfile_64x64")
+PREFETCH_FILL = Station("prefetcher fill output register", "u_prefetch/u_fill", "pwe_prefetch_fill",
+                        prefixes=("fill_out_",))
+PREFETCH_LANE = Station("prefetcher lane registers and credit counts", "u_prefetch/u_window",
+                        "pwe_prefetch_window", prefixes=("lane_", "credits"))
+ST2_FILL = Station("ST2 fill register", "u_st2", "pwe_station", prefixes=("fill_out_",))
+ST2_RETURN = Station("ST2 return registers", "u_st2", "pwe_station", prefixes=("ret_out_",))
+
+
+@dataclass
+class Segment:
+    name: str
+    destination: str
+    start: Station
+    end: Station
+
+    @property
+    def key(self):
+        destination = re.sub(r"\W+", "_", self.destination)
+        return f"{self.name}_{destination}"
+
+
+SEGMENTS = [
+    Segment("F1", "prefetcher", STAGING, PREFETCH_FILL),
+    Segment("F2", "slice 0", PREFETCH_FILL, fill_input(0)),
+    Segment("F2", "slice 1", PREFETCH_FILL, fill_input(1)),
+    Segment("F2", "ST2", PREFETCH_FILL, ST2_FILL),
+    Segment("F3", "slice 2", ST2_FILL, fill_input(2)),
+    Segment("F3", "slice 3", ST2_FILL, fill_input(3)),
+    *[Segment("F4", f"slice {index}", fill_input(index), window_srams(index)) for index in range(4)],
+    Segment("R1", "slice 2", lane_register(2), ST2_RETURN),
+    Segment("R1", "slice 3", lane_register(3), ST2_RETURN),
+    Segment("R2", "ST2", ST2_RETURN, PREFETCH_LANE),
+    Segment("R3", "slice 0", lane_register(0), PREFETCH_LANE),
+    Segment("R3", "slice 1", lane_register(1), PREFETCH_LANE),
+]
+
+DESCRIPTIONS = {
+    "F1": "Staging SRAM read to the prefetcher fill output register",
+    "F2": "Prefetcher fill output register to the slice 0 and 1 fill input registers and ST2",
+    "F3": "ST2 to the slice 2 and 3 fill input registers",
+    "F4": "Slice fill input register to the window SRAM write",
+    "R1": "Slice 2 and 3 lane registers to ST2",
+    "R2": "ST2 to the prefetcher lane registers and credit counts",
+    "R3": "Slice 0 and 1 lane registers to the prefetcher lane registers and credit counts",
+}
+
+REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+
+
+# ----------------------------------------------------------------------------
+# RTL query
+# ----------------------------------------------------------------------------
+
+def rtl_module(rtl, module):
+    path = Path(rtl) / f"{module}.sv"
+    if not path.is_file():
+        fail(f"no RTL file {path} for module {module}")
+    return path.read_text()
+
+
+def registers(rtl, station):
+    """Registers of the station's module that carry one of its prefixes."""
+    text = rtl_module(rtl, station.module)
+    assigned = set(re.findall(r"^\s*([A-Za-z_]\w*)\s*(?:\[[^\]]*\]\s*)*<=", text, re.M))
+    found = sorted(name for name in assigned if name.startswith(station.prefixes))
+    for prefix in station.prefixes:
+        if not any(name.startswith(prefix) for name in found):
+            fail(f"{station.module} assigns no register named {prefix}*")
+    return found
+
+
+def macro_instance(rtl, station):
+    """Instance name of the station's macro in its wrapper module."""
+    text = rtl_module(rtl, station.module)
+    found = re.findall(rf"^\s*{station.macro}\s+(\w+)\s*\(", text, re.M)
+    if len(found) != 1:
+        fail(f"{station.module} holds {len(found)} instances of {station.macro}, expected one")
+    return found[0]
+
+
+def patterns(rtl, station, partitions):
+    first = station.path.split("/")[0] if "/" in station.path else ""
+    if first and first not in partitions:
+        fail(f"{station.path}: {first} is no partition instance of the top ({', '.join(sorted(partitions))})")
+    if station.macro:
+        return [f"{station.path}.{macro_instance(rtl, station)}"]
+    return [f"{station.path}.{name}*" for name in registers(rtl, station)]
+
+
+def top_module(top_netlist):
+    found = re.search(r"^\s*module\s+(\w+)", Path(top_netlist).read_text(), re.M)
+    if not found:
+        fail(f"{top_netlist}: no module")
+    return found.group(1)
+
+
+def partition_instances(top_netlist, partition_netlists):
+    modules = set()
+    for netlist in partition_netlists:
+        if not Path(netlist).is_file():
+            fail(f"missing netlist {netlist}")
+        modules.update(re.findall(r"^\s*module\s+(\w+)", Path(netlist).read_text(), re.M))
+    if not Path(top_netlist).is_file():
+        fail(f"missing netlist {top_netlist}")
+    text = Path(top_netlist).read_text()
+    instances = {}
+    for module, instance in re.findall(r"^\s*(\w+)\s+(\w+)\s*\(", text, re.M):
+        if module in modules:
+            instances[instance] = module
+    if not instances:
+        fail(f"{top_netlist} instantiates none of {', '.join(sorted(modules))}")
+    return instances
+
+
+def write_segments(arguments):
+    partitions = partition_instances(arguments.top_netlist, arguments.partition_netlists)
+    lines = ["# segments generated by checks/bus_plan.py from the RTL register names", ""]
+    for segment in SEGMENTS:
+        start = patterns(arguments.rtl, segment.start, partitions)
+        end = patterns(arguments.rtl, segment.end, partitions)
+        lines.append(f"# {segment.name} {segment.start.name} to {segment.end.name}")
+        lines.append(f"checks_segment {segment.key} {{{' '.join(start)}}} {{{' '.join(end)}}}")
+        lines.append("")
+    out = Path(arguments.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text("\n".join(lines))
+    print(f"bus-plan: {len(SEGMENTS)} segments of {len(partitions)} partitions in {out}")
+
+
+# ----------------------------------------------------------------------------
+# Layout query
+# ----------------------------------------------------------------------------
+
+def routed_layers(definition):
+    """Layers of each routed signal net in a DEF, or None when none is routed."""
+    path = Path(definition)
+    if not path.is_file():
+        fail(f"missing DEF {path}")
+    text = path.read_text()
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        fail(f"{path}: no NETS section")
+    layers = {}
+    for entry in section.group(1).split(";"):
+        named = re.match(r"\s*-\s+(\S+)", entry)
+        if not named:
+            continue
+        found = re.findall(r"(?:ROUTED|NEW)\s+(\w+)", entry)
+        if found:
+            layers[named.group(1).replace("\\", "")] = set(found)
+    return layers or None
+
+
+def net_layers(nets, partitions, top, layout):
+    """Layers of a path's nets, each looked up in the DEF of its own level."""
+    used = set()
+    for net in nets:
+        first, _, local = net.partition("/")
+        level, name = (partitions[first], local) if local and first in partitions else (top, net)
+        routes = layout[level]
+        if routes is None:
+            return "not routed"
+        name = name.replace("\\", "")
+        if name not in routes:
+            fail(f"net {net} of the path has no routing in the DEF of {level}")
+        used |= routes[name]
+    return " ".join(sorted(used, key=lambda layer: int(re.sub(r"\D", "", layer) or 0))) or "none"
+
+
+# ----------------------------------------------------------------------------
+# Paths
+# ----------------------------------------------------------------------------
+
+def worst_path(path):
+    path = Path(path)
+    if not path.is_file():
+        fail(f"missing segment report {path}")
+    text = path.read_text()
+    start = text.find('{"checks"')
+    if start < 0:
+        fail(f"{path}: no path report")
+    checks = json.loads(text[start:]).get("checks", [])
+    if not checks:
+        fail(f"{path}: no path between the stations")
+    return checks[0]
+
+
+def instance_level(instance, partitions):
+    first, _, local = instance.partition("/")
+    return first if local and first in partitions else "top"
+
+
+def describe(setup, partitions):
+    points = setup["source_path"]
+    start_level = instance_level(points[0]["instance"], partitions)
+    end_level = instance_level(points[-1]["instance"], partitions)
+
+    # Cells between the two stations, each counted once at its output pin
+    cells = [(point["instance"], point["cell"]) for point in points[1:-1] if "capacitance" in point]
+    repeaters = Counter(re.sub(r"_ASAP7_75t", "", cell) for _, cell in cells if REPEATER.match(cell))
+    crossed = sorted({instance_level(instance, partitions) for instance, _ in cells}
+                     - {start_level, end_level, "top"})
+    nets = sorted({point["net"] for point in points if point.get("net")})
+    chain = ", ".join(f"{cell} x{count}" for cell, count in sorted(repeaters.items()))
+    return {
+        "start": points[0]["pin"],
+        "end": points[-1]["pin"],
+        "repeaters": sum(repeaters.values()),
+        "chain": chain or "none",
+        "feedthroughs": ", ".join(name.replace("u_slice", "slice ") for name in crossed) or "none",
+        "nets": nets,
+        "slack_ps": setup["slack"] * 1e12,
+    }
+
+
+# ----------------------------------------------------------------------------
+# Document
+# ----------------------------------------------------------------------------
+
+def table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{text:<{width}}" for text, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(f"{str(text):<{width}}" for text, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def read_summary(path):
+    path = Path(path)
+    if not path.is_file():
+        fail(f"missing flat timing summary {path}")
+    figures = json.loads(path.read_text())
+    for name in ("corner", "clocks", "parasitics_kind", "setup_wns_ps", "hold_wns_ps"):
+        if name not in figures:
+            fail(f"{path}: no {name}")
+    return figures
+
+
+def write_document(arguments):
+    partitions = partition_instances(arguments.top_netlist, arguments.partition_netlists)
+    top = top_module(arguments.top_netlist)
+    layout = {}
+    for item in arguments.defs:
+        level, _, definition = item.partition("=")
+        layout[level] = routed_layers(definition)
+    for level in set(partitions.values()) | {top}:
+        if level not in layout:
+            fail(f"no DEF given for {level}")
+    if len(arguments.levels) != len(arguments.netlists):
+        fail("one level is needed for each netlist")
+    setup_summary = read_summary(arguments.setup_summary)
+    hold_summary = read_summary(arguments.hold_summary)
+
+    rows = []
+    paths = []
+    for segment in SEGMENTS:
+        setup = describe(worst_path(Path(arguments.setup_folder) / f"{segment.key}_setup.json"), partitions)
+        hold = worst_path(Path(arguments.hold_folder) / f"{segment.key}_hold.json")
+        layers = net_layers(setup["nets"], partitions, top, layout)
+        rows.append([segment.name, segment.destination, setup["feedthroughs"], setup["repeaters"], setup["chain"],
+                     layers, f"{setup['slack_ps']:.1f}", f"{hold['slack'] * 1e12:.1f}"])
+        paths.append([f"{segment.name} {segment.destination}", f"``{setup['start']}``", f"``{setup['end']}``"])
+
+    stations = []
+    for station in dict.fromkeys(station for segment in SEGMENTS for station in (segment.start, segment.end)):
+        contents = station.macro if station.macro else ", ".join(f"{prefix}*" for prefix in station.prefixes)
+        stations.append([station.name, f"``{station.path}``", station.module, contents])
+
+    inputs = [[f"Netlist {level}", netlist] for level, netlist in zip(arguments.levels, arguments.netlists)]
+    inputs += [[f"Parasitics {entry.split()[0]}", entry.split()[1]]
+               for entry in setup_summary["parasitics"].split(", ")]
+    inputs += [[f"DEF {item.partition('=')[0]}", item.partition("=")[2]] for item in arguments.defs]
+    inputs += [["Parasitics", setup_summary["parasitics_kind"]],
+               ["Clocks", setup_summary["clocks"]],
+               ["Setup", f"{setup_summary['corner']}, functional mode"],
+               ["Hold", f"{hold_summary['corner']}, functional mode"]]
+
+    lines = [
+        "..",
+        "   " + "=" * 76,
+        "   bus_plan.rst: fill bus and return lane plan, generated",
+        "   " + "=" * 76,
+        "",
+        "=====================",
+        "Allanite-PWE Bus Plan",
+        "=====================",
+        "",
+        ".. sectnum::",
+        "   :suffix: .",
+        "",
+        "This page is generated by ``checks/bus_plan.py`` with ``make bus-plan``, from",
+        "the flat timing sessions of both levels and the layout of each level. It is",
+        "written afresh at every run, so the generator is edited, never this page.",
+        "",
+        "Segments",
+        "========",
+        "",
+        "The fill bus carries one 512-bit beat a cycle from the prefetcher to the four",
+        "slices, and each slice's return lane carries its credit strobes and OPEN",
+        "messages back to the prefetcher. Every segment runs from one register",
+        "station to the next within one cycle of the core clock. Slices 1 to 3 are",
+        "reached through the slices west of them, and station ST2 in the channel",
+        "between slices 1 and 2 splits the longest runs. The segments are listed",
+        "below.",
+        "",
+        *table(["Segment", "Path"], [[name, text] for name, text in DESCRIPTIONS.items()]),
+        "",
+        "Run",
+        "===",
+        "",
+        "The figures of this page come from the run whose inputs are listed below.",
+        "",
+        *table(["Input", "Source"], inputs),
+        "",
+        "Results",
+        "=======",
+        "",
+        "Each segment is listed below for each of its destinations, with its worst",
+        "setup path. Feedthroughs are the slices that this path crosses, and its",
+        "repeaters are the buffers and inverters found on it, with cell names",
+        "shortened by ``_ASAP7_75t``. Layers are those of the path's nets in the DEF",
+        "of each level. Setup slack at the slow corner and hold slack at the fast",
+        "corner are in ps.",
+        "",
+        *table(["Segment", "To", "Feedthroughs", "Repeaters", "Repeater cells", "Layers", "Setup", "Hold"], rows),
+        "",
+        "Stations",
+        "========",
+        "",
+        "The stations are found by the register names that their RTL modules assign,",
+        "under the instance paths listed below.",
+        "",
+        *table(["Station", "Instances", "Module", "Registers or macro"], stations),
+        "",
+        "Worst paths",
+        "===========",
+        "",
+        "The worst setup path of each segment starts and ends at the pins below.",
+        "",
+        *table(["Segment", "Startpoint", "Endpoint"], paths),
+        "",
+    ]
+    out = Path(arguments.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text("\n".join(lines))
+    worst = min(rows, key=lambda row: float(row[6]))
+    print(f"bus-plan: {len(rows)} segments in {out}, worst setup {worst[6]} ps ({worst[0]} {worst[1]})")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    segments = commands.add_parser("segments")
+    segments.add_argument("--rtl", required=True)
+    segments.add_argument("--top-netlist", required=True)
+    segments.add_argument("--partition-netlists", nargs="+", required=True)
+    segments.add_argument("--out", required=True)
+    segments.set_defaults(run=write_segments)
+
+    document = commands.add_parser("write")
+    document.add_argument("--top-netlist", required=True)
+    document.add_argument("--partition-netlists", nargs="+", required=True)
+    document.add_argument("--netlists", nargs="+", required=True)
+    document.add_argument("--levels", nargs="+", required=True, help="level of each netlist, in order")
+    document.add_argument("--defs", nargs="+", required=True, metavar="LEVEL=DEF")
+    document.add_argument("--setup-folder", required=True)
+    document.add_argument("--hold-folder", required=True)
+    document.add_argument("--setup-summary", required=True)
+    document.add_argument("--hold-summary", required=True)
+    document.add_argument("--out", required=True)
+    document.set_defaults(run=write_document)
+
+    arguments = parser.parse_args()
+    arguments.run(arguments)
+
+
+if __name__ == "__main__":
+    main()

@@ -214,8 +214,40 @@ bus-plan-bad: $(FLAT_BUILD)/func_SS.json $(FLAT_BUILD)/func_FF.json
 	  echo "bus-plan-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
+# Flat insertion delay and skew
+# ----------------------------------------------------------------------------
+INSERTION_BUILD      := $(CHECKS_BUILD)/insertion
+CHECKS_MAX_INSERTION := 600
+CHECKS_MAX_SKEW      := 100
+
+define checks_insertion_session
+$(INSERTION_BUILD)/insertion_$(1).tsv: $(call checks_flat_inputs,$(1)) $(CHECKS_SDC) \
+    $(CHECKS_DIR)/flat_load.tcl $(CHECKS_DIR)/insertion_skew.tcl
+	@echo "clock arrivals $(1), parasitics $(call checks_kind,$(1))"
+	@mkdir -p $$(@D) && rm -f $$@ && \
+	  $$(call checks_flat_run,$(CHECKS_DIR)/insertion_skew.tcl,$$(@D)/insertion_$(1).log,func,$(1),$(CHECKS_SDC),$$(@D),,$$@)
+endef
+$(foreach corner,$(CHECKS_CORNERS),$(eval $(call checks_insertion_session,$(corner))))
+
+insertion_skew = $(PYTHON) $(CHECKS_DIR)/insertion_skew.py \
+  --max-insertion $(CHECKS_MAX_INSERTION) --max-skew $(CHECKS_MAX_SKEW)
+
+.PHONY: insertion-skew insertion-skew-bad
+insertion-skew: $(foreach corner,$(CHECKS_CORNERS),$(INSERTION_BUILD)/insertion_$(corner).tsv)
+	@$(insertion_skew) --arrivals $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(INSERTION_BUILD)/insertion_$(corner).tsv)
+
+insertion-skew-bad:
+	@mkdir -p $(INSERTION_BUILD)
+	@$(insertion_skew) --arrivals SS=$(CHECKS_CASES)/insertion_wide.tsv > $(INSERTION_BUILD)/bad_case.txt; \
+	  status=$$?; sed 's/^/expected: /' $(INSERTION_BUILD)/bad_case.txt; \
+	  test $$status -ne 0 || { echo "insertion-skew-bad: the bad case passed"; exit 1; }; \
+	  grep -q "SS insertion 655.5 ps" $(INSERTION_BUILD)/bad_case.txt && grep -q "SS skew 200.5 ps" $(INSERTION_BUILD)/bad_case.txt \
+	    || { echo "insertion-skew-bad: an expected miss is not reported"; exit 1; }; \
+	  echo "insertion-skew-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 .PHONY: checks checks-bad
-checks: xcheck slvt-share flat-timing bus-plan
-checks-bad: xcheck-bad slvt-share-bad flat-timing-bad bus-plan-bad
+checks: xcheck slvt-share flat-timing bus-plan insertion-skew
+checks-bad: xcheck-bad slvt-share-bad flat-timing-bad bus-plan-bad insertion-skew-bad

@@ -16,6 +16,7 @@ include tools/synth.mk
 -include flow/flow.mk
 -include tb/tb.mk
 -include model/model.mk
+-include checks/checks.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -21,6 +21,8 @@ Document                                           Contents
 `Timing Budgets <budgets.html>`_                   Port budgets and bus segment budgets
 `Integration Notes <integration.html>`_            Requirements on the chip around the engine
 `Design Review <design_review.html>`_              Review findings, fixes and their tests
+`Own Checks <checks.html>`_                        Checks that the project runs beside sign-off
+`Bus Plan <bus_plan.html>`_                        Stations, repeaters, layers and slack of the buses
 =================================================  ==================================================
 
 Each document builds on its own with docutils (``python3 -m docutils

@@ -344,10 +344,16 @@ module pwe_tb;
     longint    burst_when [BURST_MAX];
     int        burst_n = 0;
 
-    // handler view of the open packets, for the address checks
+    // Handler view of the packets, for the address checks. An OPEN waits in
+    // the command buffer behind one that executes, while the prefetcher may
+    // still fetch for the one before, so three packets per core can be live.
+    localparam int LIVE = 3;
     int        open_count [CORES];
-    logic [23:0] open_addr [CORES][2];
-    int        open_beats [CORES][2];
+    logic [23:0] open_addr [CORES][LIVE];
+    int        open_beats [CORES][LIVE];
+    bit        open_fetched [CORES][LIVE];
+    int        open_previous [CORES][LIVE];
+    longint    open_previous_cycle [CORES][LIVE];
     longint    open_cycle [CORES];
     int        length_reg [CORES];
     logic [23:0] packet_addr [PACKET_MAX];
@@ -355,16 +361,45 @@ module pwe_tb;
     int        packet_core [PACKET_MAX];
     int        packet_n = 0;
 
-    function automatic bit in_open_packet(input logic [23:0] addr);
+    // The first request of a packet shows that its OPEN has executed, which
+    // must follow the write of the previous OPEN's first beat. That beat is
+    // written 7 edges after its response at the earliest (input register,
+    // two ECC stages, staging write, head read, fill and slice registers).
+    int first_fetch_gap = 1000000;
+
+    task automatic first_fetch(input int c, input int i);
+        int previous;
+        int gap;
+        open_fetched[c][i] = 1'b1;
+        previous = open_previous[c][i];
+        if (previous < 0)
+            return;
+        if (!rsp_cycle.exists(previous) || rsp_cycle[previous] <= open_previous_cycle[c][i])
+            fail($sformatf("first request %06h of core %0d's packet, but its previous OPEN's first beat %06h has not been answered",
+                           open_addr[c][i], c, previous));
+        else begin
+            gap = int'(cycle - rsp_cycle[previous]);
+            if (gap < first_fetch_gap)
+                first_fetch_gap = gap;
+            if (gap < 8)
+                fail($sformatf("first request %06h of core %0d's packet %0d cycles after the previous OPEN's first beat %06h reached the port, the OPEN cannot have waited for it",
+                               open_addr[c][i], c, gap, previous));
+        end
+    endtask
+
+    task automatic check_request_packet(input logic [23:0] addr);
         logic [23:0] offset;
         for (int c = 0; c < CORES; c++)
-            for (int i = 0; i < 2 && i < open_count[c]; i++) begin
+            for (int i = 0; i < LIVE && i < open_count[c]; i++) begin
                 offset = addr - open_addr[c][i];
-                if (int'(offset) < open_beats[c][i])
-                    return 1'b1;
+                if (int'(offset) < open_beats[c][i]) begin
+                    if (!open_fetched[c][i])
+                        first_fetch(c, i);
+                    return;
+                end
             end
-        return 1'b0;
-    endfunction
+        fail($sformatf("pb_req_addr %06h outside the live packets of every core", addr));
+    endtask
 
     function automatic int core_of_addr(input logic [23:0] addr);
         logic [23:0] offset;
@@ -387,8 +422,7 @@ module pwe_tb;
         if (tag != next_tag)
             fail($sformatf("pb_req_tag %0d out of order, expected %0d", tag, next_tag));
         next_tag = (tag + 1) % 64;
-        if (!in_open_packet(addr))
-            fail($sformatf("pb_req_addr %06h outside the last two packets of every core", addr));
+        check_request_packet(addr);
         out_valid[tag] = 1'b1;
         out_addr[tag]  = addr;
         out_due[tag]   = cycle + lat_min + ($urandom % (lat_max - lat_min + 1));
@@ -557,6 +591,8 @@ module pwe_tb;
     int     load_head  [CORES];
     int     load_tail  [CORES];
     longint advance_when [CORES];
+    logic [127:0] held_data [CORES];
+    bit     held_known [CORES];
     longint loads_checked = 0;
     longint commands_taken = 0;
 
@@ -605,24 +641,37 @@ module pwe_tb;
                            e[127:0], e[143:128], e[144]));
         exp_ptr[c]++;
         loads_checked++;
+        held_data[c]  = ld_data[c];
+        held_known[c] = 1'b1;
     endtask
 
     task automatic open_seen(input int c, input logic [23:0] addr);
-        logic [23:0] previous;
-        if (open_count[c] > 0) begin
-            previous = open_addr[c][0];
-            if (!rsp_cycle.exists(int'(previous)) || rsp_cycle[int'(previous)] <= open_cycle[c])
-                fail($sformatf("core%0d OPEN accepted at cycle %0d, but the packet buffer has not yet answered beat %06h, the first beat of the core's previous OPEN (accepted at cycle %0d)",
-                               c, cycle, previous, open_cycle[c]));
-            else if (cycle - rsp_cycle[int'(previous)] < 5)
-                fail($sformatf("core%0d OPEN accepted at cycle %0d, only %0d cycles after the first beat %06h of the previous OPEN reached the port, at least 5 are needed",
-                               c, cycle, cycle - rsp_cycle[int'(previous)], previous));
+        int          beats;
+        logic [23:0] offset;
+        bit          overlap;
+        beats = (length_reg[c] + 63) / 64;
+        for (int i = LIVE - 1; i > 0; i--) begin
+            open_addr[c][i]           = open_addr[c][i - 1];
+            open_beats[c][i]          = open_beats[c][i - 1];
+            open_fetched[c][i]        = open_fetched[c][i - 1];
+            open_previous[c][i]       = open_previous[c][i - 1];
+            open_previous_cycle[c][i] = open_previous_cycle[c][i - 1];
         end
-        open_addr[c][1]  = open_addr[c][0];
-        open_beats[c][1] = open_beats[c][0];
-        open_addr[c][0]  = addr;
-        open_beats[c][0] = (length_reg[c] + 63) / 64;
-        if (open_count[c] < 2)
+
+        // a packet opened again over its own beats gives no first request to time
+        overlap = 1'b0;
+        if (open_count[c] > 0) begin
+            offset = addr - open_addr[c][1];
+            overlap = int'(offset) < open_beats[c][1];
+            offset = open_addr[c][1] - addr;
+            overlap = overlap || int'(offset) < beats;
+        end
+        open_addr[c][0]           = addr;
+        open_beats[c][0]          = beats;
+        open_fetched[c][0]        = 1'b0;
+        open_previous[c][0]       = (open_count[c] > 0 && !overlap) ? int'(open_addr[c][1]) : -1;
+        open_previous_cycle[c][0] = open_cycle[c];
+        if (open_count[c] < LIVE)
             open_count[c]++;
         open_cycle[c] = cycle;
         if (packet_n < PACKET_MAX) begin
@@ -673,7 +722,15 @@ module pwe_tb;
                 fail($sformatf("core%0d_ld_valid during core reset", c));
             else
                 answer(c);
+        end else if (ld_valid[c] === 1'b0 && checks_on && rst_n) begin
+            if (ld_error[c] !== 1'b0)
+                fail($sformatf("core%0d_ld_error %b while core%0d_ld_valid is low", c, ld_error[c], c));
+            if (held_known[c] && ld_data[c] !== held_data[c])
+                fail($sformatf("core%0d_ld_data changed to %032h while core%0d_ld_valid is low, the last load returned %032h",
+                               c, ld_data[c], c, held_data[c]));
         end
+        if (!rst_n)
+            held_known[c] = 1'b0;
 
         accepted = !flushed && cmd_valid[c] && (cmd_ready[c] === 1'b1);
         if (accepted) begin
@@ -1484,6 +1541,7 @@ module pwe_tb;
             load_tail[c] = 0;
             gap_left[c] = 0;
             advance_when[c] = -1;
+            held_known[c] = 1'b0;
         end
         for (int t = 0; t < 64; t++) begin
             out_valid[t] = 1'b0;
@@ -1532,6 +1590,9 @@ module pwe_tb;
         check_loads_consumed();
         $display("%s: %0d commands, %0d loads checked, %0d requests, %0d ring frames served, %0d cycles",
                  test, commands_taken, loads_checked, req_total, ring_frames_served, cycle);
+        if (first_fetch_gap < 1000000)
+            $display("%s: a packet's first request came at least %0d cycles after its previous OPEN's first beat",
+                     test, first_fetch_gap);
         finish_run();
     end
 

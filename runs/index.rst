@@ -1,0 +1,46 @@
+..
+   ============================================================================
+   index.rst: table of layout and synthesis runs
+   ============================================================================
+
+=================
+Allanite-PWE Runs
+=================
+
+.. sectnum::
+   :suffix: .
+
+Run table
+=========
+
+Every run that reached a result is listed below with the stage it reached and
+its figures. Setup figures are at SS with 5% OCV and the specified
+uncertainty. Hold before the clock tree is read with ideal clocks. Overflow
+is the global placement density overflow until global routing exists. DRC is
+the router's marker count, and area is the core area.
+
+===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
+Run  Commit    Level       Stage         WNS, ps  TNS     Hold,    Overflow  DRC    Area, um2
+                                                          ps
+===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
+r01  f5fda5c   slice       synthesis     -100     -4242   n/a      n/a       n/a    13,924
+r01  f5fda5c   prefetcher  synthesis     -245     -4180   n/a      n/a       n/a    3,966
+r01  f5fda5c   top         synthesis     +46      0       n/a      n/a       n/a    359
+r02  308813b   slice       placement     +12.3    0       +25.4    0.10      n/a    28,013
+r02  308813b   prefetcher  placement     +7.0     0       -8.9     n/a       n/a    8,266
+r02  308813b   top         placement     +50.1    0       +27.7    n/a       n/a    147,819
+===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
+
+Synthesis slack is the synthesis tool's own estimate with ideal clocks and
+wires by fan-out alone, before any repair, so it is not comparable with the
+placed figures. Synthesis area counts standard cells and macros.
+
+Records
+=======
+
+The runs that decided something have a record each:
+
+* `r01 <r01_first_synthesis.rst>`_: first synthesis at full size, cell counts
+  and the aligner lane count.
+* `r02 <r02_first_placement.rst>`_: first placement of the partitions and the
+  top on the designed floorplan.

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import csv
 import fnmatch
 import os
 import re
@@ -15,9 +16,9 @@ import settings as flow_settings
 # Targets of the specification
 # ----------------------------------------------------------------------------
 TARGETS = {
-    "pwe_slice":    {"utilization": 0.52, "top_layer": "M6", "supply_layer": "M6"},
-    "pwe_prefetch": {"utilization": 0.54, "top_layer": "M6", "supply_layer": "M6"},
-    "pwe_top":      {"utilization": None, "top_layer": "M7", "supply_layer": "M9"},
+    "pwe_slice":    {"utilization": 0.52, "top_layer": "M6", "supply_layer": "M6", "chains": 8},
+    "pwe_prefetch": {"utilization": 0.54, "top_layer": "M6", "supply_layer": "M6", "chains": 8},
+    "pwe_top":      {"utilization": None, "top_layer": "M7", "supply_layer": "M9", "chains": 2},
 }
 UTILIZATION_TOLERANCE = 0.015
 LEAST_TAPPED_ROW = 14.0
@@ -37,7 +38,11 @@ PREFETCH_ORIENT = {"west": "MY", "east": "R0"}
 UNSCANNED = re.compile(r"^(DFFHQN|DFFLQN|DFFHQx|DFFLQx|DFFASRHQN)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-BUFFER = re.compile(r"^(BUFx|HB\dx|INVx)")
+BUFFER = re.compile(r"^(BUFx|HB\dx|INVx|CKINVDCx)")
+INVERTER = re.compile(r"^(INVx|CKINVDCx)")
+FILLER = re.compile(r"^(FILLER|DECAP)")
+TAP = re.compile(r"^TAPCELL")
+CHAIN_BALANCE = 3
 
 
 # ----------------------------------------------------------------------------
@@ -88,6 +93,10 @@ class Design:
         self.pins = {}
         self.nets = {}
         self.supply_layers = set()
+        self.net_layers = {}
+        self.wire_length = {}
+        self.vias = 0
+        self.via_layers = {}
         self.read(path)
 
     def read(self, path):
@@ -152,18 +161,62 @@ class Design:
             match = re.search(r"-\s+(\S+)", entry)
             if not match:
                 continue
+            # Terminals stand ahead of the first option; the routing follows
+            head, _, routing = entry.partition("+")
             terminals = [(instance.replace("\\", ""), pin.replace("\\", ""))
-                         for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+                         for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
                          if not re.match(r"^-?\d+$", instance)]
-            self.nets[match.group(1).replace("\\", "")] = terminals
+            name = match.group(1).replace("\\", "")
+            self.nets[name] = terminals
+            if "ROUTED" in routing:
+                self.read_routing(name, routing)
+
+    def read_routing(self, net, text):
+        """Wire length per layer and via count of a routed signal net."""
+        start = text.find("ROUTED")
+        for statement in re.split(r"\bNEW\b", text[start + len("ROUTED"):]):
+            words = statement.replace("(", " ( ").replace(")", " ) ").split()
+            if not words:
+                continue
+            layer = words[0]
+            self.net_layers.setdefault(net, set()).add(layer)
+            points = []
+            index = 1
+            while index < len(words):
+                word = words[index]
+                if word == "(":
+                    close = words.index(")", index)
+                    values = words[index + 1:close]
+                    if len(values) >= 2:
+                        previous = points[-1] if points else (0, 0)
+                        x = previous[0] if values[0] == "*" else int(values[0])
+                        y = previous[1] if values[1] == "*" else int(values[1])
+                        points.append((x, y))
+                    index = close + 1
+                    continue
+                if word == "RECT":
+                    index = words.index(")", index) + 1
+                    continue
+                if word in ("MASK", "TAPERRULE", "STYLE"):
+                    index += 2
+                    continue
+                if word not in ("TAPER", "VIRTUAL", "+", "SHAPE", "USE"):
+                    self.vias += 1
+                    self.via_layers[word] = self.via_layers.get(word, 0) + 1
+                index += 1
+            length = sum(abs(points[i + 1][0] - points[i][0]) + abs(points[i + 1][1] - points[i][1])
+                         for i in range(len(points) - 1))
+            self.wire_length[layer] = self.wire_length.get(layer, 0.0) + length / self.units
 
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 class Checker:
-    def __init__(self, level, design, sizes, config, lef_paths):
+    def __init__(self, level, design, sizes, config, lef_paths, chain_table=None, routed=False):
         self.level = level
+        self.chain_table = chain_table
+        self.routed = routed
         self.lef_paths = lef_paths
         self.design = design
         self.sizes = sizes
@@ -446,56 +499,176 @@ class Checker:
                 pin_net[(instance, pin)] = net
         self.pin_net = pin_net
         loops = sum(1 for name in scan if pin_net.get((name, "SI")) is not None
-                    and self.source(pin_net[(name, "SI")]) == pin_net.get((name, "QN")))
+                    and self.source(pin_net[(name, "SI")])[0] == pin_net.get((name, "QN")))
         floating = [name for name in scan if (name, "SI") not in pin_net]
         if floating:
             self.fault(f"{len(floating)} scan inputs float, first {floating[0]}")
         if loops == len(scan):
-            self.notes.append(f"{len(scan)} scan flip-flops, chains not stitched yet (each scan input on its own output)")
+            self.fault(f"{len(scan)} scan flip-flops, chains not stitched (each scan input on its own output)")
             return
         self.check_chains(scan, pin_net)
 
     def source(self, net):
-        """The net ahead of the repair buffers and inverters that drive this one."""
+        """The net ahead of the buffers and inverters that drive this one, and
+        the inverters passed."""
+        inversions = 0
         for _ in range(64):
             upstream = None
             for instance, pin in self.design.nets.get(net, []):
                 master = self.design.components.get(instance, {}).get("master", "")
                 if pin == "Y" and BUFFER.match(master):
                     upstream = self.pin_net.get((instance, "A"))
+                    inversions += 1 if INVERTER.match(master) else 0
             if upstream is None:
-                return net
+                return net, inversions
             net = upstream
-        return net
+        return net, inversions
 
     def check_chains(self, scan, pin_net):
         by_net = {}
         for (instance, pin), net in pin_net.items():
             if pin == "SI" and instance in scan:
-                by_net.setdefault(self.source(net), []).append(instance)
-        inputs = sorted(name for name in self.design.pins if name.startswith("scan_in"))
-        reached = set()
-        for port in inputs:
-            net = pin_net.get(("PIN", port))
+                source, inversions = self.source(net)
+                by_net.setdefault(source, []).append((instance, inversions))
+        indices = [int(index) for index in self.config["CHAIN_INDICES"].split()]
+        if len(indices) != self.target["chains"]:
+            self.fault(f"settings: {len(indices)} chains, the level has {self.target['chains']}")
+        table = read_chain_table(self.chain_table) if self.chain_table else {}
+        reached = {}
+        lengths = {}
+        for index in indices:
+            port = f"scan_in[{index}]"
+            output = f"scan_out[{index}]"
+            if ("PIN", port) not in pin_net:
+                self.fault(f"chain {index}: no net on {port}")
+                continue
+            net = pin_net[("PIN", port)]
             length = 0
+            inversions = 0
             while net is not None:
                 loads = by_net.get(net, [])
                 if len(loads) != 1:
+                    if len(loads) > 1:
+                        self.fault(f"chain {index} forks into {len(loads)} scan inputs after {length} flops")
                     break
-                flop = loads[0]
+                flop, passed = loads[0]
                 if flop in reached:
-                    self.fault(f"chain from {port} loops at {flop}")
+                    self.fault(f"scan flop {flop} is on chains {reached[flop]} and {index}")
                     break
-                reached.add(flop)
+                reached[flop] = index
                 length += 1
+                inversions += passed + 1
                 net = pin_net.get((flop, "QN"))
-            output = port.replace("scan_in", "scan_out")
-            if net is None or self.source(pin_net.get(("PIN", output), "")) != net:
-                self.fault(f"chain from {port} does not end at {output}")
-            self.notes.append(f"chain {port}: {length} flip-flops")
-        missing = scan - reached
+            end, passed = self.source(pin_net.get(("PIN", output), ""))
+            if net is None or end != net:
+                self.fault(f"chain {index} from {port} does not end at {output}")
+            inversions += passed
+            lengths[index] = length
+            self.notes.append(f"chain {index}: {length} flops, {inversions} inversions")
+            row = table.get(index)
+            if self.chain_table and row is None:
+                self.fault(f"chain {index} is not in {self.chain_table}")
+            elif row is not None:
+                if int(row["flops"]) != length:
+                    self.fault(f"chain {index}: {length} flops, the chain table says {row['flops']}")
+                if (int(row["inversions"]) - inversions) % 2:
+                    self.fault(f"chain {index}: output {'inverted' if inversions % 2 else 'true'}, "
+                               f"the chain table says {row['output']}")
+        missing = scan - set(reached)
         if missing:
-            self.fault(f"{len(missing)} scan flip-flops on no chain")
+            self.fault(f"{len(missing)} scan flip-flops on no chain, first {sorted(missing)[0]}")
+
+        # Chains of one clock within a few flops of each other
+        by_clock = {}
+        for index, length in lengths.items():
+            clocks = table[index]["clocks"] if index in table else "all"
+            by_clock.setdefault(clocks, []).append(length)
+        for clocks, values in by_clock.items():
+            if max(values) - min(values) > CHAIN_BALANCE:
+                self.fault(f"chains on {clocks} hold {min(values)} to {max(values)} flops, "
+                           f"more than {CHAIN_BALANCE} apart")
+
+        # Chains of the partitions pass through the top's ports to their pins
+        macros = self.macros()
+        for name in self.design.pins:
+            match = re.match(r"^scan_in\[(\d+)\]$", name)
+            if not match or int(match.group(1)) in indices:
+                continue
+            net = pin_net.get(("PIN", name))
+            targets = self.fanout_through_buffers(net)
+            if not any(instance in macros and pin.startswith("scan_in") for instance, pin in targets):
+                self.fault(f"{name} reaches no scan input of a partition")
+
+    def fanout_through_buffers(self, net):
+        terminals = []
+        pending = [net] if net else []
+        for _ in range(64):
+            if not pending:
+                break
+            net = pending.pop()
+            for instance, pin in self.design.nets.get(net, []):
+                master = self.design.components.get(instance, {}).get("master", "")
+                if pin == "A" and BUFFER.match(master):
+                    output = self.pin_net.get((instance, "Y"))
+                    if output:
+                        pending.append(output)
+                elif instance != "PIN":
+                    terminals.append((instance, pin))
+        return terminals
+
+    # Routed signal wires within the level's layers, and every row filled
+    def check_routing(self):
+        top = layer_number(self.target["top_layer"])
+        if not self.design.net_layers:
+            self.fault("no routed signal wires")
+            return
+        high = sorted(net for net, layers in self.design.net_layers.items()
+                      if any(layer_number(layer) > top for layer in layers))
+        if high:
+            self.fault(f"{len(high)} signal nets routed above {self.target['top_layer']}, first {high[0]}")
+        unrouted = [net for net, terminals in self.design.nets.items()
+                    if len(terminals) > 1 and net not in self.design.net_layers]
+        if unrouted:
+            self.fault(f"{len(unrouted)} nets of two or more pins have no wires, first {unrouted[0]}")
+        lengths = ", ".join(f"{layer} {length:.0f}" for layer, length in
+                            sorted(self.design.wire_length.items(), key=lambda item: layer_number(item[0])))
+        self.notes.append(f"signal wire length, um: {lengths}; total "
+                          f"{sum(self.design.wire_length.values()):.0f}; vias {self.design.vias}")
+
+    def check_fill(self):
+        rows = {}
+        for x, y, length in self.design.rows:
+            rows.setdefault(round(y, 4), []).append((x, x + length))
+        covered = {}
+        for name, component in self.design.components.items():
+            size = self.sizes.get(component["master"])
+            if component["x"] is None or not size or size[1] > 0.27 + 1e-6:
+                continue
+            key = round(component["y"], 4)
+            covered.setdefault(key, []).append((component["x"], component["x"] + size[0]))
+        gaps = 0
+        first = None
+        for y, spans in rows.items():
+            cells = sorted(covered.get(y, []))
+            for low, high in spans:
+                edge = low
+                for start, end in cells:
+                    if end <= low + 1e-6 or start >= high - 1e-6:
+                        continue
+                    if start > edge + 1e-6:
+                        gaps += 1
+                        first = first or (edge, y)
+                    edge = max(edge, end)
+                if edge < high - 1e-6:
+                    gaps += 1
+                    first = first or (edge, y)
+        fillers = sum(1 for component in self.design.components.values() if FILLER.match(component["master"]))
+        taps = sum(1 for component in self.design.components.values() if TAP.match(component["master"]))
+        if gaps:
+            self.fault(f"{gaps} gaps in the rows, first at ({first[0]:.3f}, {first[1]:.3f})")
+        if not taps:
+            self.fault("no tap cells")
+        self.notes.append(f"rows filled: {fillers} fill cells, {taps} taps and end caps")
 
     def run(self):
         self.check_settings()
@@ -503,6 +676,9 @@ class Checker:
         self.check_pins()
         self.check_supplies()
         self.check_scan()
+        if self.routed:
+            self.check_routing()
+            self.check_fill()
         if self.level == "pwe_slice":
             self.check_utilization()
             self.check_spine()
@@ -513,6 +689,14 @@ class Checker:
         else:
             self.check_utilization()
             self.check_top_outline()
+
+
+def read_chain_table(path):
+    with open(path) as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows or "flops" not in rows[0]:
+        raise SystemExit(f"check_floorplan: {path} is no chain table")
+    return {int(row["chain"]): row for row in rows}
 
 
 def matches(name, patterns):
@@ -531,13 +715,16 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--chains", help="chain table of the scan stitch")
+    parser.add_argument("--routed", action="store_true", help="also check routing layers and fill")
     arguments = parser.parse_args()
 
-    for path in [arguments.def_file, arguments.settings] + arguments.lef:
+    for path in [arguments.def_file, arguments.settings] + arguments.lef + \
+            ([arguments.chains] if arguments.chains else []):
         if not os.path.isfile(path):
             raise SystemExit(f"check_floorplan: {path} is missing")
     checker = Checker(arguments.level, Design(arguments.def_file), read_lef_sizes(arguments.lef),
-                      flow_settings.load(arguments.settings), arguments.lef)
+                      flow_settings.load(arguments.settings), arguments.lef, arguments.chains, arguments.routed)
     checker.run()
     for note in checker.notes:
         print(f"note: {note}")

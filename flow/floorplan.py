@@ -79,6 +79,30 @@ def clear_of(value, bands, half_width=0.03):
 
 
 # ----------------------------------------------------------------------------
+# Macro pins on tracks
+# ----------------------------------------------------------------------------
+HORIZONTAL_LAYERS = ("M2", "M4", "M6")
+
+
+def track_shift(master, orientation, height, y, tracks, upward=False):
+    """Move in y that puts the macro's pins on the tracks of their layer. The
+    router finds no access to a pin between two tracks."""
+    pins = [pin for pin in master["pins"].values() if pin[0] in HORIZONTAL_LAYERS]
+    if not pins:
+        return 0.0
+    layer, _, pin_y = pins[0]
+    if orientation in ("R180", "MX"):
+        pin_y = height - pin_y
+    offset, pitch = tracks.table[layer]["y"]
+    shift = (offset - (y + pin_y)) % pitch
+    if shift > pitch - EPSILON:
+        shift = 0.0
+    if not upward and shift > pitch / 2:
+        shift -= pitch
+    return round(shift, 4)
+
+
+# ----------------------------------------------------------------------------
 # Ports
 # ----------------------------------------------------------------------------
 def bit_key(name):
@@ -146,7 +170,9 @@ class Plan:
 
     def pin(self, name, layer, x, y, side):
         self.summary["pins"][name] = {"layer": layer, "x": round(x, 4), "y": round(y, 4), "side": side}
-        self.lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.4f} {y:.4f}}}")
+        # Given on the edge, the pin's centre would leave half its shape outside
+        self.lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.4f} {y:.4f}}} "
+                          "-force_to_die_boundary")
 
     def blockage(self, box, reason):
         self.summary["blockages"].append({"box": [round(v, 4) for v in box], "reason": reason})
@@ -275,8 +301,11 @@ def plan_slice(query, config, tracks):
     # SRAM pairs: even mirrored with pins east, aligner channel, odd with pins west.
     # Both rows turn their address end towards the spine.
     plan.lines += ["", "# Window SRAMs"]
+    master = query["masters"][config["FP_SRAM_MASTER"]]
     north_y = height - port_depth - sram_height
+    north_y += track_shift(master, "R180", sram_height, north_y, tracks)
     south_y = port_depth
+    south_y += track_shift(master, "R0", sram_height, south_y, tracks)
     pair_x = [width / 2 - gap_middle / 2 - pair_width, width / 2 + gap_middle / 2]
     spans = {}
     for core in range(4):
@@ -424,13 +453,18 @@ def plan_prefetch(query, config, tracks, slice_plan):
     stack = 4 * sram_height
     y_base = snap_down((height - stack) / 2, ROW_HEIGHT)
     plan.lines += ["", "# Staging SRAMs"]
+    # Each SRAM of a column stands above the one below, moved up onto the
+    # tracks. The gap keeps their edge metal apart by the spacing rule.
+    stack_gap = float(config["FP_STACK_GAP"])
+    column_top = {}
     for index, macro in enumerate(srams):
         column = index // 4
-        row = index % 4
         x = x_west if column == 0 else x_east
         orientation = "MY" if column == 0 else "R0"
-        plan.macro(macro["name"], x, y_base + row * sram_height, orientation,
-                   sram_width, sram_height, f"staging{index}")
+        y = column_top[column] + stack_gap if column in column_top else y_base
+        y += track_shift(query["masters"][macro["master"]], orientation, sram_height, y, tracks, upward=True)
+        column_top[column] = y + sram_height
+        plan.macro(macro["name"], x, y, orientation, sram_width, sram_height, f"staging{index}")
     plan.summary["bands"] = [round(x_west, 4), round(x_east - x_west - sram_width, 4),
                              round(width - x_east - sram_width, 4)]
     for band_width, halos in zip(plan.summary["bands"], (1, 2, 1)):

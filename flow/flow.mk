@@ -21,6 +21,10 @@ KIT_LEF_DIR   := $(PLATFORM_DIR)/lef
 KIT_LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEFS      := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+# The kit's SRAMs ship no layout and stay black boxes in the stream
+FLOW_GDS_EMPTY := fakeram* fakeregfile*
 # $(1) corner, SS, FF or TT
 kit_libs       = $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_, \
                    AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -42,6 +46,7 @@ flow_macro_lefs  = $(foreach m,$(FLOW_MACROS_$(1)),$(KIT_LEF_DIR)/$(m).lef) \
                    $(foreach b,$(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/$(b)/$(b).lef)
 flow_macro_libs  = $(foreach m,$(FLOW_MACROS_$(1)),$(KIT_LIB_DIR)/$(m).lib) \
                    $(foreach b,$(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/$(b)/$(b)_$(2).lib)
+flow_block_gds   = $(foreach b,$(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/$(b)/final.gds)
 flow_netlist     = $(or $(FLOW_NETLIST_$(1)),$(FLOW_BUILD)/$(1)/synth.v)
 flow_sdc         = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
 
@@ -67,9 +72,12 @@ flow_env = eval "$$($(PYTHON) $(FLOW_DIR)/settings.py $(FLOW_DIR)/$(1).cfg)" && 
     PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) $(if $(3),FLOW_INPUT=$(3)) \
     $(if $(filter pwe_prefetch,$(1)),FLOW_SLICE_PLAN=$(FLOW_BUILD)/pwe_slice/floorplan.json)
 
+# A level may run its own script for a stage
+flow_script = $(FLOW_DIR)/scripts/$(or $(FLOW_SCRIPT_$(1)_$(2)),$(2)).tcl
+
 # $(1) level, $(2) stage, $(3) input database, $(4) corner, $(5) log name
 flow_run = $(call flow_env,$(1),$(2),$(3),$(4)) && \
-  timeout $(FLOW_TIMEOUT) $(call pnr_run,$(FLOW_DIR)/scripts/$(2).tcl,$(FLOW_BUILD)/$(1)/$(or $(5),$(2)).log) \
+  timeout $(FLOW_TIMEOUT) $(call pnr_run,$(call flow_script,$(1),$(2)),$(FLOW_BUILD)/$(1)/$(or $(5),$(2)).log) \
   || { tail -40 $(FLOW_BUILD)/$(1)/$(or $(5),$(2)).log; rm -f $@; exit 1; }
 
 .PHONY: flow-force
@@ -80,7 +88,7 @@ flow-force:
 # ----------------------------------------------------------------------------
 # $(1) level, $(2) stage, $(3) input database, $(4) other inputs, $(5) setting prefixes
 define flow_stage
-$(FLOW_BUILD)/$(1)/$(2).stamp: $(3) $(FLOW_DIR)/scripts/$(2).tcl $(FLOW_DIR)/scripts/load.tcl \
+$(FLOW_BUILD)/$(1)/$(2).stamp: $(3) $(call flow_script,$(1),$(2)) $(FLOW_DIR)/scripts/load.tcl \
     $(FLOW_DIR)/settings.py $(4) flow-force
 	@$$(call flow_stamp,$(1),FLOW|$(5))
 
@@ -91,9 +99,13 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp
 $(FLOW_BUILD)/$(1)/$(2).def $(FLOW_BUILD)/$(1)/$(2).v: $(FLOW_BUILD)/$(1)/$(2).odb ;
 endef
 
+FLOW_SCRIPT_pwe_top_cts := cts_top
+
 flow_level_inputs_pwe_prefetch = $(FLOW_BUILD)/pwe_slice/floorplan.json
 flow_level_inputs_pwe_top      = $(foreach b,$(FLOW_BLOCKS_pwe_top),$(FLOW_BUILD)/$(b)/$(b).lef \
                                    $(FLOW_BUILD)/$(b)/$(b)_ss.lib $(FLOW_BUILD)/$(b)/$(b)_ff.lib)
+# The top's chain table takes in the partitions' own
+flow_stitch_inputs_pwe_top     = $(foreach b,$(FLOW_BLOCKS_pwe_top),$(FLOW_BUILD)/$(b)/scan_chains.tsv)
 
 define flow_level
 $(call flow_stage,$(1),floorplan,,$(call flow_netlist,$(1)) $(FLOW_DIR)/floorplan.py \
@@ -102,10 +114,19 @@ $(call flow_stage,$(1),scan_swap,$(FLOW_BUILD)/$(1)/floorplan.odb,,SCAN)
 $(call flow_stage,$(1),tapcells,$(FLOW_BUILD)/$(1)/scan_swap.odb,,TAP)
 $(call flow_stage,$(1),pdn,$(FLOW_BUILD)/$(1)/tapcells.odb,,PDN)
 $(call flow_stage,$(1),global_place,$(FLOW_BUILD)/$(1)/pdn.odb,$(call flow_sdc,$(1)),PLACE|ROUTE|REPAIR)
-$(call flow_stage,$(1),detail_place,$(FLOW_BUILD)/$(1)/global_place.odb,$(call flow_sdc,$(1)),PLACE|ROUTE|DETAIL)
+$(call flow_stage,$(1),scan_stitch,$(FLOW_BUILD)/$(1)/global_place.odb,$(call flow_sdc,$(1)) \
+  $(FLOW_DIR)/scan_plan.py $(flow_stitch_inputs_$(1)),CHAIN|PLACE|ROUTE|REPAIR)
+$(call flow_stage,$(1),detail_place,$(FLOW_BUILD)/$(1)/scan_stitch.odb,$(call flow_sdc,$(1)),PLACE|ROUTE|DETAIL)
+$(call flow_stage,$(1),cts,$(FLOW_BUILD)/$(1)/detail_place.odb,$(call flow_sdc,$(1)) \
+  $(FLOW_DIR)/scripts/clock.tcl,CTS|PLACE|ROUTE|REPAIR)
+$(call flow_stage,$(1),global_route,$(FLOW_BUILD)/$(1)/cts.odb,$(call flow_sdc,$(1)),GRT|CTS|PLACE|ROUTE|REPAIR)
+$(call flow_stage,$(1),detail_route,$(FLOW_BUILD)/$(1)/global_route.odb,$(call flow_sdc,$(1)),DROUTE|PLACE|ROUTE)
+$(call flow_stage,$(1),final,$(FLOW_BUILD)/$(1)/detail_route.odb,$(call flow_sdc,$(1)),FILL|PLACE|ROUTE)
 
-# Floorplan summary, read by the prefetcher and the checks
+# Floorplan summary, read by the prefetcher and the checks; chain table
 $(FLOW_BUILD)/$(1)/floorplan.json: $(FLOW_BUILD)/$(1)/floorplan.odb
+$(FLOW_BUILD)/$(1)/scan_chains.tsv: $(FLOW_BUILD)/$(1)/scan_stitch.odb
+$(FLOW_BUILD)/$(1)/final.spef: $(FLOW_BUILD)/$(1)/final.odb
 
 # Placed timing at SS and the placed design's figures
 $(FLOW_BUILD)/$(1)/report.stamp: $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_DIR)/scripts/report.tcl \
@@ -115,29 +136,48 @@ $(FLOW_BUILD)/$(1)/report.txt: $(FLOW_BUILD)/$(1)/report.stamp
 	@echo "layout $(1) report"
 	@$$(call flow_run,$(1),report,$(FLOW_BUILD)/$(1)/detail_place.odb,SS)
 
-# Abstract and timing views, one session a corner; the typical view serves
-# the sign-off checks that read one
-$(FLOW_BUILD)/$(1)/abstract.stamp: $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_DIR)/scripts/abstract.tcl \
+# Stream of the routed design, with the cells' and partitions' layouts
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_DIR)/gds.py $(call flow_block_gds,$(1))
+	@echo "layout $(1) gds"
+	@$(PYTHON) $(FLOW_DIR)/gds.py --def $(FLOW_BUILD)/$(1)/final.def --tech $(KIT_LAYER_TECH) \
+	  --lef $(KIT_LEFS) $(call flow_macro_lefs,$(1)) --gds $(KIT_GDS) $(call flow_block_gds,$(1)) \
+	  --allow-empty $(FLOW_GDS_EMPTY) --out $$@ > $(FLOW_BUILD)/$(1)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }
+	@tail -1 $(FLOW_BUILD)/$(1)/gds.log
+
+# Abstract and timing views of the routed design, one session a corner; the
+# typical view serves the sign-off checks that read one
+$(FLOW_BUILD)/$(1)/abstract.stamp: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_DIR)/scripts/abstract.tcl \
     $(FLOW_DIR)/scripts/load.tcl $(call flow_sdc,$(1)) flow-force
 	@$$(call flow_stamp,$(1),FLOW|ABSTRACT|ROUTE)
 $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(1)_ff.lib \
     $(FLOW_BUILD)/$(1)/$(1)_tt.lib &: $(FLOW_BUILD)/$(1)/abstract.stamp
 	@echo "layout $(1) abstract"
-	@$$(call flow_run,$(1),abstract,$(FLOW_BUILD)/$(1)/detail_place.odb,SS,abstract_ss)
-	@$$(call flow_run,$(1),abstract,$(FLOW_BUILD)/$(1)/detail_place.odb,FF,abstract_ff)
-	@$$(call flow_run,$(1),abstract,$(FLOW_BUILD)/$(1)/detail_place.odb,TT,abstract_tt)
+	@$$(call flow_run,$(1),abstract,$(FLOW_BUILD)/$(1)/final.odb,SS,abstract_ss)
+	@$$(call flow_run,$(1),abstract,$(FLOW_BUILD)/$(1)/final.odb,FF,abstract_ff)
+	@$$(call flow_run,$(1),abstract,$(FLOW_BUILD)/$(1)/final.odb,TT,abstract_tt)
 
-.PHONY: floorplan-$(1) place-$(1) abstract-$(1)
+.PHONY: floorplan-$(1) place-$(1) stitch-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) abstract-$(1) layout-$(1)
 floorplan-$(1): $(FLOW_BUILD)/$(1)/pdn.odb
 place-$(1): $(FLOW_BUILD)/$(1)/report.txt
+stitch-$(1): $(FLOW_BUILD)/$(1)/scan_stitch.odb
+cts-$(1): $(FLOW_BUILD)/$(1)/cts.odb
+route-$(1): $(FLOW_BUILD)/$(1)/detail_route.odb
+final-$(1): $(FLOW_BUILD)/$(1)/final.odb
+gds-$(1): $(FLOW_BUILD)/$(1)/final.gds
 abstract-$(1): $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(1)_ff.lib \
   $(FLOW_BUILD)/$(1)/$(1)_tt.lib
+layout-$(1): place-$(1) gds-$(1) abstract-$(1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-.PHONY: place-all
+.PHONY: place-all layout-all
 place-all: place-pwe_slice place-pwe_prefetch place-pwe_top
+# The partitions first: the top is placed from their routed abstracts
+layout-all:
+	@$(MAKE) --no-print-directory layout-pwe_slice layout-pwe_prefetch
+	@$(MAKE) --no-print-directory layout-pwe_top
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -178,15 +218,40 @@ place-ci-bad: $(FLOW_BUILD)/$(FLOW_CI_LEVEL)/global_place.odb
 flow_check_floorplan = $(PYTHON) $(FLOW_DIR)/check_floorplan.py --level $(1) --def $(2) \
   --settings $(FLOW_DIR)/$(1).cfg --lef $(KIT_LEFS) $(call flow_macro_lefs,$(1))
 
+# The placed design with its chain table, and the routed design also for
+# its routing layers and fill
 define flow_check_level
-.PHONY: check-floorplan-$(1)
-check-floorplan-$(1): $(FLOW_BUILD)/$(1)/detail_place.odb
-	@$(call flow_check_floorplan,$(1),$(FLOW_BUILD)/$(1)/detail_place.def)
+.PHONY: check-floorplan-$(1) check-routed-$(1)
+check-floorplan-$(1): $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_BUILD)/$(1)/scan_chains.tsv
+	@$(call flow_check_floorplan,$(1),$(FLOW_BUILD)/$(1)/detail_place.def) \
+	  --chains $(FLOW_BUILD)/$(1)/scan_chains.tsv
+
+check-routed-$(1): $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/scan_chains.tsv
+	@$(call flow_check_floorplan,$(1),$(FLOW_BUILD)/$(1)/final.def) \
+	  --chains $(FLOW_BUILD)/$(1)/scan_chains.tsv --routed
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_check_level,$(level))))
 
-.PHONY: check-floorplan
+.PHONY: check-floorplan check-routed
 check-floorplan: check-floorplan-bad $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
+check-routed: check-routed-bad $(foreach level,$(FLOW_LEVELS),check-routed-$(level))
+
+# A copy of the routed slice with a gap in a row, a wire on M7 and a flop off
+# its chain must fail for each of them
+FLOW_BAD_ROUTED := $(FLOW_BUILD)/flow_cases/pwe_slice/final_bad.def
+
+.PHONY: check-routed-bad
+check-routed-bad: $(FLOW_BUILD)/pwe_slice/final.odb $(FLOW_BUILD)/pwe_slice/scan_chains.tsv
+	@mkdir -p $(dir $(FLOW_BAD_ROUTED))
+	@$(PYTHON) $(FLOW_DIR)/bad_routed.py --def $(FLOW_BUILD)/pwe_slice/final.def --out $(FLOW_BAD_ROUTED)
+	@$(call flow_check_floorplan,pwe_slice,$(FLOW_BAD_ROUTED)) --chains $(FLOW_BUILD)/pwe_slice/scan_chains.tsv \
+	  --routed > $(FLOW_BUILD)/routed_bad_case.txt; \
+	  status=$$?; sed 's/^/expected: /' $(FLOW_BUILD)/routed_bad_case.txt | grep -v "expected: note"; \
+	  test $$status -eq 1 || { echo "check-routed-bad: the bad case did not fail"; exit 1; }; \
+	  for fault in "gaps in the rows" "routed above M6" "does not end at" "on no chain"; do \
+	    grep -q "^FAIL .*$$fault" $(FLOW_BUILD)/routed_bad_case.txt || \
+	      { echo "check-routed-bad: no fault for '$$fault'"; exit 1; }; \
+	  done; echo "check-routed-bad: failed as expected"
 
 # The bad case must fail, and for the faults that it was made with
 FLOW_BAD_CASE := tests/cases/floorplan_bad_slice.def
@@ -230,3 +295,47 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture,$(level))))
 
 .PHONY: layout-pictures
 layout-pictures: $(foreach level,$(FLOW_LEVELS),$(PICTURE_DIR)/$(level)_placed.png)
+
+# ----------------------------------------------------------------------------
+# Supply bumps of the top
+# ----------------------------------------------------------------------------
+# Points on the M9 straps under the bumps, for the sign-off power sources
+FLOW_BUMP_PITCH := 50
+
+$(FLOW_BUILD)/pwe_top/power_sources.toml: $(FLOW_BUILD)/pwe_top/final.odb $(FLOW_DIR)/bumps.py
+	@$(PYTHON) $(FLOW_DIR)/bumps.py --def $(FLOW_BUILD)/pwe_top/final.def --layer M9 \
+	  --pitch $(FLOW_BUMP_PITCH) --out $@
+
+.PHONY: bumps
+bumps: $(FLOW_BUILD)/pwe_top/power_sources.toml
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, abstract, timing views, netlist and constraints of every level, and the
+# extracted parasitics once sign-off has written them
+HANDOFF_DIR     := $(FLOW_BUILD)/handoff
+HANDOFF_SIGNOFF ?= $(FLOW_BUILD)/signoff-full
+
+flow_handoff_files = $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final.v $(call flow_sdc,$(1)) \
+  $(if $(filter pwe_top,$(1)),$(FLOW_BUILD)/pwe_top/power_sources.toml, \
+    $(FLOW_BUILD)/$(1)/$(1).lef $(foreach c,ss tt ff,$(FLOW_BUILD)/$(1)/$(1)_$(c).lib)) \
+  $(FLOW_BUILD)/$(1)/scan_chains.tsv
+
+.PHONY: handoff
+handoff: $(foreach level,$(FLOW_LEVELS),$(call flow_handoff_files,$(level)))
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@for level in $(FLOW_LEVELS); do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	done
+	@$(foreach level,$(FLOW_LEVELS),cp $(call flow_handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/ && \
+	  mv $(HANDOFF_DIR)/$(level)/final.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
+	  mv $(HANDOFF_DIR)/$(level)/final.v $(HANDOFF_DIR)/$(level)/$(level).v && ) true
+	@for level in $(FLOW_LEVELS); do \
+	  found=0; for spef in $(HANDOFF_SIGNOFF)/$$level/parasitics/*.spef; do \
+	    [ -f "$$spef" ] || continue; cp "$$spef" $(HANDOFF_DIR)/$$level/$${level}_$$(basename $$spef); found=1; \
+	  done; \
+	  [ $$found -eq 1 ] || echo "$$level: no sign-off parasitics in $(HANDOFF_SIGNOFF)/$$level/parasitics, none handed off"; \
+	done
+	@cd $(HANDOFF_DIR) && find . -type f | sort | xargs md5sum > MANIFEST
+	@echo "hand-off views in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/MANIFEST"

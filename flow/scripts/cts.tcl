@@ -1,0 +1,235 @@
+# ============================================================================
+# cts.tcl: partition clock tree, then setup and hold repair
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/clock.tcl
+flow_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm $::env(PIN_CLOCK)]
+set root_net [$clock_port getNet]
+
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# ----------------------------------------------------------------------------
+# SRAMs off the tree
+# ----------------------------------------------------------------------------
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well before the registers, so their clock pins join the register tree after.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $::env(CTS_MACRO_CLOCK_PINS) {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] eq $root_net} {
+      $iterm disconnect
+      lappend macro_pins $iterm
+    }
+  }
+}
+puts "clock pins of macros held off the tree: [llength $macro_pins]"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+# Skew on purpose only where a level asks for it; even a zero changes the tree
+set useful {}
+if {$::env(CTS_USEFUL_SKEW) > 0} {
+  set useful [list -useful_skew $::env(CTS_USEFUL_SKEW)]
+}
+clock_tree_synthesis \
+  -buf_list $::env(CTS_BUFFERS) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_slew $::env(CTS_MAX_SLEW) \
+  -max_skew $::env(CTS_MAX_SKEW) \
+  -apply_ndr $::env(CTS_NDR) \
+  {*}$useful
+
+# ----------------------------------------------------------------------------
+# SRAMs on the nearest leaf of the ungated tree
+# ----------------------------------------------------------------------------
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set ungated {}
+set pending [list $root_net]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set drives_register 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[clock_cell $inst] && ![string match $::env(CTS_GATE_PATTERN) $master]} {
+      lappend pending [[clock_output $inst] getNet]
+    } elseif {![clock_cell $inst]} {
+      set drives_register 1
+    }
+  }
+  if {$drives_register && [driver_of $net] ne "NULL"} {
+    lappend ungated $net
+  }
+}
+if {[llength $macro_pins] && ![llength $ungated]} {
+  error "no leaf of the ungated tree to clock the macros from"
+}
+
+# Each macro gets a buffer of its own beside the nearest leaf buffer, driven
+# from that leaf's parent, so it is clocked with the leaf's registers without
+# loading them.
+set macro_buffers 0
+foreach iterm $macro_pins {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best NULL
+  set best_distance 0
+  foreach net $ungated {
+    lassign [[driver_of $net] getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf [driver_of $best]
+  set parent NULL
+  foreach leaf_iterm [$leaf getITerms] {
+    if {[$leaf_iterm isInputSignal]} {
+      set parent [$leaf_iterm getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clock_macro_[incr macro_buffers]]
+  set net [odb::dbNet_create $block clock_macro_net_$macro_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "macro clock %s/%s beside %s, %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$leaf getName] [expr {$best_distance / double($dbu)}]]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Insertion
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# A tree that comes out short gets delay buffers at its root, which move
+# every sink alike. One that would end above the window is taken back.
+lassign $::env(CTS_INSERTION) least most
+proc tree_start {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set insertion [clock_insertion clk [tree_start $root_net]]
+set padding 0
+set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+while {[dict get $insertion min] < $least && $padding < $::env(CTS_DELAY_MOST)} {
+  if {[llength [$root_net getITerms]] != 1} {
+    error "the clock port drives more than the root of the tree"
+  }
+  set root_input [lindex [$root_net getITerms] 0]
+  set root [$root_input getInst]
+  set delay [odb::dbInst_create $block $delay_master clock_delay_[incr padding]]
+  set net [odb::dbNet_create $block clock_delay_net_$padding]
+  $net setSigType CLOCK
+  $root_input disconnect
+  [$delay findITerm A] connect $root_net
+  [$delay findITerm Y] connect $net
+  $root_input connect $net
+  $delay setLocation {*}[$root getLocation]
+  $delay setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set padded [clock_insertion clk [tree_start $root_net]]
+  if {[dict get $padded max] > $most} {
+    $root_input disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    $root_input connect $root_net
+    incr padding -1
+    estimate_parasitics -placement
+    break
+  }
+  set insertion $padded
+}
+detailed_placement
+
+proc insertion_line {label insertion} {
+  return [format "%-22s %5d sinks, %6.1f to %6.1f ps, mean %6.1f ps, spread %5.1f ps" $label \
+    [dict get $insertion sinks] [dict get $insertion min] [dict get $insertion max] \
+    [dict get $insertion mean] [expr {[dict get $insertion max] - [dict get $insertion min]}]]
+}
+set built_line [insertion_line "tree as built" $insertion]
+puts $built_line
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Port budgets now follow the mean arrival of the tree. Scan flops may be
+# resized from here on.
+unset_dont_use $::env(REPAIR_FREE_CELLS)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+
+# The shift mode times the scan paths, which need hold repair of their own.
+# Its long period hides the functional setup, so only the ends that miss hold
+# are repaired there, with nothing kept in hand.
+set ::env(SIGNOFF_MODE) shift
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(REPAIR_SHIFT_HOLD) -hold_missed_only
+set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set ::env(SIGNOFF_MODE) $::env(FLOW_MODE)
+read_sdc $::env(FLOW_SDC)
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set insertion [clock_insertion clk [tree_start $root_net]]
+set depths [dict values [clock_depths $root_net]]
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set whs [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+set handle [open $::env(FLOW_LEVEL_DIR)/cts_report.txt w]
+puts $handle "$::env(FLOW_DESIGN) clock tree at SS, late arrivals from the first cell on the clock pin's net, derates included"
+puts $handle $built_line
+puts $handle [insertion_line "after repair" $insertion]
+puts $handle [format "depth %d to %d cells, %d tree buffers, %d delay buffers at the root, target %s ps" \
+  [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] [clock_buffers $root_net] $padding \
+  [join $::env(CTS_INSERTION) " to "]]
+puts $handle [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (func), %.1f ps (shift)" \
+  $wns $tns $whs $shift_hold]
+close $handle
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+flow_save

@@ -1,0 +1,432 @@
+# ============================================================================
+# cts_top.tcl: top clock trunk, taps and the top's own trees
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/clock.tcl
+flow_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set root_net [[$block findBTerm $::env(PIN_CLOCK)] getNet]
+
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc region_at {x y} {
+  foreach region [$::block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return $region
+      }
+    }
+  }
+  return NULL
+}
+
+# A clock buffer placed at a point, in the region that holds the point
+proc clock_buffer {master name x y input output} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set region [region_at $x $y]
+  if {$region ne "NULL"} {
+    $region addInst $inst
+  }
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Delay buffer between a net and all of its loads
+proc pad_below {net name} {
+  set driver [driver_of $net]
+  lassign [$driver getLocation] x y
+  set output [clock_net ${name}_net]
+  set loads [loads_of $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return [clock_buffer $::env(TRUNK_PAD_BUFFER) $name $x $y $net $output]
+}
+
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Taps: each partition's clock pin, the hub and the station
+# ----------------------------------------------------------------------------
+set taps [dict create]
+set tap_loads [dict create]
+foreach iterm [loads_of $root_net] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set name [$inst getName]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[$box yMin] - [um $::env(TRUNK_TAP_OFFSET)]}]
+  } else {
+    set region [$inst getRegion]
+    if {$region eq "NULL"} {
+      error "clock sink [$inst getName] lies in no region of the top, so it has no tap"
+    }
+    set name [$region getName]
+    set box [lindex [$region getBoundaries] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[$box yMin] + [um $::env(TRUNK_TAP_OFFSET)]}]
+  }
+  dict set taps $name x $x
+  dict set taps $name y $y
+  dict lappend tap_loads $name $iterm
+}
+puts "clock taps: [dict keys $taps]"
+
+# ----------------------------------------------------------------------------
+# Trunk: a feed from the clock port to the split, then a branch each way
+# ----------------------------------------------------------------------------
+set pitch [um $::env(TRUNK_PITCH)]
+set trunk_y [um $::env(TRUNK_Y)]
+set tap_xs {}
+dict for {name tap} $taps {
+  lappend tap_xs [dict get $tap x]
+}
+set west_end [tcl::mathfunc::min {*}$tap_xs]
+set east_end [tcl::mathfunc::max {*}$tap_xs]
+set split [expr {($west_end + $east_end) / 2}]
+
+set feed {}
+set count [expr {max(1, int(ceil(double($split) / $pitch)))}]
+for {set step 1} {$step <= $count} {incr step} {
+  lappend feed [expr {$split * $step / $count}]
+}
+set west {}
+for {set x [expr {$split - $pitch}]} {$x > $west_end} {set x [expr {$x - $pitch}]} {
+  lappend west $x
+}
+set east {}
+for {set x [expr {$split + $pitch}]} {$x < $east_end} {set x [expr {$x + $pitch}]} {
+  lappend east $x
+}
+
+# Loads leave the clock port net, which then drives the feed alone
+foreach iterm [loads_of $root_net] {
+  $iterm disconnect
+}
+set trunk_cells {}
+set trunk_nets {}
+proc trunk_node {name x input} {
+  set output [clock_net ${name}_net]
+  set inst [clock_buffer $::env(TRUNK_BUFFER) $name $x $::trunk_y $input $output]
+  lappend ::trunk_cells $inst
+  lappend ::trunk_nets $output
+  return $output
+}
+
+set net $root_net
+set number 0
+foreach x $feed {
+  set net [trunk_node clock_trunk_feed_[incr number] $x $net]
+}
+set split_net $net
+set nodes [list [list $split $split_net]]
+foreach {side positions} [list west $west east $east] {
+  set net $split_net
+  set number 0
+  foreach x $positions {
+    set net [trunk_node clock_trunk_${side}_[incr number] $x $net]
+    lappend nodes [list $x $net]
+  }
+}
+
+# Each tap hangs on the node that drives the trunk past it
+proc node_for {x} {
+  set best {}
+  foreach node $::nodes {
+    lassign $node node_x net
+    if {($x <= $::split && $node_x >= $x && $node_x <= $::split) ||
+        ($x > $::split && $node_x <= $x && $node_x >= $::split)} {
+      if {![llength $best] || abs($node_x - $x) < abs([lindex $best 0] - $x)} {
+        set best $node
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+set tap_cells [dict create]
+dict for {name tap} $taps {
+  set output [clock_net clock_tap_${name}_net]
+  set inst [clock_buffer $::env(TRUNK_TAP_BUFFER) clock_tap_$name [dict get $tap x] [dict get $tap y] \
+    [node_for [dict get $tap x]] $output]
+  foreach iterm [dict get $tap_loads $name] {
+    $iterm connect $output
+  }
+  dict set tap_cells $name $inst
+  lappend trunk_cells $inst
+}
+puts [format "clock trunk: %d feed, %d west and %d east buffers, split at x %.1f um" \
+  [llength $feed] [llength $west] [llength $east] [expr {$split / double($dbu)}]]
+
+# ----------------------------------------------------------------------------
+# Trees below the hub and station taps, and the ring clock's tree
+# ----------------------------------------------------------------------------
+set tree_roots {}
+set gated {}
+dict for {name inst} $tap_cells {
+  set net [[$inst findITerm Y] getNet]
+  set has_registers 0
+  foreach iterm [loads_of $net] {
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock]} {
+      continue
+    }
+    set has_registers 1
+    if {[string match $::env(CTS_GATE_PATTERN) [[$load getMaster] getName]]} {
+      lappend gated $name [[clock_output $load] getNet]
+    }
+  }
+  if {$has_registers} {
+    lappend tree_roots $net
+  }
+}
+set ring_net [[$block findBTerm $::env(PIN_RING_CLOCK)] getNet]
+set clock_nets [concat $tree_roots [dict values $gated] [list $ring_net]]
+
+clock_tree_synthesis \
+  -clk_nets [lmap net $clock_nets {$net getName}] \
+  -buf_list $::env(CTS_BUFFERS) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_slew $::env(CTS_MAX_SLEW) \
+  -max_skew $::env(CTS_MAX_SKEW) \
+  -apply_ndr $::env(CTS_NDR)
+
+# The tree builder's cells join the region of the tap that they serve, so the
+# legalizer keeps them in the hub and the station channel
+foreach net [concat $tree_roots [list $ring_net]] {
+  set region NULL
+  foreach {iterm depth} [clock_depths $net] {
+    set region [[$iterm getInst] getRegion]
+    break
+  }
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || ![clock_cell $inst]} {
+        continue
+      }
+      if {$region ne "NULL" && [$inst getRegion] eq "NULL"} {
+        $region addInst $inst
+      }
+      lappend pending [[clock_output $inst] getNet]
+    }
+  }
+}
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Insertion below the hub and station taps
+# ----------------------------------------------------------------------------
+lassign $::env(CTS_INSERTION) least most
+proc tree_insertion {net} {
+  set start [get_property [pin_of [[driver_of $net] findITerm Y]] arrival_max_rise]
+  set values {}
+  foreach {iterm depth} [clock_depths $net] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property [pin_of $iterm] arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > -1e20} {
+      lappend values [expr {$arrival - $start}]
+    }
+  }
+  set values [lsort -real $values]
+  return [list [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+
+set pads 0
+foreach net $tree_roots {
+  set name [[driver_of $net] getName]
+  for {set round 0} {$round < $::env(CTS_DELAY_MOST)} {incr round} {
+    lassign [tree_insertion $net] low high mean
+    if {$low >= $least} {
+      break
+    }
+    # Delay cells at the top of the tree, below the tap buffer
+    pad_below $net clock_tree_pad_[incr pads]
+    estimate_parasitics -placement
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tap balance and the trunk's insertion
+# ----------------------------------------------------------------------------
+proc tap_arrivals {} {
+  set arrivals [dict create]
+  dict for {name inst} $::tap_cells {
+    dict set arrivals $name [get_property [pin_of [$inst findITerm Y]] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+# Delay cells between a tap and its trunk node bring the early taps up to the
+# latest one
+set pad_delay $::env(TRUNK_PAD_DELAY)
+set tap_pads [dict create]
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [tap_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set added 0
+  dict for {name arrival} $arrivals {
+    set missing [expr {int(floor(($latest - $arrival) / $pad_delay + 0.5))}]
+    for {set pad 0} {$pad < $missing} {incr pad} {
+      set input [[[dict get $tap_cells $name] findITerm A] getNet]
+      set output [clock_net clock_tap_pad_[incr pads]_net]
+      set tap_input [[dict get $tap_cells $name] findITerm A]
+      $tap_input disconnect
+      $tap_input connect $output
+      lassign [[dict get $tap_cells $name] getLocation] x y
+      lappend trunk_cells [clock_buffer $::env(TRUNK_PAD_BUFFER) clock_tap_pad_$pads $x $y $input $output]
+      lappend trunk_nets $output
+      dict incr tap_pads $name
+      incr added
+    }
+  }
+  if {!$added} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Delay cells at the clock port lift every tap into the window
+lassign $::env(TRUNK_INSERTION) tap_least tap_most
+set root_pads 0
+for {set round 0} {$round < 12} {incr round} {
+  set arrivals [tap_arrivals]
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  if {$earliest >= $tap_least} {
+    break
+  }
+  set first [lindex [loads_of $root_net] 0]
+  set output [clock_net clock_root_pad_[incr root_pads]_net]
+  $first disconnect
+  $first connect $output
+  lassign [[$first getInst] getLocation] x y
+  lappend trunk_cells [clock_buffer $::env(TRUNK_PAD_BUFFER) clock_root_pad_$root_pads $x $y $root_net $output]
+  lappend trunk_nets $output
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Trunk wires on double width and spacing, and kept as built
+# ----------------------------------------------------------------------------
+create_ndr -name $::env(TRUNK_NDR) -width $::env(TRUNK_NDR_WIDTH) -spacing $::env(TRUNK_NDR_SPACING)
+foreach net $trunk_nets {
+  assign_ndr -ndr $::env(TRUNK_NDR) -net [$net getName]
+}
+assign_ndr -ndr $::env(TRUNK_NDR) -net [$root_net getName]
+set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
+set_dont_touch [get_nets [concat [list [$root_net getName]] [lmap net $trunk_nets {$net getName}]]]
+
+proc tap_line {label} {
+  set arrivals [tap_arrivals]
+  set values [dict values $arrivals]
+  set text [format "%-14s %s ps, spread %.1f ps" $label \
+    [join [lmap {name arrival} $arrivals {format "%s %.1f" $name $arrival}] ", "] \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  return $text
+}
+set built_line [tap_line "taps as built"]
+puts $built_line
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+unset_dont_use $::env(REPAIR_FREE_CELLS)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+
+# The shift mode's long period hides the functional setup, so only its ends
+# that miss hold are repaired
+set ::env(SIGNOFF_MODE) shift
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(REPAIR_SHIFT_HOLD) -hold_missed_only
+set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set ::env(SIGNOFF_MODE) $::env(FLOW_MODE)
+read_sdc $::env(FLOW_SDC)
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set whs [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set handle [open $::env(FLOW_LEVEL_DIR)/cts_report.txt w]
+puts $handle "$::env(FLOW_DESIGN) clock trunk at SS, late arrivals at the tap outputs, derates included"
+puts $handle $built_line
+puts $handle [tap_line "after repair"]
+puts $handle [format "trunk %d feed, %d west, %d east buffers, split at x %.1f um; %d delay cells at the port" \
+  [llength $feed] [llength $west] [llength $east] [expr {$split / double($dbu)}] $root_pads]
+dict for {name inst} $tap_cells {
+  set net [[$inst findITerm Y] getNet]
+  set line [format "tap %-10s %2d delay cells above" $name [expr {[dict exists $tap_pads $name] ? [dict get $tap_pads $name] : 0}]]
+  if {$net in $tree_roots} {
+    lassign [tree_insertion $net] low high mean
+    set depths [lmap {iterm depth} [clock_depths $net] {set depth}]
+    append line [format ", tree %.1f to %.1f ps, mean %.1f ps, depth %d to %d, %d buffers" $low $high $mean \
+      [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] [clock_buffers $net]]
+  }
+  puts $handle $line
+}
+puts $handle [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (func), %.1f ps (shift)" \
+  $wns $tns $whs $shift_hold]
+close $handle
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+flow_save

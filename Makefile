@@ -49,8 +49,11 @@ equiv-placed: $(BUILD)/pwe_slice/global_place.odb $(BUILD)/pwe_slice/synth.v
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Mutants join these checks once the testbench passes.
-SIGNOFF_FN_CHECKS ?= lock,design,bench
+# The top's run draws the mutants over every module of both levels, so the
+# partitions, which the same bench tests where they stand, skip them.
+SIGNOFF_FN_CHECKS          ?= lock,design,bench
+SIGNOFF_FN_CHECKS_pwe_top  ?= lock,design,bench,mutants
+signoff_fn_checks           = $(or $(SIGNOFF_FN_CHECKS_$(1)),$(SIGNOFF_FN_CHECKS))
 
 # $(1) level, $(2) words for signoff run, $(3) output folder
 signoff_run = mkdir -p $(dir $(3)) && $(SIGNOFF) run signoff/$(1).toml $(2) --out $(3) > $(3).log 2>&1; \
@@ -62,8 +65,8 @@ early_input = $(firstword $(wildcard $(BUILD)/$(1)/global_place.def) $(BUILD)/$(
 define signoff_level
 .PHONY: signoff-fn-$(1) early-$(1) signoff-$(1)
 signoff-fn-$(1):
-	@echo "sign-off $(1): $(SIGNOFF_FN_CHECKS)"
-	@$$(call signoff_run,$(1),--only $$(SIGNOFF_FN_CHECKS),$(BUILD)/signoff-fn/$(1))
+	@echo "sign-off $(1): $$(call signoff_fn_checks,$(1))"
+	@$$(call signoff_run,$(1),--only $$(call signoff_fn_checks,$(1)) -j 4,$(BUILD)/signoff-fn/$(1))
 
 early-$(1): $(BUILD)/$(1)/synth.v
 	@echo "early sign-off $(1) on $$(call early_input,$(1))"
@@ -97,7 +100,7 @@ signoff:
 # check of the placed slice against its floorplan and scan targets, with the
 # check's own bad case.
 LAYOUT_CHECK ?= check-floorplan-bad check-floorplan-pwe_slice
-TEST_STEPS   ?= signoff-fn synth place-ci early equiv-placed layout-check
+TEST_STEPS   ?= signoff-fn synth place-ci early equiv-placed layout-check xcheck-rtl latency
 
 .PHONY: layout-check test
 layout-check:

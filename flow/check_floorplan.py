@@ -276,6 +276,9 @@ class Checker:
         utilization = area / core
         self.notes.append(f"utilization {100 * utilization:.2f} % of {core:.1f} um2")
         target = self.target["utilization"]
+        # The target holds as placed; the tree and repairs add to it later
+        if self.routed:
+            return
         if target is not None and abs(utilization - target) > UTILIZATION_TOLERANCE:
             self.fault(f"utilization {100 * utilization:.2f} %, target {100 * target:.0f} % "
                        f"within {100 * UTILIZATION_TOLERANCE:.1f}")

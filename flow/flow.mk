@@ -118,10 +118,12 @@ $(call flow_stage,$(1),scan_stitch,$(FLOW_BUILD)/$(1)/global_place.odb,$(call fl
   $(FLOW_DIR)/scan_plan.py $(flow_stitch_inputs_$(1)),CHAIN|PLACE|ROUTE|REPAIR)
 $(call flow_stage,$(1),detail_place,$(FLOW_BUILD)/$(1)/scan_stitch.odb,$(call flow_sdc,$(1)),PLACE|ROUTE|DETAIL)
 $(call flow_stage,$(1),cts,$(FLOW_BUILD)/$(1)/detail_place.odb,$(call flow_sdc,$(1)) \
-  $(FLOW_DIR)/scripts/clock.tcl,CTS|PLACE|ROUTE|REPAIR)
-$(call flow_stage,$(1),global_route,$(FLOW_BUILD)/$(1)/cts.odb,$(call flow_sdc,$(1)),GRT|CTS|PLACE|ROUTE|REPAIR)
+  $(FLOW_DIR)/scripts/clock.tcl $(FLOW_DIR)/scripts/modes.tcl,CTS|TRUNK|PLACE|ROUTE|REPAIR)
+$(call flow_stage,$(1),global_route,$(FLOW_BUILD)/$(1)/cts.odb,$(call flow_sdc,$(1)) \
+  $(FLOW_DIR)/scripts/modes.tcl,GRT|CTS|PLACE|ROUTE|REPAIR)
 $(call flow_stage,$(1),detail_route,$(FLOW_BUILD)/$(1)/global_route.odb,$(call flow_sdc,$(1)),DROUTE|PLACE|ROUTE)
-$(call flow_stage,$(1),final,$(FLOW_BUILD)/$(1)/detail_route.odb,$(call flow_sdc,$(1)),FILL|PLACE|ROUTE)
+$(call flow_stage,$(1),final,$(FLOW_BUILD)/$(1)/detail_route.odb,$(call flow_sdc,$(1)) \
+  $(FLOW_DIR)/scripts/modes.tcl,FILL|PLACE|ROUTE|REPAIR)
 
 # Floorplan summary, read by the prefetcher and the checks; chain table
 $(FLOW_BUILD)/$(1)/floorplan.json: $(FLOW_BUILD)/$(1)/floorplan.odb
@@ -147,7 +149,8 @@ $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_DIR)/gds.py $(
 
 # Abstract and timing views of the routed design, one session a corner; the
 # typical view serves the sign-off checks that read one
-$(FLOW_BUILD)/$(1)/abstract.stamp: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_DIR)/scripts/abstract.tcl \
+$(FLOW_BUILD)/$(1)/abstract.stamp: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.spef \
+    $(FLOW_DIR)/scripts/abstract.tcl \
     $(FLOW_DIR)/scripts/load.tcl $(call flow_sdc,$(1)) flow-force
 	@$$(call flow_stamp,$(1),FLOW|ABSTRACT|ROUTE)
 $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(1)_ff.lib \

@@ -247,10 +247,11 @@ def block_rows(query, blocks_dir):
         if row is None:
             raise SystemExit(f"scan plan: {table} has no chain from {link['pin']}")
         index = int(link["port"].split("[")[1].rstrip("]"))
+        inversions = int(row["inversions"]) + int(link.get("inversions", 0))
         rows.append({"chain": index, "scan_in": link["port"], "scan_out": f"scan_out[{index}]",
                      "level": f"{link['instance']} {link['master']} {row['chain']}",
                      "clocks": row["clocks"], "flops": row["flops"], "lockups": row["lockups"],
-                     "inversions": row["inversions"], "output": row["output"]})
+                     "inversions": inversions, "output": "inverted" if inversions % 2 else "true"})
     return rows
 
 

@@ -17,16 +17,24 @@ close $source
 close $copy
 set ::env(PWE_SDC_VIEWS) 1
 set ::env(FLOW_SDC) $sdc_views
+set ::clock_tree_built 1
 flow_constraints
+
+# The view is timed on the extracted wires with the tree propagated, so its
+# arcs carry the tree's latency. The constraints are read again after the
+# parasitics, for the port budgets to take the extracted mean arrival.
+read_spef $::env(FLOW_LEVEL_DIR)/final.spef
+read_sdc $sdc_views
 
 # The top derates the view's arcs itself
 unset_timing_derate
-estimate_parasitics -placement
 
 set corner [string tolower $::env(FLOW_CORNER)]
 set design $::env(FLOW_DESIGN)
+# Shapes stay in detail near the edge, where the top reaches the pins; a
+# block over every used layer would cover the pins too
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $::env(FLOW_LEVEL_DIR)/$design.lef
+  write_abstract_lef -edge_detail $::env(ABSTRACT_EDGE_DETAIL) $::env(FLOW_LEVEL_DIR)/$design.lef
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(FLOW_LEVEL_DIR)/${design}_$corner.lib

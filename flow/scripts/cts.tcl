@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/modes.tcl
 source $::env(FLOW_SCRIPTS)/clock.tcl
 flow_constraints
 
@@ -131,8 +132,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# A tree that comes out short gets delay buffers at its root, which move
-# every sink alike. One that would end above the window is taken back.
+# A tree whose mean arrival comes out short of the aim gets delay buffers at
+# its root, which move every sink alike. One that ends above the window, or
+# further from the aim, is taken back.
 lassign $::env(CTS_INSERTION) least most
 proc tree_start {net} {
   foreach iterm [$net getITerms] {
@@ -144,7 +146,8 @@ proc tree_start {net} {
 set insertion [clock_insertion clk [tree_start $root_net]]
 set padding 0
 set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
-while {[dict get $insertion min] < $least && $padding < $::env(CTS_DELAY_MOST)} {
+set aim $::env(CTS_INSERTION_AIM)
+while {[dict get $insertion mean] < $aim && $padding < $::env(CTS_DELAY_MOST)} {
   if {[llength [$root_net getITerms]] != 1} {
     error "the clock port drives more than the root of the tree"
   }
@@ -161,7 +164,8 @@ while {[dict get $insertion min] < $least && $padding < $::env(CTS_DELAY_MOST)} 
   $delay setPlacementStatus PLACED
   estimate_parasitics -placement
   set padded [clock_insertion clk [tree_start $root_net]]
-  if {[dict get $padded max] > $most} {
+  if {[dict get $padded max] > $most ||
+      [dict get $padded mean] - $aim > $aim - [dict get $insertion mean]} {
     $root_input disconnect
     odb::dbInst_destroy $delay
     odb::dbNet_destroy $net
@@ -196,13 +200,11 @@ repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 # The shift mode times the scan paths, which need hold repair of their own.
 # Its long period hides the functional setup, so only the ends that miss hold
 # are repaired there, with nothing kept in hand.
-set ::env(SIGNOFF_MODE) shift
-read_sdc $::env(FLOW_SDC)
+flow_mode shift
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(REPAIR_SHIFT_HOLD) -hold_missed_only
 set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set ::env(SIGNOFF_MODE) $::env(FLOW_MODE)
-read_sdc $::env(FLOW_SDC)
+flow_mode $::env(FLOW_MODE)
 
 detailed_placement
 check_placement -verbose

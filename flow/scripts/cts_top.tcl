@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/modes.tcl
 source $::env(FLOW_SCRIPTS)/clock.tcl
 flow_constraints
 
@@ -124,10 +125,14 @@ set west_end [tcl::mathfunc::min {*}$tap_xs]
 set east_end [tcl::mathfunc::max {*}$tap_xs]
 set split [expr {($west_end + $east_end) / 2}]
 
-set feed {}
-set count [expr {max(1, int(ceil(double($split) / $pitch)))}]
+# The first feed buffer stands at the clock port, so the port drives no long
+# wire; the others follow at most a pitch apart
+set port_box [[$block findBTerm $::env(PIN_CLOCK)] getBBox]
+set start [expr {[$port_box xMax] + [um $::env(TRUNK_TAP_OFFSET)]}]
+set feed [list $start]
+set count [expr {max(1, int(ceil(double($split - $start) / $pitch)))}]
 for {set step 1} {$step <= $count} {incr step} {
-  lappend feed [expr {$split * $step / $count}]
+  lappend feed [expr {$start + ($split - $start) * $step / $count}]
 }
 set west {}
 for {set x [expr {$split - $pitch}]} {$x > $west_end} {set x [expr {$x - $pitch}]} {
@@ -184,6 +189,7 @@ proc node_for {x} {
 }
 
 set tap_cells [dict create]
+set added_to [dict create]
 dict for {name tap} $taps {
   set output [clock_net clock_tap_${name}_net]
   set inst [clock_buffer $::env(TRUNK_TAP_BUFFER) clock_tap_$name [dict get $tap x] [dict get $tap y] \
@@ -212,7 +218,7 @@ dict for {name inst} $tap_cells {
     }
     set has_registers 1
     if {[string match $::env(CTS_GATE_PATTERN) [[$load getMaster] getName]]} {
-      lappend gated $name [[clock_output $load] getNet]
+      lappend gated [[clock_output $load] getNet]
     }
   }
   if {$has_registers} {
@@ -220,10 +226,14 @@ dict for {name inst} $tap_cells {
   }
 }
 set ring_net [[$block findBTerm $::env(PIN_RING_CLOCK)] getNet]
-set clock_nets [concat $tree_roots [dict values $gated] [list $ring_net]]
+set clock_nets [concat $tree_roots $gated [list $ring_net]]
 
+# The partitions' views carry their own tree latency; left to itself the tree
+# builder would delay the top's trees towards them for hold, which the tap
+# balance below does instead
 clock_tree_synthesis \
   -clk_nets [lmap net $clock_nets {$net getName}] \
+  -no_tree_balance \
   -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_slew $::env(CTS_MAX_SLEW) \
@@ -260,35 +270,164 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Insertion below the hub and station taps
+# The top's own trees: gated and free branches level, then into the window
 # ----------------------------------------------------------------------------
 lassign $::env(CTS_INSERTION) least most
-proc tree_insertion {net} {
-  set start [get_property [pin_of [[driver_of $net] findITerm Y]] arrival_max_rise]
-  set values {}
-  foreach {iterm depth} [clock_depths $net] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      continue
+set pad_delay $::env(TRUNK_PAD_DELAY)
+set pads 0
+
+# Delay cells in series ahead of one input pin
+proc pad_before {iterm count} {
+  for {set pad 0} {$pad < $count} {incr pad} {
+    set input [$iterm getNet]
+    set output [clock_net clock_pad_[incr ::pads]_net]
+    $iterm disconnect
+    $iterm connect $output
+    lassign [[$iterm getInst] getLocation] x y
+    lappend ::trunk_cells [clock_buffer $::env(TRUNK_PAD_BUFFER) clock_pad_$::pads $x $y $input $output]
+    lappend ::trunk_nets $output
+  }
+}
+
+# A delay chain from a net that takes over some of its loads
+proc pad_loads {net iterms count} {
+  lassign [[driver_of $net] getLocation] x y
+  set input $net
+  for {set pad 0} {$pad < $count} {incr pad} {
+    set output [clock_net clock_pad_[incr ::pads]_net]
+    lappend ::trunk_cells [clock_buffer $::env(TRUNK_PAD_BUFFER) clock_pad_$::pads $x $y $input $output]
+    lappend ::trunk_nets $output
+    set input $output
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $input
+  }
+}
+
+proc arrival {iterm} {
+  return [get_property [pin_of $iterm] arrival_max_rise]
+}
+
+# Sinks below a tree root by clock gate, the free ones under ""
+proc tree_groups {root} {
+  set groups [dict create]
+  set pending [list $root ""]
+  while {[llength $pending]} {
+    set pending [lassign $pending net group]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {![clock_cell $inst]} {
+        dict lappend groups $group $iterm
+      } elseif {[string match $::env(CTS_GATE_PATTERN) [[$inst getMaster] getName]]} {
+        lappend pending [[clock_output $inst] getNet] [$inst getName]
+      } else {
+        lappend pending [[clock_output $inst] getNet] $group
+      }
     }
-    set arrival [get_property [pin_of $iterm] arrival_max_rise]
-    if {[string is double -strict $arrival] && $arrival > -1e20} {
-      lappend values [expr {$arrival - $start}]
+  }
+  return $groups
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+proc tree_insertion {net} {
+  set start [arrival [[driver_of $net] findITerm Y]]
+  set values {}
+  dict for {group iterms} [tree_groups $net] {
+    foreach iterm $iterms {
+      lappend values [expr {[arrival $iterm] - $start}]
     }
   }
   set values [lsort -real $values]
   return [list [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
 }
 
-set pads 0
-foreach net $tree_roots {
-  set name [[driver_of $net] getName]
-  for {set round 0} {$round < $::env(CTS_DELAY_MOST)} {incr round} {
-    lassign [tree_insertion $net] low high mean
-    if {$low >= $least} {
+# Cells to add for a gap: rounded down in the first rounds, so that no branch
+# passes the latest one, and to the nearest in the last
+proc pad_count {gap delay last} {
+  if {$last} {
+    return [expr {int(floor($gap / $delay + 0.5))}]
+  }
+  return [expr {int(floor($gap / $delay))}]
+}
+
+set planned_delay $pad_delay
+foreach root $tree_roots {
+  set pad_delay $planned_delay
+  # A gated branch behind the rest gets delay ahead of its gate; the free
+  # registers, when they are behind, get it ahead of their leaf buffers
+  for {set round 0} {$round < 3} {incr round} {
+    set groups [tree_groups $root]
+    set means [dict map {group iterms} $groups {mean_arrival $iterms}]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set added 0
+    dict for {group mean} $means {
+      set count [pad_count [expr {$latest - $mean}] $pad_delay [expr {$round == 2}]]
+      if {$count <= 0} {
+        continue
+      }
+      if {$group ne ""} {
+        pad_before [[$block findInst $group] findITerm CLK] $count
+      } else {
+        # A leaf that drives free registers alone is delayed as a whole; free
+        # registers beside gates move to a delay chain of their own
+        set by_net [dict create]
+        foreach iterm [dict get $groups ""] {
+          dict lappend by_net [[$iterm getNet] getName] $iterm
+        }
+        dict for {net_name iterms} $by_net {
+          set net [$block findNet $net_name]
+          set driver [driver_of $net]
+          if {[llength [loads_of $net]] == [llength $iterms] && $driver ne [driver_of $root]} {
+            foreach input [$driver getITerms] {
+              if {[$input isInputSignal]} {
+                pad_before $input $count
+              }
+            }
+          } else {
+            pad_loads $net $iterms $count
+          }
+        }
+      }
+      incr added $count
+    }
+    if {!$added} {
       break
     }
-    # Delay cells at the top of the tree, below the tap buffer
-    pad_below $net clock_tree_pad_[incr pads]
+    detailed_placement
+    estimate_parasitics -placement
+    set gains {}
+    dict for {group mean} $means {
+      set count [pad_count [expr {$latest - $mean}] $pad_delay [expr {$round == 2}]]
+      if {$count > 0} {
+        lappend gains [expr {([mean_arrival [dict get [tree_groups $root] $group]] - $mean) / $count}]
+      }
+    }
+    set pad_delay [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+  }
+
+  # Delay below the tap lifts the whole tree to the partitions' aim
+  lassign [tree_insertion $root] low high mean
+  set count [expr {int(floor(($::env(CTS_INSERTION_AIM) - $mean) / $pad_delay + 0.5))}]
+  while {$count > 0 && $high + $count * $pad_delay > $most} {
+    incr count -1
+  }
+  if {$count > 0} {
+    for {set pad 0} {$pad < $count} {incr pad} {
+      lappend trunk_cells [pad_below $root clock_pad_[incr pads]]
+      lappend trunk_nets [[[lindex $trunk_cells end] findITerm Y] getNet]
+    }
+    detailed_placement
     estimate_parasitics -placement
   }
 }
@@ -296,35 +435,66 @@ foreach net $tree_roots {
 # ----------------------------------------------------------------------------
 # Tap balance and the trunk's insertion
 # ----------------------------------------------------------------------------
+set pad_delay $planned_delay
 proc tap_arrivals {} {
   set arrivals [dict create]
   dict for {name inst} $::tap_cells {
-    dict set arrivals $name [get_property [pin_of [$inst findITerm Y]] arrival_max_rise]
+    dict set arrivals $name [arrival [$inst findITerm Y]]
   }
   return $arrivals
 }
 
-# Delay cells between a tap and its trunk node bring the early taps up to the
-# latest one
-set pad_delay $::env(TRUNK_PAD_DELAY)
+# Latency below each tap: a partition's from its timing view, where the
+# tree's path is an arc of the clock pin, and the top's own trees as built
+proc view_latency {master} {
+  foreach lib $::env(FLOW_LIBS) {
+    if {[string match "*/${master}_*.lib" $lib]} {
+      set handle [open $lib]
+      set text [read $handle]
+      close $handle
+      set at [string first "pin(\"$::env(PIN_CLOCK)\")" $text]
+      if {$at < 0} {
+        set at [string first "pin($::env(PIN_CLOCK))" $text]
+      }
+      set text [string range $text $at end]
+      if {$at < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\(([^)]*)\)} $text -> values]} {
+        error "no clock tree path of $::env(PIN_CLOCK) in $lib"
+      }
+      # The first entry, for the sharp edge that a tap gives
+      return [lindex [regexp -all -inline {[-0-9.]+} $values] 0]
+    }
+  }
+  error "no timing view of $master"
+}
+
+set below [dict create]
+dict for {name inst} $tap_cells {
+  set net [[$inst findITerm Y] getNet]
+  if {$net in $tree_roots} {
+    dict set below $name [lindex [tree_insertion $net] 2]
+  } else {
+    set load [lindex [loads_of $net] 0]
+    dict set below $name [view_latency [[[$load getInst] getMaster] getName]]
+  }
+}
+puts "latency below the taps: $below"
+
+# Delay cells between a tap and its trunk node bring the registers below the
+# early taps up to the latest ones, partition registers included. The delay
+# of a cell is taken from the rounds before.
 set tap_pads [dict create]
 for {set round 0} {$round < 4} {incr round} {
-  set arrivals [tap_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set before [tap_arrivals]
+  set flat [dict map {name arrival} $before {expr {$arrival + [dict get $below $name]}}]
+  set latest [tcl::mathfunc::max {*}[dict values $flat]]
   set added 0
-  dict for {name arrival} $arrivals {
-    set missing [expr {int(floor(($latest - $arrival) / $pad_delay + 0.5))}]
-    for {set pad 0} {$pad < $missing} {incr pad} {
-      set input [[[dict get $tap_cells $name] findITerm A] getNet]
-      set output [clock_net clock_tap_pad_[incr pads]_net]
-      set tap_input [[dict get $tap_cells $name] findITerm A]
-      $tap_input disconnect
-      $tap_input connect $output
-      lassign [[dict get $tap_cells $name] getLocation] x y
-      lappend trunk_cells [clock_buffer $::env(TRUNK_PAD_BUFFER) clock_tap_pad_$pads $x $y $input $output]
-      lappend trunk_nets $output
-      dict incr tap_pads $name
-      incr added
+  dict for {name arrival} $flat {
+    set count [pad_count [expr {$latest - $arrival}] $pad_delay [expr {$round == 3}]]
+    if {$count > 0} {
+      pad_before [[dict get $tap_cells $name] findITerm A] $count
+      dict incr tap_pads $name $count
+      dict set added_to $name $count
+      incr added $count
     }
   }
   if {!$added} {
@@ -332,24 +502,20 @@ for {set round 0} {$round < 4} {incr round} {
   }
   detailed_placement
   estimate_parasitics -placement
+  set gains {}
+  dict for {name count} $added_to {
+    lappend gains [expr {([dict get [tap_arrivals] $name] - [dict get $before $name]) / $count}]
+  }
+  set pad_delay [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+  set added_to [dict create]
 }
 
 # Delay cells at the clock port lift every tap into the window
 lassign $::env(TRUNK_INSERTION) tap_least tap_most
-set root_pads 0
-for {set round 0} {$round < 12} {incr round} {
-  set arrivals [tap_arrivals]
-  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-  if {$earliest >= $tap_least} {
-    break
-  }
-  set first [lindex [loads_of $root_net] 0]
-  set output [clock_net clock_root_pad_[incr root_pads]_net]
-  $first disconnect
-  $first connect $output
-  lassign [[$first getInst] getLocation] x y
-  lappend trunk_cells [clock_buffer $::env(TRUNK_PAD_BUFFER) clock_root_pad_$root_pads $x $y $root_net $output]
-  lappend trunk_nets $output
+set earliest [tcl::mathfunc::min {*}[dict values [tap_arrivals]]]
+set root_pads [expr {max(0, int(ceil(($tap_least - $earliest) / $pad_delay)))}]
+if {$root_pads} {
+  pad_before [lindex [loads_of $root_net] 0] $root_pads
   detailed_placement
   estimate_parasitics -placement
 }
@@ -387,13 +553,11 @@ repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 
 # The shift mode's long period hides the functional setup, so only its ends
 # that miss hold are repaired
-set ::env(SIGNOFF_MODE) shift
-read_sdc $::env(FLOW_SDC)
+flow_mode shift
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(REPAIR_SHIFT_HOLD) -hold_missed_only
 set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set ::env(SIGNOFF_MODE) $::env(FLOW_MODE)
-read_sdc $::env(FLOW_SDC)
+flow_mode $::env(FLOW_MODE)
 
 detailed_placement
 check_placement -verbose
@@ -413,7 +577,8 @@ puts $handle [format "trunk %d feed, %d west, %d east buffers, split at x %.1f u
   [llength $feed] [llength $west] [llength $east] [expr {$split / double($dbu)}] $root_pads]
 dict for {name inst} $tap_cells {
   set net [[$inst findITerm Y] getNet]
-  set line [format "tap %-10s %2d delay cells above" $name [expr {[dict exists $tap_pads $name] ? [dict get $tap_pads $name] : 0}]]
+  set line [format "tap %-10s %6.1f ps, %2d delay cells above, %6.1f ps below" $name [arrival [$inst findITerm Y]] \
+    [expr {[dict exists $tap_pads $name] ? [dict get $tap_pads $name] : 0}] [dict get $below $name]]
   if {$net in $tree_roots} {
     lassign [tree_insertion $net] low high mean
     set depths [lmap {iterm depth} [clock_depths $net] {set depth}]

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/modes.tcl
 set ::clock_tree_built 1
 flow_constraints
 
@@ -33,11 +34,9 @@ set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set whs [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set ths [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-set ::env(SIGNOFF_MODE) shift
-read_sdc $::env(FLOW_SDC)
+flow_mode shift
 set shift_whs [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set ::env(SIGNOFF_MODE) $::env(FLOW_MODE)
-read_sdc $::env(FLOW_SDC)
+flow_mode $::env(FLOW_MODE)
 
 set violations 0
 set drc $level/detail_route_drc.rpt

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/modes.tcl
 set ::clock_tree_built 1
 flow_constraints
 unset_dont_use $::env(REPAIR_FREE_CELLS)
@@ -38,13 +39,11 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 
 # Only the shift ends that miss hold, as after the tree
-set ::env(SIGNOFF_MODE) shift
-read_sdc $::env(FLOW_SDC)
+flow_mode shift
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(REPAIR_SHIFT_HOLD) -hold_missed_only
 set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set ::env(SIGNOFF_MODE) $::env(FLOW_MODE)
-read_sdc $::env(FLOW_SDC)
+flow_mode $::env(FLOW_MODE)
 
 detailed_placement
 check_placement

@@ -30,6 +30,14 @@ proc is_buffer {inst} {
   return [regexp $::env(CHAIN_BUFFER) [[$inst getMaster] getName]]
 }
 
+proc is_inverter {inst} {
+  return [regexp $::env(CHAIN_INVERTER) [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  return [expr {[is_buffer $inst] || [is_inverter $inst]}]
+}
+
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -46,6 +54,16 @@ proc input_iterm {inst} {
     }
   }
   return NULL
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
 }
 
 proc driver_iterm {net} {
@@ -94,21 +112,48 @@ foreach bterm [$block getBTerms] {
   }
   lassign [centre $bterm] x y
   lappend ports [json_string $name] "\[$x, $y\]"
+  # A partition's chain passes the top's port buffers, and inverter pairs
+  # that repair put there, on both sides
   if {$direction eq "in" && $index ni $::env(CHAIN_INDICES) && [$bterm getNet] ne "NULL"} {
     set net [$bterm getNet]
-    for {set hops 0} {$hops < 8} {incr hops} {
-      set loads [$net getITerms]
-      if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+    set inversions 0
+    for {set hops 0} {$hops < 32} {incr hops} {
+      set loads [loads_of $net]
+      if {[llength $loads] != 1 || ![is_repeater [[lindex $loads 0] getInst]]} {
         break
       }
+      incr inversions [is_inverter [[lindex $loads 0] getInst]]
       set net [[output_iterm [[lindex $loads 0] getInst]] getNet]
     }
-    foreach iterm [$net getITerms] {
+    set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    for {set hops 0} {$hops < 32} {incr hops} {
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+        break
+      }
+      incr inversions [is_inverter [$driver getInst]]
+      set net [[input_iterm [$driver getInst]] getNet]
+    }
+    set loads [$bterm getNet]
+    for {set hops 0} {$hops < 32} {incr hops} {
+      set iterms [loads_of $loads]
+      if {[llength $iterms] != 1 || ![is_repeater [[lindex $iterms 0] getInst]]} {
+        break
+      }
+      set loads [[output_iterm [[lindex $iterms 0] getInst]] getNet]
+    }
+    set reached 0
+    foreach iterm [$loads getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock]} {
+        incr reached
         lappend through [json_object port [json_string $name] instance [json_string [$inst getName]] \
-          master [json_string [[$inst getMaster] getName]] pin [json_string [[$iterm getMTerm] getName]]]
+          master [json_string [[$inst getMaster] getName]] pin [json_string [[$iterm getMTerm] getName]] \
+          inversions $inversions]
       }
+    }
+    if {$reached != 1} {
+      error "$name reaches $reached partition pins through its buffers, not one"
     }
   }
 }
@@ -185,7 +230,7 @@ proc chain_start {port} {
     $bterm connect $net
   }
   for {set hops 0} {$hops < 8} {incr hops} {
-    set loads [$net getITerms]
+    set loads [loads_of $net]
     if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
       break
     }

@@ -131,17 +131,19 @@ listed below.
 ======================  ==================  ===========  ============================
 SRAM                    Origin, um          Orientation  Pins
 ======================  ==================  ===========  ============================
-Core 0 even             (0.810, 104.230)    R180         East, address south
-Core 0 odd              (54.054, 104.230)   MX           West, address south
-Core 1 even             (88.776, 104.230)   R180         East, address south
-Core 1 odd              (142.074, 104.230)  MX           West, address south
-Core 2 even             (0.810, 8.000)      MY           East, address north
-Core 2 odd              (54.054, 8.000)     R0           West, address north
-Core 3 even             (88.776, 8.000)     MY           East, address north
-Core 3 odd              (142.074, 8.000)    R0           West, address north
+Core 0 even             (0.810, 104.232)    R180         East, address south
+Core 0 odd              (54.054, 104.232)   MX           West, address south
+Core 1 even             (88.776, 104.232)   R180         East, address south
+Core 1 odd              (142.074, 104.232)  MX           West, address south
+Core 2 even             (0.810, 8.016)      MY           East, address north
+Core 2 odd              (54.054, 8.016)     R0           West, address north
+Core 3 even             (88.776, 8.016)     MY           East, address north
+Core 3 odd              (142.074, 8.016)    R0           West, address north
 ======================  ==================  ===========  ============================
 
-The SRAMs are found by their instance names, which hold the core
+Each SRAM row is moved by less than half a track from its planned place, so
+that the M4 pins of every SRAM lie on M4 tracks, because the router finds no
+access to a pin between two tracks. The SRAMs are found by their instance names, which hold the core
 (``u_core0`` to ``u_core3``) and the bank (``u_sram_even``, ``u_sram_odd``),
 and their positions are computed from the sizes in their abstracts.
 
@@ -165,7 +167,7 @@ no east partner.
 ===============================  ======  ==========  ==========================================
 Interface                        Edge    Layer       Place
 ===============================  ======  ==========  ==========================================
-``fill_in_*``, ``ret_out_*``     West    M4, M6      Spine, 59.41 to 99.73 um, every other track
+``fill_in_*``, ``ret_out_*``     West    M4, M6      Spine, 59.02 to 99.73 um, every other track
 ``fill_out_*``, ``ret_in_*``     East    M4, M6      Level with their west partners
 ``core0_*``, ``core1_*``         North   M5          Beside the core's pair, in port order
 ``core2_*``, ``core3_*``         South   M5          Beside the core's pair, in port order
@@ -173,8 +175,10 @@ Interface                        Edge    Layer       Place
 ``rst_n``, ``sts_error``, scan   South   M5          Beside the clock pin, two tracks apart
 ===============================  ======  ==========  ==========================================
 
-Pins keep 0.1 um clear of the power straps of their layer (M6 at the east and
-west edges, M5 at the north and south edges).
+Pins keep 0.2 um clear of the power straps of their layer (M6 at the east and
+west edges, M5 at the north and south edges). At 0.1 um, an M6 pin just below
+an M6 strap had no access for the router. Every pin is placed inside the die,
+against its edge.
 
 Prefetch partition
 ==================
@@ -182,8 +186,12 @@ Prefetch partition
 .. image:: images/pwe_prefetch_placed.png
    :width: 25%
 
-The eight staging SRAMs stand in two columns of four, stacked without gaps
-and centred in the height. The west column (SRAMs 0 to 3) is mirrored with
+The eight staging SRAMs stand in two columns of four, centred in the height.
+Each SRAM stands at least 0.1 um above the one below it, and is then moved up
+until its M4 pins lie on M4 tracks, so the SRAMs of a column stand 0.128 um
+apart (origins at y = 10.560, 38.688, 66.816 and 94.944 um). Abutting SRAMs
+had their pins between tracks, and a gap of 0.032 um broke the M4 spacing
+rule between their edge shapes. The west column (SRAMs 0 to 3) is mirrored with
 its pins east, and the east column (SRAMs 4 to 7) has its pins west, so both
 face the middle band, where the shared slot addresses and the write and read
 data meet. The west band holds the response input register and the ECC
@@ -288,19 +296,138 @@ Skew (limit 100 ps)                 80 ps at most
 
 The top's own registers (hub and ST2) get trees of the same insertion as a
 partition's, so that they are clocked with the partition registers that they
-exchange data with. The clock tree is not built yet: the placed timing below
-uses ideal clocks.
+exchange data with.
+
+Partition trees
+---------------
+
+Each partition's tree is built from its clock pin with SLVT buffers
+(``BUFx8``, ``BUFx12f`` and ``BUFx16f``, the last at the root), aiming at a
+slew of 70 ps at the registers, with clock wires estimated by the M5 values
+and the root nets on a non-default rule. With RVT and LVT buffers the slice's
+tree came out at 345 and 240 ps. The skew limit is 15 ps in the slice and
+35 ps in the prefetcher, which may clock its port registers up to 20 ps early
+on purpose for its fill output ports.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+since the tree builder would give them a macro tree of their own, clocked well
+before the registers. Each SRAM then gets a buffer of its own beside the
+nearest leaf of the ungated tree, driven by that leaf's parent, so it is
+clocked with the leaf's registers without loading them. A tree whose mean
+arrival falls short of 200 ps gets delay cells (``BUFx2`` SLVT) at its root,
+so that every partition meets the trunk at about the same latency.
+
+The trees as built are listed below, as late arrivals at SS from the first
+cell on the clock pin's net, derates included, after repair.
+
+==========  =====  ==============  =========  =====  =======  ===========
+Level       Sinks  Insertion, ps   Mean, ps   Depth  Buffers  Root delays
+==========  =====  ==============  =========  =====  =======  ===========
+Slice       2,895  193.5 to 220.5  200.9      5, 6   196      0
+Prefetcher  4,293  186.9 to 198.9  193.1      6, 7   116      2
+==========  =====  ==============  =========  =====  =======  ===========
+
+The sinks include the eight SRAMs of each partition, hung on the register
+tree. The slice's latest sink lies 0.5 ps above the window.
+
+Top trunk
+---------
+
+The trunk is built by script. A feed runs from the clock port along the
+south strip (y = 4.32 um) to a split midway between the outermost taps
+(x = 397.4 um), and a branch runs from the split each way. Its buffers are
+``BUFx16f`` SLVT at most 100 um apart, the first beside the clock port. A
+tap buffer (``BUFx12f`` SLVT) stands 2 um below each partition's clock pin,
+and at the bottom of the hub box and the station channel, and is driven by
+the trunk buffer that passes it. Delay cells (``BUFx2`` SLVT) between a tap
+and its trunk buffer bring every tap's registers up to the latest ones,
+counting the latency below the tap: a partition's from its timing view, where
+the tree is an arc of the clock pin, and the top's own trees as built. Every
+trunk and tap net has a non-default rule of double width and spacing, and
+the trunk's cells and nets are kept as built through repair.
+
+The hub's and the station's trees are built below their taps by the tree
+builder, on the tap nets and on the outputs of ST2's two clock gates. Left to
+itself, the tree builder delayed them towards the partitions' later trees for
+hold, by up to 17 levels; that is turned off, and the tap balance takes its
+place. The station's free registers are delayed to its gated branches, and
+both top trees are lifted towards 200 ps by delay cells below their taps.
+``ring_clk`` gets a tree of its own from its port.
+
+The taps as built are listed below, as late arrivals at SS with derates and
+placement wire estimates, after repair. The latency below a partition's tap
+is its timing view's clock path at a sharp edge, and below the hub and
+station taps the mean of their trees; the flat column is their sum.
+
+===========  ========  ===========  =========  ============  =========
+Tap          Tap, ps   Delay cells  Below, ps  Tree, ps      Flat, ps
+===========  ========  ===========  =========  ============  =========
+Hub          312.5     1            179.9      178 to 180    492.4
+Prefetcher   316.1     1            183.1                    499.2
+Slice 0      286.3     1            206.4                    492.7
+Slice 1      299.0     6            206.4                    505.4
+Station      284.0     5            220.6      217 to 228    504.6
+Slice 2      288.6     3            206.4                    495.0
+Slice 3      293.6     0            206.4                    500.0
+===========  ========  ===========  =========  ============  =========
+
+The trunk has 5 feed buffers and 3 on each branch, and 18 delay cells above
+the taps. The hub's tree has 14 buffers and a depth of 9 cells, and the
+station's 44 buffers and a depth of 6 to 12 cells, delay cells included. The
+trunk and tap nets are routed on M6 for 1,080 um of their 1,285 um.
+
+Composed from the taps and the trees of the partitions, flat insertion comes
+to about 480 to 520 ps and skew to about 40 ps, within 470 to 550 ps and
+80 ps. The taps spread over 32 ps, against the 20 ps that the plan gives
+them, because the trunk balances the registers below the taps rather than the
+taps, and three taps come in under 300 ps; the station's tree ends 7.5 ps
+above 220 ps. These figures rest on estimated wires and on the partitions'
+views; the flat timing of the extracted levels is the measure.
 
 Scan
 ====
 
 After the floorplan, every ``DFFHQNx1``, ``x2`` and ``x3`` is replaced in place
 by ``SDFHx1``, ``x2`` or ``x3`` of the same threshold voltage, with its scan
-enable on ``scan_en``. Until the chains are stitched by location after a first
-global placement, each scan input is held on the flip-flop's own output, so
-that no input floats. A flip-flop without a scan twin stops the flow. Each
-partition has 8 chains and the top 2, numbered as the Allanite-PWE
-Integration Notes give them.
+enable on ``scan_en``. Until the chains are stitched, each scan input is held
+on the flip-flop's own output, so that no input floats. A flip-flop without a
+scan twin stops the flow. Each partition has 8 chains and the top 2, numbered
+as the Allanite-PWE Integration Notes give them.
+
+The chains are stitched after global placement. The scan flops of each clock
+are split into chains of equal length by halving the group along its longer
+side, each chain is matched to the scan port pair nearest to it, and its flops
+are ordered from the scan input to the scan output by nearest neighbour and
+then by reversing segments while the wire shortens. A chain keeps to one
+clock, so no lockup latch is needed; where a chain must change clock, the flow
+puts a ``DLLx1`` latch on the earlier clock between the two flops. A
+synchronizer's first stage is always followed by its own second stage, so no
+chain ends on a first stage. The scan output ports, tied low by the RTL, are
+driven by the last flop of their chain through the port buffers that synthesis
+left. ``scan_en`` reaches every scan and clock gate enable through the buffer
+tree that placement repair builds, which the stitch checks (no net of it drives
+more than 64 pins, and no pin sees an odd number of inverters).
+
+The chains are listed below. ``SDFHx1`` has only an inverting output, so a
+chain of an odd number of flops shifts its data out inverted.
+
+=============  ======  ===============  ===============  ========
+Level          Chains  Flops per chain  Clock            Output
+=============  ======  ===============  ===============  ========
+Slice          8       360 or 361       ``clk``          Inverted when odd
+Prefetcher     8       535 or 536       ``clk``          Inverted when odd
+Top, chain 40  1       191              ``ring_clk``     Inverted
+Top, chain 41  1       726              ``clk``          True
+=============  ======  ===============  ===============  ========
+
+The top's two chains hold its own flops of each clock, so they are far
+apart in length, and chain 41 sets the shift length of the engine (726
+cycles against 536 in the prefetcher). Balancing them would need a lockup
+latch between the two asynchronous clocks. Each level's chain table,
+``build/LEVEL/scan_chains.tsv``, gives every chain's scan ports, clock,
+length, lockup latches, inversions and output polarity, and the top's table
+also lists the partition chains that pass through its ports, with the
+inverters of the top's port buffers counted in.
 
 Flow
 ====
@@ -309,9 +436,11 @@ The layout flow runs the stages below for each level, each in a session of
 its own, with four threads. A stage saves its database, a DEF and a netlist,
 and reruns only when the content of one of its inputs changes: its input
 database, its script, the netlist or constraints that it reads, or the
-settings of its stage. The settings of each level are grouped by stage (``FP``
-and ``PIN`` for the floorplan, ``SCAN``, ``TAP``, ``PDN``, ``PLACE`` and
-``REPAIR``, ``REPORT``).
+settings of its stage. A stage whose output comes out unchanged leaves the
+later stages as they are. The settings of each level are grouped by stage
+(``FP`` and ``PIN`` for the floorplan, ``SCAN``, ``TAP``, ``PDN``, ``PLACE``
+and ``REPAIR``, ``CHAIN``, ``CTS`` and ``TRUNK``, ``GRT``, ``DROUTE``,
+``FILL``, ``ABSTRACT``, ``REPORT``).
 
 ============  ==================================================================
 Stage         Work
@@ -322,13 +451,43 @@ tapcells      Rows cut around macros, end caps and taps every 25 um
 pdn           Power grid and supply pins
 global_place  Port buffers (top), timing-driven global placement, repair of
               slew, load and setup
+scan_stitch   Chains stitched by placement, chain table, scan enable tree
+              checked, setup repaired
 detail_place  Legal placement, improvement and mirroring, every cell checked
               on the rails of both supplies
 report        Placed timing at SS with 5% OCV and 10% on typical-only SRAMs,
               worst paths, utilization
-abstract      Abstract LEF, and timing views at SS, FF and TT, each in a
-              session of its own and from constraints without driving cells
+cts           Clock trees (partitions), or trunk, taps and the top's trees
+              (top); setup and hold repair in the functional mode, hold repair
+              in the shift mode
+global_route  Global routing, which stops the flow on overflow; setup and
+              hold repair on the global routes, with 10 ps of setup margin in
+              the slice and 20 ps in the prefetcher for what extraction adds
+detail_route  Detailed routing, antenna check
+final         Fill in every row, supply check, final database, DEF and
+              netlist, extraction to ``final.spef``, timing at SS
+gds           Stream of the final DEF with the cells' and partitions' layouts
+abstract      Abstract LEF of the routed design, and timing views at SS, FF
+              and TT from its extracted wires with the tree propagated, each
+              in a session of its own and from constraints without driving
+              cells
 ============  ==================================================================
+
+Each stage has a make target per level (``make floorplan-LEVEL``,
+``place-``, ``stitch-``, ``cts-``, ``route-``, ``final-``, ``gds-``,
+``abstract-`` and ``layout-LEVEL`` for all of them), and ``make layout-all``
+builds the partitions and then the top. In the shift mode, whose 10 ns period
+hides the functional setup, only the ends that miss hold are repaired, with no
+margin, so that no delay is spent on paths that the functional mode times.
+
+The stream is written by KLayout with the platform's layer map, from the
+final DEF, with every cell kept as an instance of its own layout. The kit
+ships no layout for ``fakeram7_64x256`` or ``fakeregfile_64x64``, so both stay
+empty cells, black boxes in the stream; any other cell without a layout stops
+the stream. The top's stream takes in the partitions' streams. ``make
+handoff`` gathers the stream, abstract, timing views, netlist, constraints
+and chain table of every level under ``build/handoff/``, with the parasitics
+that sign-off extracts once it has run, and lists them with their checksums.
 
 The top is placed with both partitions as placed blocks, from their
 abstracts and timing views. ``make place-ci`` runs the slice through global
@@ -339,6 +498,10 @@ is the input of the early sign-off run.
 
 ``make check-floorplan`` holds each placed level and its settings to the
 targets listed below, after showing that a bad slice floorplan fails.
+``make check-routed`` holds each routed level to the same targets (utilization
+is then only reported, since the tree and repairs add to it) and to the
+routing and fill rules, after showing that a copy of the routed slice with a
+gap in a row, a wire on M7 and a flop cut off its chain fails for each.
 
 ================================  ==========================================================
 Target                            Rule
@@ -354,34 +517,81 @@ Top outline                       West strip and station channel 18 um at least,
                                   hub and ST2 logic inside their boxes
 Layers                            Signals and pins to M6 in partitions and M7 at the top,
                                   supply wires to M6 and M9
-Scan                              No plain flip-flop left; chains complete once stitched
+Scan                              No plain flip-flop left; 8 chains in a partition and 2 at
+                                  the top, every scan flop on exactly one, chains of one clock
+                                  within 3 flops of each other, lengths and output polarity
+                                  as in the chain table; at the top, every other scan input
+                                  reaches one partition's scan input
+Routing (routed)                  Every net of two or more pins routed, no signal wire above
+                                  M6 in a partition or M7 at the top
+Fill (routed)                     No gap in any row, taps kept
 ================================  ==========================================================
 
 Placed results
 ==============
 
-The results below were placed from the first synthesis and read at SS with
-ideal clocks. They rest on typical-only SRAM views and on estimated wires,
-so they are estimates. The top is timed with the partitions' placed views,
-so its figures leave out paths inside the partitions.
+The results below were read after placement at SS with ideal clocks, on
+typical-only SRAM views and estimated wires, so they are estimates. The top
+is timed with the partitions' views, so its figures leave out paths inside
+the partitions.
 
 =============  ====================  ======  ===========  ============  ============
 Level          Size, um              Cells   Utilization  Setup WNS     Setup TNS
 =============  ====================  ======  ===========  ============  ============
-Slice          176.148 x 159.030     13,912  52.28%       +12.3 ps      0 ps
-Prefetcher     62.100 x 133.110      14,875  53.81%       +7.0 ps       0 ps
-Top            838.404 x 176.310     7,103   outline      +50.1 ps      0 ps
+Slice          176.148 x 159.030     13,953  52.28%       +11.8 ps      0 ps
+Prefetcher     62.100 x 133.110      14,883  53.77%       +6.5 ps       0 ps
 =============  ====================  ======  ===========  ============  ============
 
-The worst setup paths are port paths that end within their budgets. In the
-slice, the own lane register drives ``ret_out_*`` within the 100 ps that the
-lane keeps for register and wire (12.3 ps left). In the prefetcher, the fill
-output register drives ``fill_out_data`` within its 100 ps (7.0 ps left). At
-the top, ``pb_req_ready`` reaches the prefetcher through its port buffer with
-50.1 ps left, and the hub's reset register for slice 3 reaches its pin across
-the die with 58.1 ps left. With ideal clocks, the prefetcher's response input register
-misses hold from ``pb_rsp_*`` by 8.9 ps, which the hold repair after the
-clock tree covers.
+The worst setup paths are port paths that end within their budgets: the
+slice's own lane register to ``ret_out_*`` and the prefetcher's fill output
+register to ``fill_out_data``, each within the 100 ps that the budget keeps
+for register and wire.
 
-The clock tree, routing, scan stitching and IR drop analysis have not been
-run on these placements.
+Routed results
+==============
+
+The results below were read at SS on the routed designs, with parasitics
+extracted by the layout tool's rules, 5% OCV and 10% on the typical-only
+SRAMs. The SRAM views are typical only, so the figures are estimates, and the
+top's rest on the partitions' views. Cells leave out fill, taps and macros.
+
+=============  ======  ===========  =========  =========  ==========  ===========  ==========
+Level          Cells   Utilization  Setup WNS  Setup TNS  Hold WNS,   Hold WNS,    Router
+                                                          func        shift        violations
+=============  ======  ===========  =========  =========  ==========  ===========  ==========
+Slice          14,717  52.61%       +6.8 ps    0 ps       +5.2 ps     +5.2 ps      0
+Prefetcher     15,968  55.64%       -5.5 ps    -75.0 ps   +15.4 ps    +15.4 ps     0
+Top            9,496   outline      +114.7 ps  0 ps       +20.8 ps    +20.8 ps     9
+=============  ======  ===========  =========  =========  ==========  ===========  ==========
+
+Global routing left no overflow at any level. The prefetcher misses setup on
+``fill_out_data``, whose register is clocked up to 40 ps after the reference
+of its port budget once the tree's derates count: extracted, these paths come
+out 13 ps below their global route estimate, and the repair at global route
+did not reach the 20 ps margin asked of it. The top's nine markers are metal
+spacing where its wires enter partition pins on M4 and M6 (the prefetcher's
+west and east edges and slice 0's west edge). The clock tree and hold repair
+added 603 hold buffers in the slice and 998 in the prefetcher. SLVT makes up
+10.9% of the slice's cells and 8.3% of the prefetcher's.
+
+The routed wire length of the signal nets is listed below by layer, in um.
+
+=============  ======  ======  ======  ======  =======  ======  =======  =======
+Level          M2      M3      M4      M5      M6       M7      Total    Vias
+=============  ======  ======  ======  ======  =======  ======  =======  =======
+Slice          35,231  44,612  84,827  84,660  148,377  0       397,707  205,401
+Prefetcher     16,242  32,441  21,618  32,048  22,399   0       124,748  149,285
+Top            10,772  19,723  31,561  36,522  19,046   12,970  130,595  72,611
+=============  ======  ======  ======  ======  =======  ======  =======  =======
+
+The kit's technology LEF has no antenna rules, so the antenna check after
+routing runs and finds nothing by construction. Every row is filled with
+decap and fill cells of each threshold voltage, and the taps stay.
+
+The top's supply sources are points on its M9 straps under bumps on a
+50 um pitch for each rail, three rows of 17 for VDD and for VSS, written by
+``make bumps`` from the routed DEF to ``build/pwe_top/power_sources.toml``
+for the sign-off configuration.
+
+IR drop, sign-off extraction, the flat timing of the hierarchy and the DRC
+and LVS decks have not been run on these layouts.

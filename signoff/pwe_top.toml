@@ -2,7 +2,7 @@
 # pwe_top.toml: engine top level sign-off configuration
 # ============================================================================
 
-include = "signoff/pwe_top.limits.toml"
+include = ["signoff/pwe_top.limits.toml", "signoff/pwe_top_power.toml"]
 design  = "designs/pwe_top.json"
 
 [files]
@@ -39,6 +39,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout flow swaps every flop for its scan twin and stitches the top's two chains by placement"
+
+# ----------------------------------------------------------------------------
+# Supply bumps
+# ----------------------------------------------------------------------------
+
+# The committed sources are held to the ones that make bumps writes from the
+# routed top, so a new grid or die cannot leave them stale.
+[[rebuilt]]
+committed = "signoff/pwe_top_power.toml"
+built     = "build/signoff/bumps/pwe_top_power.toml"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -14,6 +14,7 @@ module pwe_tb;
     localparam int RING_MAX   = 4096;
     localparam int PACKET_MAX = 2048;
     localparam int BURST_MAX  = 1024;
+    localparam int PHASES     = 256;
 
     // The ring node leaves reset after the two synchronizer stages, so the
     // first byte it serves is the one sampled at the third ring_clk edge
@@ -220,11 +221,11 @@ module pwe_tb;
     // Cases
     // ========================================================================
 
-    // 64-bit command: core, phase, gap, command word
+    // 64-bit command: core, phase, flags (bit 48 hold, bit 49 barrier), gap, command word
     logic [63:0]  cmd_mem  [CMD_MAX];
     // 160-bit expected load: core, phase, flags (bit 146 no window, bit 144 error), mask, data
     logic [159:0] exp_mem  [EXP_MAX];
-    logic [15:0]  err_mem  [16];
+    logic [15:0]  err_mem  [PHASES];
     // 108-bit flip: class, beat address, word, 72-bit mask
     logic [107:0] flip_mem [FLIP_MAX];
     // 32-bit ring byte: input, expected output, bits that are checked
@@ -247,7 +248,7 @@ module pwe_tb;
             exp_mem[i] = '0;
         for (int i = 0; i < FLIP_MAX; i++)
             flip_mem[i] = '0;
-        for (int i = 0; i < 16; i++)
+        for (int i = 0; i < PHASES; i++)
             err_mem[i] = '0;
         $readmemh({base, "_cmd.hex"}, cmd_mem);
         $readmemh({base, "_exp.hex"}, exp_mem);
@@ -272,11 +273,11 @@ module pwe_tb;
     endtask
 
     function automatic int phase_of_cmd(input int index);
-        return int'(cmd_mem[index][59:56]);
+        return int'(cmd_mem[index][59:52]);
     endfunction
 
     function automatic int phase_of_exp(input int index);
-        return int'(exp_mem[index][155:152]);
+        return int'(exp_mem[index][155:148]);
     endfunction
 
     // ========================================================================
@@ -587,6 +588,8 @@ module pwe_tb;
     // ========================================================================
 
     int     gap_left   [CORES];
+    int     hold_tokens [CORES];
+    bit     released   [CORES];
     longint load_when  [CORES][64];
     int     load_head  [CORES];
     int     load_tail  [CORES];
@@ -699,6 +702,7 @@ module pwe_tb;
         endcase
         commands_taken++;
         cmd_ptr[c]++;
+        released[c] = 1'b0;
         gap_left[c] = (cmd_ptr[c] < cmd_end[c]) ? int'(cmd_mem[cmd_ptr[c]][47:32]) : 0;
     endtask
 
@@ -708,8 +712,33 @@ module pwe_tb;
         while (exp_ptr[c] < exp_end[c] && phase_of_exp(exp_ptr[c]) <= phase)
             exp_ptr[c]++;
         load_head[c] = load_tail[c];
+        released[c] = 1'b0;
+        hold_tokens[c] = 0;
         gap_left[c] = (cmd_ptr[c] < cmd_end[c]) ? int'(cmd_mem[cmd_ptr[c]][47:32]) : 0;
     endtask
+
+    // A held command waits for a token from the run, a barrier for the
+    // answers to every earlier load of its core. The gap counts from then.
+    task automatic release_check(input int c);
+        bit hold;
+        bit barrier;
+        if (released[c])
+            return;
+        hold    = cmd_mem[cmd_ptr[c]][48];
+        barrier = cmd_mem[cmd_ptr[c]][49];
+        if (hold && hold_tokens[c] == 0)
+            return;
+        if (barrier && load_head[c] != load_tail[c])
+            return;
+        if (hold)
+            hold_tokens[c]--;
+        released[c] = 1'b1;
+    endtask
+
+    function automatic bit core_held(input int c);
+        return cmd_ptr[c] < cmd_end[c] && phase_of_cmd(cmd_ptr[c]) <= phase_now
+            && !released[c] && cmd_mem[cmd_ptr[c]][48] && hold_tokens[c] == 0;
+    endfunction
 
     task automatic core_step(input int c, input bit flushed);
         bit accepted;
@@ -741,7 +770,9 @@ module pwe_tb;
 
         if (cmd_valid[c] && !accepted && !flushed)
             return;
-        if (cmd_ptr[c] < cmd_end[c] && phase_of_cmd(cmd_ptr[c]) <= phase_now) begin
+        if (cmd_ptr[c] < cmd_end[c] && phase_of_cmd(cmd_ptr[c]) <= phase_now)
+            release_check(c);
+        if (cmd_ptr[c] < cmd_end[c] && phase_of_cmd(cmd_ptr[c]) <= phase_now && released[c]) begin
             if (gap_left[c] > 0) begin
                 gap_left[c]--;
                 cmd_valid[c] <= 1'b0;
@@ -1540,6 +1571,8 @@ module pwe_tb;
             load_head[c] = 0;
             load_tail[c] = 0;
             gap_left[c] = 0;
+            hold_tokens[c] = 0;
+            released[c] = 1'b0;
             advance_when[c] = -1;
             held_known[c] = 1'b0;
         end

@@ -31,6 +31,29 @@ stage  = "layout"
 reason = "the layout flow swaps every flop for its scan twin and stitches the eight chains by placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The top bit of the shifted slice select has no slice east of it to reach.
+[[allow]]
+what   = "constant_output"
+names  = ["fill_out_sel[3]"]
+reason = "fill_out_sel is fill_in_sel shifted down by one bit, so its top bit is always 0"
+
+# No command reads bits 29 to 24, and the slice has no reset synchronizer for
+# test_mode to bypass.
+[[allow]]
+what   = "unread_input"
+names  = ["core0_cmd_data[24]", "core0_cmd_data[25]", "core0_cmd_data[26]", "core0_cmd_data[27]",
+          "core0_cmd_data[28]", "core0_cmd_data[29]", "core1_cmd_data[24]", "core1_cmd_data[25]",
+          "core1_cmd_data[26]", "core1_cmd_data[27]", "core1_cmd_data[28]", "core1_cmd_data[29]",
+          "core2_cmd_data[24]", "core2_cmd_data[25]", "core2_cmd_data[26]", "core2_cmd_data[27]",
+          "core2_cmd_data[28]", "core2_cmd_data[29]", "core3_cmd_data[24]", "core3_cmd_data[25]",
+          "core3_cmd_data[26]", "core3_cmd_data[27]", "core3_cmd_data[28]", "core3_cmd_data[29]",
+          "test_mode"]
+reason = "commands use bits 31 and 30 and at most 23 to 0 of cmd_data, and every level declares test_mode for the same scan interface"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -17,10 +17,12 @@ CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# Every level is read from one stage of the layout flow, or from files named
-# per level and corner once the design is routed, for example
-#   make flat-timing CHECKS_STAGE=final CHECKS_SPEF_pwe_slice_SS=FILE ...
-CHECKS_STAGE      ?= detail_place
+# Every level is read from the routed database of the layout flow, or from
+# another stage, or from files named per level, for example
+#   make flat-timing CHECKS_SPEF_pwe_slice_SS=FILE CHECKS_NETLIST_pwe_top=FILE
+# A missing input stops the check, whatever the stage.
+CHECKS_STAGE      ?= final
+CHECKS_SIGNOFF    ?= $(BUILD)/signoff
 CHECKS_TOP        := pwe_top
 CHECKS_PARTITIONS := pwe_slice pwe_prefetch
 CHECKS_LEVELS     := $(CHECKS_PARTITIONS) $(CHECKS_TOP)
@@ -30,7 +32,13 @@ CHECKS_CORNERS    := SS FF
 checks_netlist = $(or $(CHECKS_NETLIST_$(1)),$(BUILD)/$(1)/$(CHECKS_STAGE).v)
 checks_def     = $(or $(CHECKS_DEF_$(1)),$(BUILD)/$(1)/$(CHECKS_STAGE).def)
 checks_db      = $(or $(CHECKS_DB_$(1)),$(BUILD)/$(1)/$(CHECKS_STAGE).odb)
+checks_chains  = $(or $(CHECKS_CHAINS_$(1)),$(BUILD)/$(1)/scan_chains.tsv)
 CHECKS_NETLISTS = $(foreach level,$(CHECKS_LEVELS),$(call checks_netlist,$(level)))
+
+# No check depends on a file of the layout flow, since make would then
+# rebuild the layout. Every check runs afresh and reads its inputs as they are.
+.PHONY: checks-force
+checks-force:
 
 # ----------------------------------------------------------------------------
 # Four-state simulation after reset
@@ -94,17 +102,25 @@ slvt-share-bad:
 	  echo "slvt-share-bad: the bad case passed"; exit 1; fi; echo "slvt-share-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
-# Placed parasitics
+# Parasitics
 # ----------------------------------------------------------------------------
-# Until the router and extraction run, each level's wires are estimated from
-# its placed database, and the reports say so. The estimate is redone at every
-# run, since a prerequisite on the database would let make rebuild the layout.
+# Each level's SPEF at a corner is, in order: the file given as
+# CHECKS_SPEF_LEVEL_CORNER, sign-off's extraction at that corner (max RC at
+# SS, min RC at FF), then the layout's own extraction of the stage. An
+# extraction older than its level's DEF is passed over, and the reports name
+# every file read and every file passed over. Placed stages have no
+# extraction: CHECKS_PARASITICS=estimated estimates every level's wires from
+# its placed database instead.
+CHECKS_PARASITICS ?= extracted
 
-# Extracted parasitics of a level at a corner where given, else the placed
-# estimate of its database. $(1) level, $(2) corner
-checks_spef      = $(or $(CHECKS_SPEF_$(1)_$(2)),$(CHECKS_BUILD)/parasitics/$(1).spef)
-checks_estimated = $(strip $(foreach level,$(CHECKS_LEVELS),$(if $(CHECKS_SPEF_$(level)_$(1)),,$(level))))
-checks_kind      = $(if $(call checks_estimated,$(1)),estimated from placement for $(call checks_estimated,$(1)),extracted)
+# $(1) level, $(2) corner: candidates as kind and file
+checks_spef_candidates = $(if $(CHECKS_SPEF_$(1)_$(2)),given $(CHECKS_SPEF_$(1)_$(2)), \
+  $(if $(filter estimated,$(CHECKS_PARASITICS)),estimated $(CHECKS_BUILD)/parasitics/$(1).spef, \
+  sign-off $(CHECKS_SIGNOFF)/$(1)/parasitics/$(2).spef layout $(BUILD)/$(1)/$(CHECKS_STAGE).spef))
+checks_spefs = $(foreach level,$(CHECKS_LEVELS),$(level) {$(strip $(call checks_spef_candidates,$(level),$(1)))})
+checks_defs  = $(foreach level,$(CHECKS_LEVELS),$(level) $(call checks_def,$(level)))
+checks_estimates = $(if $(filter estimated,$(CHECKS_PARASITICS)), \
+  $(foreach level,$(CHECKS_LEVELS),$(if $(CHECKS_SPEF_$(level)_SS)$(CHECKS_SPEF_$(level)_FF),,$(CHECKS_BUILD)/parasitics/$(level).spef)))
 
 CHECKS_LIB_DIR        := $(CHECKS_PLATFORM)/lib/NLDM
 CHECKS_TYPICAL_MACROS := fakeram7_64x256 fakeregfile_64x64
@@ -114,9 +130,6 @@ checks_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(CHECKS_LIB_DIR)/asap7sc7p5
                 OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
                 SEQ_$(vt)_$(1)_nldm_220123.lib)) \
               $(foreach macro,$(CHECKS_TYPICAL_MACROS),$(CHECKS_LIB_DIR)/$(macro).lib)
-
-.PHONY: checks-force
-checks-force:
 
 define checks_estimate
 $(CHECKS_BUILD)/parasitics/$(1).spef: $(CHECKS_DIR)/estimate_parasitics.tcl checks-force
@@ -134,7 +147,6 @@ $(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_estimate,$(level))))
 FLAT_BUILD      := $(CHECKS_BUILD)/flat
 CHECKS_SDC      := constraints/$(CHECKS_TOP).sdc
 CHECKS_SEGMENTS := $(CHECKS_BUILD)/bus_plan/segments.tcl
-FLAT_SCRIPTS    := $(CHECKS_DIR)/flat_load.tcl $(CHECKS_DIR)/flat_timing.tcl
 
 # A clock net with more sinks than this is taken for the clock port's own net,
 # before any tree is built
@@ -143,13 +155,11 @@ CHECKS_MACRO_DERATE := 0.10
 
 # $(1) mode, $(2) corner, $(3) SDC, $(4) output folder, $(5) segments or none
 checks_flat_env = CHECKS_THREADS=$(CHECKS_THREADS) CHECKS_LIBS="$(call checks_libs,$(2))" \
-  CHECKS_NETLISTS="$(CHECKS_NETLISTS)" CHECKS_TOP=$(CHECKS_TOP) \
-  CHECKS_SPEFS="$(foreach level,$(CHECKS_LEVELS),$(level) $(call checks_spef,$(level),$(2)))" \
-  CHECKS_PARASITICS_KIND="$(call checks_kind,$(2))" CHECKS_SDC=$(3) SIGNOFF_MODE=$(1) CHECKS_CORNER=$(2) \
+  CHECKS_NETLISTS="$(CHECKS_NETLISTS)" CHECKS_TOP=$(CHECKS_TOP) CHECKS_STAGE=$(CHECKS_STAGE) \
+  CHECKS_SPEFS="$(call checks_spefs,$(2))" CHECKS_DEFS="$(checks_defs)" \
+  CHECKS_SDC=$(3) SIGNOFF_MODE=$(1) CHECKS_CORNER=$(2) \
   CHECKS_TREE_FANOUT=$(CHECKS_TREE_FANOUT) CHECKS_MACRO_DERATE=$(CHECKS_MACRO_DERATE) \
   CHECKS_TYPICAL_MACROS="$(CHECKS_TYPICAL_MACROS)" CHECKS_OUT=$(4) CHECKS_SEGMENTS=$(5) CHECKS_CLOCK=clk
-
-checks_flat_inputs = $(wildcard $(CHECKS_NETLISTS)) $(foreach level,$(CHECKS_LEVELS),$(call checks_spef,$(level),$(1)))
 
 # $(1) script, $(2) log, $(3) to $(7) the environment's words, $(8) output
 # removed on failure, since the session writes it before its last queries
@@ -158,9 +168,8 @@ checks_flat_run = $(call checks_flat_env,$(3),$(4),$(5),$(6),$(7)) \
   || { grep -E "^CHECKS FAIL|^Error" $(2) | head -5; rm -f $(8); exit 1; }
 
 define checks_flat_session
-$(FLAT_BUILD)/$(1)_$(2).json: $(call checks_flat_inputs,$(2)) $(CHECKS_SDC) $(FLAT_SCRIPTS) \
-    $(if $(filter func,$(1)),$(CHECKS_SEGMENTS))
-	@echo "flat timing $(1) $(2), parasitics $(call checks_kind,$(2))"
+$(FLAT_BUILD)/$(1)_$(2).json: checks-force $(checks_estimates) $(if $(filter func,$(1)),$(CHECKS_SEGMENTS))
+	@echo "flat timing $(1) $(2), stage $(CHECKS_STAGE)"
 	@mkdir -p $$(@D) && rm -f $$@ && \
 	  $$(call checks_flat_run,$(CHECKS_DIR)/flat_timing.tcl,$$(@D)/$(1)_$(2).log,$(1),$(2),$(CHECKS_SDC),$$(@D),$(if $(filter func,$(1)),$(CHECKS_SEGMENTS)),$$@)
 endef
@@ -168,16 +177,18 @@ $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(eval $(call 
 
 .PHONY: flat-timing flat-timing-bad
 flat-timing: $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner).json))
-	@$(PYTHON) $(CHECKS_DIR)/flat_timing.py --folder $(FLAT_BUILD) --modes $(CHECKS_MODES) --corners $(CHECKS_CORNERS)
+	@$(PYTHON) $(CHECKS_DIR)/flat_timing.py --folder $(FLAT_BUILD) --modes $(CHECKS_MODES) --corners $(CHECKS_CORNERS) \
+	  --physical $(CHECKS_PHYSICAL)
 
 # Constraints with 700 ps more setup uncertainty must show negative slack
 FLAT_BAD_SDC   := $(CHECKS_CASES)/flat_timing_uncertainty.sdc
 FLAT_BAD_BUILD := $(CHECKS_BUILD)/flat_bad
 
-flat-timing-bad: $(call checks_flat_inputs,SS)
+flat-timing-bad: checks-force $(checks_estimates)
 	@mkdir -p $(FLAT_BAD_BUILD) && rm -f $(FLAT_BAD_BUILD)/func_SS.json && \
 	  $(call checks_flat_run,$(CHECKS_DIR)/flat_timing.tcl,$(FLAT_BAD_BUILD)/func_SS.log,func,SS,$(FLAT_BAD_SDC),$(FLAT_BAD_BUILD),,$(FLAT_BAD_BUILD)/func_SS.json)
-	@$(PYTHON) $(CHECKS_DIR)/flat_timing.py --folder $(FLAT_BAD_BUILD) --modes func --corners SS --bad-case
+	@$(PYTHON) $(CHECKS_DIR)/flat_timing.py --folder $(FLAT_BAD_BUILD) --modes func --corners SS --bad-case \
+	  --physical $(CHECKS_PHYSICAL)
 
 # ----------------------------------------------------------------------------
 # Bus plan
@@ -192,7 +203,7 @@ bus_plan_write = $(PYTHON) $(CHECKS_DIR)/bus_plan.py write \
   --setup-folder $(1) --hold-folder $(FLAT_BUILD)/segments_func_FF \
   --setup-summary $(FLAT_BUILD)/func_SS.json --hold-summary $(FLAT_BUILD)/func_FF.json --out $(2)
 
-$(CHECKS_SEGMENTS): $(CHECKS_DIR)/bus_plan.py $(BUS_PLAN_RTL) $(wildcard $(CHECKS_NETLISTS))
+$(CHECKS_SEGMENTS): $(CHECKS_DIR)/bus_plan.py $(BUS_PLAN_RTL) checks-force
 	@$(PYTHON) $(CHECKS_DIR)/bus_plan.py segments --rtl rtl --top-netlist $(call checks_netlist,$(CHECKS_TOP)) \
 	  --partition-netlists $(foreach level,$(CHECKS_PARTITIONS),$(call checks_netlist,$(level))) --out $@
 
@@ -221,9 +232,8 @@ CHECKS_MAX_INSERTION := 600
 CHECKS_MAX_SKEW      := 100
 
 define checks_insertion_session
-$(INSERTION_BUILD)/insertion_$(1).tsv: $(call checks_flat_inputs,$(1)) $(CHECKS_SDC) \
-    $(CHECKS_DIR)/flat_load.tcl $(CHECKS_DIR)/insertion_skew.tcl
-	@echo "clock arrivals $(1), parasitics $(call checks_kind,$(1))"
+$(INSERTION_BUILD)/insertion_$(1).tsv: checks-force $(checks_estimates)
+	@echo "clock arrivals $(1), stage $(CHECKS_STAGE)"
 	@mkdir -p $$(@D) && rm -f $$@ && \
 	  $$(call checks_flat_run,$(CHECKS_DIR)/insertion_skew.tcl,$$(@D)/insertion_$(1).log,func,$(1),$(CHECKS_SDC),$$(@D),,$$@)
 endef
@@ -234,7 +244,8 @@ insertion_skew = $(PYTHON) $(CHECKS_DIR)/insertion_skew.py \
 
 .PHONY: insertion-skew insertion-skew-bad
 insertion-skew: $(foreach corner,$(CHECKS_CORNERS),$(INSERTION_BUILD)/insertion_$(corner).tsv)
-	@$(insertion_skew) --arrivals $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(INSERTION_BUILD)/insertion_$(corner).tsv)
+	@$(insertion_skew) --arrivals $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(INSERTION_BUILD)/insertion_$(corner).tsv) \
+	  --logs $(foreach corner,$(CHECKS_CORNERS),$(INSERTION_BUILD)/insertion_$(corner).log) --physical $(CHECKS_PHYSICAL)
 
 insertion-skew-bad:
 	@mkdir -p $(INSERTION_BUILD)

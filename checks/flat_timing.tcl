@@ -25,10 +25,12 @@ set handle [open $out/$name.json w]
 puts $handle [format "{\"mode\": \"%s\", \"corner\": \"%s\", \"cells\": %d, \"endpoints\": %d,\
   \"setup_wns_ps\": %.2f, \"setup_tns_ps\": %.2f, \"setup_failing\": %d,\
   \"hold_wns_ps\": %.2f, \"hold_tns_ps\": %.2f, \"hold_failing\": %d,\
-  \"clocks\": \"%s\", \"parasitics\": \"%s\", \"parasitics_kind\": \"%s\"}" \
+  \"clocks\": \"%s\", \"parasitics\": \"%s\", \"parasitics_kind\": \"%s\",\
+  \"parasitics_notes\": \"%s\", \"dangling_drivers\": %d, \"stage\": \"%s\"}" \
   $::env(SIGNOFF_MODE) $::env(CHECKS_CORNER) $cells $endpoints \
   $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing \
-  [string map {\\ \\\\ \" \\\"} $::checks_clocks] [join $::checks_parasitics ", "] $::env(CHECKS_PARASITICS_KIND)]
+  [string map {\\ \\\\ \" \\\"} $::checks_clocks] [join $::checks_parasitics ", "] $::checks_parasitics_kind \
+  [join $::checks_parasitics_notes "; "] $::checks_dangling $::env(CHECKS_STAGE)]
 close $handle
 
 # ----------------------------------------------------------------------------
@@ -39,7 +41,10 @@ set report $out/$name.rpt
 set handle [open $report w]
 puts $handle "flat timing of $::env(CHECKS_TOP), mode $::env(SIGNOFF_MODE), corner $::env(CHECKS_CORNER)"
 puts $handle "netlists:   $::env(CHECKS_NETLISTS)"
-puts $handle "parasitics: $::env(CHECKS_PARASITICS_KIND): [join $::checks_parasitics {, }]"
+puts $handle "parasitics: $::checks_parasitics_kind: [join $::checks_parasitics {, }]"
+foreach note $::checks_parasitics_notes {
+  puts $handle "            not read: $note"
+}
 puts $handle "clocks:     $::checks_clocks"
 puts $handle [format "setup WNS %.1f ps, TNS %.1f ps, %d of %d endpoints failing" \
   $setup_wns $setup_tns $setup_failing $endpoints]
@@ -50,6 +55,12 @@ close $handle
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
 report_parasitic_annotation >> $report
+
+# Every failing endpoint once, with its worst slack, for the summary by level
+report_checks -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end \
+  > $out/${name}_setup_ends.txt
+report_checks -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end \
+  > $out/${name}_hold_ends.txt
 
 # ----------------------------------------------------------------------------
 # Bus segments

@@ -8,6 +8,8 @@ import csv
 import sys
 from pathlib import Path
 
+from flat_timing import log_faults
+
 
 def fail(message):
     print(f"insertion-skew: {message}", file=sys.stderr)
@@ -35,7 +37,14 @@ def main():
     parser.add_argument("--arrivals", nargs="+", required=True, metavar="CORNER=TSV")
     parser.add_argument("--max-insertion", type=float, required=True)
     parser.add_argument("--max-skew", type=float, required=True)
+    parser.add_argument("--logs", nargs="*", default=[], help="session logs, read for warnings and errors")
+    parser.add_argument("--physical", nargs="*", default=[], help="masters that may stay empty boxes")
     arguments = parser.parse_args()
+
+    # A cell without a timing model would drop its clock pins unseen
+    faults = [f"{log}: {line}" for log in arguments.logs for line in log_faults(Path(log), arguments.physical)]
+    if faults:
+        fail("session warnings: " + " | ".join(faults[:5]))
 
     misses = []
     print(f"{'corner':<7} {'level':<11} {'sinks':>6} {'earliest':>9} {'latest':>9} {'skew':>7}")

@@ -26,12 +26,19 @@ set clock $::env(CHECKS_CLOCK)
 set handle [open $out/$name.tsv w]
 puts $handle "level\tpin\tarrival_ps"
 set sinks 0
+set unclocked {}
+set others [dict create]
 foreach pin [checks_clock_sinks] {
   set clocks {}
   foreach object [get_property $pin clocks] {
     lappend clocks [get_property $object name]
   }
+  if {[llength $clocks] == 0} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
   if {$clock ni $clocks} {
+    dict incr others [join $clocks ,]
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
@@ -49,7 +56,14 @@ foreach pin [checks_clock_sinks] {
 }
 close $handle
 
+# A register that no clock reaches would drop out of the figures unseen
+if {[llength $unclocked]} {
+  checks_fail "[llength $unclocked] clock pins reached by no clock, for example [lrange $unclocked 0 4]"
+}
 if {$sinks == 0} {
   checks_fail "no clock sink of $clock found"
+}
+dict for {name count} $others {
+  puts "clock $name: $count sinks, not judged"
 }
 puts "clock $clock: $sinks sinks at $::env(CHECKS_CORNER), arrivals in $out/$name.tsv"

@@ -4,11 +4,14 @@
 # ============================================================================
 
 import argparse
+import hashlib
 import json
 import re
+import subprocess
 import sys
 from collections import Counter
 from dataclasses import dataclass
+from datetime import datetime, timezone
 from pathlib import Path
 
 
@@ -203,20 +206,26 @@ def routed_layers(definition):
     return layers or None
 
 
+def layer_order(layer):
+    return int(re.sub(r"\D", "", layer) or 0)
+
+
 def net_layers(nets, partitions, top, layout):
-    """Layers of a path's nets, each looked up in the DEF of its own level."""
-    used = set()
+    """Layers of a path's nets at the top and in the partitions, each net
+    looked up in the DEF of its own level."""
+    used = {"top": set(), "partitions": set()}
     for net in nets:
         first, _, local = net.partition("/")
-        level, name = (partitions[first], local) if local and first in partitions else (top, net)
+        inside = bool(local) and first in partitions
+        level, name = (partitions[first], local) if inside else (top, net)
         routes = layout[level]
         if routes is None:
-            return "not routed"
+            return {side: "not routed" for side in used}
         name = name.replace("\\", "")
         if name not in routes:
             fail(f"net {net} of the path has no routing in the DEF of {level}")
-        used |= routes[name]
-    return " ".join(sorted(used, key=lambda layer: int(re.sub(r"\D", "", layer) or 0))) or "none"
+        used["partitions" if inside else "top"] |= routes[name]
+    return {side: " ".join(sorted(layers, key=layer_order)) or "none" for side, layers in used.items()}
 
 
 # ----------------------------------------------------------------------------
@@ -242,6 +251,34 @@ def instance_level(instance, partitions):
     return first if local and first in partitions else "top"
 
 
+def level_name(level):
+    return {"top": "top", "u_prefetch": "prefetcher"}.get(level, level.replace("u_slice", "slice "))
+
+
+def repeater_chain(cells, partitions):
+    """Repeaters in path order, grouped by the level that holds them."""
+    groups = []
+    for instance, cell in cells:
+        if not REPEATER.match(cell):
+            continue
+        level = level_name(instance_level(instance, partitions))
+        name = re.sub(r"_ASAP7_75t", "", cell)
+        if groups and groups[-1][0] == level:
+            groups[-1][1].append(name)
+        else:
+            groups.append((level, [name]))
+    parts = []
+    for level, names in groups:
+        runs = []
+        for name in names:
+            if runs and runs[-1][0] == name:
+                runs[-1][1] += 1
+            else:
+                runs.append([name, 1])
+        parts.append(f"{level} " + ", ".join(f"{name} x{count}" if count > 1 else name for name, count in runs))
+    return " > ".join(parts) or "none"
+
+
 def describe(setup, partitions):
     points = setup["source_path"]
     start_level = instance_level(points[0]["instance"], partitions)
@@ -253,13 +290,13 @@ def describe(setup, partitions):
     crossed = sorted({instance_level(instance, partitions) for instance, _ in cells}
                      - {start_level, end_level, "top"})
     nets = sorted({point["net"] for point in points if point.get("net")})
-    chain = ", ".join(f"{cell} x{count}" for cell, count in sorted(repeaters.items()))
     return {
         "start": points[0]["pin"],
         "end": points[-1]["pin"],
         "repeaters": sum(repeaters.values()),
-        "chain": chain or "none",
-        "feedthroughs": ", ".join(name.replace("u_slice", "slice ") for name in crossed) or "none",
+        "chain": repeater_chain(cells, partitions),
+        "logic": len(cells) - sum(repeaters.values()),
+        "feedthroughs": ", ".join(level_name(name) for name in crossed) or "none",
         "nets": nets,
         "slack_ps": setup["slack"] * 1e12,
     }
@@ -284,51 +321,113 @@ def read_summary(path):
     if not path.is_file():
         fail(f"missing flat timing summary {path}")
     figures = json.loads(path.read_text())
-    for name in ("corner", "clocks", "parasitics_kind", "setup_wns_ps", "hold_wns_ps"):
+    for name in ("corner", "stage", "clocks", "parasitics", "parasitics_kind", "setup_wns_ps", "hold_wns_ps"):
         if name not in figures:
             fail(f"{path}: no {name}")
     return figures
 
 
+def pairs(items, what):
+    found = {}
+    for item in items:
+        key, _, value = item.partition("=")
+        if not value:
+            fail(f"expected {what}=VALUE, got {item}")
+        found[key] = value
+    return found
+
+
+def stamp(path):
+    """Modification time and checksum that identify an input of the run."""
+    path = Path(path)
+    if not path.is_file():
+        fail(f"missing input {path}")
+    digest = hashlib.sha256()
+    with path.open("rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    time = datetime.fromtimestamp(path.stat().st_mtime, timezone.utc).strftime("%Y-%m-%d %H:%M")
+    return f"{time}, {digest.hexdigest()[:12]}"
+
+
+def revision(paths):
+    """Commit of the checkout, marked where the files that shape the figures differ from it."""
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--", *paths], capture_output=True, text=True,
+                                 check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        fail(f"cannot read the commit: {error}")
+    return f"{commit}, with local changes" if changed else commit
+
+
+# Segments whose one end is an SRAM, whose timing view is typical only
+SRAM_SEGMENTS = ("F1", "F4")
+
+
 def write_document(arguments):
     partitions = partition_instances(arguments.top_netlist, arguments.partition_netlists)
     top = top_module(arguments.top_netlist)
-    layout = {}
-    for item in arguments.defs:
-        level, _, definition = item.partition("=")
-        layout[level] = routed_layers(definition)
+    definitions = pairs(arguments.defs, "LEVEL")
+    layout = {level: routed_layers(definition) for level, definition in definitions.items()}
     for level in set(partitions.values()) | {top}:
         if level not in layout:
             fail(f"no DEF given for {level}")
     if len(arguments.levels) != len(arguments.netlists):
         fail("one level is needed for each netlist")
     setup_summary = read_summary(arguments.setup_summary)
-    hold_summary = read_summary(arguments.hold_summary)
+    hold_folders = pairs(arguments.hold_folders, "CORNER")
+    hold_summaries = {corner: read_summary(path) for corner, path in pairs(arguments.hold_summaries, "CORNER").items()}
+    if set(hold_folders) != set(hold_summaries):
+        fail(f"hold folders for {sorted(hold_folders)}, summaries for {sorted(hold_summaries)}")
+    corners = list(hold_folders)
 
     rows = []
+    chains = []
     paths = []
+    negative = []
     for segment in SEGMENTS:
         setup = describe(worst_path(Path(arguments.setup_folder) / f"{segment.key}_setup.json"), partitions)
-        hold = worst_path(Path(arguments.hold_folder) / f"{segment.key}_hold.json")
+        holds = [worst_path(Path(hold_folders[corner]) / f"{segment.key}_hold.json")["slack"] * 1e12
+                 for corner in corners]
         layers = net_layers(setup["nets"], partitions, top, layout)
-        rows.append([segment.name, segment.destination, setup["feedthroughs"], setup["repeaters"], setup["chain"],
-                     layers, f"{setup['slack_ps']:.1f}", f"{hold['slack'] * 1e12:.1f}"])
+        basis = "estimate" if segment.name in SRAM_SEGMENTS else "extracted"
+        rows.append([segment.name, segment.destination, setup["feedthroughs"], setup["repeaters"],
+                     layers["top"], layers["partitions"], f"{setup['slack_ps']:.1f}",
+                     *[f"{hold:.1f}" for hold in holds], basis])
+        chains.append([f"{segment.name} {segment.destination}", setup["logic"], setup["chain"]])
         paths.append([f"{segment.name} {segment.destination}", f"``{setup['start']}``", f"``{setup['end']}``"])
+        if setup["slack_ps"] < 0:
+            negative.append(f"{segment.name} {segment.destination} setup {setup['slack_ps']:.1f} ps")
+        negative += [f"{segment.name} {segment.destination} hold {corner} {hold:.1f} ps"
+                     for corner, hold in zip(corners, holds) if hold < 0]
 
     stations = []
     for station in dict.fromkeys(station for segment in SEGMENTS for station in (segment.start, segment.end)):
         contents = station.macro if station.macro else ", ".join(f"{prefix}*" for prefix in station.prefixes)
         stations.append([station.name, f"``{station.path}``", station.module, contents])
 
-    inputs = [[f"Netlist {level}", netlist] for level, netlist in zip(arguments.levels, arguments.netlists)]
-    inputs += [[f"Parasitics {entry.split()[0]}", entry.split()[1]]
-               for entry in setup_summary["parasitics"].split(", ")]
-    inputs += [[f"DEF {item.partition('=')[0]}", item.partition("=")[2]] for item in arguments.defs]
-    inputs += [["Parasitics", setup_summary["parasitics_kind"]],
-               ["Clocks", setup_summary["clocks"]],
-               ["Setup", f"{setup_summary['corner']}, functional mode"],
-               ["Hold", f"{hold_summary['corner']}, functional mode"]]
+    # Inputs, each with its time and checksum
+    inputs = [["Netlist", level, netlist, stamp(netlist)]
+              for level, netlist in zip(arguments.levels, arguments.netlists)]
+    inputs += [["DEF", level, definition, stamp(definition)] for level, definition in definitions.items()]
+    sessions = [(setup_summary["corner"], setup_summary)] + [(corner, hold_summaries[corner]) for corner in corners
+                                                             if corner != setup_summary["corner"]]
+    for corner, summary in sessions:
+        for entry in summary["parasitics"].split(", "):
+            path, spef, kind = entry.split()
+            inputs.append([f"SPEF {corner}", f"{path} ({kind})", spef, stamp(spef)])
+    conditions = [["Stage", setup_summary["stage"]],
+                  ["Commit", revision(arguments.revision_paths)],
+                  ["Clocks", setup_summary["clocks"]],
+                  ["Setup", f"{setup_summary['corner']}, functional mode"],
+                  ["Hold", f"{' and '.join(corners)}, functional mode"]]
+    skipped = sorted({tuple(note.split(" ", 1)) for _, summary in sessions
+                      for note in summary["parasitics_notes"].split("; ") if note})
+    skipped = [list(note) for note in skipped]
 
+    hold_columns = [f"Hold {corner}" for corner in corners]
     lines = [
         "..",
         "   " + "=" * 76,
@@ -343,7 +442,7 @@ def write_document(arguments):
         "   :suffix: .",
         "",
         "This page is generated by ``checks/bus_plan.py`` with ``make bus-plan``, from",
-        "the flat timing sessions of both levels and the layout of each level. It is",
+        "the flat timing sessions of both levels and the routing of each level. It is",
         "written afresh at every run, so the generator is edited, never this page.",
         "",
         "Segments",
@@ -362,21 +461,41 @@ def write_document(arguments):
         "Run",
         "===",
         "",
-        "The figures of this page come from the run whose inputs are listed below.",
+        "The figures of this page come from the run whose conditions are listed",
+        "below.",
         "",
-        *table(["Input", "Source"], inputs),
+        *table(["Condition", "Value"], conditions),
         "",
+        "Its inputs are listed below with their modification time (UTC) and the",
+        "first digits of their SHA-256 checksum.",
+        "",
+        *table(["Input", "Level", "File", "Time, checksum"], inputs),
+        "",
+        *(["The extractions below were looked for and not read.", "",
+           *table(["File", "Reason"], skipped), ""] if skipped else []),
         "Results",
         "=======",
         "",
         "Each segment is listed below for each of its destinations, with its worst",
-        "setup path. Feedthroughs are the slices that this path crosses, and its",
-        "repeaters are the buffers and inverters found on it, with cell names",
-        "shortened by ``_ASAP7_75t``. Layers are those of the path's nets in the DEF",
-        "of each level. Setup slack at the slow corner and hold slack at the fast",
-        "corner are in ps.",
+        "setup path. Feedthroughs are the slices that this path crosses, and",
+        "repeaters are the buffers and inverters on it. Layers are those on which",
+        "the path's nets are routed, at the top and inside the partitions. Setup",
+        f"slack at {setup_summary['corner']} and hold slack at {' and '.join(corners)} are in ps, each the",
+        "worst of the segment's paths at that corner. F1 starts at the staging",
+        "SRAMs and F4 ends at the window SRAMs, whose timing views are typical only",
+        "and derated by 10%, so their slacks are estimates.",
         "",
-        *table(["Segment", "To", "Feedthroughs", "Repeaters", "Repeater cells", "Layers", "Setup", "Hold"], rows),
+        *table(["Segment", "To", "Feedthroughs", "Repeaters", "Layers, top", "Layers, partitions",
+                f"Setup {setup_summary['corner']}", *hold_columns, "Basis"], rows),
+        "",
+        "Repeater chains",
+        "===============",
+        "",
+        "The repeaters of each segment's worst setup path are listed below in path",
+        "order and grouped by the level that holds them, with cell names shortened",
+        "by ``_ASAP7_75t``. Logic cells on the path are counted apart.",
+        "",
+        *table(["Segment", "Logic cells", "Repeaters in path order"], chains),
         "",
         "Stations",
         "========",
@@ -399,6 +518,8 @@ def write_document(arguments):
     out.write_text("\n".join(lines))
     worst = min(rows, key=lambda row: float(row[6]))
     print(f"bus-plan: {len(rows)} segments in {out}, worst setup {worst[6]} ps ({worst[0]} {worst[1]})")
+    if negative:
+        print("bus-plan: negative slack on " + "; ".join(negative))
 
 
 def main():
@@ -419,9 +540,11 @@ def main():
     document.add_argument("--levels", nargs="+", required=True, help="level of each netlist, in order")
     document.add_argument("--defs", nargs="+", required=True, metavar="LEVEL=DEF")
     document.add_argument("--setup-folder", required=True)
-    document.add_argument("--hold-folder", required=True)
+    document.add_argument("--hold-folders", nargs="+", required=True, metavar="CORNER=FOLDER")
     document.add_argument("--setup-summary", required=True)
-    document.add_argument("--hold-summary", required=True)
+    document.add_argument("--hold-summaries", nargs="+", required=True, metavar="CORNER=JSON")
+    document.add_argument("--revision-paths", nargs="+", required=True,
+                          help="files whose local changes the commit line reports")
     document.add_argument("--out", required=True)
     document.set_defaults(run=write_document)
 

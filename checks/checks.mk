@@ -200,8 +200,10 @@ bus_plan_write = $(PYTHON) $(CHECKS_DIR)/bus_plan.py write \
   --top-netlist $(call checks_netlist,$(CHECKS_TOP)) \
   --partition-netlists $(foreach level,$(CHECKS_PARTITIONS),$(call checks_netlist,$(level))) \
   --levels $(CHECKS_LEVELS) --netlists $(CHECKS_NETLISTS) --defs $(foreach level,$(CHECKS_LEVELS),$(level)=$(call checks_def,$(level))) \
-  --setup-folder $(1) --hold-folder $(FLAT_BUILD)/segments_func_FF \
-  --setup-summary $(FLAT_BUILD)/func_SS.json --hold-summary $(FLAT_BUILD)/func_FF.json --out $(2)
+  --setup-folder $(1) --hold-folders $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(FLAT_BUILD)/segments_func_$(corner)) \
+  --setup-summary $(FLAT_BUILD)/func_SS.json \
+  --hold-summaries $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(FLAT_BUILD)/func_$(corner).json) \
+  --revision-paths $(CHECKS_DIR) tools/checks.mk constraints rtl --out $(2)
 
 $(CHECKS_SEGMENTS): $(CHECKS_DIR)/bus_plan.py $(BUS_PLAN_RTL) checks-force
 	@$(PYTHON) $(CHECKS_DIR)/bus_plan.py segments --rtl rtl --top-netlist $(call checks_netlist,$(CHECKS_TOP)) \

@@ -72,15 +72,22 @@ xcheck-netlist:
 	  --out $(XCHECK_BUILD)/netlist.f
 	@$(call xcheck_run,xcheck netlist,checks_simulate_netlist,$(XCHECK_BUILD)/netlist.f,$(XCHECK_BUILD)/netlist.log)
 
-# The slice netlist with one register's reset cut must fail on its outputs
+# The slice netlist with one register's reset cut must fail on the outputs
+# that its case names, beside those that the unchanged netlists leave unknown
 xcheck-bad:
+	@$(PYTHON) $(CHECKS_DIR)/xcheck.py netlist --netlists $(CHECKS_NETLISTS) --kit-models $(XCHECK_KIT_MODELS) \
+	  --macro-models $(XCHECK_MACRO_MODELS) --cells-out $(XCHECK_BUILD)/bad/baseline_cells.v --bench $(XCHECK_BENCH) \
+	  --out $(XCHECK_BUILD)/bad/baseline.f
+	@timeout $(CHECKS_TIMEOUT) $(call checks_simulate_netlist,$(XCHECK_BUILD)/bad/baseline.f,xcheck_tb,$(XCHECK_BUILD)/bad/baseline.log); \
+	  grep -q "^XCHECK samples:" $(XCHECK_BUILD)/bad/baseline.log \
+	    || { echo "xcheck-bad: the unchanged netlists did not run, see $(XCHECK_BUILD)/bad/baseline.log"; exit 1; }
 	@$(PYTHON) $(CHECKS_DIR)/xcheck.py cut --case $(XCHECK_BAD_CASE) --level $(XCHECK_BAD_LEVEL) \
 	  --netlist $(call checks_netlist,$(XCHECK_BAD_LEVEL)) --out $(XCHECK_BAD_NETLIST)
 	@$(PYTHON) $(CHECKS_DIR)/xcheck.py netlist \
 	  --netlists $(XCHECK_BAD_NETLIST) $(filter-out $(call checks_netlist,$(XCHECK_BAD_LEVEL)),$(CHECKS_NETLISTS)) \
 	  --kit-models $(XCHECK_KIT_MODELS) --macro-models $(XCHECK_MACRO_MODELS) --cells-out $(XCHECK_BUILD)/bad/cells.v \
 	  --bench $(XCHECK_BENCH) --out $(XCHECK_BUILD)/bad/netlist.f
-	@$(call xcheck_run,xcheck bad case,checks_simulate_netlist,$(XCHECK_BUILD)/bad/netlist.f,$(XCHECK_BUILD)/bad/netlist.log,--expect-case $(XCHECK_BAD_CASE))
+	@$(call xcheck_run,xcheck bad case,checks_simulate_netlist,$(XCHECK_BUILD)/bad/netlist.f,$(XCHECK_BUILD)/bad/netlist.log,--expect-case $(XCHECK_BAD_CASE) --baseline $(XCHECK_BUILD)/bad/baseline.log)
 
 # ----------------------------------------------------------------------------
 # SLVT share

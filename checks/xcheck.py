@@ -167,6 +167,10 @@ def cut_reset(arguments):
 # Verdict
 # ----------------------------------------------------------------------------
 
+def unknown_outputs(log):
+    return {match.group(1) for line in log for match in [re.match(r"XCHECK unknown (\S+) ", line)] if match}
+
+
 def verdict(arguments):
     log = read(arguments.log).splitlines()
     samples = [line for line in log if line.startswith("XCHECK samples:")]
@@ -175,15 +179,26 @@ def verdict(arguments):
         if line.startswith("XCHECK"):
             print(f"{arguments.name}: {line}")
 
-    # A bad case must fail on exactly the outputs that it names
+    # A bad case must fail on exactly the outputs that it names, beside those
+    # that the unchanged netlists already leave unknown
     if arguments.expect_case:
-        expected = set(read_case(arguments.expect_case)["unknown"])
-        found = {match.group(1) for line in log for match in [re.match(r"XCHECK unknown (\S+) ", line)] if match}
+        named = set(read_case(arguments.expect_case)["unknown"])
+        expected = set(named)
+        if arguments.baseline:
+            baseline = unknown_outputs(read(arguments.baseline).splitlines())
+            if not any(line.startswith("XCHECK samples:") for line in read(arguments.baseline).splitlines()):
+                fail(f"{arguments.name}: no sample count in the unchanged run {arguments.baseline}")
+            if baseline & named:
+                fail(f"{arguments.name}: {' '.join(sorted(baseline & named))} unknown without the fault as well")
+            if baseline:
+                print(f"{arguments.name}: unknown in the unchanged netlists too: {' '.join(sorted(baseline))}")
+            expected |= baseline
+        found = unknown_outputs(log)
         if arguments.status == 0 or "XCHECK FAIL" not in " ".join(verdicts):
             fail(f"{arguments.name}: the bad case passed")
         if found != expected:
             fail(f"{arguments.name}: unknown outputs {sorted(found)}, expected {sorted(expected)}")
-        print(f"{arguments.name}: failed as expected on {' '.join(sorted(found))}")
+        print(f"{arguments.name}: failed as expected on {' '.join(sorted(named))}")
         return
 
     if arguments.status != 0:
@@ -231,6 +246,7 @@ def main():
     judge.add_argument("--min-core", type=int, default=300)
     judge.add_argument("--min-ring", type=int, default=30)
     judge.add_argument("--expect-case", help="bad case whose unknown outputs the run must report")
+    judge.add_argument("--baseline", help="log of the unchanged netlists, whose unknown outputs the bad case keeps")
     judge.set_defaults(run=verdict)
 
     arguments = parser.parse_args()

@@ -142,8 +142,10 @@ module xcheck_tb;
                 report_unknown("pb_req_valid", $sformatf("%b", pb_req_valid));
             if (pb_req_valid === 1'b1 && $isunknown({pb_req_addr, pb_req_tag}))
                 report_unknown("pb_req_addr/pb_req_tag", $sformatf("%h/%h", pb_req_addr, pb_req_tag));
-            if (scan_en === 1'b0 && $isunknown(scan_out))
-                report_unknown("scan_out", $sformatf("%b", scan_out));
+            // Each chain is judged on its own, since each ends on its own flop
+            for (int chain = 0; chain < 42; chain++)
+                if (scan_en === 1'b0 && $isunknown(scan_out[chain]))
+                    report_unknown($sformatf("scan_out[%0d]", chain), $sformatf("%b", scan_out[chain]));
         end
     end
 

@@ -90,6 +90,48 @@ xcheck-bad:
 	@$(call xcheck_run,xcheck bad case,checks_simulate_netlist,$(XCHECK_BUILD)/bad/netlist.f,$(XCHECK_BUILD)/bad/netlist.log,--expect-case $(XCHECK_BAD_CASE) --baseline $(XCHECK_BUILD)/bad/baseline.log)
 
 # ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+# Every chain of the top's chain table is shifted from scan_in to scan_out on
+# the netlists of all levels, and its length, output polarity and pattern
+# are judged. SCAN_PATTERN bits must arrive intact behind the longest chain.
+SCAN_BUILD   := $(CHECKS_BUILD)/scan_shift
+SCAN_BENCH   := $(CHECKS_DIR)/scan_shift_tb.sv
+SCAN_PORTS   := 42
+SCAN_PATTERN := 256
+SCAN_CASES   := $(CHECKS_CASES)/scan_swap.txt $(CHECKS_CASES)/scan_cut.txt
+checks_close := )
+scan_shift   = $(PYTHON) $(CHECKS_DIR)/scan_shift.py
+
+# $(1) run name, $(2) netlists, $(3) output folder, $(4) verdict options
+scan_shift_run = $(PYTHON) $(CHECKS_DIR)/xcheck.py netlist --netlists $(2) --kit-models $(XCHECK_KIT_MODELS) \
+    --macro-models $(XCHECK_MACRO_MODELS) --cells-out $(3)/cells.v --bench $(SCAN_BENCH) --out $(3)/netlist.f && \
+  cycles=$$($(scan_shift) cycles --chains $(call checks_chains,$(CHECKS_TOP)) --count $(SCAN_PORTS) \
+    --pattern $(SCAN_PATTERN)) && \
+  { timeout $(CHECKS_TIMEOUT) $(call checks_simulate_netlist,$(3)/netlist.f,scan_shift_tb,$(3)/shift.log,+cycles=$$cycles); \
+    $(scan_shift) verdict --name "$(1)" --chains $(call checks_chains,$(CHECKS_TOP)) --log $(3)/shift.log \
+      --status $$? --pattern $(SCAN_PATTERN) --report $(3)/chains.tsv $(4); }
+
+.PHONY: scan-shift scan-shift-bad
+scan-shift:
+	@echo "scan shift: $(CHECKS_NETLISTS), chains of $(call checks_chains,$(CHECKS_TOP))"
+	@mkdir -p $(SCAN_BUILD) && $(call scan_shift_run,scan shift,$(CHECKS_NETLISTS),$(SCAN_BUILD))
+
+# A copy of one level's netlist with two scan inputs swapped, and one with a
+# scan input cut, must fail on exactly the chains that each case names
+scan-shift-bad:
+	@for case in $(SCAN_CASES); do \
+	  name=$$(basename $$case .txt); folder=$(SCAN_BUILD)/bad/$$name; \
+	  level=$$(awk '$$1 == "level" {print $$2}' $$case); \
+	  case $$level in $(foreach level,$(CHECKS_LEVELS),$(level)$(checks_close) netlist=$(call checks_netlist,$(level));;) \
+	    *) echo "scan-shift-bad: $$case names no level"; exit 1;; esac; \
+	  mkdir -p $$folder && $(scan_shift) mutate --case $$case --level $$level --netlist $$netlist \
+	    --out $$folder/$$level.v || exit 1; \
+	  netlists=$$(echo $(CHECKS_NETLISTS) | sed "s|$$netlist|$$folder/$$level.v|"); \
+	  $(call scan_shift_run,scan shift $$name,$$netlists,$$folder,--expect-case $$case) || exit 1; \
+	done; echo "scan-shift-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
 # SLVT share
 # ----------------------------------------------------------------------------
 # make slvt-share LEVEL=pwe_slice for one level; every level and the whole
@@ -269,5 +311,5 @@ insertion-skew-bad:
 # All checks
 # ----------------------------------------------------------------------------
 .PHONY: checks checks-bad
-checks: xcheck slvt-share flat-timing bus-plan insertion-skew
-checks-bad: xcheck-bad slvt-share-bad flat-timing-bad bus-plan-bad insertion-skew-bad
+checks: xcheck scan-shift slvt-share flat-timing bus-plan insertion-skew
+checks-bad: xcheck-bad scan-shift-bad slvt-share-bad flat-timing-bad bus-plan-bad insertion-skew-bad

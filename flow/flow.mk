@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk: layout stages from netlist to placed design
+# flow.mk: layout stages from netlist to routed GDS
 # ============================================================================
 
 ifndef pnr_run
@@ -55,9 +55,11 @@ flow_sdc         = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
 # ----------------------------------------------------------------------------
 # A stage reruns when the content of an input or of its own settings changes,
 # never for a date alone. $(1) level, $(2) setting prefixes of the stage
+# The scratch name is the shell's own, since two levels' runs side by side
+# both stamp the slice floorplan that the prefetcher reads.
 flow_stamp = mkdir -p $(@D) && { md5sum $(filter-out flow-force,$^); \
-  grep -E '^($(2))_' $(FLOW_DIR)/$(1).cfg || test $$? -eq 1; } > $@.new && \
-  if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+  grep -E '^($(2))_' $(FLOW_DIR)/$(1).cfg || test $$? -eq 1; } > $@.$$$$.new && \
+  if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 flow_lower = $(subst SS,ss,$(subst FF,ff,$(subst TT,tt,$(1))))
 
@@ -122,12 +124,15 @@ $(call flow_stage,$(1),cts,$(FLOW_BUILD)/$(1)/detail_place.odb,$(call flow_sdc,$
 $(call flow_stage,$(1),global_route,$(FLOW_BUILD)/$(1)/cts.odb,$(call flow_sdc,$(1)) \
   $(FLOW_DIR)/scripts/modes.tcl,GRT|CTS|PLACE|ROUTE|REPAIR)
 $(call flow_stage,$(1),detail_route,$(FLOW_BUILD)/$(1)/global_route.odb,$(call flow_sdc,$(1)),DROUTE|PLACE|ROUTE)
-$(call flow_stage,$(1),final,$(FLOW_BUILD)/$(1)/detail_route.odb,$(call flow_sdc,$(1)) \
+$(call flow_stage,$(1),eco,$(FLOW_BUILD)/$(1)/detail_route.odb,$(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/detail_route.spef \
+  $(FLOW_DIR)/scripts/modes.tcl,ECO|DROUTE|PLACE|ROUTE|REPAIR)
+$(call flow_stage,$(1),final,$(FLOW_BUILD)/$(1)/eco.odb,$(call flow_sdc,$(1)) \
   $(FLOW_DIR)/scripts/modes.tcl,FILL|PLACE|ROUTE|REPAIR)
 
 # Floorplan summary, read by the prefetcher and the checks; chain table
 $(FLOW_BUILD)/$(1)/floorplan.json: $(FLOW_BUILD)/$(1)/floorplan.odb
 $(FLOW_BUILD)/$(1)/scan_chains.tsv: $(FLOW_BUILD)/$(1)/scan_stitch.odb
+$(FLOW_BUILD)/$(1)/detail_route.spef: $(FLOW_BUILD)/$(1)/detail_route.odb
 $(FLOW_BUILD)/$(1)/final.spef: $(FLOW_BUILD)/$(1)/final.odb
 
 # Placed timing at SS and the placed design's figures
@@ -160,12 +165,13 @@ $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(
 	@$$(call flow_run,$(1),abstract,$(FLOW_BUILD)/$(1)/final.odb,FF,abstract_ff)
 	@$$(call flow_run,$(1),abstract,$(FLOW_BUILD)/$(1)/final.odb,TT,abstract_tt)
 
-.PHONY: floorplan-$(1) place-$(1) stitch-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) abstract-$(1) layout-$(1)
+.PHONY: floorplan-$(1) place-$(1) stitch-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) abstract-$(1) layout-$(1)
 floorplan-$(1): $(FLOW_BUILD)/$(1)/pdn.odb
 place-$(1): $(FLOW_BUILD)/$(1)/report.txt
 stitch-$(1): $(FLOW_BUILD)/$(1)/scan_stitch.odb
 cts-$(1): $(FLOW_BUILD)/$(1)/cts.odb
 route-$(1): $(FLOW_BUILD)/$(1)/detail_route.odb
+eco-$(1): $(FLOW_BUILD)/$(1)/eco.odb
 final-$(1): $(FLOW_BUILD)/$(1)/final.odb
 gds-$(1): $(FLOW_BUILD)/$(1)/final.gds
 abstract-$(1): $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(1)_ff.lib \
@@ -284,20 +290,29 @@ PICTURE_WIDTH_pwe_slice     := 800
 PICTURE_WIDTH_pwe_prefetch  := 320
 PICTURE_WIDTH_pwe_top       := 1200
 
+# Routed pictures show the signal wires of fewer layers, at a smaller size
+PICTURE_ROUTED_LAYERS_pwe_slice    := M4 M5 M6
+PICTURE_ROUTED_LAYERS_pwe_prefetch := M4 M5 M6
+PICTURE_ROUTED_LAYERS_pwe_top      := M6 M7
+PICTURE_ROUTED_WIDTH_pwe_slice     := 560
+PICTURE_ROUTED_WIDTH_pwe_prefetch  := 240
+PICTURE_ROUTED_WIDTH_pwe_top       := 1000
+
+# $(1) level, $(2) picture, $(3) DEF, $(4) layers, $(5) width, $(6) signal wires shown
 define flow_picture
-$(PICTURE_DIR)/$(1)_placed.png: $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_DIR)/scripts/picture.tcl
+$(PICTURE_DIR)/$(1)_$(2).png: $(3) $(FLOW_DIR)/scripts/picture.tcl
 	@mkdir -p $(PICTURE_DIR)
 	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(KIT_LEFS) $(call flow_macro_lefs,$(1))" \
-	  PICTURE_DEF=$(FLOW_BUILD)/$(1)/detail_place.def PICTURE_FILE=$$@ \
-	  PICTURE_LAYERS="$(PICTURE_LAYERS_$(1))" PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) \
+	  PICTURE_DEF=$(3) PICTURE_FILE=$$@ PICTURE_LAYERS="$(4)" PICTURE_WIDTH=$(5) PICTURE_SIGNALS=$(6) \
 	  timeout 600 $(OPENROAD_VIEWER) -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl \
-	  > $(FLOW_BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/picture.log; exit 1; }
+	  > $(FLOW_BUILD)/$(1)/picture_$(2).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/picture_$(2).log; exit 1; }
 	@echo "picture $$@"
 endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture,$(level),placed,$(FLOW_BUILD)/$(level)/detail_place.def,$(PICTURE_LAYERS_$(level)),$(PICTURE_WIDTH_$(level)),0)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture,$(level),routed,$(FLOW_BUILD)/$(level)/final.def,$(PICTURE_ROUTED_LAYERS_$(level)),$(PICTURE_ROUTED_WIDTH_$(level)),1)))
 
 .PHONY: layout-pictures
-layout-pictures: $(foreach level,$(FLOW_LEVELS),$(PICTURE_DIR)/$(level)_placed.png)
+layout-pictures: $(foreach level,$(FLOW_LEVELS),$(PICTURE_DIR)/$(level)_placed.png $(PICTURE_DIR)/$(level)_routed.png)
 
 # ----------------------------------------------------------------------------
 # Supply bumps of the top

@@ -32,9 +32,13 @@ unset_timing_derate
 set corner [string tolower $::env(FLOW_CORNER)]
 set design $::env(FLOW_DESIGN)
 # Shapes stay in detail near the edge, where the top reaches the pins; a
-# block over every used layer would cover the pins too
+# block over every used layer would cover the pins too. They are written
+# unmerged there: merged, the partition's wires on the tracks beside a pin
+# became one wide shape up to the edge, and the top's vias in the pins broke
+# its spacing.
 if {$corner eq "ss"} {
-  write_abstract_lef -edge_detail $::env(ABSTRACT_EDGE_DETAIL) $::env(FLOW_LEVEL_DIR)/$design.lef
+  write_abstract_lef -bloat_factor $::env(ABSTRACT_BLOAT) -edge_detail $::env(ABSTRACT_EDGE_DETAIL) \
+    $::env(FLOW_LEVEL_DIR)/$design.lef
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(FLOW_LEVEL_DIR)/${design}_$corner.lib

@@ -14,6 +14,16 @@ set root_net [$clock_port getNet]
 
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 # ----------------------------------------------------------------------------
 # SRAMs off the tree
 # ----------------------------------------------------------------------------
@@ -50,9 +60,6 @@ clock_tree_synthesis \
   -apply_ndr $::env(CTS_NDR) \
   {*}$useful
 
-# ----------------------------------------------------------------------------
-# SRAMs on the nearest leaf of the ungated tree
-# ----------------------------------------------------------------------------
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -61,6 +68,51 @@ proc driver_of {net} {
   }
   return NULL
 }
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# ----------------------------------------------------------------------------
+# Early gates
+# ----------------------------------------------------------------------------
+# A clock gate whose registers drive ports through a single cell is clocked
+# from the net above its leaf buffer, so its registers lead the mean arrival
+# that the port budgets count from. The leaf buffer goes once it drives
+# nothing else.
+foreach name $::env(CTS_EARLY_GATES) {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "no clock gate $name"
+  }
+  set clock_pin [$gate findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set leaf [driver_of $leaf_net]
+  if {$leaf eq "NULL" || ![clock_cell $leaf]} {
+    error "clock gate $name has no tree buffer above it"
+  }
+  set parent_net [[input_of $leaf] getNet]
+  if {$parent_net eq $root_net} {
+    puts "clock gate $name is on the first level of the tree already"
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $parent_net
+  if {![llength [loads_of $leaf_net]]} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+  puts "clock gate $name moved up to [$parent_net getName]"
+}
+
+# ----------------------------------------------------------------------------
+# SRAMs on the nearest leaf of the ungated tree
+# ----------------------------------------------------------------------------
 
 set ungated {}
 set pending [list $root_net]
@@ -89,8 +141,11 @@ if {[llength $macro_pins] && ![llength $ungated]} {
 
 # Each macro gets a buffer of its own beside the nearest leaf buffer, driven
 # from that leaf's parent, so it is clocked with the leaf's registers without
-# loading them.
+# loading them. Placed at the macro pin instead, it hung up to 38 um of wire
+# on the parent, which made the macros and the parent's other leaves the
+# latest sinks of the tree.
 set macro_buffers 0
+set macro_cells {}
 foreach iterm $macro_pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -113,12 +168,13 @@ foreach iterm $macro_pins {
     }
   }
   set buffer [odb::dbInst_create $block [$leaf getMaster] clock_macro_[incr macro_buffers]]
+  lappend macro_cells $buffer $iterm
   set net [odb::dbNet_create $block clock_macro_net_$macro_buffers]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation $x $y
+  $buffer setLocation {*}[$leaf getLocation]
   $buffer setPlacementStatus PLACED
   puts [format "macro clock %s/%s beside %s, %.1f um away" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$leaf getName] [expr {$best_distance / double($dbu)}]]
@@ -131,6 +187,37 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# A macro buffer drives the wire to its macro, so the macro can come out
+# later than the leaf's registers. Each is moved up the tree while that
+# brings its macro nearer the mean arrival of the sinks.
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+foreach {buffer iterm} $macro_cells {
+  set mean [dict get [clock_insertion clk] mean]
+  set input [input_of $buffer]
+  while {1} {
+    set arrival [pin_arrival $iterm]
+    set driver [driver_of [$input getNet]]
+    if {$driver eq "NULL" || ![clock_cell $driver] || [[input_of $driver] getNet] eq $root_net ||
+        [string match $::env(CTS_GATE_PATTERN) [[$driver getMaster] getName]]} {
+      break
+    }
+    set from [$input getNet]
+    $input disconnect
+    $input connect [[input_of $driver] getNet]
+    estimate_parasitics -placement
+    if {abs([pin_arrival $iterm] - $mean) >= abs($arrival - $mean)} {
+      $input disconnect
+      $input connect $from
+      estimate_parasitics -placement
+      break
+    }
+  }
+  puts [format "macro clock %s/%s from %s, %.1f ps against a mean of %.1f ps" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [[$input getNet] getName] [pin_arrival $iterm] $mean]
+}
 
 # A tree whose mean arrival comes out short of the aim gets delay buffers at
 # its root, which move every sink alike. One that ends above the window, or

@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_route.tcl: detailed routing and antenna check
+# detail_route.tcl: detailed routing, antenna check, parasitics
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/load.tcl
@@ -18,4 +18,8 @@ detailed_route \
 # by construction; it is run to record that.
 check_antennas -report_file $::env(FLOW_LEVEL_DIR)/antenna.rpt
 
+# Parasitics for the ECO stage, extracted after the save, which keeps the
+# router's patches that extraction drops
 flow_save
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_LEVEL_DIR)/detail_route.spef

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl: layout picture of a placed DEF
+# picture.tcl: layout picture of a placed or routed DEF
 # ============================================================================
 
 foreach lef $::env(FLOW_LEFS) {
@@ -11,5 +11,5 @@ set options [list -display_option {Layers/* false}]
 foreach layer $::env(PICTURE_LAYERS) {
   lappend options -display_option [list Layers/$layer true]
 }
-lappend options -display_option {Nets/Signal false}
+lappend options -display_option [list Nets/Signal [expr {$::env(PICTURE_SIGNALS) ? true : false}]]
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_FILE)

@@ -1,0 +1,163 @@
+# ============================================================================
+# eco.tcl: repair on extracted wires, incremental routing
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/modes.tcl
+set ::clock_tree_built 1
+flow_constraints
+unset_dont_use $::env(REPAIR_FREE_CELLS)
+
+set level $::env(FLOW_LEVEL_DIR)
+set block [ord::get_db_block]
+set report $level/eco_report.txt
+set drc $level/eco_drc.rpt
+
+# The constraints are read again after the parasitics, so that the port
+# budgets take the extracted mean arrival, as in the final stage.
+proc parasitics {spef} {
+  read_spef $spef
+  read_sdc $::env(FLOW_SDC)
+}
+
+proc figures {} {
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set whs [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  flow_mode shift
+  set shift [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  flow_mode $::env(FLOW_MODE)
+  return [list $wns $tns $whs $shift [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc figure_line {label values} {
+  lassign $values wns tns whs shift slews caps
+  return [format "%-8s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (func), %.1f ps (shift), %d slew, %d load violations" \
+    $label $wns $tns $whs $shift $slews $caps]
+}
+
+parasitics $level/detail_route.spef
+set before [figures]
+lassign $before wns tns whs shift slews caps
+set handle [open $report w]
+puts $handle "$::env(FLOW_DESIGN) ECO, corner SS, extracted"
+puts $handle [figure_line before $before]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# A routed design with nothing to repair passes on unchanged
+if {$wns >= 0 && $whs >= 0 && $shift >= 0 && !$slews && !$caps} {
+  puts $handle "nothing to repair"
+  close $handle
+  file copy -force $level/detail_route_drc.rpt $drc
+  flow_save
+} else {
+  # Each net's pins and each cell's master and place are noted first, so that
+  # only the nets that the repair touched lose their wires, and only new and
+  # resized cells move.
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list PIN [$bterm getName]]
+    }
+    return [lsort $pins]
+  }
+  set was_net [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set was_net [$net getName] [net_pins $net]
+    }
+  }
+  set was_inst [dict create]
+  foreach inst [$block getInsts] {
+    dict set was_inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+
+  # A buffer behind an edge register slows the one path that the register
+  # has, to its port, more than the load it takes off: each is removed, so
+  # that the register drives its port's inverter itself.
+  set behind {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![llength [lmap pattern $::env(PLACE_EDGE_CELLS) {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set cell [$load getInst]
+        if {$cell ne $inst && [regexp {^BUFx} [[$cell getMaster] getName]] && ![$cell isDoNotTouch]} {
+          lappend behind [$cell getName]
+        }
+      }
+    }
+  }
+  if {[llength $behind]} {
+    remove_buffers {*}$behind
+  }
+  puts $handle "buffers removed behind edge registers: [llength $behind]"
+
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  flow_mode shift
+  repair_timing -hold -hold_margin $::env(REPAIR_SHIFT_HOLD) -hold_missed_only
+  flow_mode $::env(FLOW_MODE)
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $was_inst $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [dict get $was_inst $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $was_net $name] || [dict get $was_net $name] ne [net_pins $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  global_route -end_incremental
+  puts $handle "nets rerouted: $touched"
+
+  detailed_route \
+    -output_drc $drc \
+    -droute_end_iter $::env(DROUTE_END_ITERATION) \
+    -droute_time_limit $::env(DROUTE_TIME_LIMIT) \
+    -or_seed $::env(DROUTE_SEED) \
+    -verbose 1
+
+  # Saved ahead of extraction, which drops the router's patches
+  flow_save
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $level/eco.spef
+  parasitics $level/eco.spef
+  puts $handle [figure_line after [figures]]
+  close $handle
+  report_design_area
+}

@@ -189,7 +189,6 @@ proc node_for {x} {
 }
 
 set tap_cells [dict create]
-set added_to [dict create]
 dict for {name tap} $taps {
   set output [clock_net clock_tap_${name}_net]
   set inst [clock_buffer $::env(TRUNK_TAP_BUFFER) clock_tap_$name [dict get $tap x] [dict get $tap y] \
@@ -226,6 +225,7 @@ dict for {name inst} $tap_cells {
   }
 }
 set ring_net [[$block findBTerm $::env(PIN_RING_CLOCK)] getNet]
+
 set clock_nets [concat $tree_roots $gated [list $ring_net]]
 
 # The partitions' views carry their own tree latency; left to itself the tree
@@ -278,15 +278,18 @@ set pads 0
 
 # Delay cells in series ahead of one input pin
 proc pad_before {iterm count} {
+  set cells {}
   for {set pad 0} {$pad < $count} {incr pad} {
     set input [$iterm getNet]
     set output [clock_net clock_pad_[incr ::pads]_net]
     $iterm disconnect
     $iterm connect $output
     lassign [[$iterm getInst] getLocation] x y
-    lappend ::trunk_cells [clock_buffer $::env(TRUNK_PAD_BUFFER) clock_pad_$::pads $x $y $input $output]
+    lappend cells [clock_buffer $::env(TRUNK_PAD_BUFFER) clock_pad_$::pads $x $y $input $output]
+    lappend ::trunk_cells [lindex $cells end]
     lappend ::trunk_nets $output
   }
+  return $cells
 }
 
 # A delay chain from a net that takes over some of its loads
@@ -416,19 +419,21 @@ foreach root $tree_roots {
     set pad_delay [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
   }
 
-  # Delay below the tap lifts the whole tree to the partitions' aim
+  # Delay below the tap lifts the whole tree towards the partitions' aim, one
+  # cell at a time, while the tree stays inside the window
+  set step $planned_delay
   lassign [tree_insertion $root] low high mean
-  set count [expr {int(floor(($::env(CTS_INSERTION_AIM) - $mean) / $pad_delay + 0.5))}]
-  while {$count > 0 && $high + $count * $pad_delay > $most} {
-    incr count -1
-  }
-  if {$count > 0} {
-    for {set pad 0} {$pad < $count} {incr pad} {
-      lappend trunk_cells [pad_below $root clock_pad_[incr pads]]
-      lappend trunk_nets [[[lindex $trunk_cells end] findITerm Y] getNet]
+  for {set lift 0} {$lift < $::env(CTS_DELAY_MOST)} {incr lift} {
+    if {$mean + $step / 2 > $::env(CTS_INSERTION_AIM) || $high + $step > $most} {
+      break
     }
+    lappend trunk_cells [pad_below $root clock_pad_[incr pads]]
+    lappend trunk_nets [[[lindex $trunk_cells end] findITerm Y] getNet]
     detailed_placement
     estimate_parasitics -placement
+    set before $mean
+    lassign [tree_insertion $root] low high mean
+    set step [expr {max(5.0, $mean - $before)}]
   }
 }
 
@@ -479,46 +484,105 @@ dict for {name inst} $tap_cells {
 }
 puts "latency below the taps: $below"
 
-# Delay cells between a tap and its trunk node bring the registers below the
-# early taps up to the latest ones, partition registers included. The delay
-# of a cell is taken from the rounds before.
+# Each tap aims at the arrival that levels its registers with the latest
+# ones, partition registers included, but no tap is left more than
+# TRUNK_TAP_WINDOW below the latest tap, so that the taps keep to the plan's
+# spread. Delay cells between a tap and its trunk node close the gap from
+# below, then slower threshold voltages of the same cells trim it.
+set raw [tap_arrivals]
+set latest_flat [tcl::mathfunc::max {*}[lmap {name arrival} $raw {expr {$arrival + [dict get $below $name]}}]]
+set aims [dict map {name arrival} $raw {expr {$latest_flat - [dict get $below $name]}}]
+set highest [tcl::mathfunc::max {*}[dict values $aims]]
+set aims [dict map {name aim} $aims {expr {max($aim, $highest - $::env(TRUNK_TAP_WINDOW))}}]
+
 set tap_pads [dict create]
-for {set round 0} {$round < 4} {incr round} {
-  set before [tap_arrivals]
-  set flat [dict map {name arrival} $before {expr {$arrival + [dict get $below $name]}}]
-  set latest [tcl::mathfunc::max {*}[dict values $flat]]
-  set added 0
-  dict for {name arrival} $flat {
-    set count [pad_count [expr {$latest - $arrival}] $pad_delay [expr {$round == 3}]]
-    if {$count > 0} {
-      pad_before [[dict get $tap_cells $name] findITerm A] $count
-      dict incr tap_pads $name $count
-      dict set added_to $name $count
-      incr added $count
-    }
+dict for {name arrival} $raw {
+  dict set tap_pads $name {}
+  set count [expr {int(floor(([dict get $aims $name] - $arrival) / $pad_delay))}]
+  if {$count > 0} {
+    dict set tap_pads $name [pad_before [[dict get $tap_cells $name] findITerm A] $count]
   }
-  if {!$added} {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  set gains {}
-  dict for {name count} $added_to {
-    lappend gains [expr {([dict get [tap_arrivals] $name] - [dict get $before $name]) / $count}]
-  }
-  set pad_delay [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
-  set added_to [dict create]
 }
+detailed_placement
+estimate_parasitics -placement
 
 # Delay cells at the clock port lift every tap into the window
 lassign $::env(TRUNK_INSERTION) tap_least tap_most
+set middle [expr {([tcl::mathfunc::min {*}[dict values $aims]] + [tcl::mathfunc::max {*}[dict values $aims]]) / 2}]
 set earliest [tcl::mathfunc::min {*}[dict values [tap_arrivals]]]
-set root_pads [expr {max(0, int(ceil(($tap_least - $earliest) / $pad_delay)))}]
+set root_pads [expr {max(0, int(round(($tap_least + $tap_most) / 2.0 - $middle) / $pad_delay))}]
+set shift 0.0
 if {$root_pads} {
   pad_before [lindex [loads_of $root_net] 0] $root_pads
   detailed_placement
   estimate_parasitics -placement
+  set shift [expr {[tcl::mathfunc::min {*}[dict values [tap_arrivals]]] - $earliest}]
 }
+# What the port cells leave short of the window, the trim adds to every tap
+set short [expr {max(0.0, $tap_least + $::env(TRUNK_TAP_TOLERANCE) - [tcl::mathfunc::min {*}[dict values $aims]] - $shift)}]
+set aims [dict map {name aim} $aims {expr {$aim + $shift + $short}}]
+
+# Trim: the change that brings a tap nearest its aim, one at a time, from
+# a slower cell in place of one of its own or one more delay cell
+proc slower {master} {
+  set masters $::env(TRUNK_TRIM_MASTERS)
+  foreach group [list $masters $::env(TRUNK_TAP_MASTERS)] {
+    set at [lsearch -exact $group $master]
+    if {$at >= 0 && $at + 1 < [llength $group]} {
+      return [lindex $group [expr {$at + 1}]]
+    }
+  }
+  return ""
+}
+set trims 0
+for {set round 0} {$round < $::env(TRUNK_TRIM_ROUNDS)} {incr round} {
+  set changed 0
+  dict for {name inst} $tap_cells {
+    set output [$inst findITerm Y]
+    set arrival [arrival $output]
+    set gap [expr {[dict get $aims $name] - $arrival}]
+    if {$gap <= $::env(TRUNK_TAP_TOLERANCE)} {
+      continue
+    }
+    set best ""
+    set best_gap $gap
+    foreach cell [concat [dict get $tap_pads $name] [list $inst]] {
+      set master [[$cell getMaster] getName]
+      set next [slower $master]
+      if {$next eq ""} {
+        continue
+      }
+      $cell swapMaster [[ord::get_db] findMaster $next]
+      estimate_parasitics -placement
+      set left [expr {[dict get $aims $name] - [arrival $output]}]
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      if {abs($left) < abs($best_gap)} {
+        set best [list swap $cell $next]
+        set best_gap $left
+      }
+    }
+    if {$gap > $pad_delay / 2 && abs($gap - $pad_delay) < abs($best_gap)} {
+      set best [list pad]
+      set best_gap [expr {$gap - $pad_delay}]
+    }
+    if {$best eq ""} {
+      continue
+    }
+    if {[lindex $best 0] eq "pad"} {
+      dict lappend tap_pads $name {*}[pad_before [$inst findITerm A] 1]
+      detailed_placement
+    } else {
+      [lindex $best 1] swapMaster [[ord::get_db] findMaster [lindex $best 2]]
+    }
+    estimate_parasitics -placement
+    incr changed
+    incr trims
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts "tap trims: $trims"
 
 # ----------------------------------------------------------------------------
 # Trunk wires on double width and spacing, and kept as built
@@ -578,7 +642,7 @@ puts $handle [format "trunk %d feed, %d west, %d east buffers, split at x %.1f u
 dict for {name inst} $tap_cells {
   set net [[$inst findITerm Y] getNet]
   set line [format "tap %-10s %6.1f ps, %2d delay cells above, %6.1f ps below" $name [arrival [$inst findITerm Y]] \
-    [expr {[dict exists $tap_pads $name] ? [dict get $tap_pads $name] : 0}] [dict get $below $name]]
+    [llength [dict get $tap_pads $name]] [dict get $below $name]]
   if {$net in $tree_roots} {
     lassign [tree_insertion $net] low high mean
     set depths [lmap {iterm depth} [clock_depths $net] {set depth}]

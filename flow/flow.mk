@@ -294,7 +294,7 @@ PICTURE_WIDTH_pwe_top       := 1200
 PICTURE_ROUTED_LAYERS_pwe_slice    := M4 M5 M6
 PICTURE_ROUTED_LAYERS_pwe_prefetch := M4 M5 M6
 PICTURE_ROUTED_LAYERS_pwe_top      := M6 M7
-PICTURE_ROUTED_WIDTH_pwe_slice     := 560
+PICTURE_ROUTED_WIDTH_pwe_slice     := 440
 PICTURE_ROUTED_WIDTH_pwe_prefetch  := 240
 PICTURE_ROUTED_WIDTH_pwe_top       := 1000
 

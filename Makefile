@@ -55,6 +55,18 @@ SIGNOFF_FN_CHECKS          ?= lock,design,bench
 SIGNOFF_FN_CHECKS_pwe_top  ?= lock,design,bench,mutants
 signoff_fn_checks           = $(or $(SIGNOFF_FN_CHECKS_$(1)),$(SIGNOFF_FN_CHECKS))
 
+# Whole runs take up to 20 GB each, so they run one at a time.
+SIGNOFF_THREADS ?= 8
+
+# Routed outputs that the runs read. While the layout is reworked in the same
+# build folder, freeze a copy first, so that no run reads two layouts:
+#   make signoff-snapshot && make signoff-pwe_slice SIGNOFF_LAYOUTS=build/signoff/snapshot
+SIGNOFF_LAYOUTS  ?= $(BUILD)
+SIGNOFF_SNAPSHOT := $(BUILD)/signoff/snapshot
+
+# The hand-off takes its parasitics from the whole runs.
+HANDOFF_SIGNOFF = $(BUILD)/signoff
+
 # $(1) level, $(2) words for signoff run, $(3) output folder
 signoff_run = mkdir -p $(dir $(3)) && $(SIGNOFF) run signoff/$(1).toml $(2) --out $(3) > $(3).log 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)|^ +(fail|error) ' $(3).log | cut -c1-240; exit $$status
@@ -73,8 +85,8 @@ early-$(1): $(BUILD)/$(1)/synth.v
 	@$$(call signoff_run,$(1),--early $$(call early_input,$(1)),$(BUILD)/signoff-early/$(1))
 
 signoff-$(1):
-	@echo "sign-off $(1)"
-	@$$(call signoff_run,$(1),-j $(SIGNOFF_THREADS),$(BUILD)/signoff/$(1))
+	@echo "sign-off $(1) on $(SIGNOFF_LAYOUTS)"
+	@$$(call signoff_run,$(1),-j $(SIGNOFF_THREADS) -D layouts=$(SIGNOFF_LAYOUTS),$(BUILD)/signoff/$(1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
@@ -83,20 +95,23 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 signoff-fn: $(addprefix signoff-fn-,$(LEVELS))
 early: $(addprefix early-,$(LEVELS))
 
-# Whole runs take up to 20 GB each, so they run one at a time.
-SIGNOFF_THREADS ?= 8
+# Views of each level that sign-off reads
+signoff_views = synth.v final.def final.gds \
+  $(if $(filter pwe_top,$(1)),power_sources.toml,$(1).lef $(foreach corner,ss tt ff,$(1)_$(corner).lib))
 
-# The hand-off takes its parasitics from the whole runs.
-HANDOFF_SIGNOFF = $(BUILD)/signoff
-
-# The flow's target that lays out every level to GDS
-SIGNOFF_LAYOUT ?= layout-all
+.PHONY: signoff-snapshot
+signoff-snapshot:
+	@rm -rf $(SIGNOFF_SNAPSHOT)
+	@$(foreach level,$(LEVELS),mkdir -p $(SIGNOFF_SNAPSHOT)/$(level) && \
+	  cp -p $(addprefix $(BUILD)/$(level)/,$(call signoff_views,$(level))) $(SIGNOFF_SNAPSHOT)/$(level)/ && ) true
+	@cd $(SIGNOFF_SNAPSHOT) && find . -type f | sort | xargs sha256sum > MANIFEST
+	@echo "sign-off inputs frozen in $(SIGNOFF_SNAPSHOT), listed in $(SIGNOFF_SNAPSHOT)/MANIFEST"
 
 # Supply sources of the top, the flow's bump list under a generated banner.
 # make signoff-bumps renews the committed copy after a new routed top.
 SIGNOFF_BUMPS := $(BUILD)/signoff/bumps/pwe_top_power.toml
 
-$(SIGNOFF_BUMPS): $(BUILD)/pwe_top/power_sources.toml
+$(SIGNOFF_BUMPS): $(SIGNOFF_LAYOUTS)/pwe_top/power_sources.toml
 	@mkdir -p $(@D)
 	@{ printf '%s\n' \
 	  "# ============================================================================" \
@@ -109,6 +124,9 @@ $(SIGNOFF_BUMPS): $(BUILD)/pwe_top/power_sources.toml
 signoff-bumps: $(SIGNOFF_BUMPS)
 	@cp $< signoff/pwe_top_power.toml
 	@echo "signoff/pwe_top_power.toml renewed from $<"
+
+# The flow's target that lays out every level to GDS
+SIGNOFF_LAYOUT ?= layout-all
 
 # The partitions first, since the top reads their views and their verdicts.
 signoff:

@@ -5,10 +5,15 @@
 include = "signoff/pwe_prefetch.limits.toml"
 design  = "designs/pwe_prefetch.json"
 
+# Folder of the levels' routed outputs. A run on a frozen copy of them, taken
+# while the layout is reworked, passes -D layouts=DIR.
+[vars]
+layouts = "build"
+
 [files]
-synth = "build/pwe_prefetch/synth.v"
-def   = "build/pwe_prefetch/final.def"
-gds   = "build/pwe_prefetch/final.gds"
+synth = "$layouts/pwe_prefetch/synth.v"
+def   = "$layouts/pwe_prefetch/final.def"
+gds   = "$layouts/pwe_prefetch/final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros and inserted logic
@@ -29,6 +34,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the layout flow swaps every flop for its scan twin and stitches the eight chains by placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "every level declares test_mode for the same scan interface, and only the hub's reset synchronizers use it"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -5,10 +5,15 @@
 include = "signoff/pwe_slice.limits.toml"
 design  = "designs/pwe_slice.json"
 
+# Folder of the levels' routed outputs. A run on a frozen copy of them, taken
+# while the layout is reworked, passes -D layouts=DIR.
+[vars]
+layouts = "build"
+
 [files]
-synth = "build/pwe_slice/synth.v"
-def   = "build/pwe_slice/final.def"
-gds   = "build/pwe_slice/final.gds"
+synth = "$layouts/pwe_slice/synth.v"
+def   = "$layouts/pwe_slice/final.def"
+gds   = "$layouts/pwe_slice/final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros and inserted logic

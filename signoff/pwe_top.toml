@@ -5,10 +5,15 @@
 include = ["signoff/pwe_top.limits.toml", "signoff/pwe_top_power.toml"]
 design  = "designs/pwe_top.json"
 
+# Folder of the levels' routed outputs. A run on a frozen copy of them, taken
+# while the layout is reworked, passes -D layouts=DIR.
+[vars]
+layouts = "build"
+
 [files]
-synth = "build/pwe_top/synth.v"
-def   = "build/pwe_top/final.def"
-gds   = "build/pwe_top/final.gds"
+synth = "$layouts/pwe_top/synth.v"
+def   = "$layouts/pwe_top/final.def"
+gds   = "$layouts/pwe_top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros and hardened partitions
@@ -24,15 +29,15 @@ model = ["macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "pwe_slice"
-lef  = "build/pwe_slice/pwe_slice.lef"
-gds  = "build/pwe_slice/final.gds"
-lib  = { slow = "build/pwe_slice/pwe_slice_ss.lib", typical = "build/pwe_slice/pwe_slice_tt.lib", fast = "build/pwe_slice/pwe_slice_ff.lib" }
+lef  = "$layouts/pwe_slice/pwe_slice.lef"
+gds  = "$layouts/pwe_slice/final.gds"
+lib  = { slow = "$layouts/pwe_slice/pwe_slice_ss.lib", typical = "$layouts/pwe_slice/pwe_slice_tt.lib", fast = "$layouts/pwe_slice/pwe_slice_ff.lib" }
 
 [[macro]]
 name = "pwe_prefetch"
-lef  = "build/pwe_prefetch/pwe_prefetch.lef"
-gds  = "build/pwe_prefetch/final.gds"
-lib  = { slow = "build/pwe_prefetch/pwe_prefetch_ss.lib", typical = "build/pwe_prefetch/pwe_prefetch_tt.lib", fast = "build/pwe_prefetch/pwe_prefetch_ff.lib" }
+lef  = "$layouts/pwe_prefetch/pwe_prefetch.lef"
+gds  = "$layouts/pwe_prefetch/final.gds"
+lib  = { slow = "$layouts/pwe_prefetch/pwe_prefetch_ss.lib", typical = "$layouts/pwe_prefetch/pwe_prefetch_tt.lib", fast = "$layouts/pwe_prefetch/pwe_prefetch_ff.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -211,7 +211,22 @@ def long_packets(run):
                          fixed_offsets=(2040, 4095 - 15))
 
 
+# Local cores of one slice whose OPENs execute in one cycle, round by round
+MESSAGE_ROUNDS = [(0, 1, 2, 3), (0, 1, 2), (0, 1, 3), (0, 2, 3), (0, 1, 2, 3), (0, 1), (2, 3)]
+
+
 def credit_burst(run):
+    # one-beat packets, so that each OPEN message is fetched alone and its
+    # first request shows the message order of the slice
+    for slice_index in range(4):
+        for members in MESSAGE_ROUNDS:
+            for local in members:
+                core = 4 * slice_index + local
+                run.new_packet(core, run.rng.randrange(1, 65), gap=0, open_gap=0)
+                run.load(core, 0)
+                run.load(core, run.rng.randrange(0, 49))
+            run.next_phase()
+
     for core in range(CORES):
         run.new_packet(core, 16384)
         run.load(core, 0)

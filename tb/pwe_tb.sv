@@ -16,6 +16,9 @@ module pwe_tb;
     localparam int BURST_MAX  = 1024;
     localparam int PHASES     = 256;
 
+    // Rounds of OPENs that meet on one slice at the start of credit_burst
+    localparam int MESSAGE_PHASES = 28;
+
     // The ring node leaves reset after the two synchronizer stages, so the
     // first byte it serves is the one sampled at the third ring_clk edge
     // after ring_rst_n rises.
@@ -605,12 +608,20 @@ module pwe_tb;
     longint window_rsp       = 0;
     bit     measure          = 1'b0;
 
+    // Last local core whose OPEN message each slice sent, 3 after reset
+    int     message_last [4];
+    longint open_before  [CORES];
+
+    task automatic reset_core_view(input int c);
+        length_reg[c] = 65535;
+        open_count[c] = 0;
+        open_cycle[c] = 0;
+        message_last[c / 4] = 3;
+    endtask
+
     task automatic reset_handler_view();
-        for (int c = 0; c < CORES; c++) begin
-            length_reg[c] = 65535;
-            open_count[c] = 0;
-            open_cycle[c] = 0;
-        end
+        for (int c = 0; c < CORES; c++)
+            reset_core_view(c);
     endtask
 
     task automatic answer(input int c);
@@ -1313,20 +1324,102 @@ module pwe_tb;
                  burst_when[burst_n - 1] - burst_when[0] + 1, order[0]);
     endtask
 
+    // The OPENs of one phase execute in one cycle on cores of one slice, and
+    // each packet has one beat. The messages then reach the scheduler one per
+    // cycle and are fetched in the order that they leave the slice, which
+    // must be round robin after the slice's last message. A scheduler that
+    // took several at once would pick them in the same order.
+    task automatic check_message_order(input int phase);
+        int     slice;
+        int     members;
+        longint when;
+        int     expected [4];
+        int     count;
+        int     order [4];
+        int     seen;
+        int     core;
+        int     previous;
+        bit     known;
+        slice = -1;
+        members = 0;
+        when = -1;
+        for (int c = 0; c < CORES; c++)
+            if (open_cycle[c] != open_before[c]) begin
+                if (slice >= 0 && c / 4 != slice)
+                    fail($sformatf("message order phase %0d: OPENs on slices %0d and %0d", phase, slice, c / 4));
+                if (when >= 0 && open_cycle[c] != when)
+                    fail($sformatf("message order phase %0d: OPEN of core %0d accepted at cycle %0d, not %0d",
+                                   phase, c, open_cycle[c], when));
+                slice = c / 4;
+                when = open_cycle[c];
+                members = members | (1 << (c % 4));
+            end
+        if (slice < 0) begin
+            fail($sformatf("message order phase %0d: no OPEN", phase));
+            return;
+        end
+
+        count = 0;
+        previous = message_last[slice];
+        for (int step = 1; step <= 4; step++) begin
+            int local_core;
+            local_core = (message_last[slice] + step) % 4;
+            if (members[local_core])
+                expected[count++] = 4 * slice + local_core;
+        end
+        message_last[slice] = expected[count - 1] % 4;
+
+        seen = 0;
+        for (int i = 0; i < burst_n; i++) begin
+            core = core_of_addr(burst_addr[i]);
+            known = 1'b0;
+            for (int k = 0; k < seen; k++)
+                if (order[k] == core)
+                    known = 1'b1;
+            if (core < 0 || core / 4 != slice)
+                fail($sformatf("message order phase %0d: request %06h of no core of slice %0d",
+                               phase, burst_addr[i], slice));
+            else if (!known && seen < 4)
+                order[seen++] = core;
+        end
+        if (seen != count)
+            fail($sformatf("message order phase %0d: %0d cores fetched, %0d opened", phase, seen, count));
+        for (int k = 0; k < count && k < seen; k++)
+            if (order[k] != expected[k]) begin
+                fail($sformatf("message order phase %0d: core %0d fetched as packet %0d, expected core %0d (slice %0d, last message from local core %0d before)",
+                               phase, order[k], k, expected[k], slice, previous));
+                break;
+            end
+    endtask
+
     task automatic run_credit_burst();
         set_packet_buffer(16, 48, 0);
-        run_phase(0, 20000);
+
+        // message order, from reset on
+        for (int phase = 0; phase < MESSAGE_PHASES; phase++) begin
+            for (int c = 0; c < CORES; c++)
+                open_before[c] = open_cycle[c];
+            burst_n = 0;
+            burst_log = 1'b1;
+            run_phase(phase, 2000);
+            drain(16);
+            burst_log = 1'b0;
+            check_message_order(phase);
+        end
+        $display("credit_burst: OPEN message order checked in %0d rounds", MESSAGE_PHASES);
+
+        run_phase(MESSAGE_PHASES, 20000);
         drain(64);
         for (int round = 0; round < 2; round++) begin
             burst_n = 0;
             burst_log = 1'b1;
-            run_phase(1 + 2 * round, 100);
-            run_phase(2 + 2 * round, 20000);
+            run_phase(MESSAGE_PHASES + 1 + 2 * round, 100);
+            run_phase(MESSAGE_PHASES + 2 + 2 * round, 20000);
             drain(64);
             burst_log = 1'b0;
             check_burst(round);
         end
-        check_core_error(errors_through(4), "credit_burst error bits");
+        check_core_error(errors_through(MESSAGE_PHASES + 4), "credit_burst error bits");
         check_ecc_counters("credit_burst ECC counters");
     endtask
 

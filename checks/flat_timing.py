@@ -14,7 +14,7 @@ FIGURES = ("setup_wns_ps", "setup_tns_ps", "setup_failing", "hold_wns_ps", "hold
            "endpoints", "cells", "clocks", "parasitics", "parasitics_kind", "parasitics_notes", "stage")
 
 ENDPOINT = re.compile(r"^(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)$")
-ENDS_HEADER = re.compile(r"^((max|min)_delay/(setup|hold) group \S+|\s*Required\s+Actual|Endpoint\s+Delay.*|-+|"
+ENDS_HEADER = re.compile(r"^((max|min)_delay/(setup|hold) group .+|\s*Required\s+Actual|Endpoint\s+Delay.*|-+|"
                          r"No paths found\.|)$")
 EMPTY_BOX = re.compile(r"\[WARNING STA-0198\] .*: (\S+) is neither a module nor a library cell")
 ACCEPTED_WARNINGS = ("LPN-0068",)

@@ -35,6 +35,9 @@ module xcheck_tb;
     localparam int  RING_SETTLE   = 6;
     localparam int  RUN_CYCLES    = 400;
 
+    // The top's chain of ring clock flops, sampled with the ring outputs
+    localparam int  RING_CHAIN    = 40;
+
     // ------------------------------------------------------------------------
     // Ports
     // ------------------------------------------------------------------------
@@ -144,7 +147,7 @@ module xcheck_tb;
                 report_unknown("pb_req_addr/pb_req_tag", $sformatf("%h/%h", pb_req_addr, pb_req_tag));
             // Each chain is judged on its own, since each ends on its own flop
             for (int chain = 0; chain < 42; chain++)
-                if (scan_en === 1'b0 && $isunknown(scan_out[chain]))
+                if (chain != RING_CHAIN && scan_en === 1'b0 && $isunknown(scan_out[chain]))
                     report_unknown($sformatf("scan_out[%0d]", chain), $sformatf("%b", scan_out[chain]));
         end
     end
@@ -155,6 +158,8 @@ module xcheck_tb;
             ring_checks++;
             if ($isunknown(ring_out))
                 report_unknown("ring_out", $sformatf("%b", ring_out));
+            if (scan_en === 1'b0 && $isunknown(scan_out[RING_CHAIN]))
+                report_unknown($sformatf("scan_out[%0d]", RING_CHAIN), $sformatf("%b", scan_out[RING_CHAIN]));
         end
     end
 

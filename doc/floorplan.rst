@@ -210,6 +210,13 @@ East column, SRAMs 4 to 7   8.360          Origin x = 38.772, R0
 East band                   14.968         Fill output register, return lanes
 ==========================  =============  ====================================
 
+The 512 fill output registers drive their pins through a single inverter
+within the 100 ps that the budget keeps for register and wire. Placed freely,
+some stood 14 um from the edge and needed a buffer, and missed by 5.5 ps, so
+they are held in an inclusive region 12 um deep along the east edge, from
+3 um below the lowest ``fill_out_*`` pin to 3 um above the highest
+(x = 50.1 to 62.1 um, y = 30.1 to 66.7 um).
+
 The pins are placed as listed below.
 
 =====================================  ======  ======  =====================================================
@@ -313,7 +320,13 @@ The SRAM clock pins are taken off the clock net before the tree is built,
 since the tree builder would give them a macro tree of their own, clocked well
 before the registers. Each SRAM then gets a buffer of its own beside the
 nearest leaf of the ungated tree, driven by that leaf's parent, so it is
-clocked with the leaf's registers without loading them. A tree whose mean
+clocked with the leaf's registers without loading them. That buffer drives
+the wire to its SRAM, up to 38 um in the slice, so it is then moved up the
+tree, one level at a time, while that brings the SRAM nearer the mean arrival
+of the sinks. In the prefetcher, the clock gate of the fill output registers
+must hang on the first level of the tree, because its branch is the latest
+one and those registers drive ports; the flow moves it up when the tree
+builder puts it lower. A tree whose mean
 arrival falls short of 200 ps gets delay cells (``BUFx2`` SLVT) at its root,
 so that every partition meets the trunk at about the same latency.
 
@@ -323,12 +336,13 @@ cell on the clock pin's net, derates included, after repair.
 ==========  =====  ==============  =========  =====  =======  ===========
 Level       Sinks  Insertion, ps   Mean, ps   Depth  Buffers  Root delays
 ==========  =====  ==============  =========  =====  =======  ===========
-Slice       2,895  193.5 to 220.5  200.9      5, 6   196      0
-Prefetcher  4,293  186.9 to 198.9  193.1      6, 7   116      2
+Slice       2,895  193.4 to 220.8  200.7      5, 6   196      0
+Prefetcher  4,293  202.7 to 217.5  208.7      7      115      3
 ==========  =====  ==============  =========  =====  =======  ===========
 
 The sinks include the eight SRAMs of each partition, hung on the register
-tree. The slice's latest sink lies 0.5 ps above the window.
+tree, and now lie within 11 ps of the mean. The slice's latest sink is a
+register of ``u_core3`` on a long leaf wire, 0.8 ps above the window.
 
 Top trunk
 ---------
@@ -339,10 +353,15 @@ south strip (y = 4.32 um) to a split midway between the outermost taps
 ``BUFx16f`` SLVT at most 100 um apart, the first beside the clock port. A
 tap buffer (``BUFx12f`` SLVT) stands 2 um below each partition's clock pin,
 and at the bottom of the hub box and the station channel, and is driven by
-the trunk buffer that passes it. Delay cells (``BUFx2`` SLVT) between a tap
-and its trunk buffer bring every tap's registers up to the latest ones,
-counting the latency below the tap: a partition's from its timing view, where
-the tree is an arc of the clock pin, and the top's own trees as built. Every
+the trunk buffer that passes it. Each tap aims at the arrival that brings its
+registers level with the latest ones, counting the latency below the tap: a
+partition's from its timing view, where the tree is an arc of the clock pin,
+and the top's own trees as built. No aim lies more than 12 ps below the
+highest, so that the taps keep within the plan's spread. Delay cells
+(``BUFx2`` SLVT) between a tap and its trunk buffer bring it up to its aim
+from below, and a trim then puts the LVT or RVT version of one of its cells
+in place, or one more delay cell, while that brings the tap nearer its aim
+(2 ps tolerance). Every
 trunk and tap net has a non-default rule of double width and spacing, and
 the trunk's cells and nets are kept as built through repair.
 
@@ -351,7 +370,8 @@ builder, on the tap nets and on the outputs of ST2's two clock gates. Left to
 itself, the tree builder delayed them towards the partitions' later trees for
 hold, by up to 17 levels; that is turned off, and the tap balance takes its
 place. The station's free registers are delayed to its gated branches, and
-both top trees are lifted towards 200 ps by delay cells below their taps.
+both top trees are lifted towards 200 ps by delay cells below their taps,
+one at a time, measured after each.
 ``ring_clk`` gets a tree of its own from its port.
 
 The taps as built are listed below, as late arrivals at SS with derates and
@@ -362,27 +382,25 @@ station taps the mean of their trees; the flat column is their sum.
 ===========  ========  ===========  =========  ============  =========
 Tap          Tap, ps   Delay cells  Below, ps  Tree, ps      Flat, ps
 ===========  ========  ===========  =========  ============  =========
-Hub          312.5     1            179.9      178 to 180    492.4
-Prefetcher   316.1     1            183.1                    499.2
-Slice 0      286.3     1            206.4                    492.7
-Slice 1      299.0     6            206.4                    505.4
-Station      284.0     5            220.6      217 to 228    504.6
-Slice 2      288.6     3            206.4                    495.0
-Slice 3      293.6     0            206.4                    500.0
+Hub          302.4     0            199.4      198 to 200    501.8
+Prefetcher   301.6     0            200.4                    502.0
+Slice 0      306.6     2            202.8                    509.4
+Slice 1      320.7     7            202.8                    523.5
+Station      308.7     6            224.5      221 to 228    533.2
+Slice 2      309.0     4            202.8                    511.8
+Slice 3      297.9     0            202.8                    500.7
 ===========  ========  ===========  =========  ============  =========
 
-The trunk has 5 feed buffers and 3 on each branch, and 18 delay cells above
-the taps. The hub's tree has 14 buffers and a depth of 9 cells, and the
-station's 44 buffers and a depth of 6 to 12 cells, delay cells included. The
-trunk and tap nets are routed on M6 for 1,080 um of their 1,285 um.
-
-Composed from the taps and the trees of the partitions, flat insertion comes
-to about 480 to 520 ps and skew to about 40 ps, within 470 to 550 ps and
-80 ps. The taps spread over 32 ps, against the 20 ps that the plan gives
-them, because the trunk balances the registers below the taps rather than the
-taps, and three taps come in under 300 ps; the station's tree ends 7.5 ps
-above 220 ps. These figures rest on estimated wires and on the partitions'
-views; the flat timing of the extracted levels is the measure.
+The taps spread over 22.8 ps, against 32.1 ps before the aims were bounded,
+but still over the 20 ps of the plan. Slice 1 overshoots its aim because its
+seven delay cells were counted at the planned 20 ps each and came out slower,
+and the trim can only add delay; slice 3, with no delay cell, lies 2.1 ps
+under 300 ps. The station's tree lies 1 to 8 ps above 220 ps: its gated
+branch of 526 registers has 136 ps of tree below a clock gate that itself
+sits 60 ps below the tap. Composed with the partitions' views, flat
+insertion comes to 500 to 535 ps and skew to about 35 ps, within 470 to
+550 ps and 80 ps. These figures rest on estimated wires and on the
+partitions' views; the flat timing of the extracted levels is the measure.
 
 Scan
 ====
@@ -463,7 +481,12 @@ cts           Clock trees (partitions), or trunk, taps and the top's trees
 global_route  Global routing, which stops the flow on overflow; setup and
               hold repair on the global routes, with 10 ps of setup margin in
               the slice and 20 ps in the prefetcher for what extraction adds
-detail_route  Detailed routing, antenna check
+detail_route  Detailed routing, antenna check, parasitics extracted for the
+              ECO
+eco           Repair on the extracted wires: buffers behind the edge
+              registers removed, slew, load, setup and hold repaired, the
+              touched nets' wires destroyed, incremental global and detailed
+              routing; it passes the design on unchanged when nothing fails
 final         Fill in every row, supply check, final database, DEF and
               netlist, extraction to ``final.spef``, timing at SS
 gds           Stream of the final DEF with the cells' and partitions' layouts
@@ -474,9 +497,12 @@ abstract      Abstract LEF of the routed design, and timing views at SS, FF
 ============  ==================================================================
 
 Each stage has a make target per level (``make floorplan-LEVEL``,
-``place-``, ``stitch-``, ``cts-``, ``route-``, ``final-``, ``gds-``,
+``place-``, ``stitch-``, ``cts-``, ``route-``, ``eco-``, ``final-``, ``gds-``,
 ``abstract-`` and ``layout-LEVEL`` for all of them), and ``make layout-all``
-builds the partitions and then the top. In the shift mode, whose 10 ns period
+builds the partitions and then the top. From an empty build folder it takes
+8 minutes 44 seconds at commit c625a02, synthesis of the three levels
+included and the partitions run one after the other, four threads each, and
+its final DEFs are identical to those of the stage-by-stage runs. In the shift mode, whose 10 ns period
 hides the functional setup, only the ends that miss hold are repaired, with no
 margin, so that no delay is spent on paths that the functional mode times.
 
@@ -552,37 +578,49 @@ Routed results
 
 The results below were read at SS on the routed designs, with parasitics
 extracted by the layout tool's rules, 5% OCV and 10% on the typical-only
-SRAMs. The SRAM views are typical only, so the figures are estimates, and the
-top's rest on the partitions' views. Cells leave out fill, taps and macros.
+SRAMs, from the runs of commit 98753bd (the partitions' flow as of a3de1bf).
+The SRAM views are typical only, so the figures are estimates, and the top's
+rest on the partitions' views. Cells leave out fill, taps and macros.
 
 =============  ======  ===========  =========  =========  ==========  ===========  ==========
 Level          Cells   Utilization  Setup WNS  Setup TNS  Hold WNS,   Hold WNS,    Router
                                                           func        shift        violations
 =============  ======  ===========  =========  =========  ==========  ===========  ==========
-Slice          14,717  52.61%       +6.8 ps    0 ps       +5.2 ps     +5.2 ps      0
-Prefetcher     15,968  55.64%       -5.5 ps    -75.0 ps   +15.4 ps    +15.4 ps     0
-Top            9,496   outline      +114.7 ps  0 ps       +20.8 ps    +20.8 ps     9
+Slice          14,781  52.63%       +7.2 ps    0 ps       +5.1 ps     +5.1 ps      0
+Prefetcher     16,255  55.87%       -1.0 ps    -5.6 ps    +16.0 ps    +16.0 ps     0
+Top            10,041  outline      +79.7 ps   0 ps       +17.7 ps    +17.7 ps     0
 =============  ======  ===========  =========  =========  ==========  ===========  ==========
 
-Global routing left no overflow at any level. The prefetcher misses setup on
-``fill_out_data``, whose register is clocked up to 40 ps after the reference
-of its port budget once the tree's derates count: extracted, these paths come
-out 13 ps below their global route estimate, and the repair at global route
-did not reach the 20 ps margin asked of it. The top's nine markers are metal
-spacing where its wires enter partition pins on M4 and M6 (the prefetcher's
-west and east edges and slice 0's west edge). The clock tree and hold repair
-added 603 hold buffers in the slice and 998 in the prefetcher. SLVT makes up
-10.9% of the slice's cells and 8.3% of the prefetcher's.
+Global routing left no overflow at any level. The prefetcher still misses
+setup on a few ``fill_out_*`` ports by up to 1.0 ps. Each of these paths is a
+fill output register and one inverter, 72 to 75 ps, but the registers sit on
+the latest branch of the tree, behind the fill gate, and are clocked up to
+29 ps after the reference register of the budget once the derates count. The
+ECO stage took the worst path from -9.7 ps to -2.3 ps by removing a buffer
+between its register and its inverter, and its other repairs gained nothing
+there. The slice had nothing to repair. The top's ECO ran for its 28 slew and
+6 load violations and left them in place; which nets carry them was not
+checked.
 
-The routed wire length of the signal nets is listed below by layer, in um.
+The top's nine router markers of the earlier runs came from the partitions'
+abstracts. The partitions route wires on the tracks beside their pins up to
+0.04 um from the edge, and the abstract merged those wires into one wide
+shape that reached the edge between the pins, so the top's vias inside a pin
+broke the spacing to it. The abstracts now keep the shapes near the edge
+unmerged (``ABSTRACT_BLOAT`` 0, within 1 um), and the top routes without a
+marker.
 
-=============  ======  ======  ======  ======  =======  ======  =======  =======
-Level          M2      M3      M4      M5      M6       M7      Total    Vias
-=============  ======  ======  ======  ======  =======  ======  =======  =======
-Slice          35,231  44,612  84,827  84,660  148,377  0       397,707  205,401
-Prefetcher     16,242  32,441  21,618  32,048  22,399   0       124,748  149,285
-Top            10,772  19,723  31,561  36,522  19,046   12,970  130,595  72,611
-=============  ======  ======  ======  ======  =======  ======  =======  =======
+The routed levels are shown below: the slice and the prefetcher on M4 to M6,
+and the top on M6 and M7.
+
+.. image:: images/pwe_slice_routed.png
+   :width: 45%
+
+.. image:: images/pwe_prefetch_routed.png
+   :width: 20%
+
+.. image:: images/pwe_top_routed.png
+   :width: 100%
 
 The kit's technology LEF has no antenna rules, so the antenna check after
 routing runs and finds nothing by construction. Every row is filled with

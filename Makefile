@@ -97,14 +97,18 @@ early: $(addprefix early-,$(LEVELS))
 
 # Views of each level that sign-off reads
 signoff_views = synth.v final.def final.gds \
-  $(if $(filter pwe_top,$(1)),power_sources.toml,$(1).lef $(foreach corner,ss tt ff,$(1)_$(corner).lib))
+  $(if $(filter pwe_top,$(1)),,$(1).lef $(foreach corner,ss tt ff,$(1)_$(corner).lib))
 
+# The bump list is written again from the frozen DEF, by the flow's generator,
+# since the flow renews it only on make bumps.
 .PHONY: signoff-snapshot
 signoff-snapshot:
 	@rm -rf $(SIGNOFF_SNAPSHOT)
 	@$(foreach level,$(LEVELS),mkdir -p $(SIGNOFF_SNAPSHOT)/$(level) && \
 	  cp -p $(addprefix $(BUILD)/$(level)/,$(call signoff_views,$(level))) $(SIGNOFF_SNAPSHOT)/$(level)/ && ) true
-	@cd $(SIGNOFF_SNAPSHOT) && find . -type f | sort | xargs sha256sum > MANIFEST
+	@$(PYTHON) $(FLOW_DIR)/bumps.py --def $(SIGNOFF_SNAPSHOT)/pwe_top/final.def --layer M9 \
+	  --pitch $(FLOW_BUMP_PITCH) --out $(SIGNOFF_SNAPSHOT)/pwe_top/power_sources.toml
+	@cd $(SIGNOFF_SNAPSHOT) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	@echo "sign-off inputs frozen in $(SIGNOFF_SNAPSHOT), listed in $(SIGNOFF_SNAPSHOT)/MANIFEST"
 
 # Supply sources of the top, the flow's bump list under a generated banner.

@@ -15,12 +15,12 @@ Checks
 
 The sign-off command judges each level on its own: the top is timed with the
 partitions as abstracts, and its clock figures count only the top's own
-registers. The checks of this page cover what it leaves out. They read both
-levels of the engine at once, and check the targets of the specification that
-no sign-off check measures. Each runs from the repository's root through make
-and ends with a non-zero exit and a message when it fails, when an input,
-report section or figure is missing, or when its tool stops. The checks are
-listed below.
+registers. The checks of this page cover what it leaves out. They read the
+routed levels of the engine together, and check the targets of the
+specification that no sign-off check measures. Each runs from the
+repository's root through make and ends with a non-zero exit and a message
+when it fails, when an input, report section or figure is missing, or when
+its tool stops. The checks are listed below.
 
 ====================  ===============================================  =================  =======================
 Target                Checks                                           Limit              Scripts in ``checks/``
@@ -28,6 +28,9 @@ Target                Checks                                           Limit    
 ``xcheck``            No control output is unknown after reset, in a   none unknown       ``xcheck_tb.sv``,
                       four-state simulation of the RTL and of the                         ``xcheck.py``
                       netlists
+``scan-shift``        A pattern shifts through every scan chain of     every chain as     ``scan_shift_tb.sv``,
+                      the netlists, with the length and output         tabled, 256 bits   ``scan_shift.py``
+                      polarity of the chain table                      intact
 ``slvt-share``        Share of SLVT cells per level and over the       32% of cells       ``slvt_share.py``
                       engine
 ``flat-timing``       Setup and hold across both levels, each mode at  no negative slack  ``flat_load.tcl``,
@@ -39,7 +42,7 @@ Target                Checks                                           Limit    
                       fill bus and return lane segment
 ====================  ===============================================  =================  =======================
 
-``make -k checks`` runs all five, and ``make -k checks-bad`` runs each check
+``make -k checks`` runs all six, and ``make -k checks-bad`` runs each check
 on its bad input, where it must fail. The simulator and the layout tool are
 called as ``tools/checks.mk`` gives them, with two threads each, and every run
 has a time-out of ten minutes.
@@ -47,26 +50,50 @@ has a time-out of ten minutes.
 Inputs
 ======
 
-Every level is read from one stage of the layout flow, ``detail_place`` until
-the design is routed. A stage or a file of one level is chosen by the make
-variables below.
+Every level is read from the routed database of the layout flow, the
+``final`` stage, which holds the clock trees, the stitched scan chains and
+the extracted wires. The files of a level are chosen by the make variables
+below.
 
 ==============================  ====================================================  ================================
 Variable                        Meaning                                               Default
 ==============================  ====================================================  ================================
-``CHECKS_STAGE``                Stage of the layout flow read at every level          ``detail_place``
+``CHECKS_STAGE``                Stage of the layout flow read at every level          ``final``
 ``CHECKS_NETLIST_LEVEL``        Netlist of one level                                  ``build/LEVEL/STAGE.v``
 ``CHECKS_DEF_LEVEL``            DEF of one level                                      ``build/LEVEL/STAGE.def``
-``CHECKS_DB_LEVEL``             Database whose placement gives the wire estimate      ``build/LEVEL/STAGE.odb``
-``CHECKS_SPEF_LEVEL_CORNER``    Extracted parasitics of one level at SS or FF         estimate from the placement
+``CHECKS_SPEF_LEVEL_CORNER``    Parasitics of one level at SS or FF                   as below
+``CHECKS_SIGNOFF``              Folder of the sign-off runs                           ``build/signoff``
+``CHECKS_PARASITICS``           ``extracted``, or ``estimated`` for a placed stage    ``extracted``
+``CHECKS_CHAINS_LEVEL``         Chain table of one level                              ``build/LEVEL/scan_chains.tsv``
+``CHECKS_DB_LEVEL``             Database of a placed stage, for the wire estimate     ``build/LEVEL/STAGE.odb``
 ``CHECKS_SLVT_LEVEL``           Netlist or DEF counted for the SLVT share             the level's DEF
 ``LEVEL``                       The one level that ``slvt-share`` counts              every level and the engine
 ==============================  ====================================================  ================================
 
-Where a level has no SPEF at a corner, its wires are estimated from its placed
-database, written as SPEF under ``build/checks/parasitics/`` and read like an
-extracted one. Every report names the parasitics that it read and says whether
-they were estimated or extracted.
+A missing input stops the check. No check has a file of the layout flow as a
+make prerequisite, because make would then rebuild the layout, so every check
+runs afresh on its inputs as they stand.
+
+The parasitics of a level at a corner are taken from the first of the files
+below that qualifies. An extraction qualifies only when it is no older than
+the level's DEF, from which it was made. The reports name every SPEF read,
+with its kind, and every extraction passed over, with the reason.
+
+====  ===========================================  ============  ==========================================
+Rank  File                                         Kind          Taken when
+====  ===========================================  ============  ==========================================
+1     ``CHECKS_SPEF_LEVEL_CORNER``                 given         set
+2     ``build/signoff/LEVEL/parasitics/SS.spef``,  sign-off      present and no older than the DEF
+      ``FF.spef``
+3     ``build/LEVEL/STAGE.spef``                   layout        present and no older than the DEF
+====  ===========================================  ============  ==========================================
+
+Sign-off extracts its SS view with maximum and its FF view with minimum RC.
+The kit has a single set of extraction rules, so both files are the same on
+this design, and the layout's own extraction is one file for both corners.
+With ``CHECKS_PARASITICS=estimated``, for a stage before routing, every
+level's wires are estimated from its placed database instead and written as
+SPEF under ``build/checks/parasitics/``.
 
 Four-state simulation after reset
 =================================
@@ -82,7 +109,7 @@ Step                             Value
 ``ring_clk``                     10 ns period, first edge at 3.3 ns
 ``rst_n``, ``ring_rst_n``        low from the start, released at 100 ns
 First sample of core outputs     falling ``clk`` edge 17
-First sample of ``ring_out``     falling ``ring_clk`` edge 7
+First sample of ring outputs     falling ``ring_clk`` edge 7
 Run after the release            400 ``clk`` cycles
 ===============================  ==========================================
 
@@ -99,18 +126,72 @@ Output                             Kind      Judged
 ``coreN_ld_data``                  data      while ``coreN_ld_valid`` is 1
 ``pb_req_valid``                   control   every sample
 ``pb_req_addr``, ``pb_req_tag``    data      while ``pb_req_valid`` is 1
-``ring_out``                       control   every sample
-``scan_out``                       control   every sample, as ``scan_en`` is 0
+``ring_out``                       control   every ring sample
+``scan_out[40]``                   control   every ring sample, as ``scan_en`` is 0
+``scan_out`` other bits            control   every core sample, as ``scan_en`` is 0
 =================================  ========  ======================================
+
+Each scan output is judged on its own, since the stitched chain behind it ends
+on a flip-flop of its own. Chain 40 holds the top's ``ring_clk`` flip-flops and
+is reset with the ring domain, so its output is sampled with the ring
+outputs. A chain that ends on a flip-flop without reset leaves its scan output
+unknown after reset.
 
 ``xcheck-rtl`` runs the RTL of ``designs/pwe_top.json`` with the macro and
 clock gate models of ``macros/``. ``xcheck-netlist`` runs the netlists of the
 three levels with the kit's cell models, read from the kit's own folder, and
-with timing checks off. The kit has models of its RVT cells
-only, so every LVT and SLVT cell used is written into
-``build/checks/xcheck/cells.v`` as a wrapper of its RVT twin, and tap, fill and
-decap cells as empty modules. The run fails on any unknown sample, on a
-simulator error, and on a log without its verdict or sample count.
+with timing checks off. The kit has models of its RVT cells only, so every LVT
+and SLVT cell used is written into ``build/checks/xcheck/cells.v`` as a
+wrapper of its RVT twin, and tap, fill and decap cells as empty modules. The
+run fails on any unknown sample, on a simulator error, and on a log without
+its verdict or sample count.
+
+Scan shift simulation
+=====================
+
+``make scan-shift`` shifts a pattern through every chain of the engine. The
+testbench ``checks/scan_shift_tb.sv`` drives ``pwe_top`` on the netlists of the
+three levels, linked as in ``xcheck-netlist`` and with the same cell models,
+in the sequence below.
+
+===============================  ==========================================
+Step                             Value
+===============================  ==========================================
+``scan_en``, ``test_mode``       1 from the start
+``clk``, ``ring_clk``            10 ns period each, in phase, first rising
+                                 edge at 5 ns
+``rst_n``, ``ring_rst_n``        0 throughout
+Other inputs                     0
+Pattern                          one 32-bit LFSR per chain, each with its
+                                 own seed, one bit a cycle on ``scan_in``
+Sample of ``scan_out``           each falling ``clk`` edge, before the next
+                                 bit is driven
+Shift cycles                     longest chain of the table plus 256
+===============================  ==========================================
+
+Every register starts unknown, and no chain crosses between the two clocks,
+so chain 40 on ``ring_clk`` shifts beside the chains on ``clk``. A chain of L
+flip-flops shows the bit driven in cycle k at its scan output in cycle k + L,
+so the latency at which the output repeats its own input pattern, from then
+to the end of the run, is the chain's length. Its polarity is the parity of
+the inversions along the chain.
+
+The script ``checks/scan_shift.py`` reads the top's chain table,
+``build/pwe_top/scan_chains.tsv``, which lists all 42 chains with the
+partitions' chains and the inverters of the top's port buffers. For every
+chain it requires the following:
+
+* its own pattern arrives at exactly one latency, and every later sample
+  is known and equal to it, at least 256 bits;
+* the latency equals the chain's flip-flop count in the table;
+* the output is inverted exactly when the table's inversion count is odd,
+  as its output column also says.
+
+A chain whose own pattern does not arrive is reported with the other chain's
+pattern that its output carries, or as unknown or stuck. The per-chain
+results are written to ``build/checks/scan_shift/chains.tsv``. The run fails
+on any failing chain, on a table whose columns, chain numbers or polarities
+do not agree, on a log line it cannot read, and on a simulator error.
 
 SLVT share
 ==========
@@ -134,12 +215,22 @@ SPEF under the path of every instance of it (``u_prefetch``, ``u_slice0`` to
 sets the 5% derates, and derates the SRAMs, whose views are typical only, by
 10%.
 
-Clocks are propagated once a clock tree is built. A tree is taken as built when
-no net drives more than 64 clock sinks. Before the tree, each partition's clock
-port drives thousands of them on one net, so the session times the clocks as
-ideal and its report says so. The check fails on a negative setup or hold
-slack in any mode or corner. Its reports, with the worst paths, lie under
-``build/checks/flat/``.
+Every net with a load must be annotated. A loaded net without parasitics
+means that a SPEF does not belong to its netlist, and the session fails.
+Drivers of dangling nets, which synthesis leaves on adders, have no wire and
+are only counted.
+
+Clocks are propagated once a clock tree is built. A tree is taken as built
+when no net drives more than 64 clock sinks. A routed stage without a tree
+fails, and a placed stage is timed with ideal clocks, which its report says.
+
+The check fails on a negative setup or hold slack in any mode or corner, and
+on any warning or error in a session's log beyond the two that every run
+gives: the design is linked from Liberty alone, and fill, tap and decap cells
+become empty boxes. Any other cell that becomes an empty box fails the check.
+The failing endpoints of each session are listed once each, with their worst
+slack, and summed by level, register or macro pin, worst first. The reports,
+worst paths and endpoint lists lie under ``build/checks/flat/``.
 
 Insertion delay and skew
 ========================
@@ -148,22 +239,26 @@ The session of each corner takes the late arrival of the rising ``clk`` edge,
 with the 5% late derate, at every flip-flop clock pin and every SRAM clock pin
 of both levels, the write clocks of the staging SRAMs included. The insertion
 delay is the latest arrival from the ``clk`` port, and the skew is the latest
-less the earliest. The check fails when the insertion delay passes 600 ps or
-the skew passes 100 ps at either corner. Before the clock tree is built, the
-check reports that no tree exists and fails.
+less the earliest. The ``ring_clk`` sinks are counted and left out. The check
+fails when the insertion delay passes 600 ps or the skew passes 100 ps at
+either corner, when a clock pin is reached by no clock, when a session log
+holds an unexpected warning, and before the clock tree is built.
 
 Bus plan
 ========
 
 ``make bus-plan`` writes ``doc/bus_plan.rst`` from the functional sessions of
-the flat timing check: the worst setup path at SS and the worst hold path at FF
-of every fill bus and return lane segment, for each of its destinations. The
-stations at both ends are found by the register names that their RTL modules
-assign, under the partition instances that the top's netlist holds. Each
-segment's feedthroughs and repeaters are read from the cells on its worst path,
-and its layers from the routing of its nets in the DEF of each level, or
-given as not routed. The plan is a generated file, and its generator is
-``checks/bus_plan.py``.
+the flat timing check: the worst setup path at SS and the worst hold path at
+SS and at FF of every fill bus and return lane segment, for each of its
+destinations. The stations at both ends are found by the register names that
+their RTL modules assign, under the partition instances that the top's
+netlist holds. Each segment's feedthroughs and its repeater chain, in path
+order and by level, are read from the cells on its worst setup path. Its
+layers are read from the routing of its nets in the DEF of each level, at the
+top and inside the partitions apart. F1 and F4, which end at SRAMs with
+typical-only views, are marked as estimates. The plan names the stage, the
+commit and every input with its time and checksum. It is a generated file,
+and its generator is ``checks/bus_plan.py``.
 
 Bad inputs
 ==========
@@ -177,8 +272,14 @@ Target                  Input                                 Expected failure
 ======================  ====================================  ==================================================
 ``xcheck-bad``          ``xcheck_no_reset.txt``, a copy of    ``core0_cmd_ready``, ``core4_cmd_ready``,
                         the slice netlist whose core 0        ``core8_cmd_ready`` and ``core12_cmd_ready``
-                        ready register keeps its power-up     unknown, and no other output
-                        value
+                        ready register keeps its power-up     unknown, and no other output beyond those that
+                        value                                 the unchanged netlists leave unknown
+``scan-shift-bad``      ``scan_swap.txt``, a copy of the top  chains 3 and 4 carry each other's pattern, and
+                        netlist with ``scan_in[3]`` and       no other chain fails
+                        ``scan_in[4]`` swapped
+``scan-shift-bad``      ``scan_cut.txt``, a copy of the       chains 9, 17, 25 and 33 never show their
+                        slice netlist with ``scan_in[1]``     pattern, and no other chain fails
+                        tied low
 ``slvt-share-bad``      ``slvt_over.def``                     40% of cells SLVT
 ``flat-timing-bad``     ``flat_timing_uncertainty.sdc``,      negative setup slack
                         730 ps of setup uncertainty
@@ -186,3 +287,91 @@ Target                  Input                                 Expected failure
                         of one segment's report
 ``insertion-skew-bad``  ``insertion_wide.tsv``                insertion delay of 655.5 ps and skew of 200.5 ps
 ======================  ====================================  ==================================================
+
+The bad netlists are written from the case files into
+``build/checks/xcheck/bad/`` and ``build/checks/scan_shift/bad/`` at every run.
+``xcheck-bad`` first runs the unchanged netlists, whose unknown outputs it
+allows, and fails if one of the case's named outputs is among them.
+
+Results on the routed levels
+============================
+
+The checks were run on the routed levels at commit ``89c395b``, each target
+on its own, with the defaults above. The inputs are listed below with their
+modification time (UTC) and the first digits of their SHA-256 checksum. They
+did not change during the run. The prefetcher's SPEF was sign-off's. The
+slice's sign-off SPEF was older than its DEF and the top had none, so both
+were timed on the layout's own extraction.
+
+================  =================================================  ====================  ============
+Level             File                                               Time                  Checksum
+================  =================================================  ====================  ============
+``pwe_slice``     ``build/pwe_slice/final.v``                        2026-12-22 06:45:52   0200fd5a4d0a
+``pwe_slice``     ``build/pwe_slice/final.def``                      2026-12-22 06:45:52   5d2cc2e26196
+``pwe_slice``     ``build/pwe_slice/final.spef``                     2026-12-22 06:45:55   6784147e79e2
+``pwe_prefetch``  ``build/pwe_prefetch/final.v``                     2026-12-22 06:46:00   85e44be3e8d8
+``pwe_prefetch``  ``build/pwe_prefetch/final.def``                   2026-12-22 06:45:59   8fa034fb2a8c
+``pwe_prefetch``  ``build/signoff/pwe_prefetch/parasitics/SS.spef``  2026-12-22 06:50:19   fc1f818610a9
+``pwe_top``       ``build/pwe_top/final.v``                          2026-12-22 06:50:43   76df9ea54c70
+``pwe_top``       ``build/pwe_top/final.def``                        2026-12-22 06:50:43   bc9fe670f02b
+``pwe_top``       ``build/pwe_top/final.spef``                       2026-12-22 06:50:45   03a8975835c9
+``pwe_top``       ``build/pwe_top/scan_chains.tsv``                  2026-12-22 06:48:20   288391a998a3
+================  =================================================  ====================  ============
+
+The figures are listed below. Slacks that end at an SRAM rest on its
+typical-only view and are estimates.
+
+====================  =========================================================  ===========  ========
+Target                Figures                                                    Verdict      Time, s
+====================  =========================================================  ===========  ========
+``xcheck-rtl``        no unknown output in 483 core and 43 ring samples          pass         1.8
+``xcheck-netlist``    36 of 42 scan outputs unknown in every sample after        fail         4.6
+                      reset, every other output known
+``scan-shift``        42 of 42 chains intact over 982 cycles, lengths 191 to     pass         6.3
+                      726 and polarities as tabled
+``slvt-share``        slice 10.89%, prefetcher 8.10%, top 4.80%, engine 9.64%    pass         2.5
+``flat-timing``       func SS setup +65.6 ps, hold +9.8 ps; func FF hold         fail         72.8
+                      -19.3 ps on 742 ends; shift SS setup -1524.8 ps, hold
+                      -29.7 ps; shift FF setup -1352.5 ps, hold -27.4 ps on
+                      743 ends
+``insertion-skew``    SS 482.8 to 524.8 ps, skew 42.0 ps; FF 327.9 to            pass         31.0
+                      360.9 ps, skew 33.0 ps, over 16,607 sinks
+``bus-plan``          worst segment setup +137.8 ps (R2); F4 hold -4.9 ps at     written      37.8
+                      FF in every slice, an estimate
+====================  =========================================================  ===========  ========
+
+Every bad case failed as expected: ``xcheck-bad`` in 7.0 s, ``scan-shift-bad``
+in 9.2 s, ``slvt-share-bad`` in 1.1 s, ``flat-timing-bad`` in 15.8 s,
+``bus-plan-bad`` in 38.3 s and ``insertion-skew-bad`` in 1.2 s.
+
+The misses and their causes are listed below.
+
+=================  ==========================================  ===============================================
+Check              Worst items                                 Cause
+=================  ==========================================  ===============================================
+``xcheck``         ``scan_out`` of every chain but 0, 15,      Each of these chains ends on a data register
+                   23, 31, 39 and 40                           without reset, such as
+                                                               ``u_core2.skid_cmd`` in the slice,
+                                                               ``u_window.base`` in the prefetcher and
+                                                               ``u_st2.fill_out_data`` at the top
+func FF hold       441 staging SRAM ``wdata_in`` ends, down    The SRAMs' write clock comes 27 ps after the
+                   to -19.3 ps                                 second ECC stage registers' once the common
+                                                               path is removed, and the SRAM view asks 50 ps
+                                                               of hold beside the 10 ps uncertainty, which the
+                                                               67 ps data path leaves short (estimate)
+func FF hold       handler command inputs into slices 2 and    Input paths with a 0 ps minimum delay from the
+                   3 (``head_cmd``, ``skid_cmd``), down to     mean clock arrival, into registers clocked 50
+                   -9.7 ps; packet buffer inputs down to       to 65 ps after it
+                   -12.8 ps; chain heads from ``scan_in``
+                   down to -15.0 ps
+shift setup        ``scan_in[40]`` to ``u_hub.u_ring_node``,   Chain 40's scan ports are constrained against
+                   -1524.8 ps; ``scan_out[40]``, -1235.2 ps    ``clk``, so the 1 ns bound of the clock
+                                                               crossing applies to its ``ring_clk`` flops
+shift hold         ``rst_n`` to ``u_hub.u_core_reset.u_sync``  In shift mode ``rst_n`` is timed as a port with
+                   stage 1, -29.7 ps                           a 0 ps minimum delay, into a synchronizer that
+                                                               ``test_mode`` bypasses
+=================  ==========================================  ===============================================
+
+The shift sessions show the functional hold misses as well, since hold does
+not depend on the period. Flat timing of these levels has not yet been run on
+sign-off's extraction of the slice and of the top.

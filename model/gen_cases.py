@@ -259,6 +259,16 @@ def core_reset(run):
         run.new_packet(core, run.rng.randrange(2100, 4000))
         run.walk(core, loads_per_half=3, extra_advance=True)
 
+    # wrapped loads raise an error event in every cycle until a one-cycle reset
+    run.next_phase()
+    for core in range(CORES):
+        for _ in range(100):
+            run.load(core, run.rng.randrange(4081, 4096), gap=0)
+    run.next_phase(reset=True)
+    for core in range(CORES):
+        run.new_packet(core, run.rng.randrange(64, 4000), gap=0, open_gap=0)
+        run.walk(core, loads_per_half=2)
+
 
 def ring_reset(run):
     # error bits and ECC counts set before the ring reset must survive it

@@ -751,8 +751,15 @@ module pwe_tb;
             && !released[c] && cmd_mem[cmd_ptr[c]][48] && hold_tokens[c] == 0;
     endfunction
 
+    // A core stops when it first sees cmd_ready low after a short reset,
+    // because only the design knows the edge at which the reset arrives.
+    bit stop_at_reset = 1'b0;
+    int stop_phase = 0;
+    bit reset_stopped [CORES];
+
     task automatic core_step(input int c, input bit flushed);
         bit accepted;
+        bit stopped;
 
         if (checks_on && !core_asserting() && ($isunknown(cmd_ready[c]) || $isunknown(ld_valid[c])))
             fail($sformatf("core%0d_cmd_ready or core%0d_ld_valid unknown", c, c));
@@ -763,6 +770,9 @@ module pwe_tb;
             else
                 answer(c);
         end else if (ld_valid[c] === 1'b0 && checks_on && rst_n) begin
+            // a load dropped by the reset may still load the data register
+            if (cycle - core_fall <= CORE_ASSERT_EDGES + 2)
+                held_known[c] = 1'b0;
             if (ld_error[c] !== 1'b0)
                 fail($sformatf("core%0d_ld_error %b while core%0d_ld_valid is low", c, ld_error[c], c));
             if (held_known[c] && ld_data[c] !== held_data[c])
@@ -772,14 +782,22 @@ module pwe_tb;
         if (!rst_n)
             held_known[c] = 1'b0;
 
-        accepted = !flushed && cmd_valid[c] && (cmd_ready[c] === 1'b1);
+        stopped = flushed;
+        if (stop_at_reset && !reset_stopped[c] && cmd_ready[c] === 1'b0) begin
+            flush(c, stop_phase);
+            reset_core_view(c);
+            reset_stopped[c] = 1'b1;
+            stopped = 1'b1;
+        end
+
+        accepted = !stopped && cmd_valid[c] && (cmd_ready[c] === 1'b1);
         if (accepted) begin
             if (core_refusing())
                 fail($sformatf("core%0d command accepted during core reset", c));
             accept(c);
         end
 
-        if (cmd_valid[c] && !accepted && !flushed)
+        if (cmd_valid[c] && !accepted && !stopped)
             return;
         if (cmd_ptr[c] < cmd_end[c] && phase_of_cmd(cmd_ptr[c]) <= phase_now)
             release_check(c);
@@ -1463,6 +1481,47 @@ module pwe_tb;
         expect_register(REG_LIMIT, 8, "core_reset limit");
         check_core_error(err_mem[1], "core_reset error bits after reset");
         check_ecc_counters("core_reset ECC counters after reset");
+
+        // One-cycle reset while every core raises an error event in every
+        // cycle. The commands of the next phase wait behind, for the first
+        // cycle after the reset.
+        phase_now = 2;
+        cycles(30);
+        if (phase_done(2))
+            fail("core_reset: wrapped loads finished before the one-cycle reset");
+        for (int c = 0; c < CORES; c++)
+            reset_stopped[c] = 1'b0;
+        stop_phase = 2;
+        stop_at_reset = 1'b1;
+        phase_now = 3;
+        rst_n = 1'b0;
+        core_fall = cycle;
+        drop_outstanding();
+        cycles(1);
+        rst_n = 1'b1;
+        quiet_until = cycle + QUIET_CYCLES;
+        ecc_corrected_sent = 0;
+        ecc_uncorrectable_sent = 0;
+        begin
+            int waited;
+            int stopped_count;
+            waited = 0;
+            stopped_count = 0;
+            while (stopped_count < CORES && waited < 20) begin
+                cycles(1);
+                waited++;
+                stopped_count = 0;
+                for (int c = 0; c < CORES; c++)
+                    stopped_count += int'(reset_stopped[c]);
+            end
+            if (stopped_count < CORES)
+                fail($sformatf("core_reset: cmd_ready fell on %0d cores for the one-cycle reset", stopped_count));
+        end
+        stop_at_reset = 1'b0;
+        run_phase(3, 40000);
+        drain(64);
+        check_core_error(err_mem[3], "core_reset error bits after the one-cycle reset");
+        check_ecc_counters("core_reset ECC counters after the one-cycle reset");
     endtask
 
     task automatic run_ring_reset();

@@ -18,31 +18,51 @@ proc flow_straps {grid layer} {
     -offset  $::env(PDN_${layer}_OFFSET)
 }
 
+# M1 rails under M2 rails, as in the kit's own grid. With M1 rails alone, the
+# grid's V1 cuts under each strap had an M2 pad of 5 nm at their ends, and
+# pin vias on the next M2 track broke the corner spacing of V1 (V1.S.3).
+proc flow_rails {grid} {
+  add_pdn_stripe -grid $grid -layer M1 -width $::env(PDN_RAIL_WIDTH) -followpins
+  add_pdn_stripe -grid $grid -layer M2 -width $::env(PDN_RAIL_WIDTH) -followpins
+  add_pdn_connect -grid $grid -layers {M1 M2}
+}
+
 if {$::env(FLOW_PLAN_LEVEL) ne "top"} {
   # --------------------------------------------------------------------------
   # Partition: M1 rails, M5 and M6 straps, supply pins on M6
   # --------------------------------------------------------------------------
   define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
-  add_pdn_stripe -grid core -layer M1 -width $::env(PDN_RAIL_WIDTH) -followpins
+  flow_rails core
   flow_straps core M5
   flow_straps core M6
-  add_pdn_connect -grid core -layers {M1 M5}
+  add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # SRAM supply pins on M4, joined by the M5 straps that cross them
+  # SRAM supply pins on M4, joined by the M5 straps that cross them. Where
+  # the core straps cross a narrow SRAM only once or twice, the SRAM gets
+  # straps of its own at a finer pitch, since its current then passes a few
+  # vias to M6.
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(FP_SRAM_MASTER) \
     -halo $::env(FP_MACRO_HALO)
+  if {$::env(PDN_SRAM_M5_PITCH) > 0} {
+    add_pdn_stripe -grid sram -layer M5 \
+      -width   $::env(PDN_M5_WIDTH) \
+      -spacing $::env(PDN_M5_SPACING) \
+      -pitch   $::env(PDN_SRAM_M5_PITCH) \
+      -offset  $::env(PDN_SRAM_M5_OFFSET)
+    add_pdn_connect -grid sram -layers {M5 M6}
+  }
   add_pdn_connect -grid sram -layers {M4 M5}
 } else {
   # --------------------------------------------------------------------------
   # Top: M1 rails in the strips, hub and station, M7, M8 and M9 straps
   # --------------------------------------------------------------------------
   define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
-  add_pdn_stripe -grid core -layer M1 -width $::env(PDN_RAIL_WIDTH) -followpins
+  flow_rails core
   flow_straps core M7
   flow_straps core M8
   flow_straps core M9
-  add_pdn_connect -grid core -layers {M1 M7}
+  add_pdn_connect -grid core -layers {M2 M7}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9}
 

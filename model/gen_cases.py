@@ -356,6 +356,17 @@ def ecc(run):
         run.advance(core)
         run.load(core, beat * 64 + 8)
 
+        # poisoned beat 0 of a 4096-byte packet, then an ADVANCE within it:
+        # the half that the slice makes valid past the end keeps no poison
+        addr, beats = run.new_packet(core, 4096)
+        run.packets.add_flip(addr, rng.randrange(8), flip_mask(rng, "datacheck"))
+        run.load(core, rng.randrange(0, 49))
+        run.load(core, 2048 + rng.randrange(0, 2032))
+        run.advance(core, gap=0, barrier=True)
+        run.load(core, 2048, gap=0)
+        for offset in (2048 + rng.randrange(1, 2032), rng.randrange(0, 2032), 4090, 2040):
+            run.load(core, offset)
+
 
 def reopen(run):
     rng = run.rng
@@ -405,6 +416,23 @@ def offsets(run):
         for offset in (4081, 4095, 2040, 600, 630, 4090):
             run.load(core, offset)
 
+        # A wrapped load starts in half h+1 and must wait for it while half h
+        # is valid and the SRAM still holds other bytes there: first an older
+        # packet's, then the same packet's two halves back.
+        run.new_packet(core, 4096)
+        run.load(core, rng.randrange(0, 2032))
+        run.load(core, 2048 + rng.randrange(0, 2032))
+        run.new_packet(core, 4096, gap=0, open_gap=0)
+        run.load(core, rng.randrange(4081, 4096), gap=0)
+        run.load(core, rng.randrange(0, 2032))
+        run.load(core, 2048 + rng.randrange(0, 2032))
+        run.new_packet(core, 8192)
+        run.load(core, rng.randrange(0, 2032))
+        run.load(core, 2048 + rng.randrange(0, 2032))
+        run.advance(core, gap=0)
+        run.load(core, rng.randrange(4081, 4096), gap=0)
+        run.load(core, 4095, gap=0)
+
 
 def ring_regs(run):
     # error events from cores without a window, traffic on the others
@@ -436,6 +464,21 @@ def advance_end(run):
             run.new_packet(core, nbytes)
             run.walk(core, loads_per_half=2, extra_advance=True)
             run.load(core, rng.randrange(0, 4096))
+
+    # a LENGTH after OPEN leaves the open window's length alone
+    run.next_phase()
+    for core in range(CORES):
+        run.new_packet(core, 8192)
+        run.length(core, 64)
+        run.walk(core, loads_per_half=2, extra_advance=True)
+        run.open(core, run.alloc(1))
+        run.load(core, rng.randrange(0, 49))
+        run.advance(core)
+        run.new_packet(core, 2048)
+        run.length(core, 8192)
+        run.load(core, rng.randrange(0, 2032))
+        run.advance(core)
+        run.load(core, rng.randrange(0, 2032))
 
 
 def limits(run):

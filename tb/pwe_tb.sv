@@ -1649,6 +1649,10 @@ module pwe_tb;
         run_phase(1, 40000);
         drain(64);
         check_core_error(err_mem[1], "advance_end error bits of the second phase");
+        clear_core_error();
+        run_phase(2, 40000);
+        drain(64);
+        check_core_error(err_mem[2], "advance_end error bits after LENGTH behind OPEN");
         check_ecc_counters("advance_end ECC counters");
     endtask
 

@@ -9,6 +9,81 @@ if {$::env(PLACE_BUFFER_PORTS)} {
   buffer_ports -inputs -outputs
 }
 
+# ----------------------------------------------------------------------------
+# Bare ports
+# ----------------------------------------------------------------------------
+# A partition port whose net reaches any cell but a buffer or an inverter
+# gets a buffer of its own at the pin. Repair removed or bypassed the
+# synthesis buffers of some ports, so the new ones are kept as placed.
+proc port_cell {iterm} {
+  return [regexp $::env(PLACE_PORT_CELLS) [[[$iterm getInst] getMaster] getName]]
+}
+
+# A cell on the nets of two ports, such as a lone feedthrough buffer, can
+# stand at only one of their pins
+proc other_port {iterm bterm} {
+  foreach pin [[$iterm getInst] getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || $pin eq $iterm || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getBTerms] {
+      if {$other ne $bterm} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+if {$::env(PLACE_BARE_PORTS)} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(PLACE_PORT_BUFFER)]
+  set bare 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] eq $::env(PIN_CLOCK) ||
+        [llength [$net getBTerms]] != 1 || ![llength [$net getITerms]]} {
+      continue
+    }
+    set cells_ok 1
+    foreach iterm [$net getITerms] {
+      if {[string match $::env(CHAIN_TIE) [[[$iterm getInst] getMaster] getName]]} {
+        set cells_ok 1
+        break
+      }
+      if {![port_cell $iterm] || [other_port $iterm $bterm] ||
+          ([$bterm getIoType] eq "OUTPUT" && [llength [$net getITerms]] > 1)} {
+        set cells_ok 0
+      }
+    }
+    if {$cells_ok} {
+      continue
+    }
+    # The port keeps its net, so that the net's name stays the port's in the
+    # netlist, DEF and parasitics; the cells move to the new one
+    incr bare
+    set buffer [odb::dbInst_create $block $master port_buffer_$bare]
+    set inner [odb::dbNet_create $block port_net_$bare]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells port_buffer_$bare]
+  }
+  puts "port buffers added at bare ports: $bare"
+}
+
 # Nets from partition pin to partition pin cross a channel without rows as
 # straight wires. A repair buffer on them could only sit in a distant strip.
 set joins 0
@@ -92,6 +167,39 @@ global_placement -timing_driven \
   -random_seed $::env(PLACE_SEED) \
   -pad_left    $::env(PLACE_PAD) \
   -pad_right   $::env(PLACE_PAD)
+
+# ----------------------------------------------------------------------------
+# Port cells at their pins
+# ----------------------------------------------------------------------------
+# The placer pulls a port's lone buffer or inverter towards its loads, which
+# left up to 20 fF of wire on a partition pin, and the top's joins between
+# partitions then broke the slew limit. Each is moved to its pin, and the
+# legalizer finds it a site nearby.
+if {$::env(PLACE_PORT_AT_PINS)} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    if {![port_cell $iterm] || [$inst isFixed]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  puts "port cells moved to their pins: $moved"
+}
 
 # Slew, load and fanout first, then setup on the placed wires
 estimate_parasitics -placement

@@ -88,7 +88,8 @@ flow-force:
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-# $(1) level, $(2) stage, $(3) input database, $(4) other inputs, $(5) setting prefixes
+# $(1) level, $(2) stage, $(3) input database, $(4) other inputs, $(5) setting
+# prefixes, $(6) corner if not SS
 define flow_stage
 $(FLOW_BUILD)/$(1)/$(2).stamp: $(3) $(call flow_script,$(1),$(2)) $(FLOW_DIR)/scripts/load.tcl \
     $(FLOW_DIR)/settings.py $(4) flow-force
@@ -96,12 +97,19 @@ $(FLOW_BUILD)/$(1)/$(2).stamp: $(3) $(call flow_script,$(1),$(2)) $(FLOW_DIR)/sc
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp
 	@echo "layout $(1) $(2)"
-	@$$(call flow_run,$(1),$(2),$(3),SS)
+	@$$(call flow_run,$(1),$(2),$(3),$(or $(6),SS))
 
 $(FLOW_BUILD)/$(1)/$(2).def $(FLOW_BUILD)/$(1)/$(2).v: $(FLOW_BUILD)/$(1)/$(2).odb ;
 endef
 
 FLOW_SCRIPT_pwe_top_cts := cts_top
+# Hold is repaired at FF in sessions of their own, with that corner alone
+FLOW_SCRIPT_pwe_slice_cts_hold    := hold
+FLOW_SCRIPT_pwe_prefetch_cts_hold := hold
+FLOW_SCRIPT_pwe_top_cts_hold      := hold
+FLOW_SCRIPT_pwe_slice_eco_hold    := eco
+FLOW_SCRIPT_pwe_prefetch_eco_hold := eco
+FLOW_SCRIPT_pwe_top_eco_hold      := eco
 
 flow_level_inputs_pwe_prefetch = $(FLOW_BUILD)/pwe_slice/floorplan.json
 flow_level_inputs_pwe_top      = $(foreach b,$(FLOW_BLOCKS_pwe_top),$(FLOW_BUILD)/$(b)/$(b).lef \
@@ -121,10 +129,16 @@ $(call flow_stage,$(1),scan_stitch,$(FLOW_BUILD)/$(1)/global_place.odb,$(call fl
 $(call flow_stage,$(1),detail_place,$(FLOW_BUILD)/$(1)/scan_stitch.odb,$(call flow_sdc,$(1)),PLACE|ROUTE|DETAIL)
 $(call flow_stage,$(1),cts,$(FLOW_BUILD)/$(1)/detail_place.odb,$(call flow_sdc,$(1)) \
   $(FLOW_DIR)/scripts/clock.tcl $(FLOW_DIR)/scripts/modes.tcl,CTS|TRUNK|PLACE|ROUTE|REPAIR)
-$(call flow_stage,$(1),global_route,$(FLOW_BUILD)/$(1)/cts.odb,$(call flow_sdc,$(1)) \
+$(call flow_stage,$(1),cts_hold,$(FLOW_BUILD)/$(1)/cts.odb,$(call flow_sdc,$(1)) \
+  $(FLOW_DIR)/scripts/modes.tcl,HOLD|CTS|PLACE|ROUTE|REPAIR,FF)
+$(call flow_stage,$(1),global_route,$(FLOW_BUILD)/$(1)/cts_hold.odb,$(call flow_sdc,$(1)) \
   $(FLOW_DIR)/scripts/modes.tcl,GRT|CTS|PLACE|ROUTE|REPAIR)
 $(call flow_stage,$(1),detail_route,$(FLOW_BUILD)/$(1)/global_route.odb,$(call flow_sdc,$(1)),DROUTE|PLACE|ROUTE)
-$(call flow_stage,$(1),eco,$(FLOW_BUILD)/$(1)/detail_route.odb,$(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/detail_route.spef \
+# Hold at FF first, so that the last repair on extracted wires is the one
+# at SS, which sees what the hold cells did to setup and slew
+$(call flow_stage,$(1),eco_hold,$(FLOW_BUILD)/$(1)/detail_route.odb,$(call flow_sdc,$(1)) \
+  $(FLOW_BUILD)/$(1)/detail_route.spef $(FLOW_DIR)/scripts/modes.tcl,HOLD|ECO|DROUTE|PLACE|ROUTE|REPAIR,FF)
+$(call flow_stage,$(1),eco,$(FLOW_BUILD)/$(1)/eco_hold.odb,$(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/eco_hold.spef \
   $(FLOW_DIR)/scripts/modes.tcl,ECO|DROUTE|PLACE|ROUTE|REPAIR)
 $(call flow_stage,$(1),final,$(FLOW_BUILD)/$(1)/eco.odb,$(call flow_sdc,$(1)) \
   $(FLOW_DIR)/scripts/modes.tcl,FILL|PLACE|ROUTE|REPAIR)
@@ -133,6 +147,7 @@ $(call flow_stage,$(1),final,$(FLOW_BUILD)/$(1)/eco.odb,$(call flow_sdc,$(1)) \
 $(FLOW_BUILD)/$(1)/floorplan.json: $(FLOW_BUILD)/$(1)/floorplan.odb
 $(FLOW_BUILD)/$(1)/scan_chains.tsv: $(FLOW_BUILD)/$(1)/scan_stitch.odb
 $(FLOW_BUILD)/$(1)/detail_route.spef: $(FLOW_BUILD)/$(1)/detail_route.odb
+$(FLOW_BUILD)/$(1)/eco_hold.spef: $(FLOW_BUILD)/$(1)/eco_hold.odb
 $(FLOW_BUILD)/$(1)/final.spef: $(FLOW_BUILD)/$(1)/final.odb
 
 # Placed timing at SS and the placed design's figures

@@ -10,8 +10,16 @@ unset_dont_use $::env(REPAIR_FREE_CELLS)
 
 set level $::env(FLOW_LEVEL_DIR)
 set block [ord::get_db_block]
-set report $level/eco_report.txt
-set drc $level/eco_drc.rpt
+set stage [file rootname [file tail $::env(FLOW_OUTPUT)]]
+set input [file rootname [file tail $::env(FLOW_INPUT)]]
+set report $level/${stage}_report.txt
+set drc $level/${stage}_drc.rpt
+
+# At SS every repair runs; at FF only hold, with a margin of its own, and
+# none on paths whose setup at FF is under its margin, since SS is not loaded
+set corner $::env(FLOW_CORNER)
+set hold_margin [expr {$corner eq "FF" ? $::env(HOLD_ECO_FF_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
+set setup_guard [expr {$corner eq "FF" ? $::env(HOLD_FF_SETUP_MARGIN) : 0}]
 
 # The constraints are read again after the parasitics, so that the port
 # budgets take the extracted mean arrival, as in the final stage.
@@ -20,14 +28,24 @@ proc parasitics {spef} {
   read_sdc $::env(FLOW_SDC)
 }
 
+# Both modes hold the scan enable by case analysis, which leaves its nets
+# without slews, while sign-off judges them: the limits are counted, and
+# repaired, with the enable free as well.
+proc enable_free {} {
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+}
+
 proc figures {} {
   set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   set whs [sta::time_sta_ui [sta::worst_slack_cmd min]]
   flow_mode shift
   set shift [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  enable_free
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
   flow_mode $::env(FLOW_MODE)
-  return [list $wns $tns $whs $shift [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  return [list $wns $tns $whs $shift $slews $caps]
 }
 
 proc figure_line {label values} {
@@ -36,12 +54,18 @@ proc figure_line {label values} {
     $label $wns $tns $whs $shift $slews $caps]
 }
 
-parasitics $level/detail_route.spef
+parasitics $level/$input.spef
 set before [figures]
 lassign $before wns tns whs shift slews caps
 set handle [open $report w]
-puts $handle "$::env(FLOW_DESIGN) ECO, corner SS, extracted"
+puts $handle "$::env(FLOW_DESIGN) ECO, corner $corner, extracted, hold margin $hold_margin ps"
 puts $handle [figure_line before $before]
+if {$corner eq "FF"} {
+  set wns 0
+  set slews 0
+  set caps 0
+  set whs [expr {$whs - $hold_margin}]
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -50,7 +74,8 @@ puts $handle [figure_line before $before]
 if {$wns >= 0 && $whs >= 0 && $shift >= 0 && !$slews && !$caps} {
   puts $handle "nothing to repair"
   close $handle
-  file copy -force $level/detail_route_drc.rpt $drc
+  file copy -force $level/${input}_drc.rpt $drc
+  file copy -force $level/$input.spef $level/$stage.spef
   flow_save
 } else {
   # Each net's pins and each cell's master and place are noted first, so that
@@ -84,7 +109,7 @@ if {$wns >= 0 && $whs >= 0 && $shift >= 0 && !$slews && !$caps} {
   # has, to its port, more than the load it takes off: each is removed, so
   # that the register drives its port's inverter itself.
   set behind {}
-  foreach inst [$block getInsts] {
+  foreach inst [expr {$corner eq "FF" ? {} : [$block getInsts]}] {
     set name [$inst getName]
     if {![llength [lmap pattern $::env(PLACE_EDGE_CELLS) {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
       continue
@@ -106,11 +131,16 @@ if {$wns >= 0 && $whs >= 0 && $shift >= 0 && !$slews && !$caps} {
   }
   puts $handle "buffers removed behind edge registers: [llength $behind]"
 
-  repair_design
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  if {$corner ne "FF"} {
+    enable_free
+    repair_design
+    flow_mode $::env(FLOW_MODE)
+    repair_design
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard
   flow_mode shift
-  repair_timing -hold -hold_margin $::env(REPAIR_SHIFT_HOLD) -hold_missed_only
+  repair_timing -hold -hold_margin $::env(REPAIR_SHIFT_HOLD) -hold_missed_only -setup_margin $setup_guard
   flow_mode $::env(FLOW_MODE)
 
   set locked {}
@@ -155,8 +185,8 @@ if {$wns >= 0 && $whs >= 0 && $shift >= 0 && !$slews && !$caps} {
   # Saved ahead of extraction, which drops the router's patches
   flow_save
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $level/eco.spef
-  parasitics $level/eco.spef
+  write_spef $level/$stage.spef
+  parasitics $level/$stage.spef
   puts $handle [figure_line after [figures]]
   close $handle
   report_design_area

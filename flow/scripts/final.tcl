@@ -39,7 +39,7 @@ set shift_whs [sta::time_sta_ui [sta::worst_slack_cmd min]]
 flow_mode $::env(FLOW_MODE)
 
 set violations 0
-set drc $level/eco_drc.rpt
+set drc $level/[file rootname [file tail $::env(FLOW_INPUT)]]_drc.rpt
 if {![file exists $drc]} {
   error "no router report $drc"
 }

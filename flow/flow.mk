@@ -170,7 +170,7 @@ $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_DIR)/gds.py $(
 # Abstract and timing views of the routed design, one session a corner; the
 # typical view serves the sign-off checks that read one
 $(FLOW_BUILD)/$(1)/abstract.stamp: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.spef \
-    $(FLOW_DIR)/scripts/abstract.tcl \
+    $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/abstract_pins.py \
     $(FLOW_DIR)/scripts/load.tcl $(call flow_sdc,$(1)) flow-force
 	@$$(call flow_stamp,$(1),FLOW|ABSTRACT|ROUTE)
 $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(1)_ff.lib \

@@ -39,6 +39,12 @@ set design $::env(FLOW_DESIGN)
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_factor $::env(ABSTRACT_BLOAT) -edge_detail $::env(ABSTRACT_EDGE_DETAIL) \
     $::env(FLOW_LEVEL_DIR)/$design.lef
+
+  # The abstract covers each pin with the obstruction of the wire behind it.
+  # The top's wires end inside the pins, and sign-off's checker then counted
+  # an end-of-line keep-out against the block at every join (7,376 markers).
+  puts [exec $::env(PYTHON) $::env(FLOW_DIR)/abstract_pins.py --lef $::env(FLOW_LEVEL_DIR)/$design.lef \
+    --behind $::env(ABSTRACT_PIN_KEEP) --layers {*}$::env(ABSTRACT_PIN_LAYERS)]
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(FLOW_LEVEL_DIR)/${design}_$corner.lib

@@ -240,6 +240,41 @@ clock_tree_synthesis \
   -max_skew $::env(CTS_MAX_SKEW) \
   -apply_ndr $::env(CTS_NDR)
 
+# A clock gate that the tree builder hung below buffers of its tap's tree
+# goes back on the tap net, since its branch is the deepest and set the
+# station's tree 8 ps over the window. A leaf buffer that then drives
+# nothing goes.
+foreach net $gated {
+  set gate [driver_of $net]
+  # The synthesized gate is an RVT ICGx1, 57 ps from clock to its tree's root
+  $gate swapMaster [[ord::get_db] findMaster $::env(TRUNK_GATE_MASTER)]
+  set clock_pin [$gate findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  if {$leaf_net in $tree_roots} {
+    continue
+  }
+  set root $leaf_net
+  while {$root ni $tree_roots} {
+    set driver [driver_of $root]
+    if {$driver eq "NULL" || ![clock_cell $driver]} {
+      error "clock gate [$gate getName] is below no tap"
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        set root [$input getNet]
+      }
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $root
+  set leaf [driver_of $leaf_net]
+  if {![llength [loads_of $leaf_net]]} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+  puts "clock gate [$gate getName] moved up to [$root getName]"
+}
+
 # The tree builder's cells join the region of the tap that they serve, so the
 # legalizer keeps them in the hub and the station channel
 foreach net [concat $tree_roots [list $ring_net]] {
@@ -420,19 +455,35 @@ foreach root $tree_roots {
   }
 
   # Delay below the tap lifts the whole tree towards the partitions' aim, one
-  # cell at a time, while the tree stays inside the window
+  # cell at a time, while the tree stays inside the window. A lift cell that
+  # ends the tree above the window, or further from the aim, is taken back:
+  # one BUFx2 before the whole station tree came out at 67 ps.
   set step $planned_delay
   lassign [tree_insertion $root] low high mean
   for {set lift 0} {$lift < $::env(CTS_DELAY_MOST)} {incr lift} {
     if {$mean + $step / 2 > $::env(CTS_INSERTION_AIM) || $high + $step > $most} {
       break
     }
-    lappend trunk_cells [pad_below $root clock_pad_[incr pads]]
-    lappend trunk_nets [[[lindex $trunk_cells end] findITerm Y] getNet]
+    set cell [pad_below $root clock_pad_[incr pads]]
     detailed_placement
     estimate_parasitics -placement
     set before $mean
-    lassign [tree_insertion $root] low high mean
+    lassign [tree_insertion $root] new_low new_high new_mean
+    if {$new_high > $most || abs($new_mean - $::env(CTS_INSERTION_AIM)) >= abs($mean - $::env(CTS_INSERTION_AIM))} {
+      set lifted [[$cell findITerm Y] getNet]
+      foreach iterm [loads_of $lifted] {
+        $iterm disconnect
+        $iterm connect $root
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $lifted
+      detailed_placement
+      estimate_parasitics -placement
+      break
+    }
+    lappend trunk_cells $cell
+    lappend trunk_nets [[$cell findITerm Y] getNet]
+    lassign [list $new_low $new_high $new_mean] low high mean
     set step [expr {max(5.0, $mean - $before)}]
   }
 }
@@ -440,6 +491,15 @@ foreach root $tree_roots {
 # ----------------------------------------------------------------------------
 # Tap balance and the trunk's insertion
 # ----------------------------------------------------------------------------
+# The trunk takes its wide wires first, since they are faster: assigned
+# after the balance, they took 29 to 51 ps off the taps, the more the longer
+# a tap's branch, and spread them over 32 ps.
+create_ndr -name $::env(TRUNK_NDR) -width $::env(TRUNK_NDR_WIDTH) -spacing $::env(TRUNK_NDR_SPACING)
+foreach net [concat [list $root_net] $trunk_nets] {
+  assign_ndr -ndr $::env(TRUNK_NDR) -net [$net getName]
+}
+estimate_parasitics -placement
+
 set pad_delay $planned_delay
 proc tap_arrivals {} {
   set arrivals [dict create]
@@ -490,21 +550,54 @@ puts "latency below the taps: $below"
 # spread. Delay cells between a tap and its trunk node close the gap from
 # below, then slower threshold voltages of the same cells trim it.
 set raw [tap_arrivals]
+puts "tap arrivals before the delay cells: [dict map {name value} $raw {format %.1f $value}]"
 set latest_flat [tcl::mathfunc::max {*}[lmap {name arrival} $raw {expr {$arrival + [dict get $below $name]}}]]
 set aims [dict map {name arrival} $raw {expr {$latest_flat - [dict get $below $name]}}]
 set highest [tcl::mathfunc::max {*}[dict values $aims]]
 set aims [dict map {name aim} $aims {expr {max($aim, $highest - $::env(TRUNK_TAP_WINDOW))}}]
 
-set tap_pads [dict create]
-dict for {name arrival} $raw {
-  dict set tap_pads $name {}
-  set count [expr {int(floor(([dict get $aims $name] - $arrival) / $pad_delay))}]
-  if {$count > 0} {
-    dict set tap_pads $name [pad_before [[dict get $tap_cells $name] findITerm A] $count]
-  }
+# The cells go in one at a time, each measured, since a delay cell on a tap
+# came out slower than planned and seven of them overshot their aim by 9 ps.
+# One that leaves its tap further from the aim is taken back.
+proc unpad {iterm cell} {
+  set output [[$cell findITerm Y] getNet]
+  set input [[$cell findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $input
+  set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $cell]
+  set ::trunk_nets [lsearch -all -inline -not -exact $::trunk_nets $output]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
 }
-detailed_placement
-estimate_parasitics -placement
+
+set tap_pads [dict create]
+dict for {name inst} $tap_cells {
+  dict set tap_pads $name {}
+  set input [$inst findITerm A]
+  set output [$inst findITerm Y]
+  set step $pad_delay
+  while {1} {
+    set before [arrival $output]
+    set gap [expr {[dict get $aims $name] - $before}]
+    if {$gap < $step / 2} {
+      break
+    }
+    set cell [pad_before $input 1]
+    detailed_placement
+    estimate_parasitics -placement
+    set after [arrival $output]
+    if {abs([dict get $aims $name] - $after) >= abs($gap)} {
+      unpad $input $cell
+      detailed_placement
+      estimate_parasitics -placement
+      break
+    }
+    dict lappend tap_pads $name {*}$cell
+    set step [expr {max(5.0, $after - $before)}]
+  }
+  puts [format "tap %-10s aim %.1f ps, %.1f ps with %d delay cells" $name [dict get $aims $name] \
+    [arrival $output] [llength [dict get $tap_pads $name]]]
+}
 
 # Delay cells at the clock port lift every tap into the window
 lassign $::env(TRUNK_INSERTION) tap_least tap_most
@@ -587,11 +680,11 @@ puts "tap trims: $trims"
 # ----------------------------------------------------------------------------
 # Trunk wires on double width and spacing, and kept as built
 # ----------------------------------------------------------------------------
-create_ndr -name $::env(TRUNK_NDR) -width $::env(TRUNK_NDR_WIDTH) -spacing $::env(TRUNK_NDR_SPACING)
 foreach net $trunk_nets {
-  assign_ndr -ndr $::env(TRUNK_NDR) -net [$net getName]
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    assign_ndr -ndr $::env(TRUNK_NDR) -net [$net getName]
+  }
 }
-assign_ndr -ndr $::env(TRUNK_NDR) -net [$root_net getName]
 set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
 set_dont_touch [get_nets [concat [list [$root_net getName]] [lmap net $trunk_nets {$net getName}]]]
 

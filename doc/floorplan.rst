@@ -245,10 +245,17 @@ channel. Each box takes the instances under its hierarchy name (``u_hub``,
 a hierarchy name: a cell joins when most of the cells on its nets of 16 pins
 or fewer are members already, in four passes.
 
-Port buffers are added at the top only. The nets that join two partition
-pins directly (the fill and return buses across the plain channels) are kept
-as plain wires, because a repair buffer on them could only be placed in a
-distant strip. The plain channels and the east channel have no rows, and the
+Every switching port has a buffer or an inverter alone on its net. The top
+buffers all of its ports. A partition keeps the buffer or inverter that
+synthesis left at a port, and adds a ``BUFx4f`` LVT where the port's net
+reaches logic, more than one cell, or a cell that also drives another port
+(a lone feedthrough buffer). The added buffers are kept as placed through
+repair. After global placement each port's cell is moved to its pin, so
+that a partition pin presents a few femtofarads to the top (up to 32 fF of
+feedthrough wire before). The nets that join two partition pins directly
+(the fill and return buses across the plain channels) are kept as plain
+wires, because a repair buffer on them could only be placed in a distant
+strip. The plain channels and the east channel have no rows, and the
 first channel's blockage starts above the hub, whose rows run on under it.
 
 Power grid
@@ -259,20 +266,32 @@ and 2.2% at the top, as the Allanite-PWE Specification gives in its section
 on power and IR drop. The grids are listed below. Each pair of straps is a
 VDD and a VSS strap, with the spacing between them.
 
-=========  =====  ============  ==========  ========  =========  ==================================
-Level      Layer  Direction     Width, um   Spacing   Pitch, um  Joins
-=========  =====  ============  ==========  ========  =========  ==================================
-Partition  M1     Rails         0.018       none      0.54       Cells, to M5
-Partition  M5     North-south   0.120       0.072     5.4        SRAM M4 pins, M1, M6
-Partition  M6     East-west     0.288       0.096     10.8       Supply pins of the partition
-Top        M1     Rails         0.018       none      0.54       Top cells, to M7
-Top        M7     North-south   0.288       0.096     10.8       Partition M6 pins, M1, M8
-Top        M8     East-west     0.960       0.960     21.6       M7, M9
-Top        M9     North-south   1.600       23.400    50.0       Bumps, supply pins of the top
-=========  =====  ============  ==========  ========  =========  ==================================
+==========  =====  ============  ==========  ========  =========  ==================================
+Level       Layer  Direction     Width, um   Spacing   Pitch, um  Joins
+==========  =====  ============  ==========  ========  =========  ==================================
+Partition   M1     Rails         0.018       none      0.54       Cells, to M2
+Partition   M2     Rails         0.018       none      0.54       M1, to M5
+Partition   M5     North-south   0.120       0.072     5.4        SRAM M4 pins, M2, M6
+Prefetcher  M5     Over SRAMs    0.120       0.072     1.08       Staging SRAM M4 pins, M6
+Partition   M6     East-west     0.288       0.096     10.8       Supply pins of the partition
+Top         M1     Rails         0.018       none      0.54       Top cells, to M2
+Top         M2     Rails         0.018       none      0.54       M1, to M7
+Top         M7     North-south   0.288       0.096     10.8       Partition M6 pins, M2, M8
+Top         M8     East-west     0.960       0.960     21.6       M7, M9
+Top         M9     North-south   1.600       23.400    50.0       Bumps, supply pins of the top
+==========  =====  ============  ==========  ========  =========  ==================================
+
+The M2 rails lie over the M1 rails, as in the kit's own grid, and the straps
+join the rails from M2. With M1 rails alone, the grid's V1 cuts under each
+strap had an M2 pad of only 5 nm at their ends, and a pin via on the next M2
+track broke the corner spacing rule of V1 (V1.S.3, 18 markers in the slice).
 
 The SRAM supply pins are M4 stripes across each macro, and the partition's M5
-straps cross them and join them with vias. The partition's M6 straps are its
+straps cross them and join them with vias. A staging SRAM of the prefetcher
+is 8.36 um wide, so the core straps cross it only once or twice, and its
+current of about 8 mA passed a few vias to M6 (3.8% of drop at sign-off).
+Each staging SRAM therefore has M5 straps of its own, eight pairs on a
+1.08 um pitch. The partition's M6 straps are its
 supply pins. The prefetcher's M6 straps start 7.38 um from its origin, so that
 across the 25.92 um hub they lie level with the slice straps, which start at
 0.9 um. The vias between the top's M7 straps and the partitions' M6 pins have
@@ -336,13 +355,12 @@ cell on the clock pin's net, derates included, after repair.
 ==========  =====  ==============  =========  =====  =======  ===========
 Level       Sinks  Insertion, ps   Mean, ps   Depth  Buffers  Root delays
 ==========  =====  ==============  =========  =====  =======  ===========
-Slice       2,895  193.4 to 220.8  200.7      5, 6   196      0
-Prefetcher  4,293  202.7 to 217.5  208.7      7      115      3
+Slice       2,895  187.1 to 217.7  195.9      4, 5   178      0
+Prefetcher  4,293  192.3 to 209.4  200.3      6      111      2
 ==========  =====  ==============  =========  =====  =======  ===========
 
 The sinks include the eight SRAMs of each partition, hung on the register
-tree, and now lie within 11 ps of the mean. The slice's latest sink is a
-register of ``u_core3`` on a long leaf wire, 0.8 ps above the window.
+tree, and every sink lies inside the window.
 
 Top trunk
 ---------
@@ -357,21 +375,28 @@ the trunk buffer that passes it. Each tap aims at the arrival that brings its
 registers level with the latest ones, counting the latency below the tap: a
 partition's from its timing view, where the tree is an arc of the clock pin,
 and the top's own trees as built. No aim lies more than 12 ps below the
-highest, so that the taps keep within the plan's spread. Delay cells
-(``BUFx2`` SLVT) between a tap and its trunk buffer bring it up to its aim
-from below, and a trim then puts the LVT or RVT version of one of its cells
-in place, or one more delay cell, while that brings the tap nearer its aim
-(2 ps tolerance). Every
-trunk and tap net has a non-default rule of double width and spacing, and
-the trunk's cells and nets are kept as built through repair.
+highest, so that the taps keep within the plan's spread. Every trunk and
+tap net has a non-default rule of double width and spacing, which is set
+before the balance, because the wide wires are faster (set after it, they
+took 29 to 51 ps off the taps, the more the longer a tap's branch). Delay
+cells (``BUFx2`` SLVT) between a tap and its trunk buffer bring it up to its
+aim from below, one at a time, each measured, and one that leaves the tap
+further from its aim is taken back. A trim then puts the LVT or RVT version
+of one of its cells in place, or one more delay cell, while that brings the
+tap nearer its aim (2 ps tolerance). The trunk's cells and nets are kept as
+built through repair.
 
 The hub's and the station's trees are built below their taps by the tree
 builder, on the tap nets and on the outputs of ST2's two clock gates. Left to
 itself, the tree builder delayed them towards the partitions' later trees for
 hold, by up to 17 levels; that is turned off, and the tap balance takes its
-place. The station's free registers are delayed to its gated branches, and
-both top trees are lifted towards 200 ps by delay cells below their taps,
-one at a time, measured after each.
+place. The tree builder hangs ST2's clock gates below buffers of the tap's
+tree, 60 ps down, so each gate is then moved back onto its tap net and
+swapped for an ``ICGx4`` SLVT in place of the synthesized ``ICGx1`` RVT,
+whose clock to output took 57 ps. The station's free registers are delayed
+to its gated branches, and both top trees are lifted towards 200 ps by delay
+cells below their taps, one at a time, measured after each, and a cell that
+ends the tree above the window or further from the aim is taken back.
 ``ring_clk`` gets a tree of its own from its port.
 
 The taps as built are listed below, as late arrivals at SS with derates and
@@ -382,25 +407,22 @@ station taps the mean of their trees; the flat column is their sum.
 ===========  ========  ===========  =========  ============  =========
 Tap          Tap, ps   Delay cells  Below, ps  Tree, ps      Flat, ps
 ===========  ========  ===========  =========  ============  =========
-Hub          302.4     0            199.4      198 to 200    501.8
-Prefetcher   301.6     0            200.4                    502.0
-Slice 0      306.6     2            202.8                    509.4
-Slice 1      320.7     7            202.8                    523.5
-Station      308.7     6            224.5      221 to 228    533.2
-Slice 2      309.0     4            202.8                    511.8
-Slice 3      297.9     0            202.8                    500.7
+Hub          302.3     0            200.0      199 to 201    502.3
+Prefetcher   309.1     0            194.8                    503.9
+Slice 0      304.7     2            197.6                    502.3
+Slice 1      302.7     6            197.6                    500.3
+Station      304.6     6            197.4      195 to 203    502.0
+Slice 2      305.4     4            197.6                    503.0
+Slice 3      312.2     1            197.6                    509.8
 ===========  ========  ===========  =========  ============  =========
 
-The taps spread over 22.8 ps, against 32.1 ps before the aims were bounded,
-but still over the 20 ps of the plan. Slice 1 overshoots its aim because its
-seven delay cells were counted at the planned 20 ps each and came out slower,
-and the trim can only add delay; slice 3, with no delay cell, lies 2.1 ps
-under 300 ps. The station's tree lies 1 to 8 ps above 220 ps: its gated
-branch of 526 registers has 136 ps of tree below a clock gate that itself
-sits 60 ps below the tap. Composed with the partitions' views, flat
-insertion comes to 500 to 535 ps and skew to about 35 ps, within 470 to
-550 ps and 80 ps. These figures rest on estimated wires and on the
-partitions' views; the flat timing of the extracted levels is the measure.
+The taps lie within 9.9 ps (302.3 to 312.2 ps), against 22.8 ps when the
+trunk's wide wires were set after the balance and the delay cells went in
+by planned count. Flat insertion composed with the partitions' views comes
+to 500 to 510 ps. The station's tree lies at 195 to 203 ps, against 221 to
+228 ps with its gates below the tree's buffers. These figures rest on
+estimated wires and on the partitions' views; the flat timing of the
+extracted levels is the measure.
 
 Scan
 ====
@@ -467,8 +489,8 @@ floorplan     Outline, macro and pin plan computed from the netlist, tracks
 scan_swap     Scan flip-flops in place of plain ones
 tapcells      Rows cut around macros, end caps and taps every 25 um
 pdn           Power grid and supply pins
-global_place  Port buffers (top), timing-driven global placement, repair of
-              slew, load and setup
+global_place  Port buffers, timing-driven global placement, port cells moved
+              to their pins, repair of slew, load and setup
 scan_stitch   Chains stitched by placement, chain table, scan enable tree
               checked, setup repaired
 detail_place  Legal placement, improvement and mirroring, every cell checked
@@ -478,22 +500,27 @@ report        Placed timing at SS with 5% OCV and 10% on typical-only SRAMs,
 cts           Clock trees (partitions), or trunk, taps and the top's trees
               (top); setup and hold repair in the functional mode, hold repair
               in the shift mode
+cts_hold      Hold repair at FF on placed wires, 10 ps of margin, in both modes
 global_route  Global routing, which stops the flow on overflow; setup and
               hold repair on the global routes, with 10 ps of setup margin in
               the slice and 20 ps in the prefetcher for what extraction adds
 detail_route  Detailed routing, antenna check, parasitics extracted for the
               ECO
-eco           Repair on the extracted wires: buffers behind the edge
-              registers removed, slew, load, setup and hold repaired, the
-              touched nets' wires destroyed, incremental global and detailed
-              routing; it passes the design on unchanged when nothing fails
+eco_hold      Hold repair at FF on the extracted wires, 8 ps of margin, the
+              touched nets routed again as in the ECO
+eco           Repair at SS on the extracted wires: buffers behind the edge
+              registers removed, slew and load (with the scan enable free of
+              its case analysis), setup and hold repaired, the touched nets'
+              wires destroyed, incremental global and detailed routing; it
+              passes the design on unchanged when nothing fails
 final         Fill in every row, supply check, final database, DEF and
               netlist, extraction to ``final.spef``, timing at SS
 gds           Stream of the final DEF with the cells' and partitions' layouts
-abstract      Abstract LEF of the routed design, and timing views at SS, FF
-              and TT from its extracted wires with the tree propagated, each
-              in a session of its own and from constraints without driving
-              cells
+abstract      Abstract LEF of the routed design, with the obstructions
+              cleared over each edge pin and 0.05 um behind it, and timing
+              views at SS, FF and TT from its extracted wires with the tree
+              propagated, each in a session of its own and from constraints
+              without driving cells
 ============  ==================================================================
 
 Each stage has a make target per level (``make floorplan-LEVEL``,
@@ -505,6 +532,14 @@ included and the partitions run one after the other, four threads each, and
 its final DEFs are identical to those of the stage-by-stage runs. In the shift mode, whose 10 ns period
 hides the functional setup, only the ends that miss hold are repaired, with no
 margin, so that no delay is spent on paths that the functional mode times.
+
+Hold is repaired at FF in sessions that load that corner alone, as sign-off
+times each corner on its own. The SRAM pins need 50 ps of hold at every
+corner, and FF is where they fail. These sessions cannot see setup at SS, so
+they pad no path that has less than 100 ps of setup at FF: without that
+bound, the early fill output registers of the prefetcher took hold buffers
+and lost 100 ps of setup at SS. The ECO at SS comes last, so that it repairs
+what the hold cells did to setup and slew.
 
 The stream is written by KLayout with the platform's layer map, from the
 final DEF, with every cell kept as an instance of its own layout. The kit
@@ -578,29 +613,60 @@ Routed results
 
 The results below were read at SS on the routed designs, with parasitics
 extracted by the layout tool's rules, 5% OCV and 10% on the typical-only
-SRAMs, from the runs of commit 98753bd (the partitions' flow as of a3de1bf).
-The SRAM views are typical only, so the figures are estimates, and the top's
-rest on the partitions' views. Cells leave out fill, taps and macros.
+SRAMs, and hold also at FF in a session of its own. They come from the runs
+of commit cc7fa33. The SRAM views are typical only, so the figures are
+estimates, and the top's rest on the partitions' views. Cells leave out
+fill, taps and macros.
 
-=============  ======  ===========  =========  =========  ==========  ===========  ==========
-Level          Cells   Utilization  Setup WNS  Setup TNS  Hold WNS,   Hold WNS,    Router
-                                                          func        shift        violations
-=============  ======  ===========  =========  =========  ==========  ===========  ==========
-Slice          14,781  52.63%       +7.2 ps    0 ps       +5.1 ps     +5.1 ps      0
-Prefetcher     16,255  55.87%       -1.0 ps    -5.6 ps    +16.0 ps    +16.0 ps     0
-Top            10,041  outline      +79.7 ps   0 ps       +17.7 ps    +17.7 ps     0
-=============  ======  ===========  =========  =========  ==========  ===========  ==========
+=============  ======  ===========  =========  =========  ==========  ==========  ==========
+Level          Cells   Utilization  Setup WNS  Setup TNS  Hold WNS,   Hold WNS,   Router
+                                                          SS          FF          violations
+=============  ======  ===========  =========  =========  ==========  ==========  ==========
+Slice          16,704  53.15%       +7.0 ps    0 ps       +16.5 ps    +8.6 ps     0
+Prefetcher     19,115  58.45%       -19.4 ps   -3065 ps   +19.7 ps    +6.2 ps     0
+Top            9,341   outline      +19.8 ps   0 ps       +36.8 ps    +10.0 ps    20
+=============  ======  ===========  =========  =========  ==========  ==========  ==========
 
-Global routing left no overflow at any level. The prefetcher still misses
-setup on a few ``fill_out_*`` ports by up to 1.0 ps. Each of these paths is a
-fill output register and one inverter, 72 to 75 ps, but the registers sit on
-the latest branch of the tree, behind the fill gate, and are clocked up to
-29 ps after the reference register of the budget once the derates count. The
-ECO stage took the worst path from -9.7 ps to -2.3 ps by removing a buffer
-between its register and its inverter, and its other repairs gained nothing
-there. The slice had nothing to repair. The top's ECO ran for its 28 slew and
-6 load violations and left them in place; which nets carry them was not
-checked.
+Sign-off's slack and electrical groups were run on frozen copies of the
+partitions, and its drc group on the slice. Its figures are listed below,
+against those of the first sign-off run of the routed slice and prefetcher.
+
+=====================  ===================  ===================  ===================  ===================
+Item                   Slice, before        Slice, now           Prefetcher, before   Prefetcher, now
+=====================  ===================  ===================  ===================  ===================
+Setup slack            +32.5 ps             +31.8 ps             +19.5 ps             +17.0 ps
+Hold slack             -17.2 ps (FF)        +10.6 ps             -19.3 ps (FF)        +6.2 ps
+Hold, endpoints below  107 of 7,908 (FF)    0                    457 of 9,198 (FF)    0
+Ports without buffer   43                   0                    23                   0
+drc rule/V1.S.3        18                   0                    34                   0
+=====================  ===================  ===================  ===================  ===================
+
+The prefetcher's sign-off figures are those of its run with the core M5
+straps at an offset of 0.3 um, whose flow timing read -7.4 ps (TNS -99 ps).
+The table above is of a run with an offset of 0.1 um.
+
+The top's 20 router markers are M5 spacing between handler pins on the die
+edge and the supply fill of via stacks under M7 straps at a 5.4 um pitch.
+Sign-off of the top still misses hold in the shift mode on ``rst_n`` into
+its reset synchronizer, by up to 52 ps; its electrical and clocks groups
+pass. IR drop, routing and drc of the top were not run on these layouts.
+
+Global routing left no overflow at any level. The setup misses of the
+prefetcher in the flow's timing are ``fill_out_*`` ports, each a fill output
+register and one inverter. Sign-off times these paths about 20 ps better
+than the flow (+19.5 ps where the flow read -1.0 ps in the first run), and
+its slack group passed. The fill gate is on the first level of the tree
+already, so moving it gains nothing.
+
+Hold at FF had never been repaired, since every stage loaded SS alone. The
+tree stage's session at FF found the slice at -20.6 ps and the prefetcher at
+-16.6 ps before repair, mostly at the SRAM data pins. The hold cells added
+about 2 points of utilization to the slice and 2.5 to the prefetcher, with
+the port buffers.
+
+The top's joins between partitions met their slew and load limits once each
+partition port's cell stood at its pin: sign-off had counted 50 slew and 6
+load violations on them, on partition inputs of 23 to 32 fF.
 
 The top's nine router markers of the earlier runs came from the partitions'
 abstracts. The partitions route wires on the tracks beside their pins up to

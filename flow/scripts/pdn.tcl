@@ -64,7 +64,8 @@ if {$::env(FLOW_PLAN_LEVEL) ne "top"} {
   flow_straps core M9
   add_pdn_connect -grid core -layers {M2 M7}
   add_pdn_connect -grid core -layers {M7 M8}
-  add_pdn_connect -grid core -layers {M8 M9}
+  # The default V8 arrays fail the stream's wire check
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_M8_M9_CUT_PITCH)
 
   # Partitions join on their M6 supply pins. The default M6 to M7 via arrays
   # stand closer than the cut spacing rule allows.

@@ -75,12 +75,20 @@ set_input_delay  {*}$core_side -min 0   $core_inputs
 set_output_delay {*}$core_side -max 450 $core_outputs
 set_output_delay {*}$core_side -min 0   $core_outputs
 
-# Scan chains
+# Scan chains, all but the ring clock's chain 40
+set core_chains {}
+for {set chain 0} {$chain < 42} {incr chain} {
+    if {$chain != 40} {
+        lappend core_chains $chain
+    }
+}
+set core_scan_in  [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
+set core_scan_out [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
 set scan_budget [expr {$clk_period / 5}]
-set_input_delay  {*}$core_side -max $scan_budget [get_ports scan_in*]
-set_input_delay  {*}$core_side -min 0            [get_ports scan_in*]
-set_output_delay {*}$core_side -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_side -min 0            [get_ports scan_out*]
+set_input_delay  {*}$core_side -max $scan_budget $core_scan_in
+set_input_delay  {*}$core_side -min 0            $core_scan_in
+set_output_delay {*}$core_side -max $scan_budget $core_scan_out
+set_output_delay {*}$core_side -min 0            $core_scan_out
 
 # ----------------------------------------------------------------------------
 # Ring clock ports, from the mean clock arrival
@@ -92,6 +100,14 @@ set_input_delay  {*}$ring_side -max 5000 [get_ports ring_in*]
 set_input_delay  {*}$ring_side -min 0    [get_ports ring_in*]
 set_output_delay {*}$ring_side -max 5000 [get_ports ring_out*]
 set_output_delay {*}$ring_side -min 0    [get_ports ring_out*]
+
+# Chain 40 holds the ring node's flops, so its ports are timed on ring_clk,
+# a fifth of its period like the other chains.
+set ring_scan_budget 2000
+set_input_delay  {*}$ring_side -max $ring_scan_budget [get_ports {scan_in[40]}]
+set_input_delay  {*}$ring_side -min 0                 [get_ports {scan_in[40]}]
+set_output_delay {*}$ring_side -max $ring_scan_budget [get_ports {scan_out[40]}]
+set_output_delay {*}$ring_side -min 0                 [get_ports {scan_out[40]}]
 
 # ----------------------------------------------------------------------------
 # Resets

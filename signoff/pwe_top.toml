@@ -71,17 +71,13 @@ sdc  = ["constraints/pwe_top.sdc"]
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
+# In the shift mode test_mode bypasses the synchronizers and the SDC times
+# both resets as inputs, so they cross nothing there.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "raw resets, each released through the two-stage synchronizer of its own domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the raw resets are timed inputs in shift"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -368,6 +368,14 @@ def ecc(run):
             run.load(core, offset)
 
 
+# Timed cases of reopen, as the testbench drives them
+SWEEP_CORES = (1, 10)
+SWEEP_FIRST = -66
+SWEEP_LAST = 4
+PICK_PAIRS = ((1, 4), (9, 12))
+PICK_DELAYS = range(25, 42)
+
+
 def reopen(run):
     rng = run.rng
     for core in range(CORES):
@@ -394,6 +402,48 @@ def reopen(run):
         run.new_packet(core, rng.randrange(64, 3000), gap=0)
         run.open(core, run.alloc(40), gap=0)
         run.random_loads(core, 3)
+
+    # ADVANCE, then OPEN in the next cycle (on four cores a few cycles later):
+    # the LOAD must wait for the new packet's first half
+    run.next_phase()
+    for core in range(CORES):
+        run.new_packet(core, 4096)
+        run.load(core, rng.randrange(0, 2032))
+        run.load(core, 2048 + rng.randrange(0, 2032))
+        run.advance(core, gap=0, barrier=True)
+        run.open(core, run.alloc(64), gap=max(0, core - 12))
+        run.load(core, 0, gap=0)
+        for offset in (rng.randrange(1, 2032), 2048 + rng.randrange(0, 2032), 4090):
+            run.load(core, offset)
+
+    # OPEN B swept over the fill writes of packet A, whose half-ending beats
+    # are poisoned; the testbench times each trial
+    run.next_phase()
+    for core in SWEEP_CORES:
+        for _ in range(SWEEP_FIRST, SWEEP_LAST + 1):
+            addr, _ = run.new_packet(core, 4096, gap=0, open_gap=0, hold=True)
+            for beat in (31, 63):
+                run.packets.add_flip(addr + beat, rng.randrange(8), flip_mask(rng, "datacheck"))
+            run.open(core, run.alloc(64), gap=0, hold=True)
+            for offset in (rng.randrange(0, 49), 31 * 64 + rng.randrange(0, 49), 2040,
+                           2048 + rng.randrange(0, 2032), 4032 + rng.randrange(0, 49), 4090):
+                run.load(core, offset)
+
+    # core B's first half ends about when core A's OPEN message reaches the
+    # scheduler, one cycle later in every trial
+    run.next_phase()
+    for a, b in PICK_PAIRS:
+        for _ in PICK_DELAYS:
+            run.new_packet(a, 6144, gap=0, open_gap=0, hold=True)
+            run.load(a, rng.randrange(0, 2032))
+            run.load(a, 2048 + rng.randrange(0, 2032))
+            run.new_packet(b, 6144, gap=0, open_gap=0, hold=True)
+            run.load(b, rng.randrange(0, 2032))
+            run.load(b, 2048 + rng.randrange(0, 2032))
+            run.advance(a, gap=0, hold=True)
+            run.open(a, run.alloc(96), gap=0)
+            for offset in (rng.randrange(0, 49), rng.randrange(49, 2032), 2048 + rng.randrange(0, 2032), 4090):
+                run.load(a, offset)
 
 
 OFFSETS = [0, 1, 15, 16, 17, 31, 32, 33, 63, 64, 2000, 2032, 2033, 2040, 2047, 2048,

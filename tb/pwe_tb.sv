@@ -19,6 +19,13 @@ module pwe_tb;
     // Rounds of OPENs that meet on one slice at the start of credit_burst
     localparam int MESSAGE_PHASES = 28;
 
+    // Timed cases of reopen, as the case generator writes them
+    localparam int SWEEP_FIRST  = -66;
+    localparam int SWEEP_LAST   = 4;
+    localparam int PICK_FIRST   = 25;
+    localparam int PICK_A_LOCAL = 1;
+    localparam int PICK_B_STEP  = 3;
+
     // The ring node leaves reset after the two synchronizer stages, so the
     // first byte it serves is the one sampled at the third ring_clk edge
     // after ring_rst_n rises.
@@ -343,6 +350,16 @@ module pwe_tb;
     int        stale_tags [$];
     longint    stale_until = 0;
 
+    // Directed answers: beats 1 to 63 of the packet at directed_base are held
+    // until the run plans each one for a cycle of its own. They go ahead of
+    // every other answer, so each leaves exactly at its cycle.
+    localparam longint HELD = 64'h7FFF_FFFF_FFFF_FFFF;
+    bit        directed_on = 1'b0;
+    logic [23:0] directed_base = '0;
+    int        directed_tag  [64];
+    bit        directed_seen [64];
+    bit        out_directed  [64];
+
     bit        burst_log = 1'b0;
     logic [23:0] burst_addr [BURST_MAX];
     longint    burst_when [BURST_MAX];
@@ -356,6 +373,7 @@ module pwe_tb;
     logic [23:0] open_addr [CORES][LIVE];
     int        open_beats [CORES][LIVE];
     bit        open_fetched [CORES][LIVE];
+    bit        open_overlap [CORES][LIVE];
     int        open_previous [CORES][LIVE];
     longint    open_previous_cycle [CORES][LIVE];
     longint    open_cycle [CORES];
@@ -371,10 +389,13 @@ module pwe_tb;
     // two ECC stages, staging write, head read, fill and slice registers).
     int first_fetch_gap = 1000000;
 
-    task automatic first_fetch(input int c, input int i);
+    task automatic first_fetch(input int c, input int i, input int beat);
         int previous;
         int gap;
         open_fetched[c][i] = 1'b1;
+        if (beat != 0 && !open_overlap[c][i])
+            fail($sformatf("first request of core %0d's packet %06h is its beat %0d, not beat 0",
+                           c, open_addr[c][i], beat));
         previous = open_previous[c][i];
         if (previous < 0)
             return;
@@ -398,7 +419,7 @@ module pwe_tb;
                 offset = addr - open_addr[c][i];
                 if (int'(offset) < open_beats[c][i]) begin
                     if (!open_fetched[c][i])
-                        first_fetch(c, i);
+                        first_fetch(c, i, int'(offset));
                     return;
                 end
             end
@@ -419,6 +440,7 @@ module pwe_tb;
     task automatic take_request();
         int tag;
         logic [23:0] addr;
+        logic [23:0] beat;
         tag  = int'(pb_req_tag);
         addr = pb_req_addr;
         if (out_valid[tag])
@@ -430,6 +452,14 @@ module pwe_tb;
         out_valid[tag] = 1'b1;
         out_addr[tag]  = addr;
         out_due[tag]   = cycle + lat_min + ($urandom % (lat_max - lat_min + 1));
+        out_directed[tag] = 1'b0;
+        beat = addr - directed_base;
+        if (directed_on && beat >= 1 && beat < 64) begin
+            out_due[tag]       = HELD;
+            out_directed[tag]  = 1'b1;
+            directed_tag[beat] = tag;
+            directed_seen[beat] = 1'b1;
+        end
         outstanding++;
         if (outstanding > max_out)
             max_out = outstanding;
@@ -530,11 +560,16 @@ module pwe_tb;
         pick = -1;
         best = 0;
         for (int t = 0; t < 64; t++)
-            if (out_valid[t] && out_due[t] <= cycle && (pick < 0 || out_due[t] < best)) begin
+            if (out_valid[t] && out_due[t] <= cycle
+                && (pick < 0 || (out_directed[t] && !out_directed[pick])
+                    || (out_directed[t] == out_directed[pick] && out_due[t] < best))) begin
                 pick = t;
                 best = out_due[t];
             end
         sent = 1'b0;
+        if (pick >= 0 && rst_n && out_directed[pick] && out_due[pick] != cycle)
+            fail($sformatf("directed answer to tag %0d planned for cycle %0d sent at %0d",
+                           pick, out_due[pick], cycle));
         if (pick >= 0 && rst_n) begin
             send_beat(pick, out_addr[pick]);
             rsp_cycle[int'(out_addr[pick])] = cycle + 1;
@@ -668,6 +703,7 @@ module pwe_tb;
             open_addr[c][i]           = open_addr[c][i - 1];
             open_beats[c][i]          = open_beats[c][i - 1];
             open_fetched[c][i]        = open_fetched[c][i - 1];
+            open_overlap[c][i]        = open_overlap[c][i - 1];
             open_previous[c][i]       = open_previous[c][i - 1];
             open_previous_cycle[c][i] = open_previous_cycle[c][i - 1];
         end
@@ -683,6 +719,7 @@ module pwe_tb;
         open_addr[c][0]           = addr;
         open_beats[c][0]          = beats;
         open_fetched[c][0]        = 1'b0;
+        open_overlap[c][0]        = overlap;
         open_previous[c][0]       = (open_count[c] > 0 && !overlap) ? int'(open_addr[c][1]) : -1;
         open_previous_cycle[c][0] = open_cycle[c];
         if (open_count[c] < LIVE)
@@ -1597,11 +1634,207 @@ module pwe_tb;
         check_core_error(errors_through(0), "ecc error bits");
     endtask
 
+    // ------------------------------------------------------------------------
+    // Timed cases of reopen
+    // ------------------------------------------------------------------------
+
+    function automatic bit core_idle(input int c);
+        if (cmd_valid[c] || load_head[c] != load_tail[c])
+            return 1'b0;
+        return cmd_ptr[c] >= cmd_end[c] || phase_of_cmd(cmd_ptr[c]) > phase_now || core_held(c);
+    endfunction
+
+    function automatic bit phase_left(input int c);
+        return cmd_ptr[c] < cmd_end[c] && phase_of_cmd(cmd_ptr[c]) <= phase_now;
+    endfunction
+
+    task automatic wait_core_idle(input int c, input string what);
+        int waited;
+        waited = 0;
+        while (!core_idle(c) && waited < 5000) begin
+            cycles(1);
+            waited++;
+        end
+        if (!core_idle(c)) begin
+            fail($sformatf("%s: core %0d not idle after %0d cycles", what, c, waited));
+            report_waiting(phase_now);
+            finish_run();
+        end
+    endtask
+
+    // A packet buffer answer sampled at edge R is written into the window of
+    // a slice 0 or 1 core at edge R + 7: input register, two ECC stages, the
+    // staging write, the head read, fill output and slice fill registers.
+    function automatic int answer_to_write(input int c);
+        return (c / 4 < 2) ? 7 : 8;
+    endfunction
+
+    // OPEN B executes at the edge written + offset, where written is the
+    // window write of A's last beat, beat 63. Beats 1 to 63 of A are held
+    // until OPEN A's requests are all out and beat 0 is written, and then
+    // answered one per cycle in order.
+    task automatic fill_edge_trial(input int c, input int offset);
+        longint opened;
+        longint plan;
+        longint written;
+        longint token_at;
+        int     waited;
+        bit     ready;
+        logic [23:0] packet;
+
+        for (int beat = 0; beat < 64; beat++)
+            directed_seen[beat] = 1'b0;
+        directed_on = 1'b0;
+        opened = open_cycle[c];
+        hold_tokens[c]++;
+        waited = 0;
+        while (open_cycle[c] == opened && waited < 100) begin
+            cycles(1);
+            waited++;
+        end
+        packet = open_addr[c][0];
+        directed_base = packet;
+        directed_on = 1'b1;
+
+        ready = 1'b0;
+        waited = 0;
+        while (!ready && waited < 1000) begin
+            cycles(1);
+            waited++;
+            ready = rsp_cycle.exists(int'(packet)) && cycle >= rsp_cycle[int'(packet)] + answer_to_write(c) + 2;
+            for (int beat = 1; beat < 64; beat++)
+                ready = ready && directed_seen[beat];
+        end
+        if (!ready) begin
+            fail($sformatf("fill edge trial %0d on core %0d: requests of packet %06h never all out", offset, c, packet));
+            directed_on = 1'b0;
+            return;
+        end
+
+        plan = cycle + 2;
+        for (int beat = 1; beat < 64; beat++)
+            out_due[directed_tag[beat]] = plan + beat - 1;
+        written = plan + 63 + answer_to_write(c);
+
+        // a token given after edge K lets OPEN B be accepted at K + 2
+        token_at = written + offset - 3;
+        cycles(int'(token_at - cycle));
+        opened = open_cycle[c];
+        hold_tokens[c]++;
+        wait_core_idle(c, $sformatf("fill edge trial %0d", offset));
+        directed_on = 1'b0;
+        if (open_cycle[c] != token_at + 2)
+            fail($sformatf("fill edge trial %0d on core %0d: OPEN B accepted at cycle %0d, planned %0d",
+                           offset, c, open_cycle[c], token_at + 2));
+        drain(16);
+    endtask
+
+    // Core B's first half keeps the scheduler busy while core A advances and
+    // opens packet C in the next cycle. The request after B's last beat of
+    // that half tells where the scheduler's pick fell against C's OPEN
+    // message: A's old half 2 (before), B's second half (at it, or before
+    // A's credit), or C's first beat (after).
+    task automatic pick_trial(input int a, input int b, input int delay, inout int early, inout int late);
+        longint start;
+        longint advance_at;
+        longint opened;
+        logic [23:0] old_packet;
+        logic [23:0] next_packet;
+        logic [23:0] b_packet;
+        logic [23:0] offset;
+        int     position;
+
+        hold_tokens[a]++;
+        wait_core_idle(a, "pick trial, window A");
+        drain(16);
+
+        burst_n = 0;
+        burst_log = 1'b1;
+        start = cycle;
+        hold_tokens[b]++;
+        cycles(delay);
+        hold_tokens[a]++;
+        advance_at = cycle + 2;
+        wait_core_idle(a, "pick trial, packet C");
+        wait_core_idle(b, "pick trial, packet B");
+        drain(16);
+        burst_log = 1'b0;
+
+        if (open_cycle[b] != start + 3 || advance_when[a] != advance_at || open_cycle[a] != advance_at + 1)
+            fail($sformatf("pick trial %0d: OPEN B at cycle %0d, ADVANCE at %0d and OPEN C at %0d, planned %0d, %0d and %0d",
+                           delay, open_cycle[b], advance_when[a], open_cycle[a], start + 3, advance_at, advance_at + 1));
+        b_packet    = open_addr[b][0];
+        next_packet = open_addr[a][0];
+        old_packet  = open_addr[a][1];
+
+        position = -1;
+        for (int i = 0; i < burst_n; i++) begin
+            if (burst_addr[i] == b_packet + 24'd31)
+                position = i;
+            offset = burst_addr[i] - old_packet;
+            if (int'(offset) < open_beats[a][1] && burst_when[i] > advance_at + 9)
+                fail($sformatf("pick trial %0d: request %06h of core %0d's old packet %0d cycles after the ADVANCE",
+                               delay, burst_addr[i], a, burst_when[i] - advance_at));
+        end
+        if (position < 0 || position + 1 >= burst_n)
+            fail($sformatf("pick trial %0d: no request after beat 31 of packet B %06h", delay, b_packet));
+        else if (burst_addr[position + 1] == old_packet + 24'd64)
+            early++;
+        else if (burst_addr[position + 1] == next_packet)
+            late++;
+        else if (burst_addr[position + 1] != b_packet + 24'd32)
+            fail($sformatf("pick trial %0d: request %06h after beat 31 of packet B", delay, burst_addr[position + 1]));
+    endtask
+
     task automatic run_reopen();
+        int trials;
+        int early;
+        int late;
         set_packet_buffer(16, 48, 10);
         run_phase(0, 40000);
         drain(64);
-        check_core_error(errors_through(0), "reopen error bits");
+
+        // ADVANCE, then OPEN in the next cycle
+        run_phase(1, 20000);
+        drain(64);
+
+        // OPEN on the edge of a fill write
+        set_packet_buffer(16, 48, 0);
+        phase_now = 2;
+        for (int c = 0; c < CORES; c++) begin
+            trials = 0;
+            while (phase_left(c)) begin
+                fill_edge_trial(c, SWEEP_FIRST + trials);
+                trials++;
+            end
+            if (trials > 0 && trials != SWEEP_LAST - SWEEP_FIRST + 1)
+                fail($sformatf("reopen: %0d fill edge trials on core %0d, the sweep has %0d",
+                               trials, c, SWEEP_LAST - SWEEP_FIRST + 1));
+            if (trials > 0)
+                $display("reopen: OPEN swept from %0d to %0d cycles around the last fill write on core %0d",
+                         SWEEP_FIRST, SWEEP_FIRST + trials - 1, c);
+        end
+        run_phase(2, 100);
+
+        // scheduler pick in the cycle of an OPEN
+        phase_now = 3;
+        for (int c = 0; c < CORES; c++)
+            if (phase_left(c) && cmd_mem[cmd_ptr[c]][48] && c % 4 == PICK_A_LOCAL) begin
+                early = 0;
+                late = 0;
+                trials = 0;
+                while (phase_left(c)) begin
+                    pick_trial(c, c + PICK_B_STEP, PICK_FIRST + trials, early, late);
+                    trials++;
+                end
+                $display("reopen: %0d pick trials of core %0d against core %0d, %0d picked the old half, %0d the new packet",
+                         trials, c, c + PICK_B_STEP, early, late);
+                if (early == 0 || late == 0)
+                    fail($sformatf("reopen: the pick trials of core %0d never meet the OPEN message", c));
+            end
+        run_phase(3, 100);
+
+        check_core_error(errors_through(3), "reopen error bits");
         check_ecc_counters("reopen ECC counters");
     endtask
 
@@ -1736,6 +1969,7 @@ module pwe_tb;
             out_valid[t] = 1'b0;
             out_addr[t]  = '0;
             out_due[t]   = 0;
+            out_directed[t] = 1'b0;
         end
         reset_handler_view();
         load_cases();
@@ -1750,7 +1984,11 @@ module pwe_tb;
             end
         join_none
 
-        budget_ns = (test == "workload" || test == "limits") ? 80000.0 : 40000.0;
+        case (test)
+            "workload", "limits": budget_ns = 80000.0;
+            "reopen":             budget_ns = 160000.0;
+            default:              budget_ns = 40000.0;
+        endcase
         fork
             begin
                 #(budget_ns);

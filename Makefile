@@ -52,7 +52,7 @@ equiv-placed: $(BUILD)/pwe_slice/global_place.odb $(BUILD)/pwe_slice/synth.v
 # The top's run draws the mutants over every module of both levels, so the
 # partitions, which the same bench tests where they stand, skip them.
 SIGNOFF_FN_CHECKS          ?= lock,design,bench
-SIGNOFF_FN_CHECKS_pwe_top  ?= lock,design,bench,mutants
+SIGNOFF_FN_CHECKS_pwe_top  ?= lock,design,bench,coverage,mutants
 signoff_fn_checks           = $(or $(SIGNOFF_FN_CHECKS_$(1)),$(SIGNOFF_FN_CHECKS))
 
 # Whole runs take up to 20 GB each, so they run one at a time.
@@ -132,12 +132,14 @@ signoff-bumps: $(SIGNOFF_BUMPS)
 # The flow's target that lays out every level to GDS
 SIGNOFF_LAYOUT ?= layout-all
 
-# The partitions first, since the top reads their views and their verdicts.
+# The partitions first, since the top reads their views and their verdicts,
+# then the project's own checks of what sign-off does not measure.
 signoff:
 	@$(MAKE) --no-print-directory synth
 	@$(MAKE) --no-print-directory $(SIGNOFF_LAYOUT)
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUMPS)
 	@$(MAKE) --no-print-directory $(addprefix signoff-,$(LEVELS))
+	@$(MAKE) --no-print-directory -k checks scan-shift latency
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -82,6 +82,9 @@ if {$::env(PLACE_BARE_PORTS)} {
     set_dont_touch [get_cells port_buffer_$bare]
   }
   puts "port buffers added at bare ports: $bare"
+
+  # New cells join the supplies here, not only at the final stage
+  global_connect
 }
 
 # Nets from partition pin to partition pin cross a channel without rows as

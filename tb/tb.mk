@@ -15,7 +15,9 @@ TB_CASES     := $(wildcard tests/cases/*.hex)
 
 TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2
 
-.PHONY: bench latency cases
+include tools/sim.mk
+
+.PHONY: bench bench-4state latency cases
 
 # ----------------------------------------------------------------------------
 # Builds
@@ -37,23 +39,34 @@ $(TB_BUILD)/latency/pwe_latency_sim: $(TB_RTL) $(TB_LATENCY)
 # Runs
 # ----------------------------------------------------------------------------
 
-# A run passes only when its last verdict line is BENCH PASS and no line
-# says BENCH FAIL; a crash or a missing verdict fails it.
-bench: $(TB_BUILD)/bench/pwe_tb_sim $(TB_CASES)
+# A run passes only when it exits with 0, its last verdict line is BENCH
+# PASS and no line says BENCH FAIL; a crash or a missing verdict fails it.
+# $(1) command of one run, which finds its name in $$run; $(2) log prefix
+define tb_runs
 	@failed=0; \
 	for run in $(TB_RUNS); do \
-	    log=$(TB_BUILD)/run_$$run.log; \
-	    $(TB_BUILD)/bench/pwe_tb_sim +test=$$run +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	    log=$(2)$$run.log; \
+	    $(1) > $$log 2>&1; \
+	    status=$$?; \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
-	    if grep -q '^BENCH FAIL' $$log || [ "$$verdict" != "BENCH PASS" ]; then \
+	    if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $$log || [ "$$verdict" != "BENCH PASS" ]; then \
 	        failed=$$((failed + 1)); \
-	        [ -n "$$verdict" ] || verdict="BENCH FAIL no verdict"; \
+	        [ -n "$$verdict" ] || verdict="BENCH FAIL no verdict, exit $$status"; \
 	    fi; \
 	    printf '%-14s %s\n' $$run "$$(echo $$verdict | cut -c1-150)"; \
 	    grep '^FIGURE' $$log | sed 's/^/               /'; \
 	done; \
 	echo "$$failed of $(words $(TB_RUNS)) runs failed"; \
 	test $$failed -eq 0
+endef
+
+bench: $(TB_BUILD)/bench/pwe_tb_sim $(TB_CASES)
+	$(call tb_runs,$(TB_BUILD)/bench/pwe_tb_sim +test=$$run +period_ns=$(TB_PERIOD_NS),$(TB_BUILD)/run_)
+
+# The same runs in the four-state simulator, which compiles once into its cache
+bench-4state: $(TB_RTL) $(TB_BENCH) $(TB_CASES)
+	@mkdir -p $(TB_BUILD)/4state
+	$(call tb_runs,$(call sim_four_state,$(TB_BUILD)/4state/cache,pwe_tb,$(TB_RTL) $(TB_BENCH) +test=$$run +period_ns=$(TB_PERIOD_NS)),$(TB_BUILD)/4state/run_)
 
 latency: $(TB_BUILD)/latency/pwe_latency_sim
 	@log=$(TB_BUILD)/latency.log; \

@@ -17,7 +17,8 @@ Every run that reached a result is listed below with the stage it reached and
 its figures. Setup figures are at SS with 5% OCV and the specified
 uncertainty. Hold before the clock tree is read with ideal clocks. Overflow
 is the global placement density overflow until global routing exists. DRC is
-the router's marker count, and area is the core area.
+the router's marker count (at sign-off, the sign-off routing check's), and
+area is the core area. Sign-off slack is the worst over modes and corners.
 
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
 Run  Commit    Level       Stage         WNS, ps  TNS     Hold,    Overflow  DRC    Area, um2
@@ -29,6 +30,12 @@ r01  f5fda5c   top         synthesis     +46      0       n/a      n/a       n/a
 r02  308813b   slice       placement     +12.3    0       +25.4    0.10      n/a    28,013
 r02  308813b   prefetcher  placement     +7.0     0       -8.9     n/a       n/a    8,266
 r02  308813b   top         placement     +50.1    0       +27.7    n/a       n/a    147,819
+r03  1f579bb   slice       sign-off      +32.5    0       -17.2    0         18     28,013
+r03  1f579bb   prefetcher  sign-off      n/a      n/a     -19.3    0         34     8,266
+r03  1f579bb   top         sign-off      +114.7   0       -33.0    0         7,376  147,819
+r05  7187f1a   slice       sign-off      +31.8    0       +10.6    0         0      28,013
+r05  7187f1a   prefetcher  sign-off      +3.2     0       +5.1     0         0      8,266
+r05  7187f1a   top         sign-off      n/a      0       -52.1    0         0      121,307
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -44,3 +51,7 @@ The runs that decided something have a record each:
   and the aligner lane count.
 * `r02 <r02_first_placement.rst>`_: first placement of the partitions and the
   top on the designed floorplan.
+* `r03 <r03_first_signoff.rst>`_: first whole sign-off of every level.
+* `r04 <r04_closure.rst>`_: closure of the first sign-off's layout misses.
+* `r05 <r05_signoff.rst>`_: whole sign-off of the closed layouts, SIGNOFF
+  PASS on both partitions.

@@ -1,0 +1,27 @@
+name,figure,value
+pwe_prefetch,bench_fill_gbps,60.19
+pwe_prefetch,cell_area_um2,2879.52
+pwe_prefetch,core_area_um2,8266.13
+pwe_prefetch,die_area_um2,8266.13
+pwe_prefetch,excepted_endpoints,0
+pwe_prefetch,exceptions,2
+pwe_prefetch,hold_slack_ns,0.005101
+pwe_prefetch,period_ns,1
+pwe_prefetch,power_mw,65.218
+pwe_prefetch,setup_slack_ns,0.003216
+pwe_prefetch,synth_cells,13792
+pwe_prefetch,timed_endpoints,19596
+pwe_prefetch,wire_length_um,140062
+pwe_slice,bench_fill_gbps,60.19
+pwe_slice,cell_area_um2,2361.36
+pwe_slice,core_area_um2,28012.8
+pwe_slice,die_area_um2,28012.8
+pwe_slice,excepted_endpoints,0
+pwe_slice,exceptions,2
+pwe_slice,hold_slack_ns,0.010557
+pwe_slice,period_ns,1
+pwe_slice,power_mw,52.0574
+pwe_slice,setup_slack_ns,0.031836
+pwe_slice,synth_cells,11990
+pwe_slice,timed_endpoints,18296
+pwe_slice,wire_length_um,403972

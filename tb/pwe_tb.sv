@@ -19,7 +19,10 @@ module pwe_tb;
     // Rounds of OPENs that meet on one slice at the start of credit_burst
     localparam int MESSAGE_PHASES = 28;
 
-    // Timed cases of reopen, as the case generator writes them
+    // Timed cases of reopen, as the case generator writes them. The OPEN
+    // sweep runs two cycles past each end of the span from the write of A's
+    // beat 1 to two cycles after its beat 63, so that an answer-to-write
+    // depth two cycles off would still be covered.
     localparam int SWEEP_FIRST  = -66;
     localparam int SWEEP_LAST   = 4;
     localparam int PICK_FIRST   = 25;
@@ -1665,6 +1668,7 @@ module pwe_tb;
     // A packet buffer answer sampled at edge R is written into the window of
     // a slice 0 or 1 core at edge R + 7: input register, two ECC stages, the
     // staging write, the head read, fill output and slice fill registers.
+    // Slices 2 and 3 write one edge later, behind ST2.
     function automatic int answer_to_write(input int c);
         return (c / 4 < 2) ? 7 : 8;
     endfunction

@@ -35,7 +35,7 @@ r03  1f579bb   prefetcher  sign-off      n/a      n/a     -19.3    0         34 
 r03  1f579bb   top         sign-off      +114.7   0       -33.0    0         7,376  147,819
 r05  7187f1a   slice       sign-off      +31.8    0       +10.6    0         0      28,013
 r05  7187f1a   prefetcher  sign-off      +3.2     0       +5.1     0         0      8,266
-r05  7187f1a   top         sign-off      n/a      0       -52.1    0         0      121,307
+r05  7187f1a   top         sign-off      +22.3    0       -52.1    0         0      147,819
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and

@@ -25,3 +25,17 @@ pwe_slice,setup_slack_ns,0.031836
 pwe_slice,synth_cells,11990
 pwe_slice,timed_endpoints,18296
 pwe_slice,wire_length_um,403972
+pwe_top,bench_fill_gbps,60.19
+pwe_top,cell_area_um2,883.417
+pwe_top,core_area_um2,147819
+pwe_top,die_area_um2,147819
+pwe_top,excepted_endpoints,320
+pwe_top,exceptions,10
+pwe_top,hold_slack_ns,-0.052127
+pwe_top,max_delays_ns,11
+pwe_top,period_ns,1
+pwe_top,power_mw,275.339
+pwe_top,setup_slack_ns,0.022321
+pwe_top,synth_cells,2282
+pwe_top,timed_endpoints,14730
+pwe_top,wire_length_um,110173

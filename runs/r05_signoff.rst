@@ -34,7 +34,12 @@ The hold miss is in the shift mode alone. There ``test_mode`` bypasses the
 reset synchronizer and the constraints time ``rst_n`` as an input from the
 mean clock arrival, so the hub's reset registers, which have no hold padding
 on that path, miss by up to 52 ps. The V4 and V5 markers rose from 7 in r03
-to 398 with the top's denser grid, and their cause has not yet been read.
+to 398. Every one of them lies 36 to 66 nm inside a partition's edge, at an
+edge pin: V4 at the slices' M5 handler pins on the north and south edges, V5
+at the M4 and M6 spine pins on the east and west edges. There the top's via
+onto the pin stands too close to the partition's own via behind it, which
+the abstract stopped showing when its obstructions were cleared over each
+edge pin and 0.05 um behind it. The top's grid is not involved.
 The top's IR drop with the bump-pad grid and the partitions' own power is
 1.81% against its 2.2% share.
 

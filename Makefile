@@ -133,13 +133,17 @@ signoff-bumps: $(SIGNOFF_BUMPS)
 SIGNOFF_LAYOUT ?= layout-all
 
 # The partitions first, since the top reads their views and their verdicts,
-# then the project's own checks of what sign-off does not measure.
+# then the project's own checks of what sign-off does not measure. A level
+# that fails stops neither the later levels nor the checks, so one run shows
+# every miss.
 signoff:
 	@$(MAKE) --no-print-directory synth
 	@$(MAKE) --no-print-directory $(SIGNOFF_LAYOUT)
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUMPS)
-	@$(MAKE) --no-print-directory $(addprefix signoff-,$(LEVELS))
-	@$(MAKE) --no-print-directory -k checks scan-shift latency
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(LEVELS)) || status=1; \
+	$(MAKE) --no-print-directory -k checks scan-shift latency || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -53,3 +53,9 @@ unknown after reset, since their chains end on flip-flops without reset.
 A rebuild of every level from an empty folder at 0ffa484 gave layouts close
 to the snapshot but not equal to it (the slice has 70,478 components against
 69,922), and that rebuild was not signed off.
+
+CI was run afterwards as it runs on a landing, ``.ci/run`` in a fresh clone
+at 50d7849 with its own build folder. Every one of its 8 steps passed in
+11 min 4 s. Among them, ``signoff run --only lock,design,bench`` passed at
+every level, with coverage and mutants at the top (460 s for the three), and
+the early run passed at every level.

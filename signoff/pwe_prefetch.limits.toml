@@ -31,3 +31,9 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at 54% utilization of the routed prefetcher's cells, taps and
+# macros (4,830 um2 of them)
+[[goal]]
+figure = "die_area_um2"
+max    = 9000

@@ -72,3 +72,9 @@ load_ff   = 5.0
 [[goal]]
 figure = "bench_fill_gbps"
 min    = 50.0
+
+# Die from the partitions' outlines at 52% and 54% utilization and the top's
+# strips and channels as built, about 4:1
+[[goal]]
+figure = "die_area_um2"
+max    = 151500

@@ -17,6 +17,8 @@ include tools/synth.mk
 -include tb/tb.mk
 -include model/model.mk
 -include checks/checks.mk
+-include flow/handoff.mk
+-include tb/netlist.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis

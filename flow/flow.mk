@@ -341,34 +341,3 @@ $(FLOW_BUILD)/pwe_top/power_sources.toml: $(FLOW_BUILD)/pwe_top/final.odb $(FLOW
 
 .PHONY: bumps
 bumps: $(FLOW_BUILD)/pwe_top/power_sources.toml
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-# GDS, abstract, timing views, netlist and constraints of every level, and the
-# extracted parasitics once sign-off has written them
-HANDOFF_DIR     := $(FLOW_BUILD)/handoff
-HANDOFF_SIGNOFF ?= $(FLOW_BUILD)/signoff-full
-
-flow_handoff_files = $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final.v $(call flow_sdc,$(1)) \
-  $(if $(filter pwe_top,$(1)),$(FLOW_BUILD)/pwe_top/power_sources.toml, \
-    $(FLOW_BUILD)/$(1)/$(1).lef $(foreach c,ss tt ff,$(FLOW_BUILD)/$(1)/$(1)_$(c).lib)) \
-  $(FLOW_BUILD)/$(1)/scan_chains.tsv
-
-.PHONY: handoff
-handoff: $(foreach level,$(FLOW_LEVELS),$(call flow_handoff_files,$(level)))
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	@for level in $(FLOW_LEVELS); do \
-	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	done
-	@$(foreach level,$(FLOW_LEVELS),cp $(call flow_handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/ && \
-	  mv $(HANDOFF_DIR)/$(level)/final.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
-	  mv $(HANDOFF_DIR)/$(level)/final.v $(HANDOFF_DIR)/$(level)/$(level).v && ) true
-	@for level in $(FLOW_LEVELS); do \
-	  found=0; for spef in $(HANDOFF_SIGNOFF)/$$level/parasitics/*.spef; do \
-	    [ -f "$$spef" ] || continue; cp "$$spef" $(HANDOFF_DIR)/$$level/$${level}_$$(basename $$spef); found=1; \
-	  done; \
-	  [ $$found -eq 1 ] || echo "$$level: no sign-off parasitics in $(HANDOFF_SIGNOFF)/$$level/parasitics, none handed off"; \
-	done
-	@cd $(HANDOFF_DIR) && find . -type f | sort | xargs md5sum > MANIFEST
-	@echo "hand-off views in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/MANIFEST"

@@ -53,13 +53,10 @@ flow_sdc         = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
-# A stage reruns when the content of an input or of its own settings changes,
-# never for a date alone. $(1) level, $(2) setting prefixes of the stage
-# The scratch name is the shell's own, since two levels' runs side by side
-# both stamp the slice floorplan that the prefetcher reads.
-flow_stamp = mkdir -p $(@D) && { md5sum $(filter-out flow-force,$^); \
-  grep -E '^($(2))_' $(FLOW_DIR)/$(1).cfg || test $$? -eq 1; } > $@.$$$$.new && \
-  if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
+# A stage reruns when the content of an input or of a setting that one of
+# its scripts reads changes, never for a date alone. $(1) level
+flow_stamp = mkdir -p $(@D) && $(PYTHON) $(FLOW_DIR)/stamp.py --settings $(FLOW_DIR)/$(1).cfg \
+  --out $@ $(filter-out flow-force,$^)
 
 flow_lower = $(subst SS,ss,$(subst FF,ff,$(subst TT,tt,$(1))))
 
@@ -88,16 +85,16 @@ flow-force:
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-# $(1) level, $(2) stage, $(3) input database, $(4) other inputs, $(5) setting
-# prefixes, $(6) corner if not SS
+# $(1) level, $(2) stage, $(3) input database, $(4) other inputs, $(5) corner
+# if not SS
 define flow_stage
 $(FLOW_BUILD)/$(1)/$(2).stamp: $(3) $(call flow_script,$(1),$(2)) $(FLOW_DIR)/scripts/load.tcl \
-    $(FLOW_DIR)/settings.py $(4) flow-force
-	@$$(call flow_stamp,$(1),FLOW|$(5))
+    $(FLOW_DIR)/settings.py $(FLOW_DIR)/stamp.py $(flow_views_$(1)) $(4) flow-force
+	@$$(call flow_stamp,$(1))
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp
 	@echo "layout $(1) $(2)"
-	@$$(call flow_run,$(1),$(2),$(3),$(or $(6),SS))
+	@$$(call flow_run,$(1),$(2),$(3),$(or $(5),SS))
 
 $(FLOW_BUILD)/$(1)/$(2).def $(FLOW_BUILD)/$(1)/$(2).v: $(FLOW_BUILD)/$(1)/$(2).odb ;
 endef
@@ -112,36 +109,37 @@ FLOW_SCRIPT_pwe_prefetch_eco_hold := eco
 FLOW_SCRIPT_pwe_top_eco_hold      := eco
 
 flow_level_inputs_pwe_prefetch = $(FLOW_BUILD)/pwe_slice/floorplan.json
-flow_level_inputs_pwe_top      = $(foreach b,$(FLOW_BLOCKS_pwe_top),$(FLOW_BUILD)/$(b)/$(b).lef \
-                                   $(FLOW_BUILD)/$(b)/$(b)_ss.lib $(FLOW_BUILD)/$(b)/$(b)_ff.lib)
+# Every stage of the top reads the partitions' views
+flow_views_pwe_top             = $(foreach b,$(FLOW_BLOCKS_pwe_top),$(FLOW_BUILD)/$(b)/$(b).lef \
+                                   $(foreach c,ss tt ff,$(FLOW_BUILD)/$(b)/$(b)_$(c).lib))
 # The top's chain table takes in the partitions' own
 flow_stitch_inputs_pwe_top     = $(foreach b,$(FLOW_BLOCKS_pwe_top),$(FLOW_BUILD)/$(b)/scan_chains.tsv)
 
 define flow_level
 $(call flow_stage,$(1),floorplan,,$(call flow_netlist,$(1)) $(FLOW_DIR)/floorplan.py \
-  $(flow_level_inputs_$(1)),FP|PIN|SCAN)
-$(call flow_stage,$(1),scan_swap,$(FLOW_BUILD)/$(1)/floorplan.odb,,SCAN)
-$(call flow_stage,$(1),tapcells,$(FLOW_BUILD)/$(1)/scan_swap.odb,,TAP)
-$(call flow_stage,$(1),pdn,$(FLOW_BUILD)/$(1)/tapcells.odb,,PDN)
-$(call flow_stage,$(1),global_place,$(FLOW_BUILD)/$(1)/pdn.odb,$(call flow_sdc,$(1)),PLACE|ROUTE|REPAIR)
+  $(flow_level_inputs_$(1)))
+$(call flow_stage,$(1),scan_swap,$(FLOW_BUILD)/$(1)/floorplan.odb,)
+$(call flow_stage,$(1),tapcells,$(FLOW_BUILD)/$(1)/scan_swap.odb,)
+$(call flow_stage,$(1),pdn,$(FLOW_BUILD)/$(1)/tapcells.odb,)
+$(call flow_stage,$(1),global_place,$(FLOW_BUILD)/$(1)/pdn.odb,$(call flow_sdc,$(1)))
 $(call flow_stage,$(1),scan_stitch,$(FLOW_BUILD)/$(1)/global_place.odb,$(call flow_sdc,$(1)) \
-  $(FLOW_DIR)/scan_plan.py $(flow_stitch_inputs_$(1)),CHAIN|PLACE|ROUTE|REPAIR)
-$(call flow_stage,$(1),detail_place,$(FLOW_BUILD)/$(1)/scan_stitch.odb,$(call flow_sdc,$(1)),PLACE|ROUTE|DETAIL)
+  $(FLOW_DIR)/scan_plan.py $(flow_stitch_inputs_$(1)))
+$(call flow_stage,$(1),detail_place,$(FLOW_BUILD)/$(1)/scan_stitch.odb,$(call flow_sdc,$(1)))
 $(call flow_stage,$(1),cts,$(FLOW_BUILD)/$(1)/detail_place.odb,$(call flow_sdc,$(1)) \
-  $(FLOW_DIR)/scripts/clock.tcl $(FLOW_DIR)/scripts/modes.tcl,CTS|TRUNK|PLACE|ROUTE|REPAIR)
+  $(FLOW_DIR)/scripts/clock.tcl $(FLOW_DIR)/scripts/modes.tcl)
 $(call flow_stage,$(1),cts_hold,$(FLOW_BUILD)/$(1)/cts.odb,$(call flow_sdc,$(1)) \
-  $(FLOW_DIR)/scripts/modes.tcl,HOLD|CTS|PLACE|ROUTE|REPAIR,FF)
+  $(FLOW_DIR)/scripts/modes.tcl,FF)
 $(call flow_stage,$(1),global_route,$(FLOW_BUILD)/$(1)/cts_hold.odb,$(call flow_sdc,$(1)) \
-  $(FLOW_DIR)/scripts/modes.tcl,GRT|CTS|PLACE|ROUTE|REPAIR)
-$(call flow_stage,$(1),detail_route,$(FLOW_BUILD)/$(1)/global_route.odb,$(call flow_sdc,$(1)),DROUTE|PLACE|ROUTE)
+  $(FLOW_DIR)/scripts/modes.tcl)
+$(call flow_stage,$(1),detail_route,$(FLOW_BUILD)/$(1)/global_route.odb,$(call flow_sdc,$(1)))
 # Hold at FF first, so that the last repair on extracted wires is the one
 # at SS, which sees what the hold cells did to setup and slew
 $(call flow_stage,$(1),eco_hold,$(FLOW_BUILD)/$(1)/detail_route.odb,$(call flow_sdc,$(1)) \
-  $(FLOW_BUILD)/$(1)/detail_route.spef $(FLOW_DIR)/scripts/modes.tcl,HOLD|ECO|DROUTE|PLACE|ROUTE|REPAIR,FF)
+  $(FLOW_BUILD)/$(1)/detail_route.spef $(FLOW_DIR)/scripts/modes.tcl,FF)
 $(call flow_stage,$(1),eco,$(FLOW_BUILD)/$(1)/eco_hold.odb,$(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/eco_hold.spef \
-  $(FLOW_DIR)/scripts/modes.tcl,ECO|DROUTE|PLACE|ROUTE|REPAIR)
+  $(FLOW_DIR)/scripts/modes.tcl)
 $(call flow_stage,$(1),final,$(FLOW_BUILD)/$(1)/eco.odb,$(call flow_sdc,$(1)) \
-  $(FLOW_DIR)/scripts/modes.tcl,FILL|PLACE|ROUTE|REPAIR)
+  $(FLOW_DIR)/scripts/modes.tcl)
 
 # Floorplan summary, read by the prefetcher and the checks; chain table
 $(FLOW_BUILD)/$(1)/floorplan.json: $(FLOW_BUILD)/$(1)/floorplan.odb
@@ -152,8 +150,8 @@ $(FLOW_BUILD)/$(1)/final.spef: $(FLOW_BUILD)/$(1)/final.odb
 
 # Placed timing at SS and the placed design's figures
 $(FLOW_BUILD)/$(1)/report.stamp: $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_DIR)/scripts/report.tcl \
-    $(FLOW_DIR)/scripts/load.tcl $(call flow_sdc,$(1)) flow-force
-	@$$(call flow_stamp,$(1),FLOW|REPORT|ROUTE)
+    $(FLOW_DIR)/scripts/load.tcl $(call flow_sdc,$(1)) $(flow_views_$(1)) flow-force
+	@$$(call flow_stamp,$(1))
 $(FLOW_BUILD)/$(1)/report.txt: $(FLOW_BUILD)/$(1)/report.stamp
 	@echo "layout $(1) report"
 	@$$(call flow_run,$(1),report,$(FLOW_BUILD)/$(1)/detail_place.odb,SS)
@@ -171,8 +169,8 @@ $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_DIR)/gds.py $(
 # typical view serves the sign-off checks that read one
 $(FLOW_BUILD)/$(1)/abstract.stamp: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.spef \
     $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/abstract_pins.py \
-    $(FLOW_DIR)/scripts/load.tcl $(call flow_sdc,$(1)) flow-force
-	@$$(call flow_stamp,$(1),FLOW|ABSTRACT|ROUTE)
+    $(FLOW_DIR)/scripts/load.tcl $(call flow_sdc,$(1)) $(flow_views_$(1)) flow-force
+	@$$(call flow_stamp,$(1))
 $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(1)_ff.lib \
     $(FLOW_BUILD)/$(1)/$(1)_tt.lib &: $(FLOW_BUILD)/$(1)/abstract.stamp
 	@echo "layout $(1) abstract"

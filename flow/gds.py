@@ -93,7 +93,10 @@ def main():
     if len(layout.top_cells()) != 1:
         raise SystemExit("gds: more than one top cell: " + " ".join(cell.name for cell in layout.top_cells()))
 
-    layout.write(arguments.out)
+    # No time stamps, so that equal layouts stream to equal files
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(arguments.out, save)
     print(f"gds: {arguments.out}, top cell {top.name}, {len(keep)} cells")
 
 

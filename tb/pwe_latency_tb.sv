@@ -189,6 +189,10 @@ module pwe_latency_tb;
     logic        window_write_odd [CORES];
     logic [5:0]  window_addr      [CORES];
 
+    // A netlist run names the macro pins and flops in a generated file
+`ifdef PWE_NETLIST
+    `include "pwe_latency_probes.svh"
+`else
     assign staging_read = dut.u_prefetch.u_staging.g_sram[0].u_sram.ren;
     assign staging_slot = dut.u_prefetch.u_staging.g_sram[0].u_sram.raddr;
     assign credit_count = dut.u_prefetch.u_window.credits;
@@ -241,6 +245,7 @@ module pwe_latency_tb;
     assign window_write[15]     = dut.u_slice3.u_core3.u_sram_even.ce & dut.u_slice3.u_core3.u_sram_even.we;
     assign window_write_odd[15] = dut.u_slice3.u_core3.u_sram_odd.ce & dut.u_slice3.u_core3.u_sram_odd.we;
     assign window_addr[15]      = dut.u_slice3.u_core3.u_sram_even.addr;
+`endif
 
     // ========================================================================
     // Results

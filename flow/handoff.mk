@@ -1,0 +1,225 @@
+# ============================================================================
+# handoff.mk: hand-off views of every level, checked and listed
+# ============================================================================
+
+ifndef pnr_run
+include tools/pnr.mk
+endif
+
+HANDOFF_DIR        := $(BUILD)/handoff
+HANDOFF_WORK       := $(BUILD)/handoff_work
+HANDOFF_LEVELS     := pwe_slice pwe_prefetch pwe_top
+HANDOFF_PARTITIONS := pwe_slice pwe_prefetch
+HANDOFF_MODES      := func shift
+HANDOFF_CORNERS    := ss tt ff
+HANDOFF_THREADS    ?= 4
+HANDOFF_SIGNOFF    ?= $(BUILD)/signoff
+HANDOFF_DOCS       := doc/budgets.rst doc/bus_plan.rst
+
+# Parasitics are sign-off's. A trial hand-off before a level's sign-off run
+# may take the layout's own extraction instead (HANDOFF_PARASITICS_LEVEL=layout).
+HANDOFF_PARASITICS ?= signoff
+handoff_parasitics  = $(or $(HANDOFF_PARASITICS_$(1)),$(HANDOFF_PARASITICS))
+
+handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# $(1) level
+handoff_inputs = $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.def \
+  $(if $(filter $(1),$(HANDOFF_PARTITIONS)), \
+    $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib), \
+    $(BUILD)/$(1)/final.gds)
+
+handoff_views = $(1)/$(1).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(mode)_$(corner).sdc)) \
+  $(if $(filter $(1),$(HANDOFF_PARTITIONS)), \
+    $(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib), \
+    $(1)/$(1).gds)
+
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) \
+  $(addprefix doc/,$(notdir $(HANDOFF_DOCS))) checks/gds.txt checks/sdc.txt checks/slack.txt \
+  checks/parasitics.txt
+
+.PHONY: handoff-views
+handoff-views:
+	@missing=0; for input in $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level))) $(HANDOFF_DOCS); do \
+	  test -s $$input || { echo "handoff: $$input is missing or empty"; missing=1; }; \
+	done; exit $$missing
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@mkdir -p $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LEVELS) doc checks) $(HANDOFF_WORK)
+	@$(foreach level,$(HANDOFF_LEVELS),cp -p $(BUILD)/$(level)/final.v $(HANDOFF_DIR)/$(level)/$(level).v && ) true
+	@$(foreach level,$(HANDOFF_PARTITIONS),cp -p $(BUILD)/$(level)/$(level).lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/$(level)_$(corner).lib) $(HANDOFF_DIR)/$(level)/ && ) true
+	@cp -p $(BUILD)/pwe_top/final.gds $(HANDOFF_DIR)/pwe_top/pwe_top.gds
+	@cp -p $(HANDOFF_DOCS) $(HANDOFF_DIR)/doc/
+	@echo "handoff: netlists, abstracts, timing views, top GDS and documents copied to $(HANDOFF_DIR)"
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Sign-off's extraction of a level counts only when it is no older than the
+# level's DEF.
+# $(1) level, $(2) corner
+handoff_spef_signoff = spef=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call handoff_upper,$(2)).spef; \
+  test -s $$spef || { echo "handoff: $(1) has no sign-off parasitics at $(call handoff_upper,$(2)) ($$spef);" \
+    "run make signoff-$(1) on this layout first"; exit 1; }; \
+  test ! $$spef -ot $(BUILD)/$(1)/final.def || { echo "handoff: $$spef is older than" \
+    "$(BUILD)/$(1)/final.def, so it is not of this layout; run make signoff-$(1) again"; exit 1; }; \
+  kind=sign-off
+
+handoff_spef_layout = spef=$(BUILD)/$(1)/final.spef; \
+  test -s $$spef || { echo "handoff: $(1) has no layout extraction $$spef"; exit 1; }; \
+  kind="layout (not signed off)"
+
+.PHONY: handoff-spef
+handoff-spef: handoff-views
+	@$(foreach level,$(HANDOFF_LEVELS),$(if $(filter-out signoff layout,$(call handoff_parasitics,$(level))), \
+	  echo "handoff: HANDOFF_PARASITICS of $(level) must be signoff or layout"; exit 1;))
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_spef_$(call handoff_parasitics,$(level)),$(level),$(corner)) && \
+	  cp -p $$spef $(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef && \
+	  echo "$(level)  $(call handoff_upper,$(corner))  $$kind  $$spef  $$(date -r $$spef '+%F %T')  $$(sha256sum < $$spef | cut -c1-12)" \
+	    >> $(HANDOFF_DIR)/checks/parasitics.txt && )) true
+	@sed 's/^/handoff: parasitics /' $(HANDOFF_DIR)/checks/parasitics.txt | cut -c1-150
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Each mode's constraints are read at each corner with the hand-off netlist
+# and parasitics, and written as SDC. The budgets of a mode count from the
+# register nearest the mean clock arrival of the corner's session, which can
+# differ between corners, so each corner has a file of its own.
+# $(1) level, $(2) corner
+handoff_lefs = $(KIT_LEFS) $(foreach macro,$(FLOW_MACROS_$(1)),$(KIT_LEF_DIR)/$(macro).lef) \
+  $(foreach block,$(FLOW_BLOCKS_$(1)),$(HANDOFF_DIR)/$(block)/$(block).lef)
+handoff_libs = $(call kit_libs,$(call handoff_upper,$(2))) \
+  $(foreach macro,$(FLOW_MACROS_$(1)),$(KIT_LIB_DIR)/$(macro).lib) \
+  $(foreach block,$(FLOW_BLOCKS_$(1)),$(HANDOFF_DIR)/$(block)/$(block)_$(2).lib)
+
+# $(1) level, $(2) mode, $(3) corner, $(4) constraints, $(5) session name, $(6) SDC to write,
+# $(7) hand-off folder if not the built one
+handoff_session = export FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DESIGN=$(1) HANDOFF_CORNER=$(call handoff_upper,$(3)) \
+    HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" \
+    HANDOFF_NETLIST=$(or $(7),$(HANDOFF_DIR))/$(1)/$(1).v HANDOFF_SPEF=$(or $(7),$(HANDOFF_DIR))/$(1)/$(1)_$(3).spef \
+    HANDOFF_SDC=$(4) SIGNOFF_MODE=$(2) HANDOFF_RESULT=$(HANDOFF_WORK)/$(5).txt $(if $(6),HANDOFF_WRITE=$(6)) && \
+  $(call pnr_run,$(FLOW_DIR)/scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/$(5).log) \
+  || { tail -20 $(HANDOFF_WORK)/$(5).log; echo "handoff: session $(5) failed"; exit 1; }
+
+# The writer's own header names the libraries it read, which lie outside the
+# hand-off, so it gives way to a banner.
+# $(1) level, $(2) mode, $(3) corner
+handoff_banner = { printf '%s\n' \
+  "\# ============================================================================" \
+  "\# $(1)_$(2)_$(3).sdc: $(1) constraints, $(2) mode at $(call handoff_upper,$(3)), generated" \
+  "\# ============================================================================" \
+  "\# Generated by make handoff from the level's constraints; do not edit." \
+  "\# Times in ps and loads in fF, as in the kit's Liberty. Port delays count" \
+  "\# from the register pin nearest the mean clock arrival, which was:"; \
+  sed -n 's/^arrival_ps *\([^ ]*\) \(.*\)/\#   \1 \2 ps/p' $(HANDOFF_WORK)/$(1)_$(2)_$(3)_original.txt; \
+  grep -v '^\# \(generated-by\|libraries\):' $(HANDOFF_WORK)/$(1)_$(2)_$(3)_raw.sdc; } > $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc
+
+# $(1) level, $(2) mode, $(3) corner
+define handoff_constraints
+.PHONY: handoff-sdc-$(1)-$(2)-$(3)
+handoff-sdc-$(1)-$(2)-$(3): handoff-spef
+	@echo "handoff: $(1) constraints, $(2) mode at $(call handoff_upper,$(3))"
+	@$$(call handoff_session,$(1),$(2),$(3),$(call flow_sdc,$(1)),$(1)_$(2)_$(3)_original,$(HANDOFF_WORK)/$(1)_$(2)_$(3)_raw.sdc)
+	@$$(call handoff_banner,$(1),$(2),$(3))
+	@$(PYTHON) $(FLOW_DIR)/handoff.py sdc --sdc $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc --folder $(HANDOFF_DIR) \
+	  --report $(HANDOFF_DIR)/checks/sdc.txt
+	@$$(call handoff_session,$(1),$(2),$(3),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc,$(1)_$(2)_$(3)_written)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_constraints,$(level),$(mode),$(corner))))))
+
+handoff_sessions = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(foreach kind,txt log,$(foreach role,original written,$(HANDOFF_WORK)/$(level)_$(mode)_$(corner)_$(role).$(kind))))))
+
+.PHONY: handoff-sdc
+handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    handoff-sdc-$(level)-$(mode)-$(corner))))
+	@$(PYTHON) $(FLOW_DIR)/handoff.py slack --sessions $(handoff_sessions) --report $(HANDOFF_DIR)/checks/slack.txt
+
+# ----------------------------------------------------------------------------
+# Assembled GDS
+# ----------------------------------------------------------------------------
+
+# The top's stream against each partition's own, cell by cell
+# $(1) hand-off folder, $(2) report
+handoff_gds_check = $(PYTHON) $(FLOW_DIR)/handoff.py gds --top $(1)/pwe_top/pwe_top.gds --def $(BUILD)/pwe_top/final.def \
+  --partition $(foreach level,$(HANDOFF_PARTITIONS),$(level)=$(BUILD)/$(level)/final.gds) --report $(2)
+
+.PHONY: handoff-gds
+handoff-gds: handoff-views
+	@$(call handoff_gds_check,$(HANDOFF_DIR),$(HANDOFF_DIR)/checks/gds.txt)
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+.PHONY: handoff
+handoff: handoff-views handoff-spef handoff-sdc handoff-gds
+	@$(PYTHON) $(FLOW_DIR)/handoff.py views --folder $(HANDOFF_DIR) --expect $(HANDOFF_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Bad case
+# ----------------------------------------------------------------------------
+
+# A copy of the hand-off, linked file by file, from which one view is taken,
+# whose top GDS lacks a cell that only the prefetcher uses, whose slice SDC has a changed uncertainty
+# and whose slice SPEF is the prefetcher's, and constraints that do not stand
+# alone. Each check must fail, and for the fault planted.
+HANDOFF_BAD_CASE := tests/cases/handoff
+HANDOFF_BAD_DIR  := $(BUILD)/handoff_cases
+include $(HANDOFF_BAD_CASE)/faults.mk
+
+.PHONY: handoff-bad
+handoff-bad:
+	@test -s $(HANDOFF_DIR)/MANIFEST || { echo "handoff-bad: no hand-off in $(HANDOFF_DIR); run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR) && cp -al $(HANDOFF_DIR) $(HANDOFF_BAD_DIR)/handoff
+
+	@rm -f $(HANDOFF_BAD_DIR)/handoff/$(HANDOFF_BAD_VIEW)
+	@if $(PYTHON) $(FLOW_DIR)/handoff.py views --folder $(HANDOFF_BAD_DIR)/handoff --expect $(HANDOFF_VIEWS) \
+	    > $(HANDOFF_BAD_DIR)/views.txt 2>&1; then echo "handoff-bad: a hand-off without a view passed"; exit 1; fi
+	@sed 's/^/expected: /' $(HANDOFF_BAD_DIR)/views.txt
+	@grep -qxF "FAIL $(HANDOFF_BAD_VIEW): missing" $(HANDOFF_BAD_DIR)/views.txt || \
+	  { echo "handoff-bad: the removed view was not named"; exit 1; }
+
+	@rm -f $(HANDOFF_BAD_DIR)/handoff/pwe_top/pwe_top.gds
+	@$(PYTHON) $(FLOW_DIR)/handoff.py drop-cell --gds $(HANDOFF_DIR)/pwe_top/pwe_top.gds --cell $(HANDOFF_BAD_CELL) \
+	  --out $(HANDOFF_BAD_DIR)/handoff/pwe_top/pwe_top.gds
+	@if $(call handoff_gds_check,$(HANDOFF_BAD_DIR)/handoff,$(HANDOFF_BAD_DIR)/gds.txt) > $(HANDOFF_BAD_DIR)/gds_run.txt 2>&1; \
+	  then echo "handoff-bad: a top GDS without a cell of the prefetcher passed"; exit 1; fi
+	@sed 's/^/expected: /' $(HANDOFF_BAD_DIR)/gds_run.txt
+	@grep -qxF "FAIL pwe_prefetch: cell $(HANDOFF_BAD_CELL) of the partition is missing from the top" $(HANDOFF_BAD_DIR)/gds.txt || \
+	  { echo "handoff-bad: the missing cell was not named"; exit 1; }
+
+	@rm -f $(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_func_ss.sdc $(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_tt.spef
+	@sed '$(HANDOFF_BAD_SDC_EDIT)' $(HANDOFF_DIR)/pwe_slice/pwe_slice_func_ss.sdc > $(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_func_ss.sdc
+	@ln $(HANDOFF_DIR)/$(HANDOFF_BAD_SPEF) $(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_tt.spef
+	@$(call handoff_session,pwe_slice,func,ss,$(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_func_ss.sdc,pwe_slice_func_ss_bad_sdc,,$(HANDOFF_BAD_DIR)/handoff)
+	@$(call handoff_session,pwe_slice,func,tt,$(HANDOFF_DIR)/pwe_slice/pwe_slice_func_tt.sdc,pwe_slice_func_tt_bad_spef,,$(HANDOFF_BAD_DIR)/handoff)
+	@if $(PYTHON) $(FLOW_DIR)/handoff.py slack --report $(HANDOFF_BAD_DIR)/slack.txt --sessions \
+	    $(foreach role,original.txt bad_sdc.txt original.log bad_sdc.log,$(HANDOFF_WORK)/pwe_slice_func_ss_$(role)) \
+	    $(foreach role,original.txt bad_spef.txt original.log bad_spef.log,$(HANDOFF_WORK)/pwe_slice_func_tt_$(role)) \
+	    > $(HANDOFF_BAD_DIR)/slack_run.txt 2>&1; then echo "handoff-bad: a changed SDC and a foreign SPEF passed"; exit 1; fi
+	@sed 's/^/expected: /' $(HANDOFF_BAD_DIR)/slack_run.txt | cut -c1-160
+	@grep -q "^FAIL pwe_slice func SS: setup" $(HANDOFF_BAD_DIR)/slack_run.txt && \
+	  grep -q "^FAIL pwe_slice func TT: loaded nets without parasitics" $(HANDOFF_BAD_DIR)/slack_run.txt && \
+	  grep -q "^FAIL .*pwe_slice_func_tt_bad_spef.log: .* errors or unmatched objects" $(HANDOFF_BAD_DIR)/slack_run.txt || \
+	  { echo "handoff-bad: the changed SDC or the foreign SPEF was not found"; exit 1; }
+
+	@if $(PYTHON) $(FLOW_DIR)/handoff.py sdc --sdc $(HANDOFF_BAD_CASE)/pwe_slice_func.sdc --folder $(HANDOFF_DIR) \
+	    > $(HANDOFF_BAD_DIR)/sdc.txt 2>&1; then echo "handoff-bad: constraints that do not stand alone passed"; exit 1; fi
+	@sed 's/^/expected: /' $(HANDOFF_BAD_DIR)/sdc.txt
+	@for fault in "sources a file" "is not an SDC command" "names a file outside the hand-off" \
+	              "reads the environment" "holds a variable or a command" "is not a number"; do \
+	  grep -q "^FAIL .*$$fault" $(HANDOFF_BAD_DIR)/sdc.txt || { echo "handoff-bad: no fault for '$$fault'"; exit 1; }; \
+	done
+	@echo "handoff-bad: failed as expected"

@@ -136,23 +136,81 @@ no node at its hop count.
 Hand-off views
 ==============
 
-The views below are handed over for each hardened level (``pwe_top``,
-``pwe_prefetch`` and ``pwe_slice``), built by make into ``build/LEVEL/``. Timing
-views are given at the SS and FF corners. Figures that rest on the kit's
-typical-only SRAM models are estimates.
+The engine is handed over as the views below, which ``make handoff`` gathers
+from the routed layouts into ``build/handoff/``, one folder for each level
+(``pwe_top``, ``pwe_prefetch`` and ``pwe_slice``). The top's GDS holds both
+partitions, so no partition GDS is handed over. The budgets and the bus plan
+are copied into ``doc/``, and ``MANIFEST`` gives the SHA-256 checksum and size
+of every file. The hand-off is complete only when ``MANIFEST`` exists, because
+``make handoff`` fails on any view that is missing, empty or fails its check.
 
-========  =============================  ==========================  =========================================
-View      Make target                    File                        Contents
-========  =============================  ==========================  =========================================
-netlist   ``synth-LEVEL``                ``synth.v``                 Synthesized Verilog netlist
-LEF       ``abstract-LEVEL``             ``LEVEL.lef``               Abstract for placement and routing
-Liberty   ``abstract-LEVEL``             ``LEVEL_ss.lib``,           Timing model of the ports, per corner
-                                         ``LEVEL_ff.lib``
-SDC       none, a source file            ``constraints/LEVEL.sdc``   Constraints of both modes, selected by
-                                                                     ``SIGNOFF_MODE``
-GDS       not yet a make target                                      Layout, the top with both partitions
-SPEF      not yet a make target                                      Extracted parasitics, per corner
-========  =============================  ==========================  =========================================
+The views, their corners and modes, and the checks that ``make handoff`` makes
+on them are listed below. Corners are SS, TT and FF, and modes are ``func``
+and ``shift``.
 
-The abstracts are written from the placed design until the routed views
-exist, and the routed netlist, GDS and SPEF are not yet built by make.
+===========================  ==================  ==============  ==============================================
+File                         Levels              Corner, mode    Check
+===========================  ==================  ==============  ==============================================
+``pwe_top.gds``              top                 all             Every cell of each partition's own GDS is held
+                                                                 under the partition in the top, with the same
+                                                                 instances and shapes on every layer, and each
+                                                                 partition is placed as often as the top's DEF
+                                                                 places it (``checks/gds.txt``)
+``LEVEL.lef``                partitions          all             Read with the top's netlist in its SDC
+                                                                 sessions
+``LEVEL_CORNER.lib``         partitions          each corner     Read with the top's netlist in its SDC
+                                                                 sessions at the corner
+``LEVEL.v``                  every level         all             Read and linked in every SDC session
+``LEVEL_CORNER.spef``        every level         each corner     Every loaded net annotated on ``LEVEL.v``, and
+                                                                 no net or pin unknown to it
+                                                                 (``checks/parasitics.txt`` gives the source)
+``LEVEL_MODE_CORNER.sdc``    every level         each corner     SDC commands alone, every value a number, no
+                             and mode            and mode        ``source``, environment or file outside the
+                                                                 hand-off (``checks/sdc.txt``), and the same
+                                                                 worst setup and hold slack as the original
+                                                                 constraints (``checks/slack.txt``)
+``doc/budgets.rst``,         engine              all             Present and not empty
+``doc/bus_plan.rst``
+===========================  ==================  ==============  ==============================================
+
+Parasitics
+----------
+
+The SPEF of a level is the one that sign-off extracted in its run on that
+layout (``build/signoff/LEVEL/parasitics/CORNER.spef``), because those are the
+parasitics that the timing was signed off on. Sign-off extracts afresh from
+the routed DEF with the kit's via resistances. The layout's own extraction
+(``final.spef``) is made in the final stage from the database and does not
+give the same figures, so it is not handed over in its place. A level without
+a sign-off run, or whose extraction is older than its DEF, stops the
+hand-off. For a trial hand-off before sign-off, ``make handoff
+HANDOFF_PARASITICS_LEVEL=layout`` takes the layout's extraction for that
+level, and ``checks/parasitics.txt`` marks it as not signed off. The kit has a
+single set of extraction rules, so the SS, TT and FF files of a level are
+equal.
+
+Constraints
+-----------
+
+The constraints in ``constraints/`` read the mode from the environment and
+source the sign-off command's helper, so they do not stand alone. Each mode is
+therefore read at each corner in the layout tool, on the hand-off netlist and
+parasitics with the clock tree propagated, and written out as SDC. Every port
+delay in the written file counts from the register clock pin nearest the mean
+clock arrival (``-reference_pin``), as the original constraints do, and the
+file's banner gives the mean arrival of each clock. That register can differ
+between corners, so each corner has a file of its own. The written file and
+the original constraints are then timed at the corner, each in a fresh
+session, and must give the same worst setup and hold slack within 0.001 ps.
+These slacks are the layout tool's and are not sign-off figures.
+
+Bad case
+--------
+
+``make handoff-bad`` runs the checks on a linked copy of the hand-off, from
+which ``pwe_prefetch_ff.lib`` is removed, whose top GDS lacks a cell that only
+the prefetcher uses, whose slice SDC at SS has 45 ps of setup uncertainty in
+place of 30 ps, and whose slice SPEF at TT is the prefetcher's. It also checks
+constraints that source a file, read the environment and hold variables
+(``tests/cases/handoff/``). The target passes only when every check fails and
+names the fault that was planted.

@@ -28,6 +28,8 @@ def fail(message):
 # The path is in the flat netlist's names: partition instance, a slash, then
 # the RTL instance path inside the partition joined by dots. Registers are
 # found in the RTL module by prefix, SRAMs by the macro that the module holds.
+# An empty prefix takes every register of the module. A port station names
+# top ports instead.
 @dataclass(frozen=True)
 class Station:
     name: str
@@ -35,6 +37,7 @@ class Station:
     module: str
     prefixes: tuple = ()
     macro: str = ""
+    ports: tuple = ()
 
 
 def fill_input(slice_index):
@@ -60,6 +63,57 @@ PREFETCH_LANE = Station("prefetcher lane registers and credit counts", "u_prefet
 ST2_FILL = Station("ST2 fill register", "u_st2", "pwe_station", prefixes=("fill_out_",))
 ST2_RETURN = Station("ST2 return registers", "u_st2", "pwe_station", prefixes=("ret_out_",))
 
+PREFETCH_RESPONSE = Station("prefetcher response input register", "u_prefetch/u_response",
+                            "pwe_prefetch_response", prefixes=("input_",))
+PREFETCH_REQUEST = Station("prefetcher request register", "u_prefetch/u_scheduler", "pwe_prefetch_scheduler",
+                           prefixes=("pb_req_",))
+PREFETCH_SCHEDULER = Station("prefetcher scheduler", "u_prefetch/u_scheduler", "pwe_prefetch_scheduler",
+                             prefixes=("",))
+PREFETCH_SETTINGS = Station("prefetcher settings registers", "u_prefetch", "pwe_prefetch",
+                            prefixes=("enable", "limit", "clear_ecc"))
+PREFETCH_ECC = Station("prefetcher ECC counters", "u_prefetch/u_response", "pwe_prefetch_response",
+                       prefixes=("sts_ecc_",))
+HUB_RING = Station("hub ring node", "u_hub.u_ring_node", "pwe_ring_node", prefixes=("",))
+HUB_RING_OUT = Station("hub ring output register", "u_hub.u_ring_node", "pwe_ring_node", prefixes=("ring_out",))
+HUB_RESETS = Station("hub partition reset registers", "u_hub", "pwe_hub",
+                     prefixes=("prefetch_rst_n", "slice_rst_n"))
+HUB_ERRORS = Station("hub core error register", "u_hub", "pwe_hub", prefixes=("core_error",))
+HUB_STATUS = Station("hub status transfer", "u_hub.u_status", "pwe_handshake", prefixes=("src_payload",))
+HUB_CLEAR = Station("hub ECC clear register", "u_hub", "pwe_hub", prefixes=("cfg_clear_ecc",))
+HUB_SETTINGS = Station("hub settings transfer", "u_hub.u_settings", "pwe_handshake", prefixes=("dst_data",))
+
+
+def core_registers(slice_index):
+    return Station(f"slice {slice_index} core registers", f"u_slice{slice_index}/u_core*", "pwe_slice_core",
+                   prefixes=("",))
+
+
+def load_registers(slice_index):
+    return Station(f"slice {slice_index} load and ready registers", f"u_slice{slice_index}/u_core*",
+                   "pwe_slice_core", prefixes=("ld_", "cmd_ready"))
+
+
+def error_registers(slice_index):
+    return Station(f"slice {slice_index} error registers", f"u_slice{slice_index}/u_core*", "pwe_slice_core",
+                   prefixes=("error_pulse",))
+
+
+def partition_registers(instance, name):
+    return Station(f"{name} registers", instance, "", prefixes=("",))
+
+
+def ports(name, *patterns):
+    return Station(name, "", "", ports=patterns)
+
+
+def handler_ports(slice_index, direction):
+    cores = range(4 * slice_index, 4 * slice_index + 4)
+    if direction == "input":
+        names = [f"core{core}_cmd_{field}" for core in cores for field in ("valid", "data*")]
+    else:
+        names = [f"core{core}_{field}" for core in cores for field in ("cmd_ready", "ld_*")]
+    return ports(f"handlers {cores[0]} to {cores[-1]} {direction}s", *names)
+
 
 @dataclass
 class Segment:
@@ -70,8 +124,7 @@ class Segment:
 
     @property
     def key(self):
-        destination = re.sub(r"\W+", "_", self.destination)
-        return f"{self.name}_{destination}"
+        return re.sub(r"\W+", "_", f"{self.name} {self.destination}")
 
 
 SEGMENTS = [
@@ -87,6 +140,22 @@ SEGMENTS = [
     Segment("R2", "ST2", ST2_RETURN, PREFETCH_LANE),
     Segment("R3", "slice 0", lane_register(0), PREFETCH_LANE),
     Segment("R3", "slice 1", lane_register(1), PREFETCH_LANE),
+    Segment("PB", "prefetcher", ports("packet buffer responses", "pb_rsp_*"), PREFETCH_RESPONSE),
+    Segment("PB", "scheduler", ports("packet buffer ready", "pb_req_ready"), PREFETCH_SCHEDULER),
+    Segment("PB", "packet buffer", PREFETCH_REQUEST, ports("packet buffer requests", "pb_req_valid",
+                                                          "pb_req_addr*", "pb_req_tag*")),
+    *[Segment("HC", f"slice {index}", handler_ports(index, "input"), core_registers(index)) for index in range(4)],
+    *[Segment("HL", f"handlers {4 * index} to {4 * index + 3}", load_registers(index),
+              handler_ports(index, "output")) for index in range(4)],
+    Segment("RG", "hub", ports("ring input", "ring_in*"), HUB_RING),
+    Segment("RG", "ring", HUB_RING_OUT, ports("ring output", "ring_out*")),
+    Segment("CR", "prefetcher", HUB_RESETS, partition_registers("u_prefetch", "prefetcher")),
+    *[Segment("CR", f"slice {index}", HUB_RESETS, partition_registers(f"u_slice{index}", f"slice {index}"))
+      for index in range(4)],
+    *[Segment("CE", f"slice {index}", error_registers(index), HUB_ERRORS) for index in range(4)],
+    Segment("CE", "prefetcher", PREFETCH_ECC, HUB_STATUS),
+    Segment("CS", "prefetcher", HUB_SETTINGS, PREFETCH_SETTINGS),
+    Segment("CS", "prefetcher ECC clear", HUB_CLEAR, PREFETCH_SETTINGS),
 ]
 
 DESCRIPTIONS = {
@@ -97,6 +166,13 @@ DESCRIPTIONS = {
     "R1": "Slice 2 and 3 lane registers to ST2",
     "R2": "ST2 to the prefetcher lane registers and credit counts",
     "R3": "Slice 0 and 1 lane registers to the prefetcher lane registers and credit counts",
+    "PB": "Packet buffer ports to and from the prefetcher's request and response registers",
+    "HC": "Handler command ports to the core registers of their slice",
+    "HL": "Slice load and ready registers to the handler ports",
+    "RG": "Ring ports to and from the hub's ring node",
+    "CR": "Hub partition reset registers to every register of each partition",
+    "CE": "Slice error and prefetcher ECC status to the hub",
+    "CS": "Hub settings to the prefetcher's settings registers",
 }
 
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
@@ -134,12 +210,20 @@ def macro_instance(rtl, station):
 
 
 def patterns(rtl, station, partitions):
+    if station.ports:
+        return [f"port:{name}" for name in station.ports]
     first = station.path.split("/")[0] if "/" in station.path else ""
     if first and first not in partitions:
         fail(f"{station.path}: {first} is no partition instance of the top ({', '.join(sorted(partitions))})")
+    if station.path in partitions and station.prefixes == ("",):
+        return [f"{station.path}/*"]
+    # Registers at a partition's own level follow its instance after a slash
+    joint = "/" if station.path in partitions else "."
     if station.macro:
-        return [f"{station.path}.{macro_instance(rtl, station)}"]
-    return [f"{station.path}.{name}*" for name in registers(rtl, station)]
+        return [f"{station.path}{joint}{macro_instance(rtl, station)}"]
+    if station.prefixes == ("",):
+        return [f"{station.path}{joint}*"]
+    return [f"{station.path}{joint}{name}*" for name in registers(rtl, station)]
 
 
 def top_module(top_netlist):
@@ -240,7 +324,10 @@ def worst_path(path):
     start = text.find('{"checks"')
     if start < 0:
         fail(f"{path}: no path report")
-    checks = json.loads(text[start:]).get("checks", [])
+    try:
+        checks = json.loads(text[start:]).get("checks", [])
+    except json.JSONDecodeError as error:
+        fail(f"{path}: unparsed path report: {error}")
     if not checks:
         fail(f"{path}: no path between the stations")
     return checks[0]
@@ -320,7 +407,10 @@ def read_summary(path):
     path = Path(path)
     if not path.is_file():
         fail(f"missing flat timing summary {path}")
-    figures = json.loads(path.read_text())
+    try:
+        figures = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        fail(f"{path}: unparsed summary: {error}")
     for name in ("corner", "stage", "clocks", "parasitics", "parasitics_kind", "setup_wns_ps", "hold_wns_ps"):
         if name not in figures:
             fail(f"{path}: no {name}")
@@ -362,8 +452,34 @@ def revision(paths):
     return f"{commit}, with local changes" if changed else commit
 
 
-# Segments whose one end is an SRAM, whose timing view is typical only
-SRAM_SEGMENTS = ("F1", "F4")
+def typical_macros(check, macros):
+    """Macros with a typical view only that a path passes or ends at."""
+    return {point["cell"] for point in check["source_path"] if point.get("cell") in macros}
+
+
+def layout_sources(folder, commit):
+    """Whether the sources that a level's layout stamps record are those of the commit."""
+    stamps = sorted(Path(folder).glob("*.stamp"))
+    if not stamps:
+        fail(f"no layout stamp in {folder}")
+    recorded = {}
+    for path in stamps:
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if len(words) == 2 and re.fullmatch(r"[0-9a-f]{32}", words[0]) and not words[1].startswith("/"):
+                recorded.setdefault(words[1], set()).add(words[0])
+    if not recorded:
+        fail(f"the stamps in {folder} record no source file")
+    differing = []
+    for source, sums in sorted(recorded.items()):
+        shown = subprocess.run(["git", "show", f"{commit}:{source}"], capture_output=True)
+        if shown.returncode != 0:
+            differing.append(f"{source} (not in {commit})")
+        elif sums != {hashlib.md5(shown.stdout).hexdigest()}:
+            differing.append(source)
+    if differing:
+        return f"{len(recorded)} stamped sources, differing from {commit} in {', '.join(differing)}"
+    return f"{len(recorded)} stamped sources, all as in {commit}"
 
 
 def write_document(arguments):
@@ -387,12 +503,27 @@ def write_document(arguments):
     chains = []
     paths = []
     negative = []
+    macros = set(arguments.typical_macros)
+    estimates = set()
     for segment in SEGMENTS:
-        setup = describe(worst_path(Path(arguments.setup_folder) / f"{segment.key}_setup.json"), partitions)
-        holds = [worst_path(Path(hold_folders[corner]) / f"{segment.key}_hold.json")["slack"] * 1e12
-                 for corner in corners]
+        setup_path = worst_path(Path(arguments.setup_folder) / f"{segment.key}_setup.json")
+        hold_paths = [worst_path(Path(hold_folders[corner]) / f"{segment.key}_hold.json") for corner in corners]
+        setup = describe(setup_path, partitions)
+        holds = [path["slack"] * 1e12 for path in hold_paths]
         layers = net_layers(setup["nets"], partitions, top, layout)
-        basis = "estimate" if segment.name in SRAM_SEGMENTS else "extracted"
+
+        # A figure whose path passes a typical-only macro is an estimate
+        resting = [name for name, path in zip([f"setup {setup_summary['corner']}", *[f"hold {corner}" for corner
+                                                                                   in corners]],
+                                              [setup_path, *hold_paths]) if typical_macros(path, macros)]
+        for path in [setup_path, *hold_paths]:
+            estimates |= typical_macros(path, macros)
+        if not resting:
+            basis = "extracted"
+        elif len(resting) == 1 + len(corners):
+            basis = "estimate"
+        else:
+            basis = "estimate: " + ", ".join(resting)
         rows.append([segment.name, segment.destination, setup["feedthroughs"], setup["repeaters"],
                      layers["top"], layers["partitions"], f"{setup['slack_ps']:.1f}",
                      *[f"{hold:.1f}" for hold in holds], basis])
@@ -405,27 +536,52 @@ def write_document(arguments):
 
     stations = []
     for station in dict.fromkeys(station for segment in SEGMENTS for station in (segment.start, segment.end)):
-        contents = station.macro if station.macro else ", ".join(f"{prefix}*" for prefix in station.prefixes)
-        stations.append([station.name, f"``{station.path}``", station.module, contents])
+        if station.ports:
+            names = [f"``{name}``" for name in station.ports]
+            if len(names) > 3:
+                names = [names[0], names[1], "...", names[-1]]
+            stations.append([station.name, "top ports", top, ", ".join(names)])
+            continue
+        module = station.module or partitions.get(station.path, "")
+        if station.macro:
+            contents = station.macro
+        elif station.prefixes == ("",):
+            contents = "every register"
+        else:
+            contents = ", ".join(f"{prefix}*" for prefix in station.prefixes)
+        stations.append([station.name, f"``{station.path}``", module, contents])
 
     # Inputs, each with its time and checksum
     inputs = [["Netlist", level, netlist, stamp(netlist)]
               for level, netlist in zip(arguments.levels, arguments.netlists)]
     inputs += [["DEF", level, definition, stamp(definition)] for level, definition in definitions.items()]
+    inputs.append(["SDC", top, arguments.sdc, stamp(arguments.sdc)])
+    inputs += [["Liberty", Path(library).stem, library, stamp(library)] for library in arguments.macro_libs]
     sessions = [(setup_summary["corner"], setup_summary)] + [(corner, hold_summaries[corner]) for corner in corners
                                                              if corner != setup_summary["corner"]]
     for corner, summary in sessions:
         for entry in summary["parasitics"].split(", "):
             path, spef, kind = entry.split()
             inputs.append([f"SPEF {corner}", f"{path} ({kind})", spef, stamp(spef)])
+    commit = revision(arguments.revision_paths)
+    folders = pairs(arguments.layouts, "LEVEL")
     conditions = [["Stage", setup_summary["stage"]],
-                  ["Commit", revision(arguments.revision_paths)],
+                  ["Commit", commit],
+                  *[[f"Layout of {level}", layout_sources(folder, commit.split(",")[0])]
+                    for level, folder in folders.items()],
                   ["Clocks", setup_summary["clocks"]],
                   ["Setup", f"{setup_summary['corner']}, functional mode"],
                   ["Hold", f"{' and '.join(corners)}, functional mode"]]
     skipped = sorted({tuple(note.split(" ", 1)) for _, summary in sessions
                       for note in summary["parasitics_notes"].split("; ") if note})
     skipped = [list(note) for note in skipped]
+
+    if estimates:
+        basis_note = [" and ".join(f"``{name}``" for name in sorted(estimates)) + " have a typical timing view",
+                      "only, derated by 10%, so a figure whose worst path passes one of them is",
+                      "an estimate, as the last column marks."]
+    else:
+        basis_note = ["No worst path passes an SRAM with a typical view only."]
 
     hold_columns = [f"Hold {corner}" for corner in corners]
     lines = [
@@ -453,8 +609,10 @@ def write_document(arguments):
         "messages back to the prefetcher. Every segment runs from one register",
         "station to the next within one cycle of the core clock. Slices 1 to 3 are",
         "reached through the slices west of them, and station ST2 in the channel",
-        "between slices 1 and 2 splits the longest runs. The segments are listed",
-        "below.",
+        "between slices 1 and 2 splits the longest runs. The packet buffer, handler",
+        "and ring ports reach their registers through the top's port buffers, and",
+        "the hub's resets, status and settings join it to every partition. The",
+        "segments are listed below.",
         "",
         *table(["Segment", "Path"], [[name, text] for name, text in DESCRIPTIONS.items()]),
         "",
@@ -481,9 +639,9 @@ def write_document(arguments):
         "repeaters are the buffers and inverters on it. Layers are those on which",
         "the path's nets are routed, at the top and inside the partitions. Setup",
         f"slack at {setup_summary['corner']} and hold slack at {' and '.join(corners)} are in ps, each the",
-        "worst of the segment's paths at that corner. F1 starts at the staging",
-        "SRAMs and F4 ends at the window SRAMs, whose timing views are typical only",
-        "and derated by 10%, so their slacks are estimates.",
+        "worst of the segment's paths at that corner. A path to a port ends at the",
+        "top's port budget.",
+        *basis_note,
         "",
         *table(["Segment", "To", "Feedthroughs", "Repeaters", "Layers, top", "Layers, partitions",
                 f"Setup {setup_summary['corner']}", *hold_columns, "Basis"], rows),
@@ -543,6 +701,11 @@ def main():
     document.add_argument("--hold-folders", nargs="+", required=True, metavar="CORNER=FOLDER")
     document.add_argument("--setup-summary", required=True)
     document.add_argument("--hold-summaries", nargs="+", required=True, metavar="CORNER=JSON")
+    document.add_argument("--layouts", nargs="+", required=True, metavar="LEVEL=FOLDER",
+                          help="folders whose layout stamps name the sources of each level")
+    document.add_argument("--sdc", required=True)
+    document.add_argument("--typical-macros", nargs="+", required=True)
+    document.add_argument("--macro-libs", nargs="+", required=True)
     document.add_argument("--revision-paths", nargs="+", required=True,
                           help="files whose local changes the commit line reports")
     document.add_argument("--out", required=True)

@@ -252,6 +252,8 @@ bus_plan_write = $(PYTHON) $(CHECKS_DIR)/bus_plan.py write \
   --setup-folder $(1) --hold-folders $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(FLAT_BUILD)/segments_func_$(corner)) \
   --setup-summary $(FLAT_BUILD)/func_SS.json \
   --hold-summaries $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(FLAT_BUILD)/func_$(corner).json) \
+  --layouts $(foreach level,$(CHECKS_LEVELS),$(level)=$(BUILD)/$(level)) --sdc $(CHECKS_SDC) \
+  --typical-macros $(CHECKS_TYPICAL_MACROS) --macro-libs $(foreach macro,$(CHECKS_TYPICAL_MACROS),$(CHECKS_LIB_DIR)/$(macro).lib) \
   --revision-paths $(CHECKS_DIR) tools/checks.mk constraints rtl --out $(2)
 
 $(CHECKS_SEGMENTS): $(CHECKS_DIR)/bus_plan.py $(BUS_PLAN_RTL) checks-force

@@ -67,13 +67,18 @@ report_checks -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_pa
 # ----------------------------------------------------------------------------
 
 # The bus plan lists each segment's worst setup and hold path, one query a
-# segment: startpoint and endpoint cells by name, each pattern matching some.
+# segment: startpoint and endpoint cells by name, or top ports after "port:",
+# each pattern matching some.
 proc checks_cells {segment patterns} {
   set cells {}
   foreach pattern $patterns {
-    set found [get_cells -quiet $pattern]
+    if {[string match port:* $pattern]} {
+      set found [get_ports -quiet [string range $pattern 5 end]]
+    } else {
+      set found [get_cells -quiet $pattern]
+    }
     if {[llength $found] == 0} {
-      checks_fail "segment $segment: no cell matches $pattern"
+      checks_fail "segment $segment: nothing matches $pattern"
     }
     set cells [concat $cells $found]
   }

@@ -278,6 +278,74 @@ bus-plan-bad: $(FLAT_BUILD)/func_SS.json $(FLAT_BUILD)/func_FF.json
 	  echo "bus-plan-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
+# Partition budgets
+# ----------------------------------------------------------------------------
+BUDGETS_BUILD     := $(CHECKS_BUILD)/budgets
+BUDGETS_DOC       := doc/budgets.rst
+BUDGETS_OUT       := $(BUDGETS_DOC)
+BUDGETS_CORNER    := SS
+BUDGETS_IR_SHARES := pwe_slice=0.8 pwe_prefetch=0.8 pwe_top=2.2
+BUDGETS_VIEWS     := $(foreach level,$(CHECKS_PARTITIONS),$(foreach mode,$(CHECKS_MODES),$(BUDGETS_BUILD)/$(level)_$(mode).sdc))
+BUDGETS_JOINS     := $(foreach mode,$(CHECKS_MODES),$(BUDGETS_BUILD)/joins_$(mode)_$(BUDGETS_CORNER).tsv)
+
+# Each partition's constraints as the layout tool evaluates them
+define budgets_view
+$(BUDGETS_BUILD)/$(1)_$(2).sdc: checks-force
+	@mkdir -p $$(@D) && rm -f $$@ && CHECKS_THREADS=$(CHECKS_THREADS) CHECKS_LIBS="$(call checks_libs,$(BUDGETS_CORNER))" \
+	  CHECKS_NETLIST=$(call checks_netlist,$(1)) CHECKS_LEVEL=$(1) CHECKS_SDC=constraints/$(1).sdc \
+	  SIGNOFF_MODE=$(2) CHECKS_OUT=$$@ \
+	  timeout $(CHECKS_TIMEOUT) $(call checks_pnr_run,$(CHECKS_DIR)/budget_constraints.tcl,$$(@D)/$(1)_$(2).log) \
+	  || { grep -E "^CHECKS FAIL|^Error" $$(@D)/$(1)_$(2).log | head -5; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(CHECKS_PARTITIONS),$(foreach mode,$(CHECKS_MODES),$(eval $(call budgets_view,$(level),$(mode)))))
+
+# The flat run at every partition pin
+define budgets_joins
+$(BUDGETS_BUILD)/joins_$(1)_$(BUDGETS_CORNER).tsv: checks-force $(checks_estimates)
+	@echo "flat joins $(1) $(BUDGETS_CORNER), stage $(CHECKS_STAGE)"
+	@mkdir -p $$(@D) && rm -f $$@ && \
+	  $$(call checks_flat_run,$(CHECKS_DIR)/budget_joins.tcl,$$(@D)/joins_$(1).log,$(1),$(BUDGETS_CORNER),$(CHECKS_SDC),$$(@D),,$$@)
+endef
+$(foreach mode,$(CHECKS_MODES),$(eval $(call budgets_joins,$(mode))))
+
+# $(1) join reports, $(2) sign-off run folders, $(3) output
+budgets_write = $(PYTHON) $(CHECKS_DIR)/budgets.py --levels $(CHECKS_PARTITIONS) \
+  --sdc $(foreach level,$(CHECKS_PARTITIONS),$(level)=constraints/$(level).sdc) \
+  --configs $(foreach level,$(CHECKS_PARTITIONS),$(level)=signoff/$(level).toml) \
+  --stamps $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(BUILD)/$(level)/$(CHECKS_STAGE).stamp) \
+  --views $(foreach level,$(CHECKS_PARTITIONS),$(foreach mode,$(CHECKS_MODES),$(level):$(mode)=$(BUDGETS_BUILD)/$(level)_$(mode).sdc)) \
+  --joins $(1) --signoff $(2) --ir-shares $(BUDGETS_IR_SHARES) --doc $(BUDGETS_DOC) --out $(3)
+
+.PHONY: budgets budgets-bad
+budgets: $(BUDGETS_VIEWS) $(BUDGETS_JOINS)
+	@$(call budgets_write,$(foreach mode,$(CHECKS_MODES),$(mode)=$(BUDGETS_BUILD)/joins_$(mode)_$(BUDGETS_CORNER).tsv), \
+	  $(foreach level,$(CHECKS_LEVELS),$(level)=$(CHECKS_SIGNOFF)/$(level)),$(BUDGETS_OUT))
+
+# Two cases must stop the document: a fill input that arrives after its
+# budget, and a sign-off report without the drop. Both take the drops of
+# the case folder, so that they run without a sign-off.
+BUDGETS_BAD   := $(BUDGETS_BUILD)/bad
+BUDGETS_DROPS := $(CHECKS_CASES)/budgets_drops
+
+# $(1) case name, $(2) join reports, $(3) sign-off folders, $(4) expected message
+budgets_bad_case = $(call budgets_write,$(2),$(3),$(BUDGETS_BAD)/$(1).rst) > $(BUDGETS_BAD)/$(1).txt 2>&1; \
+  status=$$?; sed 's/^/expected: /' $(BUDGETS_BAD)/$(1).txt; \
+  test $$status -ne 0 || { echo "budgets-bad: case $(1) passed"; exit 1; }; \
+  grep -qF "$(4)" $(BUDGETS_BAD)/$(1).txt || { echo "budgets-bad: case $(1) is not reported"; exit 1; }
+
+budgets-bad: $(BUDGETS_VIEWS) $(BUDGETS_JOINS)
+	@rm -rf $(BUDGETS_BAD) && mkdir -p $(BUDGETS_BAD)
+	@awk -F '\t' -v OFS='\t' '$$1 == "u_slice1" && $$3 == "fill_in_data[5]" {$$6 = 5000} {print}' \
+	  $(BUDGETS_BUILD)/joins_func_$(BUDGETS_CORNER).tsv > $(BUDGETS_BAD)/joins_func_late.tsv
+	@$(call budgets_bad_case,late_fill,func=$(BUDGETS_BAD)/joins_func_late.tsv \
+	  $(filter-out func=%,$(foreach mode,$(CHECKS_MODES),$(mode)=$(BUDGETS_BUILD)/joins_$(mode)_$(BUDGETS_CORNER).tsv)), \
+	  $(foreach level,$(CHECKS_LEVELS),$(level)=$(BUDGETS_DROPS)/measured),at u_slice1/fill_in_data[5] against a budget of 400 ps)
+	@$(call budgets_bad_case,no_drop,$(foreach mode,$(CHECKS_MODES),$(mode)=$(BUDGETS_BUILD)/joins_$(mode)_$(BUDGETS_CORNER).tsv), \
+	  $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(BUDGETS_DROPS)/measured) $(CHECKS_TOP)=$(BUDGETS_DROPS)/not_measured, \
+	  no figure ir_drop_pct)
+	@echo "budgets-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
 # Flat insertion delay and skew
 # ----------------------------------------------------------------------------
 INSERTION_BUILD      := $(CHECKS_BUILD)/insertion

@@ -6,6 +6,8 @@ import argparse
 import re
 import sys
 
+BUFFER_COPIES = 6000
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -45,10 +47,19 @@ def main():
     at = nets + output.start()
     text = text[:at] + output.group(0) + f" ( {flop} SI )" + text[at + len(output.group(0)):]
 
+    # Copies of a placed buffer raise the routed utilization by about 2 points
+    buffer = re.search(r"^\s*- (\S+) (BUFx\S+) (\+ .*?;)\n", text, re.M | re.S)
+    if not buffer:
+        raise SystemExit("bad_routed: no buffer in the DEF")
+    copies = "".join(f"    - bad_copy_{index} {buffer.group(2)} {buffer.group(3)}\n" for index in range(BUFFER_COPIES))
+    text = text[:buffer.end()] + copies + text[buffer.end():]
+    count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    text = text.replace(count.group(0), f"COMPONENTS {int(count.group(1)) + BUFFER_COPIES} ;", 1)
+
     with open(arguments.out, "w") as handle:
         handle.write(text)
     print(f"bad_routed: {arguments.out}, without {fill.group(0).split()[1]}, a segment on M7, "
-          f"{flop} off its chain")
+          f"{flop} off its chain, {BUFFER_COPIES} copies of {buffer.group(1)}")
 
 
 if __name__ == "__main__":

@@ -20,7 +20,7 @@ TARGETS = {
     "pwe_prefetch": {"utilization": 0.54, "top_layer": "M6", "supply_layer": "M6", "chains": 8},
     "pwe_top":      {"utilization": None, "top_layer": "M7", "supply_layer": "M9", "chains": 2},
 }
-UTILIZATION_TOLERANCE = 0.015
+UTILIZATION_TOLERANCE = 0.01
 LEAST_TAPPED_ROW = 14.0
 PLAIN_CHANNEL_MOST = 10.0
 STATION_CHANNEL_LEAST = 18.0
@@ -276,12 +276,18 @@ class Checker:
         utilization = area / core
         self.notes.append(f"utilization {100 * utilization:.2f} % of {core:.1f} um2")
         target = self.target["utilization"]
-        # The target holds as placed; the tree and repairs add to it later
-        if self.routed:
+        if target is None:
             return
-        if target is not None and abs(utilization - target) > UTILIZATION_TOLERANCE:
-            self.fault(f"utilization {100 * utilization:.2f} %, target {100 * target:.0f} % "
-                       f"within {100 * UTILIZATION_TOLERANCE:.1f}")
+
+        # The target holds as routed. Placement leaves room for the tree, hold
+        # padding and repair, so it may lie below the target but never above.
+        if self.routed:
+            if abs(utilization - target) > UTILIZATION_TOLERANCE:
+                self.fault(f"routed utilization {100 * utilization:.2f} %, target {100 * target:.0f} % "
+                           f"within {100 * UTILIZATION_TOLERANCE:.1f}")
+        elif utilization > target + UTILIZATION_TOLERANCE:
+            self.fault(f"placed utilization {100 * utilization:.2f} %, over the target {100 * target:.0f} % "
+                       f"by more than {100 * UTILIZATION_TOLERANCE:.1f}")
 
     # Every cell placed, rows long enough for taps, halos clear
     def check_placement(self):

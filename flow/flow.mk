@@ -258,8 +258,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_check_level,$(level))))
 check-floorplan: check-floorplan-bad $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
 check-routed: check-routed-bad $(foreach level,$(FLOW_LEVELS),check-routed-$(level))
 
-# A copy of the routed slice with a gap in a row, a wire on M7 and a flop off
-# its chain must fail for each of them
+# A copy of the routed slice with a gap in a row, a wire on M7, a flop off
+# its chain and extra buffers must fail for each of them
 FLOW_BAD_ROUTED := $(FLOW_BUILD)/flow_cases/pwe_slice/final_bad.def
 
 .PHONY: check-routed-bad
@@ -270,7 +270,8 @@ check-routed-bad: $(FLOW_BUILD)/pwe_slice/final.odb $(FLOW_BUILD)/pwe_slice/scan
 	  --routed > $(FLOW_BUILD)/routed_bad_case.txt; \
 	  status=$$?; sed 's/^/expected: /' $(FLOW_BUILD)/routed_bad_case.txt | grep -v "expected: note"; \
 	  test $$status -eq 1 || { echo "check-routed-bad: the bad case did not fail"; exit 1; }; \
-	  for fault in "gaps in the rows" "routed above M6" "does not end at" "on no chain"; do \
+	  for fault in "gaps in the rows" "routed above M6" "does not end at" "on no chain" \
+	               "routed utilization"; do \
 	    grep -q "^FAIL .*$$fault" $(FLOW_BUILD)/routed_bad_case.txt || \
 	      { echo "check-routed-bad: no fault for '$$fault'"; exit 1; }; \
 	  done; echo "check-routed-bad: failed as expected"

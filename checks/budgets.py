@@ -8,6 +8,7 @@ import fnmatch
 import hashlib
 import json
 import re
+import subprocess
 import sys
 import tomllib
 from dataclasses import dataclass, field
@@ -303,6 +304,18 @@ def sha(path):
     return digest.hexdigest()[:12]
 
 
+def revision(paths):
+    """Commit of the checkout, marked where the files that shape the figures differ from it."""
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--", *paths], capture_output=True, text=True,
+                                 check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        fail(f"cannot read the commit: {error}")
+    return f"{commit}, with local changes" if changed else commit
+
+
 def signoff_modes(config, sdc):
     """Modes of a sign-off configuration that read the given SDC."""
     path = Path(config)
@@ -531,8 +544,9 @@ def write(arguments):
     lines += [""]
 
     lines += ["Sources of the figures", "======================", ""]
-    lines += ["The generated figures come from the files listed below, with the first",
-              "digits of their SHA-256 checksum.", ""]
+    lines += [f"The generated figures were written at commit {revision(arguments.revision_paths)}. They come",
+              "from the files listed below, given with the first digits of their SHA-256",
+              "checksum.", ""]
     inputs = [["Flat join report", mode, path, sha(path)] for mode, path in join_files.items()]
     inputs += [["Evaluated constraints", key, path, sha(path)] for key, path in views.items()]
     inputs += [["Layout stamp", level, stamps[level], sha(stamps[level])] for level in levels]
@@ -574,6 +588,8 @@ def main():
     parser.add_argument("--joins", nargs="+", required=True, metavar="MODE=TSV")
     parser.add_argument("--signoff", nargs="+", required=True, metavar="LEVEL=FOLDER")
     parser.add_argument("--ir-shares", nargs="+", required=True, metavar="LEVEL=PERCENT")
+    parser.add_argument("--revision-paths", nargs="+", required=True,
+                        help="files whose local changes the commit line reports")
     parser.add_argument("--doc", required=True)
     parser.add_argument("--out", help="written in place of the document")
     arguments = parser.parse_args()

@@ -314,7 +314,8 @@ budgets_write = $(PYTHON) $(CHECKS_DIR)/budgets.py --levels $(CHECKS_PARTITIONS)
   --configs $(foreach level,$(CHECKS_PARTITIONS),$(level)=signoff/$(level).toml) \
   --stamps $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(BUILD)/$(level)/$(CHECKS_STAGE).stamp) \
   --views $(foreach level,$(CHECKS_PARTITIONS),$(foreach mode,$(CHECKS_MODES),$(level):$(mode)=$(BUDGETS_BUILD)/$(level)_$(mode).sdc)) \
-  --joins $(1) --signoff $(2) --ir-shares $(BUDGETS_IR_SHARES) --doc $(BUDGETS_DOC) --out $(3)
+  --joins $(1) --signoff $(2) --ir-shares $(BUDGETS_IR_SHARES) \
+  --revision-paths $(CHECKS_DIR) tools/checks.mk constraints signoff --doc $(BUDGETS_DOC) --out $(3)
 
 .PHONY: budgets budgets-bad
 budgets: $(BUDGETS_VIEWS) $(BUDGETS_JOINS)

@@ -76,12 +76,6 @@ GROUPS = [
     Group("pwe_prefetch", "Scan", "output", ("scan_out*",), modes=("func", "shift")),
 ]
 
-# Groups that the flat run of a mode cannot time, with the reason
-UNTIMED = {
-    ("func", "Scan"): "scan_en is held at 0, so no scan path is timed",
-}
-
-
 # ----------------------------------------------------------------------------
 # Evaluated constraints
 # ----------------------------------------------------------------------------
@@ -401,14 +395,16 @@ def pairs(items, what):
 
 
 def ports_text(ports, group):
-    buses = sorted({re.sub(r"\[\d+\]$", "", port) for port in ports})
+    # Handler ports are named once for every core K
+    buses = sorted({re.sub(r"^core\d+_", "coreK_", re.sub(r"\[\d+\]$", "", port)) for port in ports})
     if len(buses) > 4:
         prefix = re.sub(r"_[^_]*$", "", buses[0])
         buses = [f"{prefix}_*"] if all(bus.startswith(prefix + "_") for bus in buses) else buses[:3] + ["..."]
     text = ", ".join(f"``{bus}``" for bus in buses)
-    if group.lanes:
-        text += f" lane {' to '.join(str(lane) for lane in (group.lanes[0], group.lanes[-1]))}" \
-            if len(group.lanes) > 1 else f" lane {group.lanes[0]}"
+    if len(group.lanes) > 1:
+        text += f" lanes {group.lanes[0]} to {group.lanes[-1]}"
+    elif group.lanes:
+        text += f" lane {group.lanes[0]}"
     return f"{text} ({len(ports)})"
 
 
@@ -437,7 +433,6 @@ def write(arguments):
     # Budgets and flat figures, by level and mode
     results = []
     misses = []
-    notes = []
     provenance = []
     for level in levels:
         sdc = sdcs[level]
@@ -473,11 +468,7 @@ def write(arguments):
                                                                     joins[mode])
                 name = f"{level} {mode} {group.name} ({group.direction})"
                 if figure is None:
-                    reason = UNTIMED.get((mode, group.name))
-                    if reason is None:
-                        misses.append(f"{name}: no pin is timed in the flat run ({state_text(states)})")
-                    else:
-                        notes.append(f"{group.name} ({group.direction}) of {level}, {mode}: {reason}")
+                    misses.append(f"{name}: no pin is timed in the flat run ({state_text(states)})")
                 else:
                     if margin < 0:
                         misses.append(f"{name}: flat {figure:.1f} ps at {worst} against a budget of "
@@ -511,7 +502,7 @@ def write(arguments):
               "the worst over every placement of the partition. Setup slack is the",
               "worst flat slack of the paths through the group's pins. Pins are counted",
               "over all placements, and a pin that is open at the top, unloaded inside",
-              "or untimed has no figure.", ""]
+              "or untimed has no figure. Every group needs at least one timed pin.", ""]
     for mode in modes:
         rows = []
         for level, row_mode, group, ports, high, low, figure, margin, slack, states in results:
@@ -527,9 +518,6 @@ def write(arguments):
         lines += table(["Level", "Group", "Direction", "Ports", "Budget", "Flat", "Margin", "Setup slack",
                         "Pins"], rows)
         lines += [""]
-    if notes:
-        lines += ["The groups below have no flat figure, for the reasons given.", ""]
-        lines += [f"- {note}" for note in notes] + [""]
     lines += ["The constraint files are those that the layouts were built with and that",
               "each sign-off configuration reads in the modes listed below.", ""]
     lines += table(["Level", "Constraints", "MD5", "Layout stamp", "Sign-off modes"], provenance)

@@ -156,7 +156,12 @@ def allocate(counts, chains):
     return shares
 
 
-def plan(query, mix_clocks, first_pattern, first_word, second_word):
+def ends_chain(unit, end_patterns):
+    return len(unit.flops) == 1 and any(fnmatch.fnmatchcase(unit.flops[0]["name"], pattern)
+                                        for pattern in end_patterns)
+
+
+def plan(query, mix_clocks, first_pattern, first_word, second_word, end_patterns):
     flops = query["flops"]
     indices = query["chains"]
     ports = {name: tuple(place) for name, place in query["ports"].items()}
@@ -181,6 +186,23 @@ def plan(query, mix_clocks, first_pattern, first_word, second_word):
             groups += bisect([unit for unit in units if unit.clock == clock], share)
     slots = assign_ports(groups, ports)
 
+    # A chain without a register that may end it takes the nearest one on
+    # its clock from the chain that has the most
+    for slot, group in sorted(slots.items()):
+        clock = max({unit.clock for unit in group}, key=lambda name: sum(
+            unit.weight for unit in group if unit.clock == name))
+        if any(ends_chain(unit, end_patterns) for unit in group if unit.clock == clock):
+            continue
+        scan_out = ports[ports["pairs"][slot][1]]
+        donors = [(other, unit) for other, members in slots.items() if other != slot
+                  for unit in members if unit.clock == clock and ends_chain(unit, end_patterns)
+                  and sum(ends_chain(member, end_patterns) for member in members) > 1]
+        if not donors:
+            raise SystemExit(f"scan plan: no register on {clock} that may end chain {indices[slot]}")
+        other, unit = min(donors, key=lambda pair: distance((pair[1].x, pair[1].y), scan_out))
+        slots[other].remove(unit)
+        group.append(unit)
+
     chains = []
     for slot, group in sorted(slots.items()):
         index = indices[slot]
@@ -193,9 +215,19 @@ def plan(query, mix_clocks, first_pattern, first_word, second_word):
         here = ports[scan_in]
         for number, clock in enumerate(clocks):
             members = [unit for unit in group if unit.clock == clock]
-            goal = ports[scan_out] if number == len(clocks) - 1 else centroid(
-                [unit for unit in group if unit.clock == clocks[number + 1]])
-            part = order_units(members, here, goal)
+            if number < len(clocks) - 1:
+                part = order_units(members, here, centroid(
+                    [unit for unit in group if unit.clock == clocks[number + 1]]))
+            else:
+                # The chain ends on a register with a reset, the one nearest its
+                # output, so that the scan output is known once reset is done
+                ends = [unit for unit in members if ends_chain(unit, end_patterns)]
+                if not ends:
+                    raise SystemExit(f"scan plan: chain {index} on {clock} holds no register "
+                                     f"that may end it ({' '.join(end_patterns)})")
+                last = min(ends, key=lambda unit: distance((unit.x, unit.y), ports[scan_out]))
+                part = order_units([unit for unit in members if unit is not last], here,
+                                   (last.x, last.y)) + [last]
             ordered += part
             here = part[-1].exit
         cells = [flop["name"] for unit in ordered for flop in unit.flops]
@@ -264,12 +296,14 @@ def main():
     parser.add_argument("--mix-clocks", type=int, default=0)
     parser.add_argument("--sync-first", default="")
     parser.add_argument("--sync-words", default="stage1 stage2")
+    parser.add_argument("--end-flops", required=True, help="name patterns of registers that may end a chain")
     arguments = parser.parse_args()
 
     with open(arguments.query) as handle:
         query = json.load(handle)
     first_word, second_word = arguments.sync_words.split()
-    chains = plan(query, arguments.mix_clocks, arguments.sync_first, first_word, second_word)
+    chains = plan(query, arguments.mix_clocks, arguments.sync_first, first_word, second_word,
+                  arguments.end_flops.split())
 
     rows = chain_rows(chains, query["design"])
     if arguments.blocks_dir:

@@ -175,7 +175,8 @@ close $handle
 set plan_path $::env(FLOW_LEVEL_DIR)/scan_plan.txt
 set planner [list $::env(PYTHON) $::env(FLOW_DIR)/scan_plan.py --query $query_path --plan $plan_path \
   --table $::env(FLOW_LEVEL_DIR)/scan_chains.tsv --mix-clocks $::env(CHAIN_MIX_CLOCKS) \
-  --sync-first $::env(CHAIN_SYNC_FIRST) --sync-words $::env(CHAIN_SYNC_WORDS)]
+  --sync-first $::env(CHAIN_SYNC_FIRST) --sync-words $::env(CHAIN_SYNC_WORDS) \
+  --end-flops $::env(CHAIN_END_FLOPS)]
 if {[llength $through]} {
   lappend planner --blocks-dir [file dirname $::env(FLOW_LEVEL_DIR)]
 }

@@ -90,6 +90,8 @@ foreach name $::env(CTS_EARLY_GATES) {
   if {$gate eq "NULL"} {
     error "no clock gate $name"
   }
+  # A stronger gate, since the early branch is still the latest of the tree
+  $gate swapMaster [[ord::get_db] findMaster $::env(CTS_EARLY_GATE_MASTER)]
   set clock_pin [$gate findITerm CLK]
   set leaf_net [$clock_pin getNet]
   set leaf [driver_of $leaf_net]
@@ -262,6 +264,21 @@ while {[dict get $insertion mean] < $aim && $padding < $::env(CTS_DELAY_MOST)} {
     break
   }
   set insertion $padded
+}
+
+# Early gates on the first level move above the root buffer, which the delay
+# buffers now precede, so their registers lead the mean arrival by about
+# the root buffer's delay rather than trailing it
+foreach name $::env(CTS_EARLY_GATES) {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set driver [driver_of [$clock_pin getNet]]
+  if {$driver ne "NULL" && [clock_cell $driver]} {
+    set above [[input_of $driver] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $above
+    estimate_parasitics -placement
+    puts "clock gate $name moved above [$driver getName] to [$above getName]"
+  }
 }
 detailed_placement
 

@@ -107,9 +107,12 @@ if {$wns >= 0 && $whs >= 0 && $shift >= 0 && !$slews && !$caps} {
 
   # A buffer behind an edge register slows the one path that the register
   # has, to its port, more than the load it takes off: each is removed, so
-  # that the register drives its port's inverter itself.
+  # that the register drives its port's inverter itself. That is done in the
+  # session at FF, ahead of its hold repair, because the register's output
+  # also feeds the next scan input, whose hold the removal takes away
+  # (-3.3 ps at sign-off when it was done at SS).
   set behind {}
-  foreach inst [expr {$corner eq "FF" ? {} : [$block getInsts]}] {
+  foreach inst [expr {$corner eq "FF" ? [$block getInsts] : {}}] {
     set name [$inst getName]
     if {![llength [lmap pattern $::env(PLACE_EDGE_CELLS) {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
       continue

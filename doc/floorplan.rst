@@ -24,20 +24,21 @@ across the channels.
 .. image:: images/pwe_top_placed.png
    :width: 100%
 
-The regions of the die are listed below, with their sizes as placed from the
-first synthesis. The origin is the southwest corner.
+The regions of the die are listed below, as the floorplan stage places them
+from the content of the routed partitions (layout at 7b846cd). The origin is
+the southwest corner.
 
 =====================  ======================  =======================================================
 Region                 Size, um                Contents
 =====================  ======================  =======================================================
-Die                    838.404 x 176.310       The engine
+Die                    801.630 x 187.650       The engine, 4.27:1, 150,426 um²
 West strip             18.432 wide             Packet buffer and ring port buffers, clock and reset pins
 South and north strip  8.640 high              Handler and scan port buffers; the clock trunk runs south
-Hub                    62.100 x 25.920         Ring node, transfers, reset synchronizers, clock root
-Prefetcher             62.100 x 133.110        ``u_prefetch`` at (18.432, 34.560)
-Slices                 176.148 x 159.030       ``u_slice0`` to ``u_slice3`` at x = 90.432, 276.480, 471.168, 657.216
-Plain channels         9.900 wide              Between the prefetcher and slice 0 and between slices 0 and 1, 2 and 3
-Station channel        18.540 wide             ST2, between slices 1 and 2
+Hub                    62.208 x 25.920         Ring node, transfers, reset synchronizers, clock root
+Prefetcher             62.208 x 144.450        ``u_prefetch`` at (18.432, 34.560)
+Slices                 167.022 x 170.370       ``u_slice0`` to ``u_slice3`` at x = 90.432, 267.264, 452.736, 629.568
+Plain channels         9.792, 9.810, 9.810     Between the prefetcher and slice 0 and between slices 0 and 1, 2 and 3
+Station channel        18.450 wide             ST2, between slices 1 and 2
 East channel           5.040 wide              Wires to slice 3's east pins
 =====================  ======================  =======================================================
 
@@ -48,60 +49,90 @@ runs north to south. M8 and M9 carry power only.
 Sizes
 =====
 
+The outlines are sized on what the routed partitions hold, cells, taps and
+macros, because the clock tree, hold padding and repair add cells after
+placement. The growth from the scan netlist's cell area to the routed cells
+and taps is taken from the last routed layout, and the outlines are then
+held to the utilization targets of the specification (52% in the slice, 54%
+in the prefetcher) within one point, and to the die area goals (28,700 um²
+for a slice, 9,000 um² for the prefetcher and 151,500 um² for the die).
+
 Window slice
 ------------
 
 The slice width follows from its SRAMs. A row holds two cores, each with its
-even SRAM, a 20 um aligner channel and its odd SRAM, so the width is four
-SRAM widths (33.25 um), two aligner channels, 1.5 um between the two pairs and
-0.8 um at each edge, 176.148 um on the site grid.
+even SRAM, an aligner channel and its odd SRAM, so the width is four SRAM
+widths (33.25 um each), two aligner channels, 1.5 um between the two pairs
+and 0.8 um at each edge. The aligner channel is 15.45 um, the least that
+leaves a row piece of 14.45 um between the 0.5 um halos of the two SRAMs.
+Rows of 14 um inside their end caps are the shortest that get a tap, and a
+narrower channel would lose its rows and become a plain channel. Its width
+sets the slice width at 167.022 um on the site grid, against 176.148 um with
+the 20 um channels of the first layout.
 
-The height follows from the utilization target of the specification, 52% of
-the core for cells, taps and macros. The synthesized slice has 2,887
-flip-flops, which grow by a quarter when they become scan flip-flops, and
-placement adds buffers and taps, counted as 6% of the scan netlist's area.
-The derivation is listed below.
+The height follows from the routed content. The derivation is listed below,
+with the content measured on the routed slice of the first layout.
 
 ==============================================  ==============
 Quantity                                        Value
 ==============================================  ==============
 Macro area, 8 x ``fakeram7_64x256``             12,448.8 um²
-Cell area, scan netlist and 6% for placement    2,115.1 um²
-Width                                           176.148 um
-Height for 52%                                  159.0 um
-Height on the row grid                          159.030 um
-Placed utilization                              52.28%
+Scan netlist cell area                          1,995.4 um²
+Growth to routed cells and taps                 1.245
+Routed content, planned                         14,932.9 um²
+Width                                           167.022 um
+Height for 52.5%                                170.30 um
+Height on the row grid                          170.370 um
+Slice area                                      28,455.5 um²
+Routed content, as built                        14,904.0 um²
+Routed utilization, as built                    52.38%
 ==============================================  ==============
 
-Each SRAM row lies 8.0 um from its edge, which leaves the spine 49.43 um
-between the rows (45.43 um of rows inside the halos). The spine must also
-hold the 705 fill and return pins of one edge, which needs 40.3 um, so the
-pins do not bind at this size. The planned 60 um spine belonged to the
-planned 22,000 cells; the synthesized slice has 13,900 cells after
-placement, and its outline shrinks with them.
+The slice is sized for 52.5% rather than 52.0%. At 52.0% it would take
+28,717 um² and the die about 151,700 um², both over their goals, and at 52.2%
+the prefetcher below it could not keep three bands of tapped rows within its
+own goal. Each SRAM row lies 8.0 um from its edge, which leaves a spine of
+59.77 um between the halos of the two rows. The spine must also hold the 705 fill and return pins of one
+edge, which needs 40.3 um, so the pins do not bind at this size.
 
 Prefetch partition
 ------------------
 
 The prefetcher stands in a column as high as a slice, on top of the hub, so
-its height is the slice height less the hub. Its width follows from the 54%
-target, but the two staging columns need three bands of tapped rows beside
-them, which sets a least width.
+its height is the slice height less the 25.92 um hub. Its width follows from
+the 54% target, but the two staging columns need three bands of tapped rows
+beside them, which sets a least width, and that binds.
 
 ==============================================  ==============
 Quantity                                        Value
 ==============================================  ==============
 Macro area, 8 x ``fakeregfile_64x64``           1,872.6 um²
-Cell area, scan netlist and 6% for placement    2,590.8 um²
-Height, slice less hub                          159.030 - 25.920 = 133.110 um
-Width for 54%                                   62.1 um
-Least width, two columns and three row bands    61.77 um
-Width on the site grid                          62.100 um
-Placed utilization                              53.81%
+Scan netlist cell area                          2,444.1 um²
+Growth to routed cells and taps                 1.2125
+Routed content, planned                         4,836.2 um²
+Height, slice less hub                          170.370 - 25.920 = 144.450 um
+Width for 54%                                   62.00 um
+Least width, two columns and three row bands    62.18 um
+Width on the site grid                          62.208 um
+Prefetcher area                                 8,986.0 um²
+Routed content, as built                        4,859.6 um²
+Routed utilization, as built                    54.08%
 ==============================================  ==============
+
+The least width holds two 8.36 um columns, three row bands of 14.45 um (14 um
+inside the end caps and the site grid), four 0.5 um halos, and two sites for
+rounding the columns onto the grid.
 
 Top
 ---
+
+The die is the row of partitions with the top's strips and channels, which
+keep the widths of the first layout: the 18.432 um west strip, two 8.64 um
+strips, three plain channels of about 9.8 um, the 18.45 um station channel
+and the 5.04 um east channel, 71.3 um of width in all. With the slices above,
+the die comes to 801.630 x 187.650 um, 4.27:1 and 150,426 um². A slice
+narrower than this gives a die nearer 4:1 but larger in area, because the
+strips and channels grow with the height, and a wider one passes 4.3:1.
 
 The hub height is 25.92 um, 96 rows, chosen as a multiple of both the row
 height and the 0.192 um pitch common to the M4 and M6 tracks. The prefetcher's
@@ -131,14 +162,14 @@ listed below.
 ======================  ==================  ===========  ============================
 SRAM                    Origin, um          Orientation  Pins
 ======================  ==================  ===========  ============================
-Core 0 even             (0.810, 104.232)    R180         East, address south
-Core 0 odd              (54.054, 104.232)   MX           West, address south
-Core 1 even             (88.776, 104.232)   R180         East, address south
-Core 1 odd              (142.074, 104.232)  MX           West, address south
+Core 0 even             (0.810, 115.560)    R180         East, address south
+Core 0 odd              (49.518, 115.560)   MX           West, address south
+Core 1 even             (84.240, 115.560)   R180         East, address south
+Core 1 odd              (132.948, 115.560)  MX           West, address south
 Core 2 even             (0.810, 8.016)      MY           East, address north
-Core 2 odd              (54.054, 8.016)     R0           West, address north
-Core 3 even             (88.776, 8.016)     MY           East, address north
-Core 3 odd              (142.074, 8.016)    R0           West, address north
+Core 2 odd              (49.518, 8.016)     R0           West, address north
+Core 3 even             (84.240, 8.016)     MY           East, address north
+Core 3 odd              (132.948, 8.016)    R0           West, address north
 ======================  ==================  ===========  ============================
 
 Each SRAM row is moved by less than half a track from its planned place, so
@@ -150,8 +181,9 @@ and their positions are computed from the sizes in their abstracts.
 Rows
 ----
 
-Every SRAM has a 2 um halo. Rows remain in the spine, in the two 20 um
-aligner channels of each row (16 um of rows) and in the 8 um port bands
+Every SRAM has a 0.5 um halo. Rows remain in the spine, in the two 15.45 um
+aligner channels of each row (14.45 um of rows or more, since each odd SRAM
+is rounded outwards onto the site grid) and in the 8 um port bands
 between each SRAM row and its edge. A row piece that would be shorter than
 14 um inside its end caps is removed when the rows are cut, because it would
 get no tap, so no cell can be placed beside an SRAM in a narrow gap.
@@ -167,11 +199,11 @@ no east partner.
 ===============================  ======  ==========  ==========================================
 Interface                        Edge    Layer       Place
 ===============================  ======  ==========  ==========================================
-``fill_in_*``, ``ret_out_*``     West    M4, M6      Spine, 59.02 to 99.73 um, every other track
+``fill_in_*``, ``ret_out_*``     West    M4, M6      Middle of the spine, every other track
 ``fill_out_*``, ``ret_in_*``     East    M4, M6      Level with their west partners
 ``core0_*``, ``core1_*``         North   M5          Beside the core's pair, in port order
 ``core2_*``, ``core3_*``         South   M5          Beside the core's pair, in port order
-``clk``                          South   M5          Middle, x = 88.092 um
+``clk``                          South   M5          Middle of the south edge
 ``rst_n``, ``sts_error``, scan   South   M5          Beside the clock pin, two tracks apart
 ===============================  ======  ==========  ==========================================
 
@@ -263,7 +295,11 @@ Power grid
 
 The static IR drop limit of 3% per rail is shared as 0.8% inside a partition
 and 2.2% at the top, as the Allanite-PWE Specification gives in its section
-on power and IR drop. The grids are listed below. Each pair of straps is a
+on power and IR drop. Sign-off counts each SRAM's current as its Liberty
+power plus the specification's own figure for it (3 mW for a window SRAM and
+1 mW for a staging SRAM at full rate), so the drop is judged on more current
+than the specification assumes, about 5.8 mW for a window SRAM and 6.6 mW for
+a staging SRAM, and the limits hold on that higher figure. The grids are listed below. Each pair of straps is a
 VDD and a VSS strap, with the spacing between them.
 
 ==========  =====  ============  ==========  ========  =========  ==================================
@@ -289,7 +325,8 @@ track broke the corner spacing rule of V1 (V1.S.3, 18 markers in the slice).
 The SRAM supply pins are M4 stripes across each macro, and the partition's M5
 straps cross them and join them with vias. A staging SRAM of the prefetcher
 is 8.36 um wide, so the core straps cross it only once or twice, and its
-current of about 8 mA passed a few vias to M6 (3.8% of drop at sign-off).
+current, about 10 mA at 0.63 V on the sign-off figure above, passed a few
+vias to M6 (3.8% of drop at sign-off).
 Each staging SRAM therefore has M5 straps of its own, eight pairs on a
 1.08 um pitch. The partition's M6 straps are its
 supply pins. The prefetcher's M6 straps start 7.38 um from its origin, so that

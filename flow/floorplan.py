@@ -274,9 +274,9 @@ def plan_slice(query, config, tracks):
 
     # Height from the utilization target, at least the two rows and the spine
     macro_area = sum(macro["width"] * macro["height"] for macro in query["macros"])
-    placed_area = query["std_area_scan"] * float(config["FP_PLACE_GROWTH"])
-    utilization = float(config["FP_UTILIZATION"])
-    height_target = (macro_area + placed_area) / (utilization * width)
+    routed_area = query["std_area_scan"] * float(config["FP_ROUTED_GROWTH"])
+    utilization = float(config["FP_SIZE_UTILIZATION"])
+    height_target = (macro_area + routed_area) / (utilization * width)
     height_least = 2 * (port_depth + sram_height) + float(config["FP_SPINE_MIN"])
     height = snap_up(max(height_target, height_least), ROW_HEIGHT)
 
@@ -294,8 +294,8 @@ def plan_slice(query, config, tracks):
             break
         height = round(height + ROW_HEIGHT, 4)
     plan.outline(width, height)
-    plan.summary["estimate"] = {"macro_area": round(macro_area, 1), "placed_area": round(placed_area, 1),
-                                "utilization": round((macro_area + placed_area) / (width * height), 4),
+    plan.summary["estimate"] = {"macro_area": round(macro_area, 1), "routed_area": round(routed_area, 1),
+                                "utilization": round((macro_area + routed_area) / (width * height), 4),
                                 "height_target": round(height_target, 2), "height_least": round(height_least, 2)}
 
     # SRAM pairs: even mirrored with pins east, aligner channel, odd with pins west.
@@ -312,8 +312,10 @@ def plan_slice(query, config, tracks):
         column = core % 2
         north = core < 2
         y = north_y if north else south_y
+        # The odd SRAM is rounded outwards, so that the channel's rows keep
+        # their least length on the site grid
         x_even = snap_down(pair_x[column], SITE_WIDTH)
-        x_odd = snap_down(pair_x[column] + sram_width + channel, SITE_WIDTH)
+        x_odd = snap_up(x_even + sram_width + channel, SITE_WIDTH)
         plan.macro(roles[(core, "even")]["name"], x_even, y, "R180" if north else "MY",
                    sram_width, sram_height, f"core{core}_even")
         plan.macro(roles[(core, "odd")]["name"], x_odd, y, "MX" if north else "R0",
@@ -432,14 +434,15 @@ def plan_prefetch(query, config, tracks, slice_plan):
 
     # Width from the utilization target, at least three row bands of min_row
     macro_area = sum(macro["width"] * macro["height"] for macro in srams)
-    placed_area = query["std_area_scan"] * float(config["FP_PLACE_GROWTH"])
-    utilization = float(config["FP_UTILIZATION"])
-    width_target = (macro_area + placed_area) / (utilization * height)
-    width_least = 2 * sram_width + 3 * min_row + 4 * halo
+    routed_area = query["std_area_scan"] * float(config["FP_ROUTED_GROWTH"])
+    utilization = float(config["FP_SIZE_UTILIZATION"])
+    width_target = (macro_area + routed_area) / (utilization * height)
+    # Two sites more, since the columns are rounded onto the site grid
+    width_least = 2 * sram_width + 3 * min_row + 4 * halo + 2 * SITE_WIDTH
     width = snap_up(max(width_target, width_least), SITE_WIDTH)
     plan.outline(width, height)
-    plan.summary["estimate"] = {"macro_area": round(macro_area, 1), "placed_area": round(placed_area, 1),
-                                "utilization": round((macro_area + placed_area) / (width * height), 4),
+    plan.summary["estimate"] = {"macro_area": round(macro_area, 1), "routed_area": round(routed_area, 1),
+                                "utilization": round((macro_area + routed_area) / (width * height), 4),
                                 "width_target": round(width_target, 2), "width_least": round(width_least, 2)}
 
     # Two columns of four with pins facing the middle band: ECC to the west,

@@ -57,8 +57,10 @@ SIGNOFF_FN_CHECKS          ?= lock,design,bench
 SIGNOFF_FN_CHECKS_pwe_top  ?= lock,design,bench,coverage,mutants
 signoff_fn_checks           = $(or $(SIGNOFF_FN_CHECKS_$(1)),$(SIGNOFF_FN_CHECKS))
 
-# Whole runs take up to 20 GB each, so they run one at a time.
+# Whole runs take up to 20 GB each, so no more than two run side by side.
 SIGNOFF_THREADS ?= 8
+# make signoff records its verdicts in runs/signoff.csv
+SIGNOFF_RECORD  ?=
 
 # Routed outputs that the runs read. While the layout is reworked in the same
 # build folder, freeze a copy first, so that no run reads two layouts:
@@ -88,7 +90,7 @@ early-$(1): $(BUILD)/$(1)/synth.v
 
 signoff-$(1):
 	@echo "sign-off $(1) on $(SIGNOFF_LAYOUTS)"
-	@$$(call signoff_run,$(1),-j $(SIGNOFF_THREADS) -D layouts=$(SIGNOFF_LAYOUTS),$(BUILD)/signoff/$(1))
+	@$$(call signoff_run,$(1),-j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) -D layouts=$(SIGNOFF_LAYOUTS),$(BUILD)/signoff/$(1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
@@ -143,8 +145,10 @@ signoff:
 	@$(MAKE) --no-print-directory $(SIGNOFF_LAYOUT)
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUMPS)
 	@status=0; \
-	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(LEVELS)) || status=1; \
-	$(MAKE) --no-print-directory -k checks scan-shift latency || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-pwe_slice signoff-pwe_prefetch SIGNOFF_THREADS=6 \
+	  SIGNOFF_RECORD=--record || status=1; \
+	$(MAKE) --no-print-directory -k signoff-pwe_top SIGNOFF_THREADS=10 SIGNOFF_RECORD=--record || status=1; \
+	$(MAKE) --no-print-directory -k checks scan-shift latency latency-netlist check-routed || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

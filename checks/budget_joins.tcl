@@ -66,9 +66,10 @@ foreach {path module} $::checks_partitions {
   lassign [dict get $means $path] mean count
   puts $handle [format "# clock_mean %s %s %.2f %d" $path $module $mean $count]
 }
-puts $handle [join {instance module port direction state arrival required setup_slack hold_slack} "\t"]
+puts $handle [join {instance module port direction state arrival required setup_slack hold_slack macros} "\t"]
 
-set joins 0
+set rows {}
+set worst [dict create]
 foreach {path module} $::checks_partitions {
   set instance [get_cells $path]
   foreach pin [get_pins -of_objects $instance] {
@@ -97,14 +98,19 @@ foreach {path module} $::checks_partitions {
     set required ""
     set setup ""
     set hold ""
+    set critical ""
     if {$outside <= 0} {
       set state open
     } elseif {[llength $cells] == 0} {
       set state [expr {$direction eq "input" ? "unloaded" : "undriven"}]
     } else {
       foreach cell $cells {
+        set slack [checks_time $cell slack_max]
+        if {$slack ne "" && ($setup eq "" || $slack < $setup)} {
+          set critical $cell
+        }
         foreach {value property pick} [list [checks_time $cell arrival_max] arrival max \
-            [checks_time $cell required_max] required min [checks_time $cell slack_max] setup min \
+            [checks_time $cell required_max] required min $slack setup min \
             [checks_time $cell slack_min] hold min] {
           if {$value eq ""} {
             continue
@@ -119,9 +125,44 @@ foreach {path module} $::checks_partitions {
         set state untimed
       }
     }
-    puts $handle [join [list $path $module $port $direction $state $arrival $required $setup $hold] "\t"]
-    incr joins
+
+    # Worst pin of each bus, whose path is looked at for macros below
+    set row [llength $rows]
+    lappend rows [list $path $module $port $direction $state $arrival $required $setup $hold]
+    set bus [list $path [regsub {\[\d+\]$} $port ""]]
+    if {$state eq "timed" && (![dict exists $worst $bus] || $setup < [lindex [dict get $worst $bus] 0])} {
+      dict set worst $bus [list $setup $row $critical]
+    }
   }
 }
+
+# A slack whose worst path passes a macro with a typical view only is an
+# estimate, so each bus's worst path names the macros that it passes
+set paths $out/joins_${name}_path.json
+set marks [dict create]
+dict for {bus entry} $worst {
+  lassign $entry slack row critical
+  report_checks -through $critical -path_delay max -format json > $paths
+  set file [open $paths]
+  set text [read $file]
+  close $file
+  if {![string match "*\"checks\"*" $text]} {
+    checks_fail "no path report through [get_full_name $critical]"
+  }
+  set found {}
+  foreach master $::env(CHECKS_TYPICAL_MACROS) {
+    if {[string first "\"cell\": \"$master\"" $text] >= 0} {
+      lappend found $master
+    }
+  }
+  dict set marks $row [join $found ,]
+}
+
+set row 0
+foreach values $rows {
+  set found [expr {[dict exists $marks $row] ? [dict get $marks $row] : ""}]
+  puts $handle [join [concat $values [list $found]] "\t"]
+  incr row
+}
 close $handle
-puts "budget joins: $joins partition pins in $report"
+puts "budget joins: [llength $rows] partition pins in $report"

@@ -204,7 +204,7 @@ class Joins:
 
 
 JOIN_COLUMNS = ["instance", "module", "port", "direction", "state", "arrival", "required", "setup_slack",
-                "hold_slack"]
+                "hold_slack", "macros"]
 JOIN_STATES = {"timed", "open", "unloaded", "undriven", "untimed"}
 
 
@@ -265,7 +265,7 @@ def flat_figures(group, ports, budget, clock, constraints, joins):
         states[row["state"]] = states.get(row["state"], 0) + 1
     timed = [row for row in rows if row["state"] == "timed"]
     if not timed:
-        return None, None, None, states, None
+        return None, None, None, states, None, None
     room = constraints.periods[clock] - constraints.uncertainty[clock]
     worst = None
     for row in timed:
@@ -278,8 +278,9 @@ def flat_figures(group, ports, budget, clock, constraints, joins):
             figure = room - (row["required"] - mean)
         if worst is None or figure > worst[0]:
             worst = (figure, f"{row['instance']}/{row['port']}")
-    slack = min(row["setup_slack"] for row in timed)
-    return worst[0], budget - worst[0], slack, states, worst[1]
+    critical = min(timed, key=lambda row: row["setup_slack"])
+    basis = f"estimate ({critical['macros']})" if critical["macros"] else "extracted"
+    return worst[0], budget - worst[0], critical["setup_slack"], states, worst[1], basis
 
 
 # ----------------------------------------------------------------------------
@@ -464,7 +465,7 @@ def write(arguments):
                         misses.append(f"{level} {mode}: {group.name} ({group.direction}) differs from func: "
                                       f"{sorted(values)}")
             for group, ports, high, low, clock in grouped:
-                figure, margin, slack, states, worst = flat_figures(group, ports, high, clock, constraints,
+                figure, margin, slack, states, worst, basis = flat_figures(group, ports, high, clock, constraints,
                                                                     joins[mode])
                 name = f"{level} {mode} {group.name} ({group.direction})"
                 if figure is None:
@@ -475,7 +476,7 @@ def write(arguments):
                                       f"{high:g} ps, margin {margin:.1f} ps")
                     if slack < 0:
                         misses.append(f"{name}: flat setup slack {slack:.1f} ps")
-                results.append([level, mode, group, ports, high, low, figure, margin, slack, states])
+                results.append([level, mode, group, ports, high, low, figure, margin, slack, states, basis])
 
     # Measured drop of every level against its share
     drops = []
@@ -502,21 +503,23 @@ def write(arguments):
               "the worst over every placement of the partition. Setup slack is the",
               "worst flat slack of the paths through the group's pins. Pins are counted",
               "over all placements, and a pin that is open at the top, unloaded inside",
-              "or untimed has no figure. Every group needs at least one timed pin.", ""]
+              "or untimed has no figure. Every group needs at least one timed pin. A",
+              "slack whose worst path passes an SRAM with a typical view only is an",
+              "estimate, as the last column marks.", ""]
     for mode in modes:
         rows = []
-        for level, row_mode, group, ports, high, low, figure, margin, slack, states in results:
+        for level, row_mode, group, ports, high, low, figure, margin, slack, states, basis in results:
             if row_mode != mode:
                 continue
             figures = ["none", "none", "none"] if figure is None else \
                 [f"{figure:.1f}", f"{margin:.1f}", f"{slack:.1f}"]
             rows.append([level, group.name, group.direction, ports_text(ports, group), f"{high:g}", *figures,
-                         state_text(states)])
+                         state_text(states), basis or "none"])
         corner = next((line.split("corner ")[1].split(",")[0] for line in joins[mode].header
                        if "corner " in line), "unknown")
         lines += [f"The {mode} mode at {corner} gives the figures below, in ps.", ""]
         lines += table(["Level", "Group", "Direction", "Ports", "Budget", "Flat", "Margin", "Setup slack",
-                        "Pins"], rows)
+                        "Pins", "Basis"], rows)
         lines += [""]
     lines += ["The constraint files are those that the layouts were built with and that",
               "each sign-off configuration reads in the modes listed below.", ""]

@@ -457,8 +457,9 @@ def typical_macros(check, macros):
     return {point["cell"] for point in check["source_path"] if point.get("cell") in macros}
 
 
-def layout_sources(folder, commit):
-    """Whether the sources that a level's layout stamps record are those of the commit."""
+def layout_sources(folder, commit, depth=300):
+    """The newest commit whose files equal every source that a level's layout
+    stamps record, or how the stamps differ from the checkout's commit."""
     stamps = sorted(Path(folder).glob("*.stamp"))
     if not stamps:
         fail(f"no layout stamp in {folder}")
@@ -470,16 +471,32 @@ def layout_sources(folder, commit):
                 recorded.setdefault(words[1], set()).add(words[0])
     if not recorded:
         fail(f"the stamps in {folder} record no source file")
-    differing = []
-    for source, sums in sorted(recorded.items()):
-        shown = subprocess.run(["git", "show", f"{commit}:{source}"], capture_output=True)
-        if shown.returncode != 0:
-            differing.append(f"{source} (not in {commit})")
-        elif sums != {hashlib.md5(shown.stdout).hexdigest()}:
-            differing.append(source)
-    if differing:
-        return f"{len(recorded)} stamped sources, differing from {commit} in {', '.join(differing)}"
-    return f"{len(recorded)} stamped sources, all as in {commit}"
+    mixed = sorted(source for source, sums in recorded.items() if len(sums) > 1)
+    if mixed:
+        return f"{len(recorded)} stamped sources, stages stamped with different {', '.join(mixed)}"
+
+    def git(*words):
+        result = subprocess.run(["git", *words], capture_output=True)
+        if result.returncode != 0:
+            fail(f"git {' '.join(words)}: {result.stderr.decode().strip()}")
+        return result.stdout
+
+    # Blobs are compared by their MD5, each blob read once
+    digests = {}
+    sources = sorted(recorded)
+    for candidate in git("rev-list", f"--max-count={depth}", commit).decode().split():
+        blobs = {}
+        for line in git("ls-tree", candidate, "--", *sources).decode().splitlines():
+            meta, _, name = line.partition("\t")
+            blobs[name] = meta.split()[2]
+        if set(blobs) != set(sources):
+            continue
+        for blob in blobs.values():
+            if blob not in digests:
+                digests[blob] = hashlib.md5(git("cat-file", "blob", blob)).hexdigest()
+        if all({digests[blobs[source]]} == recorded[source] for source in sources):
+            return f"{len(recorded)} stamped sources, newest equal commit {candidate[:7]}"
+    return f"{len(recorded)} stamped sources, equal to none of the last {depth} commits"
 
 
 def write_document(arguments):
@@ -620,7 +637,9 @@ def write_document(arguments):
         "===",
         "",
         "The figures of this page come from the run whose conditions are listed",
-        "below.",
+        "below. The row of each layout compares the checksums of the sources that",
+        "its stage stamps record with the commits of the checkout, and names the",
+        "newest commit whose files equal all of them.",
         "",
         *table(["Condition", "Value"], conditions),
         "",

@@ -122,6 +122,88 @@ script, and bus plan.
        the read frame's data bytes in place, with no wait.
      - ``ring_regs``
 
+Floorplan review
+================
+
+The reshaped floorplan (a die of about 4:1) was reviewed once before its
+first layout, by a reviewer who had only the requirements and the floorplan
+document, and gave findings F1 to F8. The findings that held are listed
+below with their fixes. The runs named are the layout flow's floorplan stage
+and its floorplan check (``make check-routed``), the sign-off runs of each
+level, and the run records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - At 61.776 um the prefetcher's three row bands come to 14.35 um
+       between halos, under the 14.45 um that the slice's own rule keeps,
+       and a prefetcher wide enough for them (62.1 um) passes 9,000 um²
+       under a slice sized at 52.2%.
+     - high
+     - The least width takes 14.45 um bands and two sites of rounding
+       (62.208 um), and the slice is sized at 52.5%, which leaves the
+       prefetcher 144.45 um high and 8,986 um².
+     - floorplan stage (raises an error on a short band), ``make check-routed``
+   * - F2
+     - The odd SRAM of core 0 was rounded down onto the site grid, which
+       left a 15.404 um channel and rows of 14.36 um, under the rule.
+     - medium
+     - The odd SRAM is rounded outwards, so the channel is 15.45 um or more.
+     - floorplan stage, ``make check-routed`` (rows shorter than 14 um)
+   * - F3
+     - The prefetcher's SRAM origins, fill register region and clock pin in
+       the document were those of the old height.
+     - medium
+     - The flow computes them from the outline and the pins; the document
+       takes its figures from the new layout.
+     - floorplan stage
+   * - F4
+     - The trunk figures and tap table were those of the old outline.
+     - medium
+     - The trunk is built by query from the tap positions; the figures are
+       taken again from the new layout.
+     - the top's clock tree stage, flat insertion and skew check
+   * - F5
+     - The slice tree spreads over 30.6 ps against the 15 ps that the
+       document calls its limit, and its mean lies under the 200 ps aim with
+       no delay cells.
+     - medium
+     - The 15 ps is the tree builder's aim, not a limit. The limits that
+       hold are the flat skew of 100 ps and sign-off's skew at the port
+       registers, both checked on the routed layouts. The document now says
+       so.
+     - flat insertion and skew check, sign-off ``clocks``
+   * - F6
+     - The top's M5 markers at the die edge, the shift-mode ``rst_n`` hold
+       miss and the V4 and V5 spacing at partition edge pins carry over.
+     - medium
+     - The flow's shift-mode sessions now drop the functional exceptions on
+       the reset ports, so hold repair sees ``rst_n``. The spacing items stay
+       open in signoff/pending.
+     - sign-off of the top
+   * - F7
+     - The staging SRAM current given as about 8 mA does not follow from the
+       requirement's 1 mW.
+     - low
+     - The power grid section states the current that sign-off counts.
+     - sign-off ``ir``
+   * - F8
+     - The channel widths ignore the 0.576 um origin grid.
+     - low
+     - The document lists the channels as they land on the grid.
+     - floorplan stage
+
+The reviewer could not check the fill and credit latency from the floorplan
+alone. They are measured by ``make latency`` on the RTL and by ``make
+latency-netlist`` on the routed netlists.
+
 Checked and sound
 =================
 

@@ -368,9 +368,13 @@ Each partition's tree is built from its clock pin with SLVT buffers
 (``BUFx8``, ``BUFx12f`` and ``BUFx16f``, the last at the root), aiming at a
 slew of 70 ps at the registers, with clock wires estimated by the M5 values
 and the root nets on a non-default rule. With RVT and LVT buffers the slice's
-tree came out at 345 and 240 ps. The skew limit is 15 ps in the slice and
-35 ps in the prefetcher, which may clock its port registers up to 20 ps early
-on purpose for its fill output ports.
+tree came out at 345 and 240 ps. The tree builder aims at a skew of 15 ps in
+the slice and 35 ps in the prefetcher, and these are aims, not limits. The
+prefetcher's fill output registers are clocked ahead of the mean arrival on
+purpose: their gate is an ``ICGx4`` moved above the root buffer, once the
+root's delay buffers are in, because their 870 ps output budget leaves 100 ps
+for register and wire and their gated branch was otherwise the latest of the
+tree.
 
 The SRAM clock pins are taken off the clock net before the tree is built,
 since the tree builder would give them a macro tree of their own, clocked well

@@ -19,6 +19,7 @@ include tools/synth.mk
 -include checks/checks.mk
 -include flow/handoff.mk
 -include tb/netlist.mk
+-include checks/worst_paths.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -382,5 +382,5 @@ insertion-skew-bad:
 # All checks
 # ----------------------------------------------------------------------------
 .PHONY: checks checks-bad
-checks: xcheck scan-shift slvt-share flat-timing bus-plan insertion-skew
-checks-bad: xcheck-bad scan-shift-bad slvt-share-bad flat-timing-bad bus-plan-bad insertion-skew-bad
+checks: xcheck scan-shift slvt-share flat-timing bus-plan budgets insertion-skew worst-paths
+checks-bad: xcheck-bad scan-shift-bad slvt-share-bad flat-timing-bad bus-plan-bad budgets-bad insertion-skew-bad

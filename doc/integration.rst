@@ -156,10 +156,16 @@ File                         Levels              Corner, mode    Check
                                                                  instances and shapes on every layer, and each
                                                                  partition is placed as often as the top's DEF
                                                                  places it (``checks/gds.txt``)
-``LEVEL.lef``                partitions          all             Read with the top's netlist in its SDC
-                                                                 sessions
-``LEVEL_CORNER.lib``         partitions          each corner     Read with the top's netlist in its SDC
-                                                                 sessions at the corner
+``LEVEL.lef``                every level         all             The partitions' are read with the top's
+                                                                 netlist in its SDC sessions; the top's is
+                                                                 present and not empty
+``LEVEL_CORNER.lib``         every level         each corner     The partitions' are read with the top's
+                                                                 netlist in its SDC sessions at the corner;
+                                                                 the top's are present and not empty
+``LEVEL_scan_chains.tsv``    every level         shift           Present and not empty; the chains are traced
+                                                                 by the scan shift simulation
+``pwe_top_power_sources``    top                 all             Present and not empty; the bumps that the
+``.toml``                                                        top's sign-off feeds the grid from
 ``LEVEL.v``                  every level         all             Read and linked in every SDC session
 ``LEVEL_CORNER.spef``        every level         each corner     Every loaded net annotated on ``LEVEL.v``, and
                                                                  no net or pin unknown to it

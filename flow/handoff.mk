@@ -28,17 +28,16 @@ handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 # ----------------------------------------------------------------------------
 
 # $(1) level
-handoff_inputs = $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.def \
-  $(if $(filter $(1),$(HANDOFF_PARTITIONS)), \
-    $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib), \
-    $(BUILD)/$(1)/final.gds)
+handoff_inputs = $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.def $(BUILD)/$(1)/scan_chains.tsv \
+  $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) \
+  $(if $(filter $(1),$(HANDOFF_PARTITIONS)),,$(BUILD)/$(1)/power_sources.toml)
 
-handoff_views = $(1)/$(1).v \
+# Every level's abstract and chain table; the top also its GDS and bumps
+handoff_views = $(1)/$(1).v $(1)/$(1)_scan_chains.tsv \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(mode)_$(corner).sdc)) \
-  $(if $(filter $(1),$(HANDOFF_PARTITIONS)), \
-    $(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib), \
-    $(1)/$(1).gds)
+  $(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib) \
+  $(if $(filter $(1),$(HANDOFF_PARTITIONS)),,$(1)/$(1).gds $(1)/$(1)_power_sources.toml)
 
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) \
   $(addprefix doc/,$(notdir $(HANDOFF_DOCS))) checks/gds.txt checks/sdc.txt checks/slack.txt \
@@ -52,9 +51,11 @@ handoff-views:
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LEVELS) doc checks) $(HANDOFF_WORK)
 	@$(foreach level,$(HANDOFF_LEVELS),cp -p $(BUILD)/$(level)/final.v $(HANDOFF_DIR)/$(level)/$(level).v && ) true
-	@$(foreach level,$(HANDOFF_PARTITIONS),cp -p $(BUILD)/$(level)/$(level).lef \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/$(level)_$(corner).lib) $(HANDOFF_DIR)/$(level)/ && ) true
+	@$(foreach level,$(HANDOFF_LEVELS),cp -p $(BUILD)/$(level)/$(level).lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/$(level)_$(corner).lib) $(HANDOFF_DIR)/$(level)/ && \
+	  cp -p $(BUILD)/$(level)/scan_chains.tsv $(HANDOFF_DIR)/$(level)/$(level)_scan_chains.tsv && ) true
 	@cp -p $(BUILD)/pwe_top/final.gds $(HANDOFF_DIR)/pwe_top/pwe_top.gds
+	@cp -p $(BUILD)/pwe_top/power_sources.toml $(HANDOFF_DIR)/pwe_top/pwe_top_power_sources.toml
 	@cp -p $(HANDOFF_DOCS) $(HANDOFF_DIR)/doc/
 	@echo "handoff: netlists, abstracts, timing views, top GDS and documents copied to $(HANDOFF_DIR)"
 

@@ -40,9 +40,21 @@ Target                Checks                                           Limit    
                       at every flip-flop and SRAM clock pin                               ``insertion_skew.py``
 ``bus-plan``          Writes the bus plan with the flat slack of each  none, a document   ``bus_plan.py``
                       fill bus and return lane segment
+``budgets``           Each partition's port budgets, as its            every budget met   ``budgets.py``,
+                      constraints give them, against the flat run at                      ``budget_joins.tcl``
+                      the partition pins, and each level's IR drop
+                      against its share
+``worst-paths``       The twenty worst flat paths over every path      none, a list       ``worst_paths.tcl``,
+                      group, setup at SS and hold at FF in both                           ``worst_paths.py``
+                      modes, each with its class and level
 ====================  ===============================================  =================  =======================
 
-``make -k checks`` runs all six, and ``make -k checks-bad`` runs each check
+Beside these, ``make latency-netlist`` runs the latency test on the routed
+netlists and fails on any figure that differs from the RTL's or passes the
+plan, and ``make check-routed`` holds the routed levels to their floorplan
+and scan targets, routed utilization within one point among them.
+
+``make -k checks`` runs all eight, and ``make -k checks-bad`` runs each check
 on its bad input, where it must fail. The simulator and the layout tool are
 called as ``tools/checks.mk`` gives them, with two threads each, and every run
 has a time-out of ten minutes.

@@ -3,13 +3,13 @@
 # ============================================================================
 # Faults: core 1's even SRAM turned R0, fill_in_data[1] on the east edge,
 # fill_out_data[0] below its west partner, a plain flip-flop left unscanned,
-# a 10 um row beside an SRAM and far too little logic for 52%.
+# a 10 um row beside an SRAM and a die too small for its SRAMs at 52%.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN pwe_slice ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 176148 159030 ) ;
+DIEAREA ( 0 0 ) ( 176148 132000 ) ;
 ROW ROW_0 asap7sc7p5t 0 0 N DO 3262 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 0 270 FS DO 3262 BY 1 STEP 54 0 ;
 ROW ROW_90 asap7sc7p5t 36072 60750 N DO 185 BY 1 STEP 54 0 ;

@@ -15,6 +15,9 @@ if {[info exists ::env(FLOW_INPUT)]} {
 foreach lib $::env(FLOW_LIBS) {
   read_liberty $lib
 }
+if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+  source $::env(FLOW_TOOL_SETTINGS)
+}
 
 proc flow_save {} {
   set stage [file rootname $::env(FLOW_OUTPUT)]

@@ -157,8 +157,9 @@ def allocate(counts, chains):
 
 
 def ends_chain(unit, end_patterns):
-    return len(unit.flops) == 1 and any(fnmatch.fnmatchcase(unit.flops[0]["name"], pattern)
-                                        for pattern in end_patterns)
+    flop = unit.flops[0]
+    return len(unit.flops) == 1 and flop.get("reset", True) and \
+        any(fnmatch.fnmatchcase(flop["name"], pattern) for pattern in end_patterns)
 
 
 def plan(query, mix_clocks, first_pattern, first_word, second_word, end_patterns):

@@ -85,8 +85,71 @@ foreach clock [all_clocks] {
   }
 }
 
+# Registers that the reset port clears: its net and the buffers and
+# inverters behind it reach their data input within three cells. A register
+# named for a synchronous clear may clear on data alone, and stays unknown
+# after reset.
+set reset_nets [dict create]
+if {$::env(CHAIN_RESET_PORT) ne ""} {
+  set port [$block findBTerm $::env(CHAIN_RESET_PORT)]
+  if {$port eq "NULL"} {
+    error "no reset port $::env(CHAIN_RESET_PORT)"
+  }
+  set pending [list [$port getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $reset_nets [$net getName]]} {
+      continue
+    }
+    dict set reset_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isOutputSignal] && ([regexp $::env(CHAIN_BUFFER) $master] ||
+          [regexp $::env(CHAIN_INVERTER) $master])} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+
+proc cleared_by_reset {inst} {
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set inputs {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[dict exists $::reset_nets [$net getName]]} {
+        return 1
+      }
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+    }
+    set nets $inputs
+  }
+  foreach net $nets {
+    if {$net ne "NULL" && [dict exists $::reset_nets [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set flops {}
 set entries {}
+set reset_count 0
 foreach inst [$block getInsts] {
   if {![string match $::env(CHAIN_FLOP) [[$inst getMaster] getName]]} {
     continue
@@ -97,8 +160,12 @@ foreach inst [$block getInsts] {
   }
   lassign [centre $inst] x y
   lappend flops $inst
-  lappend entries [json_object name [json_string $name] x $x y $y clock [json_string [dict get $clock_of $name]]]
+  set reset [expr {[dict size $reset_nets] ? [cleared_by_reset $inst] : 1}]
+  incr reset_count $reset
+  lappend entries [json_object name [json_string $name] x $x y $y clock [json_string [dict get $clock_of $name]] \
+    reset [expr {$reset ? "true" : "false"}]]
 }
+puts "scan flops cleared by the reset port: $reset_count of [llength $flops]"
 
 # ----------------------------------------------------------------------------
 # Chain ports, and chains that pass through a partition

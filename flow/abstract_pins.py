@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract_pins.py: clears abstract obstructions over and behind pins
+# abstract_pins.py: abstract obstructions at the edge pins
 # ============================================================================
 
 import argparse
@@ -31,6 +31,12 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--behind", type=float, required=True)
     parser.add_argument("--layers", nargs="+", required=True)
+    parser.add_argument("--cut-keep", type=float, required=True,
+                        help="depth behind each edge pin in which the block's cuts are shown")
+    parser.add_argument("--cut-side", type=float, required=True,
+                        help="width beside each edge pin in which the block's cuts are shown")
+    parser.add_argument("--gds", required=True, help="the routed block's stream")
+    parser.add_argument("--tech", required=True, help="the platform's KLayout technology, for its layer map")
     args = parser.parse_args()
 
     with open(args.lef) as handle:
@@ -52,24 +58,56 @@ def main():
 
     # Each pin's rectangle, drawn on into the block by the clearance, on the
     # side away from the edge that it stands on
+    # GDS layer of each cut layer, from the technology's layer map
+    with open(args.tech) as handle:
+        layer_map = dict(re.findall(r"'(V\d) : (\d+/\d+)'", handle.read()))
+    stream = db.Layout()
+    stream.read(args.gds)
+    scale = stream.dbu * units
+
+    def block_cuts(via, area):
+        if via not in layer_map:
+            raise SystemExit(f"{args.tech}: no GDS layer for {via}")
+        number, datatype = map(int, layer_map[via].split("/"))
+        index = stream.find_layer(number, datatype)
+        if index is None:
+            return db.Region()
+        shapes = db.Region(stream.top_cell().begin_shapes_rec(index)).transformed(db.ICplxTrans(scale))
+        return shapes & area
+
+    # The block's own cuts on either side of each edge pin's layer, in the pin
+    # and the band behind it, are shown to the top, whose vias on the pin
+    # then keep their spacing to them
     keep = {}
+    areas = {}
+    cuts = {}
     count = 0
     for match in PIN.finditer(text[:start]):
         for layer, x1, y1, x2, y2 in rects(match.group(2)):
             if layer not in args.layers:
                 continue
+            side, deep = args.cut_side, args.cut_keep
             if x1 <= 0:
+                cut = (x1, y1 - side, x2 + deep, y2 + side)
                 x2 += args.behind
             elif x2 >= width:
+                cut = (x1 - deep, y1 - side, x2, y2 + side)
                 x1 -= args.behind
             elif y1 <= 0:
+                cut = (x1 - side, y1, x2 + side, y2 + deep)
                 y2 += args.behind
             elif y2 >= height:
+                cut = (x1 - side, y1 - deep, x2 + side, y2)
                 y1 -= args.behind
             else:
                 continue
             keep.setdefault(layer, db.Region()).insert(box(x1, y1, x2, y2))
+            level = int(layer[1:])
+            for via in (f"V{level - 1}", f"V{level}"):
+                areas.setdefault(via, db.Region()).insert(box(*cut))
             count += 1
+    for via, area in areas.items():
+        cuts[via] = block_cuts(via, area)
 
     # Obstructions by layer, in their order in the file
     order = []
@@ -90,9 +128,19 @@ def main():
             for piece in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids):
                 b = piece.bbox()
                 lines.append(f"     RECT  {b.left / units:g} {b.bottom / units:g} {b.right / units:g} {b.top / units:g} ;")
+    for layer in sorted(cuts):
+        if cuts[layer].is_empty():
+            continue
+        lines.append(f"    LAYER {layer} ;")
+        for polygon in cuts[layer].each_merged():
+            for piece in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids):
+                b = piece.bbox()
+                lines.append(f"     RECT  {b.left / units:g} {b.bottom / units:g} {b.right / units:g} {b.top / units:g} ;")
     with open(args.lef, "w") as handle:
         handle.write(text[:start] + "\n".join(lines) + text[end:])
-    print(f"{args.lef}: obstructions cleared at {count} pins, {args.behind} um behind each")
+    shown = " ".join(f"{via} {cuts[via].count()}" for via in sorted(cuts))
+    print(f"{args.lef}: obstructions cleared at {count} pins, {args.behind} um behind each; "
+          f"the block's cuts within {args.cut_keep} um behind them shown: {shown}")
 
 
 if __name__ == "__main__":

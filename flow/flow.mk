@@ -89,7 +89,7 @@ flow-force:
 # if not SS
 define flow_stage
 $(FLOW_BUILD)/$(1)/$(2).stamp: $(3) $(call flow_script,$(1),$(2)) $(FLOW_DIR)/scripts/load.tcl \
-    $(FLOW_DIR)/settings.py $(FLOW_DIR)/stamp.py $(flow_views_$(1)) $(4) flow-force
+    $(FLOW_DIR)/settings.py $(FLOW_DIR)/stamp.py $(PNR_SETTINGS) $(flow_views_$(1)) $(4) flow-force
 	@$$(call flow_stamp,$(1))
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp
@@ -167,7 +167,7 @@ $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_DIR)/gds.py $(
 
 # Abstract and timing views of the routed design, one session a corner; the
 # typical view serves the sign-off checks that read one
-$(FLOW_BUILD)/$(1)/abstract.stamp: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.spef \
+$(FLOW_BUILD)/$(1)/abstract.stamp: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.spef $(FLOW_BUILD)/$(1)/final.gds \
     $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/abstract_pins.py \
     $(FLOW_DIR)/scripts/load.tcl $(call flow_sdc,$(1)) $(flow_views_$(1)) flow-force
 	@$$(call flow_stamp,$(1))

@@ -44,7 +44,9 @@ if {$corner eq "ss"} {
   # The top's wires end inside the pins, and sign-off's checker then counted
   # an end-of-line keep-out against the block at every join (7,376 markers).
   puts [exec $::env(PYTHON) $::env(FLOW_DIR)/abstract_pins.py --lef $::env(FLOW_LEVEL_DIR)/$design.lef \
-    --behind $::env(ABSTRACT_PIN_KEEP) --layers {*}$::env(ABSTRACT_PIN_LAYERS)]
+    --behind $::env(ABSTRACT_PIN_KEEP) --layers {*}$::env(ABSTRACT_PIN_LAYERS) \
+    --cut-keep $::env(ABSTRACT_CUT_KEEP) --cut-side $::env(ABSTRACT_CUT_SIDE) \
+    --gds $::env(FLOW_LEVEL_DIR)/final.gds --tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt]
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(FLOW_LEVEL_DIR)/${design}_$corner.lib

@@ -483,7 +483,14 @@ then by reversing segments while the wire shortens. A chain keeps to one
 clock, so no lockup latch is needed; where a chain must change clock, the flow
 puts a ``DLLx1`` latch on the earlier clock between the two flops. A
 synchronizer's first stage is always followed by its own second stage, so no
-chain ends on a first stage. The scan output ports, tied low by the RTL, are
+chain ends on a first stage. Every chain ends on a register with a reset, the
+one nearest its scan output, so that no scan output is unknown after reset.
+In a partition that is a register which the reset port clears: ``rst_n``
+reaches its data input through its buffers and at most three cells, since
+registers that synthesis names for a synchronous clear may clear on data
+alone. A chain with none takes the nearest one on its clock from the chain
+that has the most. At the top the chains end on the hub's reset registers
+and the ring node's output register. The scan output ports, tied low by the RTL, are
 driven by the last flop of their chain through the port buffers that synthesis
 left. ``scan_en`` reaches every scan and clock gate enable through the buffer
 tree that placement repair builds, which the stitch checks (no net of it drives
@@ -558,7 +565,9 @@ final         Fill in every row, supply check, final database, DEF and
               netlist, extraction to ``final.spef``, timing at SS
 gds           Stream of the final DEF with the cells' and partitions' layouts
 abstract      Abstract LEF of the routed design, with the obstructions
-              cleared over each edge pin and 0.05 um behind it, and timing
+              cleared over each edge pin and 0.05 um behind it, the block's
+              own cuts of the two cut layers beside each edge pin's layer
+              within 0.3 um behind it taken from its stream, and timing
               views at SS, FF and TT from its extracted wires with the tree
               propagated, each in a session of its own and from constraints
               without driving cells
@@ -716,6 +725,26 @@ shape that reached the edge between the pins, so the top's vias inside a pin
 broke the spacing to it. The abstracts now keep the shapes near the edge
 unmerged (``ABSTRACT_BLOAT`` 0, within 1 um), and the top routes without a
 marker.
+
+Sign-off's DRC of the top then found V4 and V5 spacing markers (377 and 32
+in the run at 837d84f) 36 to 66 nm inside the partitions' edges, where the
+top's via on an edge pin met the partition's own via behind the pin, which
+the abstract did not show. A band along the partitions' edges that kept
+their own vias out left their pins without access (63 cut shorts in the
+slice). The abstract now shows the block's cuts near each edge pin as
+obstructions on their cut layers, and the top's vias keep their spacing to
+them: sign-off's DRC of the top finds no V4 or V5 marker.
+
+The top's router reports its vias that overlap a partition via of the same
+net at a pin as cut shorts with the obstruction (38), since an obstruction
+has no net. The two vias are one shape in the stream, which sign-off's DRC
+and routing checks pass.
+
+At the top, the repair's buffering against switching neighbours on nets
+into and over the partitions, which no limit asks for, is left out. In the
+ECO at SS it put 93 buffers on the fill bus nets into ST2, and legalization
+moved them into the north and south strips, 80 um from their nets: setup
+went from +62.8 to -1.4 ps in the flow and to -19.2 ps at sign-off.
 
 The routed levels are shown below: the slice and the prefetcher on M4 to M6,
 and the top on M6 and M7.

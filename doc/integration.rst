@@ -15,6 +15,45 @@ partitions inside it. It is placed beside the packet buffer on its west edge,
 with its handler ports on the north and south edges next to the slices that
 serve them. The notes below cover what the chip must provide around it.
 
+Outline and pins
+================
+
+The engine is a hard macro of 801.630 x 187.650 um (4.27:1) with its origin
+at the southwest corner. It routes on M1 to M7, with M7 only outside the
+partitions, and brings its supplies up to M9. Its pins lie on the edges as
+listed below, every pin on the die edge.
+
+=========  ======  =========  ===========================================================
+Edge       Pins    Layers     Ports
+=========  ======  =========  ===========================================================
+West       637     M4, M6     ``pb_*`` at the prefetcher's pin heights, ``ring_in``,
+                              ``ring_out``, ``clk``, ``ring_clk``, ``rst_n``,
+                              ``ring_rst_n``, ``scan_en`` and ``test_mode`` at the south end
+North      1,312   M5         ``coreN_*`` of cores 0, 1, 4, 5, 8, 9, 12 and 13, above their slice
+South      1,396   M5         ``coreN_*`` of the other cores, below their slice, and
+                              ``scan_in`` and ``scan_out`` beside each chain's level
+=========  ======  =========  ===========================================================
+
+The clock pin ``clk`` is at the southwest corner (x = 0, y = 1.02 um). The
+exact place of every pin is in the abstract ``pwe_top.lef`` of the hand-off.
+
+Power
+=====
+
+The engine is fed from bumps on its M9 straps, on a 50 um pitch for each
+rail, in three rows across the die (y = 36.6 to 51.0, 86.6 to 101.0 and 136.6
+to 151.0 um). The points at which the chip's bumps meet the M9 straps are
+listed in ``pwe_top_power_sources.toml`` of the hand-off (1,410 for VDD and
+1,440 for VSS), and sign-off fed the grid there. The partitions join the
+top's M7 straps through their M6 supply pins.
+
+The static IR drop limit of 3% per rail is shared as 0.8% inside a partition
+and 2.2% at the top. The measured drops are IR_LINE. Sign-off counts each
+SRAM's current as its Liberty power plus the specification's own figure for
+it (3 mW a window SRAM, 1 mW a staging SRAM), more than the specification
+assumes, so these drops are on the safe side. They remain estimates, since
+the SRAM views are typical only.
+
 Packet buffer response time
 ===========================
 
@@ -99,6 +138,14 @@ Responses to requests issued before a core reset are ignored until the quiet
 period ends, 256 cycles after the prefetcher leaves reset. In ``test_mode``
 the synchronizers are bypassed and each edge above comes 2 cycles earlier.
 
+A reset of one domain alone leaves the other running. A core reset closes
+every window, drops the loads accepted before it without an answer, holds
+``cmd_ready`` and ``pb_req_valid`` low, and keeps the ring node answering with
+the settings it holds, which the core domain takes back once it leaves reset.
+A ring reset returns every setting to its reset value in the ring domain and
+passes them to the core domain within 8 ring cycles, while ``ring_out`` stays
+idle, and the cores go on loading with the windows they have.
+
 Scan
 ====
 
@@ -132,6 +179,15 @@ addressed with hop ``p``, up to 31. The engine adds one ``ring_clk`` cycle of
 latency to every byte. A read frame returns to the master with the register's
 bytes in its data bytes, and a frame that returns with ``served`` clear found
 no node at its hop count.
+
+Estimates
+=========
+
+The SRAM views of the kit are typical only, so every timing figure on a path
+through an SRAM is derated by 10% each way and remains an estimate, as do
+the power and IR drop of the SRAMs (section on power). The routed netlists are
+checked by simulation without delays; the fill and credit latencies measured
+on them (3, 3, 4, 4 and 2, 2, 3, 3 cycles) are cycle counts, not times.
 
 Hand-off views
 ==============

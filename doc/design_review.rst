@@ -185,9 +185,11 @@ level, and the run records in runs/.
        miss and the V4 and V5 spacing at partition edge pins carry over.
      - medium
      - The flow's shift-mode sessions now drop the functional exceptions on
-       the reset ports, so hold repair sees ``rst_n``. The spacing items stay
-       open in signoff/pending.
-     - sign-off of the top
+       the reset ports, so hold repair sees ``rst_n``. The partitions'
+       abstracts show their own cuts behind each edge pin, so the top's vias
+       keep their spacing. The M5 markers at the die edge are the router's
+       and pass sign-off's DRC.
+     - sign-off of the top (``slack``, ``drc``)
    * - F7
      - The staging SRAM current given as about 8 mA does not follow from the
        requirement's 1 mW.

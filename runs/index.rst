@@ -18,7 +18,8 @@ its figures. Setup figures are at SS with 5% OCV and the specified
 uncertainty. Hold before the clock tree is read with ideal clocks. Overflow
 is the global placement density overflow until global routing exists. DRC is
 the router's marker count (at sign-off, the sign-off routing check's), and
-area is the core area. Sign-off slack is the worst over modes and corners.
+area is the core area. The r06 rows are the flow's own figures at SS on its
+own extraction, which reads setup some 20 ps worse than sign-off. Sign-off slack is the worst over modes and corners.
 
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
 Run  Commit    Level       Stage         WNS, ps  TNS     Hold,    Overflow  DRC    Area, um2
@@ -36,6 +37,12 @@ r03  1f579bb   top         sign-off      +114.7   0       -33.0    0         7,3
 r05  7187f1a   slice       sign-off      +31.8    0       +10.6    0         0      28,013
 r05  7187f1a   prefetcher  sign-off      +3.2     0       +5.1     0         0      8,266
 r05  7187f1a   top         sign-off      +22.3    0       -52.1    0         0      147,819
+r06  93f1a4b   slice       routed        +18.1    0       +27.1    0         0      28,456
+r06  93f1a4b   prefetcher  routed        -4.5     -105    +4.8     0         0      8,986
+r06  93f1a4b   top         routed        -2.7     -3      +24.2    0         15     150,426
+r07  837d84f   slice       sign-off      +36.3    0       +9.5     0         0      28,456
+r07  837d84f   prefetcher  sign-off      +7.5     0       +2.9     0         0      8,986
+r07  837d84f   top         sign-off      -19.2    -47     +8.3     0         409    150,426
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -55,3 +62,8 @@ The runs that decided something have a record each:
 * `r04 <r04_closure.rst>`_: closure of the first sign-off's layout misses.
 * `r05 <r05_signoff.rst>`_: whole sign-off of the closed layouts, SIGNOFF
   PASS on both partitions.
+* `r06 <r06_reshape.rst>`_: the 4:1 outline, partitions sized on their routed
+  content, the growth after placement by class, and closure fixes.
+* `r07 <r07_signoff.rst>`_: ``make signoff`` from a clean checkout, with a
+  second build from empty giving the same layouts; SIGNOFF PASS on both
+  partitions, the top failing.

@@ -481,6 +481,12 @@ def layout_sources(folder, commit, depth=300):
             fail(f"git {' '.join(words)}: {result.stderr.decode().strip()}")
         return result.stdout
 
+    # Products of the build folder are stamped too; only tracked files count
+    tracked = set(git("ls-files").decode().splitlines())
+    recorded = {source: sums for source, sums in recorded.items() if source in tracked}
+    if not recorded:
+        fail(f"the stamps in {folder} record no tracked source file")
+
     # Blobs are compared by their MD5, each blob read once
     digests = {}
     sources = sorted(recorded)

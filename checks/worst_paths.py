@@ -10,6 +10,7 @@ import sys
 
 # First match wins; names are flat, with the slice and prefetcher instances
 CLASSES = [
+    ("scan", re.compile(r"/SI$|scan_")),
     ("packet buffer ports", re.compile(r"(^|/)pb_|u_prefetch/.*u_response|u_prefetch/.*u_request")),
     ("handler ports", re.compile(r"(^|/)core\d+_|u_core\d\.(cmd|ld)_|u_core\d\.skid|u_core\d\.head")),
     ("fill bus", re.compile(r"fill_|u_fill|u_st2\.fill")),
@@ -17,7 +18,6 @@ CLASSES = [
     ("SRAM", re.compile(r"u_ram|u_sram|u_staging")),
     ("crossing", re.compile(r"u_sync|_sync\.|u_settings|u_status")),
     ("ring", re.compile(r"u_ring_node|(^|/)ring_")),
-    ("scan", re.compile(r"/SI$|scan_")),
 ]
 
 

@@ -48,7 +48,7 @@ listed in ``pwe_top_power_sources.toml`` of the hand-off (1,410 for VDD and
 top's M7 straps through their M6 supply pins.
 
 The static IR drop limit of 3% per rail is shared as 0.8% inside a partition
-and 2.2% at the top. The measured drops are IR_LINE. Sign-off counts each
+and 2.2% at the top. The measured drops are 0.40% in the slice, 0.73% in the prefetcher and 1.71% at the top (run r08 at 869662f). Sign-off counts each
 SRAM's current as its Liberty power plus the specification's own figure for
 it (3 mW a window SRAM, 1 mW a staging SRAM), more than the specification
 assumes, so these drops are on the safe side. They remain estimates, since

@@ -234,6 +234,20 @@ The credit latency is 2 cycles from slices 0 and 1 and 3 from slices 2 and 3,
 against the bound of 4. OPEN messages take the same path through the lane
 register and ST2 and are registered once more on entry to the prefetcher.
 
+The latencies measured by the same top-level test on the RTL (``make
+latency``) and on the routed netlists of every level assembled (``make
+latency-netlist``) are listed below, from run r08 at commit 869662f. Each
+figure holds for every beat and every core.
+
+=====  ===========  ===============  =============  =================
+Slice  Fill, RTL    Fill, netlists   Credit, RTL    Credit, netlists
+=====  ===========  ===============  =============  =================
+0      3            3                2              2
+1      3            3                2              2
+2      4            4                3              3
+3      4            4                3              3
+=====  ===========  ===============  =============  =================
+
 Load path
 ---------
 

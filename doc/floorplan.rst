@@ -642,71 +642,49 @@ Placed results
 ==============
 
 The results below were read after placement at SS with ideal clocks, on
-typical-only SRAM views and estimated wires, so they are estimates. The top
-is timed with the partitions' views, so its figures leave out paths inside
-the partitions.
+typical-only SRAM views and estimated wires, so they are estimates (layouts
+of run r08 at 869662f). Utilization here counts the placed content, which
+leaves room for the tree, hold padding and repair.
 
 =============  ====================  ======  ===========  ============  ============
 Level          Size, um              Cells   Utilization  Setup WNS     Setup TNS
 =============  ====================  ======  ===========  ============  ============
-Slice          176.148 x 159.030     13,953  52.28%       +11.8 ps      0 ps
-Prefetcher     62.100 x 133.110      14,883  53.77%       +6.5 ps       0 ps
+Slice          167.022 x 170.370     14,642  51.77%       +10.4 ps      0 ps
+Prefetcher     62.208 x 144.450      15,770  50.63%       -27.3 ps      -1726 ps
 =============  ====================  ======  ===========  ============  ============
 
-The worst setup paths are port paths that end within their budgets: the
-slice's own lane register to ``ret_out_*`` and the prefetcher's fill output
-register to ``fill_out_data``, each within the 100 ps that the budget keeps
-for register and wire.
+The prefetcher's placed misses are its fill output paths, whose registers are
+clocked early only once the tree is built.
 
 Routed results
 ==============
 
-The results below were read at SS on the routed designs, with parasitics
-extracted by the layout tool's rules, 5% OCV and 10% on the typical-only
-SRAMs, and hold also at FF in a session of its own. They come from the runs
-of commit cc7fa33. The SRAM views are typical only, so the figures are
-estimates, and the top's rest on the partitions' views. Cells leave out
-fill, taps and macros.
+The results below were read at SS on the routed designs of run r08, with
+parasitics extracted by the layout tool's rules, 5% OCV and 10% on the
+typical-only SRAMs, and hold also at FF in a session of its own. The layout
+tool reads setup some 20 to 30 ps worse than sign-off (r08: slice +32.0 ps,
+prefetcher +7.5 ps, top +69.6 ps). Cells leave out fill, taps and macros.
 
 =============  ======  ===========  =========  =========  ==========  ==========  ==========
 Level          Cells   Utilization  Setup WNS  Setup TNS  Hold WNS,   Hold WNS,   Router
                                                           SS          FF          violations
 =============  ======  ===========  =========  =========  ==========  ==========  ==========
-Slice          16,704  53.15%       +7.0 ps    0 ps       +16.5 ps    +8.6 ps     0
-Prefetcher     19,115  58.45%       -19.4 ps   -3065 ps   +19.7 ps    +6.2 ps     0
-Top            9,341   outline      +19.8 ps   0 ps       +36.8 ps    +10.0 ps    20
+Slice          17,246  52.49%       +5.2 ps    0 ps       +19.1 ps    +8.3 ps     0
+Prefetcher     19,914  54.02%       -4.5 ps    -105 ps    +4.8 ps     +0.5 ps     0
+Top            8,380   outline      +69.3 ps   0 ps       +41.8 ps    +6.9 ps     45
 =============  ======  ===========  =========  =========  ==========  ==========  ==========
 
-Sign-off's slack and electrical groups were run on frozen copies of the
-partitions, and its drc group on the slice. Its figures are listed below,
-against those of the first sign-off run of the routed slice and prefetcher.
-
-=====================  ===================  ===================  ===================  ===================
-Item                   Slice, before        Slice, now           Prefetcher, before   Prefetcher, now
-=====================  ===================  ===================  ===================  ===================
-Setup slack            +32.5 ps             +31.8 ps             +19.5 ps             +17.0 ps
-Hold slack             -17.2 ps (FF)        +10.6 ps             -19.3 ps (FF)        +6.2 ps
-Hold, endpoints below  107 of 7,908 (FF)    0                    457 of 9,198 (FF)    0
-Ports without buffer   43                   0                    23                   0
-drc rule/V1.S.3        18                   0                    34                   0
-=====================  ===================  ===================  ===================  ===================
-
-The prefetcher's sign-off figures are those of its run with the core M5
-straps at an offset of 0.3 um, whose flow timing read -7.4 ps (TNS -99 ps).
-The table above is of a run with an offset of 0.1 um.
-
-The top's 20 router markers are M5 spacing between handler pins on the die
-edge and the supply fill of via stacks under M7 straps at a 5.4 um pitch.
-Sign-off of the top still misses hold in the shift mode on ``rst_n`` into
-its reset synchronizer, by up to 52 ps; its electrical and clocks groups
-pass. IR drop, routing and drc of the top were not run on these layouts.
+Of the top's 45 router markers, 15 are M5 spacing between handler pins on
+the die edge and the supply fill of via stacks under the M7 straps, and 30
+are its vias on partition pins over a partition via of the same net, which
+the abstract shows as an obstruction without a net. Sign-off's DRC and
+routing checks pass the top.
 
 Global routing left no overflow at any level. The setup misses of the
 prefetcher in the flow's timing are ``fill_out_*`` ports, each a fill output
-register and one inverter. Sign-off times these paths about 20 ps better
-than the flow (+19.5 ps where the flow read -1.0 ps in the first run), and
-its slack group passed. The fill gate is on the first level of the tree
-already, so moving it gains nothing.
+register and one inverter. Sign-off times these paths about 12 ps better
+than the flow (+7.5 ps where the flow reads -4.5 ps at r08), after their
+gate became an ``ICGx4`` above the root buffer.
 
 Hold at FF had never been repaired, since every stage loaded SS alone. The
 tree stage's session at FF found the slice at -20.6 ps and the prefetcher at
@@ -736,7 +714,7 @@ obstructions on their cut layers, and the top's vias keep their spacing to
 them: sign-off's DRC of the top finds no V4 or V5 marker.
 
 The top's router reports its vias that overlap a partition via of the same
-net at a pin as cut shorts with the obstruction (38), since an obstruction
+net at a pin as cut shorts with the obstruction (30 at r08), since an obstruction
 has no net. The two vias are one shape in the stream, which sign-off's DRC
 and routing checks pass.
 

@@ -43,6 +43,9 @@ r06  93f1a4b   top         routed        -2.7     -3      +24.2    0         15 
 r07  837d84f   slice       sign-off      +36.3    0       +9.5     0         0      28,456
 r07  837d84f   prefetcher  sign-off      +7.5     0       +2.9     0         0      8,986
 r07  837d84f   top         sign-off      -19.2    -47     +8.3     0         409    150,426
+r08  869662f   slice       sign-off      +32.0    0       +8.1     0         0      28,456
+r08  869662f   prefetcher  sign-off      +7.5     0       +2.9     0         0      8,986
+r08  869662f   top         sign-off      +69.6    0       +8.5     0         0      150,426
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
@@ -67,3 +70,6 @@ The runs that decided something have a record each:
 * `r07 <r07_signoff.rst>`_: ``make signoff`` from a clean checkout, with a
   second build from empty giving the same layouts; SIGNOFF PASS on both
   partitions, the top failing.
+* `r08 <r08_signoff.rst>`_: ``make signoff`` from a clean checkout at
+  869662f, SIGNOFF PASS on every level, the worst flat paths by class, and
+  the release runs.

@@ -53,7 +53,8 @@ class Group:
 
 
 GROUPS = [
-    Group("pwe_slice", "Handler cores", "input", ("core*_cmd_valid", "core*_cmd_data*")),
+    Group("pwe_slice", "Handler cores, valid", "input", ("core*_cmd_valid",)),
+    Group("pwe_slice", "Handler cores, data", "input", ("core*_cmd_data*",)),
     Group("pwe_slice", "Handler cores", "output", ("core*_cmd_ready", "core*_ld_*")),
     Group("pwe_slice", "Fill, west", "input", ("fill_in_*",)),
     Group("pwe_slice", "Fill, east", "output", ("fill_out_*",)),
@@ -64,7 +65,8 @@ GROUPS = [
     Group("pwe_slice", "Control", "output", ("sts_error*",)),
     Group("pwe_slice", "Scan", "input", ("scan_in*",), modes=("func", "shift")),
     Group("pwe_slice", "Scan", "output", ("scan_out*",), modes=("func", "shift")),
-    Group("pwe_prefetch", "Packet buffer", "input", ("pb_req_ready", "pb_rsp_*")),
+    Group("pwe_prefetch", "Packet buffer, ready", "input", ("pb_req_ready",)),
+    Group("pwe_prefetch", "Packet buffer, response", "input", ("pb_rsp_*",)),
     Group("pwe_prefetch", "Packet buffer", "output", ("pb_req_valid", "pb_req_addr*", "pb_req_tag*")),
     Group("pwe_prefetch", "Fill", "output", ("fill_out_*",)),
     Group("pwe_prefetch", "Return, lane 0", "input", ("ret_in_*",), lanes=(0,)),

@@ -72,39 +72,50 @@ proc return_lane {direction lane} {
     return [get_ports $names]
 }
 
+# The setup budgets below are derived from the flat run of the layouts of
+# make signoff at 869662f (r08), as doc/budgets.rst lists: each group's
+# latest flat figure at the pins, over the four placements, plus 20 ps, or
+# plus 5 ps on the feedthrough buses, and never under the plan's figure.
+# The minimum delays stay at 0 ps.
+
 # Handler cores
-set core_inputs  [get_ports {core*_cmd_valid core*_cmd_data*}]
+set core_valid   [get_ports {core*_cmd_valid}]
+set core_data    [get_ports {core*_cmd_data*}]
 set core_outputs [get_ports {core*_cmd_ready core*_ld_*}]
-set_input_delay  {*}$outside -max 490 $core_inputs
-set_input_delay  {*}$outside -min 0   $core_inputs
-set_output_delay {*}$outside -max 490 $core_outputs
+set_input_delay  {*}$outside -max 615 $core_valid
+set_input_delay  {*}$outside -min 0   $core_valid
+set_input_delay  {*}$outside -max 640 $core_data
+set_input_delay  {*}$outside -min 0   $core_data
+set_output_delay {*}$outside -max 620 $core_outputs
 set_output_delay {*}$outside -min 0   $core_outputs
 
 # Fill bus
-set_input_delay  {*}$outside -max 400 [get_ports fill_in_*]
+set_input_delay  {*}$outside -max 435 [get_ports fill_in_*]
 set_input_delay  {*}$outside -min 0   [get_ports fill_in_*]
-set_output_delay {*}$outside -max 320 [get_ports fill_out_*]
+set_output_delay {*}$outside -max 375 [get_ports fill_out_*]
 set_output_delay {*}$outside -min 0   [get_ports fill_out_*]
 
 # Return lanes
 set own_lane     [return_lane out 0]
 set passed_lanes [concat [return_lane out 1] [return_lane out 2] [return_lane out 3]]
-set_input_delay  {*}$outside -max 400 [get_ports ret_in_*]
+set_input_delay  {*}$outside -max 410 [get_ports ret_in_*]
 set_input_delay  {*}$outside -min 0   [get_ports ret_in_*]
 set_output_delay {*}$outside -max 870 $own_lane
 set_output_delay {*}$outside -min 0   $own_lane
-set_output_delay {*}$outside -max 320 $passed_lanes
+set_output_delay {*}$outside -max 385 $passed_lanes
 set_output_delay {*}$outside -min 0   $passed_lanes
 
 # Control
-set_input_delay  {*}$outside -max 450 [get_ports rst_n]
+set_input_delay  {*}$outside -max 455 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
-set_output_delay {*}$outside -max 450 [get_ports sts_error*]
+set_output_delay {*}$outside -max 490 [get_ports sts_error*]
 set_output_delay {*}$outside -min 0   [get_ports sts_error*]
 
 # Scan chains
-set scan_budget [expr {$clk_period / 5 + 40}]
-set_input_delay  {*}$outside -max $scan_budget [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0            [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0            [get_ports scan_out*]
+# A fifth of the period, as at the top's scan ports, plus what the top takes
+set scan_in_budget  [expr {$clk_period / 5 + 220}]
+set scan_out_budget [expr {$clk_period / 5 + 130}]
+set_input_delay  {*}$outside -max $scan_in_budget  [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0                [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0                [get_ports scan_out*]

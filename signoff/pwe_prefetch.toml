@@ -60,11 +60,18 @@ sdc  = ["constraints/pwe_prefetch.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Packet buffer ports face the top's 400 ps ports, plus 40 ps of top buffer and wire
+# Budgets derived from the flat run of r08 (doc/budgets.rst): the latest
+# flat figure of each group plus 20 ps, and never under the plan's figure
+
+# Packet buffer ports face the top's 400 ps ports and what the top takes
+[[timing.port]]
+name     = "pb_req_ready"
+input_ns = [0.0, 0.500]
+
 [[timing.port]]
 name      = "pb_*"
-input_ns  = [0.0, 0.440]
-output_ns = [0.0, 0.440]
+input_ns  = [0.0, 0.600]
+output_ns = [0.0, 0.525]
 
 # Fill output register, 100 ps to the pin
 [[timing.port]]
@@ -84,7 +91,7 @@ name = [
     "ret_in_beats[2]", "ret_in_beats[3]", "ret_in_beats[4]", "ret_in_beats[5]", "ret_in_beats[6]",
     "ret_in_beats[7]", "ret_in_beats[8]", "ret_in_beats[9]", "ret_in_beats[10]",
 ]
-input_ns = [0.0, 0.125]
+input_ns = [0.0, 0.130]
 
 # Return lane 1, from slice 1 through slice 0
 [[timing.port]]
@@ -109,24 +116,24 @@ input_ns = [0.0, 0.675]
 # Control, from the hub registers below the partition
 [[timing.port]]
 name     = ["rst_n", "cfg_*"]
-input_ns = [0.0, 0.125]
+input_ns = [0.0, 0.270]
 
 [[timing.port]]
 name      = "sts_*"
-output_ns = [0.0, 0.125]
+output_ns = [0.0, 0.130]
 
-# Scan chains, a fifth of the period at the top plus 40 ps
+# Scan chains, a fifth of the period at the top plus what the top takes
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.240]
-output_ns = [0.0, 0.240]
+input_ns  = [0.0, 0.410]
+output_ns = [0.0, 0.320]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["shift"]
-input_ns  = [0.0, 2.040]
-output_ns = [0.0, 2.040]
+input_ns  = [0.0, 2.210]
+output_ns = [0.0, 2.120]
 
 # Every port, the clock too, is driven and loaded as at the top
 [[timing.port]]

@@ -74,20 +74,28 @@ sdc  = ["constraints/pwe_slice.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Handler ports face the top's 450 ps ports, plus 40 ps of top buffer and wire
+# Budgets derived from the flat run of r08 (doc/budgets.rst): the latest
+# flat figure of each group plus 20 ps, 5 ps on the feedthrough buses, and
+# never under the plan's figure
+
+# Handler ports face the top's 450 ps ports and what the top takes after them
+[[timing.port]]
+name     = "core*_cmd_valid"
+input_ns = [0.0, 0.615]
+
 [[timing.port]]
 name      = "core*"
-input_ns  = [0.0, 0.490]
-output_ns = [0.0, 0.490]
+input_ns  = [0.0, 0.640]
+output_ns = [0.0, 0.620]
 
 # Fill bus, west in and east out
 [[timing.port]]
 name     = "fill_in_*"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.435]
 
 [[timing.port]]
 name      = "fill_out_*"
-output_ns = [0.0, 0.320]
+output_ns = [0.0, 0.375]
 
 # Return lanes: the own lane register leaves 100 ps to the pin
 [[timing.port]]
@@ -106,33 +114,33 @@ output_ns = [0.0, 0.870]
 
 [[timing.port]]
 name      = "ret_out_*"
-output_ns = [0.0, 0.320]
+output_ns = [0.0, 0.385]
 
 [[timing.port]]
 name     = "ret_in_*"
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.410]
 
 # Control, along the south strip from the hub
 [[timing.port]]
 name     = "rst_n"
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.455]
 
 [[timing.port]]
 name      = "sts_error*"
-output_ns = [0.0, 0.450]
+output_ns = [0.0, 0.490]
 
-# Scan chains, a fifth of the period at the top plus 40 ps
+# Scan chains, a fifth of the period at the top plus what the top takes
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.240]
-output_ns = [0.0, 0.240]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.330]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["shift"]
-input_ns  = [0.0, 2.040]
-output_ns = [0.0, 2.040]
+input_ns  = [0.0, 2.220]
+output_ns = [0.0, 2.130]
 
 # Every port, the clock too, is driven and loaded as at the top
 [[timing.port]]

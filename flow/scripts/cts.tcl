@@ -266,10 +266,10 @@ while {[dict get $insertion mean] < $aim && $padding < $::env(CTS_DELAY_MOST)} {
   set insertion $padded
 }
 
-# Early gates on the first level move above the root buffer, which the delay
-# buffers now precede, so their registers lead the mean arrival by about
-# the root buffer's delay rather than trailing it
-foreach name $::env(CTS_EARLY_GATES) {
+# Early gates on the first level may move above the root buffer, which the
+# delay buffers now precede, so that their registers lead the mean arrival
+# by about the root buffer's delay rather than trailing it
+foreach name [expr {$::env(CTS_EARLY_GATE_LIFT) ? $::env(CTS_EARLY_GATES) : {}}] {
   set clock_pin [[$block findInst $name] findITerm CLK]
   set driver [driver_of [$clock_pin getNet]]
   if {$driver ne "NULL" && [clock_cell $driver]} {

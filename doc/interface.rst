@@ -188,7 +188,9 @@ Slice
 
 Each ``pwe_slice`` has the ports below. The handler ports keep their top-level
 names with the local core index ``K`` from 0 to 3. A port of a partition that
-faces a top port has the top's budget plus 40 ps. A multi-lane vector holds
+faces a top port has the top's budget plus what the top takes ahead of it,
+derived from the flat run in the Allanite-PWE Timing Budgets, section
+Derivation from the flat run. A multi-lane vector holds
 lane ``l`` of width ``W`` in bits ``W*l + W - 1`` to ``W*l``.
 
 .. list-table::
@@ -219,7 +221,7 @@ lane ``l`` of width ``W`` in bits ``W*l + W - 1`` to ``W*l``.
      - 
      - as top
      - north, south
-     - Handler ports of local core ``K``, budget 490 ps
+     - Handler ports of local core ``K``, budgets 615 ps (``cmd_valid``), 640 ps (``cmd_data``) and 620 ps (outputs)
    * - ``fill_in_*``
      - in
      - 529
@@ -250,7 +252,8 @@ Prefetcher
 ----------
 
 ``pwe_prefetch`` has the ports below. Its packet buffer ports have the
-top's names and a budget of 440 ps.
+top's names and budgets of 500 ps (``pb_req_ready``), 600 ps (``pb_rsp_*``)
+and 525 ps (outputs).
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +273,7 @@ top's names and a budget of 440 ps.
      -
      - as top
      - west
-     - Packet buffer ports, budget 440 ps
+     - Packet buffer ports, budgets as above
    * - ``fill_out_*``
      - out
      - 529

@@ -19,6 +19,7 @@ set drc $level/${stage}_drc.rpt
 # none on paths whose setup at FF is under its margin, since SS is not loaded
 set corner $::env(FLOW_CORNER)
 set hold_margin [expr {$corner eq "FF" ? $::env(HOLD_ECO_FF_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
+set shift_margin [expr {$corner eq "FF" ? $::env(HOLD_FF_SHIFT_MARGIN) : $::env(REPAIR_SHIFT_HOLD)}]
 set setup_guard [expr {$corner eq "FF" ? $::env(HOLD_FF_SETUP_MARGIN) : 0}]
 
 # The constraints are read again after the parasitics, so that the port
@@ -143,7 +144,7 @@ if {$wns >= 0 && $whs >= 0 && $shift >= 0 && !$slews && !$caps} {
   }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard
   flow_mode shift
-  repair_timing -hold -hold_margin $::env(REPAIR_SHIFT_HOLD) -hold_missed_only -setup_margin $setup_guard
+  repair_timing -hold -hold_margin $shift_margin -hold_missed_only -setup_margin $setup_guard
   flow_mode $::env(FLOW_MODE)
 
   set locked {}

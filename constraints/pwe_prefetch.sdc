@@ -73,17 +73,17 @@ proc return_lane {lane} {
 }
 
 # The setup budgets below are derived from the flat run of the layouts of
-# make signoff at 869662f (r08), as doc/budgets.rst lists: each group's
-# latest flat figure at the pins plus 20 ps, and never under the plan's
-# figure. The minimum delays stay at 0 ps.
+# make signoff at 869662f (r08) and 08a7126 (r09), as doc/budgets.rst
+# lists: each group's latest flat figure at the pins plus 20 ps (r08) and
+# then 30 ps (r09), and never under the plan's or the first round's figure. The minimum delays stay at 0 ps.
 
 # Packet buffer
 set buffer_ready   [get_ports {pb_req_ready}]
 set buffer_inputs  [get_ports {pb_rsp_*}]
 set buffer_outputs [get_ports {pb_req_valid pb_req_addr* pb_req_tag*}]
-set_input_delay  {*}$outside -max 500 $buffer_ready
+set_input_delay  {*}$outside -max 505 $buffer_ready
 set_input_delay  {*}$outside -min 0   $buffer_ready
-set_input_delay  {*}$outside -max 600 $buffer_inputs
+set_input_delay  {*}$outside -max 620 $buffer_inputs
 set_input_delay  {*}$outside -min 0   $buffer_inputs
 set_output_delay {*}$outside -max 525 $buffer_outputs
 set_output_delay {*}$outside -min 0   $buffer_outputs
@@ -93,7 +93,7 @@ set_output_delay {*}$outside -max 870 [get_ports fill_out_*]
 set_output_delay {*}$outside -min 0   [get_ports fill_out_*]
 
 # Return lanes, by the distance of the slice that drives each
-foreach {lane arrival} {0 130 1 400 2 675 3 675} {
+foreach {lane arrival} {0 140 1 400 2 675 3 675} {
     set_input_delay {*}$outside -max $arrival [return_lane $lane]
     set_input_delay {*}$outside -min 0        [return_lane $lane]
 }
@@ -102,13 +102,13 @@ foreach {lane arrival} {0 130 1 400 2 675 3 675} {
 set control_inputs [get_ports {rst_n cfg_*}]
 set_input_delay  {*}$outside -max 270 $control_inputs
 set_input_delay  {*}$outside -min 0   $control_inputs
-set_output_delay {*}$outside -max 130 [get_ports sts_*]
+set_output_delay {*}$outside -max 145 [get_ports sts_*]
 set_output_delay {*}$outside -min 0   [get_ports sts_*]
 
 # Scan chains
 # A fifth of the period, as at the top's scan ports, plus what the top takes
-set scan_in_budget  [expr {$clk_period / 5 + 210}]
-set scan_out_budget [expr {$clk_period / 5 + 120}]
+set scan_in_budget  [expr {$clk_period / 5 + 230}]
+set scan_out_budget [expr {$clk_period / 5 + 140}]
 set_input_delay  {*}$outside -max $scan_in_budget  [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0                [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]

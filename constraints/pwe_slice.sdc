@@ -73,18 +73,19 @@ proc return_lane {direction lane} {
 }
 
 # The setup budgets below are derived from the flat run of the layouts of
-# make signoff at 869662f (r08), as doc/budgets.rst lists: each group's
-# latest flat figure at the pins, over the four placements, plus 20 ps, or
-# plus 5 ps on the feedthrough buses, and never under the plan's figure.
+# make signoff at 869662f (r08) and 08a7126 (r09), as doc/budgets.rst
+# lists: each group's latest flat figure at the pins, over the four
+# placements, plus 20 ps (r08) and then 30 ps (r09), or plus 5 ps on the
+# feedthrough buses, and never under the plan's or the first round's figure.
 # The minimum delays stay at 0 ps.
 
 # Handler cores
 set core_valid   [get_ports {core*_cmd_valid}]
 set core_data    [get_ports {core*_cmd_data*}]
 set core_outputs [get_ports {core*_cmd_ready core*_ld_*}]
-set_input_delay  {*}$outside -max 615 $core_valid
+set_input_delay  {*}$outside -max 650 $core_valid
 set_input_delay  {*}$outside -min 0   $core_valid
-set_input_delay  {*}$outside -max 640 $core_data
+set_input_delay  {*}$outside -max 680 $core_data
 set_input_delay  {*}$outside -min 0   $core_data
 set_output_delay {*}$outside -max 620 $core_outputs
 set_output_delay {*}$outside -min 0   $core_outputs
@@ -108,13 +109,13 @@ set_output_delay {*}$outside -min 0   $passed_lanes
 # Control
 set_input_delay  {*}$outside -max 455 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
-set_output_delay {*}$outside -max 490 [get_ports sts_error*]
+set_output_delay {*}$outside -max 510 [get_ports sts_error*]
 set_output_delay {*}$outside -min 0   [get_ports sts_error*]
 
 # Scan chains
 # A fifth of the period, as at the top's scan ports, plus what the top takes
 set scan_in_budget  [expr {$clk_period / 5 + 220}]
-set scan_out_budget [expr {$clk_period / 5 + 130}]
+set scan_out_budget [expr {$clk_period / 5 + 135}]
 set_input_delay  {*}$outside -max $scan_in_budget  [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0                [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]

@@ -60,17 +60,18 @@ sdc  = ["constraints/pwe_prefetch.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Budgets derived from the flat run of r08 (doc/budgets.rst): the latest
-# flat figure of each group plus 20 ps, and never under the plan's figure
+# Budgets derived from the flat runs of r08 and r09 (doc/budgets.rst): the
+# latest flat figure of each group plus 20 ps and then 30 ps, and never under
+# the plan's figure
 
 # Packet buffer ports face the top's 400 ps ports and what the top takes
 [[timing.port]]
 name     = "pb_req_ready"
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.505]
 
 [[timing.port]]
 name      = "pb_*"
-input_ns  = [0.0, 0.600]
+input_ns  = [0.0, 0.620]
 output_ns = [0.0, 0.525]
 
 # Fill output register, 100 ps to the pin
@@ -91,7 +92,7 @@ name = [
     "ret_in_beats[2]", "ret_in_beats[3]", "ret_in_beats[4]", "ret_in_beats[5]", "ret_in_beats[6]",
     "ret_in_beats[7]", "ret_in_beats[8]", "ret_in_beats[9]", "ret_in_beats[10]",
 ]
-input_ns = [0.0, 0.130]
+input_ns = [0.0, 0.140]
 
 # Return lane 1, from slice 1 through slice 0
 [[timing.port]]
@@ -120,20 +121,20 @@ input_ns = [0.0, 0.270]
 
 [[timing.port]]
 name      = "sts_*"
-output_ns = [0.0, 0.130]
+output_ns = [0.0, 0.145]
 
 # Scan chains, a fifth of the period at the top plus what the top takes
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.410]
-output_ns = [0.0, 0.320]
+input_ns  = [0.0, 0.430]
+output_ns = [0.0, 0.340]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["shift"]
-input_ns  = [0.0, 2.210]
-output_ns = [0.0, 2.120]
+input_ns  = [0.0, 2.230]
+output_ns = [0.0, 2.140]
 
 # Every port, the clock too, is driven and loaded as at the top
 [[timing.port]]

@@ -306,7 +306,7 @@ repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 # are repaired there, with nothing kept in hand.
 flow_mode shift
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(REPAIR_SHIFT_HOLD) -hold_missed_only
+repair_timing -hold -hold_margin $::env(REPAIR_SHIFT_HOLD) {*}$::flow_hold_missed_only
 set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 flow_mode $::env(FLOW_MODE)
 

@@ -21,6 +21,8 @@ set corner $::env(FLOW_CORNER)
 set hold_margin [expr {$corner eq "FF" ? $::env(HOLD_ECO_FF_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
 set shift_margin [expr {$corner eq "FF" ? $::env(HOLD_FF_SHIFT_MARGIN) : $::env(REPAIR_SHIFT_HOLD)}]
 set setup_guard [expr {$corner eq "FF" ? $::env(HOLD_FF_SETUP_MARGIN) : 0}]
+# At FF, ends that meet the margin keep what they have where the level asks
+set hold_only [expr {$corner eq "FF" && $::env(HOLD_ECO_FF_MISSED_ONLY) ? $::flow_hold_missed_only : {}}]
 
 # The constraints are read again after the parasitics, so that the port
 # budgets take the extracted mean arrival, as in the final stage.
@@ -142,9 +144,9 @@ if {$wns >= 0 && $whs >= 0 && $shift >= 0 && !$slews && !$caps} {
     repair_design
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   }
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_only -setup_margin $setup_guard
   flow_mode shift
-  repair_timing -hold -hold_margin $shift_margin -hold_missed_only -setup_margin $setup_guard
+  repair_timing -hold -hold_margin $shift_margin {*}$::flow_hold_missed_only -setup_margin $setup_guard
   flow_mode $::env(FLOW_MODE)
 
   set locked {}

@@ -42,7 +42,7 @@ repair_timing -hold -hold_margin $::env(HOLD_FF_MARGIN) -setup_margin $::env(HOL
 
 flow_mode shift
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_FF_SHIFT_MARGIN) -hold_missed_only \
+repair_timing -hold -hold_margin $::env(HOLD_FF_SHIFT_MARGIN) {*}$::flow_hold_missed_only \
   -setup_margin $::env(HOLD_FF_SETUP_MARGIN)
 flow_mode $::env(FLOW_MODE)
 

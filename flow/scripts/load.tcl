@@ -15,6 +15,9 @@ if {[info exists ::env(FLOW_INPUT)]} {
 foreach lib $::env(FLOW_LIBS) {
   read_liberty $lib
 }
+# Options of the tool's own, set by its settings file: hold repair of the
+# ends that miss the margin alone
+set ::flow_hold_missed_only {}
 if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
   source $::env(FLOW_TOOL_SETTINGS)
 }

@@ -72,10 +72,13 @@ proc return_lane {lane} {
     return [get_ports $names]
 }
 
-# The setup budgets below are derived from the flat run of the layouts of
-# make signoff at 869662f (r08) and 08a7126 (r09), as doc/budgets.rst
-# lists: each group's latest flat figure at the pins plus 20 ps (r08) and
-# then 30 ps (r09), and never under the plan's or the first round's figure. The minimum delays stay at 0 ps.
+# The setup budgets below are derived from the flat runs of the layouts of
+# make signoff at 869662f (r08), 08a7126 (r09) and f607e3f (r10), as
+# doc/budgets.rst lists: each group's latest flat figure at the pins plus
+# 20 ps (r08) and then 30 ps (r09), and never under the plan's or an earlier
+# round's figure. Where r10 left a group under 30 ps of margin, its budget
+# is the r10 figure plus half the group's flat setup slack, rounded down to
+# 5 ps, and never under the earlier figure. The minimum delays stay at 0 ps.
 
 # Packet buffer
 set buffer_ready   [get_ports {pb_req_ready}]
@@ -83,7 +86,7 @@ set buffer_inputs  [get_ports {pb_rsp_*}]
 set buffer_outputs [get_ports {pb_req_valid pb_req_addr* pb_req_tag*}]
 set_input_delay  {*}$outside -max 505 $buffer_ready
 set_input_delay  {*}$outside -min 0   $buffer_ready
-set_input_delay  {*}$outside -max 620 $buffer_inputs
+set_input_delay  {*}$outside -max 695 $buffer_inputs
 set_input_delay  {*}$outside -min 0   $buffer_inputs
 set_output_delay {*}$outside -max 525 $buffer_outputs
 set_output_delay {*}$outside -min 0   $buffer_outputs

@@ -60,9 +60,10 @@ sdc  = ["constraints/pwe_prefetch.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Budgets derived from the flat runs of r08 and r09 (doc/budgets.rst): the
-# latest flat figure of each group plus 20 ps and then 30 ps, and never under
-# the plan's figure
+# Budgets derived from the flat runs of r08, r09 and r10 (doc/budgets.rst):
+# the latest flat figure of each group plus 20 ps and then 30 ps,
+# or, where r10 left under 30 ps of margin, the r10 figure plus half the
+# group's flat setup slack; never under the plan's figure
 
 # Packet buffer ports face the top's 400 ps ports and what the top takes
 [[timing.port]]
@@ -71,7 +72,7 @@ input_ns = [0.0, 0.505]
 
 [[timing.port]]
 name      = "pb_*"
-input_ns  = [0.0, 0.620]
+input_ns  = [0.0, 0.695]
 output_ns = [0.0, 0.525]
 
 # Fill output register, 100 ps to the pin

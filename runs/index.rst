@@ -46,7 +46,18 @@ r07  837d84f   top         sign-off      -19.2    -47     +8.3     0         409
 r08  869662f   slice       sign-off      +32.0    0       +8.1     0         0      28,456
 r08  869662f   prefetcher  sign-off      +7.5     0       +2.9     0         0      8,986
 r08  869662f   top         sign-off      +69.6    0       +8.5     0         0      150,426
+r09  08a7126   slice       sign-off      +23.2    0       +10.1    0         0      28,456
+r09  08a7126   prefetcher  sign-off      n/a      n/a     n/a      0         0      8,986
+r09  08a7126   top         sign-off      n/a      n/a     -0.5     0         0      150,426
+r10  f607e3f   slice       sign-off      +26.1    0       +10.7    0         0      28,456
+r10  f607e3f   prefetcher  sign-off      +10.5    0       +8.2     0         0      8,986
+r10  f607e3f   top         sign-off      +73.3    0       +8.4     0         0      150,426
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
+
+Of r09, only the figures that its record names were kept: the prefetcher
+failed its port skew and the top its shift-mode hold at FF, and the other
+slack figures of those two levels were not written down before the build
+folder was removed.
 
 Synthesis slack is the synthesis tool's own estimate with ideal clocks and
 wires by fan-out alone, before any repair, so it is not comparable with the
@@ -73,3 +84,8 @@ The runs that decided something have a record each:
 * `r08 <r08_signoff.rst>`_: ``make signoff`` from a clean checkout at
   869662f, SIGNOFF PASS on every level, the worst flat paths by class, and
   the release runs.
+* `r09 <r09_budgets.rst>`_: the first round of port budgets derived from the
+  flat run; the prefetcher's port skew and the top's shift-mode hold fixed.
+* `r10 <r10_budgets.rst>`_: the second round of port budgets, SIGNOFF PASS
+  at every level, the slice's routed utilization over its target and three
+  budget groups missed.

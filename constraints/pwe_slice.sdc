@@ -72,21 +72,18 @@ proc return_lane {direction lane} {
     return [get_ports $names]
 }
 
-# The setup budgets below are derived from the flat runs of the layouts of
-# make signoff at 869662f (r08), 08a7126 (r09) and f607e3f (r10), as
-# doc/budgets.rst lists: each group's latest flat figure at the pins, over
-# the four placements, plus 20 ps (r08) and then 30 ps (r09), or plus 5 ps on
-# the feedthrough buses, and never under the plan's or an earlier round's
-# figure. Where r10 left a group under 30 ps of margin, its budget is the r10
-# figure plus half the group's flat setup slack, rounded down to 5 ps, so
-# that the margin and the partition's own slack share that slack. The
-# minimum delays stay at 0 ps.
+# The setup budgets below are derived from the flat run of the layouts of
+# make signoff at 869662f (r08) and 08a7126 (r09), as doc/budgets.rst
+# lists: each group's latest flat figure at the pins, over the four
+# placements, plus 20 ps (r08) and then 30 ps (r09), or plus 5 ps on the
+# feedthrough buses, and never under the plan's or the first round's figure.
+# The minimum delays stay at 0 ps.
 
 # Handler cores
 set core_valid   [get_ports {core*_cmd_valid}]
 set core_data    [get_ports {core*_cmd_data*}]
 set core_outputs [get_ports {core*_cmd_ready core*_ld_*}]
-set_input_delay  {*}$outside -max 675 $core_valid
+set_input_delay  {*}$outside -max 650 $core_valid
 set_input_delay  {*}$outside -min 0   $core_valid
 set_input_delay  {*}$outside -max 680 $core_data
 set_input_delay  {*}$outside -min 0   $core_data
@@ -112,13 +109,13 @@ set_output_delay {*}$outside -min 0   $passed_lanes
 # Control
 set_input_delay  {*}$outside -max 455 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
-set_output_delay {*}$outside -max 650 [get_ports sts_error*]
+set_output_delay {*}$outside -max 510 [get_ports sts_error*]
 set_output_delay {*}$outside -min 0   [get_ports sts_error*]
 
 # Scan chains
 # A fifth of the period, as at the top's scan ports, plus what the top takes
-set scan_in_budget  [expr {$clk_period / 5 + 380}]
-set scan_out_budget [expr {$clk_period / 5 + 265}]
+set scan_in_budget  [expr {$clk_period / 5 + 220}]
+set scan_out_budget [expr {$clk_period / 5 + 135}]
 set_input_delay  {*}$outside -max $scan_in_budget  [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0                [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]

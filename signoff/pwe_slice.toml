@@ -74,16 +74,14 @@ sdc  = ["constraints/pwe_slice.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Budgets derived from the flat runs of r08, r09 and r10 (doc/budgets.rst):
-# the latest flat figure of each group plus 20 ps and then 30 ps,
-# 5 ps on the feedthrough buses,
-# or, where r10 left under 30 ps of margin, the r10 figure plus half the
-# group's flat setup slack; never under the plan's figure
+# Budgets derived from the flat runs of r08 and r09 (doc/budgets.rst): the
+# latest flat figure of each group plus 20 ps and then 30 ps, 5 ps on the
+# feedthrough buses, and never under the plan's figure
 
 # Handler ports face the top's 450 ps ports and what the top takes after them
 [[timing.port]]
 name     = "core*_cmd_valid"
-input_ns = [0.0, 0.675]
+input_ns = [0.0, 0.650]
 
 [[timing.port]]
 name      = "core*"
@@ -129,20 +127,20 @@ input_ns = [0.0, 0.455]
 
 [[timing.port]]
 name      = "sts_error*"
-output_ns = [0.0, 0.650]
+output_ns = [0.0, 0.510]
 
 # Scan chains, a fifth of the period at the top plus what the top takes
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.580]
-output_ns = [0.0, 0.465]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.335]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["shift"]
-input_ns  = [0.0, 2.380]
-output_ns = [0.0, 2.265]
+input_ns  = [0.0, 2.220]
+output_ns = [0.0, 2.135]
 
 # Every port, the clock too, is driven and loaded as at the top
 [[timing.port]]

@@ -52,6 +52,9 @@ r09  08a7126   top         sign-off      n/a      n/a     -0.5     0         0  
 r10  f607e3f   slice       sign-off      +26.1    0       +10.7    0         0      28,456
 r10  f607e3f   prefetcher  sign-off      +10.5    0       +8.2     0         0      8,986
 r10  f607e3f   top         sign-off      +73.3    0       +8.4     0         0      150,426
+r11  9157eac   slice       sign-off      +20.4    0       +6.0     0         0      28,456
+r11  9157eac   prefetcher  sign-off      +24.2    0       +6.2     0         0      8,986
+r11  9157eac   top         sign-off      +15.3    0       -11.5    0         0      150,426
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
 
 Of r09, only the figures that its record names were kept: the prefetcher
@@ -89,3 +92,5 @@ The runs that decided something have a record each:
 * `r10 <r10_budgets.rst>`_: the second round of port budgets, SIGNOFF PASS
   at every level, the slice's routed utilization over its target and three
   budget groups missed.
+* `r11 <r11_budgets.rst>`_: the third round of port budgets; the slice's
+  clock tree out of its target, the top's hold and the flat run failing.

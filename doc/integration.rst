@@ -48,7 +48,7 @@ listed in ``pwe_top_power_sources.toml`` of the hand-off (1,410 for VDD and
 top's M7 straps through their M6 supply pins.
 
 The static IR drop limit of 3% per rail is shared as 0.8% inside a partition
-and 2.2% at the top. The measured drops are 0.40% in the slice, 0.73% in the prefetcher and 1.71% at the top (run r08 at 869662f). Sign-off counts each
+and 2.2% at the top. The measured drops are 0.46% in the slice, 0.78% in the prefetcher and 1.70% at the top (run r12 at c2618ec). Sign-off counts each
 SRAM's current as its Liberty power plus the specification's own figure for
 it (3 mW a window SRAM, 1 mW a staging SRAM), more than the specification
 assumes, so these drops are on the safe side. They remain estimates, since
@@ -107,6 +107,11 @@ Flat insertion, pin to every flop   470 to 550 ps
 and SRAM (limit 600 ps)
 Skew (limit 100 ps)                 80 ps at most
 ==================================  ==================
+
+Measured on the layouts of run r12 at c2618ec with sign-off's parasitics
+(``make insertion-skew``), the flat insertion from the clock pin to every
+flip-flop and SRAM is 482.3 to 525.9 ps at SS (skew 43.6 ps) and 314.8 to
+375.2 ps at FF (skew 60.4 ps).
 
 ``ring_clk`` is asynchronous to ``clk`` and is used only by the ring node and
 the ring side of the transfers in the hub. The chip may stop neither clock

@@ -55,6 +55,9 @@ r10  f607e3f   top         sign-off      +73.3    0       +8.4     0         0  
 r11  9157eac   slice       sign-off      +20.4    0       +6.0     0         0      28,456
 r11  9157eac   prefetcher  sign-off      +24.2    0       +6.2     0         0      8,986
 r11  9157eac   top         sign-off      +15.3    0       -11.5    0         0      150,426
+r12  c2618ec   slice       sign-off      +19.6    0       +6.5     0         0      28,456
+r12  c2618ec   prefetcher  sign-off      +24.2    0       +6.2     0         0      8,986
+r12  c2618ec   top         sign-off      +66.5    0       +6.4     0         0      150,426
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
 
 Of r09, only the figures that its record names were kept: the prefetcher
@@ -94,3 +97,6 @@ The runs that decided something have a record each:
   budget groups missed.
 * `r11 <r11_budgets.rst>`_: the third round of port budgets; the slice's
   clock tree out of its target, the top's hold and the flat run failing.
+* `r12 <r12_signoff.rst>`_: ``make signoff`` from a clean checkout at
+  c2618ec, SIGNOFF PASS on every level, every own check but the budgets
+  passing, the worst flat paths by class, and the release runs.

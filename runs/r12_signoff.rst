@@ -108,7 +108,34 @@ What limits each class:
   SRAM's write data, whose typical-only view asks 50 ps of hold.
 * Crossings in the shift mode, bounded by their maximum delay.
 
+Hand-off
+========
+
+``make handoff`` gathered the 53 hand-off views from these layouts and
+sign-off's parasitics, every view present and checked: the top GDS holds
+every cell of both partitions' GDS (182 and 201 cells, none missing, extra
+or differing), and each written SDC gives the same worst slack as the
+constraint sources in a fresh session of the layout tool at every level,
+mode and corner. In those sessions the layout tool's timer reads the slice's
+setup at SS as -4.5 ps on the hand-off netlist and parasitics, where
+sign-off reads +19.6 ps; the hand-off check compares the two SDC forms, not
+the timers.
+
 Release runs
 ============
 
-The release runs are recorded below once they have run.
+``signoff run --release`` was run at every level on the same layouts, the
+three side by side, from the project's own checkout at 6d68c4b with the
+pictures drawn again (75e9fc9), so that the lock and the committed record of
+this run were compared. Every level passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS pwe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pwe_prefetch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pwe_top: 31 passed; not applicable: frozen, antenna, faults
+
+The release is tagged ``v1.0`` on the commit that adds this section. It
+differs from c2618ec only in documents, run records and the pending list,
+and ``make signoff`` was not run again at that commit. The budgets stay open
+(above).

@@ -125,9 +125,11 @@ Release runs
 ============
 
 ``signoff run --release`` was run at every level on the same layouts, the
-three side by side, from the project's own checkout at 6d68c4b with the
-pictures drawn again (75e9fc9), so that the lock and the committed record of
-this run were compared. Every level passed:
+three side by side, from the project's own checkout at 4bf4a5b, which
+holds this run's figures in runs/signoff.csv, so that the lock and the
+committed record were compared. The pending list, this record and the
+pictures were committed while they ran (6d68c4b, 75e9fc9); none of them is
+an input of the layouts. Every level passed:
 
 .. code-block:: text
 

@@ -29,7 +29,7 @@ synth_run = mkdir -p $(2) && \
   grep -E 'FLOW-04[0-4]' $(2)/synth.log | sed 's/^/estimate         /' >> $(2)/synth_report.txt
 
 define synth_level
-$(SYNTH_BUILD)/$(1)/synth.v: designs/$(1).json $(call design_files,$(1)) constraints/$(1).sdc \
+$(SYNTH_BUILD)/$(1)/synth.v: designs/$(1).json $(call design_files,$(1)) constraints/$(1).sdc constraints/port_budgets.tcl constraints/port_budgets.tsv \
     tools/synth.tcl tools/synth.mk $(foreach block,pwe_slice pwe_prefetch,$(if $(filter pwe_top,$(1)),$(wildcard $(SYNTH_BUILD)/$(block)/$(block)_ss.lib)))
 	@echo "synthesis $(1)"
 	@$$(call synth_run,$(1),$(SYNTH_BUILD)/$(1))

@@ -40,7 +40,7 @@ Misses, causes and fixes
 the flow lifted above the root buffer of the prefetcher's tree, arrived
 52 ps ahead of the mean arrival that the port budgets count from. With a 0 ps
 minimum output delay, the fill outputs then took two hold cells each, as much
-time as the lead gave to setup. Fix, bec08a5: the setting
+time as their early clock had given to setup. Fix, bec08a5: the setting
 ``CTS_EARLY_GATE_LIFT`` of flow/scripts/cts.tcl, 0 for both partitions, leaves
 the gate under the root buffer. Rebuilt from the tree stage in the working
 build and checked with ``signoff run --only slack,clocks``: port skew

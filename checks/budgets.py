@@ -446,6 +446,15 @@ def write(arguments):
             misses.append(f"{level}: the layout was built with another {sdc} (stamp {layout_sum[:12]})")
         provenance.append([level, f"``{sdc}``", md5(sdc)[:12], "same" if layout_sum == md5(sdc) else "differs",
                            ", ".join(signoff_modes(configs[level], sdc))])
+        # Files that the constraints source, the budget table among them
+        for source in arguments.sources:
+            if not Path(source).is_file():
+                fail(f"missing constraint source {source}")
+            source_sum = stamped(stamps[level], source)
+            if source_sum != md5(source):
+                misses.append(f"{level}: the layout was built with another {source} (stamp {source_sum[:12]})")
+            provenance.append([level, f"``{source}``", md5(source)[:12],
+                               "same" if source_sum == md5(source) else "differs", provenance[-1][4]])
         functional = None
         for mode in modes:
             key = f"{level}:{mode}"
@@ -583,6 +592,7 @@ def main():
     parser.add_argument("--views", nargs="+", required=True, metavar="LEVEL:MODE=SDC",
                         help="constraints as the layout tool evaluated them")
     parser.add_argument("--joins", nargs="+", required=True, metavar="MODE=TSV")
+    parser.add_argument("--sources", nargs="*", default=[], help="files that the constraints source")
     parser.add_argument("--signoff", nargs="+", required=True, metavar="LEVEL=FOLDER")
     parser.add_argument("--ir-shares", nargs="+", required=True, metavar="LEVEL=PERCENT")
     parser.add_argument("--revision-paths", nargs="+", required=True,

@@ -311,6 +311,7 @@ $(foreach mode,$(CHECKS_MODES),$(eval $(call budgets_joins,$(mode))))
 # $(1) join reports, $(2) sign-off run folders, $(3) output
 budgets_write = $(PYTHON) $(CHECKS_DIR)/budgets.py --levels $(CHECKS_PARTITIONS) \
   --sdc $(foreach level,$(CHECKS_PARTITIONS),$(level)=constraints/$(level).sdc) \
+  --sources constraints/port_budgets.tcl constraints/port_budgets.tsv \
   --configs $(foreach level,$(CHECKS_PARTITIONS),$(level)=signoff/$(level).toml) \
   --stamps $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(BUILD)/$(level)/$(CHECKS_STAGE).stamp) \
   --views $(foreach level,$(CHECKS_PARTITIONS),$(foreach mode,$(CHECKS_MODES),$(level):$(mode)=$(BUDGETS_BUILD)/$(level)_$(mode).sdc)) \

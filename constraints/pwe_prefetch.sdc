@@ -62,57 +62,7 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-proc return_lane {lane} {
-    set names {}
-    foreach {field width} {credit 4 valid 1 core 2 epoch 2 addr 24 beats 11} {
-        for {set bit [expr {$lane * $width}]} {$bit < ($lane + 1) * $width} {incr bit} {
-            lappend names "ret_in_${field}\[$bit\]"
-        }
-    }
-    return [get_ports $names]
-}
-
-# The setup budgets below are derived from the flat runs of the layouts of
-# make signoff at 869662f (r08), 08a7126 (r09) and f607e3f (r10), as
-# doc/budgets.rst lists: each group's latest flat figure at the pins plus
-# 20 ps (r08) and then 30 ps (r09), and never under the plan's or an earlier
-# round's figure. Where r10 left a group under 30 ps of margin, its budget
-# is the r10 figure plus half the group's flat setup slack, rounded down to
-# 5 ps, and never under the earlier figure. The minimum delays stay at 0 ps.
-
-# Packet buffer
-set buffer_ready   [get_ports {pb_req_ready}]
-set buffer_inputs  [get_ports {pb_rsp_*}]
-set buffer_outputs [get_ports {pb_req_valid pb_req_addr* pb_req_tag*}]
-set_input_delay  {*}$outside -max 505 $buffer_ready
-set_input_delay  {*}$outside -min 0   $buffer_ready
-set_input_delay  {*}$outside -max 695 $buffer_inputs
-set_input_delay  {*}$outside -min 0   $buffer_inputs
-set_output_delay {*}$outside -max 525 $buffer_outputs
-set_output_delay {*}$outside -min 0   $buffer_outputs
-
-# Fill bus
-set_output_delay {*}$outside -max 870 [get_ports fill_out_*]
-set_output_delay {*}$outside -min 0   [get_ports fill_out_*]
-
-# Return lanes, by the distance of the slice that drives each
-foreach {lane arrival} {0 140 1 400 2 675 3 675} {
-    set_input_delay {*}$outside -max $arrival [return_lane $lane]
-    set_input_delay {*}$outside -min 0        [return_lane $lane]
-}
-
-# Control
-set control_inputs [get_ports {rst_n cfg_*}]
-set_input_delay  {*}$outside -max 270 $control_inputs
-set_input_delay  {*}$outside -min 0   $control_inputs
-set_output_delay {*}$outside -max 145 [get_ports sts_*]
-set_output_delay {*}$outside -min 0   [get_ports sts_*]
-
-# Scan chains
-# A fifth of the period, as at the top's scan ports, plus what the top takes
-set scan_in_budget  [expr {$clk_period / 5 + 230}]
-set scan_out_budget [expr {$clk_period / 5 + 140}]
-set_input_delay  {*}$outside -max $scan_in_budget  [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0                [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0                [get_ports scan_out*]
+# One table holds the budgets of both partitions, and the top's layout reads
+# it as well. Every reader runs from the project's root.
+source constraints/port_budgets.tcl
+apply_port_budgets pwe_prefetch $mode $outside

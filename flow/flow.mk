@@ -71,6 +71,9 @@ flow_env = eval "$$($(PYTHON) $(FLOW_DIR)/settings.py $(FLOW_DIR)/$(1).cfg)" && 
     PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) $(if $(3),FLOW_INPUT=$(3)) \
     $(if $(filter pwe_prefetch,$(1)),FLOW_SLICE_PLAN=$(FLOW_BUILD)/pwe_slice/floorplan.json)
 
+# Files that the partitions' constraints source
+FLOW_SDC_SOURCES    := constraints/port_budgets.tcl constraints/port_budgets.tsv
+
 # A level may run its own script for a stage
 flow_script = $(FLOW_DIR)/scripts/$(or $(FLOW_SCRIPT_$(1)_$(2)),$(2)).tcl
 
@@ -121,24 +124,24 @@ $(call flow_stage,$(1),floorplan,,$(call flow_netlist,$(1)) $(FLOW_DIR)/floorpla
 $(call flow_stage,$(1),scan_swap,$(FLOW_BUILD)/$(1)/floorplan.odb,)
 $(call flow_stage,$(1),tapcells,$(FLOW_BUILD)/$(1)/scan_swap.odb,)
 $(call flow_stage,$(1),pdn,$(FLOW_BUILD)/$(1)/tapcells.odb,)
-$(call flow_stage,$(1),global_place,$(FLOW_BUILD)/$(1)/pdn.odb,$(call flow_sdc,$(1)))
-$(call flow_stage,$(1),scan_stitch,$(FLOW_BUILD)/$(1)/global_place.odb,$(call flow_sdc,$(1)) \
+$(call flow_stage,$(1),global_place,$(FLOW_BUILD)/$(1)/pdn.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES))
+$(call flow_stage,$(1),scan_stitch,$(FLOW_BUILD)/$(1)/global_place.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) \
   $(FLOW_DIR)/scan_plan.py $(flow_stitch_inputs_$(1)))
-$(call flow_stage,$(1),detail_place,$(FLOW_BUILD)/$(1)/scan_stitch.odb,$(call flow_sdc,$(1)))
-$(call flow_stage,$(1),cts,$(FLOW_BUILD)/$(1)/detail_place.odb,$(call flow_sdc,$(1)) \
+$(call flow_stage,$(1),detail_place,$(FLOW_BUILD)/$(1)/scan_stitch.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES))
+$(call flow_stage,$(1),cts,$(FLOW_BUILD)/$(1)/detail_place.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) \
   $(FLOW_DIR)/scripts/clock.tcl $(FLOW_DIR)/scripts/modes.tcl)
-$(call flow_stage,$(1),cts_hold,$(FLOW_BUILD)/$(1)/cts.odb,$(call flow_sdc,$(1)) \
+$(call flow_stage,$(1),cts_hold,$(FLOW_BUILD)/$(1)/cts.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) \
   $(FLOW_DIR)/scripts/modes.tcl,FF)
-$(call flow_stage,$(1),global_route,$(FLOW_BUILD)/$(1)/cts_hold.odb,$(call flow_sdc,$(1)) \
+$(call flow_stage,$(1),global_route,$(FLOW_BUILD)/$(1)/cts_hold.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) \
   $(FLOW_DIR)/scripts/modes.tcl)
-$(call flow_stage,$(1),detail_route,$(FLOW_BUILD)/$(1)/global_route.odb,$(call flow_sdc,$(1)))
+$(call flow_stage,$(1),detail_route,$(FLOW_BUILD)/$(1)/global_route.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES))
 # Hold at FF first, so that the last repair on extracted wires is the one
 # at SS, which sees what the hold cells did to setup and slew
-$(call flow_stage,$(1),eco_hold,$(FLOW_BUILD)/$(1)/detail_route.odb,$(call flow_sdc,$(1)) \
+$(call flow_stage,$(1),eco_hold,$(FLOW_BUILD)/$(1)/detail_route.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) \
   $(FLOW_BUILD)/$(1)/detail_route.spef $(FLOW_DIR)/scripts/modes.tcl,FF)
-$(call flow_stage,$(1),eco,$(FLOW_BUILD)/$(1)/eco_hold.odb,$(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/eco_hold.spef \
+$(call flow_stage,$(1),eco,$(FLOW_BUILD)/$(1)/eco_hold.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) $(FLOW_BUILD)/$(1)/eco_hold.spef \
   $(FLOW_DIR)/scripts/modes.tcl)
-$(call flow_stage,$(1),final,$(FLOW_BUILD)/$(1)/eco.odb,$(call flow_sdc,$(1)) \
+$(call flow_stage,$(1),final,$(FLOW_BUILD)/$(1)/eco.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) \
   $(FLOW_DIR)/scripts/modes.tcl)
 
 # Floorplan summary, read by the prefetcher and the checks; chain table
@@ -150,7 +153,7 @@ $(FLOW_BUILD)/$(1)/final.spef: $(FLOW_BUILD)/$(1)/final.odb
 
 # Placed timing at SS and the placed design's figures
 $(FLOW_BUILD)/$(1)/report.stamp: $(FLOW_BUILD)/$(1)/detail_place.odb $(FLOW_DIR)/scripts/report.tcl \
-    $(FLOW_DIR)/scripts/load.tcl $(call flow_sdc,$(1)) $(flow_views_$(1)) flow-force
+    $(FLOW_DIR)/scripts/load.tcl $(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) $(flow_views_$(1)) flow-force
 	@$$(call flow_stamp,$(1))
 $(FLOW_BUILD)/$(1)/report.txt: $(FLOW_BUILD)/$(1)/report.stamp
 	@echo "layout $(1) report"
@@ -169,7 +172,7 @@ $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_DIR)/gds.py $(
 # typical view serves the sign-off checks that read one
 $(FLOW_BUILD)/$(1)/abstract.stamp: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.spef $(FLOW_BUILD)/$(1)/final.gds \
     $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/abstract_pins.py \
-    $(FLOW_DIR)/scripts/load.tcl $(call flow_sdc,$(1)) $(flow_views_$(1)) flow-force
+    $(FLOW_DIR)/scripts/load.tcl $(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) $(flow_views_$(1)) flow-force
 	@$$(call flow_stamp,$(1))
 $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(1)_ff.lib \
     $(FLOW_BUILD)/$(1)/$(1)_tt.lib &: $(FLOW_BUILD)/$(1)/abstract.stamp

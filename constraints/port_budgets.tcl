@@ -1,0 +1,51 @@
+# ============================================================================
+# port_budgets.tcl: port delays of a partition from the budget table
+# ============================================================================
+
+set port_budget_table [file join [file dirname [file normalize [info script]]] port_budgets.tsv]
+
+# Lane k of a return vector is bits [W*k+W-1 : W*k] of each field
+proc port_budget_lanes {pattern lanes} {
+    set prefix [string trimright $pattern *]
+    set names {}
+    foreach lane $lanes {
+        foreach {field width} {credit 4 valid 1 core 2 epoch 2 addr 24 beats 11} {
+            for {set bit [expr {$lane * $width}]} {$bit < ($lane + 1) * $width} {incr bit} {
+                lappend names "${prefix}${field}\[$bit\]"
+            }
+        }
+    }
+    return [get_ports $names]
+}
+
+proc apply_port_budgets {level mode outside} {
+    set handle [open $::port_budget_table]
+    set rows 0
+    foreach line [split [read $handle] \n] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 7} {
+            close $handle
+            error "port_budgets.tsv: unparsed row: $line"
+        }
+        lassign $fields row_level group direction patterns lanes func shift
+        if {$row_level ne $level} {
+            continue
+        }
+        if {$lanes eq ""} {
+            set ports [get_ports $patterns]
+        } else {
+            set ports [port_budget_lanes $patterns $lanes]
+        }
+        set budget [expr {$mode eq "shift" ? $shift : $func}]
+        set_${direction}_delay {*}$outside -max $budget $ports
+        set_${direction}_delay {*}$outside -min 0       $ports
+        incr rows
+    }
+    close $handle
+    if {!$rows} {
+        error "port_budgets.tsv: no budget for $level"
+    }
+}

@@ -45,7 +45,7 @@ FLOW_BLOCKS_pwe_top      := pwe_slice pwe_prefetch
 flow_macro_lefs  = $(foreach m,$(FLOW_MACROS_$(1)),$(KIT_LEF_DIR)/$(m).lef) \
                    $(foreach b,$(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/$(b)/$(b).lef)
 flow_macro_libs  = $(foreach m,$(FLOW_MACROS_$(1)),$(KIT_LIB_DIR)/$(m).lib) \
-                   $(foreach b,$(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/$(b)/$(b)_$(2).lib)
+                   $(foreach b,$(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/$(b)/$(b)_$(if $(3),budget_)$(2).lib)
 flow_block_gds   = $(foreach b,$(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/$(b)/final.gds)
 flow_netlist     = $(or $(FLOW_NETLIST_$(1)),$(FLOW_BUILD)/$(1)/synth.v)
 flow_sdc         = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
@@ -67,12 +67,23 @@ flow_env = eval "$$($(PYTHON) $(FLOW_DIR)/settings.py $(FLOW_DIR)/$(1).cfg)" && 
     FLOW_PLAN_LEVEL=$(FLOW_PLAN_$(1)) FLOW_NETLIST=$(call flow_netlist,$(1)) \
     FLOW_SDC=$(call flow_sdc,$(1)) SIGNOFF_MODE=$(FLOW_MODE) FLOW_CORNER=$(4) \
     FLOW_LEFS="$(KIT_LEFS) $(call flow_macro_lefs,$(1))" \
-    FLOW_LIBS="$(call kit_libs,$(4)) $(call flow_macro_libs,$(1),$(call flow_lower,$(4)))" \
+    FLOW_LIBS="$(call kit_libs,$(4)) $(call flow_macro_libs,$(1),$(call flow_lower,$(4)),$(call flow_budgeted,$(1),$(2)))" \
     PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) $(if $(3),FLOW_INPUT=$(3)) \
     $(if $(filter pwe_prefetch,$(1)),FLOW_SLICE_PLAN=$(FLOW_BUILD)/pwe_slice/floorplan.json)
 
+# The top is placed, clocked, routed and repaired on budget views of the
+# partitions, whose pins are timed from the budget table. Its final stage and
+# its own views, like sign-off, read the extracted views.
+FLOW_BUDGETS        := constraints/port_budgets.tsv
 # Files that the partitions' constraints source
-FLOW_SDC_SOURCES    := constraints/port_budgets.tcl constraints/port_budgets.tsv
+FLOW_SDC_SOURCES    := constraints/port_budgets.tcl $(FLOW_BUDGETS)
+FLOW_BUDGET_CORNERS := ss ff
+FLOW_BUDGET_LEVELS  := pwe_top
+# Core clock period, setup uncertainty and late derate of the constraints
+FLOW_BUDGET_PERIOD      := 1000
+FLOW_BUDGET_UNCERTAINTY := 30
+FLOW_BUDGET_LATE_DERATE := 1.05
+flow_budgeted        = $(if $(filter $(1),$(FLOW_BUDGET_LEVELS)),$(filter-out final abstract,$(2)))
 
 # A level may run its own script for a stage
 flow_script = $(FLOW_DIR)/scripts/$(or $(FLOW_SCRIPT_$(1)_$(2)),$(2)).tcl
@@ -114,7 +125,8 @@ FLOW_SCRIPT_pwe_top_eco_hold      := eco
 flow_level_inputs_pwe_prefetch = $(FLOW_BUILD)/pwe_slice/floorplan.json
 # Every stage of the top reads the partitions' views
 flow_views_pwe_top             = $(foreach b,$(FLOW_BLOCKS_pwe_top),$(FLOW_BUILD)/$(b)/$(b).lef \
-                                   $(foreach c,ss tt ff,$(FLOW_BUILD)/$(b)/$(b)_$(c).lib))
+                                   $(foreach c,ss tt ff,$(FLOW_BUILD)/$(b)/$(b)_$(c).lib) \
+                                   $(foreach c,$(FLOW_BUDGET_CORNERS),$(FLOW_BUILD)/$(b)/$(b)_budget_$(c).lib))
 # The top's chain table takes in the partitions' own
 flow_stitch_inputs_pwe_top     = $(foreach b,$(FLOW_BLOCKS_pwe_top),$(FLOW_BUILD)/$(b)/scan_chains.tsv)
 
@@ -175,11 +187,22 @@ $(FLOW_BUILD)/$(1)/abstract.stamp: $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(
     $(FLOW_DIR)/scripts/load.tcl $(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) $(flow_views_$(1)) flow-force
 	@$$(call flow_stamp,$(1))
 $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(1)_ff.lib \
-    $(FLOW_BUILD)/$(1)/$(1)_tt.lib &: $(FLOW_BUILD)/$(1)/abstract.stamp
+    $(FLOW_BUILD)/$(1)/$(1)_tt.lib $(foreach c,ss ff tt,$(FLOW_BUILD)/$(1)/$(1)_$(c)_clock.txt) &: \
+    $(FLOW_BUILD)/$(1)/abstract.stamp
 	@echo "layout $(1) abstract"
 	@$$(call flow_run,$(1),abstract,$(FLOW_BUILD)/$(1)/final.odb,SS,abstract_ss)
 	@$$(call flow_run,$(1),abstract,$(FLOW_BUILD)/$(1)/final.odb,FF,abstract_ff)
 	@$$(call flow_run,$(1),abstract,$(FLOW_BUILD)/$(1)/final.odb,TT,abstract_tt)
+
+# Budget views for the top's implementation: the extracted view, with the
+# setup of every budgeted input and the late arc of every budgeted output
+# taken from the budget table and the mean clock arrival
+$(foreach c,$(FLOW_BUDGET_CORNERS),$(FLOW_BUILD)/$(1)/$(1)_budget_$(c).lib): \
+    $(FLOW_BUILD)/$(1)/$(1)_budget_%.lib: $(FLOW_BUILD)/$(1)/$(1)_%.lib \
+    $(FLOW_BUILD)/$(1)/$(1)_%_clock.txt $(FLOW_DIR)/budget_view.py $(FLOW_BUDGETS)
+	@$(PYTHON) $(FLOW_DIR)/budget_view.py --lib $$< --clock $(FLOW_BUILD)/$(1)/$(1)_$$*_clock.txt \
+	  --table $(FLOW_BUDGETS) --level $(1) --period $(FLOW_BUDGET_PERIOD) --uncertainty $(FLOW_BUDGET_UNCERTAINTY) \
+	  --late-derate $(FLOW_BUDGET_LATE_DERATE) --out $$@
 
 .PHONY: floorplan-$(1) place-$(1) stitch-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) abstract-$(1) layout-$(1)
 floorplan-$(1): $(FLOW_BUILD)/$(1)/pdn.odb

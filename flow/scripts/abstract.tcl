@@ -26,11 +26,34 @@ flow_constraints
 read_spef $::env(FLOW_LEVEL_DIR)/final.spef
 read_sdc $sdc_views
 
-# The top derates the view's arcs itself
-unset_timing_derate
-
 set corner [string tolower $::env(FLOW_CORNER)]
 set design $::env(FLOW_DESIGN)
+
+# Mean clock arrival at the registers, midway between early and late, from
+# which the port budgets count; the top's budget views take it
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set master [get_property [get_property $pin instance] ref_name]
+  if {[string match ICG* $master] || [get_property [get_property $pin instance] is_macro]} {
+    continue
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {[string is double -strict $late] && [string is double -strict $early] && abs($late) < 1e20} {
+    set sum [expr {$sum + ($late + $early) / 2.0}]
+    incr count
+  }
+}
+if {!$count} {
+  error "no clocked register for the mean clock arrival"
+}
+set handle [open $::env(FLOW_LEVEL_DIR)/${design}_${corner}_clock.txt w]
+puts $handle [format "mean_clock_arrival %.2f registers %d" [expr {$sum / $count}] $count]
+close $handle
+
+# The top derates the view's arcs itself
+unset_timing_derate
 # Shapes stay in detail near the edge, where the top reaches the pins; a
 # block over every used layer would cover the pins too. They are written
 # unmerged there: merged, the partition's wires on the tracks beside a pin

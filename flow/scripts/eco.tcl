@@ -144,10 +144,14 @@ if {$wns >= 0 && $whs >= 0 && $shift >= 0 && !$slews && !$caps} {
     repair_design
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   }
+  set kept [expr {$corner eq "FF" ? [flow_hold_kept] : {}}]
   repair_timing -hold -hold_margin $hold_margin {*}$hold_only -setup_margin $setup_guard
   flow_mode shift
   repair_timing -hold -hold_margin $shift_margin {*}$::flow_hold_missed_only -setup_margin $setup_guard
   flow_mode $::env(FLOW_MODE)
+  if {[llength $kept]} {
+    unset_dont_touch $kept
+  }
 
   set locked {}
   foreach inst [$block getInsts] {

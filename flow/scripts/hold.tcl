@@ -38,13 +38,18 @@ set before [hold_figures]
 # This session cannot see setup at SS, so no path with less than the setup
 # margin at FF is padded: the early fill output registers of the prefetcher
 # took hold buffers here and lost 100 ps of setup at SS.
-repair_timing -hold -hold_margin $::env(HOLD_FF_MARGIN) -setup_margin $::env(HOLD_FF_SETUP_MARGIN)
+set hold_only [expr {$::env(HOLD_FF_MISSED_ONLY) ? $::flow_hold_missed_only : {}}]
+set kept [flow_hold_kept]
+repair_timing -hold -hold_margin $::env(HOLD_FF_MARGIN) {*}$hold_only -setup_margin $::env(HOLD_FF_SETUP_MARGIN)
 
 flow_mode shift
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_FF_SHIFT_MARGIN) {*}$::flow_hold_missed_only \
   -setup_margin $::env(HOLD_FF_SETUP_MARGIN)
 flow_mode $::env(FLOW_MODE)
+if {[llength $kept]} {
+  unset_dont_touch $kept
+}
 
 detailed_placement
 check_placement -verbose

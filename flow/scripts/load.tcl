@@ -35,3 +35,41 @@ proc flow_constraints {} {
   set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
   set_dont_use $::env(PLACE_DONT_USE)
 }
+
+# Cells that hold repair at FF leaves as they are: those that the settings
+# name, and where HOLD_FF_KEEP_BLOCK_DRIVERS is set, the drivers of the wires
+# into hardened blocks. One of those, sized down to a hold cell, broke the
+# slew limit at SS, the last repair sized it back, and hold was missed at FF
+# (r13). Hold cells then go ahead of them.
+proc flow_hold_kept {} {
+  set kept {}
+  if {[info exists ::env(HOLD_FF_KEEP_CELLS)] && $::env(HOLD_FF_KEEP_CELLS) ne ""} {
+    set kept [get_cells -quiet $::env(HOLD_FF_KEEP_CELLS)]
+  }
+  if {[info exists ::env(HOLD_FF_KEEP_BLOCK_DRIVERS)] && $::env(HOLD_FF_KEEP_BLOCK_DRIVERS)} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isBlock]} {
+            dict set names [[$driver getInst] getName] 1
+          }
+        }
+      }
+    }
+    foreach name [dict keys $names] {
+      lappend kept [get_cells $name]
+    }
+  }
+  if {[llength $kept]} {
+    set_dont_touch $kept
+  }
+  return $kept
+}

@@ -149,7 +149,7 @@ signoff:
 	$(MAKE) --no-print-directory -k -j 2 signoff-pwe_slice signoff-pwe_prefetch SIGNOFF_THREADS=6 \
 	  SIGNOFF_RECORD=--record || status=1; \
 	$(MAKE) --no-print-directory -k signoff-pwe_top SIGNOFF_THREADS=10 SIGNOFF_RECORD=--record || status=1; \
-	$(MAKE) --no-print-directory -k checks scan-shift latency latency-netlist check-routed || status=1; \
+	$(MAKE) --no-print-directory -k checks scan-shift latency latency-netlist check-routed cts-window-bad || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -141,7 +141,7 @@ $(call flow_stage,$(1),scan_stitch,$(FLOW_BUILD)/$(1)/global_place.odb,$(call fl
   $(FLOW_DIR)/scan_plan.py $(flow_stitch_inputs_$(1)))
 $(call flow_stage,$(1),detail_place,$(FLOW_BUILD)/$(1)/scan_stitch.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES))
 $(call flow_stage,$(1),cts,$(FLOW_BUILD)/$(1)/detail_place.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) \
-  $(FLOW_DIR)/scripts/clock.tcl $(FLOW_DIR)/scripts/modes.tcl)
+  $(FLOW_DIR)/scripts/clock.tcl $(FLOW_DIR)/scripts/modes.tcl $(FLOW_DIR)/scripts/tree_window.tcl)
 $(call flow_stage,$(1),cts_hold,$(FLOW_BUILD)/$(1)/cts.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) \
   $(FLOW_DIR)/scripts/modes.tcl,FF)
 $(call flow_stage,$(1),global_route,$(FLOW_BUILD)/$(1)/cts_hold.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) \
@@ -258,6 +258,29 @@ place-ci-bad: $(FLOW_BUILD)/$(FLOW_CI_LEVEL)/global_place.odb
 	  grep -q "unconstrained endpoints" $(FLOW_BAD_FOLDER)/place_check.txt || \
 	    { echo "place-ci-bad: an expected fault is missing"; exit 1; }; \
 	  echo "place-ci-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Clock tree window
+# ----------------------------------------------------------------------------
+# The slice's saved tree must pass the check against its own window and fail
+# against a narrower one, for its figures
+FLOW_BAD_WINDOW    := 205 215
+FLOW_WINDOW_FOLDER := $(FLOW_BUILD)/flow_cases/pwe_slice
+
+.PHONY: cts-window-bad
+cts-window-bad: $(FLOW_BUILD)/pwe_slice/cts.odb
+	@mkdir -p $(FLOW_WINDOW_FOLDER)
+	@$(call flow_env,pwe_slice,cts_check,$<,SS) FLOW_LEVEL_DIR=$(FLOW_WINDOW_FOLDER) && \
+	  timeout $(FLOW_TIMEOUT) $(call pnr_run,$(FLOW_DIR)/scripts/cts_check.tcl,$(FLOW_WINDOW_FOLDER)/cts_window.log) \
+	  || { tail -5 $(FLOW_WINDOW_FOLDER)/cts_window.log; echo "cts-window-bad: the saved tree failed its own window"; exit 1; }
+	@grep "inside the window" $(FLOW_WINDOW_FOLDER)/cts_window.log
+	@$(call flow_env,pwe_slice,cts_check,$<,SS) FLOW_LEVEL_DIR=$(FLOW_WINDOW_FOLDER) CTS_INSERTION="$(FLOW_BAD_WINDOW)" && \
+	  if timeout $(FLOW_TIMEOUT) $(call pnr_run,$(FLOW_DIR)/scripts/cts_check.tcl,$(FLOW_WINDOW_FOLDER)/cts_window_bad.log); \
+	  then echo "cts-window-bad: the window of $(word 1,$(FLOW_BAD_WINDOW)) to $(word 2,$(FLOW_BAD_WINDOW)) ps passed"; exit 1; fi; \
+	  grep "outside its window" $(FLOW_WINDOW_FOLDER)/cts_window_bad.log | sed 's/^/expected: /'; \
+	  grep -q "pwe_slice clock tree in cts.odb .* ps, outside the window of $(word 1,$(FLOW_BAD_WINDOW)) to $(word 2,$(FLOW_BAD_WINDOW)) ps" \
+	    $(FLOW_WINDOW_FOLDER)/cts_window_bad.log || { echo "cts-window-bad: the expected miss is not reported"; exit 1; }; \
+	  echo "cts-window-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets

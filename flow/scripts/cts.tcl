@@ -5,6 +5,7 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/modes.tcl
 source $::env(FLOW_SCRIPTS)/clock.tcl
+source $::env(FLOW_SCRIPTS)/tree_window.tcl
 flow_constraints
 
 set block [ord::get_db_block]
@@ -44,22 +45,6 @@ foreach inst [$block getInsts] {
 }
 puts "clock pins of macros held off the tree: [llength $macro_pins]"
 
-# ----------------------------------------------------------------------------
-# Tree
-# ----------------------------------------------------------------------------
-# Skew on purpose only where a level asks for it; even a zero changes the tree
-set useful {}
-if {$::env(CTS_USEFUL_SKEW) > 0} {
-  set useful [list -useful_skew $::env(CTS_USEFUL_SKEW)]
-}
-clock_tree_synthesis \
-  -buf_list $::env(CTS_BUFFERS) \
-  -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_slew $::env(CTS_MAX_SLEW) \
-  -max_skew $::env(CTS_MAX_SKEW) \
-  -apply_ndr $::env(CTS_NDR) \
-  {*}$useful
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -79,116 +64,134 @@ proc input_of {inst} {
 }
 
 # ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+# Skew on purpose only where a level asks for it; even a zero changes the tree
+set useful {}
+if {$::env(CTS_USEFUL_SKEW) > 0} {
+  set useful [list -useful_skew $::env(CTS_USEFUL_SKEW)]
+}
+proc build_tree {clusters} {
+  set sizes {}
+  if {$clusters ne "own"} {
+    set sizes [list -sink_clustering_size $clusters]
+  }
+  clock_tree_synthesis \
+    -buf_list $::env(CTS_BUFFERS) \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -max_slew $::env(CTS_MAX_SLEW) \
+    -max_skew $::env(CTS_MAX_SKEW) \
+    -apply_ndr $::env(CTS_NDR) \
+    {*}$::useful {*}$sizes
+}
+
+# ----------------------------------------------------------------------------
 # Early gates
 # ----------------------------------------------------------------------------
 # A clock gate whose registers drive ports through a single cell is clocked
 # from the net above its leaf buffer, so its registers lead the mean arrival
 # that the port budgets count from. The leaf buffer goes once it drives
 # nothing else.
-foreach name $::env(CTS_EARLY_GATES) {
-  set gate [$block findInst $name]
-  if {$gate eq "NULL"} {
-    error "no clock gate $name"
+proc move_early_gates {} {
+  foreach name $::env(CTS_EARLY_GATES) {
+    set gate [$::block findInst $name]
+    if {$gate eq "NULL"} {
+      error "no clock gate $name"
+    }
+    # A stronger gate, since the early branch is still the latest of the tree
+    $gate swapMaster [[ord::get_db] findMaster $::env(CTS_EARLY_GATE_MASTER)]
+    set clock_pin [$gate findITerm CLK]
+    set leaf_net [$clock_pin getNet]
+    set leaf [driver_of $leaf_net]
+    if {$leaf eq "NULL" || ![clock_cell $leaf]} {
+      error "clock gate $name has no tree buffer above it"
+    }
+    set parent_net [[input_of $leaf] getNet]
+    if {$parent_net eq $::root_net} {
+      puts "clock gate $name is on the first level of the tree already"
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent_net
+    if {![llength [loads_of $leaf_net]]} {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+    }
+    puts "clock gate $name moved up to [$parent_net getName]"
   }
-  # A stronger gate, since the early branch is still the latest of the tree
-  $gate swapMaster [[ord::get_db] findMaster $::env(CTS_EARLY_GATE_MASTER)]
-  set clock_pin [$gate findITerm CLK]
-  set leaf_net [$clock_pin getNet]
-  set leaf [driver_of $leaf_net]
-  if {$leaf eq "NULL" || ![clock_cell $leaf]} {
-    error "clock gate $name has no tree buffer above it"
-  }
-  set parent_net [[input_of $leaf] getNet]
-  if {$parent_net eq $root_net} {
-    puts "clock gate $name is on the first level of the tree already"
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect $parent_net
-  if {![llength [loads_of $leaf_net]]} {
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $leaf_net
-  }
-  puts "clock gate $name moved up to [$parent_net getName]"
 }
 
 # ----------------------------------------------------------------------------
 # SRAMs on the nearest leaf of the ungated tree
 # ----------------------------------------------------------------------------
-
-set ungated {}
-set pending [list $root_net]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  set drives_register 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    if {[clock_cell $inst] && ![string match $::env(CTS_GATE_PATTERN) $master]} {
-      lappend pending [[clock_output $inst] getNet]
-    } elseif {![clock_cell $inst]} {
-      set drives_register 1
-    }
-  }
-  if {$drives_register && [driver_of $net] ne "NULL"} {
-    lappend ungated $net
-  }
-}
-if {[llength $macro_pins] && ![llength $ungated]} {
-  error "no leaf of the ungated tree to clock the macros from"
-}
-
 # Each macro gets a buffer of its own beside the nearest leaf buffer, driven
 # from that leaf's parent, so it is clocked with the leaf's registers without
 # loading them. Placed at the macro pin instead, it hung up to 38 um of wire
 # on the parent, which made the macros and the parent's other leaves the
-# latest sinks of the tree.
-set macro_buffers 0
-set macro_cells {}
-foreach iterm $macro_pins {
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best NULL
-  set best_distance 0
-  foreach net $ungated {
-    lassign [[driver_of $net] getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+# latest sinks of the tree. Returns each buffer with its macro pin.
+proc clock_macros {} {
+  set ungated {}
+  set pending [list $::root_net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[clock_cell $inst] && ![string match $::env(CTS_GATE_PATTERN) $master]} {
+        lappend pending [[clock_output $inst] getNet]
+      } elseif {![clock_cell $inst]} {
+        set drives_register 1
+      }
+    }
+    if {$drives_register && [driver_of $net] ne "NULL"} {
+      lappend ungated $net
     }
   }
-  set leaf [driver_of $best]
-  set parent NULL
-  foreach leaf_iterm [$leaf getITerms] {
-    if {[$leaf_iterm isInputSignal]} {
-      set parent [$leaf_iterm getNet]
-    }
+  if {[llength $::macro_pins] && ![llength $ungated]} {
+    error "no leaf of the ungated tree to clock the macros from"
   }
-  set buffer [odb::dbInst_create $block [$leaf getMaster] clock_macro_[incr macro_buffers]]
-  lappend macro_cells $buffer $iterm
-  set net [odb::dbNet_create $block clock_macro_net_$macro_buffers]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation {*}[$leaf getLocation]
-  $buffer setPlacementStatus PLACED
-  puts [format "macro clock %s/%s beside %s, %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$leaf getName] [expr {$best_distance / double($dbu)}]]
-}
-detailed_placement
 
-# ----------------------------------------------------------------------------
-# Insertion
-# ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
+  set macro_buffers 0
+  set macro_cells {}
+  foreach iterm $::macro_pins {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best NULL
+    set best_distance 0
+    foreach net $ungated {
+      lassign [[driver_of $net] getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set leaf [driver_of $best]
+    set parent NULL
+    foreach leaf_iterm [$leaf getITerms] {
+      if {[$leaf_iterm isInputSignal]} {
+        set parent [$leaf_iterm getNet]
+      }
+    }
+    set buffer [odb::dbInst_create $::block [$leaf getMaster] clock_macro_[incr macro_buffers]]
+    lappend macro_cells $buffer $iterm
+    set net [odb::dbNet_create $::block clock_macro_net_$macro_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation {*}[$leaf getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "macro clock %s/%s beside %s, %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$leaf getName] [expr {$best_distance / double($::dbu)}]]
+  }
+  return $macro_cells
+}
 
 # A macro buffer drives the wire to its macro, so the macro can come out
 # later than the leaf's registers. Each is moved up the tree while that
@@ -196,43 +199,153 @@ estimate_parasitics -placement
 proc pin_arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
-foreach {buffer iterm} $macro_cells {
-  set mean [dict get [clock_insertion clk] mean]
-  set input [input_of $buffer]
-  while {1} {
-    set arrival [pin_arrival $iterm]
-    set driver [driver_of [$input getNet]]
-    if {$driver eq "NULL" || ![clock_cell $driver] || [[input_of $driver] getNet] eq $root_net ||
-        [string match $::env(CTS_GATE_PATTERN) [[$driver getMaster] getName]]} {
-      break
-    }
-    set from [$input getNet]
-    $input disconnect
-    $input connect [[input_of $driver] getNet]
-    estimate_parasitics -placement
-    if {abs([pin_arrival $iterm] - $mean) >= abs($arrival - $mean)} {
+proc move_macro_clocks {macro_cells} {
+  foreach {buffer iterm} $macro_cells {
+    set mean [dict get [clock_insertion clk] mean]
+    set input [input_of $buffer]
+    while {1} {
+      set arrival [pin_arrival $iterm]
+      set driver [driver_of [$input getNet]]
+      if {$driver eq "NULL" || ![clock_cell $driver] || [[input_of $driver] getNet] eq $::root_net ||
+          [string match $::env(CTS_GATE_PATTERN) [[$driver getMaster] getName]]} {
+        break
+      }
+      set from [$input getNet]
       $input disconnect
-      $input connect $from
+      $input connect [[input_of $driver] getNet]
       estimate_parasitics -placement
-      break
+      if {abs([pin_arrival $iterm] - $mean) >= abs($arrival - $mean)} {
+        $input disconnect
+        $input connect $from
+        estimate_parasitics -placement
+        break
+      }
     }
+    puts [format "macro clock %s/%s from %s, %.1f ps against a mean of %.1f ps" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [[$input getNet] getName] [pin_arrival $iterm] $mean]
   }
-  puts [format "macro clock %s/%s from %s, %.1f ps against a mean of %.1f ps" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [[$input getNet] getName] [pin_arrival $iterm] $mean]
 }
 
+# ----------------------------------------------------------------------------
+# Tree builds
+# ----------------------------------------------------------------------------
+# Cells, places and clock loads before the tree, so that a tree can be taken
+# out and the next one built from the same start. The tree builder moves the
+# clock gates, and a tree built over another came out 11 to 16 ps away from
+# the same tree built alone.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] \
+    {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
+}
+set clock_loads [dict create]
+set pending [list $root_net]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set loads {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    lappend loads [$inst getName] [[$iterm getMTerm] getName]
+    if {![[$inst getMaster] isBlock] && [clock_cell $inst]} {
+      lappend pending [[clock_output $inst] getNet]
+    }
+  }
+  dict set clock_loads [$net getName] [list [$net getSigType] [$net getNonDefaultRule] $loads]
+}
+
+# Removing a tree's nets frees the macro clock pins again
+proc take_out_tree {} {
+  dict for {name kept} $::clock_loads {
+    lassign $kept type rule loads
+    set net [$::block findNet $name]
+    foreach {inst_name pin} $loads {
+      set iterm [[$::block findInst $inst_name] findITerm $pin]
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $net setSigType $type
+    $net setNonDefaultRule $rule
+  }
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::cells_before [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$::block getNets] {
+    if {![dict exists $::nets_before [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach inst [$::block getInsts] {
+    lassign [dict get $::cells_before [$inst getName]] master orient x y status
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {[$inst getOrient] ne $orient || [$inst getLocation] ne [list $x $y]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+    }
+    if {[$inst getPlacementStatus] ne $status} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
+# The builder's own clusters first, kept unless its mean arrival lies above
+# the window or it spreads wider than the window: delay cells at the root can
+# lift a tree, but nothing takes a level out of it. Its latest register may
+# lie a little above the window before repair (r12's slice, 220.55 ps here
+# and 218.4 ps after repair). A tree built again with the next sink cluster
+# size is kept once its latest register lies inside the window. r11's slice
+# came out at 266 to 304 ps with the builder's clusters, 2 levels deeper than
+# r12's, and at 190 to 216 ps with clusters of 32.
+lassign $::env(CTS_INSERTION) least most
+set tries {}
+foreach clusters [concat own $::env(CTS_SINK_CLUSTERS)] {
+  # The clock stays propagated once a tree is taken out, and the next tree
+  # then came out 30 ps away from the same tree built alone. Repair still
+  # differs from that of a tree built alone: r11's slice with clusters of 32
+  # met setup within 0.3 ps built alone and within 4.3 ps built second.
+  if {[llength $tries]} {
+    take_out_tree
+    unset_propagated_clock [all_clocks]
+  }
+  build_tree $clusters
+  move_early_gates
+  set macro_cells [clock_macros]
+  detailed_placement
+
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+  move_macro_clocks $macro_cells
+  set tree [partition_tree $root_net]
+  lappend tries [format "sink clusters %s %.1f to %.1f ps, mean %.1f ps" $clusters \
+    [dict get $tree min] [dict get $tree max] [dict get $tree mean]]
+  puts [insertion_line "tree, clusters $clusters" $tree]
+  set spread [expr {[dict get $tree max] - [dict get $tree min]}]
+  set late [expr {$clusters eq "own" ? [dict get $tree mean] : [dict get $tree max]}]
+  if {$late <= $most && $spread <= $most - $least} {
+    break
+  }
+}
+if {$late > $most || $spread > $most - $least} {
+  error "no clock tree fits the window of $least to $most ps: [join $tries {; }]"
+}
+
+# ----------------------------------------------------------------------------
+# Insertion
+# ----------------------------------------------------------------------------
 # A tree whose mean arrival comes out short of the aim gets delay buffers at
 # its root, which move every sink alike. One that ends above the window, or
 # further from the aim, is taken back.
-lassign $::env(CTS_INSERTION) least most
-proc tree_start {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-}
-set insertion [clock_insertion clk [tree_start $root_net]]
+set insertion [partition_tree $root_net]
 set padding 0
 set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
 set aim $::env(CTS_INSERTION_AIM)
@@ -252,7 +365,7 @@ while {[dict get $insertion mean] < $aim && $padding < $::env(CTS_DELAY_MOST)} {
   $delay setLocation {*}[$root getLocation]
   $delay setPlacementStatus PLACED
   estimate_parasitics -placement
-  set padded [clock_insertion clk [tree_start $root_net]]
+  set padded [partition_tree $root_net]
   if {[dict get $padded max] > $most ||
       [dict get $padded mean] - $aim > $aim - [dict get $insertion mean]} {
     $root_input disconnect
@@ -282,12 +395,8 @@ foreach name [expr {$::env(CTS_EARLY_GATE_LIFT) ? $::env(CTS_EARLY_GATES) : {}}]
 }
 detailed_placement
 
-proc insertion_line {label insertion} {
-  return [format "%-22s %5d sinks, %6.1f to %6.1f ps, mean %6.1f ps, spread %5.1f ps" $label \
-    [dict get $insertion sinks] [dict get $insertion min] [dict get $insertion max] \
-    [dict get $insertion mean] [expr {[dict get $insertion max] - [dict get $insertion min]}]]
-}
-set built_line [insertion_line "tree as built" $insertion]
+set built $insertion
+set built_line [insertion_line "tree as built" $built]
 puts $built_line
 
 # ----------------------------------------------------------------------------
@@ -317,7 +426,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-set insertion [clock_insertion clk [tree_start $root_net]]
+set insertion [partition_tree $root_net]
 set depths [dict values [clock_depths $root_net]]
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
@@ -330,12 +439,28 @@ puts $handle [insertion_line "after repair" $insertion]
 puts $handle [format "depth %d to %d cells, %d tree buffers, %d delay buffers at the root, target %s ps" \
   [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] [clock_buffers $root_net] $padding \
   [join $::env(CTS_INSERTION) " to "]]
+puts $handle "tree builds: [join $tries {; }]"
 puts $handle [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (func), %.1f ps (shift)" \
   $wns $tns $whs $shift_hold]
+
+# The tree after repair is the one that the later stages take, so it alone
+# stops the run. The tree as built is held against the window in the report:
+# r12's signed-off slice and prefetcher built theirs at 203.04 to 220.55 ps
+# and 169.95 to 211.55 ps, and met the window after repair.
+set built_miss [window_miss "tree as built" [dict get $built min] [dict get $built max] $::env(CTS_INSERTION)]
+set repaired_miss [window_miss "$::env(FLOW_DESIGN) clock tree after repair" [dict get $insertion min] \
+  [dict get $insertion max] $::env(CTS_INSERTION)]
+foreach miss [list $built_miss $repaired_miss] {
+  if {$miss ne ""} {
+    puts $handle "window missed: $miss"
+    puts "warning: $miss"
+  }
+}
 close $handle
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_design_area
 
+window_stop [list $repaired_miss]
 flow_save

@@ -5,6 +5,7 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/modes.tcl
 source $::env(FLOW_SCRIPTS)/clock.tcl
+source $::env(FLOW_SCRIPTS)/tree_window.tcl
 flow_constraints
 
 set block [ord::get_db_block]
@@ -699,6 +700,25 @@ proc tap_line {label} {
 set built_line [tap_line "taps as built"]
 puts $built_line
 
+# Taps and the top's own trees against their windows, by name of the
+# earliest and the latest tap
+proc window_misses {stage} {
+  set arrivals [lsort -real -stride 2 -index 1 [tap_arrivals]]
+  set misses [list [window_miss [format "$::env(FLOW_DESIGN) trunk taps %s, %s to %s," $stage \
+    [lindex $arrivals 0] [lindex $arrivals end-1]] [lindex $arrivals 1] [lindex $arrivals end] \
+    $::env(TRUNK_INSERTION)]]
+  dict for {name inst} $::tap_cells {
+    set net [[$inst findITerm Y] getNet]
+    if {$net in $::tree_roots} {
+      lassign [tree_insertion $net] low high
+      lappend misses [window_miss "$::env(FLOW_DESIGN) tree below tap $name $stage" $low $high \
+        $::env(CTS_INSERTION)]
+    }
+  }
+  return [lsearch -all -inline -not -exact $misses ""]
+}
+set built_misses [window_misses "as built"]
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -746,9 +766,14 @@ dict for {name inst} $tap_cells {
 }
 puts $handle [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (func), %.1f ps (shift)" \
   $wns $tns $whs $shift_hold]
+set misses [concat $built_misses [window_misses "after repair"]]
+foreach miss $misses {
+  puts $handle "window missed: $miss"
+}
 close $handle
 report_worst_slack -max
 report_worst_slack -min
 report_design_area
 
+window_stop $misses
 flow_save

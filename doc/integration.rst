@@ -83,10 +83,11 @@ the port, not from the clock pin, because the packet buffer and the handler
 cores are clocked by the same balanced tree. The budgets are 400 ps on the
 packet buffer ports, 450 ps on the handler ports and 5 ns on the ring ports,
 each for the logic outside the engine. The engine's constraints apply them as
-input and output delays on a clock whose latency is the mean flat insertion
-delay of the engine's registers, and the chip's timing must use the same
-reference. A partition port that faces a top port has the top's budget plus
-40 ps for the top's buffer and wire.
+input and output delays against a reference pin, the clock pin of the
+register whose arrival lies nearest the mean, and the chip's timing must use
+the same reference. The partitions' own budgets, and how the top is built to
+them, are given in the Allanite-PWE Timing Budgets (Slice ports, Prefetcher
+ports, Top built to the budgets).
 
 Clocks
 ======
@@ -281,3 +282,64 @@ place of 30 ps, and whose slice SPEF at TT is the prefetcher's. It also checks
 constraints that source a file, read the environment and hold variables
 (``tests/cases/handoff/``). The target passes only when every check fails and
 names the fault that was planted.
+
+Timer correlation
+=================
+
+The port budgets of the partitions are written as input and output delays
+against a reference pin, the clock pin of the register nearest the mean clock
+arrival. Timers do not agree on which arrival at that pin an output delay
+takes. Sign-off's timer takes the arrival of the data path's own sense, the
+late one for setup and the early one for hold, and credits no common clock
+path. The layout tool's timer takes the pin as the capture clock, so it uses
+the early arrival for setup and the late one for hold, and credits the clock
+path that the pin shares with the launching register. Input delays are read
+alike by both timers.
+
+On a path to an output port the two readings therefore differ by the spread
+between the early and late arrivals at the reference pin, less the spread at
+the last clock buffer that the path shares with it. Every other term was found
+equal within 0.1 ps in r12, including the derate of the window SRAM, and the
+hand-off views reproduce every sign-off figure in sign-off's timer. The chip's
+timer must be checked for its reading of ``-reference_pin`` before the
+partitions' output budgets are compared with sign-off.
+
+The worst slack of each level in r12 on the hand-off netlist and parasitics is
+listed below in both readings. The sign-off reading gives the signed-off
+figures, and the capture reading gives the figures of the hand-off check.
+
+==========  ===========  =========  =========  ======  ====================================
+Level       Check        Sign-off   Capture    Gap     Worst path, capture reading
+                         (ps)       (ps)       (ps)
+==========  ===========  =========  =========  ======  ====================================
+slice       setup, SS    +19.6      -4.5       24.1    ``ret_out_addr[3]``, output
+slice       hold, SS     +25.1      +14.4      10.7    ``ret_out_credit[2]``, output
+slice       setup, FF    +50.9      +37.1      13.8    ``ret_out_addr[8]``, output
+slice       hold, FF     +6.5       +6.4       0.1     ``core1_cmd_data[9]``, input
+prefetcher  setup, SS    +24.2      +1.9       22.4    ``fill_out_data[241]``, output
+prefetcher  hold, SS     +20.8      +8.3       12.5    ``fill_out_data[318]``, output
+prefetcher  setup, FF    +49.2      +43.0      6.3     ``fill_out_sel[3]``, output
+prefetcher  hold, FF     +6.2       +6.2       0.0     fill output register to register
+top         setup, SS    +66.5      +66.4      0.1     ``pb_req_ready``, input
+top         hold, FF     +6.4       +6.3       0.0     fill output register to register
+==========  ===========  =========  =========  ======  ====================================
+
+The layout's own figures at the end of routing are compared with sign-off's
+below. They are taken in the layout tool's reading on the layout's own
+extraction. Setup is that of the final stage at SS, and hold is that of the
+hold ECO at FF, which precedes the ECO at SS.
+
+==========  ==========  ==========  ======  ==========  ==========  ======
+Level       Setup SS    Setup SS    Gap     Hold FF     Hold FF     Gap
+            layout      sign-off            layout      sign-off
+            (ps)        (ps)        (ps)    (ps)        (ps)        (ps)
+==========  ==========  ==========  ======  ==========  ==========  ======
+slice       -9.3        +19.6       -28.9   +7.6        +6.5        +1.1
+prefetcher  +0.9        +24.2       -23.3   +6.4        +6.2        +0.2
+top         +67.5       +66.5       +1.0    +8.2        +6.4        +1.8
+==========  ==========  ==========  ======  ==========  ==========  ======
+
+Of the slice's setup gap, 24.1 ps is the reading of the reference pin and
+4.9 ps the layout's extraction. The prefetcher's is 22.4 ps and 1.0 ps. The
+hold figures differ mostly by extraction. Shift mode and the TT corner were not
+compared.

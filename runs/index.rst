@@ -58,7 +58,17 @@ r11  9157eac   top         sign-off      +15.3    0       -11.5    0         0  
 r12  c2618ec   slice       sign-off      +19.6    0       +6.5     0         0      28,456
 r12  c2618ec   prefetcher  sign-off      +24.2    0       +6.2     0         0      8,986
 r12  c2618ec   top         sign-off      +66.5    0       +6.4     0         0      150,426
+r13  18e0568   top         routed        +116.4   0       +44.5    0         45     150,426
+r14  18e0568   slice       routed        +5.5     0       +3.7     0         0      28,456
+r14  18e0568   prefetcher  routed        -28.5    -242    +14.7    0         0      8,986
+r14  18e0568   top         routed        +57.2    0       +15.7    0         48     150,426
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
+
+The r13 and r14 rows are the flow's own figures at SS on its own extraction,
+the top's on the partitions' extracted views; r14 held the plan's budgets in
+place of the table. The top's router ends with 44 to 48 markers of its own
+rules in every build (r12: 44), where sign-off's DRC and routing checks of
+r12 passed.
 
 Of r09, only the figures that its record names were kept: the prefetcher
 failed its port skew and the top its shift-mode hold at FF, and the other
@@ -100,3 +110,9 @@ The runs that decided something have a record each:
 * `r12 <r12_signoff.rst>`_: ``make signoff`` from a clean checkout at
   c2618ec, SIGNOFF PASS on every level, every own check but the budgets
   passing, the worst flat paths by class, and the release runs.
+* `r13 <r13_budget_views.rst>`_: the top built to the partition port
+  budgets on budget views, every budget group met, and the hold cells that
+  the top keeps from the wires into the partitions.
+* `r14 <r14_plan_budgets.rst>`_: both levels built to the plan's budgets,
+  the least share of a port path that the top reaches, and the budget table
+  kept.

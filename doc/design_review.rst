@@ -78,9 +78,12 @@ script, and bus plan.
        ``ld_data`` by 160 to 210 ps, unseen at the partition.
      - medium
      - Port budgets count from the mean clock arrival at the registers
-       behind the port. A partition's budget is the top's plus 40 ps.
+       behind the port. A partition's budget is the top's plus the top's
+       share, from one table that the top is built to (Allanite-PWE Timing
+       Budgets, Top built to the budgets).
      - Top-level sign-off timing of the ports, with the mean arrival from
-       the flat insertion and skew script
+       the flat insertion and skew script, and ``make budgets`` at every
+       partition pin of the flat run
    * - R7
      - 10 um channels less 2 um halos leave 6 um rows, which get no taps.
        ST2's 620 flip-flops and the west strip's 616 port buffers have no

@@ -26,16 +26,16 @@ pwe_slice,synth_cells,12009
 pwe_slice,timed_endpoints,18296
 pwe_slice,wire_length_um,392047
 pwe_top,bench_fill_gbps,60.19
-pwe_top,cell_area_um2,858.15
+pwe_top,cell_area_um2,760.099
 pwe_top,core_area_um2,150426
 pwe_top,die_area_um2,150426
 pwe_top,excepted_endpoints,320
 pwe_top,exceptions,10
-pwe_top,hold_slack_ns,0.006362
+pwe_top,hold_slack_ns,0.005263
 pwe_top,max_delays_ns,11
 pwe_top,period_ns,1
-pwe_top,power_mw,278.646
-pwe_top,setup_slack_ns,0.066528
+pwe_top,power_mw,278.494
+pwe_top,setup_slack_ns,0.116207
 pwe_top,synth_cells,2282
 pwe_top,timed_endpoints,14730
-pwe_top,wire_length_um,113363
+pwe_top,wire_length_um,112420

@@ -48,7 +48,7 @@ listed in ``pwe_top_power_sources.toml`` of the hand-off (1,410 for VDD and
 top's M7 straps through their M6 supply pins.
 
 The static IR drop limit of 3% per rail is shared as 0.8% inside a partition
-and 2.2% at the top. The measured drops are 0.46% in the slice, 0.78% in the prefetcher and 1.70% at the top (run r12 at c2618ec). Sign-off counts each
+and 2.2% at the top. The measured drops are 0.46% in the slice, 0.78% in the prefetcher and 1.70% at the top (run r15 at a0b0cf5). Sign-off counts each
 SRAM's current as its Liberty power plus the specification's own figure for
 it (3 mW a window SRAM, 1 mW a staging SRAM), more than the specification
 assumes, so these drops are on the safe side. They remain estimates, since
@@ -109,10 +109,10 @@ and SRAM (limit 600 ps)
 Skew (limit 100 ps)                 80 ps at most
 ==================================  ==================
 
-Measured on the layouts of run r12 at c2618ec with sign-off's parasitics
+Measured on the layouts of run r15 at a0b0cf5 with sign-off's parasitics
 (``make insertion-skew``), the flat insertion from the clock pin to every
-flip-flop and SRAM is 482.3 to 525.9 ps at SS (skew 43.6 ps) and 314.8 to
-375.2 ps at FF (skew 60.4 ps).
+flip-flop and SRAM is 481.2 to 530.5 ps at SS (skew 49.3 ps) and 319.8 to
+380.2 ps at FF (skew 60.4 ps).
 
 ``ring_clk`` is asynchronous to ``clk`` and is used only by the ring node and
 the ring side of the transfers in the hub. The chip may stop neither clock
@@ -342,4 +342,7 @@ top         +67.5       +66.5       +1.0    +8.2        +6.4        +1.8
 Of the slice's setup gap, 24.1 ps is the reading of the reference pin and
 4.9 ps the layout's extraction. The prefetcher's is 22.4 ps and 1.0 ps. The
 hold figures differ mostly by extraction. Shift mode and the TT corner were not
-compared.
+compared. The partitions of release 1.1 (r15) are r12's layouts. Its top,
+built on budget views, reads +116.4 ps of setup at the end of its flow and
++116.2 ps at sign-off, and +8.1 ps of hold at FF after its hold ECO against
++5.3 ps at sign-off, where the last repair at SS moved a few hold paths.

@@ -236,7 +236,7 @@ register and ST2 and are registered once more on entry to the prefetcher.
 
 The latencies measured by the same top-level test on the RTL (``make
 latency``) and on the routed netlists of every level assembled (``make
-latency-netlist``) are listed below, from run r12 at commit c2618ec. Each
+latency-netlist``) are listed below, from run r15 at commit a0b0cf5. Each
 figure holds for every beat and every core.
 
 =====  ===========  ===============  =============  =================

@@ -62,6 +62,9 @@ r13  18e0568   top         routed        +116.4   0       +44.5    0         45 
 r14  18e0568   slice       routed        +5.5     0       +3.7     0         0      28,456
 r14  18e0568   prefetcher  routed        -28.5    -242    +14.7    0         0      8,986
 r14  18e0568   top         routed        +57.2    0       +15.7    0         48     150,426
+r15  a0b0cf5   slice       sign-off      +19.6    0       +6.5     0         0      28,456
+r15  a0b0cf5   prefetcher  sign-off      +24.2    0       +6.2     0         0      8,986
+r15  a0b0cf5   top         sign-off      +116.2   0       +5.3     0         0      150,426
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
 
 The r13 and r14 rows are the flow's own figures at SS on its own extraction,
@@ -116,3 +119,6 @@ The runs that decided something have a record each:
 * `r14 <r14_plan_budgets.rst>`_: both levels built to the plan's budgets,
   the least share of a port path that the top reaches, and the budget table
   kept.
+* `r15 <r15_release.rst>`_: release 1.1, ``make signoff`` from a clean
+  checkout of its own commit a0b0cf5, SIGNOFF PASS and every own check
+  passing, and the release runs.

@@ -20,6 +20,7 @@ include tools/synth.mk
 -include flow/handoff.mk
 -include tb/netlist.mk
 -include checks/worst_paths.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -462,17 +462,29 @@ Error events
 
 Each error event sets the slice's ``sts_error`` bit of the core for one cycle
 at the edge at which the command executes, and the core's sticky bit in
-CORE_ERROR at the next edge. The events are listed below.
+CORE_ERROR at the next edge. The events are listed below. A command raises
+at most one event, however many of the conditions it meets.
 
 =====================================  ==========================================
 Event                                  Effect on the command
 =====================================  ==========================================
 LOAD offset above 4080                 Load wraps and returns normally
 LOAD without an open window            Returns zero data with ``ld_error``
+LOAD that touches a poisoned beat      Returns its data with ``ld_error``
+(release 1.2)
 ADVANCE without an open window         Dropped
 ADVANCE into a half with no packet     Dropped, no credit
 beat
 =====================================  ==========================================
+
+From release 1.2, every LOAD that returns ``ld_error`` raises an error event.
+The condition is the one that sets ``ld_error``: at the edge at which the LOAD
+executes, the poison bit of its first or its last beat is set, or no window is
+open. The load itself is unchanged, with the same data, ``ld_error``, slot and
+latency. Release 1.1 lacks this event, so there a LOAD of a poisoned beat in
+an open window returns ``ld_error`` and raises an event only if its offset is
+above 4080. Ports, ECC counters, credits, fill, ring registers and reset
+values are the same in both releases.
 
 Packet buffer interface
 =======================
@@ -708,7 +720,50 @@ address or resource, or states that their order is free.
      - The first OPEN's first beat cannot arrive, so the second OPEN, and
        every later command of the core, waits until ENABLE is set again.
    * - Error event and CORE_ERROR clear of one core at one edge
-     - The error wins, and the sticky bit stays set.
+     - The error wins, and the sticky bit stays set. This holds for the
+       event of a poisoned LOAD too (release 1.2).
+   * - LOAD waiting behind a fill write of a poisoned beat to its SRAM pair
+       (release 1.2)
+     - The write goes first and sets the beat's poison bit. The load
+       executes at a later edge, so if it touches that beat it returns
+       ``ld_error`` and raises an error event at that edge.
+   * - LOAD whose first beat is poisoned and whose last beat is clean, or the
+       other way round (release 1.2)
+     - The load returns ``ld_error`` and raises one error event.
+   * - LOAD of a poisoned beat with its offset above 4080, or LOAD without an
+       open window (release 1.2)
+     - One error event, as for either condition alone.
+   * - OPEN or ADVANCE ahead of a waiting LOAD, clearing poison bits
+       (release 1.2)
+     - Commands of a core execute in order, one an edge, so the LOAD sees the
+       poison bits as the OPEN or ADVANCE left them, and only beats written
+       after the clear can poison it. A LOAD into a half that the command
+       invalidated waits until the half is valid again.
+   * - Core reset after a poisoned LOAD executes and before it returns
+       (release 1.2)
+     - The return is dropped, and the event is not. ``sts_error`` pulses in
+       the cycle after the execute edge, and the sticky bit is set at the
+       next edge if the core domain is still out of reset there. The reset
+       then clears the core-domain sticky bits, and the ring copy of
+       CORE_ERROR can show the bit until the first status transfer after the
+       reset.
+   * - Core reset alone in mid-traffic
+     - Every window closes, loads in flight are dropped, and the sticky bits
+       of the core domain return to zero. The ring copy of CORE_ERROR keeps
+       the last transferred value until the first status transfer after the
+       reset, which brings zeros.
+   * - Ring reset alone in mid-traffic
+     - Loads, fills and error events carry on, and the core domain keeps its
+       sticky bits, including those of poisoned LOADs. The ring copies read
+       zero until the first status transfer after the reset, which shows
+       them.
+   * - LOAD in the first cycle after a core reset ends
+     - No window is open, so the load returns zero data with ``ld_error`` and
+       raises one error event.
+   * - LOAD in the first cycle after a ring reset ends
+     - The load is served as at any other time. A poisoned LOAD raises its
+       event in the core domain, and CORE_ERROR shows it from the first
+       status transfer that follows the event.
    * - ECC clear and a counted beat at one edge
      - The clear wins, and the beat is not counted.
    * - Ring write frame followed by a read frame of the same register

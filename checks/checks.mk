@@ -33,7 +33,16 @@ checks_netlist = $(or $(CHECKS_NETLIST_$(1)),$(BUILD)/$(1)/$(CHECKS_STAGE).v)
 checks_def     = $(or $(CHECKS_DEF_$(1)),$(BUILD)/$(1)/$(CHECKS_STAGE).def)
 checks_db      = $(or $(CHECKS_DB_$(1)),$(BUILD)/$(1)/$(CHECKS_STAGE).odb)
 checks_chains  = $(or $(CHECKS_CHAINS_$(1)),$(BUILD)/$(1)/scan_chains.tsv)
+checks_signoff = $(or $(CHECKS_SIGNOFF_$(1)),$(CHECKS_SIGNOFF)/$(1))
+checks_stamps  = $(or $(CHECKS_STAMPS_$(1)),$(BUILD)/$(1))
+checks_config  = $(or $(CHECKS_CONFIG_$(1)),signoff/$(1).toml)
 CHECKS_NETLISTS = $(foreach level,$(CHECKS_LEVELS),$(call checks_netlist,$(level)))
+
+# RTL read by the four-state run and the bus plan, and the tracked sources
+# whose commit the bus plan records
+XCHECK_DESIGN      ?= designs/$(CHECKS_TOP).json
+CHECKS_RTL         ?= rtl
+CHECKS_RTL_SOURCES ?= $(CHECKS_RTL)
 
 # No check depends on a file of the layout flow, since make would then
 # rebuild the layout. Every check runs afresh and reads its inputs as they are.
@@ -61,7 +70,7 @@ xcheck_run = timeout $(CHECKS_TIMEOUT) $(call $(2),$(3),xcheck_tb,$(4)); \
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
-	@$(PYTHON) $(CHECKS_DIR)/xcheck.py rtl --design designs/$(CHECKS_TOP).json \
+	@$(PYTHON) $(CHECKS_DIR)/xcheck.py rtl --design $(XCHECK_DESIGN) \
 	  --models macros/ICGx1_ASAP7_75t_R.v $(XCHECK_MACRO_MODELS) --bench $(XCHECK_BENCH) --out $(XCHECK_BUILD)/rtl.f
 	@$(call xcheck_run,xcheck rtl,checks_simulate_rtl,$(XCHECK_BUILD)/rtl.f,$(XCHECK_BUILD)/rtl.log)
 
@@ -157,15 +166,17 @@ slvt-share-bad:
 # CHECKS_SPEF_LEVEL_CORNER, sign-off's extraction at that corner (max RC at
 # SS, min RC at FF), then the layout's own extraction of the stage. An
 # extraction older than its level's DEF is passed over, and the reports name
-# every file read and every file passed over. Placed stages have no
-# extraction: CHECKS_PARASITICS=estimated estimates every level's wires from
-# its placed database instead.
+# every file read and every file passed over. CHECKS_PARASITICS=signoff
+# takes sign-off's extraction alone. Placed stages have no extraction:
+# CHECKS_PARASITICS=estimated estimates every level's wires from its placed
+# database instead.
 CHECKS_PARASITICS ?= extracted
 
 # $(1) level, $(2) corner: candidates as kind and file
 checks_spef_candidates = $(if $(CHECKS_SPEF_$(1)_$(2)),given $(CHECKS_SPEF_$(1)_$(2)), \
   $(if $(filter estimated,$(CHECKS_PARASITICS)),estimated $(CHECKS_BUILD)/parasitics/$(1).spef, \
-  sign-off $(CHECKS_SIGNOFF)/$(1)/parasitics/$(2).spef layout $(BUILD)/$(1)/$(CHECKS_STAGE).spef))
+  sign-off $(call checks_signoff,$(1))/parasitics/$(2).spef \
+  $(if $(filter signoff,$(CHECKS_PARASITICS)),,layout $(BUILD)/$(1)/$(CHECKS_STAGE).spef)))
 checks_spefs = $(foreach level,$(CHECKS_LEVELS),$(level) {$(strip $(call checks_spef_candidates,$(level),$(1)))})
 checks_defs  = $(foreach level,$(CHECKS_LEVELS),$(level) $(call checks_def,$(level)))
 checks_estimates = $(if $(filter estimated,$(CHECKS_PARASITICS)), \
@@ -243,7 +254,7 @@ flat-timing-bad: checks-force $(checks_estimates)
 # Bus plan
 # ----------------------------------------------------------------------------
 BUS_PLAN     := doc/bus_plan.rst
-BUS_PLAN_RTL := $(wildcard rtl/*.sv)
+BUS_PLAN_RTL := $(wildcard $(CHECKS_RTL)/*.sv)
 # $(1) setup folder, $(2) output
 bus_plan_write = $(PYTHON) $(CHECKS_DIR)/bus_plan.py write \
   --top-netlist $(call checks_netlist,$(CHECKS_TOP)) \
@@ -252,12 +263,12 @@ bus_plan_write = $(PYTHON) $(CHECKS_DIR)/bus_plan.py write \
   --setup-folder $(1) --hold-folders $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(FLAT_BUILD)/segments_func_$(corner)) \
   --setup-summary $(FLAT_BUILD)/func_SS.json \
   --hold-summaries $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(FLAT_BUILD)/func_$(corner).json) \
-  --layouts $(foreach level,$(CHECKS_LEVELS),$(level)=$(BUILD)/$(level)) --sdc $(CHECKS_SDC) \
+  --layouts $(foreach level,$(CHECKS_LEVELS),$(level)=$(call checks_stamps,$(level))) --sdc $(CHECKS_SDC) \
   --typical-macros $(CHECKS_TYPICAL_MACROS) --macro-libs $(foreach macro,$(CHECKS_TYPICAL_MACROS),$(CHECKS_LIB_DIR)/$(macro).lib) \
-  --revision-paths $(CHECKS_DIR) tools/checks.mk constraints rtl --out $(2)
+  --revision-paths $(CHECKS_DIR) tools/checks.mk constraints $(CHECKS_RTL_SOURCES) --out $(2)
 
 $(CHECKS_SEGMENTS): $(CHECKS_DIR)/bus_plan.py $(BUS_PLAN_RTL) checks-force
-	@$(PYTHON) $(CHECKS_DIR)/bus_plan.py segments --rtl rtl --top-netlist $(call checks_netlist,$(CHECKS_TOP)) \
+	@$(PYTHON) $(CHECKS_DIR)/bus_plan.py segments --rtl $(CHECKS_RTL) --top-netlist $(call checks_netlist,$(CHECKS_TOP)) \
 	  --partition-netlists $(foreach level,$(CHECKS_PARTITIONS),$(call checks_netlist,$(level))) --out $@
 
 .PHONY: bus-plan bus-plan-bad
@@ -312,8 +323,8 @@ $(foreach mode,$(CHECKS_MODES),$(eval $(call budgets_joins,$(mode))))
 budgets_write = $(PYTHON) $(CHECKS_DIR)/budgets.py --levels $(CHECKS_PARTITIONS) \
   --sdc $(foreach level,$(CHECKS_PARTITIONS),$(level)=constraints/$(level).sdc) \
   --sources constraints/port_budgets.tcl constraints/port_budgets.tsv \
-  --configs $(foreach level,$(CHECKS_PARTITIONS),$(level)=signoff/$(level).toml) \
-  --stamps $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(BUILD)/$(level)/$(CHECKS_STAGE).stamp) \
+  --configs $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(call checks_config,$(level))) \
+  --stamps $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(call checks_stamps,$(level))/$(CHECKS_STAGE).stamp) \
   --views $(foreach level,$(CHECKS_PARTITIONS),$(foreach mode,$(CHECKS_MODES),$(level):$(mode)=$(BUDGETS_BUILD)/$(level)_$(mode).sdc)) \
   --joins $(1) --signoff $(2) --ir-shares $(BUDGETS_IR_SHARES) \
   --revision-paths $(CHECKS_DIR) tools/checks.mk constraints signoff --doc $(BUDGETS_DOC) --out $(3)
@@ -321,7 +332,7 @@ budgets_write = $(PYTHON) $(CHECKS_DIR)/budgets.py --levels $(CHECKS_PARTITIONS)
 .PHONY: budgets budgets-bad
 budgets: $(BUDGETS_VIEWS) $(BUDGETS_JOINS)
 	@$(call budgets_write,$(foreach mode,$(CHECKS_MODES),$(mode)=$(BUDGETS_BUILD)/joins_$(mode)_$(BUDGETS_CORNER).tsv), \
-	  $(foreach level,$(CHECKS_LEVELS),$(level)=$(CHECKS_SIGNOFF)/$(level)),$(BUDGETS_OUT))
+	  $(foreach level,$(CHECKS_LEVELS),$(level)=$(call checks_signoff,$(level))),$(BUDGETS_OUT))
 
 # Two cases must stop the document: a fill input that arrives after its
 # budget, and a sign-off report without the drop. Both take the drops of

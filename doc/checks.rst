@@ -75,11 +75,20 @@ Variable                        Meaning                                         
 ``CHECKS_DEF_LEVEL``            DEF of one level                                      ``build/LEVEL/STAGE.def``
 ``CHECKS_SPEF_LEVEL_CORNER``    Parasitics of one level at SS or FF                   as below
 ``CHECKS_SIGNOFF``              Folder of the sign-off runs                           ``build/signoff``
-``CHECKS_PARASITICS``           ``extracted``, or ``estimated`` for a placed stage    ``extracted``
+``CHECKS_SIGNOFF_LEVEL``        Sign-off run of one level, for its SPEF and IR drop   ``CHECKS_SIGNOFF/LEVEL``
+``CHECKS_PARASITICS``           ``extracted``, ``signoff`` for sign-off's extraction  ``extracted``
+                                alone, or ``estimated`` for a placed stage
 ``CHECKS_CHAINS_LEVEL``         Chain table of one level                              ``build/LEVEL/scan_chains.tsv``
+``CHECKS_STAMPS_LEVEL``         Folder of one level's stage stamps, read by the       ``build/LEVEL``
+                                budgets and the bus plan
+``CHECKS_CONFIG_LEVEL``         Sign-off configuration of one level                   ``signoff/LEVEL.toml``
 ``CHECKS_DB_LEVEL``             Database of a placed stage, for the wire estimate     ``build/LEVEL/STAGE.odb``
 ``CHECKS_SLVT_LEVEL``           Netlist or DEF counted for the SLVT share             the level's DEF
 ``LEVEL``                       The one level that ``slvt-share`` counts              every level and the engine
+``XCHECK_DESIGN``               Design file whose RTL ``xcheck-rtl`` runs             ``designs/pwe_top.json``
+``CHECKS_RTL``                  RTL folder in which the bus plan finds its stations   ``rtl``
+``CHECKS_RTL_SOURCES``          Tracked sources of that RTL, whose commit the bus     ``CHECKS_RTL``
+                                plan records
 ==============================  ====================================================  ================================
 
 A missing input stops the check. No check has a file of the layout flow as a
@@ -91,14 +100,15 @@ below that qualifies. An extraction qualifies only when it is no older than
 the level's DEF, from which it was made. The reports name every SPEF read,
 with its kind, and every extraction passed over, with the reason.
 
-====  ===========================================  ============  ==========================================
-Rank  File                                         Kind          Taken when
-====  ===========================================  ============  ==========================================
-1     ``CHECKS_SPEF_LEVEL_CORNER``                 given         set
-2     ``build/signoff/LEVEL/parasitics/SS.spef``,  sign-off      present and no older than the DEF
+====  ============================================  ============  ==========================================
+Rank  File                                          Kind          Taken when
+====  ============================================  ============  ==========================================
+1     ``CHECKS_SPEF_LEVEL_CORNER``                  given         set
+2     ``CHECKS_SIGNOFF_LEVEL/parasitics/SS.spef``,  sign-off      present and no older than the DEF
       ``FF.spef``
-3     ``build/LEVEL/STAGE.spef``                   layout        present and no older than the DEF
-====  ===========================================  ============  ==========================================
+3     ``build/LEVEL/STAGE.spef``                    layout        present and no older than the DEF, and
+                                                                  ``CHECKS_PARASITICS`` is not ``signoff``
+====  ============================================  ============  ==========================================
 
 Sign-off extracts its SS view with maximum and its FF view with minimum RC.
 The kit has a single set of extraction rules, so both files are the same on
@@ -149,8 +159,9 @@ is reset with the ring domain, so its output is sampled with the ring
 outputs. A chain that ends on a flip-flop without reset leaves its scan output
 unknown after reset.
 
-``xcheck-rtl`` runs the RTL of ``designs/pwe_top.json`` with the macro and
-clock gate models of ``macros/``. ``xcheck-netlist`` runs the netlists of the
+``xcheck-rtl`` runs the RTL of the design file ``XCHECK_DESIGN``
+(``designs/pwe_top.json``) with the macro and clock gate models of
+``macros/``. ``xcheck-netlist`` runs the netlists of the
 three levels with the kit's cell models, read from the kit's own folder, and
 with timing checks off. The kit has models of its RVT cells only, so every LVT
 and SLVT cell used is written into ``build/checks/xcheck/cells.v`` as a

@@ -339,6 +339,9 @@ budgets: $(BUDGETS_VIEWS) $(BUDGETS_JOINS)
 # the case folder, so that they run without a sign-off.
 BUDGETS_BAD   := $(BUDGETS_BUILD)/bad
 BUDGETS_DROPS := $(CHECKS_CASES)/budgets_drops
+# Functional budget of the late input's group, read from the table
+BUDGETS_BAD_FILL := $(shell awk -F '\t' '$$1 == "pwe_slice" && $$2 == "Fill, west" {print $$6}' \
+                      constraints/port_budgets.tsv)
 
 # $(1) case name, $(2) join reports, $(3) sign-off folders, $(4) expected message
 budgets_bad_case = $(call budgets_write,$(2),$(3),$(BUDGETS_BAD)/$(1).rst) > $(BUDGETS_BAD)/$(1).txt 2>&1; \
@@ -352,7 +355,7 @@ budgets-bad: $(BUDGETS_VIEWS) $(BUDGETS_JOINS)
 	  $(BUDGETS_BUILD)/joins_func_$(BUDGETS_CORNER).tsv > $(BUDGETS_BAD)/joins_func_late.tsv
 	@$(call budgets_bad_case,late_fill,func=$(BUDGETS_BAD)/joins_func_late.tsv \
 	  $(filter-out func=%,$(foreach mode,$(CHECKS_MODES),$(mode)=$(BUDGETS_BUILD)/joins_$(mode)_$(BUDGETS_CORNER).tsv)), \
-	  $(foreach level,$(CHECKS_LEVELS),$(level)=$(BUDGETS_DROPS)/measured),at u_slice1/fill_in_data[5] against a budget of 400 ps)
+	  $(foreach level,$(CHECKS_LEVELS),$(level)=$(BUDGETS_DROPS)/measured),at u_slice1/fill_in_data[5] against a budget of $(or $(BUDGETS_BAD_FILL),none) ps)
 	@$(call budgets_bad_case,no_drop,$(foreach mode,$(CHECKS_MODES),$(mode)=$(BUDGETS_BUILD)/joins_$(mode)_$(BUDGETS_CORNER).tsv), \
 	  $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(BUDGETS_DROPS)/measured) $(CHECKS_TOP)=$(BUDGETS_DROPS)/not_measured, \
 	  no figure ir_drop_pct)

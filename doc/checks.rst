@@ -309,6 +309,11 @@ Target                  Input                                 Expected failure
 ``bus-plan-bad``        ``bus_plan_no_path.json`` in place    no path between the stations of F3 to slice 2
                         of one segment's report
 ``insertion-skew-bad``  ``insertion_wide.tsv``                insertion delay of 655.5 ps and skew of 200.5 ps
+``budgets-bad``         the func join report with             ``u_slice1/fill_in_data[5]`` late against the
+                        ``u_slice1/fill_in_data[5]`` at       table's budget of its group (``Fill, west``)
+                        5000 ps
+``budgets-bad``         ``budgets_drops/not_measured`` as     no figure ``ir_drop_pct``
+                        the top's sign-off run
 ======================  ====================================  ==================================================
 
 The bad netlists are written from the case files into

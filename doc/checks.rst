@@ -321,6 +321,100 @@ The bad netlists are written from the case files into
 ``xcheck-bad`` first runs the unchanged netlists, whose unknown outputs it
 allows, and fails if one of the case's named outputs is among them.
 
+Release 1.2
+===========
+
+Release 1.2 is the slice after ECO 1, placed four times, with the prefetcher
+and the top of release 1.1. ``make eco1-checks`` runs every own check on these
+layouts, all on the same files, and ``make eco1-checks-bad`` runs the bad
+cases that read them. Both apply the ECO's patches to the copy of the sources
+under ``build/eco1/src`` first (``make eco1-src``) and list every input with
+its time and checksum in ``build/eco1/checks/inputs.txt``.
+
+Inputs
+------
+
+The checks read the files of each level listed below. Only the slice's views
+and the sign-off runs of the slice and the top differ from release 1.1.
+
+================  ===================================  ============================================  ==================================
+Level             Netlist, DEF                         Parasitics, SS and FF                         Chain table
+================  ===================================  ============================================  ==================================
+``pwe_slice``     ``build/eco1/pwe_slice/final.v``,    ``build/signoff/pwe_slice_eco1/parasitics/``  ``build/pwe_slice/scan_chains.tsv``
+                  ``final.def``
+``pwe_prefetch``  ``build/pwe_prefetch/final.v``,      ``build/signoff/pwe_prefetch/parasitics/``    ``build/pwe_prefetch/``
+                  ``final.def``                                                                      ``scan_chains.tsv``
+``pwe_top``       ``build/pwe_top/final.v``,           ``build/signoff/pwe_top_eco1/parasitics/``    ``build/pwe_top/scan_chains.tsv``
+                  ``final.def``
+================  ===================================  ============================================  ==================================
+
+The parasitics are sign-off's alone (``CHECKS_PARASITICS=signoff``), so a
+level whose run is missing, or older than its DEF, stops every timing check.
+The budgets read each level's IR drop from the same runs. The RTL is the
+patched copy: ``xcheck-rtl`` runs ``designs/pwe_top_eco1.json``, the bus plan
+finds its stations in ``build/eco1/src/rtl`` and records the commit of
+``rtl/`` and ``eco/eco1/``, and the latency test runs the RTL and testbench
+of ``build/eco1/src``. The ECO writes no chain table and no stage stamp, so
+the slice's chains are held to release 1.1's table, and the budgets and the
+bus plan name the stamps of ``build/pwe_slice``, the layout that the ECO
+started from. A ``scan_chains.tsv`` or ``final.stamp`` in
+``build/eco1/pwe_slice`` is taken in their place once it exists, and so is
+``signoff/pwe_slice_eco1.toml`` in place of the slice's sign-off
+configuration.
+
+Steps
+-----
+
+Each step below is one make run with the inputs above, and its output goes
+to ``build/eco1/checks/logs/``. ``build/eco1/checks/summary.txt`` gives each
+step's verdict and time. Every check writes under ``build/eco1/checks/``, the
+bus plan to ``build/eco1/bus_plan.rst`` and the budgets to
+``build/eco1/budgets.rst``, so that ``build/checks/`` and ``doc/`` keep release
+1.1's. The steps run four make jobs of two threads each (``ECO1_JOBS``).
+
+==============================  ===============================================================
+Step                            Check on release 1.2
+==============================  ===============================================================
+``xcheck-rtl``                  Four-state run of the patched RTL
+``xcheck-netlist``              Four-state run of the three netlists
+``scan-shift``                  All 42 chains of the top's table through the three netlists
+``slvt-share``                  SLVT share of each level's DEF and of the engine
+``flat-timing``, ``bus-plan``   Both modes at SS and FF, and the bus plan from the same
+                                functional sessions
+``budgets``                     Every port budget at the partition pins, and each level's drop
+``insertion-skew``              Flat insertion delay and skew at SS and FF
+``worst-paths``                 The twenty worst flat paths of each mode
+``latency-netlist``             Fill and credit latency of the patched RTL and of the netlists,
+                                which must stay 3, 3, 4, 4 and 2, 2, 3, 3 cycles
+``eco1-routed-LEVEL``           Floorplan, scan, routing and fill targets of each level's
+                                routed DEF, as ``check-routed-LEVEL`` holds them
+==============================  ===============================================================
+
+``check-floorplan`` reads the placed DEF, which the ECO does not make, and
+every target that it checks is checked again on the routed DEF. The routed
+check of each level therefore stands for both.
+
+Bad cases
+---------
+
+``make eco1-checks-bad`` runs the bad cases below on the release 1.2 inputs,
+since each one plants its fault in a layout or reads a run on one:
+``xcheck-bad``, ``scan-shift-bad``, ``flat-timing-bad``, ``bus-plan-bad``,
+``budgets-bad``, ``latency-netlist-bad`` and ``eco1-routed-bad``, which is
+``check-routed-bad`` on the ECO'd slice's DEF. ``slvt-share-bad``,
+``insertion-skew-bad`` and ``check-floorplan-bad`` read only their case files
+and are not run again. ``cts-window-bad`` reads the slice's clock tree stage,
+which the ECO on the routed database leaves unchanged.
+
+Fill bandwidth
+--------------
+
+The fill bandwidth is not an own check. It is sign-off's bench figure
+``bench_fill_gbps``, measured by the testbench's workload run on the RTL in
+the top's run, against the goal of ``designs/pwe_top.json`` and the limit of
+50 GB/s in ``signoff/pwe_top.limits.toml``. For release 1.2 it is read from
+``build/signoff/pwe_top_eco1/report.json``.
+
 Results on the routed levels
 ============================
 

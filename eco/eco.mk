@@ -26,3 +26,5 @@ $(ECO1_STAMP): $(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f 2>/dev/null) 
 
 .PHONY: eco1-src
 eco1-src: $(ECO1_STAMP)
+
+-include eco/eco_checks.mk

@@ -202,9 +202,31 @@ The engine is handed over as the views below, which ``make handoff`` gathers
 from the routed layouts into ``build/handoff/``, one folder for each level
 (``pwe_top``, ``pwe_prefetch`` and ``pwe_slice``). The top's GDS holds both
 partitions, so no partition GDS is handed over. The budgets and the bus plan
-are copied into ``doc/``, and ``MANIFEST`` gives the SHA-256 checksum and size
-of every file. The hand-off is complete only when ``MANIFEST`` exists, because
-``make handoff`` fails on any view that is missing, empty or fails its check.
+are copied into ``doc/``, and ``MANIFEST`` gives the SHA-256 checksum, size
+and release of every file. The hand-off is complete only when ``MANIFEST``
+exists, because ``make handoff`` fails on any view that is missing, empty or
+fails its check.
+
+``make handoff`` gathers release 1.2 and ``make handoff HANDOFF_RELEASE=1.1``
+gathers release 1.1 into the same folder. Release 1.2 takes the views below
+from ECO 1 and every other view from release 1.1.
+
+=========================================  ====================================================
+Views of release 1.2                       Source
+=========================================  ====================================================
+Slice netlist, LEF and Liberty             ``build/eco1/pwe_slice/``
+Slice parasitics                           ``build/signoff/pwe_slice_eco1/parasitics/``
+Top GDS, assembled with the ECO'd slices   ``build/eco1/pwe_top/final.gds``
+Budgets and bus plan                       ``build/eco1/budgets.rst``, ``build/eco1/bus_plan.rst``
+=========================================  ====================================================
+
+The top's netlist, DEF and parasitics and the whole prefetcher are release
+1.1's. The ECO writes no chain table, so the slice's table is release 1.1's
+until ``build/eco1/pwe_slice/scan_chains.tsv`` exists. The top's GDS is
+checked against the ECO'd slice's own GDS. ``checks/sources.txt`` gives the
+release and source file of every view copied or written from a level's
+constraints, and a written SDC takes the release of its level's netlist. The
+check reports, written by the hand-off, take the release gathered.
 
 The views, their corners and modes, and the checks that ``make handoff`` makes
 on them are listed below. Corners are SS, TT and FF, and modes are ``func``
@@ -239,18 +261,21 @@ File                         Levels              Corner, mode    Check
                                                                  constraints (``checks/slack.txt``)
 ``doc/budgets.rst``,         engine              all             Present and not empty
 ``doc/bus_plan.rst``
+``checks/sources.txt``       engine              all             Release and source of every copied or written
+                                                                 view, read into ``MANIFEST``
 ===========================  ==================  ==============  ==============================================
 
 Parasitics
 ----------
 
 The SPEF of a level is the one that sign-off extracted in its run on that
-layout (``build/signoff/LEVEL/parasitics/CORNER.spef``), because those are the
-parasitics that the timing was signed off on. Sign-off extracts afresh from
-the routed DEF with the kit's via resistances. The layout's own extraction
-(``final.spef``) is made in the final stage from the database and does not
-give the same figures, so it is not handed over in its place. A level without
-a sign-off run, or whose extraction is older than its DEF, stops the
+layout (``build/signoff/LEVEL/parasitics/CORNER.spef``, and
+``build/signoff/pwe_slice_eco1/`` for the slice of release 1.2), because those
+are the parasitics that the timing was signed off on. Sign-off extracts afresh
+from the routed DEF with the kit's via resistances. The layout's own
+extraction (``final.spef``) is made in the final stage from the database and
+does not give the same figures, so it is not handed over in its place. A level
+without a sign-off run, or whose extraction is older than its DEF, stops the
 hand-off. For a trial hand-off before sign-off, ``make handoff
 HANDOFF_PARASITICS_LEVEL=layout`` takes the layout's extraction for that
 level, and ``checks/parasitics.txt`` marks it as not signed off. The kit has a

@@ -14,7 +14,46 @@ HANDOFF_MODES      := func shift
 HANDOFF_CORNERS    := ss tt ff
 HANDOFF_THREADS    ?= 4
 HANDOFF_SIGNOFF    ?= $(BUILD)/signoff
-HANDOFF_DOCS       := doc/budgets.rst doc/bus_plan.rst
+
+# ----------------------------------------------------------------------------
+# Releases
+# ----------------------------------------------------------------------------
+# Release 1.2 is the slice after ECO 1 beside release 1.1's prefetcher and
+# top. The top keeps 1.1's netlist, DEF and parasitics, and its GDS is
+# assembled again with the ECO'd slices. make handoff HANDOFF_RELEASE=1.1
+# gathers release 1.1 into the same folder.
+HANDOFF_RELEASE ?= 1.2
+HANDOFF_ECO1    := $(BUILD)/eco1
+
+ifeq ($(filter $(HANDOFF_RELEASE),1.1 1.2),)
+$(error HANDOFF_RELEASE must be 1.1 or 1.2, not '$(HANDOFF_RELEASE)')
+endif
+
+# What release 1.2 takes from ECO 1; everything else is release 1.1's. The
+# ECO writes no chain table, so the slice keeps 1.1's until it does.
+HANDOFF_1.2_pwe_slice_layout := $(HANDOFF_ECO1)/pwe_slice
+HANDOFF_1.2_pwe_slice_run    := $(HANDOFF_SIGNOFF)/pwe_slice_eco1
+HANDOFF_1.2_pwe_slice_chains := $(wildcard $(HANDOFF_ECO1)/pwe_slice/scan_chains.tsv)
+HANDOFF_1.2_pwe_top_gds      := $(HANDOFF_ECO1)/pwe_top/final.gds
+HANDOFF_1.2_engine_docs      := $(HANDOFF_ECO1)/budgets.rst $(HANDOFF_ECO1)/bus_plan.rst
+
+# $(1) level or engine, $(2) item, $(3) release 1.1's file or folder
+handoff_release = $(if $(HANDOFF_$(HANDOFF_RELEASE)_$(1)_$(2)),$(HANDOFF_RELEASE),1.1)
+handoff_source  = $(or $(HANDOFF_$(HANDOFF_RELEASE)_$(1)_$(2)),$(3))
+
+# $(1) level
+handoff_layout  = $(call handoff_source,$(1),layout,$(BUILD)/$(1))
+handoff_chains  = $(call handoff_source,$(1),chains,$(BUILD)/$(1)/scan_chains.tsv)
+handoff_run     = $(call handoff_source,$(1),run,$(HANDOFF_SIGNOFF)/$(1))
+handoff_top_gds = $(call handoff_source,pwe_top,gds,$(BUILD)/pwe_top/final.gds)
+HANDOFF_DOCS    = $(call handoff_source,engine,docs,doc/budgets.rst doc/bus_plan.rst)
+
+# Release and source of every view copied or written from a level's
+# constraints, read into the manifest
+HANDOFF_SOURCES = $(HANDOFF_DIR)/checks/sources.txt
+
+# $(1) view in the hand-off, $(2) release, $(3) source
+handoff_copy = cp -p $(3) $(HANDOFF_DIR)/$(1) && printf '%s\t%s\t%s\n' $(1) $(2) $(3) >> $(HANDOFF_SOURCES)
 
 # Parasitics are sign-off's. A trial hand-off before a level's sign-off run
 # may take the layout's own extraction instead (HANDOFF_PARASITICS_LEVEL=layout).
@@ -27,10 +66,11 @@ handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 # Views
 # ----------------------------------------------------------------------------
 
-# $(1) level
-handoff_inputs = $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.def $(BUILD)/$(1)/scan_chains.tsv \
-  $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) \
-  $(if $(filter $(1),$(HANDOFF_PARTITIONS)),,$(BUILD)/$(1)/power_sources.toml)
+# $(1) level; a partition's GDS is read by the check of the top's
+handoff_inputs = $(addprefix $(call handoff_layout,$(1))/,final.v final.def $(1).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
+    $(if $(filter $(1),$(HANDOFF_PARTITIONS)),final.gds,power_sources.toml)) \
+  $(call handoff_chains,$(1)) $(if $(filter $(1),$(HANDOFF_PARTITIONS)),,$(handoff_top_gds))
 
 # Every level's abstract and chain table; the top also its GDS and bumps
 handoff_views = $(1)/$(1).v $(1)/$(1)_scan_chains.tsv \
@@ -41,7 +81,7 @@ handoff_views = $(1)/$(1).v $(1)/$(1)_scan_chains.tsv \
 
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) \
   $(addprefix doc/,$(notdir $(HANDOFF_DOCS))) checks/gds.txt checks/sdc.txt checks/slack.txt \
-  checks/parasitics.txt
+  checks/parasitics.txt checks/sources.txt
 
 .PHONY: handoff-views
 handoff-views:
@@ -50,14 +90,16 @@ handoff-views:
 	done; exit $$missing
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LEVELS) doc checks) $(HANDOFF_WORK)
-	@$(foreach level,$(HANDOFF_LEVELS),cp -p $(BUILD)/$(level)/final.v $(HANDOFF_DIR)/$(level)/$(level).v && ) true
-	@$(foreach level,$(HANDOFF_LEVELS),cp -p $(BUILD)/$(level)/$(level).lef \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/$(level)_$(corner).lib) $(HANDOFF_DIR)/$(level)/ && \
-	  cp -p $(BUILD)/$(level)/scan_chains.tsv $(HANDOFF_DIR)/$(level)/$(level)_scan_chains.tsv && ) true
-	@cp -p $(BUILD)/pwe_top/final.gds $(HANDOFF_DIR)/pwe_top/pwe_top.gds
-	@cp -p $(BUILD)/pwe_top/power_sources.toml $(HANDOFF_DIR)/pwe_top/pwe_top_power_sources.toml
-	@cp -p $(HANDOFF_DOCS) $(HANDOFF_DIR)/doc/
-	@echo "handoff: netlists, abstracts, timing views, top GDS and documents copied to $(HANDOFF_DIR)"
+	@printf 'view\trelease\tsource\n' > $(HANDOFF_SOURCES)
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach view,.v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib), \
+	  $(call handoff_copy,$(level)/$(level)$(view),$(call handoff_release,$(level),layout), \
+	    $(call handoff_layout,$(level))/$(if $(filter .v,$(view)),final.v,$(level)$(view))) && ) \
+	  $(call handoff_copy,$(level)/$(level)_scan_chains.tsv,$(call handoff_release,$(level),chains),$(call handoff_chains,$(level))) && ) true
+	@$(call handoff_copy,pwe_top/pwe_top.gds,$(call handoff_release,pwe_top,gds),$(handoff_top_gds))
+	@$(call handoff_copy,pwe_top/pwe_top_power_sources.toml,$(call handoff_release,pwe_top,layout), \
+	  $(call handoff_layout,pwe_top)/power_sources.toml)
+	@$(foreach doc,$(HANDOFF_DOCS),$(call handoff_copy,doc/$(notdir $(doc)),$(call handoff_release,engine,docs),$(doc)) && ) true
+	@echo "handoff: release $(HANDOFF_RELEASE), netlists, abstracts, timing views, top GDS and documents copied to $(HANDOFF_DIR)"
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -66,14 +108,16 @@ handoff-views:
 # Sign-off's extraction of a level counts only when it is no older than the
 # level's DEF.
 # $(1) level, $(2) corner
-handoff_spef_signoff = spef=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call handoff_upper,$(2)).spef; \
+handoff_spef_signoff = spef=$(call handoff_run,$(1))/parasitics/$(call handoff_upper,$(2)).spef; \
+  release=$(call handoff_release,$(1),run); \
   test -s $$spef || { echo "handoff: $(1) has no sign-off parasitics at $(call handoff_upper,$(2)) ($$spef);" \
-    "run make signoff-$(1) on this layout first"; exit 1; }; \
-  test ! $$spef -ot $(BUILD)/$(1)/final.def || { echo "handoff: $$spef is older than" \
-    "$(BUILD)/$(1)/final.def, so it is not of this layout; run make signoff-$(1) again"; exit 1; }; \
+    "run sign-off on this layout first"; exit 1; }; \
+  test ! $$spef -ot $(call handoff_layout,$(1))/final.def || { echo "handoff: $$spef is older than" \
+    "$(call handoff_layout,$(1))/final.def, so it is not of this layout; run sign-off again"; exit 1; }; \
   kind=sign-off
 
-handoff_spef_layout = spef=$(BUILD)/$(1)/final.spef; \
+handoff_spef_layout = spef=$(call handoff_layout,$(1))/final.spef; \
+  release=$(call handoff_release,$(1),layout); \
   test -s $$spef || { echo "handoff: $(1) has no layout extraction $$spef"; exit 1; }; \
   kind="layout (not signed off)"
 
@@ -83,7 +127,7 @@ handoff-spef: handoff-views
 	  echo "handoff: HANDOFF_PARASITICS of $(level) must be signoff or layout"; exit 1;))
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
 	  $(call handoff_spef_$(call handoff_parasitics,$(level)),$(level),$(corner)) && \
-	  cp -p $$spef $(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef && \
+	  $(call handoff_copy,$(level)/$(level)_$(corner).spef,$$release,$$spef) && \
 	  echo "$(level)  $(call handoff_upper,$(corner))  $$kind  $$spef  $$(date -r $$spef '+%F %T')  $$(sha256sum < $$spef | cut -c1-12)" \
 	    >> $(HANDOFF_DIR)/checks/parasitics.txt && )) true
 	@sed 's/^/handoff: parasitics /' $(HANDOFF_DIR)/checks/parasitics.txt | cut -c1-150
@@ -132,6 +176,8 @@ handoff-sdc-$(1)-$(2)-$(3): handoff-spef
 	@echo "handoff: $(1) constraints, $(2) mode at $(call handoff_upper,$(3))"
 	@$$(call handoff_session,$(1),$(2),$(3),$(call flow_sdc,$(1)),$(1)_$(2)_$(3)_original,$(HANDOFF_WORK)/$(1)_$(2)_$(3)_raw.sdc)
 	@$$(call handoff_banner,$(1),$(2),$(3))
+	@printf '%s\t%s\t%s\n' $(1)/$(1)_$(2)_$(3).sdc $$(call handoff_release,$(1),layout) $(call flow_sdc,$(1)) \
+	  >> $(HANDOFF_SOURCES)
 	@$(PYTHON) $(FLOW_DIR)/handoff.py sdc --sdc $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc --folder $(HANDOFF_DIR) \
 	  --report $(HANDOFF_DIR)/checks/sdc.txt
 	@$$(call handoff_session,$(1),$(2),$(3),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc,$(1)_$(2)_$(3)_written)
@@ -153,8 +199,9 @@ handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$
 
 # The top's stream against each partition's own, cell by cell
 # $(1) hand-off folder, $(2) report
-handoff_gds_check = $(PYTHON) $(FLOW_DIR)/handoff.py gds --top $(1)/pwe_top/pwe_top.gds --def $(BUILD)/pwe_top/final.def \
-  --partition $(foreach level,$(HANDOFF_PARTITIONS),$(level)=$(BUILD)/$(level)/final.gds) --report $(2)
+handoff_gds_check = $(PYTHON) $(FLOW_DIR)/handoff.py gds --top $(1)/pwe_top/pwe_top.gds \
+  --def $(call handoff_layout,pwe_top)/final.def \
+  --partition $(foreach level,$(HANDOFF_PARTITIONS),$(level)=$(call handoff_layout,$(level))/final.gds) --report $(2)
 
 .PHONY: handoff-gds
 handoff-gds: handoff-views
@@ -166,7 +213,8 @@ handoff-gds: handoff-views
 
 .PHONY: handoff
 handoff: handoff-views handoff-spef handoff-sdc handoff-gds
-	@$(PYTHON) $(FLOW_DIR)/handoff.py views --folder $(HANDOFF_DIR) --expect $(HANDOFF_VIEWS)
+	@$(PYTHON) $(FLOW_DIR)/handoff.py views --folder $(HANDOFF_DIR) --expect $(HANDOFF_VIEWS) \
+	  --sources $(HANDOFF_SOURCES) --release $(HANDOFF_RELEASE)
 
 # ----------------------------------------------------------------------------
 # Bad case

@@ -4,6 +4,7 @@
 
 import argparse
 import collections
+import csv
 import hashlib
 import os
 import re
@@ -34,6 +35,16 @@ def views(arguments):
         fail(problems + [f"handoff: {len(problems)} of {len(arguments.expect)} views missing or empty "
                          f"in {arguments.folder}"])
 
+    # Copied views carry the release of their source, and the files that the
+    # hand-off writes carry its own
+    releases = {}
+    if arguments.sources:
+        with open(arguments.sources) as handle:
+            rows = list(csv.DictReader(handle, delimiter="\t"))
+        if not rows or set(rows[0]) != {"view", "release", "source"}:
+            fail([f"FAIL {arguments.sources}: no view, release and source columns"])
+        releases = {row["view"]: row["release"] for row in rows}
+
     listed = []
     for root, _, files in os.walk(arguments.folder):
         for name in files:
@@ -41,6 +52,7 @@ def views(arguments):
             relative = os.path.relpath(path, arguments.folder)
             if relative != "MANIFEST":
                 listed.append(relative)
+    counts = collections.Counter()
     with open(os.path.join(arguments.folder, "MANIFEST"), "w") as manifest:
         for relative in sorted(listed):
             digest = hashlib.sha256()
@@ -48,9 +60,12 @@ def views(arguments):
                 for block in iter(lambda: handle.read(1 << 20), b""):
                     digest.update(block)
             size = os.path.getsize(os.path.join(arguments.folder, relative))
-            manifest.write(f"{digest.hexdigest()}  {size:>11}  {relative}\n")
+            release = releases.get(relative, arguments.release)
+            counts[release] += 1
+            manifest.write(f"{digest.hexdigest()}  {size:>11}  {release:<7}  {relative}\n")
+    by_release = ", ".join(f"{count} of release {release}" for release, count in sorted(counts.items()))
     print(f"handoff: {len(arguments.expect)} views present, {len(listed)} files listed in "
-          f"{os.path.join(arguments.folder, 'MANIFEST')}")
+          f"{os.path.join(arguments.folder, 'MANIFEST')} ({by_release})")
 
 
 # ----------------------------------------------------------------------------
@@ -325,6 +340,8 @@ def main():
     command = commands.add_parser("views")
     command.add_argument("--folder", required=True)
     command.add_argument("--expect", nargs="+", required=True)
+    command.add_argument("--sources", help="view, release and source of every copied view")
+    command.add_argument("--release", default="none", help="release of the files that the hand-off writes")
     command.set_defaults(run=views)
 
     command = commands.add_parser("sdc")

@@ -306,7 +306,10 @@ the prefetcher uses, whose slice SDC at SS has 45 ps of setup uncertainty in
 place of 30 ps, and whose slice SPEF at TT is the prefetcher's. It also checks
 constraints that source a file, read the environment and hold variables
 (``tests/cases/handoff/``). The target passes only when every check fails and
-names the fault that was planted.
+names the fault that was planted. The cell dropped from the top's GDS is the
+case's (``AND5x1_ASAP7_75t_SL``) while only the prefetcher uses it, and
+otherwise the first such cell by name, because the cells in use change with
+every build. The prefetcher of release 1.1 no longer uses the case's cell.
 
 Timer correlation
 =================

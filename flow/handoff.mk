@@ -224,6 +224,8 @@ handoff: handoff-views handoff-spef handoff-sdc handoff-gds
 # whose top GDS lacks a cell that only the prefetcher uses, whose slice SDC has a changed uncertainty
 # and whose slice SPEF is the prefetcher's, and constraints that do not stand
 # alone. Each check must fail, and for the fault planted.
+# The cells that only the prefetcher uses change with each build, so the
+# case's cell is dropped while it is one of them, else the first by name.
 HANDOFF_BAD_CASE := tests/cases/handoff
 HANDOFF_BAD_DIR  := $(BUILD)/handoff_cases
 include $(HANDOFF_BAD_CASE)/faults.mk
@@ -241,13 +243,16 @@ handoff-bad:
 	  { echo "handoff-bad: the removed view was not named"; exit 1; }
 
 	@rm -f $(HANDOFF_BAD_DIR)/handoff/pwe_top/pwe_top.gds
-	@$(PYTHON) $(FLOW_DIR)/handoff.py drop-cell --gds $(HANDOFF_DIR)/pwe_top/pwe_top.gds --cell $(HANDOFF_BAD_CELL) \
-	  --out $(HANDOFF_BAD_DIR)/handoff/pwe_top/pwe_top.gds
-	@if $(call handoff_gds_check,$(HANDOFF_BAD_DIR)/handoff,$(HANDOFF_BAD_DIR)/gds.txt) > $(HANDOFF_BAD_DIR)/gds_run.txt 2>&1; \
-	  then echo "handoff-bad: a top GDS without a cell of the prefetcher passed"; exit 1; fi
-	@sed 's/^/expected: /' $(HANDOFF_BAD_DIR)/gds_run.txt
-	@grep -qxF "FAIL pwe_prefetch: cell $(HANDOFF_BAD_CELL) of the partition is missing from the top" $(HANDOFF_BAD_DIR)/gds.txt || \
-	  { echo "handoff-bad: the missing cell was not named"; exit 1; }
+	@cell=$$($(PYTHON) $(FLOW_DIR)/handoff.py only-cell --gds $(HANDOFF_DIR)/pwe_top/pwe_top.gds \
+	    --partition pwe_prefetch --prefer $(HANDOFF_BAD_CELL)) || exit 1; \
+	  echo "handoff-bad: $$cell dropped from the top GDS"; \
+	  $(PYTHON) $(FLOW_DIR)/handoff.py drop-cell --gds $(HANDOFF_DIR)/pwe_top/pwe_top.gds --cell $$cell \
+	    --out $(HANDOFF_BAD_DIR)/handoff/pwe_top/pwe_top.gds || exit 1; \
+	  if $(call handoff_gds_check,$(HANDOFF_BAD_DIR)/handoff,$(HANDOFF_BAD_DIR)/gds.txt) > $(HANDOFF_BAD_DIR)/gds_run.txt 2>&1; \
+	  then echo "handoff-bad: a top GDS without a cell of the prefetcher passed"; exit 1; fi; \
+	  sed 's/^/expected: /' $(HANDOFF_BAD_DIR)/gds_run.txt; \
+	  grep -qxF "FAIL pwe_prefetch: cell $$cell of the partition is missing from the top" $(HANDOFF_BAD_DIR)/gds.txt || \
+	    { echo "handoff-bad: the missing cell was not named"; exit 1; }
 
 	@rm -f $(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_func_ss.sdc $(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_tt.spef
 	@sed '$(HANDOFF_BAD_SDC_EDIT)' $(HANDOFF_DIR)/pwe_slice/pwe_slice_func_ss.sdc > $(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_func_ss.sdc

@@ -317,6 +317,29 @@ def gds(arguments):
     print("\n".join(lines))
 
 
+def only_cell(arguments):
+    """A cell that the top's GDS holds under one partition alone: the one
+    preferred if it still is, else the first such cell by name."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    if len(layout.top_cells()) != 1:
+        raise SystemExit(f"handoff: {arguments.gds} has {len(layout.top_cells())} top cells")
+    top = layout.top_cells()[0]
+    partition = layout.cell(arguments.partition)
+    if partition is None:
+        raise SystemExit(f"handoff: {arguments.gds} has no cell {arguments.partition}")
+    elsewhere = {instance.cell.name for instance in top.each_inst()} - {arguments.partition}
+    for instance in top.each_inst():
+        if instance.cell.name != arguments.partition:
+            elsewhere.update(layout.cell(index).name for index in instance.cell.called_cells())
+    alone = sorted({layout.cell(index).name for index in partition.called_cells()} - elsewhere)
+    if not alone:
+        raise SystemExit(f"handoff: no cell of {arguments.partition} is held by it alone in {arguments.gds}")
+    print(arguments.prefer if arguments.prefer in alone else alone[0])
+
+
 def drop_cell(arguments):
     import klayout.db as db
 
@@ -363,6 +386,12 @@ def main():
     command.add_argument("--partition", nargs="+", required=True, help="NAME=GDS")
     command.add_argument("--report", required=True)
     command.set_defaults(run=gds)
+
+    command = commands.add_parser("only-cell")
+    command.add_argument("--gds", required=True)
+    command.add_argument("--partition", required=True)
+    command.add_argument("--prefer", default="")
+    command.set_defaults(run=only_cell)
 
     command = commands.add_parser("drop-cell")
     command.add_argument("--gds", required=True)

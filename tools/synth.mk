@@ -10,7 +10,7 @@ SYNTH_TIMEOUT  ?= 1800
 EQUIV_TIMEOUT  ?= 1800
 SYNTH_LEVELS   := pwe_slice pwe_prefetch pwe_top
 
-# $(1) level: the RTL files its design file lists
+# $(1) design file name, the level's own by default: the RTL files it lists
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 # ----------------------------------------------------------------------------
@@ -22,9 +22,10 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(
 SYNTH_OPTIONS_pwe_top = blackbox=pwe_slice blackbox=pwe_prefetch \
   $(foreach block,pwe_slice pwe_prefetch,$(addprefix box_lib=,$(wildcard $(SYNTH_BUILD)/$(block)/$(block)_ss.lib)))
 
-# $(1) level, $(2) output folder, $(3) extra options
+# $(1) level, $(2) output folder, $(3) extra options, $(4) design file name
+# if not the level's
 synth_run = mkdir -p $(2) && \
-  timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl $(1) $(2) $(SYNTH_OPTIONS_$(1)) $(3) -- $(call design_files,$(1)) \
+  timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl $(1) $(2) $(SYNTH_OPTIONS_$(1)) $(3) -- $(call design_files,$(or $(4),$(1))) \
     > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }; \
   grep -E 'FLOW-04[0-4]' $(2)/synth.log | sed 's/^/estimate         /' >> $(2)/synth_report.txt
 
@@ -65,12 +66,13 @@ EQUIV_REF_OPTIONS_pwe_top := --blackbox pwe_slice --blackbox pwe_prefetch
 
 # eqcheck refuses paths through a link and inputs in its working folder, so
 # the job runs in the real build folder with its inputs one folder below.
-# $(1) level, $(2) netlist, $(3) work folder under the build
+# $(1) level, $(2) netlist, $(3) work folder under the build, $(4) design file
+# name if not the level's, $(5) synthesis folder of the hints if not the level's
 equiv_run = base=$$(realpath $(SYNTH_BUILD)) && [ -n "$$base" ] && work=$$base/$(3) && \
   rm -rf $$work && mkdir -p $$work/in && echo "equivalence $(1): $(2)" && \
   $(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(EQUIV_REF_OPTIONS_$(1)) --remove-port scan_out \
-    --findings $$work/in/findings.txt -o $$work/in/ref.v $(call design_files,$(1)) > $$work/ref.log 2>&1 && \
-  cp -r $(SYNTH_BUILD)/$(1)/stages $$work/in/stages && \
+    --findings $$work/in/findings.txt -o $$work/in/ref.v $(call design_files,$(or $(4),$(1))) > $$work/ref.log 2>&1 && \
+  cp -r $(or $(5),$(SYNTH_BUILD)/$(1))/stages $$work/in/stages && \
   $(PYTHON) tools/equiv_prep.py --top $(1) --netlist $(2) --work $$work $(addprefix --lib ,$(EQUIV_LIBS)) \
     $(addprefix --clock ,$(EQUIV_CLOCKS_$(1))) --remove-port scan_out && \
   cd $$work && timeout $(EQUIV_TIMEOUT) $(EQCHECK) --config job.yaml > run.log 2>&1; \

@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--wall", type=int, default=1500)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--golden", help="a netlist to compare register by register, in place of the RTL")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -51,6 +52,35 @@ def main():
     (inputs / "net.v").write_text(strip_ports(text, args.top, args.remove_port))
 
     quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+    # Two netlists of one synthesis script keep the same registers, so they
+    # are paired by name and every register's next state is compared. The
+    # pulse rule is off, since it judges clocks and resets, not next states.
+    if args.golden:
+        golden = Path(args.golden).read_text()
+        (inputs / "golden.v").write_text(strip_ports(golden, args.top, args.remove_port))
+        job = [
+            "input_paths:",
+            "  - ['in/golden.v']",
+            "  - ['in/net.v']",
+            f"verilog_design1_top: '{args.top}'",
+            f"verilog_design2_top: '{args.top}'",
+            f"liberty_files: {quoted(args.lib)}",
+            "registers: paired",
+            "golden_x: free",
+            "coarse_cells: false",
+            f"clock: {quoted(args.clock)}",
+            "constants: {scan_en: 0}",
+            "control_rule: off",
+            "max_reported_differences: 100000",
+            "report_json: 'report.json'",
+            "log_file: 'eqcheck.log'",
+            f"budget_wall_s: {args.wall}",
+            f"threads: {args.threads}",
+        ]
+        (work / "job.yaml").write_text("\n".join(job) + "\n")
+        return
+
     job = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",

@@ -67,6 +67,7 @@ def main():
             rows.append((named[instance], instance, pin))
         else:
             rows.append(("-", point, "not a register"))
+    rows.sort()
     found = sorted({row[0] for row in rows})
     expected = sorted(line.strip() for line in Path(args.expect).read_text().splitlines()
                       if line.strip() and not line.startswith("#"))

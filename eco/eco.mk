@@ -26,3 +26,6 @@ $(ECO1_STAMP): $(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f 2>/dev/null) 
 
 .PHONY: eco1-src
 eco1-src: $(ECO1_STAMP)
+
+# Reference netlist, changed registers, layout and top stream of ECO 1
+-include eco/eco_flow.mk

@@ -12,6 +12,15 @@ ECO1_DESIGN  := pwe_slice_eco1
 # make redo the whole release first. $(1) files read by content
 eco1_stamp = mkdir -p $(@D) && $(PYTHON) $(FLOW_DIR)/stamp.py --settings $(FLOW_DIR)/pwe_slice.cfg --out $@ $(1)
 
+# $(1) script, $(2) input database, $(3) corner, $(4) log name, $(5) more settings
+eco1_run = $(call flow_env,pwe_slice,$(1),$(2),$(3)) FLOW_LEVEL_DIR=$(ECO1_SLICE) \
+    FLOW_OUTPUT=$(ECO1_SLICE)/final.odb $(5) && \
+  timeout $(FLOW_TIMEOUT) $(call pnr_run,$(FLOW_DIR)/scripts/$(1).tcl,$(ECO1_SLICE)/$(4).log) \
+  || { tail -40 $(ECO1_SLICE)/$(4).log; rm -f $@; exit 1; }
+
+# $(1) LEF, $(2) LEF it must equal
+eco1_lef_same = cmp -s $(1) $(2) || { echo "eco1: $(1) differs from $(2):"; diff $(2) $(1) | head -20; false; }
+
 ECO1_SDC := constraints/pwe_slice.sdc $(FLOW_SDC_SOURCES)
 
 # ----------------------------------------------------------------------------
@@ -46,8 +55,89 @@ $(ECO1_SLICE)/changed_registers.txt: $(ECO1_SLICE)/registers.stamp
 	@mv $@.new $@
 
 # ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# The new gates on the released routed slice, routed and extracted
+$(ECO1_SLICE)/layout.stamp: $(ECO1_SLICE)/changed_registers.txt flow-force
+	@$(call eco1_stamp,$(ECO1_RELEASE)/final.odb $(ECO1_RELEASE)/scan_chains.tsv $(ECO1_SLICE)/changed_registers.txt \
+	  $(FLOW_DIR)/scripts/eco1_layout.tcl $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/settings.py $(FLOW_DIR)/stamp.py \
+	  $(PNR_SETTINGS) $(ECO1_SDC))
+
+$(ECO1_SLICE)/final.odb: $(ECO1_SLICE)/layout.stamp
+	@echo "layout pwe_slice ECO 1"
+	@$(call eco1_run,eco1_layout,$(ECO1_RELEASE)/final.odb,SS,eco1_layout)
+	@cp $(ECO1_RELEASE)/scan_chains.tsv $(ECO1_SLICE)/scan_chains.tsv
+	@echo "pwe_slice ECO 1: $$(grep -c '^added' $(ECO1_SLICE)/eco1_layout.txt) cells added," \
+	  "$$(grep -c '^rerouted' $(ECO1_SLICE)/eco1_layout.txt) nets rerouted"
+
+$(ECO1_SLICE)/final.def $(ECO1_SLICE)/final.v $(ECO1_SLICE)/final.spef $(ECO1_SLICE)/eco1_layout.txt \
+  $(ECO1_SLICE)/scan_chains.tsv: $(ECO1_SLICE)/final.odb ;
+
+$(ECO1_SLICE)/final.gds: $(ECO1_SLICE)/final.odb $(FLOW_DIR)/gds.py
+	@echo "layout pwe_slice ECO 1 gds"
+	@$(PYTHON) $(FLOW_DIR)/gds.py --def $(ECO1_SLICE)/final.def --tech $(KIT_LAYER_TECH) \
+	  --lef $(KIT_LEFS) $(call flow_macro_lefs,pwe_slice) --gds $(KIT_GDS) \
+	  --allow-empty $(FLOW_GDS_EMPTY) --out $@ > $(ECO1_SLICE)/gds.log 2>&1 \
+	  || { tail -20 $(ECO1_SLICE)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO1_SLICE)/gds.log
+
+# Abstract and timing views, one session a corner. The ECO keeps every pin
+# and the edge band, so the abstract must equal release 1.1's.
+ECO1_VIEWS := $(ECO1_SLICE)/pwe_slice.lef \
+  $(foreach c,ss ff tt,$(ECO1_SLICE)/pwe_slice_$(c).lib $(ECO1_SLICE)/pwe_slice_$(c)_clock.txt)
+
+$(ECO1_SLICE)/abstract.stamp: $(ECO1_SLICE)/final.odb $(ECO1_SLICE)/final.gds flow-force
+	@$(call eco1_stamp,$(ECO1_SLICE)/final.odb $(ECO1_SLICE)/final.spef $(ECO1_SLICE)/final.gds \
+	  $(ECO1_RELEASE)/pwe_slice.lef $(FLOW_DIR)/scripts/abstract.tcl $(FLOW_DIR)/abstract_pins.py \
+	  $(FLOW_DIR)/scripts/load.tcl $(ECO1_SDC))
+
+$(ECO1_VIEWS) &: $(ECO1_SLICE)/abstract.stamp
+	@echo "layout pwe_slice ECO 1 abstract"
+	@$(call eco1_run,abstract,$(ECO1_SLICE)/final.odb,SS,abstract_ss)
+	@$(call eco1_run,abstract,$(ECO1_SLICE)/final.odb,FF,abstract_ff)
+	@$(call eco1_run,abstract,$(ECO1_SLICE)/final.odb,TT,abstract_tt)
+	@$(call eco1_lef_same,$(ECO1_SLICE)/pwe_slice.lef,$(ECO1_RELEASE)/pwe_slice.lef) \
+	  || { mv $(ECO1_SLICE)/pwe_slice.lef $(ECO1_SLICE)/pwe_slice.lef.differs; exit 1; }
+	@echo "pwe_slice ECO 1: the abstract equals release 1.1's"
+
+# Timing of release 1.1 and of the ECO at SS and FF, one session each
+ECO1_ENDPOINTS := u_core*.error_pulse* g_lane*.u_lane.issue_error* g_lane*.u_lane.issue_valid*
+ECO1_TIMINGS   := $(foreach s,release eco1,$(foreach c,ss ff,$(ECO1_SLICE)/timing_$(s)_$(c).txt))
+# $(1) release or eco1, $(2) database, $(3) corner
+eco1_timing = $(call eco1_run,eco1_timing,$(2),$(3),timing_$(1)_$(call flow_lower,$(3)), \
+  ECO1_TIMING=$(ECO1_SLICE)/timing_$(1)_$(call flow_lower,$(3)).txt ECO1_ENDPOINTS="$(ECO1_ENDPOINTS)")
+
+$(ECO1_SLICE)/timing.stamp: $(ECO1_SLICE)/final.odb flow-force
+	@$(call eco1_stamp,$(ECO1_RELEASE)/final.odb $(ECO1_RELEASE)/final.spef $(ECO1_SLICE)/final.odb \
+	  $(ECO1_SLICE)/final.spef $(FLOW_DIR)/scripts/eco1_timing.tcl $(FLOW_DIR)/scripts/load.tcl \
+	  $(FLOW_DIR)/scripts/modes.tcl $(ECO1_SDC))
+
+$(ECO1_TIMINGS) &: $(ECO1_SLICE)/timing.stamp
+	@echo "timing pwe_slice, release 1.1 and ECO 1 at SS and FF"
+	@$(call eco1_timing,release,$(ECO1_RELEASE)/final.odb,SS)
+	@$(call eco1_timing,release,$(ECO1_RELEASE)/final.odb,FF)
+	@$(call eco1_timing,eco1,$(ECO1_SLICE)/final.odb,SS)
+	@$(call eco1_timing,eco1,$(ECO1_SLICE)/final.odb,FF)
+
+$(ECO1_SLICE)/eco1_report.txt: $(ECO1_SLICE)/changed_registers.txt $(ECO1_SLICE)/final.odb $(ECO1_VIEWS) \
+    $(ECO1_TIMINGS) $(FLOW_DIR)/eco1_report.py
+	@$(PYTHON) $(FLOW_DIR)/eco1_report.py --registers $(ECO1_SLICE)/changed_registers.txt \
+	  --layout $(ECO1_SLICE)/eco1_layout.txt --drc $(ECO1_SLICE)/eco1_drc.rpt --timing $(ECO1_TIMINGS) \
+	  --lef $(ECO1_SLICE)/pwe_slice.lef --release-lef $(ECO1_RELEASE)/pwe_slice.lef --out $@
+	@echo "pwe_slice ECO 1 report: $@"
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The routed ECO netlist against the patched RTL; only a proof passes
+.PHONY: eco1-equiv
+eco1-equiv: $(ECO1_SLICE)/final.odb $(ECO1_SYNTH)/synth.v
+	@$(call equiv_run,pwe_slice,$(ECO1_SLICE)/final.v,eco1/pwe_slice/equiv_final,$(ECO1_DESIGN),$(ECO1_SYNTH))
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: eco1-synth eco1-registers
+.PHONY: eco1-synth eco1-registers eco1-layout
 eco1-synth: $(ECO1_SYNTH)/synth.v
 eco1-registers: $(ECO1_SLICE)/changed_registers.txt
+eco1-layout: $(ECO1_SLICE)/eco1_report.txt $(ECO1_SLICE)/final.gds $(ECO1_VIEWS)

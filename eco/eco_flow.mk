@@ -4,6 +4,7 @@
 
 ECO1_RELEASE := $(BUILD)/pwe_slice
 ECO1_SLICE   := $(ECO1_BUILD)/pwe_slice
+ECO1_TOP     := $(ECO1_BUILD)/pwe_top
 ECO1_SYNTH   := $(ECO1_SLICE)/synth
 ECO1_DESIGN  := pwe_slice_eco1
 
@@ -135,9 +136,32 @@ eco1-equiv: $(ECO1_SLICE)/final.odb $(ECO1_SYNTH)/synth.v
 	@$(call equiv_run,pwe_slice,$(ECO1_SLICE)/final.v,eco1/pwe_slice/equiv_final,$(ECO1_DESIGN),$(ECO1_SYNTH))
 
 # ----------------------------------------------------------------------------
+# Assembled top
+# ----------------------------------------------------------------------------
+# Release 1.1's routed top is streamed with the ECO's slice. The other views
+# of the top are copied beside it, so that the folder serves release 1.2.
+ECO1_TOP_VIEWS  := final.def final.v final.odb final.spef synth.v scan_chains.tsv
+ECO1_PREFETCH   := $(BUILD)/pwe_prefetch
+
+$(ECO1_TOP)/top.stamp: $(ECO1_SLICE)/final.gds $(ECO1_SLICE)/pwe_slice.lef flow-force
+	@$(call eco1_stamp,$(addprefix $(BUILD)/pwe_top/,$(ECO1_TOP_VIEWS)) $(ECO1_PREFETCH)/final.gds \
+	  $(ECO1_PREFETCH)/pwe_prefetch.lef $(ECO1_SLICE)/final.gds $(ECO1_SLICE)/pwe_slice.lef $(FLOW_DIR)/gds.py)
+
+$(ECO1_TOP)/final.gds: $(ECO1_TOP)/top.stamp
+	@echo "layout pwe_top ECO 1 gds"
+	@cp $(addprefix $(BUILD)/pwe_top/,$(ECO1_TOP_VIEWS)) $(ECO1_TOP)/
+	@$(PYTHON) $(FLOW_DIR)/gds.py --def $(BUILD)/pwe_top/final.def --tech $(KIT_LAYER_TECH) \
+	  --lef $(KIT_LEFS) $(ECO1_SLICE)/pwe_slice.lef $(ECO1_PREFETCH)/pwe_prefetch.lef \
+	  --gds $(KIT_GDS) $(ECO1_SLICE)/final.gds $(ECO1_PREFETCH)/final.gds \
+	  --allow-empty $(FLOW_GDS_EMPTY) --out $@ > $(ECO1_TOP)/gds.log 2>&1 \
+	  || { tail -20 $(ECO1_TOP)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO1_TOP)/gds.log
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: eco1-synth eco1-registers eco1-layout
+.PHONY: eco1-synth eco1-registers eco1-layout eco1-top-gds
 eco1-synth: $(ECO1_SYNTH)/synth.v
 eco1-registers: $(ECO1_SLICE)/changed_registers.txt
 eco1-layout: $(ECO1_SLICE)/eco1_report.txt $(ECO1_SLICE)/final.gds $(ECO1_VIEWS)
+eco1-top-gds: $(ECO1_TOP)/final.gds

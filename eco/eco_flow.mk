@@ -165,3 +165,22 @@ eco1-synth: $(ECO1_SYNTH)/synth.v
 eco1-registers: $(ECO1_SLICE)/changed_registers.txt
 eco1-layout: $(ECO1_SLICE)/eco1_report.txt $(ECO1_SLICE)/final.gds $(ECO1_VIEWS)
 eco1-top-gds: $(ECO1_TOP)/final.gds
+
+# The register comparison must fail on a reference without the change, and
+# the LEF comparison on the ECO's LEF with its first pin rectangle moved by
+# 1 um
+ECO1_BAD := $(ECO1_BUILD)/bad
+
+.PHONY: eco1-bad
+eco1-bad: $(ECO1_SLICE)/pwe_slice.lef
+	@mkdir -p $(ECO1_BAD)
+	@if $(call equiv_changes_run,pwe_slice,$(ECO1_RELEASE)/synth.v,$(ECO1_RELEASE)/final.v,eco1/bad/equiv_registers,$(ECO1_RELEASE)/registers.tsv,$(ECO1_REGISTERS),$(ECO1_BAD)/changed_registers.txt) \
+	  > $(ECO1_BAD)/registers.log 2>&1; then echo "eco1-bad: the unchanged reference passed"; exit 1; fi
+	@grep -q "^FAIL .*missing: u_core0.error_pulse u_core1.error_pulse u_core2.error_pulse u_core3.error_pulse" \
+	  $(ECO1_BAD)/changed_registers.txt || { echo "eco1-bad: the register fault is not reported"; exit 1; }
+	@grep "^FAIL" $(ECO1_BAD)/changed_registers.txt | sed 's/^/expected: /'
+	@awk '!moved && $$1 == "RECT" {$$2 += 1; $$4 += 1; moved = 1} 1' $(ECO1_SLICE)/pwe_slice.lef > $(ECO1_BAD)/pwe_slice.lef
+	@if $(call eco1_lef_same,$(ECO1_BAD)/pwe_slice.lef,$(ECO1_SLICE)/pwe_slice.lef) > $(ECO1_BAD)/lef.log; \
+	  then echo "eco1-bad: the moved pin passed"; exit 1; fi
+	@sed 's/^/expected: /' $(ECO1_BAD)/lef.log | head -5
+	@echo "eco1-bad: failed as expected"

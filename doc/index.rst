@@ -21,6 +21,7 @@ Document                                           Contents
 `Timing Budgets <budgets.html>`_                   Port budgets and bus segment budgets
 `Integration Notes <integration.html>`_            Requirements on the chip around the engine
 `Design Review <design_review.html>`_              Review findings, fixes and their tests
+`ECO 1 <eco1.html>`_                               Release 1.2's change to the slice and how it is made
 `Protocol Model <protocol_model.html>`_            Model checks of the refill protocol
 `Own Checks <checks.html>`_                        Checks that the project runs beside sign-off
 `Bus Plan <bus_plan.html>`_                        Stations, repeaters, layers and slack of the buses

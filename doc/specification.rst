@@ -113,6 +113,13 @@ half is valid. The old first half is invalidated and returned to the
 prefetcher as a credit, and the prefetcher refills it with the packet half two
 ahead. A LOAD waits only while a half that it touches is still being filled.
 
+A LOAD returns ``ld_error`` when a beat that it touches is poisoned by an
+uncorrectable ECC error, or when no window is open. From release 1.2, every
+such LOAD also raises an error event at the edge at which it executes, which
+sets the core's sticky bit in CORE_ERROR. Release 1.1 raises no event for a
+LOAD of a poisoned beat in an open window. The change is made as an ECO on
+the routed slice and is described in `Allanite-PWE ECO 1 <eco1.html>`_.
+
 The packet length, set by LENGTH before OPEN, limits every fetch to the beats
 inside the packet, so short packets use only their own beats of fill bus and
 packet buffer bandwidth. A half that holds no packet beat is made valid by the
@@ -433,3 +440,19 @@ compares every port against it in the runs listed in the Allanite-PWE Design
 Review. ``make latency`` measures the fill latency to each slice and the credit
 latency of each core cycle-exact and fails unless they equal the figures of
 the `Pipeline and latency`_ section.
+
+Releases
+========
+
+Each release below is signed off as a whole. Release 1.2 differs from release
+1.1 only inside the window slice, so its ports, pins, views and integration
+are release 1.1's.
+
+=======  =====================================================================
+Release  Contents
+=======  =====================================================================
+1.1      The engine as specified here, without the error event of a LOAD of
+         a poisoned beat
+1.2      Release 1.1 with ECO 1 on the slice: a LOAD that touches a poisoned
+         beat raises an error event
+=======  =====================================================================

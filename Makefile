@@ -54,10 +54,14 @@ equiv-placed: $(BUILD)/pwe_slice/global_place.odb $(BUILD)/pwe_slice/synth.v
 # ----------------------------------------------------------------------------
 
 # The top's run draws the mutants over every module of both levels, so the
-# partitions, which the same bench tests where they stand, skip them.
+# partitions, which the same bench tests where they stand, skip them. CI
+# draws them over release 1.2's patched sources (eco/eco.mk). Release 1.1's
+# RTL is held by the lock, so its coverage and mutants run only in the whole
+# runs of make signoff.
 SIGNOFF_FN_CHECKS          ?= lock,design,bench
-SIGNOFF_FN_CHECKS_pwe_top  ?= lock,design,bench,coverage,mutants
 signoff_fn_checks           = $(or $(SIGNOFF_FN_CHECKS_$(1)),$(SIGNOFF_FN_CHECKS))
+SIGNOFF_FN_THREADS         ?= 4
+signoff_fn_threads          = $(or $(SIGNOFF_FN_THREADS_$(1)),$(SIGNOFF_FN_THREADS))
 
 # Whole runs take up to 20 GB each, so no more than two run side by side.
 SIGNOFF_THREADS ?= 8
@@ -84,7 +88,7 @@ define signoff_level
 .PHONY: signoff-fn-$(1) early-$(1) signoff-$(1)
 signoff-fn-$(1):
 	@echo "sign-off $(1): $$(call signoff_fn_checks,$(1))"
-	@$$(call signoff_run,$(1),--only $$(call signoff_fn_checks,$(1)) -j 4,$(BUILD)/signoff-fn/$(1))
+	@$$(call signoff_run,$(1),--only $$(call signoff_fn_checks,$(1)) -j $$(call signoff_fn_threads,$(1)),$(BUILD)/signoff-fn/$(1))
 
 early-$(1): $(BUILD)/$(1)/synth.v
 	@echo "early sign-off $(1) on $$(call early_input,$(1))"
@@ -98,7 +102,17 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
 .PHONY: signoff-fn early signoff
-signoff-fn: $(addprefix signoff-fn-,$(LEVELS))
+# The mutants of release 1.2 run beside the benches of the other levels.
+signoff-fn:
+	@$(MAKE) --no-print-directory eco1-src
+	@$(MAKE) --no-print-directory -j 2 signoff-fn-release12-top signoff-fn-levels
+
+.PHONY: signoff-fn-release12-top signoff-fn-levels
+signoff-fn-release12-top: signoff-fn-pwe_top_eco1
+signoff-fn-levels:
+	@status=0; for level in $(LEVELS) pwe_slice_eco1; do \
+	  $(MAKE) --no-print-directory signoff-fn-$$level || status=1; \
+	done; exit $$status
 early: $(addprefix early-,$(LEVELS))
 
 # Views of each level that sign-off reads
@@ -138,20 +152,34 @@ signoff-bumps: $(SIGNOFF_BUMPS)
 # The flow's target that lays out every level to GDS
 SIGNOFF_LAYOUT ?= layout-all
 
-# The partitions first, since the top reads their views and their verdicts,
-# then the project's own checks of what sign-off does not measure. A level
-# that fails stops neither the later levels nor the checks, so one run shows
-# every miss.
+# Release 1.1 is rebuilt and signed off, then release 1.2 is made from it by
+# the ECO stage and signed off. The partitions first, since the top reads
+# their views and their verdicts, and the ECO's slice before the ECO's top.
+# At most two whole runs go side by side, and the project's own checks of
+# what sign-off does not measure follow the runs whose parasitics they read.
+# A level that fails stops neither the later levels nor the checks, so one
+# run shows every miss.
+SIGNOFF_CHECKS_RELEASE11 := checks scan-shift latency latency-netlist check-routed cts-window-bad \
+                            release11-check release11-check-bad
+SIGNOFF_CHECKS_RELEASE12 := eco1-equiv eco1-bench eco1-bench-rtl11 eco1-checks
+
 signoff:
 	@$(MAKE) --no-print-directory synth
 	@$(MAKE) --no-print-directory $(SIGNOFF_LAYOUT)
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUMPS)
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-pwe_slice signoff-pwe_prefetch SIGNOFF_THREADS=6 \
+	$(MAKE) --no-print-directory -k -j 3 signoff-pwe_slice signoff-pwe_prefetch eco1-layout SIGNOFF_THREADS=5 \
 	  SIGNOFF_RECORD=--record || status=1; \
-	$(MAKE) --no-print-directory -k signoff-pwe_top SIGNOFF_THREADS=10 SIGNOFF_RECORD=--record || status=1; \
-	$(MAKE) --no-print-directory -k checks scan-shift latency latency-netlist check-routed cts-window-bad || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-pwe_top signoff-pwe_slice_eco1 SIGNOFF_THREADS=7 \
+	  SIGNOFF_RECORD=--record || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-pwe_top_eco1 signoff-checks-release11 SIGNOFF_THREADS=9 \
+	  SIGNOFF_RECORD=--record || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS_RELEASE12) || status=1; \
 	exit $$status
+
+.PHONY: signoff-checks-release11
+signoff-checks-release11:
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS_RELEASE11)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -66,9 +66,11 @@ release11-check-bad:
 
 # The slice's run first, since the top's levels check reads its report
 ECO1_SIGNOFF_LEVELS        := pwe_slice_eco1 pwe_top_eco1
-SIGNOFF_FN_CHECKS_pwe_top_eco1 ?= lock,design,bench,coverage,mutants
+SIGNOFF_FN_CHECKS_pwe_top_eco1  ?= lock,design,bench,coverage,mutants
+SIGNOFF_FN_THREADS_pwe_top_eco1 ?= 8
 
 $(foreach level,$(ECO1_SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
+$(addprefix signoff-fn-,$(ECO1_SIGNOFF_LEVELS)) $(addprefix signoff-,$(ECO1_SIGNOFF_LEVELS)): $(ECO1_STAMP)
 
 .PHONY: signoff-eco1
 signoff-eco1:

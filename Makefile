@@ -21,6 +21,7 @@ include tools/synth.mk
 -include tb/netlist.mk
 -include checks/worst_paths.mk
 -include eco/eco.mk
+-include signoff/ports.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -161,7 +162,8 @@ signoff:
 # check of the placed slice against its floorplan and scan targets, with the
 # check's own bad case.
 LAYOUT_CHECK ?= check-floorplan-bad check-floorplan-pwe_slice
-TEST_STEPS   ?= signoff-fn synth place-ci early equiv-placed layout-check xcheck-rtl latency
+TEST_STEPS   ?= signoff-fn synth place-ci early equiv-placed layout-check xcheck-rtl latency \
+                port-entries-check port-entries-check-bad
 
 .PHONY: layout-check test
 layout-check:

@@ -2,7 +2,7 @@
 # pwe_slice_eco1.toml: window slice after ECO 1, sign-off configuration
 # ============================================================================
 
-include = "signoff/pwe_slice_eco1.limits.toml"
+include = ["signoff/pwe_slice_eco1.limits.toml", "signoff/pwe_slice_ports.toml"]
 design  = "designs/pwe_slice_eco1.json"
 
 # Release 1.1's routed outputs, where the ECO starts, and the ECO's own
@@ -99,73 +99,8 @@ sdc  = ["constraints/pwe_slice.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Budgets derived from the flat runs of r08 and r09 (doc/budgets.rst): the
-# latest flat figure of each group plus 20 ps and then 30 ps, 5 ps on the
-# feedthrough buses, and never under the plan's figure
-
-# Handler ports face the top's 450 ps ports and what the top takes after them
-[[timing.port]]
-name     = "core*_cmd_valid"
-input_ns = [0.0, 0.650]
-
-[[timing.port]]
-name      = "core*"
-input_ns  = [0.0, 0.680]
-output_ns = [0.0, 0.620]
-
-# Fill bus, west in and east out
-[[timing.port]]
-name     = "fill_in_*"
-input_ns = [0.0, 0.435]
-
-[[timing.port]]
-name      = "fill_out_*"
-output_ns = [0.0, 0.375]
-
-# Return lanes: the own lane register leaves 100 ps to the pin
-[[timing.port]]
-name = [
-    "ret_out_credit[0]", "ret_out_credit[1]", "ret_out_credit[2]", "ret_out_credit[3]", "ret_out_valid[0]",
-    "ret_out_core[0]", "ret_out_core[1]", "ret_out_epoch[0]", "ret_out_epoch[1]", "ret_out_addr[0]",
-    "ret_out_addr[1]", "ret_out_addr[2]", "ret_out_addr[3]", "ret_out_addr[4]", "ret_out_addr[5]",
-    "ret_out_addr[6]", "ret_out_addr[7]", "ret_out_addr[8]", "ret_out_addr[9]", "ret_out_addr[10]",
-    "ret_out_addr[11]", "ret_out_addr[12]", "ret_out_addr[13]", "ret_out_addr[14]", "ret_out_addr[15]",
-    "ret_out_addr[16]", "ret_out_addr[17]", "ret_out_addr[18]", "ret_out_addr[19]", "ret_out_addr[20]",
-    "ret_out_addr[21]", "ret_out_addr[22]", "ret_out_addr[23]", "ret_out_beats[0]", "ret_out_beats[1]",
-    "ret_out_beats[2]", "ret_out_beats[3]", "ret_out_beats[4]", "ret_out_beats[5]", "ret_out_beats[6]",
-    "ret_out_beats[7]", "ret_out_beats[8]", "ret_out_beats[9]", "ret_out_beats[10]",
-]
-output_ns = [0.0, 0.870]
-
-[[timing.port]]
-name      = "ret_out_*"
-output_ns = [0.0, 0.385]
-
-[[timing.port]]
-name     = "ret_in_*"
-input_ns = [0.0, 0.410]
-
-# Control, along the south strip from the hub
-[[timing.port]]
-name     = "rst_n"
-input_ns = [0.0, 0.455]
-
-[[timing.port]]
-name      = "sts_error*"
-output_ns = [0.0, 0.510]
-
-# Scan chains, a fifth of the period at the top plus what the top takes
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.420]
-output_ns = [0.0, 0.335]
-
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["shift"]
-input_ns  = [0.0, 2.220]
-output_ns = [0.0, 2.135]
+# The budgets of constraints/port_budgets.tsv stand in the included
+# signoff/pwe_slice_ports.toml, which make port-entries writes from the table.
 
 # Every port, the clock too, is driven and loaded as at the top
 [[timing.port]]

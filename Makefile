@@ -190,8 +190,8 @@ signoff-checks-release11:
 # check of the placed slice against its floorplan and scan targets, with the
 # check's own bad case.
 LAYOUT_CHECK ?= check-floorplan-bad check-floorplan-pwe_slice
-TEST_STEPS   ?= signoff-fn synth place-ci early equiv-placed layout-check xcheck-rtl latency \
-                port-entries-check port-entries-check-bad
+TEST_STEPS   ?= release11-sources-check release11-sources-check-bad eco1-scope-bad signoff-fn synth place-ci \
+                early equiv-placed layout-check xcheck-rtl latency port-entries-check port-entries-check-bad
 
 .PHONY: layout-check test
 layout-check:

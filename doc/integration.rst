@@ -241,6 +241,29 @@ File                         Levels              Corner, mode    Check
 ``doc/bus_plan.rst``
 ===========================  ==================  ==============  ==============================================
 
+Release 1.2
+-----------
+
+Release 1.2 changes only logic inside the window slice (ECO 1). The outline,
+pins and their layers, the supply bumps, the slice's abstract, the port
+budgets, the reset sequences and every view format are those of release 1.1,
+and the top's own layout is unchanged. The views whose content changes are
+listed below. Each is taken from the ECO's slice or assembled with it, and
+``MANIFEST`` names the release that every view comes from.
+
+=========================  ====================================================
+View                       Change in release 1.2
+=========================  ====================================================
+``pwe_top.gds``            Holds the ECO's slice layout in all four places
+``pwe_slice.v``            The ECO's routed netlist, with the added cells
+``pwe_slice_CORNER.spef``  Extracted from the ECO's routed slice
+``pwe_slice_CORNER.lib``   Written from the ECO's routed slice
+=========================  ====================================================
+
+Chip error handling sees one more event in CORE_ERROR, a LOAD of a poisoned
+beat. Software that counted such loads from ``ld_error`` alone can read them
+from CORE_ERROR in release 1.2.
+
 Parasitics
 ----------
 

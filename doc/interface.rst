@@ -736,17 +736,22 @@ address or resource, or states that their order is free.
    * - OPEN or ADVANCE ahead of a waiting LOAD, clearing poison bits
        (release 1.2)
      - Commands of a core execute in order, one an edge, so the LOAD sees the
-       poison bits as the OPEN or ADVANCE left them, and only beats written
-       after the clear can poison it. A LOAD into a half that the command
-       invalidated waits until the half is valid again.
+       poison bits as the OPEN or ADVANCE left them. After an OPEN, only
+       beats written after it can poison the LOAD. An ADVANCE clears only the
+       bits of the physical half that it invalidates, so a LOAD into the
+       other half still sees that half's poisoned beats and raises the event.
+       A LOAD into a half that the command invalidated waits until the half
+       is valid again.
    * - Core reset after a poisoned LOAD executes and before it returns
        (release 1.2)
-     - The return is dropped, and the event is not. ``sts_error`` pulses in
-       the cycle after the execute edge, and the sticky bit is set at the
-       next edge if the core domain is still out of reset there. The reset
-       then clears the core-domain sticky bits, and the ring copy of
-       CORE_ERROR can show the bit until the first status transfer after the
-       reset.
+     - The return is dropped, and the event is lost. ``sts_error`` pulses at
+       the execute edge, but the reset reaches the slice and the hub at the
+       same edge, which is the edge after the execute edge or the one after
+       that. It clears the sticky bits there, or keeps this one from being
+       set, and holds the status source, so no status transfer can carry the
+       event. The ring copy of CORE_ERROR keeps the value of the last transfer
+       before the reset, which can hold bits of earlier events, until the
+       first status transfer after the reset brings zeros.
    * - Core reset alone in mid-traffic
      - Every window closes, loads in flight are dropped, and the sticky bits
        of the core domain return to zero. The ring copy of CORE_ERROR keeps

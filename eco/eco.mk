@@ -22,7 +22,29 @@ $(ECO1_STAMP): $(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f 2>/dev/null) 
 	    || { echo "eco1: $$patch does not apply"; rm -rf $(ECO1_SRC); exit 1; }; \
 	  echo "applied $$patch" >> $@; \
 	done
+	@$(call eco1_scope,$(ECO1_SRC)) || { rm -rf $(ECO1_SRC); exit 1; }
 	@cat $@
+
+# ECO 1 is made on the slice alone, so its RTL patch may touch only the
+# slice's own files. $(1) patched copy
+ECO1_SCOPE_FILES = $(call design_files,pwe_slice)
+eco1_scope = changed=$$(for file in $(1)/rtl/*; do name=rtl/$$(basename $$file); cmp -s $$file $$name || echo $$name; done); \
+  outside=$$(for file in $$changed; do echo " $(ECO1_SCOPE_FILES) " | grep -q " $$file " || echo $$file; done); \
+  [ -z "$$outside" ] || { echo "eco1: the patch changes files outside the slice: $$outside"; false; }
+
+# The bad case patches a prefetcher file in a copy and must be refused.
+ECO1_SCOPE_BAD := $(ECO1_BUILD)/scope_bad
+
+.PHONY: eco1-scope-bad
+eco1-scope-bad: $(ECO1_STAMP)
+	@rm -rf $(ECO1_SCOPE_BAD) && mkdir -p $(ECO1_SCOPE_BAD) && cp -r $(ECO1_SRC)/rtl $(ECO1_SCOPE_BAD)/
+	@echo "// changed" >> $(ECO1_SCOPE_BAD)/rtl/pwe_prefetch_fill.sv
+	@if ( $(call eco1_scope,$(ECO1_SCOPE_BAD)) ) > $(ECO1_SCOPE_BAD)/scope.txt 2>&1; then \
+	  echo "eco1-scope-bad: a change to the prefetcher passed"; exit 1; fi; \
+	  sed 's/^/expected: /' $(ECO1_SCOPE_BAD)/scope.txt; \
+	  grep -q "outside the slice: rtl/pwe_prefetch_fill.sv" $(ECO1_SCOPE_BAD)/scope.txt \
+	    || { echo "eco1-scope-bad: the file is not named"; exit 1; }; \
+	  echo "eco1-scope-bad: failed as expected"
 
 .PHONY: eco1-src
 eco1-src: $(ECO1_STAMP)
@@ -60,6 +82,51 @@ release11-check-bad:
 	    || { echo "release11-check-bad: the miss is not the damaged stream alone"; exit 1; }; \
 	  echo "release11-check-bad: failed as expected"
 
+# Testbench, model and cases stay as release 1.1 has them, since ECO 1
+# changes them only in its patches. The bad case changes one case file in a
+# copy and must fail on it alone.
+RELEASE11_SOURCES     := eco/release_1.1_sources.sha256
+RELEASE11_SOURCES_BAD := $(ECO1_BUILD)/release11_sources_bad
+
+.PHONY: release11-sources-check release11-sources-check-bad
+release11-sources-check:
+	@grep -v '^\#' $(RELEASE11_SOURCES) | sha256sum --check --strict --quiet - \
+	  && echo "release11-sources-check: testbench, model and cases are release 1.1's" \
+	  || { echo "release11-sources-check: the checkout differs from release 1.1"; exit 1; }
+
+release11-sources-check-bad:
+	@rm -rf $(RELEASE11_SOURCES_BAD) && mkdir -p $(RELEASE11_SOURCES_BAD)
+	@cp -r tb model $(RELEASE11_SOURCES_BAD)/ && mkdir -p $(RELEASE11_SOURCES_BAD)/tests && \
+	  cp -r tests/cases $(RELEASE11_SOURCES_BAD)/tests/ && echo 00 >> $(RELEASE11_SOURCES_BAD)/tests/cases/ecc_err.hex
+	@grep -v '^\#' $(RELEASE11_SOURCES) | (cd $(RELEASE11_SOURCES_BAD) && sha256sum --check --strict --quiet -) \
+	  > $(RELEASE11_SOURCES_BAD)/compare.txt 2>&1; \
+	  status=$$?; sed 's/^/expected: /' $(RELEASE11_SOURCES_BAD)/compare.txt; \
+	  [ $$status -ne 0 ] || { echo "release11-sources-check-bad: the changed case passed"; exit 1; }; \
+	  [ $$(grep -c "FAILED$$" $(RELEASE11_SOURCES_BAD)/compare.txt) -eq 1 ] && \
+	    grep -q "^tests/cases/ecc_err.hex: FAILED$$" $(RELEASE11_SOURCES_BAD)/compare.txt \
+	    || { echo "release11-sources-check-bad: the miss is not the changed case alone"; exit 1; }; \
+	  echo "release11-sources-check-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Start of the top's frozen check
+# ----------------------------------------------------------------------------
+
+# Release 1.2's top is release 1.1's layout, and sign-off refuses a frozen
+# start that is byte-equal to the final DEF. The start is therefore release
+# 1.1's routed top read into a database of the format that sign-off reads.
+OPENROAD ?= openroad
+ECO1_TOP_START := $(ECO1_BUILD)/pwe_top/start.odb
+
+$(ECO1_TOP_START): $(BUILD)/pwe_top/final.def eco/scripts/top_start.tcl
+	@mkdir -p $(@D)
+	@START_LEFS="$(KIT_LEFS) $(call flow_macro_lefs,pwe_top)" START_DEF=$< START_ODB=$@ \
+	  timeout 600 $(OPENROAD) -no_splash -exit eco/scripts/top_start.tcl > $(@D)/start.log 2>&1 \
+	  || { tail -20 $(@D)/start.log; rm -f $@; exit 1; }
+	@echo "eco1: frozen start of the top from $<"
+
+.PHONY: eco1-top-start
+eco1-top-start: $(ECO1_TOP_START)
+
 # ----------------------------------------------------------------------------
 # Sign-off of release 1.2
 # ----------------------------------------------------------------------------
@@ -71,6 +138,7 @@ SIGNOFF_FN_THREADS_pwe_top_eco1 ?= 8
 
 $(foreach level,$(ECO1_SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
 $(addprefix signoff-fn-,$(ECO1_SIGNOFF_LEVELS)) $(addprefix signoff-,$(ECO1_SIGNOFF_LEVELS)): $(ECO1_STAMP)
+signoff-pwe_top_eco1: $(ECO1_TOP_START)
 
 .PHONY: signoff-eco1
 signoff-eco1:

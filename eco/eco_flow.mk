@@ -130,7 +130,8 @@ $(ECO1_SLICE)/eco1_report.txt: $(ECO1_SLICE)/changed_registers.txt $(ECO1_SLICE)
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# The routed ECO netlist against the patched RTL; only a proof passes
+# The routed ECO netlist is proved against the patched RTL, and only a proof
+# passes
 .PHONY: eco1-equiv
 eco1-equiv: $(ECO1_SLICE)/final.odb $(ECO1_SYNTH)/synth.v
 	@$(call equiv_run,pwe_slice,$(ECO1_SLICE)/final.v,eco1/pwe_slice/equiv_final,$(ECO1_DESIGN),$(ECO1_SYNTH))

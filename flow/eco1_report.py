@@ -66,11 +66,11 @@ def main():
     lines = ["pwe_slice ECO 1: error event on a LOAD of a poisoned beat", ""]
 
     lines += ["1. Changed registers", ""]
-    lines += ["   " + line for line in Path(args.registers).read_text().splitlines()[1:]]
+    lines += [f"   {line}".rstrip() for line in Path(args.registers).read_text().splitlines()[1:]]
     lines += [""]
 
     lines += ["2. Connections", ""]
-    lines += ["   " + text for text in layout["core"]]
+    lines += [f"   core {text}" for text in layout["core"]]
     lines += [""]
 
     moved = int(layout["start"][0].split()[-1]) if layout["start"] else -1
@@ -133,7 +133,7 @@ def main():
               f"   {args.lef} equals {args.release_lef} byte for byte ({len(lef)} bytes, sha256 "
               f"{hashlib.sha256(lef).hexdigest()[:16]}). It holds no date or path line.", ""]
 
-    Path(args.out).write_text("\n".join(lines))
+    Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"eco1_report: {len(layout['added'])} cells added, {len(layout['fill out'])} fill taken out, "
           f"{len(layout['fill in'])} put back, {len(layout['rerouted'])} nets rerouted, {count} router violations")
 

@@ -62,14 +62,20 @@ make rebuilds, and writes release 1.2's slice under ``build/eco1/pwe_slice``.
    the registers whose next state changed. The stage stops unless they are
    the four error pulse registers.
 3. For each of them, the nets of the released netlist that carry the new
-   cone's inputs are found by query from the register's D pin, and the least
-   logic that adds the new term is placed next to the register.
+   term are found by query. ``read_error`` is the D net of the lane's
+   ``issue_error`` register, ``load_fire`` the other input of the reset gate
+   ahead of the lane's ``issue_valid`` register (checked to lie in the error
+   pulse's D cone), and the reset the input of the gate ahead of the error
+   pulse's D pin, traced back to ``rst_n``. One AO31 gate a core, D = reset
+   and ``load_fire`` and ``read_error``, or the old D, is placed beside its
+   input drivers, in SLVT for setup at the error pulse register.
 4. The rows hold fill and decap on every free site. Only the fill and decap
    cells where the new cells go are taken out. Every other cell is locked
    during detailed placement.
 5. Only the touched nets lose their wires. They are routed incrementally, with
-   the slice's 1 um edge band blocked on every routing layer, so that pins and
-   pin wires stay as they are. The freed sites are filled again.
+   no global routing capacity in the slice's 1 um edge band on any layer, and
+   the stage stops if a rerouted wire enters the band, so that pins and pin
+   wires stay as they are. The freed sites are filled again.
 6. Extraction, the stream, the abstract and the three timing views follow, each
    corner in a session of its own. The stage stops when the abstract differs
    from release 1.1's.
@@ -87,11 +93,18 @@ a frozen table against release 1.1's layout and the ECO's goals, listed below.
 ===============  ========================================================  ==============
 Configuration    Frozen against release 1.1                                Goals
 ===============  ========================================================  ==============
-pwe_slice_eco1   ports, pins, pin order, outline, placement, clock tree,   64 logic cells,
-                 with fill and decap excepted                              200 nets rerouted
+pwe_slice_eco1   ports, pins, pin order, outline, placement, clock tree    64 logic cells,
+                                                                           200 nets rerouted
 pwe_top_eco1     netlist, placement, clock tree, pins, pin order,          none
                  outline and every layer
 ===============  ========================================================  ==============
+
+Fill and decap cells have no signal pins, so the frozen check counts neither
+their removal nor their return, and ``cells_added`` counts logic cells alone.
+The ECO stage's report counts the fill and decap that it takes out and puts
+back. Sign-off refuses a frozen start that is byte-equal to the final DEF, and
+the top's DEF is release 1.1's, so the top's start is release 1.1's routed top
+read into a database of sign-off's format (``make eco1-top-start``).
 
 The top's slice macro takes the ECO's views and the report of the
 ``pwe_slice_eco1`` run, which runs first, so that the levels check reads the

@@ -117,12 +117,14 @@ release11-sources-check-bad:
 OPENROAD ?= openroad
 ECO1_TOP_START := $(ECO1_BUILD)/pwe_top/start.odb
 
-$(ECO1_TOP_START): $(BUILD)/pwe_top/final.def eco/scripts/top_start.tcl
+# Written afresh each time, from the release's files as they are, so that
+# make never remakes release 1.1 for it
+$(ECO1_TOP_START): eco/scripts/top_start.tcl flow-force
 	@mkdir -p $(@D)
-	@START_LEFS="$(KIT_LEFS) $(call flow_macro_lefs,pwe_top)" START_DEF=$< START_ODB=$@ \
+	@START_LEFS="$(KIT_LEFS) $(call flow_macro_lefs,pwe_top)" START_DEF=$(BUILD)/pwe_top/final.def START_ODB=$@ \
 	  timeout 600 $(OPENROAD) -no_splash -exit eco/scripts/top_start.tcl > $(@D)/start.log 2>&1 \
 	  || { tail -20 $(@D)/start.log; rm -f $@; exit 1; }
-	@echo "eco1: frozen start of the top from $<"
+	@echo "eco1: frozen start of the top from $(BUILD)/pwe_top/final.def"
 
 .PHONY: eco1-top-start
 eco1-top-start: $(ECO1_TOP_START)

@@ -21,14 +21,14 @@ gds   = "$eco/pwe_slice/final.gds"
 # ----------------------------------------------------------------------------
 
 # The ECO adds cells into the free sites of the released rows and routes only
-# the nets that it touches. Fill and decap cells on those sites are taken out
-# for the new cells and put back around them, so they are the only start
-# cells that may be removed or added.
+# the nets that it touches. It takes out the fill and decap cells on those
+# sites and fills the rest of them again. Those cells have no signal pins, so
+# sign-off's frozen check does not count them, and an except entry for them
+# would match no change and fail. The ECO's report counts them instead.
 [frozen]
 start  = "$layouts/pwe_slice/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "fill and decap cells (FILLER_*) give way to the ECO's cells and fill the freed sites again"
+reason = "the ECO adds logic cells alone; the frozen items hold every start cell, pin and the clock tree"
 
 # The ECO's own targets: a patch of about 30 nets, which the router may widen
 # by moving neighbours

@@ -162,7 +162,8 @@ SIGNOFF_LAYOUT ?= layout-all
 # run shows every miss.
 SIGNOFF_CHECKS_RELEASE11 := checks scan-shift latency latency-netlist check-routed cts-window-bad \
                             release11-check release11-check-bad
-SIGNOFF_CHECKS_RELEASE12 := eco1-equiv eco1-bench eco1-bench-rtl11 eco1-checks
+SIGNOFF_CHECKS_RELEASE12 := eco1-equiv eco1-bad eco1-fill-check eco1-fill-check-bad eco1-bench eco1-bench-rtl11 \
+                            eco1-checks
 
 signoff:
 	@$(MAKE) --no-print-directory synth

@@ -154,3 +154,33 @@ signoff-eco1:
 
 # Own checks of release 1.2
 -include eco/eco_checks.mk
+
+# ----------------------------------------------------------------------------
+# Fill of the ECO's slice
+# ----------------------------------------------------------------------------
+
+# Fill and decap cells have no pins, so the frozen check does not see them.
+# This check holds every fill and decap cell that the ECO took out or put
+# back to the rows of the new cells, next to them, and every other cell to
+# release 1.1's. The bad case takes out one fill cell far from them.
+ECO1_FILL_CELLS := $(strip $(shell sed -n 's/^FILL_CELLS *= *//p' flow/pwe_slice.cfg))
+ECO1_FILL_BAD   := $(ECO1_BUILD)/fill_bad
+
+# $(1) final DEF
+eco1_fill_run = $(PYTHON) flow/eco1_fill_check.py --start $(BUILD)/pwe_slice/final.def --final $(1) \
+  --fill $(ECO1_FILL_CELLS) --new-prefix eco1_
+
+.PHONY: eco1-fill-check eco1-fill-check-bad
+eco1-fill-check:
+	@$(call eco1_fill_run,$(ECO1_BUILD)/pwe_slice/final.def)
+
+eco1-fill-check-bad:
+	@mkdir -p $(ECO1_FILL_BAD)
+	@awk '!done && /^ *- FILLER_0_[0-9]+ / { done = 1; next } { print }' $(ECO1_BUILD)/pwe_slice/final.def \
+	  > $(ECO1_FILL_BAD)/final.def
+	@$(call eco1_fill_run,$(ECO1_FILL_BAD)/final.def) > $(ECO1_FILL_BAD)/check.txt 2>&1; \
+	  status=$$?; sed 's/^/expected: /' $(ECO1_FILL_BAD)/check.txt; \
+	  [ $$status -ne 0 ] || { echo "eco1-fill-check-bad: a fill cell taken out far away passed"; exit 1; }; \
+	  grep -q "^FAIL fill FILLER_0_[0-9]* removed away from every new cell" $(ECO1_FILL_BAD)/check.txt \
+	    || { echo "eco1-fill-check-bad: the far fill cell is not reported"; exit 1; }; \
+	  echo "eco1-fill-check-bad: failed as expected"

@@ -20,7 +20,6 @@ include tools/synth.mk
 -include flow/handoff.mk
 -include tb/netlist.mk
 -include checks/worst_paths.mk
--include eco/eco.mk
 -include signoff/ports.mk
 
 # ----------------------------------------------------------------------------
@@ -212,3 +211,10 @@ test:
 	[ -z "$$missed" ] || echo "failed:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Release 1.2
+# ----------------------------------------------------------------------------
+
+# Last, since its sign-off targets are made by signoff_level above
+-include eco/eco.mk

@@ -82,7 +82,9 @@ signoff_run = mkdir -p $(dir $(3)) && $(SIGNOFF) run signoff/$(1).toml $(2) --ou
   status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)|^ +(fail|error) ' $(3).log | cut -c1-240; exit $$status
 
 # Placed DEF of a level when the layout flow has one, else its netlist
-early_input = $(firstword $(wildcard $(BUILD)/$(1)/global_place.def) $(BUILD)/$(1)/synth.v)
+# or the netlist that a level names in EARLY_NETLIST_level
+early_netlist = $(or $(EARLY_NETLIST_$(1)),$(BUILD)/$(1)/synth.v)
+early_input   = $(firstword $(wildcard $(BUILD)/$(1)/global_place.def) $(call early_netlist,$(1)))
 
 define signoff_level
 .PHONY: signoff-fn-$(1) early-$(1) signoff-$(1)
@@ -90,7 +92,7 @@ signoff-fn-$(1):
 	@echo "sign-off $(1): $$(call signoff_fn_checks,$(1))"
 	@$$(call signoff_run,$(1),--only $$(call signoff_fn_checks,$(1)) -j $$(call signoff_fn_threads,$(1)),$(BUILD)/signoff-fn/$(1))
 
-early-$(1): $(BUILD)/$(1)/synth.v
+early-$(1): $(call early_netlist,$(1))
 	@echo "early sign-off $(1) on $$(call early_input,$(1))"
 	@$$(call signoff_run,$(1),--early $$(call early_input,$(1)),$(BUILD)/signoff-early/$(1))
 
@@ -113,7 +115,9 @@ signoff-fn-levels:
 	@status=0; for level in $(LEVELS) pwe_slice_eco1; do \
 	  $(MAKE) --no-print-directory signoff-fn-$$level || status=1; \
 	done; exit $$status
-early: $(addprefix early-,$(LEVELS))
+# The early runs of both releases side by side, each on one thread
+early:
+	@$(MAKE) --no-print-directory -k -j 5 $(addprefix early-,$(LEVELS) $(ECO1_SIGNOFF_LEVELS))
 
 # Views of each level that sign-off reads
 signoff_views = synth.v final.def final.gds \

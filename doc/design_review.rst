@@ -209,6 +209,111 @@ The reviewer could not check the fill and credit latency from the floorplan
 alone. They are measured by ``make latency`` on the RTL and by ``make
 latency-netlist`` on the routed netlists.
 
+ECO 1
+=====
+
+The plan of ECO 1 (Allanite-PWE ECO 1) was reviewed in the same way before
+the ECO stage was written, against the requirements, the specification, the
+interface change and the sign-off configurations of release 1.2. The review
+gave findings E1 to E9, listed below. E2 held only in part, and every other
+finding held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The released rows hold fill and decap on every free site, and those
+       cells have no signal pins, so sign-off's frozen check counts neither
+       their removal nor their return. An exception naming them matches no
+       change and fails the check, and an ECO that takes out and puts back
+       all 57,719 fill cells would pass unseen.
+     - high
+     - No fill exception in the slice's frozen table. The ECO stage takes out
+       only the fill and decap on the sites that its cells need, and an own
+       check holds every fill change to the new cells' rows and neighbours
+       and every other cell to release 1.1's.
+     - sign-off ``frozen`` of ``pwe_slice_eco1``; ``make eco1-fill-check`` and
+       its bad case; ``check-routed`` on the ECO's slice (no gap in a row)
+   * - E2
+     - With runs of both slices under the sign-off folder, the top's levels
+       check could read release 1.1's slice. It matches runs by the GDS's
+       checksum, so it cannot, and it fails when the slice's run is missing
+       or older than the GDS. It does not compare the prefetcher's RTL with
+       its run, so a patch to a prefetcher file would ship release 1.1's
+       prefetcher layout unseen.
+     - low
+     - The top's slice macro names the ECO's run report, and make runs the
+       slice first. The ECO's RTL patch may touch only the slice's files.
+     - sign-off ``levels`` of ``pwe_top_eco1``; ``make eco1-scope-bad``
+   * - E3
+     - An obstruction over the slice's 1 um edge band overlaps the wires
+       that already cross it to the pins (2,804 nets have wire in the band),
+       so the router tears them up and leaves opens at the pins.
+     - high
+     - No obstruction. The global router gets no capacity in the band, the
+       stage stops if a rerouted wire enters it, and it stops when the
+       abstract differs from release 1.1's.
+     - ECO stage (band and abstract checks, ``make eco1-bad``); sign-off
+       ``frozen`` pins and pin order; the top's ``drc`` and ``lvs``
+   * - E4
+     - With coverage and mutants run in CI only on the patched copy, a change
+       to release 1.1's testbench, model or cases in the checkout would go
+       unseen until ``make signoff``, since the lock holds only ``rtl/``.
+     - medium
+     - Release 1.1's testbench, model and bench cases are held to their
+       checksums in CI, with a bad case. CI runs both tops' coverage and
+       mutants while its time allows.
+     - ``make release11-sources-check`` and its bad case; CI time in the
+       README
+   * - E5
+     - The interface stated that a poisoned LOAD's event survives a core
+       reset between its execute and its return, and that after an ADVANCE
+       only beats written later can poison a waiting LOAD. In the RTL the
+       reset reaches the slice and the hub at the same edge and clears the
+       sticky bit or keeps it from being set, and an ADVANCE clears only the
+       half that it invalidates.
+     - medium
+     - The interface gives both outcomes as the RTL has them.
+     - ``+test=core_reset`` and ``+test=ecc`` of release 1.2's testbench
+   * - E6
+     - The top's frozen check cannot run: its final DEF is release 1.1's,
+       and sign-off refuses a start that is byte-equal to it.
+     - high
+     - The start is release 1.1's routed top read into a database of
+       sign-off's format.
+     - sign-off ``frozen`` of ``pwe_top_eco1``
+   * - E7
+     - No net of the released netlist carries ``load_fire`` or
+       ``read_error`` near the error pulse registers, and copying the
+       patched cone would add about 900 cells against the goal of 64.
+     - high
+     - The taps are the D net of each lane's ``issue_error`` register and the
+       ``load_fire`` input of the gate ahead of its ``issue_valid`` register,
+       with one AO31 gate a core in SLVT beside them.
+     - ECO stage report; sign-off ``slack`` and ``goals`` of
+       ``pwe_slice_eco1``; flat timing of release 1.2
+   * - E8
+     - The patched testbench would read release 1.1's cases, since the case
+       folder is fixed in the bench and no run passes another.
+     - medium
+     - The bench takes the case folder as a plusarg, which every run of
+       release 1.2 passes. The new cases go into the existing twelve runs.
+     - ``make eco1-bench-rtl11`` (the patched bench fails on release 1.1's
+       RTL)
+   * - E9
+     - The configurations of release 1.2 get no early run in CI, so a
+       constraint fault against the patched netlist shows only at ``make
+       signoff``.
+     - low
+     - CI runs the early checks of both configurations of release 1.2.
+     - ``make early-eco1`` in ``make test``
+
 Checked and sound
 =================
 

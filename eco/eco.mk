@@ -130,6 +130,15 @@ $(ECO1_TOP_START): eco/scripts/top_start.tcl flow-force
 eco1-top-start: $(ECO1_TOP_START)
 
 # ----------------------------------------------------------------------------
+# Early sign-off of release 1.2
+# ----------------------------------------------------------------------------
+
+# The ECO's slice on the synthesized patched RTL, and its top on the top's
+# netlist, which ECO 1 leaves as it is
+EARLY_NETLIST_pwe_slice_eco1 := $(ECO1_BUILD)/pwe_slice/synth/synth.v
+EARLY_NETLIST_pwe_top_eco1   := $(BUILD)/pwe_top/synth.v
+
+# ----------------------------------------------------------------------------
 # Sign-off of release 1.2
 # ----------------------------------------------------------------------------
 

@@ -75,11 +75,20 @@ Variable                        Meaning                                         
 ``CHECKS_DEF_LEVEL``            DEF of one level                                      ``build/LEVEL/STAGE.def``
 ``CHECKS_SPEF_LEVEL_CORNER``    Parasitics of one level at SS or FF                   as below
 ``CHECKS_SIGNOFF``              Folder of the sign-off runs                           ``build/signoff``
-``CHECKS_PARASITICS``           ``extracted``, or ``estimated`` for a placed stage    ``extracted``
+``CHECKS_SIGNOFF_LEVEL``        Sign-off run of one level, for its SPEF and IR drop   ``CHECKS_SIGNOFF/LEVEL``
+``CHECKS_PARASITICS``           ``extracted``, ``signoff`` for sign-off's extraction  ``extracted``
+                                alone, or ``estimated`` for a placed stage
 ``CHECKS_CHAINS_LEVEL``         Chain table of one level                              ``build/LEVEL/scan_chains.tsv``
+``CHECKS_STAMPS_LEVEL``         Folder of one level's stage stamps, read by the       ``build/LEVEL``
+                                budgets and the bus plan
+``CHECKS_CONFIG_LEVEL``         Sign-off configuration of one level                   ``signoff/LEVEL.toml``
 ``CHECKS_DB_LEVEL``             Database of a placed stage, for the wire estimate     ``build/LEVEL/STAGE.odb``
 ``CHECKS_SLVT_LEVEL``           Netlist or DEF counted for the SLVT share             the level's DEF
 ``LEVEL``                       The one level that ``slvt-share`` counts              every level and the engine
+``XCHECK_DESIGN``               Design file whose RTL ``xcheck-rtl`` runs             ``designs/pwe_top.json``
+``CHECKS_RTL``                  RTL folder in which the bus plan finds its stations   ``rtl``
+``CHECKS_RTL_SOURCES``          Tracked sources of that RTL, whose commit the bus     ``CHECKS_RTL``
+                                plan records
 ==============================  ====================================================  ================================
 
 A missing input stops the check. No check has a file of the layout flow as a
@@ -91,14 +100,15 @@ below that qualifies. An extraction qualifies only when it is no older than
 the level's DEF, from which it was made. The reports name every SPEF read,
 with its kind, and every extraction passed over, with the reason.
 
-====  ===========================================  ============  ==========================================
-Rank  File                                         Kind          Taken when
-====  ===========================================  ============  ==========================================
-1     ``CHECKS_SPEF_LEVEL_CORNER``                 given         set
-2     ``build/signoff/LEVEL/parasitics/SS.spef``,  sign-off      present and no older than the DEF
+====  ============================================  ============  ==========================================
+Rank  File                                          Kind          Taken when
+====  ============================================  ============  ==========================================
+1     ``CHECKS_SPEF_LEVEL_CORNER``                  given         set
+2     ``CHECKS_SIGNOFF_LEVEL/parasitics/SS.spef``,  sign-off      present and no older than the DEF
       ``FF.spef``
-3     ``build/LEVEL/STAGE.spef``                   layout        present and no older than the DEF
-====  ===========================================  ============  ==========================================
+3     ``build/LEVEL/STAGE.spef``                    layout        present and no older than the DEF, and
+                                                                  ``CHECKS_PARASITICS`` is not ``signoff``
+====  ============================================  ============  ==========================================
 
 Sign-off extracts its SS view with maximum and its FF view with minimum RC.
 The kit has a single set of extraction rules, so both files are the same on
@@ -149,8 +159,9 @@ is reset with the ring domain, so its output is sampled with the ring
 outputs. A chain that ends on a flip-flop without reset leaves its scan output
 unknown after reset.
 
-``xcheck-rtl`` runs the RTL of ``designs/pwe_top.json`` with the macro and
-clock gate models of ``macros/``. ``xcheck-netlist`` runs the netlists of the
+``xcheck-rtl`` runs the RTL of the design file ``XCHECK_DESIGN``
+(``designs/pwe_top.json``) with the macro and clock gate models of
+``macros/``. ``xcheck-netlist`` runs the netlists of the
 three levels with the kit's cell models, read from the kit's own folder, and
 with timing checks off. The kit has models of its RVT cells only, so every LVT
 and SLVT cell used is written into ``build/checks/xcheck/cells.v`` as a
@@ -298,12 +309,111 @@ Target                  Input                                 Expected failure
 ``bus-plan-bad``        ``bus_plan_no_path.json`` in place    no path between the stations of F3 to slice 2
                         of one segment's report
 ``insertion-skew-bad``  ``insertion_wide.tsv``                insertion delay of 655.5 ps and skew of 200.5 ps
+``budgets-bad``         the func join report with             ``u_slice1/fill_in_data[5]`` late against the
+                        ``u_slice1/fill_in_data[5]`` at       table's budget of its group (``Fill, west``)
+                        5000 ps
+``budgets-bad``         ``budgets_drops/not_measured`` as     no figure ``ir_drop_pct``
+                        the top's sign-off run
 ======================  ====================================  ==================================================
 
 The bad netlists are written from the case files into
 ``build/checks/xcheck/bad/`` and ``build/checks/scan_shift/bad/`` at every run.
 ``xcheck-bad`` first runs the unchanged netlists, whose unknown outputs it
 allows, and fails if one of the case's named outputs is among them.
+
+Release 1.2
+===========
+
+Release 1.2 is the slice after ECO 1, placed four times, with the prefetcher
+and the top of release 1.1. ``make eco1-checks`` runs every own check on these
+layouts, all on the same files, and ``make eco1-checks-bad`` runs the bad
+cases that read them. Both apply the ECO's patches to the copy of the sources
+under ``build/eco1/src`` first (``make eco1-src``) and list every input with
+its time and checksum in ``build/eco1/checks/inputs.txt``.
+
+Inputs
+------
+
+The checks read the files of each level listed below. Only the slice's views
+and the sign-off runs of the slice and the top differ from release 1.1.
+
+================  ===================================  ============================================  ==================================
+Level             Netlist, DEF                         Parasitics, SS and FF                         Chain table
+================  ===================================  ============================================  ==================================
+``pwe_slice``     ``build/eco1/pwe_slice/final.v``,    ``build/signoff/pwe_slice_eco1/parasitics/``  ``build/pwe_slice/scan_chains.tsv``
+                  ``final.def``
+``pwe_prefetch``  ``build/pwe_prefetch/final.v``,      ``build/signoff/pwe_prefetch/parasitics/``    ``build/pwe_prefetch/``
+                  ``final.def``                                                                      ``scan_chains.tsv``
+``pwe_top``       ``build/pwe_top/final.v``,           ``build/signoff/pwe_top_eco1/parasitics/``    ``build/pwe_top/scan_chains.tsv``
+                  ``final.def``
+================  ===================================  ============================================  ==================================
+
+The parasitics are sign-off's alone (``CHECKS_PARASITICS=signoff``), so a
+level whose run is missing, or older than its DEF, stops every timing check.
+The budgets read each level's IR drop from the same runs. The RTL is the
+patched copy: ``xcheck-rtl`` runs ``designs/pwe_top_eco1.json``, the bus plan
+finds its stations in ``build/eco1/src/rtl`` and records the commit of
+``rtl/`` and ``eco/eco1/``, and the latency test runs the RTL and testbench
+of ``build/eco1/src``. The ECO writes no chain table and no stage stamp, so
+the slice's chains are held to release 1.1's table, and the budgets and the
+bus plan name the stamps of ``build/pwe_slice``, the layout that the ECO
+started from. A ``scan_chains.tsv`` or ``final.stamp`` in
+``build/eco1/pwe_slice`` is taken in their place once it exists, and so is
+``signoff/pwe_slice_eco1.toml`` in place of the slice's sign-off
+configuration.
+
+Steps
+-----
+
+Each step below is one make run with the inputs above, and its output goes
+to ``build/eco1/checks/logs/``. ``build/eco1/checks/summary.txt`` gives each
+step's verdict and time. Every check writes under ``build/eco1/checks/``, the
+bus plan to ``build/eco1/bus_plan.rst`` and the budgets to
+``build/eco1/budgets.rst``, so that ``build/checks/`` and ``doc/`` keep release
+1.1's. The steps run four make jobs of two threads each (``ECO1_JOBS``).
+
+==============================  ===============================================================
+Step                            Check on release 1.2
+==============================  ===============================================================
+``xcheck-rtl``                  Four-state run of the patched RTL
+``xcheck-netlist``              Four-state run of the three netlists
+``scan-shift``                  All 42 chains of the top's table through the three netlists
+``slvt-share``                  SLVT share of each level's DEF and of the engine
+``flat-timing``, ``bus-plan``   Both modes at SS and FF, and the bus plan from the same
+                                functional sessions
+``budgets``                     Every port budget at the partition pins, and each level's drop
+``insertion-skew``              Flat insertion delay and skew at SS and FF
+``worst-paths``                 The twenty worst flat paths of each mode
+``latency-netlist``             Fill and credit latency of the patched RTL and of the netlists,
+                                which must stay 3, 3, 4, 4 and 2, 2, 3, 3 cycles
+``eco1-routed-LEVEL``           Floorplan, scan, routing and fill targets of each level's
+                                routed DEF, as ``check-routed-LEVEL`` holds them
+==============================  ===============================================================
+
+``check-floorplan`` reads the placed DEF, which the ECO does not make, and
+every target that it checks is checked again on the routed DEF. The routed
+check of each level therefore stands for both.
+
+Bad cases
+---------
+
+``make eco1-checks-bad`` runs the bad cases below on the release 1.2 inputs,
+since each one plants its fault in a layout or reads a run on one:
+``xcheck-bad``, ``scan-shift-bad``, ``flat-timing-bad``, ``bus-plan-bad``,
+``budgets-bad``, ``latency-netlist-bad`` and ``eco1-routed-bad``, which is
+``check-routed-bad`` on the ECO'd slice's DEF. ``slvt-share-bad``,
+``insertion-skew-bad`` and ``check-floorplan-bad`` read only their case files
+and are not run again. ``cts-window-bad`` reads the slice's clock tree stage,
+which the ECO on the routed database leaves unchanged.
+
+Fill bandwidth
+--------------
+
+The fill bandwidth is not an own check. It is sign-off's bench figure
+``bench_fill_gbps``, measured by the testbench's workload run on the RTL in
+the top's run, against the goal of ``designs/pwe_top.json`` and the limit of
+50 GB/s in ``signoff/pwe_top.limits.toml``. For release 1.2 it is read from
+``build/signoff/pwe_top_eco1/report.json``.
 
 Results on the routed levels
 ============================

@@ -4,6 +4,7 @@
 
 import argparse
 import collections
+import csv
 import hashlib
 import os
 import re
@@ -34,6 +35,16 @@ def views(arguments):
         fail(problems + [f"handoff: {len(problems)} of {len(arguments.expect)} views missing or empty "
                          f"in {arguments.folder}"])
 
+    # Copied views carry the release of their source, and the files that the
+    # hand-off writes carry its own
+    releases = {}
+    if arguments.sources:
+        with open(arguments.sources) as handle:
+            rows = list(csv.DictReader(handle, delimiter="\t"))
+        if not rows or set(rows[0]) != {"view", "release", "source"}:
+            fail([f"FAIL {arguments.sources}: no view, release and source columns"])
+        releases = {row["view"]: row["release"] for row in rows}
+
     listed = []
     for root, _, files in os.walk(arguments.folder):
         for name in files:
@@ -41,6 +52,7 @@ def views(arguments):
             relative = os.path.relpath(path, arguments.folder)
             if relative != "MANIFEST":
                 listed.append(relative)
+    counts = collections.Counter()
     with open(os.path.join(arguments.folder, "MANIFEST"), "w") as manifest:
         for relative in sorted(listed):
             digest = hashlib.sha256()
@@ -48,9 +60,12 @@ def views(arguments):
                 for block in iter(lambda: handle.read(1 << 20), b""):
                     digest.update(block)
             size = os.path.getsize(os.path.join(arguments.folder, relative))
-            manifest.write(f"{digest.hexdigest()}  {size:>11}  {relative}\n")
+            release = releases.get(relative, arguments.release)
+            counts[release] += 1
+            manifest.write(f"{digest.hexdigest()}  {size:>11}  {release:<7}  {relative}\n")
+    by_release = ", ".join(f"{count} of release {release}" for release, count in sorted(counts.items()))
     print(f"handoff: {len(arguments.expect)} views present, {len(listed)} files listed in "
-          f"{os.path.join(arguments.folder, 'MANIFEST')}")
+          f"{os.path.join(arguments.folder, 'MANIFEST')} ({by_release})")
 
 
 # ----------------------------------------------------------------------------
@@ -302,6 +317,29 @@ def gds(arguments):
     print("\n".join(lines))
 
 
+def only_cell(arguments):
+    """A cell that the top's GDS holds under one partition alone: the one
+    preferred if it still is, else the first such cell by name."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    if len(layout.top_cells()) != 1:
+        raise SystemExit(f"handoff: {arguments.gds} has {len(layout.top_cells())} top cells")
+    top = layout.top_cells()[0]
+    partition = layout.cell(arguments.partition)
+    if partition is None:
+        raise SystemExit(f"handoff: {arguments.gds} has no cell {arguments.partition}")
+    elsewhere = {instance.cell.name for instance in top.each_inst()} - {arguments.partition}
+    for instance in top.each_inst():
+        if instance.cell.name != arguments.partition:
+            elsewhere.update(layout.cell(index).name for index in instance.cell.called_cells())
+    alone = sorted({layout.cell(index).name for index in partition.called_cells()} - elsewhere)
+    if not alone:
+        raise SystemExit(f"handoff: no cell of {arguments.partition} is held by it alone in {arguments.gds}")
+    print(arguments.prefer if arguments.prefer in alone else alone[0])
+
+
 def drop_cell(arguments):
     import klayout.db as db
 
@@ -325,6 +363,8 @@ def main():
     command = commands.add_parser("views")
     command.add_argument("--folder", required=True)
     command.add_argument("--expect", nargs="+", required=True)
+    command.add_argument("--sources", help="view, release and source of every copied view")
+    command.add_argument("--release", default="none", help="release of the files that the hand-off writes")
     command.set_defaults(run=views)
 
     command = commands.add_parser("sdc")
@@ -346,6 +386,12 @@ def main():
     command.add_argument("--partition", nargs="+", required=True, help="NAME=GDS")
     command.add_argument("--report", required=True)
     command.set_defaults(run=gds)
+
+    command = commands.add_parser("only-cell")
+    command.add_argument("--gds", required=True)
+    command.add_argument("--partition", required=True)
+    command.add_argument("--prefer", default="")
+    command.set_defaults(run=only_cell)
 
     command = commands.add_parser("drop-cell")
     command.add_argument("--gds", required=True)

@@ -154,3 +154,5 @@ signoff-eco1:
 
 # Own checks of release 1.2
 -include eco/eco_checks.mk
+
+-include eco/eco_bench.mk

@@ -62,18 +62,18 @@
       "build/eco1/src/tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=short",
-      "+test=long",
-      "+test=credit_burst",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ecc",
-      "+test=reopen",
-      "+test=offsets",
-      "+test=ring_regs",
-      "+test=advance_end",
-      "+test=limits"
+      "+test=workload +cases=build/eco1/src/tests/cases/",
+      "+test=short +cases=build/eco1/src/tests/cases/",
+      "+test=long +cases=build/eco1/src/tests/cases/",
+      "+test=credit_burst +cases=build/eco1/src/tests/cases/",
+      "+test=core_reset +cases=build/eco1/src/tests/cases/",
+      "+test=ring_reset +cases=build/eco1/src/tests/cases/",
+      "+test=ecc +cases=build/eco1/src/tests/cases/",
+      "+test=reopen +cases=build/eco1/src/tests/cases/",
+      "+test=offsets +cases=build/eco1/src/tests/cases/",
+      "+test=ring_regs +cases=build/eco1/src/tests/cases/",
+      "+test=advance_end +cases=build/eco1/src/tests/cases/",
+      "+test=limits +cases=build/eco1/src/tests/cases/"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,7 +19,8 @@ ECO1_EVENT_TEXT := sts_error|error event|error bits|poisoned load
 ECO1_RTL11_SIM  ?= $(ECO1_TB)/rtl11/pwe_pin_tb_sim
 ECO1_RTL11_OUT  := $(ECO1_BUILD)/bench_rtl11.txt
 
-.PHONY: eco1-bench eco1-bench-rtl11 eco1-bench-4state eco1-cases-check eco1-cases-patch
+.PHONY: eco1-bench eco1-bench-rtl11 eco1-bench-rtl11-bad eco1-bench-4state
+.PHONY: eco1-cases-check eco1-cases-check-bad eco1-cases-patch
 
 # ----------------------------------------------------------------------------
 # Builds
@@ -75,13 +76,12 @@ endef
 eco1-bench: $(ECO1_TB)/eco1/pwe_pin_tb_sim eco1-cases-check
 	$(call eco1_runs,$(ECO1_TB)/eco1/pwe_pin_tb_sim $(ECO1_PLUSARGS),$(ECO1_TB)/eco1/run_,$(ECO1_SECONDS))
 
-# The patched bench and cases on release 1.1's RTL, which lacks the event
-eco1-bench-rtl11: $(ECO1_RTL11_SIM)
-	@mkdir -p $(ECO1_TB)/rtl11
-	-$(call eco1_runs,$(ECO1_RTL11_SIM) $(ECO1_PLUSARGS),$(ECO1_TB)/rtl11/run_,)
-	@bad=0; : > $(ECO1_RTL11_OUT); \
+# Passes when the runs of release 1.1's RTL fail as they must. $(1) log
+# prefix, $(2) file of the failing lines
+define eco1_rtl11_judge
+	bad=0; : > $(2); \
 	for run in $(TB_RUNS); do \
-	    log=$(ECO1_TB)/rtl11/run_$$run.log; \
+	    log=$(1)$$run.log; \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	    if [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
 	        case " $(ECO1_NEW_RUNS) " in *" $$run "*) echo "$$run passed on release 1.1"; bad=1;; esac; \
@@ -94,9 +94,29 @@ eco1-bench-rtl11: $(ECO1_RTL11_SIM)
 	    grep -qvE "$(ECO1_EVENT_TEXT)" $$log.errors && bad=1; \
 	    grep -E "$(ECO1_EVENT_TEXT)" $$log.errors | sed "s/^/$$run: /" >> $(ECO1_RTL11_OUT); \
 	done; \
-	sed 's/^/expected: /' $(ECO1_RTL11_OUT); \
-	echo "$$(wc -l < $(ECO1_RTL11_OUT)) failing lines in $(ECO1_RTL11_OUT)"; \
-	test -s $(ECO1_RTL11_OUT) && test $$bad -eq 0
+	sed 's/^/expected: /' $(2); \
+	echo "$$(wc -l < $(2)) failing lines in $(2)"; \
+	test -s $(2) && test $$bad -eq 0
+endef
+
+# The patched bench and cases on release 1.1's RTL, which lacks the event
+eco1-bench-rtl11: $(ECO1_RTL11_SIM)
+	@mkdir -p $(ECO1_TB)/rtl11
+	-$(call eco1_runs,$(ECO1_RTL11_SIM) $(ECO1_PLUSARGS),$(ECO1_TB)/rtl11/run_,)
+	@$(call eco1_rtl11_judge,$(ECO1_TB)/rtl11/run_,$(ECO1_RTL11_OUT))
+
+# The bad case judges the runs of the patched RTL, which all pass, and must
+# be refused.
+eco1-bench-rtl11-bad: $(ECO1_TB)/eco1/pwe_pin_tb_sim
+	@mkdir -p $(ECO1_TB)/rtl11_bad
+	-$(call eco1_runs,$(ECO1_TB)/eco1/pwe_pin_tb_sim $(ECO1_PLUSARGS),$(ECO1_TB)/rtl11_bad/run_,)
+	@if ( $(call eco1_rtl11_judge,$(ECO1_TB)/rtl11_bad/run_,$(ECO1_TB)/rtl11_bad/lines.txt) ) \
+	    > $(ECO1_TB)/rtl11_bad/judge.txt 2>&1; then \
+	  echo "eco1-bench-rtl11-bad: runs that pass were taken as release 1.1's failures"; exit 1; fi; \
+	  sed 's/^/expected: /' $(ECO1_TB)/rtl11_bad/judge.txt; \
+	  grep -q "^ecc passed on release 1.1" $(ECO1_TB)/rtl11_bad/judge.txt \
+	    || { echo "eco1-bench-rtl11-bad: the passing run is not named"; exit 1; }; \
+	  echo "eco1-bench-rtl11-bad: failed as expected"
 
 # The same runs in the four-state simulator, which compiles once into its cache
 eco1-bench-4state: $(ECO1_STAMP) eco1-cases-check
@@ -109,14 +129,29 @@ eco1-bench-4state: $(ECO1_STAMP) eco1-cases-check
 
 ECO1_GENERATED := $(ECO1_BUILD)/cases
 
-# The patched copy's cases must be those that its generator writes.
+# The patched copy's cases must be those that its generator writes. $(1)
+# case folder
+eco1_cases_compare = stale=0; for file in $(ECO1_GENERATED)/*.hex; do \
+    cmp -s $$file $(1)/$$(basename $$file) || { echo "eco1: $$(basename $$file) differs from the generator"; stale=1; }; \
+  done; test $$stale -eq 0
+
 eco1-cases-check: $(ECO1_STAMP)
 	@rm -rf $(ECO1_GENERATED) && mkdir -p $(ECO1_GENERATED)
 	@$(PYTHON) $(ECO1_SRC)/model/gen_cases.py --out $(ECO1_GENERATED) > /dev/null
-	@stale=0; for file in $(ECO1_GENERATED)/*.hex; do \
-	    cmp -s $$file $(ECO1_CASES)$$(basename $$file) || { echo "eco1: $$(basename $$file) differs from the generator"; stale=1; }; \
-	done; test $$stale -eq 0
+	@$(call eco1_cases_compare,$(ECO1_CASES))
 	@echo "eco1: $$(ls $(ECO1_GENERATED)/*.hex | wc -l) case files match the generator"
+
+# The bad case changes one case file in a copy and must fail on it alone.
+ECO1_CASES_BAD := $(ECO1_BUILD)/cases_bad
+
+eco1-cases-check-bad: eco1-cases-check
+	@rm -rf $(ECO1_CASES_BAD) && cp -r $(ECO1_CASES) $(ECO1_CASES_BAD) && echo 0001 >> $(ECO1_CASES_BAD)/ecc_err.hex
+	@if ( $(call eco1_cases_compare,$(ECO1_CASES_BAD)) ) > $(ECO1_CASES_BAD)/compare.txt 2>&1; then \
+	  echo "eco1-cases-check-bad: the changed case passed"; exit 1; fi; \
+	  sed 's/^/expected: /' $(ECO1_CASES_BAD)/compare.txt; \
+	  [ "$$(cat $(ECO1_CASES_BAD)/compare.txt)" = "eco1: ecc_err.hex differs from the generator" ] \
+	    || { echo "eco1-cases-check-bad: the miss is not the changed case alone"; exit 1; }; \
+	  echo "eco1-cases-check-bad: failed as expected"
 
 # Writes cases.patch from the generator of the patched copy
 eco1-cases-patch: $(ECO1_STAMP)

@@ -155,4 +155,5 @@ signoff-eco1:
 # Own checks of release 1.2
 -include eco/eco_checks.mk
 
+# Testbench runs of release 1.2
 -include eco/eco_bench.mk

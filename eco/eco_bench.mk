@@ -2,13 +2,13 @@
 # eco_bench.mk: ECO 1 testbench runs on both RTL releases
 # ============================================================================
 
-ECO1_TB       := $(ECO1_BUILD)/tb
-ECO1_CASES    := $(ECO1_SRC)/tests/cases/
-ECO1_RTL      := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(TB_RTL))
-ECO1_BENCH    := $(addprefix $(ECO1_SRC)/tb/,pwe_tb_pkg.sv pwe_tb.sv pwe_pin_tb.sv)
-ECO1_TOP      := pwe_pin_tb
-ECO1_PLUSARGS  = +test=$$run +period_ns=$(TB_PERIOD_NS) +cases=$(ECO1_CASES)
-ECO1_SECONDS  ?= 40
+ECO1_TB        := $(ECO1_BUILD)/tb
+ECO1_CASES     := $(ECO1_SRC)/tests/cases/
+ECO1_RTL       := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(TB_RTL))
+ECO1_BENCH     := $(addprefix $(ECO1_SRC)/tb/,pwe_tb_pkg.sv pwe_tb.sv pwe_pin_tb.sv)
+ECO1_BENCH_TOP := pwe_pin_tb
+ECO1_PLUSARGS   = +test=$$run +period_ns=$(TB_PERIOD_NS) +cases=$(ECO1_CASES)
+ECO1_SECONDS   ?= 40
 
 # Runs on release 1.1's RTL: those that hold the new cases must fail, every
 # failing line must concern error events, and each failing run must name a
@@ -29,7 +29,7 @@ ECO1_RTL11_OUT  := $(ECO1_BUILD)/bench_rtl11.txt
 # $(1) build folder, $(2) RTL
 define eco1_build
 	@mkdir -p $(1)
-	$(TB_VERILATOR) --top-module $(ECO1_TOP) -Mdir $(1) -o pwe_pin_tb_sim \
+	$(TB_VERILATOR) --top-module $(ECO1_BENCH_TOP) -Mdir $(1) -o pwe_pin_tb_sim \
 	    $(2) $(ECO1_BENCH) > $(1)/build.log 2>&1 \
 	    || { grep -A4 '%Error' $(1)/build.log | head -40; exit 1; }
 endef
@@ -121,7 +121,7 @@ eco1-bench-rtl11-bad: $(ECO1_TB)/eco1/pwe_pin_tb_sim
 # The same runs in the four-state simulator, which compiles once into its cache
 eco1-bench-4state: $(ECO1_STAMP) eco1-cases-check
 	@mkdir -p $(ECO1_TB)/4state
-	$(call eco1_runs,$(call sim_four_state,$(ECO1_TB)/4state/cache,$(ECO1_TOP),$(ECO1_RTL) $(ECO1_BENCH) $(ECO1_PLUSARGS)),$(ECO1_TB)/4state/run_,)
+	$(call eco1_runs,$(call sim_four_state,$(ECO1_TB)/4state/cache,$(ECO1_BENCH_TOP),$(ECO1_RTL) $(ECO1_BENCH) $(ECO1_PLUSARGS)),$(ECO1_TB)/4state/run_,)
 
 # ----------------------------------------------------------------------------
 # Cases

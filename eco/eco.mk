@@ -164,6 +164,9 @@ signoff-eco1:
 # Own checks of release 1.2
 -include eco/eco_checks.mk
 
+# Testbench runs of release 1.2
+-include eco/eco_bench.mk
+
 # ----------------------------------------------------------------------------
 # Fill of the ECO's slice
 # ----------------------------------------------------------------------------

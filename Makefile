@@ -165,8 +165,8 @@ SIGNOFF_LAYOUT ?= layout-all
 # run shows every miss.
 SIGNOFF_CHECKS_RELEASE11 := checks scan-shift latency latency-netlist check-routed cts-window-bad \
                             release11-check release11-check-bad
-SIGNOFF_CHECKS_RELEASE12 := eco1-equiv eco1-bad eco1-fill-check eco1-fill-check-bad eco1-bench eco1-bench-rtl11 \
-                            eco1-checks
+SIGNOFF_CHECKS_RELEASE12 := eco1-equiv eco1-bad eco1-fill-check eco1-fill-check-bad eco1-bench eco1-bench-4state \
+                            eco1-bench-rtl11 eco1-bench-rtl11-bad eco1-checks eco1-checks-bad
 
 signoff:
 	@$(MAKE) --no-print-directory synth
@@ -194,8 +194,9 @@ signoff-checks-release11:
 # check of the placed slice against its floorplan and scan targets, with the
 # check's own bad case.
 LAYOUT_CHECK ?= check-floorplan-bad check-floorplan-pwe_slice
-TEST_STEPS   ?= release11-sources-check release11-sources-check-bad eco1-scope-bad signoff-fn synth place-ci \
-                early equiv-placed layout-check xcheck-rtl latency port-entries-check port-entries-check-bad
+TEST_STEPS   ?= release11-sources-check release11-sources-check-bad eco1-scope-bad eco1-cases-check-bad \
+                signoff-fn synth place-ci early equiv-placed layout-check xcheck-rtl latency \
+                port-entries-check port-entries-check-bad
 
 .PHONY: layout-check test
 layout-check:

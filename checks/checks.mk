@@ -34,7 +34,7 @@ checks_def     = $(or $(CHECKS_DEF_$(1)),$(BUILD)/$(1)/$(CHECKS_STAGE).def)
 checks_db      = $(or $(CHECKS_DB_$(1)),$(BUILD)/$(1)/$(CHECKS_STAGE).odb)
 checks_chains  = $(or $(CHECKS_CHAINS_$(1)),$(BUILD)/$(1)/scan_chains.tsv)
 checks_signoff = $(or $(CHECKS_SIGNOFF_$(1)),$(CHECKS_SIGNOFF)/$(1))
-checks_stamps  = $(or $(CHECKS_STAMPS_$(1)),$(BUILD)/$(1))
+checks_stamp   = $(or $(CHECKS_STAMP_$(1)),$(BUILD)/$(1)/$(CHECKS_STAGE).stamp)
 checks_config  = $(or $(CHECKS_CONFIG_$(1)),signoff/$(1).toml)
 CHECKS_NETLISTS = $(foreach level,$(CHECKS_LEVELS),$(call checks_netlist,$(level)))
 
@@ -263,7 +263,7 @@ bus_plan_write = $(PYTHON) $(CHECKS_DIR)/bus_plan.py write \
   --setup-folder $(1) --hold-folders $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(FLAT_BUILD)/segments_func_$(corner)) \
   --setup-summary $(FLAT_BUILD)/func_SS.json \
   --hold-summaries $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(FLAT_BUILD)/func_$(corner).json) \
-  --layouts $(foreach level,$(CHECKS_LEVELS),$(level)=$(call checks_stamps,$(level))) --sdc $(CHECKS_SDC) \
+  --layouts $(foreach level,$(CHECKS_LEVELS),$(level)=$(dir $(call checks_stamp,$(level)))) --sdc $(CHECKS_SDC) \
   --typical-macros $(CHECKS_TYPICAL_MACROS) --macro-libs $(foreach macro,$(CHECKS_TYPICAL_MACROS),$(CHECKS_LIB_DIR)/$(macro).lib) \
   --revision-paths $(CHECKS_DIR) tools/checks.mk constraints $(CHECKS_RTL_SOURCES) --out $(2)
 
@@ -324,7 +324,7 @@ budgets_write = $(PYTHON) $(CHECKS_DIR)/budgets.py --levels $(CHECKS_PARTITIONS)
   --sdc $(foreach level,$(CHECKS_PARTITIONS),$(level)=constraints/$(level).sdc) \
   --sources constraints/port_budgets.tcl constraints/port_budgets.tsv \
   --configs $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(call checks_config,$(level))) \
-  --stamps $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(call checks_stamps,$(level))/$(CHECKS_STAGE).stamp) \
+  --stamps $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(call checks_stamp,$(level))) \
   --views $(foreach level,$(CHECKS_PARTITIONS),$(foreach mode,$(CHECKS_MODES),$(level):$(mode)=$(BUDGETS_BUILD)/$(level)_$(mode).sdc)) \
   --joins $(1) --signoff $(2) --ir-shares $(BUDGETS_IR_SHARES) \
   --revision-paths $(CHECKS_DIR) tools/checks.mk constraints signoff --doc $(BUDGETS_DOC) --out $(3)

@@ -79,8 +79,9 @@ Variable                        Meaning                                         
 ``CHECKS_PARASITICS``           ``extracted``, ``signoff`` for sign-off's extraction  ``extracted``
                                 alone, or ``estimated`` for a placed stage
 ``CHECKS_CHAINS_LEVEL``         Chain table of one level                              ``build/LEVEL/scan_chains.tsv``
-``CHECKS_STAMPS_LEVEL``         Folder of one level's stage stamps, read by the       ``build/LEVEL``
-                                budgets and the bus plan
+``CHECKS_STAMP_LEVEL``          Stage stamp of one level, whose constraint checksums  ``build/LEVEL/STAGE.stamp``
+                                the budgets compare; the bus plan reads every stamp
+                                in its folder
 ``CHECKS_CONFIG_LEVEL``         Sign-off configuration of one level                   ``signoff/LEVEL.toml``
 ``CHECKS_DB_LEVEL``             Database of a placed stage, for the wire estimate     ``build/LEVEL/STAGE.odb``
 ``CHECKS_SLVT_LEVEL``           Netlist or DEF counted for the SLVT share             the level's DEF
@@ -340,8 +341,8 @@ and the sign-off runs of the slice and the top differ from release 1.1.
 ================  ===================================  ============================================  ==================================
 Level             Netlist, DEF                         Parasitics, SS and FF                         Chain table
 ================  ===================================  ============================================  ==================================
-``pwe_slice``     ``build/eco1/pwe_slice/final.v``,    ``build/signoff/pwe_slice_eco1/parasitics/``  ``build/pwe_slice/scan_chains.tsv``
-                  ``final.def``
+``pwe_slice``     ``build/eco1/pwe_slice/final.v``,    ``build/signoff/pwe_slice_eco1/parasitics/``  ``build/eco1/pwe_slice/``
+                  ``final.def``                                                                      ``scan_chains.tsv``
 ``pwe_prefetch``  ``build/pwe_prefetch/final.v``,      ``build/signoff/pwe_prefetch/parasitics/``    ``build/pwe_prefetch/``
                   ``final.def``                                                                      ``scan_chains.tsv``
 ``pwe_top``       ``build/pwe_top/final.v``,           ``build/signoff/pwe_top_eco1/parasitics/``    ``build/pwe_top/scan_chains.tsv``
@@ -353,14 +354,13 @@ level whose run is missing, or older than its DEF, stops every timing check.
 The budgets read each level's IR drop from the same runs. The RTL is the
 patched copy: ``xcheck-rtl`` runs ``designs/pwe_top_eco1.json``, the bus plan
 finds its stations in ``build/eco1/src/rtl`` and records the commit of
-``rtl/`` and ``eco/eco1/``, and the latency test runs the RTL and testbench
-of ``build/eco1/src``. The ECO writes no chain table and no stage stamp, so
-the slice's chains are held to release 1.1's table, and the budgets and the
-bus plan name the stamps of ``build/pwe_slice``, the layout that the ECO
-started from. A ``scan_chains.tsv`` or ``final.stamp`` in
-``build/eco1/pwe_slice`` is taken in their place once it exists, and so is
-``signoff/pwe_slice_eco1.toml`` in place of the slice's sign-off
-configuration.
+``rtl/`` and ``eco/eco1/``, and the latency test runs the RTL and testbench of
+``build/eco1/src``. The ECO stage copies release 1.1's chain table beside its
+views, and the routed check holds the ECO'd DEF to it. The stage has no
+``final.stamp``, so the budgets compare the constraints that its
+``layout.stamp`` records, and the bus plan reads every stamp of
+``build/eco1/pwe_slice``. The slice's sign-off configuration is
+``signoff/pwe_slice_eco1.toml``.
 
 Steps
 -----

@@ -214,19 +214,19 @@ from ECO 1 and every other view from release 1.1.
 =========================================  ====================================================
 Views of release 1.2                       Source
 =========================================  ====================================================
-Slice netlist, LEF and Liberty             ``build/eco1/pwe_slice/``
+Slice netlist, LEF, Liberty, chain table   ``build/eco1/pwe_slice/``
 Slice parasitics                           ``build/signoff/pwe_slice_eco1/parasitics/``
 Top GDS, assembled with the ECO'd slices   ``build/eco1/pwe_top/final.gds``
 Budgets and bus plan                       ``build/eco1/budgets.rst``, ``build/eco1/bus_plan.rst``
 =========================================  ====================================================
 
 The top's netlist, DEF and parasitics and the whole prefetcher are release
-1.1's. The ECO writes no chain table, so the slice's table is release 1.1's
-until ``build/eco1/pwe_slice/scan_chains.tsv`` exists. The top's GDS is
-checked against the ECO'd slice's own GDS. ``checks/sources.txt`` gives the
-release and source file of every view copied or written from a level's
-constraints, and a written SDC takes the release of its level's netlist. The
-check reports, written by the hand-off, take the release gathered.
+1.1's. The slice's chain table is the ECO stage's copy of release 1.1's. The
+top's GDS is checked against the ECO'd slice's own GDS. ``checks/sources.txt``
+gives the release and source file of every view copied or written from a
+level's constraints, and a written SDC takes the release of its level's
+netlist. The check reports, written by the hand-off, take the release
+gathered.
 
 The views, their corners and modes, and the checks that ``make handoff`` makes
 on them are listed below. Corners are SS, TT and FF, and modes are ``func``

@@ -5,7 +5,6 @@
 # Release 1.2 is the slice after ECO 1 beside release 1.1's prefetcher and
 # top. Only the slice's views and the sign-off runs of the slice and the top
 # differ from release 1.1, so every check reads 1.1's files for the rest.
-ECO1_SLICE  := $(ECO1_BUILD)/pwe_slice
 ECO1_CHECKS := $(ECO1_BUILD)/checks
 ECO1_JOBS   ?= 4
 
@@ -20,13 +19,12 @@ ECO1_NETLIST_pwe_slice := $(ECO1_SLICE)/final.v
 ECO1_DEF_pwe_slice     := $(ECO1_SLICE)/final.def
 ECO1_DB_pwe_slice      := $(ECO1_SLICE)/final.odb
 ECO1_LEF_pwe_slice     := $(ECO1_SLICE)/pwe_slice.lef
+ECO1_CHAINS_pwe_slice  := $(ECO1_SLICE)/scan_chains.tsv
+ECO1_CONFIG_pwe_slice  := signoff/pwe_slice_eco1.toml
 
-# The ECO writes no chain table and no stage stamp. Until it does, the
-# slice's chains are held to release 1.1's table, and the budgets and the bus
-# plan name the stamps of the layout that the ECO started from.
-ECO1_CHAINS_pwe_slice := $(firstword $(wildcard $(ECO1_SLICE)/scan_chains.tsv) $(BUILD)/pwe_slice/scan_chains.tsv)
-ECO1_STAMPS_pwe_slice := $(if $(wildcard $(ECO1_SLICE)/$(CHECKS_STAGE).stamp),$(ECO1_SLICE),$(BUILD)/pwe_slice)
-ECO1_CONFIG_pwe_slice := $(firstword $(wildcard signoff/pwe_slice_eco1.toml) signoff/pwe_slice.toml)
+# The ECO stage has no final stage stamp. Its layout stamp records the
+# constraints that the budgets compare.
+ECO1_STAMP_pwe_slice := $(ECO1_SLICE)/layout.stamp
 
 # $(1) level
 eco1_netlist = $(or $(ECO1_NETLIST_$(1)),$(BUILD)/$(1)/final.v)
@@ -45,7 +43,7 @@ ECO1_TB_LATENCY := $(patsubst tb/%,$(ECO1_SRC)/tb/%,$(TB_LATENCY))
 ECO1_CHECK_INPUTS = CHECKS_BUILD=$(ECO1_CHECKS) CHECKS_PARASITICS=signoff \
   CHECKS_NETLIST_pwe_slice=$(ECO1_NETLIST_pwe_slice) CHECKS_DEF_pwe_slice=$(ECO1_DEF_pwe_slice) \
   CHECKS_DB_pwe_slice=$(ECO1_DB_pwe_slice) CHECKS_CHAINS_pwe_slice=$(ECO1_CHAINS_pwe_slice) \
-  CHECKS_STAMPS_pwe_slice=$(ECO1_STAMPS_pwe_slice) CHECKS_CONFIG_pwe_slice=$(ECO1_CONFIG_pwe_slice) \
+  CHECKS_STAMP_pwe_slice=$(ECO1_STAMP_pwe_slice) CHECKS_CONFIG_pwe_slice=$(ECO1_CONFIG_pwe_slice) \
   $(foreach level,$(CHECKS_LEVELS),CHECKS_SIGNOFF_$(level)=$(ECO1_SIGNOFF_$(level))) \
   XCHECK_DESIGN=designs/pwe_top_eco1.json CHECKS_RTL=$(ECO1_SRC)/rtl 'CHECKS_RTL_SOURCES=rtl $(ECO1_DIR)' \
   BUS_PLAN=$(ECO1_BUILD)/bus_plan.rst BUDGETS_OUT=$(ECO1_BUILD)/budgets.rst \
@@ -105,7 +103,7 @@ eco1-inputs:
 	@mkdir -p $(ECO1_CHECKS) && rm -f $(ECO1_INPUTS_LIST)
 	@missing=0; for file in $(foreach level,$(CHECKS_LEVELS),$(call eco1_netlist,$(level)) $(call eco1_def,$(level)) \
 	    $(call eco1_chains,$(level)) $(foreach corner,$(CHECKS_CORNERS),$(ECO1_SIGNOFF_$(level))/parasitics/$(corner).spef)) \
-	    $(ECO1_DB_pwe_slice) $(ECO1_LEF_pwe_slice) $(ECO1_STAMP); do \
+	    $(ECO1_DB_pwe_slice) $(ECO1_LEF_pwe_slice) $(ECO1_STAMP_pwe_slice) $(ECO1_CONFIG_pwe_slice) $(ECO1_STAMP); do \
 	  test -s $$file || { echo "eco1-inputs: $$file is missing or empty"; missing=1; }; \
 	done; exit $$missing
 	@$(foreach level,$(CHECKS_LEVELS),$(call eco1_input_line,$(level),netlist,$(call eco1_netlist,$(level))) && \
@@ -113,7 +111,8 @@ eco1-inputs:
 	  $(call eco1_input_line,$(level),chains,$(call eco1_chains,$(level))) && \
 	  $(foreach corner,$(CHECKS_CORNERS),$(call eco1_input_line,$(level),SPEF_$(corner),$(ECO1_SIGNOFF_$(level))/parasitics/$(corner).spef) && ) ) true
 	@$(call eco1_input_line,pwe_slice,LEF,$(ECO1_LEF_pwe_slice))
-	@$(call eco1_input_line,pwe_slice,stamps,$(ECO1_STAMPS_pwe_slice)/$(CHECKS_STAGE).stamp)
+	@$(call eco1_input_line,pwe_slice,stamp,$(ECO1_STAMP_pwe_slice))
+	@$(call eco1_input_line,pwe_slice,config,$(ECO1_CONFIG_pwe_slice))
 	@printf '%-13s %-8s %s\n' engine RTL "$(ECO1_SRC)/rtl, $$(paste -sd ' ' $(ECO1_STAMP))" >> $(ECO1_INPUTS_LIST)
 	@cat $(ECO1_INPUTS_LIST)
 

@@ -29,11 +29,10 @@ ifeq ($(filter $(HANDOFF_RELEASE),1.1 1.2),)
 $(error HANDOFF_RELEASE must be 1.1 or 1.2, not '$(HANDOFF_RELEASE)')
 endif
 
-# What release 1.2 takes from ECO 1; everything else is release 1.1's. The
-# ECO writes no chain table, so the slice keeps 1.1's until it does.
+# What release 1.2 takes from ECO 1; everything else is release 1.1's
 HANDOFF_1.2_pwe_slice_layout := $(HANDOFF_ECO1)/pwe_slice
 HANDOFF_1.2_pwe_slice_run    := $(HANDOFF_SIGNOFF)/pwe_slice_eco1
-HANDOFF_1.2_pwe_slice_chains := $(wildcard $(HANDOFF_ECO1)/pwe_slice/scan_chains.tsv)
+HANDOFF_1.2_pwe_slice_chains := $(HANDOFF_ECO1)/pwe_slice/scan_chains.tsv
 HANDOFF_1.2_pwe_top_gds      := $(HANDOFF_ECO1)/pwe_top/final.gds
 HANDOFF_1.2_engine_docs      := $(HANDOFF_ECO1)/budgets.rst $(HANDOFF_ECO1)/bus_plan.rst
 

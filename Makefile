@@ -54,11 +54,12 @@ equiv-placed: $(BUILD)/pwe_slice/global_place.odb $(BUILD)/pwe_slice/synth.v
 # ----------------------------------------------------------------------------
 
 # The top's run draws the mutants over every module of both levels, so the
-# partitions, which the same bench tests where they stand, skip them. CI
-# draws them over release 1.2's patched sources (eco/eco.mk). Release 1.1's
-# RTL is held by the lock, so its coverage and mutants run only in the whole
-# runs of make signoff.
+# partitions, which the same bench tests where they stand, skip them. Both
+# releases' tops run them, release 1.2's over its patched sources
+# (eco/eco.mk).
 SIGNOFF_FN_CHECKS          ?= lock,design,bench
+SIGNOFF_FN_CHECKS_pwe_top  ?= lock,design,bench,coverage,mutants
+SIGNOFF_FN_THREADS_pwe_top ?= 6
 signoff_fn_checks           = $(or $(SIGNOFF_FN_CHECKS_$(1)),$(SIGNOFF_FN_CHECKS))
 SIGNOFF_FN_THREADS         ?= 4
 signoff_fn_threads          = $(or $(SIGNOFF_FN_THREADS_$(1)),$(SIGNOFF_FN_THREADS))
@@ -104,16 +105,16 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
 .PHONY: signoff-fn early signoff
-# The mutants of release 1.2 run beside the benches of the other levels.
+# The tops of both releases, with their mutants, run beside the partitions'
+# benches.
 signoff-fn:
 	@$(MAKE) --no-print-directory eco1-src
-	@$(MAKE) --no-print-directory -j 2 signoff-fn-release12-top signoff-fn-levels
+	@$(MAKE) --no-print-directory -k -j 3 signoff-fn-pwe_top signoff-fn-pwe_top_eco1 signoff-fn-partitions
 
-.PHONY: signoff-fn-release12-top signoff-fn-levels
-signoff-fn-release12-top: signoff-fn-pwe_top_eco1
-signoff-fn-levels:
-	@status=0; for level in $(LEVELS) pwe_slice_eco1; do \
-	  $(MAKE) --no-print-directory signoff-fn-$$level || status=1; \
+.PHONY: signoff-fn-partitions
+signoff-fn-partitions:
+	@status=0; for level in pwe_slice pwe_prefetch pwe_slice_eco1; do \
+	  $(MAKE) --no-print-directory signoff-fn-$$level SIGNOFF_FN_THREADS=3 || status=1; \
 	done; exit $$status
 # The early runs of both releases side by side, each on one thread
 early:

@@ -145,7 +145,7 @@ EARLY_NETLIST_pwe_top_eco1   := $(BUILD)/pwe_top/synth.v
 # The slice's run first, since the top's levels check reads its report
 ECO1_SIGNOFF_LEVELS        := pwe_slice_eco1 pwe_top_eco1
 SIGNOFF_FN_CHECKS_pwe_top_eco1  ?= lock,design,bench,coverage,mutants
-SIGNOFF_FN_THREADS_pwe_top_eco1 ?= 8
+SIGNOFF_FN_THREADS_pwe_top_eco1 ?= 6
 
 $(foreach level,$(ECO1_SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
 $(addprefix signoff-fn-,$(ECO1_SIGNOFF_LEVELS)) $(addprefix signoff-,$(ECO1_SIGNOFF_LEVELS)): $(ECO1_STAMP)

@@ -160,14 +160,14 @@ SIGNOFF_LAYOUT ?= layout-all
 # Release 1.1 is rebuilt and signed off, then release 1.2 is made from it by
 # the ECO stage and signed off. The partitions first, since the top reads
 # their views and their verdicts, and the ECO's slice before the ECO's top.
-# At most two whole runs go side by side, and the project's own checks of
-# what sign-off does not measure follow the runs whose parasitics they read.
-# A level that fails stops neither the later levels nor the checks, so one
-# run shows every miss.
+# At most two whole runs go side by side. The project's own checks of what
+# sign-off does not measure follow the runs whose parasitics they read, and
+# those that read no layout of sign-off's run beside them.
 SIGNOFF_CHECKS_RELEASE11 := checks scan-shift latency latency-netlist check-routed cts-window-bad \
                             release11-check release11-check-bad
-SIGNOFF_CHECKS_RELEASE12 := eco1-equiv eco1-bad eco1-fill-check eco1-fill-check-bad eco1-bench eco1-bench-4state \
-                            eco1-bench-rtl11 eco1-bench-rtl11-bad eco1-checks eco1-checks-bad
+SIGNOFF_CHECKS_ECO1      := eco1-equiv eco1-bad eco1-fill-check eco1-fill-check-bad eco1-bench eco1-bench-4state \
+                            eco1-bench-rtl11 eco1-bench-rtl11-bad
+SIGNOFF_CHECKS_RELEASE12 := eco1-checks eco1-checks-bad
 
 signoff:
 	@$(MAKE) --no-print-directory synth
@@ -176,12 +176,16 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-pwe_slice signoff-pwe_prefetch eco1-layout SIGNOFF_THREADS=5 \
 	  SIGNOFF_RECORD=--record || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-pwe_top signoff-pwe_slice_eco1 SIGNOFF_THREADS=7 \
+	$(MAKE) --no-print-directory -k -j 3 signoff-pwe_top signoff-pwe_slice_eco1 signoff-checks-eco1 SIGNOFF_THREADS=6 \
 	  SIGNOFF_RECORD=--record || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-pwe_top_eco1 signoff-checks-release11 SIGNOFF_THREADS=9 \
 	  SIGNOFF_RECORD=--record || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS_RELEASE12) || status=1; \
 	exit $$status
+
+.PHONY: signoff-checks-eco1
+signoff-checks-eco1:
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS_ECO1)
 
 .PHONY: signoff-checks-release11
 signoff-checks-release11:

@@ -174,7 +174,7 @@ signoff:
 	@$(MAKE) --no-print-directory $(SIGNOFF_LAYOUT)
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUMPS)
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-pwe_slice signoff-pwe_prefetch eco1-layout SIGNOFF_THREADS=5 \
+	$(MAKE) --no-print-directory -k -j 3 signoff-pwe_slice signoff-pwe_prefetch eco1-layout eco1-top-gds SIGNOFF_THREADS=5 \
 	  SIGNOFF_RECORD=--record || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-pwe_top signoff-pwe_slice_eco1 signoff-checks-eco1 SIGNOFF_THREADS=6 \
 	  SIGNOFF_RECORD=--record || status=1; \

@@ -149,7 +149,7 @@ SIGNOFF_FN_THREADS_pwe_top_eco1 ?= 6
 
 $(foreach level,$(ECO1_SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
 $(addprefix signoff-fn-,$(ECO1_SIGNOFF_LEVELS)) $(addprefix signoff-,$(ECO1_SIGNOFF_LEVELS)): $(ECO1_STAMP)
-signoff-pwe_top_eco1: $(ECO1_TOP_START)
+signoff-pwe_top_eco1: $(ECO1_TOP_START) eco1-top-gds
 
 .PHONY: signoff-eco1
 signoff-eco1:

@@ -25,6 +25,19 @@ pwe_slice,setup_slack_ns,0.019563
 pwe_slice,synth_cells,12009
 pwe_slice,timed_endpoints,18296
 pwe_slice,wire_length_um,392047
+pwe_slice_eco1,bench_fill_gbps,60.19
+pwe_slice_eco1,cell_area_um2,2478.6
+pwe_slice_eco1,core_area_um2,28455.5
+pwe_slice_eco1,die_area_um2,28455.5
+pwe_slice_eco1,excepted_endpoints,0
+pwe_slice_eco1,exceptions,2
+pwe_slice_eco1,hold_slack_ns,0.006323
+pwe_slice_eco1,period_ns,1
+pwe_slice_eco1,power_mw,52.9828
+pwe_slice_eco1,setup_slack_ns,0.019526
+pwe_slice_eco1,synth_cells,11902
+pwe_slice_eco1,timed_endpoints,18296
+pwe_slice_eco1,wire_length_um,392125
 pwe_top,bench_fill_gbps,60.19
 pwe_top,cell_area_um2,760.099
 pwe_top,core_area_um2,150426

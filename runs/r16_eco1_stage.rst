@@ -76,6 +76,12 @@ Routed utilization          52.744%        52.747%
 Placed cells                17,232         17,236
 ==========================  =============  =============
 
+``pwe_top_eco1`` then passed 30 checks on the same build, among them frozen
+(25 of 25 items, every figure 0), drc and lvs on the stream assembled with
+the ECO's slices, with setup +116.2 ps and hold +5.3 ps as in release 1.1.
+Its levels and record checks failed only because neither run was made with
+``--record``.
+
 The layout tool's own timer, on the same extraction, put setup at the changed
 registers at 13.9 to 56.3 ps at SS (165 to 181 ps before) and hold there at
 56.0 to 79.2 ps at FF. The lane ``issue_error`` registers lost 14 to 31 ps of

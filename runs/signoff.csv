@@ -52,3 +52,17 @@ pwe_top,setup_slack_ns,0.116207
 pwe_top,synth_cells,2282
 pwe_top,timed_endpoints,14730
 pwe_top,wire_length_um,112420
+pwe_top_eco1,bench_fill_gbps,60.19
+pwe_top_eco1,cell_area_um2,760.099
+pwe_top_eco1,core_area_um2,150426
+pwe_top_eco1,die_area_um2,150426
+pwe_top_eco1,excepted_endpoints,320
+pwe_top_eco1,exceptions,10
+pwe_top_eco1,hold_slack_ns,0.005263
+pwe_top_eco1,max_delays_ns,11
+pwe_top_eco1,period_ns,1
+pwe_top_eco1,power_mw,278.498
+pwe_top_eco1,setup_slack_ns,0.116207
+pwe_top_eco1,synth_cells,2282
+pwe_top_eco1,timed_endpoints,14730
+pwe_top_eco1,wire_length_um,112420

@@ -284,6 +284,11 @@ View                       Change in release 1.2
 ``pwe_slice_CORNER.lib``   Written from the ECO's routed slice
 =========================  ====================================================
 
+The top's own netlist, abstract, timing views and parasitics are release
+1.1's, written with release 1.1's slice views. The sign-off of release 1.2's
+top reads the ECO's slice views. ``make handoff`` of r18 gathered 54 views,
+31 of release 1.1 and 23 of release 1.2.
+
 Chip error handling sees one more event in CORE_ERROR, a LOAD of a poisoned
 beat. Software that counted such loads from ``ld_error`` alone can read them
 from CORE_ERROR in release 1.2.

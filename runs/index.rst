@@ -65,9 +65,19 @@ r14  18e0568   top         routed        +57.2    0       +15.7    0         48 
 r15  a0b0cf5   slice       sign-off      +19.6    0       +6.5     0         0      28,456
 r15  a0b0cf5   prefetcher  sign-off      +24.2    0       +6.2     0         0      8,986
 r15  a0b0cf5   top         sign-off      +116.2   0       +5.3     0         0      150,426
+r16  2fb1d41   slice ECO   sign-off      +19.5    0       +6.3     0         0      28,456
+r16  2fb1d41   top ECO     sign-off      +116.2   0       +5.3     0         0      150,426
+r17  e4b7981   slice ECO   sign-off      +19.5    0       +6.3     0         0      28,456
+r18  84fbe6f   slice       sign-off      +19.6    0       +6.5     0         0      28,456
+r18  84fbe6f   prefetcher  sign-off      +24.2    0       +6.2     0         0      8,986
+r18  84fbe6f   top         sign-off      +116.2   0       +5.3     0         0      150,426
+r18  84fbe6f   slice ECO   sign-off      +19.5    0       +6.3     0         0      28,456
+r18  84fbe6f   top ECO     sign-off      +116.2   0       +5.3     0         0      150,426
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
 
-The r13 and r14 rows are the flow's own figures at SS on its own extraction,
+The ECO rows are release 1.2's levels (``pwe_slice_eco1`` and
+``pwe_top_eco1``), whose area is release 1.1's; r16 was run on r15's build at 2fb1d41,
+and the r17 top's run did not reach a result. The r13 and r14 rows are the flow's own figures at SS on its own extraction,
 the top's on the partitions' extracted views; r14 held the plan's budgets in
 place of the table. The top's router ends with 44 to 48 markers of its own
 rules in every build (r12: 44), where sign-off's DRC and routing checks of
@@ -122,3 +132,9 @@ The runs that decided something have a record each:
 * `r15 <r15_release.rst>`_: release 1.1, ``make signoff`` from a clean
   checkout of its own commit a0b0cf5, SIGNOFF PASS and every own check
   passing, and the release runs.
+* `r16 <r16_eco1_stage.rst>`_: ECO 1 on release 1.1's routed slice, the
+  changed registers, the patch, its sign-off, and the attempts that failed.
+* `r17 <r17_signoff.rst>`_: ``make signoff`` at e4b7981, release 1.2's top
+  left unstreamed.
+* `r18 <r18_release.rst>`_: release 1.2, ``make signoff`` from a clean
+  checkout of its own commit 84fbe6f, and the release runs.

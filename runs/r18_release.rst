@@ -109,5 +109,5 @@ pwe_slice       84fbe6f   r17         SIGNOFF PASS, 29 passed
 pwe_prefetch    84fbe6f   r17         SIGNOFF PASS, 29 passed
 pwe_top         84fbe6f   r17         SIGNOFF PASS, 31 passed
 pwe_slice_eco1  38f1855   r18         SIGNOFF PASS, 30 passed
-pwe_top_eco1    23be870   r18         running at this commit
+pwe_top_eco1    23be870   r18         SIGNOFF PASS, 32 passed
 ==============  ========  ==========  =====================================

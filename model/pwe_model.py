@@ -210,7 +210,8 @@ class Window:
             data.append(beat_bytes[packet_byte % BEAT_BYTES])
             mask.append(True)
             error |= poison
-        return LoadResult(data, mask, error, False), offset > WINDOW_BYTES - 16
+        # From release 1.2 every load that returns ld_error raises an event
+        return LoadResult(data, mask, error, False), error or offset > WINDOW_BYTES - 16
 
     def fetched_range(self):
         return self.base, self.beats

@@ -54,9 +54,7 @@ equiv-placed: $(BUILD)/pwe_slice/global_place.odb $(BUILD)/pwe_slice/synth.v
 # ----------------------------------------------------------------------------
 
 # The top's run draws the mutants over every module of both levels, so the
-# partitions, which the same bench tests where they stand, skip them. Both
-# releases' tops run them, release 1.2's over its patched sources
-# (eco/eco.mk).
+# partitions, which the same bench tests where they stand, skip them.
 SIGNOFF_FN_CHECKS          ?= lock,design,bench
 SIGNOFF_FN_CHECKS_pwe_top  ?= lock,design,bench,coverage,mutants
 SIGNOFF_FN_THREADS_pwe_top ?= 6
@@ -105,20 +103,19 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
 .PHONY: signoff-fn early signoff
-# The tops of both releases, with their mutants, run beside the partitions'
-# benches.
+# The top, with its mutants, runs beside the partitions' benches.
 signoff-fn:
-	@$(MAKE) --no-print-directory eco1-src
-	@$(MAKE) --no-print-directory -k -j 3 signoff-fn-pwe_top signoff-fn-pwe_top_eco1 signoff-fn-partitions
+	@$(MAKE) --no-print-directory -k -j 2 signoff-fn-pwe_top signoff-fn-partitions
 
 .PHONY: signoff-fn-partitions
 signoff-fn-partitions:
-	@status=0; for level in pwe_slice pwe_prefetch pwe_slice_eco1; do \
+	@status=0; for level in pwe_slice pwe_prefetch; do \
 	  $(MAKE) --no-print-directory signoff-fn-$$level SIGNOFF_FN_THREADS=3 || status=1; \
 	done; exit $$status
-# The early runs of both releases side by side, each on one thread
+
+# The early runs side by side, each on one thread
 early:
-	@$(MAKE) --no-print-directory -k -j 5 $(addprefix early-,$(LEVELS) $(ECO1_SIGNOFF_LEVELS))
+	@$(MAKE) --no-print-directory -k -j 3 $(addprefix early-,$(LEVELS))
 
 # Views of each level that sign-off reads
 signoff_views = synth.v final.def final.gds \
@@ -157,39 +154,28 @@ signoff-bumps: $(SIGNOFF_BUMPS)
 # The flow's target that lays out every level to GDS
 SIGNOFF_LAYOUT ?= layout-all
 
-# Release 1.1 is rebuilt and signed off, then release 1.2 is made from it by
-# the ECO stage and signed off. The partitions first, since the top reads
-# their views and their verdicts, and the ECO's slice before the ECO's top.
+# The partitions first, since the top reads their views and their verdicts.
 # At most two whole runs go side by side. The project's own checks of what
-# sign-off does not measure follow the runs whose parasitics they read, and
-# those that read no layout of sign-off's run beside them.
-SIGNOFF_CHECKS_RELEASE11 := checks scan-shift latency latency-netlist check-routed cts-window-bad \
-                            release11-check release11-check-bad
-SIGNOFF_CHECKS_ECO1      := eco1-equiv eco1-bad eco1-fill-check eco1-fill-check-bad eco1-bench eco1-bench-4state \
-                            eco1-bench-rtl11 eco1-bench-rtl11-bad
-SIGNOFF_CHECKS_RELEASE12 := eco1-checks eco1-checks-bad
+# sign-off does not measure follow the runs whose parasitics they read.
+SIGNOFF_CHECKS := checks scan-shift latency-netlist check-routed
 
 signoff:
 	@$(MAKE) --no-print-directory synth
 	@$(MAKE) --no-print-directory $(SIGNOFF_LAYOUT)
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUMPS)
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-pwe_slice signoff-pwe_prefetch eco1-layout eco1-top-gds SIGNOFF_THREADS=5 \
+	$(MAKE) --no-print-directory -k -j 2 signoff-pwe_slice signoff-pwe_prefetch SIGNOFF_THREADS=6 \
 	  SIGNOFF_RECORD=--record || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-pwe_top signoff-pwe_slice_eco1 signoff-checks-eco1 SIGNOFF_THREADS=6 \
+	$(MAKE) --no-print-directory -k -j 2 signoff-pwe_top signoff-checks-partitions SIGNOFF_THREADS=9 \
 	  SIGNOFF_RECORD=--record || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-pwe_top_eco1 signoff-checks-release11 SIGNOFF_THREADS=9 \
-	  SIGNOFF_RECORD=--record || status=1; \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS_RELEASE12) || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
-.PHONY: signoff-checks-eco1
-signoff-checks-eco1:
-	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS_ECO1)
-
-.PHONY: signoff-checks-release11
-signoff-checks-release11:
-	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS_RELEASE11)
+# Checks that read no parasitics of the top's run: the bench in both
+# simulators, the latency test and the clock tree window's bad case
+.PHONY: signoff-checks-partitions
+signoff-checks-partitions:
+	@$(MAKE) --no-print-directory -k bench bench-4state latency cts-window-bad
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -199,8 +185,7 @@ signoff-checks-release11:
 # check of the placed slice against its floorplan and scan targets, with the
 # check's own bad case.
 LAYOUT_CHECK ?= check-floorplan-bad check-floorplan-pwe_slice
-TEST_STEPS   ?= release11-sources-check release11-sources-check-bad eco1-scope-bad eco1-cases-check-bad \
-                signoff-fn synth place-ci early equiv-placed layout-check xcheck-rtl latency \
+TEST_STEPS   ?= signoff-fn synth place-ci early equiv-placed layout-check xcheck-rtl latency \
                 port-entries-check port-entries-check-bad
 
 .PHONY: layout-check test
@@ -221,10 +206,3 @@ test:
 	[ -z "$$missed" ] || echo "failed:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
-
-# ----------------------------------------------------------------------------
-# Release 1.2
-# ----------------------------------------------------------------------------
-
-# Last, since its sign-off targets are made by signoff_level above
--include eco/eco.mk

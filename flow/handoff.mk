@@ -16,36 +16,21 @@ HANDOFF_THREADS    ?= 4
 HANDOFF_SIGNOFF    ?= $(BUILD)/signoff
 
 # ----------------------------------------------------------------------------
-# Releases
+# Release
 # ----------------------------------------------------------------------------
-# Release 1.2 is the slice after ECO 1 beside release 1.1's prefetcher and
-# top. The top keeps 1.1's netlist, DEF and parasitics, and its GDS is
-# assembled again with the ECO'd slices. make handoff HANDOFF_RELEASE=1.1
-# gathers release 1.1 into the same folder.
-HANDOFF_RELEASE ?= 1.2
-HANDOFF_ECO1    := $(BUILD)/eco1
+# Every view comes from the layouts and sign-off runs of this build, and the
+# manifest gives the release that they make.
+HANDOFF_RELEASE ?= 2.0
 
-ifeq ($(filter $(HANDOFF_RELEASE),1.1 1.2),)
-$(error HANDOFF_RELEASE must be 1.1 or 1.2, not '$(HANDOFF_RELEASE)')
-endif
-
-# What release 1.2 takes from ECO 1; everything else is release 1.1's
-HANDOFF_1.2_pwe_slice_layout := $(HANDOFF_ECO1)/pwe_slice
-HANDOFF_1.2_pwe_slice_run    := $(HANDOFF_SIGNOFF)/pwe_slice_eco1
-HANDOFF_1.2_pwe_slice_chains := $(HANDOFF_ECO1)/pwe_slice/scan_chains.tsv
-HANDOFF_1.2_pwe_top_gds      := $(HANDOFF_ECO1)/pwe_top/final.gds
-HANDOFF_1.2_engine_docs      := $(HANDOFF_ECO1)/budgets.rst $(HANDOFF_ECO1)/bus_plan.rst
-
-# $(1) level or engine, $(2) item, $(3) release 1.1's file or folder
-handoff_release = $(if $(HANDOFF_$(HANDOFF_RELEASE)_$(1)_$(2)),$(HANDOFF_RELEASE),1.1)
-handoff_source  = $(or $(HANDOFF_$(HANDOFF_RELEASE)_$(1)_$(2)),$(3))
+# $(1) level or engine, $(2) item
+handoff_release = $(HANDOFF_RELEASE)
 
 # $(1) level
-handoff_layout  = $(call handoff_source,$(1),layout,$(BUILD)/$(1))
-handoff_chains  = $(call handoff_source,$(1),chains,$(BUILD)/$(1)/scan_chains.tsv)
-handoff_run     = $(call handoff_source,$(1),run,$(HANDOFF_SIGNOFF)/$(1))
-handoff_top_gds = $(call handoff_source,pwe_top,gds,$(BUILD)/pwe_top/final.gds)
-HANDOFF_DOCS    = $(call handoff_source,engine,docs,doc/budgets.rst doc/bus_plan.rst)
+handoff_layout  = $(BUILD)/$(1)
+handoff_chains  = $(BUILD)/$(1)/scan_chains.tsv
+handoff_run     = $(HANDOFF_SIGNOFF)/$(1)
+handoff_top_gds = $(BUILD)/pwe_top/final.gds
+HANDOFF_DOCS    = doc/budgets.rst doc/bus_plan.rst
 
 # Release and source of every view copied or written from a level's
 # constraints, read into the manifest

@@ -9,7 +9,9 @@ TB_PERIOD_NS := 1
 
 TB_PACKAGES  := $(wildcard rtl/*_pkg.sv)
 TB_RTL       := $(wildcard macros/*.v) $(TB_PACKAGES) $(filter-out $(TB_PACKAGES),$(wildcard rtl/*.sv))
-TB_BENCH     := tb/pwe_tb_pkg.sv tb/pwe_tb.sv
+# The pin bench wraps the bench and also checks the slices' error pins
+TB_BENCH     := tb/pwe_tb_pkg.sv tb/pwe_tb.sv tb/pwe_pin_tb.sv
+TB_TOP       := pwe_pin_tb
 TB_LATENCY   := tb/pwe_tb_pkg.sv tb/pwe_latency_tb.sv
 TB_CASES     := $(wildcard tests/cases/*.hex)
 
@@ -25,7 +27,7 @@ include tools/sim.mk
 
 $(TB_BUILD)/bench/pwe_tb_sim: $(TB_RTL) $(TB_BENCH)
 	@mkdir -p $(TB_BUILD)
-	$(TB_VERILATOR) --top-module pwe_tb -Mdir $(TB_BUILD)/bench -o pwe_tb_sim \
+	$(TB_VERILATOR) --top-module $(TB_TOP) -Mdir $(TB_BUILD)/bench -o pwe_tb_sim \
 	    $(TB_RTL) $(TB_BENCH) > $(TB_BUILD)/bench_build.log 2>&1 \
 	    || { grep -A4 '%Error' $(TB_BUILD)/bench_build.log | head -40; exit 1; }
 
@@ -66,7 +68,7 @@ bench: $(TB_BUILD)/bench/pwe_tb_sim $(TB_CASES)
 # The same runs in the four-state simulator, which compiles once into its cache
 bench-4state: $(TB_RTL) $(TB_BENCH) $(TB_CASES)
 	@mkdir -p $(TB_BUILD)/4state
-	$(call tb_runs,$(call sim_four_state,$(TB_BUILD)/4state/cache,pwe_tb,$(TB_RTL) $(TB_BENCH) +test=$$run +period_ns=$(TB_PERIOD_NS)),$(TB_BUILD)/4state/run_)
+	$(call tb_runs,$(call sim_four_state,$(TB_BUILD)/4state/cache,$(TB_TOP),$(TB_RTL) $(TB_BENCH) +test=$$run +period_ns=$(TB_PERIOD_NS)),$(TB_BUILD)/4state/run_)
 
 latency: $(TB_BUILD)/latency/pwe_latency_sim
 	@log=$(TB_BUILD)/latency.log; \

@@ -1,39 +1,0 @@
-# pwe_slice_eco1: window slice after ECO 1, with the limits of pwe_slice
-
-kind = "block"
-kit  = "asap7"
-
-# Ceiling of twice the slice estimate of 22,000 cells
-cells = 44000
-
-# Partition share of the 3% static drop per rail
-[limits]
-ir_drop_pct = 0.8
-
-# Partitions route on M1 to M6
-[routing]
-top_layer        = "M6"
-top_supply_layer = "M6"
-
-# Window SRAM at full rate
-[power]
-macro_mw.fakeram7_64x256 = 3.0
-
-# Core clock
-[[timing.clock]]
-name           = "clk"
-modes          = ["func"]
-period_ns      = 1.0
-uncertainty_ns = [0.010, 0.030]
-
-[[timing.clock]]
-name           = "clk"
-modes          = ["shift"]
-period_ns      = 10.0
-uncertainty_ns = [0.010, 0.030]
-
-# Outline at 52% utilization of the routed slice's cells, taps and macros
-# (14,890 um2 of them)
-[[goal]]
-figure = "die_area_um2"
-max    = 28700

@@ -1,109 +1,0 @@
-# ============================================================================
-# pwe_slice_eco1.toml: window slice after ECO 1, sign-off configuration
-# ============================================================================
-
-include = ["signoff/pwe_slice_eco1.limits.toml", "signoff/pwe_slice_ports.toml"]
-design  = "designs/pwe_slice_eco1.json"
-
-# Release 1.1's routed outputs, where the ECO starts, and the ECO's own
-[vars]
-layouts = "build"
-eco     = "build/eco1"
-
-# The reference netlist is the patched RTL synthesized by the same script.
-[files]
-synth = "$eco/pwe_slice/synth/synth.v"
-def   = "$eco/pwe_slice/final.def"
-gds   = "$eco/pwe_slice/final.gds"
-
-# ----------------------------------------------------------------------------
-# ECO on the released slice
-# ----------------------------------------------------------------------------
-
-# The ECO adds cells into the free sites of the released rows and routes only
-# the nets that it touches. It takes out the fill and decap cells on those
-# sites and fills the rest of them again. Those cells have no signal pins, so
-# sign-off's frozen check does not count them, and an except entry for them
-# would match no change and fail. The ECO's report counts them instead.
-[frozen]
-start  = "$layouts/pwe_slice/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO adds logic cells alone; the frozen items hold every start cell, pin and the clock tree"
-
-# The ECO's own targets: a patch of about 30 nets, which the router may widen
-# by moving neighbours
-[[goal]]
-figure = "cells_added"
-max    = 64
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 200
-
-# ----------------------------------------------------------------------------
-# Macros and inserted logic
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["macros/fakeram7_64x256.v"]
-
-# Only the top's testbench, which tests the partition where it stands, uses the other
-# partition's SRAM
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the layout flow swaps every flop for its scan twin and stitches the eight chains by placement"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-
-# The top bit of the shifted slice select has no slice east of it to reach.
-[[allow]]
-what   = "constant_output"
-names  = ["fill_out_sel[3]"]
-reason = "fill_out_sel is fill_in_sel shifted down by one bit, so its top bit is always 0"
-
-# No command reads bits 29 to 24, and the slice has no reset synchronizer for
-# test_mode to bypass.
-[[allow]]
-what   = "unread_input"
-names  = ["core0_cmd_data[24]", "core0_cmd_data[25]", "core0_cmd_data[26]", "core0_cmd_data[27]",
-          "core0_cmd_data[28]", "core0_cmd_data[29]", "core1_cmd_data[24]", "core1_cmd_data[25]",
-          "core1_cmd_data[26]", "core1_cmd_data[27]", "core1_cmd_data[28]", "core1_cmd_data[29]",
-          "core2_cmd_data[24]", "core2_cmd_data[25]", "core2_cmd_data[26]", "core2_cmd_data[27]",
-          "core2_cmd_data[28]", "core2_cmd_data[29]", "core3_cmd_data[24]", "core3_cmd_data[25]",
-          "core3_cmd_data[26]", "core3_cmd_data[27]", "core3_cmd_data[28]", "core3_cmd_data[29]",
-          "test_mode"]
-reason = "commands use bits 31 and 30 and at most 23 to 0 of cmd_data, and every level declares test_mode for the same scan interface"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/pwe_slice.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/pwe_slice.sdc"]
-
-# ----------------------------------------------------------------------------
-# Port budgets
-# ----------------------------------------------------------------------------
-
-# The budgets of constraints/port_budgets.tsv stand in the included
-# signoff/pwe_slice_ports.toml, which make port-entries writes from the table.
-
-# Every port, the clock too, is driven and loaded as at the top
-[[timing.port]]
-name    = "*"
-driver  = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0

@@ -7,6 +7,8 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 BUILD   ?= build
 LEVELS  := pwe_slice pwe_prefetch pwe_top
+# Speed grade that the layouts are built at; both grades sign them off
+FLOW_GRADE ?= 1200
 
 .PHONY: all
 all: synth

@@ -18,7 +18,7 @@ proc port_budget_lanes {pattern lanes} {
     return [get_ports $names]
 }
 
-proc apply_port_budgets {level mode outside} {
+proc apply_port_budgets {level mode grade outside} {
     set handle [open $::port_budget_table]
     set rows 0
     foreach line [split [read $handle] \n] {
@@ -26,11 +26,11 @@ proc apply_port_budgets {level mode outside} {
             continue
         }
         set fields [split $line \t]
-        if {[llength $fields] != 7} {
+        if {[llength $fields] != 8} {
             close $handle
             error "port_budgets.tsv: unparsed row: $line"
         }
-        lassign $fields row_level group direction patterns lanes func shift
+        lassign $fields row_level group direction patterns lanes func func_1200 shift
         if {$row_level ne $level} {
             continue
         }
@@ -39,7 +39,13 @@ proc apply_port_budgets {level mode outside} {
         } else {
             set ports [port_budget_lanes $patterns $lanes]
         }
-        set budget [expr {$mode eq "shift" ? $shift : $func}]
+        if {$mode eq "shift"} {
+            set budget $shift
+        } elseif {$grade == 1200} {
+            set budget $func_1200
+        } else {
+            set budget $func
+        }
         set_${direction}_delay {*}$outside -max $budget $ports
         set_${direction}_delay {*}$outside -min 0       $ports
         incr rows

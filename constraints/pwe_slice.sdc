@@ -14,7 +14,12 @@ if {$mode ni {func shift}} {
 # Clock
 # ----------------------------------------------------------------------------
 
-set clk_period [expr {$mode eq "shift" ? 10000 : 1000}]
+# The 1200 MHz grade's own file sets pwe_grade before it reads this one.
+if {![info exists pwe_grade]} {
+    set pwe_grade 1000
+}
+set func_period [dict get {1000 1000 1200 833} $pwe_grade]
+set clk_period  [expr {$mode eq "shift" ? 10000 : $func_period}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
@@ -65,4 +70,4 @@ set outside [at_mean_arrival clk]
 # One table holds the budgets of both partitions, and the top's layout reads
 # it as well. Every reader runs from the project's root.
 source constraints/port_budgets.tcl
-apply_port_budgets pwe_slice $mode $outside
+apply_port_budgets pwe_slice $mode $pwe_grade $outside

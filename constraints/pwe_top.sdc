@@ -14,7 +14,12 @@ if {$mode ni {func shift}} {
 # Clocks
 # ----------------------------------------------------------------------------
 
-set clk_period [expr {$mode eq "shift" ? 10000 : 1000}]
+# The 1200 MHz grade's own file sets pwe_grade before it reads this one.
+if {![info exists pwe_grade]} {
+    set pwe_grade 1000
+}
+set func_period [dict get {1000 1000 1200 833} $pwe_grade]
+set clk_period  [expr {$mode eq "shift" ? 10000 : $func_period}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
@@ -116,7 +121,7 @@ set_output_delay {*}$ring_side -min 0                 [get_ports {scan_out[40]}]
 if {$mode eq "func"} {
     # Both resets are asynchronous and reach only their two-stage
     # synchronizers here, so each is bounded by the period it is sampled in.
-    set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+    set_max_delay -ignore_clock_latency $func_period -from [get_ports rst_n]
     set_false_path -hold -from [get_ports rst_n]
     set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
     set_false_path -hold -from [get_ports ring_rst_n]
@@ -135,7 +140,7 @@ if {$mode eq "func"} {
 # The settings and status handshakes cross between the two asynchronous
 # clocks. Every crossing bit is bounded to one core period, so the held data
 # has settled long before its request leaves the two-stage synchronizer.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $func_period -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $func_period -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -19,7 +19,7 @@ def fail(message):
     sys.exit(1)
 
 
-def read_budgets(path, level, mode):
+def read_budgets(path, level, mode, grade):
     rows = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -27,14 +27,14 @@ def read_budgets(path, level, mode):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split("\t")
-            if len(fields) != 7:
+            if len(fields) != 8:
                 fail(f"{path}:{number}: unparsed row")
-            row_level, group, direction, patterns, lanes, func, shift = fields
+            row_level, group, direction, patterns, lanes, func, func_1200, shift = fields
             if row_level != level:
                 continue
             if direction not in ("input", "output"):
                 fail(f"{path}:{number}: direction {direction}")
-            budget = float(shift if mode == "shift" else func)
+            budget = float(shift if mode == "shift" else func_1200 if grade == 1200 else func)
             rows.append((group, direction, patterns.split(), {int(lane) for lane in lanes.split()}, budget))
     if not rows:
         fail(f"{path}: no budget for {level}")
@@ -81,12 +81,13 @@ def main():
     parser.add_argument("--clock", required=True, help="mean clock arrival written with the view")
     parser.add_argument("--clock-pin", default="clk")
     parser.add_argument("--period", type=float, required=True)
+    parser.add_argument("--grade", type=int, choices=(1000, 1200), default=1000)
     parser.add_argument("--uncertainty", type=float, required=True)
     parser.add_argument("--late-derate", type=float, required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    rows = read_budgets(arguments.table, arguments.level, arguments.mode)
+    rows = read_budgets(arguments.table, arguments.level, arguments.mode, arguments.grade)
     mean = read_mean(arguments.clock)
     room = arguments.period - arguments.uncertainty
 

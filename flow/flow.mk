@@ -12,6 +12,9 @@ PYTHON        ?= python3
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 FLOW_TIMEOUT  ?= 5400
 FLOW_MODE     ?= func
+# One set of layouts serves both speed grades, built at the faster one's
+# period, 833 ps
+FLOW_GRADE    ?= 1200
 FLOW_LEVELS   := pwe_slice pwe_prefetch pwe_top
 
 # ----------------------------------------------------------------------------
@@ -48,7 +51,7 @@ flow_macro_libs  = $(foreach m,$(FLOW_MACROS_$(1)),$(KIT_LIB_DIR)/$(m).lib) \
                    $(foreach b,$(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/$(b)/$(b)_$(if $(3),budget_)$(2).lib)
 flow_block_gds   = $(foreach b,$(FLOW_BLOCKS_$(1)),$(FLOW_BUILD)/$(b)/final.gds)
 flow_netlist     = $(or $(FLOW_NETLIST_$(1)),$(FLOW_BUILD)/$(1)/synth.v)
-flow_sdc         = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
+flow_sdc         = $(or $(FLOW_SDC_$(1)),constraints/$(1)$(if $(filter 1200,$(FLOW_GRADE)),_1200).sdc)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -76,11 +79,11 @@ flow_env = eval "$$($(PYTHON) $(FLOW_DIR)/settings.py $(FLOW_DIR)/$(1).cfg)" && 
 # its own views, like sign-off, read the extracted views.
 FLOW_BUDGETS        := constraints/port_budgets.tsv
 # Files that the partitions' constraints source
-FLOW_SDC_SOURCES    := constraints/port_budgets.tcl $(FLOW_BUDGETS)
+FLOW_SDC_SOURCES    := constraints/port_budgets.tcl $(FLOW_BUDGETS) $(wildcard constraints/*.sdc)
 FLOW_BUDGET_CORNERS := ss ff
 FLOW_BUDGET_LEVELS  := pwe_top
 # Core clock period, setup uncertainty and late derate of the constraints
-FLOW_BUDGET_PERIOD      := 1000
+FLOW_BUDGET_PERIOD      := $(if $(filter 1200,$(FLOW_GRADE)),833,1000)
 FLOW_BUDGET_UNCERTAINTY := 30
 FLOW_BUDGET_LATE_DERATE := 1.05
 flow_budgeted        = $(if $(filter $(1),$(FLOW_BUDGET_LEVELS)),$(filter-out final abstract,$(2)))
@@ -201,7 +204,7 @@ $(foreach c,$(FLOW_BUDGET_CORNERS),$(FLOW_BUILD)/$(1)/$(1)_budget_$(c).lib): \
     $(FLOW_BUILD)/$(1)/$(1)_budget_%.lib: $(FLOW_BUILD)/$(1)/$(1)_%.lib \
     $(FLOW_BUILD)/$(1)/$(1)_%_clock.txt $(FLOW_DIR)/budget_view.py $(FLOW_BUDGETS)
 	@$(PYTHON) $(FLOW_DIR)/budget_view.py --lib $$< --clock $(FLOW_BUILD)/$(1)/$(1)_$$*_clock.txt \
-	  --table $(FLOW_BUDGETS) --level $(1) --period $(FLOW_BUDGET_PERIOD) --uncertainty $(FLOW_BUDGET_UNCERTAINTY) \
+	  --table $(FLOW_BUDGETS) --level $(1) --grade $(FLOW_GRADE) --period $(FLOW_BUDGET_PERIOD) --uncertainty $(FLOW_BUDGET_UNCERTAINTY) \
 	  --late-derate $(FLOW_BUDGET_LATE_DERATE) --out $$@
 
 .PHONY: floorplan-$(1) place-$(1) stitch-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) abstract-$(1) layout-$(1)

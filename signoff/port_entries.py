@@ -31,9 +31,9 @@ def read_rows(path, level):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split("\t")
-            if len(fields) != 7:
+            if len(fields) != 8:
                 fail(f"{path}:{number}: unparsed row")
-            row_level, group, direction, patterns, lanes, func, shift = fields
+            row_level, group, direction, patterns, lanes, func, func_1200, shift = fields
             if row_level != level:
                 continue
             if direction not in ("input", "output") or not patterns.split():

@@ -9,6 +9,8 @@ SYNTH_BUILD    ?= build
 SYNTH_TIMEOUT  ?= 1800
 EQUIV_TIMEOUT  ?= 1800
 SYNTH_LEVELS   := pwe_slice pwe_prefetch pwe_top
+# Constraint file of a level at the layout's speed grade
+synth_sdc       = constraints/$(1)$(if $(filter 1200,$(FLOW_GRADE)),_1200).sdc
 
 # $(1) design file name, the level's own by default: the RTL files it lists
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -25,12 +27,12 @@ SYNTH_OPTIONS_pwe_top = blackbox=pwe_slice blackbox=pwe_prefetch \
 # $(1) level, $(2) output folder, $(3) extra options, $(4) design file name
 # if not the level's
 synth_run = mkdir -p $(2) && \
-  timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl $(1) $(2) $(SYNTH_OPTIONS_$(1)) $(3) -- $(call design_files,$(or $(4),$(1))) \
+  timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl $(1) $(2) sdc=$(call synth_sdc,$(1)) $(SYNTH_OPTIONS_$(1)) $(3) -- $(call design_files,$(or $(4),$(1))) \
     > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }; \
   grep -E 'FLOW-04[0-4]' $(2)/synth.log | sed 's/^/estimate         /' >> $(2)/synth_report.txt
 
 define synth_level
-$(SYNTH_BUILD)/$(1)/synth.v: designs/$(1).json $(call design_files,$(1)) constraints/$(1).sdc constraints/port_budgets.tcl constraints/port_budgets.tsv \
+$(SYNTH_BUILD)/$(1)/synth.v: designs/$(1).json $(call design_files,$(1)) constraints/$(1).sdc $(call synth_sdc,$(1)) constraints/port_budgets.tcl constraints/port_budgets.tsv \
     tools/synth.tcl tools/synth.mk $(foreach block,pwe_slice pwe_prefetch,$(if $(filter pwe_top,$(1)),$(wildcard $(SYNTH_BUILD)/$(block)/$(block)_ss.lib)))
 	@echo "synthesis $(1)"
 	@$$(call synth_run,$(1),$(SYNTH_BUILD)/$(1))

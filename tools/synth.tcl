@@ -17,6 +17,7 @@ set slvt_limit 32.0
 set parameters {}
 set blackboxes {}
 set box_views {}
+set sdc_file constraints/$level.sdc
 foreach option $options {
     lassign [split $option =] name value
     switch -- $name {
@@ -25,6 +26,7 @@ foreach option $options {
         blackbox   { lappend blackboxes $value }
         box_lib    { lappend box_views $value }
         slvt_limit { set slvt_limit $value }
+        sdc        { set sdc_file $value }
         default    { error "synth.tcl: unknown option $option" }
     }
 }
@@ -83,7 +85,7 @@ set_design_rules -same_polarity
 # Constraints
 # ----------------------------------------------------------------------------
 
-read_sdc -read_dir /opt/signoff constraints/$level.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Port budgets count from the registers' clock edge, so the clock gets no
 # estimated tree ahead of them.

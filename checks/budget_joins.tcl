@@ -61,6 +61,7 @@ set handle [open $report w]
 puts $handle "# flat timing at the partition pins of $::env(CHECKS_TOP), mode $::env(SIGNOFF_MODE),\
   corner $::env(CHECKS_CORNER), stage $::env(CHECKS_STAGE)"
 puts $handle "# clocks $::checks_clocks"
+puts $handle "# grade $::checks_grade clk_period_ps $::checks_period constraints $::env(CHECKS_SDC)"
 puts $handle "# parasitics $::checks_parasitics_kind: [join $::checks_parasitics {, }]"
 foreach {path module} $::checks_partitions {
   lassign [dict get $means $path] mean count

@@ -200,6 +200,17 @@ if {!$::clock_tree_built && $::env(CHECKS_STAGE) ni $placed_stages} {
 # ----------------------------------------------------------------------------
 
 read_sdc $::env(CHECKS_SDC)
+
+# The speed grade that the constraints chose, and the period that they gave
+# the core clock, which the judges compare with the grade they were asked for
+set ::checks_grade [expr {[info exists ::pwe_grade] ? $::pwe_grade : "none"}]
+set clock_name [expr {[info exists ::env(CHECKS_CLOCK)] && $::env(CHECKS_CLOCK) ne "" ? $::env(CHECKS_CLOCK) : "clk"}]
+set core_clock [get_clocks -quiet $clock_name]
+if {[llength $core_clock] != 1} {
+  checks_fail "$::env(CHECKS_SDC) defines no clock $clock_name"
+}
+set ::checks_period [format %.2f [get_property $core_clock period]]
+
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
   set ::checks_clocks "propagated"

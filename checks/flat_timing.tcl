@@ -26,11 +26,13 @@ puts $handle [format "{\"mode\": \"%s\", \"corner\": \"%s\", \"cells\": %d, \"en
   \"setup_wns_ps\": %.2f, \"setup_tns_ps\": %.2f, \"setup_failing\": %d,\
   \"hold_wns_ps\": %.2f, \"hold_tns_ps\": %.2f, \"hold_failing\": %d,\
   \"clocks\": \"%s\", \"parasitics\": \"%s\", \"parasitics_kind\": \"%s\",\
-  \"parasitics_notes\": \"%s\", \"dangling_drivers\": %d, \"stage\": \"%s\"}" \
+  \"parasitics_notes\": \"%s\", \"dangling_drivers\": %d, \"stage\": \"%s\",\
+  \"grade\": \"%s\", \"clock_period_ps\": %s, \"sdc\": \"%s\"}" \
   $::env(SIGNOFF_MODE) $::env(CHECKS_CORNER) $cells $endpoints \
   $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing \
   [string map {\\ \\\\ \" \\\"} $::checks_clocks] [join $::checks_parasitics ", "] $::checks_parasitics_kind \
-  [join $::checks_parasitics_notes "; "] $::checks_dangling $::env(CHECKS_STAGE)]
+  [join $::checks_parasitics_notes "; "] $::checks_dangling $::env(CHECKS_STAGE) \
+  $::checks_grade $::checks_period $::env(CHECKS_SDC)]
 close $handle
 
 # ----------------------------------------------------------------------------
@@ -41,6 +43,7 @@ set report $out/$name.rpt
 set handle [open $report w]
 puts $handle "flat timing of $::env(CHECKS_TOP), mode $::env(SIGNOFF_MODE), corner $::env(CHECKS_CORNER)"
 puts $handle "netlists:   $::env(CHECKS_NETLISTS)"
+puts $handle "grade:      $::checks_grade, constraints $::env(CHECKS_SDC), clk period $::checks_period ps"
 puts $handle "parasitics: $::checks_parasitics_kind: [join $::checks_parasitics {, }]"
 foreach note $::checks_parasitics_notes {
   puts $handle "            not read: $note"
@@ -100,5 +103,5 @@ if {[info exists ::env(CHECKS_SEGMENTS)] && $::env(CHECKS_SEGMENTS) ne ""} {
   source $::env(CHECKS_SEGMENTS)
 }
 
-puts [format "flat %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-  $::env(SIGNOFF_MODE) $::env(CHECKS_CORNER) $setup_wns $setup_tns $hold_wns $hold_tns]
+puts [format "flat %s %s, grade %s, clk %s ps: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+  $::env(SIGNOFF_MODE) $::env(CHECKS_CORNER) $::checks_grade $::checks_period $setup_wns $setup_tns $hold_wns $hold_tns]

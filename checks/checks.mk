@@ -15,6 +15,48 @@ CHECKS_TIMEOUT  ?= 600
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 
 # ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+# One set of layouts, built at 833 ps, is signed off at two speed grades: the
+# 1000 MHz grade, clk at 1000 ps, and the 1200 MHz grade, clk at 833 ps. Each
+# check that depends on the period runs for each grade on the same layouts,
+# with the grade's constraint files, its column of the budget table and its
+# sign-off runs, and writes under build/checks/GRADE/, so that the outputs of
+# both grades stand side by side. Such a check has a target for each grade,
+# CHECK-1000 and CHECK-1200, and CHECK runs it for every grade of
+# CHECKS_GRADES: both, or the one grade that CHECKS_GRADE names.
+CHECKS_ALL_GRADES := 1000 1200
+CHECKS_GRADE      ?=
+CHECKS_GRADES     := $(or $(strip $(CHECKS_GRADE)),$(CHECKS_ALL_GRADES))
+ifneq ($(filter-out $(CHECKS_ALL_GRADES),$(CHECKS_GRADES))$(word 2,$(CHECKS_GRADE)),)
+$(error CHECKS_GRADE=$(CHECKS_GRADE) is not one of the grades $(CHECKS_ALL_GRADES))
+endif
+
+# Core clock period in ps, suffix of the grade's constraint files, sign-off
+# configurations and runs, and the budget table's functional column
+CHECKS_PERIOD_1000 := 1000
+CHECKS_PERIOD_1200 := 833
+CHECKS_SUFFIX_1000 :=
+CHECKS_SUFFIX_1200 := _1200
+CHECKS_COLUMN_1000 := func
+CHECKS_COLUMN_1200 := func_1200
+checks_other_grade  = $(filter-out $(1),$(CHECKS_ALL_GRADES))
+
+# The clock arrivals do not depend on the period, so insertion and skew run
+# once, with the constraints and sign-off parasitics of this grade: the
+# layouts' own, or the one grade asked for.
+CHECKS_ONCE_GRADE := $(lastword $(CHECKS_GRADES))
+
+# $(1) level, $(2) grade. A file named per level serves every grade, one
+# named per level and grade that grade alone.
+checks_sdc     = constraints/$(1)$(CHECKS_SUFFIX_$(2)).sdc
+checks_signoff = $(or $(CHECKS_SIGNOFF_$(1)_$(2)),$(CHECKS_SIGNOFF_$(1)),$(CHECKS_SIGNOFF)/$(1)$(CHECKS_SUFFIX_$(2)))
+checks_config  = $(or $(CHECKS_CONFIG_$(1)_$(2)),$(CHECKS_CONFIG_$(1)),signoff/$(1)$(CHECKS_SUFFIX_$(2)).toml)
+# $(1) check, $(2) grades: the check's target of each grade
+checks_graded  = $(foreach grade,$(2),$(1)-$(grade))
+checks_comma  := ,
+
+# ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 # Every level is read from the routed database of the layout flow, or from
@@ -33,9 +75,7 @@ checks_netlist = $(or $(CHECKS_NETLIST_$(1)),$(BUILD)/$(1)/$(CHECKS_STAGE).v)
 checks_def     = $(or $(CHECKS_DEF_$(1)),$(BUILD)/$(1)/$(CHECKS_STAGE).def)
 checks_db      = $(or $(CHECKS_DB_$(1)),$(BUILD)/$(1)/$(CHECKS_STAGE).odb)
 checks_chains  = $(or $(CHECKS_CHAINS_$(1)),$(BUILD)/$(1)/scan_chains.tsv)
-checks_signoff = $(or $(CHECKS_SIGNOFF_$(1)),$(CHECKS_SIGNOFF)/$(1))
 checks_stamp   = $(or $(CHECKS_STAMP_$(1)),$(BUILD)/$(1)/$(CHECKS_STAGE).stamp)
-checks_config  = $(or $(CHECKS_CONFIG_$(1)),signoff/$(1).toml)
 CHECKS_NETLISTS = $(foreach level,$(CHECKS_LEVELS),$(call checks_netlist,$(level)))
 
 # RTL read by the four-state run and the bus plan, and the tracked sources
@@ -163,21 +203,22 @@ slvt-share-bad:
 # Parasitics
 # ----------------------------------------------------------------------------
 # Each level's SPEF at a corner is, in order: the file given as
-# CHECKS_SPEF_LEVEL_CORNER, sign-off's extraction at that corner (max RC at
-# SS, min RC at FF), then the layout's own extraction of the stage. An
-# extraction older than its level's DEF is passed over, and the reports name
-# every file read and every file passed over. CHECKS_PARASITICS=signoff
-# takes sign-off's extraction alone. Placed stages have no extraction:
-# CHECKS_PARASITICS=estimated estimates every level's wires from its placed
-# database instead.
+# CHECKS_SPEF_LEVEL_CORNER, the grade's sign-off extraction at that corner
+# (max RC at SS, min RC at FF), then the layout's own extraction of the
+# stage. An extraction older than its level's DEF is passed over, and the
+# reports name every file read and every file passed over.
+# CHECKS_PARASITICS=signoff takes sign-off's extraction alone. Placed stages
+# have no extraction: CHECKS_PARASITICS=estimated estimates every level's
+# wires from its placed database instead, once for both grades.
 CHECKS_PARASITICS ?= extracted
 
-# $(1) level, $(2) corner: candidates as kind and file
+# $(1) level, $(2) corner, $(3) grade: candidates as kind and file
 checks_spef_candidates = $(if $(CHECKS_SPEF_$(1)_$(2)),given $(CHECKS_SPEF_$(1)_$(2)), \
   $(if $(filter estimated,$(CHECKS_PARASITICS)),estimated $(CHECKS_BUILD)/parasitics/$(1).spef, \
-  sign-off $(call checks_signoff,$(1))/parasitics/$(2).spef \
+  sign-off $(call checks_signoff,$(1),$(3))/parasitics/$(2).spef \
   $(if $(filter signoff,$(CHECKS_PARASITICS)),,layout $(BUILD)/$(1)/$(CHECKS_STAGE).spef)))
-checks_spefs = $(foreach level,$(CHECKS_LEVELS),$(level) {$(strip $(call checks_spef_candidates,$(level),$(1)))})
+# $(1) corner, $(2) grade
+checks_spefs = $(foreach level,$(CHECKS_LEVELS),$(level) {$(strip $(call checks_spef_candidates,$(level),$(1),$(2)))})
 checks_defs  = $(foreach level,$(CHECKS_LEVELS),$(level) $(call checks_def,$(level)))
 checks_estimates = $(if $(filter estimated,$(CHECKS_PARASITICS)), \
   $(foreach level,$(CHECKS_LEVELS),$(if $(CHECKS_SPEF_$(level)_SS)$(CHECKS_SPEF_$(level)_FF),,$(CHECKS_BUILD)/parasitics/$(level).spef)))
@@ -202,58 +243,94 @@ endef
 $(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_estimate,$(level))))
 
 # ----------------------------------------------------------------------------
-# Flat timing
+# Flat sessions
 # ----------------------------------------------------------------------------
-FLAT_BUILD      := $(CHECKS_BUILD)/flat
-CHECKS_SDC      := constraints/$(CHECKS_TOP).sdc
-CHECKS_SEGMENTS := $(CHECKS_BUILD)/bus_plan/segments.tcl
+# A flat session links the three levels, reads their parasitics at one corner
+# and the top's constraints of one grade in one mode, and records the grade
+# and the clk period that the constraints set, which every judge compares
+# with the grade that it was asked for.
 
 # A clock net with more sinks than this is taken for the clock port's own net,
 # before any tree is built
 CHECKS_TREE_FANOUT  := 64
 CHECKS_MACRO_DERATE := 0.10
 
-# $(1) mode, $(2) corner, $(3) SDC, $(4) output folder, $(5) segments or none
+# $(1) mode, $(2) corner, $(3) SDC, $(4) output folder, $(5) segments or none,
+# $(6) grade
 checks_flat_env = CHECKS_THREADS=$(CHECKS_THREADS) CHECKS_LIBS="$(call checks_libs,$(2))" \
   CHECKS_NETLISTS="$(CHECKS_NETLISTS)" CHECKS_TOP=$(CHECKS_TOP) CHECKS_STAGE=$(CHECKS_STAGE) \
-  CHECKS_SPEFS="$(call checks_spefs,$(2))" CHECKS_DEFS="$(checks_defs)" \
+  CHECKS_SPEFS="$(call checks_spefs,$(2),$(6))" CHECKS_DEFS="$(checks_defs)" \
   CHECKS_SDC=$(3) SIGNOFF_MODE=$(1) CHECKS_CORNER=$(2) \
   CHECKS_TREE_FANOUT=$(CHECKS_TREE_FANOUT) CHECKS_MACRO_DERATE=$(CHECKS_MACRO_DERATE) \
   CHECKS_TYPICAL_MACROS="$(CHECKS_TYPICAL_MACROS)" CHECKS_OUT=$(4) CHECKS_SEGMENTS=$(5) CHECKS_CLOCK=clk
 
-# $(1) script, $(2) log, $(3) to $(7) the environment's words, $(8) output
+# $(1) script, $(2) log, $(3) to $(8) the environment's words, $(9) output
 # removed on failure, since the session writes it before its last queries
-checks_flat_run = $(call checks_flat_env,$(3),$(4),$(5),$(6),$(7)) \
+checks_flat_run = $(call checks_flat_env,$(3),$(4),$(5),$(6),$(7),$(8)) \
   timeout $(CHECKS_TIMEOUT) $(call checks_pnr_run,$(1),$(2)) \
-  || { grep -E "^CHECKS FAIL|^Error" $(2) | head -5; rm -f $(8); exit 1; }
+  || { grep -E "^CHECKS FAIL|^Error" $(2) | head -5; rm -f $(9); exit 1; }
 
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# $(1) grade
+checks_flat_build = $(CHECKS_BUILD)/$(1)/flat
+checks_flat_files = $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(call checks_flat_build,$(1))/$(mode)_$(corner).json))
+CHECKS_SEGMENTS  := $(CHECKS_BUILD)/bus_plan/segments.tcl
+
+# $(1) mode, $(2) corner; the grade is the stem
 define checks_flat_session
-$(FLAT_BUILD)/$(1)_$(2).json: checks-force $(checks_estimates) $(if $(filter func,$(1)),$(CHECKS_SEGMENTS))
-	@echo "flat timing $(1) $(2), stage $(CHECKS_STAGE)"
+$(foreach grade,$(CHECKS_ALL_GRADES),$(call checks_flat_build,$(grade))/$(1)_$(2).json): \
+    $(call checks_flat_build,%)/$(1)_$(2).json: checks-force $(checks_estimates) $(if $(filter func,$(1)),$(CHECKS_SEGMENTS))
+	@echo "flat timing $(1) $(2), grade $$*, stage $(CHECKS_STAGE)"
 	@mkdir -p $$(@D) && rm -f $$@ && \
-	  $$(call checks_flat_run,$(CHECKS_DIR)/flat_timing.tcl,$$(@D)/$(1)_$(2).log,$(1),$(2),$(CHECKS_SDC),$$(@D),$(if $(filter func,$(1)),$(CHECKS_SEGMENTS)),$$@)
+	  $$(call checks_flat_run,$(CHECKS_DIR)/flat_timing.tcl,$$(@D)/$(1)_$(2).log,$(1),$(2),$$(call checks_sdc,$(CHECKS_TOP),$$*),$$(@D),$(if $(filter func,$(1)),$(CHECKS_SEGMENTS)),$$*,$$@)
 endef
 $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(eval $(call checks_flat_session,$(mode),$(corner)))))
 
-.PHONY: flat-timing flat-timing-bad
-flat-timing: $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner).json))
-	@$(PYTHON) $(CHECKS_DIR)/flat_timing.py --folder $(FLAT_BUILD) --modes $(CHECKS_MODES) --corners $(CHECKS_CORNERS) \
-	  --physical $(CHECKS_PHYSICAL)
+# $(1) folder, $(2) modes, $(3) corners, $(4) grade, $(5) other options
+flat_timing_judge = $(PYTHON) $(CHECKS_DIR)/flat_timing.py --folder $(1) --modes $(2) --corners $(3) \
+  --grade $(4) --period $(CHECKS_PERIOD_$(4)) --physical $(CHECKS_PHYSICAL) $(5)
 
-# Constraints with 700 ps more setup uncertainty must show negative slack
-FLAT_BAD_SDC   := $(CHECKS_CASES)/flat_timing_uncertainty.sdc
-FLAT_BAD_BUILD := $(CHECKS_BUILD)/flat_bad
+.PHONY: flat-timing flat-timing-bad $(call checks_graded,flat-timing flat-timing-bad,$(CHECKS_ALL_GRADES))
+flat-timing: $(call checks_graded,flat-timing,$(CHECKS_GRADES))
 
-flat-timing-bad: checks-force $(checks_estimates)
-	@mkdir -p $(FLAT_BAD_BUILD) && rm -f $(FLAT_BAD_BUILD)/func_SS.json && \
-	  $(call checks_flat_run,$(CHECKS_DIR)/flat_timing.tcl,$(FLAT_BAD_BUILD)/func_SS.log,func,SS,$(FLAT_BAD_SDC),$(FLAT_BAD_BUILD),,$(FLAT_BAD_BUILD)/func_SS.json)
-	@$(PYTHON) $(CHECKS_DIR)/flat_timing.py --folder $(FLAT_BAD_BUILD) --modes func --corners SS --bad-case \
-	  --physical $(CHECKS_PHYSICAL)
+$(call checks_graded,flat-timing,$(CHECKS_ALL_GRADES)): flat-timing-%: $(call checks_flat_files,%)
+	@echo "flat timing, $*"
+	@$(call flat_timing_judge,$(call checks_flat_build,$*),$(CHECKS_MODES),$(CHECKS_CORNERS),$*)
+
+# The grade's constraints with 700 ps more setup uncertainty must show
+# negative slack, and the same session judged as the other grade's must be
+# refused for its grade and period
+FLAT_BAD_SDC_1000 := $(CHECKS_CASES)/flat_timing_uncertainty.sdc
+FLAT_BAD_SDC_1200 := $(CHECKS_CASES)/flat_timing_uncertainty_1200.sdc
+checks_flat_bad    = $(CHECKS_BUILD)/$(1)/flat_bad
+
+flat-timing-bad: $(call checks_graded,flat-timing-bad,$(CHECKS_GRADES))
+
+$(call checks_graded,flat-timing-bad,$(CHECKS_ALL_GRADES)): flat-timing-bad-%: checks-force $(checks_estimates)
+	@mkdir -p $(call checks_flat_bad,$*) && rm -f $(call checks_flat_bad,$*)/func_SS.json && \
+	  $(call checks_flat_run,$(CHECKS_DIR)/flat_timing.tcl,$(call checks_flat_bad,$*)/func_SS.log,func,SS,$(FLAT_BAD_SDC_$*),$(call checks_flat_bad,$*),,$*,$(call checks_flat_bad,$*)/func_SS.json)
+	@$(call flat_timing_judge,$(call checks_flat_bad,$*),func,SS,$*,--bad-case)
+	@$(call flat_timing_judge,$(call checks_flat_bad,$*),func,SS,$(call checks_other_grade,$*),--bad-case) \
+	  > $(call checks_flat_bad,$*)/other_grade.txt 2>&1; \
+	  status=$$?; sed 's/^/expected: /' $(call checks_flat_bad,$*)/other_grade.txt; \
+	  test $$status -ne 0 || { echo "flat-timing-bad-$*: the session passed as the $(call checks_other_grade,$*) MHz grade's"; exit 1; }; \
+	  grep -q "func SS: constraints of grade $*, judged as grade $(call checks_other_grade,$*)" $(call checks_flat_bad,$*)/other_grade.txt \
+	    && grep -q "func SS: clk at $(CHECKS_PERIOD_$*) ps, the grade's period is $(CHECKS_PERIOD_$(call checks_other_grade,$*)) ps" \
+	      $(call checks_flat_bad,$*)/other_grade.txt \
+	    || { echo "flat-timing-bad-$*: the other grade's session is not refused for its grade and period"; exit 1; }; \
+	  echo "flat-timing-bad-$*: failed as expected"
 
 # ----------------------------------------------------------------------------
 # Bus plan
 # ----------------------------------------------------------------------------
-BUS_PLAN     := doc/bus_plan.rst
+# Until the plan takes both grades, it is written from the sessions of the
+# first grade of CHECKS_GRADES
+BUS_PLAN       := doc/bus_plan.rst
+BUS_PLAN_GRADE := $(firstword $(CHECKS_GRADES))
+FLAT_BUILD     := $(call checks_flat_build,$(BUS_PLAN_GRADE))
+CHECKS_SDC     := $(call checks_sdc,$(CHECKS_TOP),$(BUS_PLAN_GRADE))
 BUS_PLAN_RTL := $(wildcard $(CHECKS_RTL)/*.sv)
 # $(1) setup folder, $(2) output
 bus_plan_write = $(PYTHON) $(CHECKS_DIR)/bus_plan.py write \
@@ -291,6 +368,7 @@ bus-plan-bad: $(FLAT_BUILD)/func_SS.json $(FLAT_BUILD)/func_FF.json
 # ----------------------------------------------------------------------------
 # Partition budgets
 # ----------------------------------------------------------------------------
+# Until the budgets take both grades, they are those of the 1000 MHz grade
 BUDGETS_BUILD     := $(CHECKS_BUILD)/budgets
 BUDGETS_DOC       := doc/budgets.rst
 BUDGETS_OUT       := $(BUDGETS_DOC)
@@ -315,7 +393,7 @@ define budgets_joins
 $(BUDGETS_BUILD)/joins_$(1)_$(BUDGETS_CORNER).tsv: checks-force $(checks_estimates)
 	@echo "flat joins $(1) $(BUDGETS_CORNER), stage $(CHECKS_STAGE)"
 	@mkdir -p $$(@D) && rm -f $$@ && \
-	  $$(call checks_flat_run,$(CHECKS_DIR)/budget_joins.tcl,$$(@D)/joins_$(1).log,$(1),$(BUDGETS_CORNER),$(CHECKS_SDC),$$(@D),,$$@)
+	  $$(call checks_flat_run,$(CHECKS_DIR)/budget_joins.tcl,$$(@D)/joins_$(1).log,$(1),$(BUDGETS_CORNER),$(call checks_sdc,$(CHECKS_TOP),1000),$$(@D),,1000,$$@)
 endef
 $(foreach mode,$(CHECKS_MODES),$(eval $(call budgets_joins,$(mode))))
 
@@ -323,7 +401,7 @@ $(foreach mode,$(CHECKS_MODES),$(eval $(call budgets_joins,$(mode))))
 budgets_write = $(PYTHON) $(CHECKS_DIR)/budgets.py --levels $(CHECKS_PARTITIONS) \
   --sdc $(foreach level,$(CHECKS_PARTITIONS),$(level)=constraints/$(level).sdc) \
   --sources constraints/port_budgets.tcl constraints/port_budgets.tsv \
-  --configs $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(call checks_config,$(level))) \
+  --configs $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(call checks_config,$(level),1000)) \
   --stamps $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(call checks_stamp,$(level))) \
   --views $(foreach level,$(CHECKS_PARTITIONS),$(foreach mode,$(CHECKS_MODES),$(level):$(mode)=$(BUDGETS_BUILD)/$(level)_$(mode).sdc)) \
   --joins $(1) --signoff $(2) --ir-shares $(BUDGETS_IR_SHARES) \
@@ -332,7 +410,7 @@ budgets_write = $(PYTHON) $(CHECKS_DIR)/budgets.py --levels $(CHECKS_PARTITIONS)
 .PHONY: budgets budgets-bad
 budgets: $(BUDGETS_VIEWS) $(BUDGETS_JOINS)
 	@$(call budgets_write,$(foreach mode,$(CHECKS_MODES),$(mode)=$(BUDGETS_BUILD)/joins_$(mode)_$(BUDGETS_CORNER).tsv), \
-	  $(foreach level,$(CHECKS_LEVELS),$(level)=$(call checks_signoff,$(level))),$(BUDGETS_OUT))
+	  $(foreach level,$(CHECKS_LEVELS),$(level)=$(call checks_signoff,$(level),1000)),$(BUDGETS_OUT))
 
 # Two cases must stop the document: a fill input that arrives after its
 # budget, and a sign-off report without the drop. Both take the drops of
@@ -364,38 +442,58 @@ budgets-bad: $(BUDGETS_VIEWS) $(BUDGETS_JOINS)
 # ----------------------------------------------------------------------------
 # Flat insertion delay and skew
 # ----------------------------------------------------------------------------
-INSERTION_BUILD      := $(CHECKS_BUILD)/insertion
+# The clock arrivals do not depend on the period: insertion-skew runs once,
+# for CHECKS_ONCE_GRADE, and insertion-skew-GRADE for a grade of one's choice.
 CHECKS_MAX_INSERTION := 600
 CHECKS_MAX_SKEW      := 100
+checks_insertion_build = $(CHECKS_BUILD)/$(1)/insertion
+checks_insertion_files = $(foreach corner,$(CHECKS_CORNERS),$(call checks_insertion_build,$(1))/insertion_$(corner).tsv)
 
+# $(1) corner; the grade is the stem
 define checks_insertion_session
-$(INSERTION_BUILD)/insertion_$(1).tsv: checks-force $(checks_estimates)
-	@echo "clock arrivals $(1), stage $(CHECKS_STAGE)"
+$(foreach grade,$(CHECKS_ALL_GRADES),$(call checks_insertion_build,$(grade))/insertion_$(1).tsv): \
+    $(call checks_insertion_build,%)/insertion_$(1).tsv: checks-force $(checks_estimates)
+	@echo "clock arrivals $(1), grade $$*, stage $(CHECKS_STAGE)"
 	@mkdir -p $$(@D) && rm -f $$@ && \
-	  $$(call checks_flat_run,$(CHECKS_DIR)/insertion_skew.tcl,$$(@D)/insertion_$(1).log,func,$(1),$(CHECKS_SDC),$$(@D),,$$@)
+	  $$(call checks_flat_run,$(CHECKS_DIR)/insertion_skew.tcl,$$(@D)/insertion_$(1).log,func,$(1),$$(call checks_sdc,$(CHECKS_TOP),$$*),$$(@D),,$$*,$$@)
 endef
 $(foreach corner,$(CHECKS_CORNERS),$(eval $(call checks_insertion_session,$(corner))))
 
 insertion_skew = $(PYTHON) $(CHECKS_DIR)/insertion_skew.py \
   --max-insertion $(CHECKS_MAX_INSERTION) --max-skew $(CHECKS_MAX_SKEW)
 
-.PHONY: insertion-skew insertion-skew-bad
-insertion-skew: $(foreach corner,$(CHECKS_CORNERS),$(INSERTION_BUILD)/insertion_$(corner).tsv)
-	@$(insertion_skew) --arrivals $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(INSERTION_BUILD)/insertion_$(corner).tsv) \
-	  --logs $(foreach corner,$(CHECKS_CORNERS),$(INSERTION_BUILD)/insertion_$(corner).log) --physical $(CHECKS_PHYSICAL)
+.PHONY: insertion-skew insertion-skew-bad $(call checks_graded,insertion-skew,$(CHECKS_ALL_GRADES))
+insertion-skew: insertion-skew-$(CHECKS_ONCE_GRADE)
+
+$(call checks_graded,insertion-skew,$(CHECKS_ALL_GRADES)): insertion-skew-%: $(call checks_insertion_files,%)
+	@echo "insertion and skew, with the constraints and parasitics of grade $*"
+	@$(insertion_skew) --arrivals $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(call checks_insertion_build,$*)/insertion_$(corner).tsv) \
+	  --logs $(foreach corner,$(CHECKS_CORNERS),$(call checks_insertion_build,$*)/insertion_$(corner).log) --physical $(CHECKS_PHYSICAL)
+
+INSERTION_BAD := $(CHECKS_BUILD)/insertion_bad
 
 insertion-skew-bad:
-	@mkdir -p $(INSERTION_BUILD)
-	@$(insertion_skew) --arrivals SS=$(CHECKS_CASES)/insertion_wide.tsv > $(INSERTION_BUILD)/bad_case.txt; \
-	  status=$$?; sed 's/^/expected: /' $(INSERTION_BUILD)/bad_case.txt; \
+	@mkdir -p $(INSERTION_BAD)
+	@$(insertion_skew) --arrivals SS=$(CHECKS_CASES)/insertion_wide.tsv > $(INSERTION_BAD)/bad_case.txt; \
+	  status=$$?; sed 's/^/expected: /' $(INSERTION_BAD)/bad_case.txt; \
 	  test $$status -ne 0 || { echo "insertion-skew-bad: the bad case passed"; exit 1; }; \
-	  grep -q "SS insertion 655.5 ps" $(INSERTION_BUILD)/bad_case.txt && grep -q "SS skew 200.5 ps" $(INSERTION_BUILD)/bad_case.txt \
+	  grep -q "SS insertion 655.5 ps" $(INSERTION_BAD)/bad_case.txt && grep -q "SS skew 200.5 ps" $(INSERTION_BAD)/bad_case.txt \
 	    || { echo "insertion-skew-bad: an expected miss is not reported"; exit 1; }; \
 	  echo "insertion-skew-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
-.PHONY: checks checks-bad
-checks: xcheck scan-shift slvt-share flat-timing bus-plan budgets insertion-skew worst-paths
+# The checks that do not depend on the period run once: the four-state run,
+# the scan shift, the SLVT share, and insertion and skew (with one grade's
+# constraints). Every other check runs for each grade, and the bus plan and
+# the budgets document take the figures of both.
+CHECKS_ONCE := xcheck scan-shift slvt-share insertion-skew
+CHECKS_GRADE_CHECKS := flat-timing worst-paths
+
+.PHONY: checks checks-bad $(call checks_graded,checks,$(CHECKS_ALL_GRADES))
+checks: $(CHECKS_ONCE) flat-timing worst-paths bus-plan budgets
 checks-bad: xcheck-bad scan-shift-bad slvt-share-bad flat-timing-bad bus-plan-bad budgets-bad insertion-skew-bad
+
+# Every check of one grade that depends on the period
+$(call checks_graded,checks,$(CHECKS_ALL_GRADES)): checks-%: $(addsuffix -%,$(CHECKS_GRADE_CHECKS))

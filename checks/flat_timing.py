@@ -11,7 +11,8 @@ from collections import defaultdict
 from pathlib import Path
 
 FIGURES = ("setup_wns_ps", "setup_tns_ps", "setup_failing", "hold_wns_ps", "hold_tns_ps", "hold_failing",
-           "endpoints", "cells", "clocks", "parasitics", "parasitics_kind", "parasitics_notes", "stage")
+           "endpoints", "cells", "clocks", "parasitics", "parasitics_kind", "parasitics_notes", "stage",
+           "grade", "clock_period_ps", "sdc")
 
 ENDPOINT = re.compile(r"^(\S+) \((\S+)\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)$")
 ENDS_HEADER = re.compile(r"^((max|min)_delay/(setup|hold) group .+|\s*Required\s+Actual|Endpoint\s+Delay.*|-+|"
@@ -81,6 +82,8 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--grade", required=True, help="speed grade whose constraints the sessions must have read")
+    parser.add_argument("--period", type=float, required=True, help="the grade's clk period in ps, for the func mode")
     parser.add_argument("--bad-case", action="store_true", help="the run must fail on negative slack")
     parser.add_argument("--physical", nargs="*", default=[], help="masters that may stay empty boxes")
     arguments = parser.parse_args()
@@ -105,6 +108,14 @@ def main():
                 continue
             errors += [f"{mode} {corner}: {line}" for line in log_faults(folder / f"{mode}_{corner}.log",
                                                                        arguments.physical)]
+            # The sessions must have read the grade's constraints, and the
+            # functional mode must time clk at the grade's period
+            if str(figures["grade"]) != arguments.grade:
+                errors.append(f"{mode} {corner}: constraints of grade {figures['grade']}, judged as grade "
+                              f"{arguments.grade} ({figures['sdc']})")
+            if mode == "func" and abs(float(figures["clock_period_ps"]) - arguments.period) > 0.5:
+                errors.append(f"{mode} {corner}: clk at {float(figures['clock_period_ps']):g} ps, "
+                              f"the grade's period is {arguments.period:g} ps")
             partitions = {entry.split()[0] for entry in figures["parasitics"].split(", ")} - {"top"}
             for side in ("setup", "hold"):
                 try:
@@ -131,8 +142,9 @@ def main():
             if figures[f"{side}_wns_ps"] < 0:
                 negative.append(f"{side} {figures['mode']} {figures['corner']} {figures[f'{side}_wns_ps']:.1f} ps")
     for figures in sessions:
-        print(f"{figures['mode']} {figures['corner']}: stage {figures['stage']}, clocks {figures['clocks']}, "
-              f"{figures['cells']} instances")
+        print(f"{figures['mode']} {figures['corner']}: grade {figures['grade']}, {figures['sdc']}, clk at "
+              f"{float(figures['clock_period_ps']):g} ps")
+        print(f"  stage {figures['stage']}, clocks {figures['clocks']}, {figures['cells']} instances")
         print(f"  parasitics {figures['parasitics']}")
         if figures["parasitics_notes"]:
             print(f"  not read: {figures['parasitics_notes']}")
@@ -156,12 +168,12 @@ def main():
         if not negative:
             print("flat-timing: the bad case shows no negative slack", file=sys.stderr)
             sys.exit(1)
-        print("flat-timing: negative slack found as expected: " + "; ".join(negative))
+        print(f"flat-timing: negative slack found as expected at grade {arguments.grade}: " + "; ".join(negative))
         return
     if negative:
-        print("flat-timing FAIL negative slack: " + "; ".join(negative))
+        print(f"flat-timing FAIL grade {arguments.grade}, negative slack: " + "; ".join(negative))
         sys.exit(1)
-    print("flat-timing PASS")
+    print(f"flat-timing PASS grade {arguments.grade}, clk at {arguments.period:g} ps")
 
 
 if __name__ == "__main__":

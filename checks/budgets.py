@@ -10,14 +10,17 @@ import json
 import re
 import subprocess
 import sys
+import textwrap
 import tomllib
 from dataclasses import dataclass, field
 from pathlib import Path
 
 
+# A measure exits with 1 when a budget or drop is missed, after it has written
+# its figures, and with 2 when it cannot give them.
 def fail(message):
     print(f"budgets: {message}", file=sys.stderr)
-    sys.exit(1)
+    sys.exit(2)
 
 
 # ----------------------------------------------------------------------------
@@ -203,6 +206,8 @@ class Joins:
     header: list
     means: dict
     rows: list
+    grade: str = "none"
+    period: float = 0.0
 
 
 JOIN_COLUMNS = ["instance", "module", "port", "direction", "state", "arrival", "required", "setup_slack",
@@ -215,10 +220,17 @@ def read_joins(path):
     if not path.is_file():
         fail(f"missing flat join report {path}")
     header, means, rows = [], {}, []
+    grade, period = None, None
     columns = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         where = f"{path}:{number}"
-        if line.startswith("# clock_mean "):
+        if line.startswith("# grade "):
+            found = re.fullmatch(r"# grade (\S+) clk_period_ps ([\d.]+) constraints (\S+)", line)
+            if not found:
+                fail(f"{where}: unparsed grade: {line}")
+            grade, period = found.group(1), float(found.group(2))
+            header.append(f"grade {grade}, clk at {period:g} ps, constraints {found.group(3)}")
+        elif line.startswith("# clock_mean "):
             words = line.split()
             if len(words) != 6:
                 fail(f"{where}: unparsed clock mean: {line}")
@@ -248,7 +260,9 @@ def read_joins(path):
             rows.append(row)
     if columns is None or not rows:
         fail(f"{path}: no pin")
-    return Joins(str(path), header, means, rows)
+    if grade is None:
+        fail(f"{path}: no grade of its constraints")
+    return Joins(str(path), header, means, rows, grade, period)
 
 
 def flat_figures(group, ports, budget, clock, constraints, joins):
@@ -311,6 +325,59 @@ def revision(paths):
     except (OSError, subprocess.CalledProcessError) as error:
         fail(f"cannot read the commit: {error}")
     return f"{commit}, with local changes" if changed else commit
+
+
+def sourced(sdc):
+    """Files of the project that a constraint file reads with source, and
+    those that they read in turn, in the order read."""
+    found = []
+    pending = [Path(sdc)]
+    while pending:
+        path = pending.pop(0)
+        if not path.is_file():
+            fail(f"missing constraint file {path}")
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if len(words) == 2 and words[0] == "source" and not words[1].startswith(("/", "$", "[")):
+                if words[1] not in found and words[1] != str(sdc):
+                    found.append(words[1])
+                    pending.append(Path(words[1]))
+    return found
+
+
+def read_table(path, column):
+    """Budget of every group of the table in the grade's functional column and
+    in the shift column, by level, group and direction."""
+    path = Path(path)
+    if not path.is_file():
+        fail(f"missing budget table {path}")
+    names = None
+    budgets = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("# level\t"):
+            names = line[2:].split("\t")
+            continue
+        if line.startswith("#") or not line.strip():
+            continue
+        if names is None:
+            fail(f"{path}:{number}: a row before the header '# level ...'")
+        values = dict(zip(names, line.split("\t")))
+        if len(line.split("\t")) != len(names):
+            fail(f"{path}:{number}: {len(line.split(chr(9)))} fields, the header names {len(names)}")
+        for name in (column, "shift"):
+            if name not in values:
+                fail(f"{path}: no column {name}, only {', '.join(names)}")
+        try:
+            entry = {"func": float(values[column]), "shift": float(values["shift"])}
+        except ValueError:
+            fail(f"{path}:{number}: unparsed budget in {line}")
+        key = (values["level"], values["group"], values["direction"])
+        if key in budgets:
+            fail(f"{path}:{number}: a second row of {' '.join(key)}")
+        budgets[key] = entry
+    if names is None:
+        fail(f"{path}: no header '# level ...'")
+    return budgets
 
 
 def signoff_modes(config, sdc):
@@ -416,8 +483,14 @@ def state_text(states):
     return ", ".join(f"{states[state]} {state}" for state in order if states.get(state))
 
 
-def write(arguments):
+
+# ----------------------------------------------------------------------------
+# Measure of one grade
+# ----------------------------------------------------------------------------
+
+def measure(arguments):
     levels = arguments.levels
+    grade = arguments.grade
     sdcs = pairs(arguments.sdc, "LEVEL")
     configs = pairs(arguments.configs, "LEVEL")
     stamps = pairs(arguments.stamps, "LEVEL")
@@ -426,12 +499,20 @@ def write(arguments):
     signoff = pairs(arguments.signoff, "LEVEL")
     shares = {level: float(value) for level, value in pairs(arguments.ir_shares, "LEVEL").items()}
     modes = list(join_files)
+    table_budgets = read_table(arguments.table, arguments.column)
 
     for level in levels:
         for what, given in (("SDC", sdcs), ("sign-off configuration", configs), ("layout stamp", stamps)):
             if level not in given:
                 fail(f"no {what} given for {level}")
     joins = {mode: read_joins(path) for mode, path in join_files.items()}
+    # The flat run must have read the grade's constraints, at its period
+    for mode, report in joins.items():
+        if report.grade != grade:
+            fail(f"{report.path}: the flat run read the constraints of grade {report.grade}, not {grade}")
+        if mode == "func" and abs(report.period - arguments.period) > 0.5:
+            fail(f"{report.path}: the flat run timed clk at {report.period:g} ps, the grade's period is "
+                 f"{arguments.period:g} ps")
 
     # Budgets and flat figures, by level and mode
     results = []
@@ -441,44 +522,52 @@ def write(arguments):
         sdc = sdcs[level]
         if not Path(sdc).is_file():
             fail(f"missing SDC {sdc}")
-        layout_sum = stamped(stamps[level], sdc)
-        if layout_sum != md5(sdc):
-            misses.append(f"{level}: the layout was built with another {sdc} (stamp {layout_sum[:12]})")
-        provenance.append([level, f"``{sdc}``", md5(sdc)[:12], "same" if layout_sum == md5(sdc) else "differs",
-                           ", ".join(signoff_modes(configs[level], sdc))])
-        # Files that the constraints source, the budget table among them
-        for source in arguments.sources:
+        modes_read = ", ".join(signoff_modes(configs[level], sdc))
+        # The level's file, the files that it sources and the given sources,
+        # the budget table among them, each against the layout's stamp
+        for source in dict.fromkeys([sdc, *sourced(sdc), *arguments.sources]):
             if not Path(source).is_file():
                 fail(f"missing constraint source {source}")
             source_sum = stamped(stamps[level], source)
             if source_sum != md5(source):
                 misses.append(f"{level}: the layout was built with another {source} (stamp {source_sum[:12]})")
-            provenance.append([level, f"``{source}``", md5(source)[:12],
-                               "same" if source_sum == md5(source) else "differs", provenance[-1][4]])
-        functional = None
+            provenance.append([grade, level, f"``{source}``", md5(source)[:12],
+                               "same" if source_sum == md5(source) else "differs", modes_read])
         for mode in modes:
             key = f"{level}:{mode}"
             if key not in views:
                 fail(f"no evaluated constraints given for {key}")
             constraints = read_constraints(views[key])
+            clk = constraints.periods.get("clk")
+            if mode == "func" and (clk is None or abs(clk - arguments.period) > 0.5):
+                fail(f"{views[key]}: clk at {clk} ps in the func mode, the grade's period is {arguments.period:g} ps")
             grouped = group_ports(level, mode, constraints)
-            if mode == "func":
-                functional = {(group.name, group.direction): (high, low) for group, _, high, low, _ in grouped}
-            elif functional is not None:
-                # Every other budget of this mode must equal its functional one
-                for group in GROUPS:
-                    if group.level != level or mode in group.modes:
-                        continue
-                    ports = [port for port, entry in constraints.delays.items()
-                             if group.matches(port, entry["direction"])]
-                    values = {(constraints.delays[port]["max"], constraints.delays[port]["min"]) for port in ports}
-                    if values != {functional[(group.name, group.direction)]}:
-                        misses.append(f"{level} {mode}: {group.name} ({group.direction}) differs from func: "
-                                      f"{sorted(values)}")
+            # Every budget that the constraints give in this mode, those that
+            # the check does not time in it as well, must be the table's: in
+            # the grade's functional column in the func mode, else in the
+            # shift column
+            column = arguments.column if mode == "func" else "shift"
+            for group in GROUPS:
+                if group.level != level:
+                    continue
+                name = f"{level} {mode} {group.name} ({group.direction})"
+                ports = [port for port, entry in constraints.delays.items() if group.matches(port, entry["direction"])]
+                values = sorted({constraints.delays[port]["max"] for port in ports})
+                lows = sorted({constraints.delays[port]["min"] for port in ports})
+                listed = table_budgets.get((level, group.name, group.direction))
+                if listed is None:
+                    misses.append(f"{name}: no row in {arguments.table}")
+                elif not values:
+                    misses.append(f"{name}: the constraints give no budget")
+                elif len(values) > 1 or abs(listed["func" if mode == "func" else "shift"] - values[0]) > 0.0005:
+                    misses.append(f"{name}: the constraints give {', '.join(f'{value:g}' for value in values)} ps, "
+                                  f"the table's column {column} gives {listed['func' if mode == 'func' else 'shift']:g} ps")
+                if lows and lows != [0.0]:
+                    misses.append(f"{name}: minimum delays of {', '.join(f'{low:g}' for low in lows)} ps, not 0 ps")
             for group, ports, high, low, clock in grouped:
+                name = f"{level} {mode} {group.name} ({group.direction})"
                 figure, margin, slack, states, worst, basis = flat_figures(group, ports, high, clock, constraints,
                                                                     joins[mode])
-                name = f"{level} {mode} {group.name} ({group.direction})"
                 if figure is None:
                     misses.append(f"{name}: no pin is timed in the flat run ({state_text(states)})")
                 else:
@@ -487,120 +576,264 @@ def write(arguments):
                                       f"{high:g} ps, margin {margin:.1f} ps")
                     if slack < 0:
                         misses.append(f"{name}: flat setup slack {slack:.1f} ps")
-                results.append([level, mode, group, ports, high, low, figure, margin, slack, states, basis])
+                results.append({"level": level, "mode": mode, "group": group.name, "direction": group.direction,
+                                "ports": ports_text(ports, group), "budget": high, "column": column,
+                                "figure": figure, "margin": margin, "slack": slack, "pins": state_text(states),
+                                "basis": basis or "none"})
 
-    # Measured drop of every level against its share
+    # Measured drop of every level against its share, from the grade's runs
     drops = []
     for level in list(shares):
         if level not in signoff:
             fail(f"no sign-off run folder given for {level}")
         percent, millivolts, verdict = measured_drop(signoff[level])
-        drops.append([level, f"{shares[level]:.1f}%", f"{percent:.2f}%", f"{millivolts:.2f}",
+        drops.append([grade, level, f"{shares[level]:.1f}%", f"{percent:.2f}%", f"{millivolts:.2f}",
                       f"{shares[level] - percent:.2f}%", verdict, str(Path(signoff[level]) / "report.json")])
         if percent > shares[level]:
             misses.append(f"{level}: IR drop {percent:.2f}% over its share of {shares[level]:.1f}%")
 
-    # Generated section
+    inputs = [[grade, "Flat join report", mode, path, sha(path)] for mode, path in join_files.items()]
+    inputs += [[grade, "Evaluated constraints", key, path, sha(path)] for key, path in views.items()]
+    inputs += [[grade, "Layout stamp", level, stamps[level], sha(stamps[level])] for level in levels]
+    inputs.append([grade, "Budget table", arguments.column, arguments.table, sha(arguments.table)])
+    figures = {
+        "grade": grade, "period_ps": arguments.period, "column": arguments.column,
+        "commit": revision(arguments.revision_paths),
+        "sdc": sdcs, "results": results, "provenance": provenance, "drops": drops, "inputs": inputs,
+        "joins": {mode: {"header": report.header,
+                         "corner": next((line.split("corner ")[1].split(",")[0] for line in report.header
+                                         if "corner " in line), "unknown")}
+                  for mode, report in joins.items()},
+        "misses": misses,
+    }
+    out = Path(arguments.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text(json.dumps(figures, indent=1) + "\n")
+
+    if misses:
+        print(f"budgets {grade}: {len(results)} port budgets and {len(drops)} drops measured in {out}, "
+              f"{len(misses)} missed")
+        for miss in misses:
+            print(f"budgets: miss: {miss}")
+        sys.exit(1)
+    print(f"budgets {grade}: {len(results)} port budgets and {len(drops)} drops measured in {out}, every one met")
+
+
+# ----------------------------------------------------------------------------
+# Judge of one grade, and the document of every grade
+# ----------------------------------------------------------------------------
+
+FIGURE_KEYS = ("grade", "period_ps", "column", "commit", "sdc", "results", "provenance", "drops", "inputs",
+               "joins", "misses")
+
+
+def read_figures(path):
+    path = Path(path)
+    if not path.is_file():
+        fail(f"missing budget figures {path}, which make budgets-GRADE measures")
+    try:
+        figures = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        fail(f"{path}: {error}")
+    missing = [key for key in FIGURE_KEYS if key not in figures]
+    if missing:
+        fail(f"{path}: no {', '.join(missing)}")
+    return figures
+
+
+def verdict(figures, path):
+    """Print the grade's misses and say whether it met every budget and drop."""
+    grade = figures["grade"]
+    if figures["misses"]:
+        print(f"budgets {grade}: {len(figures['results'])} port budgets at {figures['period_ps']:g} ps, "
+              f"{len(figures['misses'])} missed ({path}):")
+        for miss in figures["misses"]:
+            print(f"budgets {grade}: miss: {miss}")
+        return False
+    print(f"budgets {grade}: {len(figures['results'])} port budgets at {figures['period_ps']:g} ps and "
+          f"{len(figures['drops'])} drops, every one met")
+    return True
+
+
+def judge(arguments):
+    if not verdict(read_figures(arguments.figures), arguments.figures):
+        sys.exit(1)
+
+
+def grade_name(figures):
+    return f"{figures['grade']} MHz"
+
+
+def document(arguments):
+    given = pairs(arguments.figures, "GRADE")
+    grades = [read_figures(path) for path in given.values()]
+    for name, figures in zip(given, grades):
+        if figures["grade"] != name:
+            fail(f"{given[name]} holds the figures of grade {figures['grade']}, given as grade {name}")
+
+    def result(figures, level, mode, group, direction):
+        for row in figures["results"]:
+            if (row["level"], row["mode"], row["group"], row["direction"]) == (level, mode, group, direction):
+                return row
+        return None
+
+    def number(value, digits=1):
+        return "none" if value is None else f"{value:.{digits}f}"
+
     lines = [BEGIN, ""]
     lines += ["Partition ports against the flat run",
               "====================================", ""]
-    lines += ["The budgets below are the port delays that the layout tool evaluates from",
-              "each partition's constraint file on its routed netlist, with the clock",
-              "tree taken as built, as sign-off reads the file. The register that each",
-              "budget takes as its reference is chosen here without parasitics, so it",
-              "is not compared. Each budget is compared with the flat run at the",
-              "partition's pins. For an input the flat figure is the latest",
-              "arrival at the pin, and for an output the time that the path needs",
-              "after the pin, both counted from the mean clock arrival at the",
+    lines += ["This section is generated by ``checks/budgets.py`` with ``make budgets``,",
+              "from the figures that it measures for each speed grade. It is written",
+              "afresh at every run, so the generator is edited, never this section.", ""]
+    lines += ["Both grades are signed off on the same layouts, built once at 833 ps. For",
+              "each grade the budgets below are the port delays that the layout tool",
+              "evaluates from each partition's constraint file of that grade on its",
+              "routed netlist, with the clock tree taken as built, as sign-off reads the",
+              "file. The functional budgets of the 1000 MHz grade are the ``func``",
+              "column of ``constraints/port_budgets.tsv``, those of the 1200 MHz grade",
+              "its ``func_1200`` column, and the shift mode takes the ``shift`` column",
+              "in both, at 10 ns. Each evaluated budget is compared with its column",
+              "of the table, and with the flat run of the same grade, at its period,",
+              "at the partition's pins.", ""]
+    lines += ["The register that each budget takes as its reference is chosen here",
+              "without parasitics, so it is not compared. For an input the flat figure",
+              "is the latest arrival at the pin, and for an output the time that the",
+              "path needs after the pin, both counted from the mean clock arrival at the",
               "partition's registers. Each is taken at the partition's cell next to",
               "the pin, so it holds the short wire inside the pin, to the cost of the",
-              "margin. The margin is the budget less the flat figure,",
-              "the worst over every placement of the partition. Setup slack is the",
-              "worst flat slack of the paths through the group's pins. Pins are counted",
-              "over all placements, and a pin that is open at the top, unloaded inside",
-              "or untimed has no figure. Every group needs at least one timed pin. A",
-              "slack whose worst path passes an SRAM with a typical view only is an",
-              "estimate, as the last column marks.", ""]
-    for mode in modes:
-        rows = []
-        for level, row_mode, group, ports, high, low, figure, margin, slack, states, basis in results:
-            if row_mode != mode:
-                continue
-            figures = ["none", "none", "none"] if figure is None else \
-                [f"{figure:.1f}", f"{margin:.1f}", f"{slack:.1f}"]
-            rows.append([level, group.name, group.direction, ports_text(ports, group), f"{high:g}", *figures,
-                         state_text(states), basis or "none"])
-        corner = next((line.split("corner ")[1].split(",")[0] for line in joins[mode].header
-                       if "corner " in line), "unknown")
-        lines += [f"The {mode} mode at {corner} gives the figures below, in ps.", ""]
-        lines += table(["Level", "Group", "Direction", "Ports", "Budget", "Flat", "Margin", "Setup slack",
-                        "Pins", "Basis"], rows)
-        lines += [""]
-    lines += ["The constraint files are those that the layouts were built with and that",
-              "each sign-off configuration reads in the modes listed below.", ""]
-    lines += table(["Level", "Constraints", "MD5", "Layout stamp", "Sign-off modes"], provenance)
+              "margin. The margin is the budget less the flat figure, the worst over",
+              "every placement of the partition. Setup slack is the worst flat slack of",
+              "the paths through the group's pins. Pins are counted over all",
+              "placements, and a pin that is open at the top, unloaded inside or",
+              "untimed has no figure. Every group needs at least one timed pin. A slack",
+              "whose worst path passes an SRAM with a typical view only is an estimate,",
+              "as the last column marks.", ""]
+
+    # Both grades side by side
+    lines += ["Budgets of both grades", "----------------------", ""]
+    names = " and ".join(f"the {grade_name(figures)} grade at {figures['period_ps']:g} ps" for figures in grades)
+    lines += textwrap.wrap(f"Each group's budget and margin are listed below for {names}, in ps. Functional "
+                           "rows take the grade's functional column, shift rows the shift column.", 78) + [""]
+    header = ["Level", "Group", "Direction", "Mode"]
+    for figures in grades:
+        header += [f"{figures['column']}", f"Margin at {figures['period_ps']:g} ps"]
+    keys = list(dict.fromkeys((row["level"], row["mode"], row["group"], row["direction"])
+                              for figures in grades for row in figures["results"]))
+    rows = []
+    for level, mode, group, direction in sorted(keys, key=lambda key: key[1] != "func"):
+        row = [level, group, direction, mode]
+        for figures in grades:
+            found = result(figures, level, mode, group, direction)
+            row += ["none", "none"] if found is None else [f"{found['budget']:g}", number(found["margin"])]
+        rows.append(row)
+    lines += table(header, rows)
+    lines += [""]
+
+    # Each grade's figures in full
+    for figures in grades:
+        title = f"The {grade_name(figures)} grade"
+        lines += [title, "-" * len(title), ""]
+        files = " and ".join(f"``{path}``" for path in figures["sdc"].values())
+        lines += textwrap.wrap(f"The {grade_name(figures)} grade reads {files}, whose functional budgets are "
+                               f"the column ``{figures['column']}`` of the table, and times ``clk`` at "
+                               f"{figures['period_ps']:g} ps.", 78) + [""]
+        for mode, report in figures["joins"].items():
+            rows = [[row["level"], row["group"], row["direction"], row["ports"], f"{row['budget']:g}",
+                     number(row["figure"]), number(row["margin"]), number(row["slack"]), row["pins"], row["basis"]]
+                    for row in figures["results"] if row["mode"] == mode]
+            lines += [f"The {mode} mode at {report['corner']} gives the figures below, in ps.", ""]
+            lines += table(["Level", "Group", "Direction", "Ports", "Budget", "Flat", "Margin", "Setup slack",
+                            "Pins", "Basis"], rows)
+            lines += [""]
+
+    lines += ["Constraint files", "----------------", ""]
+    lines += ["The layouts were built with the files of the 1200 MHz grade, which read",
+              "those of the 1000 MHz grade, and each layout stage's stamp records the",
+              "checksum of every constraint file. Each file that a grade's constraints",
+              "read is listed below with the stamp's verdict and the modes of the",
+              "grade's sign-off configuration that read the level's file.", ""]
+    lines += table(["Grade", "Level", "Constraints", "MD5", "Layout stamp", "Sign-off modes"],
+                   [row for figures in grades for row in figures["provenance"]])
     lines += [""]
 
     lines += ["Measured IR drop", "================", ""]
-    lines += ["The static drop that sign-off measured on each level, at the workload's",
-              "power, is listed below beside the level's share of the limit. The verdict",
-              "is that of the sign-off run that measured it, which may have run some",
-              "checks alone.", ""]
-    lines += table(["Level", "Share", "Measured", "Drop, mV", "Left", "Verdict", "Sign-off report"], drops)
+    lines += ["The static drop that each grade's sign-off run measured on each level, at",
+              "the workload's power at the grade's period, is listed below beside the",
+              "level's share of the limit. The verdict is that of the sign-off run that",
+              "measured it, which may have run some checks alone.", ""]
+    lines += table(["Grade", "Level", "Share", "Measured", "Drop, mV", "Left", "Verdict", "Sign-off report"],
+                   [row for figures in grades for row in figures["drops"]])
     lines += [""]
 
     lines += ["Sources of the figures", "======================", ""]
-    lines += [f"The generated figures were written at commit {revision(arguments.revision_paths)}. They come",
-              "from the files listed below, given with the first digits of their SHA-256",
-              "checksum.", ""]
-    inputs = [["Flat join report", mode, path, sha(path)] for mode, path in join_files.items()]
-    inputs += [["Evaluated constraints", key, path, sha(path)] for key, path in views.items()]
-    inputs += [["Layout stamp", level, stamps[level], sha(stamps[level])] for level in levels]
-    lines += table(["Input", "For", "File", "Checksum"], inputs)
+    commits = sorted({figures["commit"] for figures in grades})
+    lines += textwrap.wrap(f"The figures were measured at commit {' and '.join(commits)}. They come from the "
+                           "files listed below, given with the first digits of their SHA-256 checksum.", 78) + [""]
+    lines += table(["Grade", "Input", "For", "File", "Checksum"],
+                   [row for figures in grades for row in figures["inputs"]])
     lines += [""]
-    for mode in modes:
-        lines += [f"The {mode} join report reads: " + "; ".join(joins[mode].header) + ".", ""]
+    for figures in grades:
+        for mode, report in figures["joins"].items():
+            lines += [f"The {mode} join report of the {grade_name(figures)} grade reads: "
+                      + "; ".join(report["header"]) + ".", ""]
     lines += [END]
 
-    document = Path(arguments.doc)
-    if not document.is_file():
-        fail(f"missing document {document}")
-    text = document.read_text()
+    path = Path(arguments.doc)
+    if not path.is_file():
+        fail(f"missing document {path}")
+    text = path.read_text()
     if text.count(BEGIN) != 1 or text.count(END) != 1 or text.index(BEGIN) > text.index(END):
-        fail(f"{document}: expected one generated section between '{BEGIN}' and '{END}'")
+        fail(f"{path}: expected one generated section between '{BEGIN}' and '{END}'")
     head, rest = text.split(BEGIN)
     tail = rest.split(END)[1]
     out = Path(arguments.out or arguments.doc)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text(head + "\n".join(lines) + tail)
+    print(f"budgets: the figures of grades {', '.join(given)} written to {out}")
 
-    count = len(results)
-    if misses:
-        print(f"budgets: {count} port budgets written to {out}, {len(misses)} missed:")
-        for miss in misses:
-            print(f"budgets: miss: {miss}")
+    met = [verdict(figures, given[figures["grade"]]) for figures in grades]
+    if not all(met):
         sys.exit(1)
-    print(f"budgets: {count} port budgets and {len(drops)} drops written to {out}, every one met")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--levels", nargs="+", required=True)
-    parser.add_argument("--sdc", nargs="+", required=True, metavar="LEVEL=SDC")
-    parser.add_argument("--configs", nargs="+", required=True, metavar="LEVEL=TOML")
-    parser.add_argument("--stamps", nargs="+", required=True, metavar="LEVEL=STAMP")
-    parser.add_argument("--views", nargs="+", required=True, metavar="LEVEL:MODE=SDC",
-                        help="constraints as the layout tool evaluated them")
-    parser.add_argument("--joins", nargs="+", required=True, metavar="MODE=TSV")
-    parser.add_argument("--sources", nargs="*", default=[], help="files that the constraints source")
-    parser.add_argument("--signoff", nargs="+", required=True, metavar="LEVEL=FOLDER")
-    parser.add_argument("--ir-shares", nargs="+", required=True, metavar="LEVEL=PERCENT")
-    parser.add_argument("--revision-paths", nargs="+", required=True,
-                        help="files whose local changes the commit line reports")
-    parser.add_argument("--doc", required=True)
-    parser.add_argument("--out", help="written in place of the document")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    figures = commands.add_parser("measure", help="the figures of one grade, and its misses")
+    figures.add_argument("--grade", required=True)
+    figures.add_argument("--period", type=float, required=True, help="the grade's clk period in ps")
+    figures.add_argument("--table", required=True, help="the budget table")
+    figures.add_argument("--column", required=True, help="the table's functional column of the grade")
+    figures.add_argument("--levels", nargs="+", required=True)
+    figures.add_argument("--sdc", nargs="+", required=True, metavar="LEVEL=SDC")
+    figures.add_argument("--configs", nargs="+", required=True, metavar="LEVEL=TOML")
+    figures.add_argument("--stamps", nargs="+", required=True, metavar="LEVEL=STAMP")
+    figures.add_argument("--views", nargs="+", required=True, metavar="LEVEL:MODE=SDC",
+                         help="constraints as the layout tool evaluated them")
+    figures.add_argument("--joins", nargs="+", required=True, metavar="MODE=TSV")
+    figures.add_argument("--sources", nargs="*", default=[],
+                         help="files that the constraints read, beside those that they source")
+    figures.add_argument("--signoff", nargs="+", required=True, metavar="LEVEL=FOLDER")
+    figures.add_argument("--ir-shares", nargs="+", required=True, metavar="LEVEL=PERCENT")
+    figures.add_argument("--revision-paths", nargs="+", required=True,
+                         help="files whose local changes the commit line reports")
+    figures.add_argument("--out", required=True, help="the figures, as JSON")
+    figures.set_defaults(run=measure)
+
+    judged = commands.add_parser("judge", help="the misses of one grade's figures")
+    judged.add_argument("--figures", required=True)
+    judged.set_defaults(run=judge)
+
+    written = commands.add_parser("document", help="the generated section from the figures of every grade")
+    written.add_argument("--figures", nargs="+", required=True, metavar="GRADE=JSON")
+    written.add_argument("--doc", required=True)
+    written.add_argument("--out", help="written in place of the document")
+    written.set_defaults(run=document)
+
     arguments = parser.parse_args()
-    write(arguments)
+    arguments.run(arguments)
 
 
 if __name__ == "__main__":

@@ -368,76 +368,134 @@ bus-plan-bad: $(FLAT_BUILD)/func_SS.json $(FLAT_BUILD)/func_FF.json
 # ----------------------------------------------------------------------------
 # Partition budgets
 # ----------------------------------------------------------------------------
-# Until the budgets take both grades, they are those of the 1000 MHz grade
-BUDGETS_BUILD     := $(CHECKS_BUILD)/budgets
+# For each grade, each partition's port budgets as its constraint files of
+# the grade give them, against the flat run at the partition pins at the
+# grade's period and the grade's column of the budget table, and each level's
+# IR drop from the grade's sign-off run. The figures of each grade are kept
+# in build/checks/GRADE/budgets/figures.json, and budgets-GRADE judges them.
+# make budgets writes them into the document: with both grades
+# doc/budgets.rst, with one grade alone build/checks/GRADE/budgets.rst.
 BUDGETS_DOC       := doc/budgets.rst
-BUDGETS_OUT       := $(BUDGETS_DOC)
+BUDGETS_OUT       := $(if $(filter-out $(CHECKS_GRADES),$(CHECKS_ALL_GRADES)),$(CHECKS_BUILD)/$(CHECKS_GRADES)/budgets.rst,$(BUDGETS_DOC))
+BUDGETS_TABLE     := constraints/port_budgets.tsv
 BUDGETS_CORNER    := SS
 BUDGETS_IR_SHARES := pwe_slice=0.8 pwe_prefetch=0.8 pwe_top=2.2
-BUDGETS_VIEWS     := $(foreach level,$(CHECKS_PARTITIONS),$(foreach mode,$(CHECKS_MODES),$(BUDGETS_BUILD)/$(level)_$(mode).sdc))
-BUDGETS_JOINS     := $(foreach mode,$(CHECKS_MODES),$(BUDGETS_BUILD)/joins_$(mode)_$(BUDGETS_CORNER).tsv)
+# $(1) grade
+checks_budgets_build = $(CHECKS_BUILD)/$(1)/budgets
+checks_budgets_views = $(foreach level,$(CHECKS_PARTITIONS),$(foreach mode,$(CHECKS_MODES),$(call checks_budgets_build,$(1))/$(level)_$(mode).sdc))
+checks_budgets_joins = $(foreach mode,$(CHECKS_MODES),$(call checks_budgets_build,$(1))/joins_$(mode)_$(BUDGETS_CORNER).tsv)
+checks_budgets_figures = $(call checks_budgets_build,$(1))/figures.json
 
-# Each partition's constraints as the layout tool evaluates them
+# Each partition's constraints of the grade as the layout tool evaluates them;
+# $(1) level, $(2) mode, and the grade is the stem
 define budgets_view
-$(BUDGETS_BUILD)/$(1)_$(2).sdc: checks-force
+$(foreach grade,$(CHECKS_ALL_GRADES),$(call checks_budgets_build,$(grade))/$(1)_$(2).sdc): \
+    $(call checks_budgets_build,%)/$(1)_$(2).sdc: checks-force
 	@mkdir -p $$(@D) && rm -f $$@ && CHECKS_THREADS=$(CHECKS_THREADS) CHECKS_LIBS="$(call checks_libs,$(BUDGETS_CORNER))" \
-	  CHECKS_NETLIST=$(call checks_netlist,$(1)) CHECKS_LEVEL=$(1) CHECKS_SDC=constraints/$(1).sdc \
+	  CHECKS_NETLIST=$(call checks_netlist,$(1)) CHECKS_LEVEL=$(1) CHECKS_SDC=$$(call checks_sdc,$(1),$$*) \
 	  SIGNOFF_MODE=$(2) CHECKS_OUT=$$@ \
 	  timeout $(CHECKS_TIMEOUT) $(call checks_pnr_run,$(CHECKS_DIR)/budget_constraints.tcl,$$(@D)/$(1)_$(2).log) \
 	  || { grep -E "^CHECKS FAIL|^Error" $$(@D)/$(1)_$(2).log | head -5; rm -f $$@; exit 1; }
 endef
 $(foreach level,$(CHECKS_PARTITIONS),$(foreach mode,$(CHECKS_MODES),$(eval $(call budgets_view,$(level),$(mode)))))
 
-# The flat run at every partition pin
+# The flat run of the grade at every partition pin; $(1) mode
 define budgets_joins
-$(BUDGETS_BUILD)/joins_$(1)_$(BUDGETS_CORNER).tsv: checks-force $(checks_estimates)
-	@echo "flat joins $(1) $(BUDGETS_CORNER), stage $(CHECKS_STAGE)"
+$(foreach grade,$(CHECKS_ALL_GRADES),$(call checks_budgets_build,$(grade))/joins_$(1)_$(BUDGETS_CORNER).tsv): \
+    $(call checks_budgets_build,%)/joins_$(1)_$(BUDGETS_CORNER).tsv: checks-force $(checks_estimates)
+	@echo "flat joins $(1) $(BUDGETS_CORNER), grade $$*, stage $(CHECKS_STAGE)"
 	@mkdir -p $$(@D) && rm -f $$@ && \
-	  $$(call checks_flat_run,$(CHECKS_DIR)/budget_joins.tcl,$$(@D)/joins_$(1).log,$(1),$(BUDGETS_CORNER),$(call checks_sdc,$(CHECKS_TOP),1000),$$(@D),,1000,$$@)
+	  $$(call checks_flat_run,$(CHECKS_DIR)/budget_joins.tcl,$$(@D)/joins_$(1).log,$(1),$(BUDGETS_CORNER),$$(call checks_sdc,$(CHECKS_TOP),$$*),$$(@D),,$$*,$$@)
 endef
 $(foreach mode,$(CHECKS_MODES),$(eval $(call budgets_joins,$(mode))))
 
-# $(1) join reports, $(2) sign-off run folders, $(3) output
-budgets_write = $(PYTHON) $(CHECKS_DIR)/budgets.py --levels $(CHECKS_PARTITIONS) \
-  --sdc $(foreach level,$(CHECKS_PARTITIONS),$(level)=constraints/$(level).sdc) \
-  --sources constraints/port_budgets.tcl constraints/port_budgets.tsv \
-  --configs $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(call checks_config,$(level),1000)) \
+# $(1) grade, $(2) join reports as MODE=TSV, $(3) sign-off run folders as
+# LEVEL=FOLDER, $(4) budget table, $(5) output. The measure exits with 1
+# when a budget or drop is missed, after it has written its figures, and
+# with 2 when it cannot give them.
+budgets_measure = $(PYTHON) $(CHECKS_DIR)/budgets.py measure --grade $(1) --period $(CHECKS_PERIOD_$(1)) \
+  --table $(4) --column $(CHECKS_COLUMN_$(1)) --levels $(CHECKS_PARTITIONS) \
+  --sdc $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(call checks_sdc,$(level),$(1))) \
+  --sources constraints/port_budgets.tcl $(BUDGETS_TABLE) \
+  --configs $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(call checks_config,$(level),$(1))) \
   --stamps $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(call checks_stamp,$(level))) \
-  --views $(foreach level,$(CHECKS_PARTITIONS),$(foreach mode,$(CHECKS_MODES),$(level):$(mode)=$(BUDGETS_BUILD)/$(level)_$(mode).sdc)) \
-  --joins $(1) --signoff $(2) --ir-shares $(BUDGETS_IR_SHARES) \
-  --revision-paths $(CHECKS_DIR) tools/checks.mk constraints signoff --doc $(BUDGETS_DOC) --out $(3)
+  --views $(foreach level,$(CHECKS_PARTITIONS),$(foreach mode,$(CHECKS_MODES),$(level):$(mode)=$(call checks_budgets_build,$(1))/$(level)_$(mode).sdc)) \
+  --joins $(2) --signoff $(3) --ir-shares $(BUDGETS_IR_SHARES) \
+  --revision-paths $(CHECKS_DIR) tools/checks.mk constraints signoff --out $(5)
+budgets_joins_of   = $(foreach mode,$(CHECKS_MODES),$(mode)=$(call checks_budgets_build,$(1))/joins_$(mode)_$(BUDGETS_CORNER).tsv)
+budgets_signoff_of = $(foreach level,$(CHECKS_LEVELS),$(level)=$(call checks_signoff,$(level),$(1)))
 
-.PHONY: budgets budgets-bad
-budgets: $(BUDGETS_VIEWS) $(BUDGETS_JOINS)
-	@$(call budgets_write,$(foreach mode,$(CHECKS_MODES),$(mode)=$(BUDGETS_BUILD)/joins_$(mode)_$(BUDGETS_CORNER).tsv), \
-	  $(foreach level,$(CHECKS_LEVELS),$(level)=$(call checks_signoff,$(level),1000)),$(BUDGETS_OUT))
+$(foreach grade,$(CHECKS_ALL_GRADES),$(call checks_budgets_figures,$(grade))): \
+    $(call checks_budgets_figures,%): checks-force $(call checks_budgets_views,%) $(call checks_budgets_joins,%)
+	@rm -f $@; $(call budgets_measure,$*,$(call budgets_joins_of,$*),$(call budgets_signoff_of,$*),$(BUDGETS_TABLE),$@) \
+	  > $(@D)/measure.txt 2>&1; status=$$?; grep -v '^budgets: miss' $(@D)/measure.txt; \
+	  test $$status -le 1 -a -f $@
 
-# Two cases must stop the document: a fill input that arrives after its
-# budget, and a sign-off report without the drop. Both take the drops of
-# the case folder, so that they run without a sign-off.
-BUDGETS_BAD   := $(BUDGETS_BUILD)/bad
+.PHONY: budgets budgets-bad $(call checks_graded,budgets budgets-bad,$(CHECKS_ALL_GRADES))
+$(call checks_graded,budgets,$(CHECKS_ALL_GRADES)): budgets-%: $(call checks_budgets_figures,%)
+	@$(PYTHON) $(CHECKS_DIR)/budgets.py judge --figures $<
+
+budgets: $(foreach grade,$(CHECKS_GRADES),$(call checks_budgets_figures,$(grade)))
+	@$(PYTHON) $(CHECKS_DIR)/budgets.py document --figures $(foreach grade,$(CHECKS_GRADES),$(grade)=$(call checks_budgets_figures,$(grade))) \
+	  --doc $(BUDGETS_DOC) --out $(BUDGETS_OUT)
+
+# Each grade's measure must fail on three cases: a fill input that arrives
+# after its budget, a sign-off report without the drop, and a copy of the
+# budget table whose column of the grade differs from the constraints. A
+# copy whose other grade's column differs must pass the table's comparison.
+# All but the second take the drops of the case folder, so that they run
+# without a sign-off.
 BUDGETS_DROPS := $(CHECKS_CASES)/budgets_drops
-# Functional budget of the late input's group, read from the table
-BUDGETS_BAD_FILL := $(shell awk -F '\t' '$$1 == "pwe_slice" && $$2 == "Fill, west" {print $$6}' \
-                      constraints/port_budgets.tsv)
+# $(1) grade
+checks_budgets_bad = $(call checks_budgets_build,$(1))/bad
+# A cell of the budget table: $(1) level, $(2) group, $(3) direction, $(4) column
+budgets_table_value = $(shell awk -F '\t' '/^\# level\t/ {sub(/^\# /, ""); for (i = 1; i <= NF; i++) column[$$i] = i; next} \
+  /^\#/ {next} $$1 == "$(1)" && $$2 == "$(2)" && $$3 == "$(3)" {print $$column["$(4)"]}' $(BUDGETS_TABLE))
+# The late input's budget in the grade's column; $(1) grade
+BUDGETS_BAD_FILL  = $(call budgets_table_value,pwe_slice,Fill$(checks_comma) west,input,$(CHECKS_COLUMN_$(1)))
 
-# $(1) case name, $(2) join reports, $(3) sign-off folders, $(4) expected message
-budgets_bad_case = $(call budgets_write,$(2),$(3),$(BUDGETS_BAD)/$(1).rst) > $(BUDGETS_BAD)/$(1).txt 2>&1; \
-  status=$$?; sed 's/^/expected: /' $(BUDGETS_BAD)/$(1).txt; \
-  test $$status -ne 0 || { echo "budgets-bad: case $(1) passed"; exit 1; }; \
-  grep -qF "$(4)" $(BUDGETS_BAD)/$(1).txt || { echo "budgets-bad: case $(1) is not reported"; exit 1; }
+# $(1) grade, $(2) case, $(3) join reports, $(4) sign-off folders, $(5) table,
+# $(6) expected message
+budgets_bad_case = $(call budgets_measure,$(1),$(3),$(4),$(5),$(call checks_budgets_bad,$(1))/$(2).json) \
+  > $(call checks_budgets_bad,$(1))/$(2).txt 2>&1; \
+  status=$$?; sed 's/^/expected: /' $(call checks_budgets_bad,$(1))/$(2).txt; \
+  test $$status -ne 0 || { echo "budgets-bad-$(1): case $(2) passed"; exit 1; }; \
+  grep -qF "$(6)" $(call checks_budgets_bad,$(1))/$(2).txt || { echo "budgets-bad-$(1): case $(2) is not reported"; exit 1; }
 
-budgets-bad: $(BUDGETS_VIEWS) $(BUDGETS_JOINS)
-	@rm -rf $(BUDGETS_BAD) && mkdir -p $(BUDGETS_BAD)
+# $(1) grade, $(2) column, $(3) copy: the table with the budget of the
+# prefetcher's status outputs in the column moved by 5 ps
+budgets_moved_table = awk -F '\t' -v OFS='\t' -v name='$(2)' \
+  '/^\# level\t/ {line = $$0; sub(/^\# /, ""); for (i = 1; i <= NF; i++) column[$$i] = i; print line; next} \
+   /^\#/ {print; next} $$1 == "pwe_prefetch" && $$2 == "Control" && $$3 == "output" {$$column[name] += 5; moved++} \
+   {print} END {exit moved != 1}' \
+  $(BUDGETS_TABLE) > $(3) || { echo "budgets-bad-$(1): no budget of the prefetcher's status outputs to move in $(2)"; exit 1; }
+BUDGETS_BAD_MOVED = $(call budgets_table_value,pwe_prefetch,Control,output,$(CHECKS_COLUMN_$(1)))
+
+budgets-bad: $(call checks_graded,budgets-bad,$(CHECKS_GRADES))
+
+$(call checks_graded,budgets-bad,$(CHECKS_ALL_GRADES)): budgets-bad-%: $(call checks_budgets_views,%) $(call checks_budgets_joins,%)
+	@rm -rf $(call checks_budgets_bad,$*) && mkdir -p $(call checks_budgets_bad,$*)
 	@awk -F '\t' -v OFS='\t' '$$1 == "u_slice1" && $$3 == "fill_in_data[5]" {$$6 = 5000} {print}' \
-	  $(BUDGETS_BUILD)/joins_func_$(BUDGETS_CORNER).tsv > $(BUDGETS_BAD)/joins_func_late.tsv
-	@$(call budgets_bad_case,late_fill,func=$(BUDGETS_BAD)/joins_func_late.tsv \
-	  $(filter-out func=%,$(foreach mode,$(CHECKS_MODES),$(mode)=$(BUDGETS_BUILD)/joins_$(mode)_$(BUDGETS_CORNER).tsv)), \
-	  $(foreach level,$(CHECKS_LEVELS),$(level)=$(BUDGETS_DROPS)/measured),at u_slice1/fill_in_data[5] against a budget of $(or $(BUDGETS_BAD_FILL),none) ps)
-	@$(call budgets_bad_case,no_drop,$(foreach mode,$(CHECKS_MODES),$(mode)=$(BUDGETS_BUILD)/joins_$(mode)_$(BUDGETS_CORNER).tsv), \
+	  $(call checks_budgets_build,$*)/joins_func_$(BUDGETS_CORNER).tsv > $(call checks_budgets_bad,$*)/joins_func_late.tsv
+	@$(call budgets_bad_case,$*,late_fill,func=$(call checks_budgets_bad,$*)/joins_func_late.tsv \
+	  $(filter-out func=%,$(call budgets_joins_of,$*)),$(foreach level,$(CHECKS_LEVELS),$(level)=$(BUDGETS_DROPS)/measured), \
+	  $(BUDGETS_TABLE),at u_slice1/fill_in_data[5] against a budget of $(or $(call BUDGETS_BAD_FILL,$*),none) ps)
+	@$(call budgets_bad_case,$*,no_drop,$(call budgets_joins_of,$*), \
 	  $(foreach level,$(CHECKS_PARTITIONS),$(level)=$(BUDGETS_DROPS)/measured) $(CHECKS_TOP)=$(BUDGETS_DROPS)/not_measured, \
-	  no figure ir_drop_pct)
-	@echo "budgets-bad: failed as expected"
+	  $(BUDGETS_TABLE),no figure ir_drop_pct)
+	@$(call budgets_moved_table,$*,$(CHECKS_COLUMN_$*),$(call checks_budgets_bad,$*)/table_moved.tsv)
+	@$(call budgets_bad_case,$*,table_moved,$(call budgets_joins_of,$*),$(foreach level,$(CHECKS_LEVELS),$(level)=$(BUDGETS_DROPS)/measured), \
+	  $(call checks_budgets_bad,$*)/table_moved.tsv,pwe_prefetch func Control (output): the constraints give \
+	  $(call BUDGETS_BAD_MOVED,$*) ps$(checks_comma) the table's column $(CHECKS_COLUMN_$*) gives $(shell echo $$(( $(call BUDGETS_BAD_MOVED,$*) + 5 ))) ps)
+	@$(call budgets_moved_table,$*,$(CHECKS_COLUMN_$(call checks_other_grade,$*)),$(call checks_budgets_bad,$*)/table_other.tsv)
+	@$(call budgets_measure,$*,$(call budgets_joins_of,$*),$(foreach level,$(CHECKS_LEVELS),$(level)=$(BUDGETS_DROPS)/measured), \
+	  $(call checks_budgets_bad,$*)/table_other.tsv,$(call checks_budgets_bad,$*)/table_other.json) \
+	  > $(call checks_budgets_bad,$*)/table_other.txt 2>&1; \
+	  test $$? -le 1 -a -f $(call checks_budgets_bad,$*)/table_other.json \
+	    || { cat $(call checks_budgets_bad,$*)/table_other.txt; echo "budgets-bad-$*: the measure on the other column's move did not run"; exit 1; }; \
+	  if grep "the table's column" $(call checks_budgets_bad,$*)/table_other.txt; then \
+	    echo "budgets-bad-$*: a move in column $(CHECKS_COLUMN_$(call checks_other_grade,$*)) is taken for the grade's"; exit 1; fi
+	@echo "budgets-bad-$*: failed as expected"
 
 # ----------------------------------------------------------------------------
 # Flat insertion delay and skew
@@ -489,7 +547,7 @@ insertion-skew-bad:
 # constraints). Every other check runs for each grade, and the bus plan and
 # the budgets document take the figures of both.
 CHECKS_ONCE := xcheck scan-shift slvt-share insertion-skew
-CHECKS_GRADE_CHECKS := flat-timing worst-paths
+CHECKS_GRADE_CHECKS := flat-timing worst-paths budgets
 
 .PHONY: checks checks-bad $(call checks_graded,checks,$(CHECKS_ALL_GRADES))
 checks: $(CHECKS_ONCE) flat-timing worst-paths bus-plan budgets

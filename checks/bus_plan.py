@@ -411,7 +411,8 @@ def read_summary(path):
         figures = json.loads(path.read_text())
     except json.JSONDecodeError as error:
         fail(f"{path}: unparsed summary: {error}")
-    for name in ("corner", "stage", "clocks", "parasitics", "parasitics_kind", "setup_wns_ps", "hold_wns_ps"):
+    for name in ("corner", "stage", "clocks", "parasitics", "parasitics_kind", "setup_wns_ps", "hold_wns_ps",
+                 "grade", "clock_period_ps", "sdc"):
         if name not in figures:
             fail(f"{path}: no {name}")
     return figures
@@ -505,6 +506,17 @@ def layout_sources(folder, commit, depth=300):
     return f"{len(recorded)} stamped sources, equal to none of the last {depth} commits"
 
 
+def graded_summary(path, grade, period):
+    """A functional session's summary, which must have read the constraints of
+    the grade that it is given as, at that grade's period."""
+    summary = read_summary(path)
+    if str(summary["grade"]) != grade:
+        fail(f"{path}: constraints of grade {summary['grade']} given as grade {grade}")
+    if abs(float(summary["clock_period_ps"]) - period) > 0.5:
+        fail(f"{path}: clk at {float(summary['clock_period_ps']):g} ps, the period of grade {grade} is {period:g} ps")
+    return summary
+
+
 def write_document(arguments):
     partitions = partition_instances(arguments.top_netlist, arguments.partition_netlists)
     top = top_module(arguments.top_netlist)
@@ -515,47 +527,78 @@ def write_document(arguments):
             fail(f"no DEF given for {level}")
     if len(arguments.levels) != len(arguments.netlists):
         fail("one level is needed for each netlist")
-    setup_summary = read_summary(arguments.setup_summary)
-    hold_folders = pairs(arguments.hold_folders, "CORNER")
-    hold_summaries = {corner: read_summary(path) for corner, path in pairs(arguments.hold_summaries, "CORNER").items()}
-    if set(hold_folders) != set(hold_summaries):
-        fail(f"hold folders for {sorted(hold_folders)}, summaries for {sorted(hold_summaries)}")
-    corners = list(hold_folders)
+    # Every grade's functional sessions; the first grade's, the layouts'
+    # own, give each segment's path, layers and hold
+    grades = {grade: float(period) for grade, period in pairs(arguments.grades, "GRADE").items()}
+    reference = next(iter(grades))
+    setup_folders = pairs(arguments.setup_folders, "GRADE")
+    setup_summaries = {grade: graded_summary(path, grade, grades.get(grade, 0.0))
+                       for grade, path in pairs(arguments.setup_summaries, "GRADE").items()}
+    hold_folders = pairs(arguments.hold_folders, "GRADE:CORNER")
+    hold_summaries = {key: graded_summary(path, key.split(":")[0], grades.get(key.split(":")[0], 0.0))
+                      for key, path in pairs(arguments.hold_summaries, "GRADE:CORNER").items()}
+    sdcs = pairs(arguments.sdc, "GRADE")
+    for grade in grades:
+        for what, given in (("setup folder", setup_folders), ("setup summary", setup_summaries), ("SDC", sdcs)):
+            if grade not in given:
+                fail(f"no {what} given for grade {grade}")
+    corners = list(dict.fromkeys(key.split(":")[1] for key in hold_folders if ":" in key))
+    for grade in grades:
+        for corner in corners:
+            if f"{grade}:{corner}" not in hold_folders or f"{grade}:{corner}" not in hold_summaries:
+                fail(f"no hold folder and summary given for grade {grade} at {corner}")
+    setup_summary = setup_summaries[reference]
+    setup_corner = setup_summary["corner"]
+
+    def label(grade):
+        return f"{grades[grade]:g} ps"
 
     rows = []
     chains = []
     paths = []
     negative = []
+    moved = []
+    hold_moved = []
     macros = set(arguments.typical_macros)
     estimates = set()
     for segment in SEGMENTS:
-        setup_path = worst_path(Path(arguments.setup_folder) / f"{segment.key}_setup.json")
-        hold_paths = [worst_path(Path(hold_folders[corner]) / f"{segment.key}_hold.json") for corner in corners]
-        setup = describe(setup_path, partitions)
-        holds = [path["slack"] * 1e12 for path in hold_paths]
+        setup_paths = {grade: worst_path(Path(setup_folders[grade]) / f"{segment.key}_setup.json")
+                       for grade in grades}
+        hold_paths = {grade: [worst_path(Path(hold_folders[f"{grade}:{corner}"]) / f"{segment.key}_hold.json")
+                              for corner in corners] for grade in grades}
+        setups = {grade: describe(path, partitions) for grade, path in setup_paths.items()}
+        setup = setups[reference]
+        holds = [path["slack"] * 1e12 for path in hold_paths[reference]]
         layers = net_layers(setup["nets"], partitions, top, layout)
+        name = f"{segment.name} {segment.destination}"
+        for grade, other in setups.items():
+            if (other["start"], other["end"]) != (setup["start"], setup["end"]):
+                moved.append([name, label(grade), f"``{other['start']}``", f"``{other['end']}``"])
+            for corner, hold, path in zip(corners, holds, hold_paths[grade]):
+                if abs(path["slack"] * 1e12 - hold) >= 0.05:
+                    hold_moved.append([name, corner, f"{hold:.1f}", label(grade), f"{path['slack'] * 1e12:.1f}"])
 
         # A figure whose path passes a typical-only macro is an estimate
-        resting = [name for name, path in zip([f"setup {setup_summary['corner']}", *[f"hold {corner}" for corner
-                                                                                   in corners]],
-                                              [setup_path, *hold_paths]) if typical_macros(path, macros)]
-        for path in [setup_path, *hold_paths]:
-            estimates |= typical_macros(path, macros)
+        figures = [(f"setup {setup_corner} at {label(grade)}", path) for grade, path in setup_paths.items()]
+        figures += [(f"hold {corner}", path) for corner, path in zip(corners, hold_paths[reference])]
+        resting = [text for text, path in figures if typical_macros(path, macros)]
+        for grade in grades:
+            for path in [setup_paths[grade], *hold_paths[grade]]:
+                estimates |= typical_macros(path, macros)
         if not resting:
             basis = "extracted"
-        elif len(resting) == 1 + len(corners):
+        elif len(resting) == len(figures):
             basis = "estimate"
         else:
             basis = "estimate: " + ", ".join(resting)
         rows.append([segment.name, segment.destination, setup["feedthroughs"], setup["repeaters"],
-                     layers["top"], layers["partitions"], f"{setup['slack_ps']:.1f}",
+                     layers["top"], layers["partitions"], *[f"{setups[grade]['slack_ps']:.1f}" for grade in grades],
                      *[f"{hold:.1f}" for hold in holds], basis])
-        chains.append([f"{segment.name} {segment.destination}", setup["logic"], setup["chain"]])
-        paths.append([f"{segment.name} {segment.destination}", f"``{setup['start']}``", f"``{setup['end']}``"])
-        if setup["slack_ps"] < 0:
-            negative.append(f"{segment.name} {segment.destination} setup {setup['slack_ps']:.1f} ps")
-        negative += [f"{segment.name} {segment.destination} hold {corner} {hold:.1f} ps"
-                     for corner, hold in zip(corners, holds) if hold < 0]
+        chains.append([name, setup["logic"], setup["chain"]])
+        paths.append([name, f"``{setup['start']}``", f"``{setup['end']}``"])
+        negative += [f"{name} setup at {label(grade)} {setups[grade]['slack_ps']:.1f} ps" for grade in grades
+                     if setups[grade]["slack_ps"] < 0]
+        negative += [f"{name} hold {corner} {hold:.1f} ps" for corner, hold in zip(corners, holds) if hold < 0]
 
     stations = []
     for station in dict.fromkeys(station for segment in SEGMENTS for station in (segment.start, segment.end)):
@@ -578,24 +621,28 @@ def write_document(arguments):
     inputs = [["Netlist", level, netlist, stamp(netlist)]
               for level, netlist in zip(arguments.levels, arguments.netlists)]
     inputs += [["DEF", level, definition, stamp(definition)] for level, definition in definitions.items()]
-    inputs.append(["SDC", top, arguments.sdc, stamp(arguments.sdc)])
+    inputs += [[f"SDC, {grade} MHz", top, sdcs[grade], stamp(sdcs[grade])] for grade in grades]
     inputs += [["Liberty", Path(library).stem, library, stamp(library)] for library in arguments.macro_libs]
-    sessions = [(setup_summary["corner"], setup_summary)] + [(corner, hold_summaries[corner]) for corner in corners
-                                                             if corner != setup_summary["corner"]]
-    for corner, summary in sessions:
+    sessions = []
+    for grade in grades:
+        sessions.append((grade, setup_corner, setup_summaries[grade]))
+        sessions += [(grade, corner, hold_summaries[f"{grade}:{corner}"]) for corner in corners
+                     if corner != setup_corner]
+    for grade, corner, summary in sessions:
         for entry in summary["parasitics"].split(", "):
             path, spef, kind = entry.split()
-            inputs.append([f"SPEF {corner}", f"{path} ({kind})", spef, stamp(spef)])
+            inputs.append([f"SPEF {corner}, {grade} MHz", f"{path} ({kind})", spef, stamp(spef)])
     commit = revision(arguments.revision_paths)
     folders = pairs(arguments.layouts, "LEVEL")
     conditions = [["Stage", setup_summary["stage"]],
                   ["Commit", commit],
                   *[[f"Layout of {level}", layout_sources(folder, commit.split(",")[0])]
                     for level, folder in folders.items()],
-                  ["Clocks", setup_summary["clocks"]],
-                  ["Setup", f"{setup_summary['corner']}, functional mode"],
-                  ["Hold", f"{' and '.join(corners)}, functional mode"]]
-    skipped = sorted({tuple(note.split(" ", 1)) for _, summary in sessions
+                  *[[f"Grade {grade} MHz", f"``{setup_summaries[grade]['sdc']}``, clk at {label(grade)}, clocks "
+                     f"{setup_summaries[grade]['clocks']}"] for grade in grades],
+                  ["Setup", f"{setup_corner}, functional mode, at {' and '.join(label(grade) for grade in grades)}"],
+                  ["Hold", f"{' and '.join(corners)}, functional mode, at {label(reference)}"]]
+    skipped = sorted({tuple(note.split(" ", 1)) for _, _, summary in sessions
                       for note in summary["parasitics_notes"].split("; ") if note})
     skipped = [list(note) for note in skipped]
 
@@ -607,6 +654,21 @@ def write_document(arguments):
         basis_note = ["No worst path passes an SRAM with a typical view only."]
 
     hold_columns = [f"Hold {corner}" for corner in corners]
+    setup_columns = [f"Setup {setup_corner}, {label(grade)}" for grade in grades]
+    other_grades = [grade for grade in grades if grade != reference]
+    if not other_grades:
+        grade_note = []
+    elif hold_moved:
+        grade_note = ["The hold slack at the other period differs from the one listed for the",
+                      "segments below, in ps.", "",
+                      *table(["Segment", "Corner", f"Hold, {label(reference)}", "Period", "Hold"], hold_moved), ""]
+    else:
+        grade_note = [f"The hold slack of every segment is the same at {' and '.join(label(g) for g in grades)}.",
+                      ""]
+    if moved:
+        grade_note += ["At the other period the worst setup path of the segments below starts",
+                       "or ends at other pins, listed here.", "",
+                       *table(["Segment", "Period", "Startpoint", "Endpoint"], moved), ""]
     lines = [
         "..",
         "   " + "=" * 76,
@@ -623,6 +685,12 @@ def write_document(arguments):
         "This page is generated by ``checks/bus_plan.py`` with ``make bus-plan``, from",
         "the flat timing sessions of both levels and the routing of each level. It is",
         "written afresh at every run, so the generator is edited, never this page.",
+        "",
+        "Both speed grades are signed off on the same layouts, built once at 833 ps.",
+        "The setup slack of each segment is given at the period of each grade here,",
+        "from the flat functional sessions that read the grade's constraints:",
+        " and ".join(f"``{sdcs[grade]}`` at {label(grade)}" for grade in grades) + ".",
+        "",
         "",
         "Segments",
         "========",
@@ -660,17 +728,18 @@ def write_document(arguments):
         "=======",
         "",
         "Each segment is listed below for each of its destinations, with its worst",
-        "setup path. Feedthroughs are the slices that this path crosses, and",
+        f"setup path at {label(reference)}. Feedthroughs are the slices that this path crosses, and",
         "repeaters are the buffers and inverters on it. Layers are those on which",
         "the path's nets are routed, at the top and inside the partitions. Setup",
-        f"slack at {setup_summary['corner']} and hold slack at {' and '.join(corners)} are in ps, each the",
-        "worst of the segment's paths at that corner. A path to a port ends at the",
-        "top's port budget.",
+        f"slack at {setup_corner} at each grade's period and hold slack at {' and '.join(corners)} are in ps,",
+        "each the worst of the segment's paths at that corner. A path to a port",
+        "ends at the top's port budget.",
         *basis_note,
         "",
         *table(["Segment", "To", "Feedthroughs", "Repeaters", "Layers, top", "Layers, partitions",
-                f"Setup {setup_summary['corner']}", *hold_columns, "Basis"], rows),
+                *setup_columns, *hold_columns, "Basis"], rows),
         "",
+        *grade_note,
         "Repeater chains",
         "===============",
         "",
@@ -699,8 +768,10 @@ def write_document(arguments):
     out = Path(arguments.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines))
-    worst = min(rows, key=lambda row: float(row[6]))
-    print(f"bus-plan: {len(rows)} segments in {out}, worst setup {worst[6]} ps ({worst[0]} {worst[1]})")
+    for index, grade in enumerate(grades):
+        worst = min(rows, key=lambda row: float(row[6 + index]))
+        print(f"bus-plan: {len(rows)} segments in {out}, worst setup at {label(grade)} {worst[6 + index]} ps "
+              f"({worst[0]} {worst[1]})")
     if negative:
         print("bus-plan: negative slack on " + "; ".join(negative))
 
@@ -722,13 +793,15 @@ def main():
     document.add_argument("--netlists", nargs="+", required=True)
     document.add_argument("--levels", nargs="+", required=True, help="level of each netlist, in order")
     document.add_argument("--defs", nargs="+", required=True, metavar="LEVEL=DEF")
-    document.add_argument("--setup-folder", required=True)
-    document.add_argument("--hold-folders", nargs="+", required=True, metavar="CORNER=FOLDER")
-    document.add_argument("--setup-summary", required=True)
-    document.add_argument("--hold-summaries", nargs="+", required=True, metavar="CORNER=JSON")
+    document.add_argument("--grades", nargs="+", required=True, metavar="GRADE=PERIOD",
+                          help="speed grades with their clk period in ps, the layouts' own first")
+    document.add_argument("--setup-folders", nargs="+", required=True, metavar="GRADE=FOLDER")
+    document.add_argument("--hold-folders", nargs="+", required=True, metavar="GRADE:CORNER=FOLDER")
+    document.add_argument("--setup-summaries", nargs="+", required=True, metavar="GRADE=JSON")
+    document.add_argument("--hold-summaries", nargs="+", required=True, metavar="GRADE:CORNER=JSON")
     document.add_argument("--layouts", nargs="+", required=True, metavar="LEVEL=FOLDER",
                           help="folders whose layout stamps name the sources of each level")
-    document.add_argument("--sdc", required=True)
+    document.add_argument("--sdc", nargs="+", required=True, metavar="GRADE=SDC")
     document.add_argument("--typical-macros", nargs="+", required=True)
     document.add_argument("--macro-libs", nargs="+", required=True)
     document.add_argument("--revision-paths", nargs="+", required=True,

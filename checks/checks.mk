@@ -325,45 +325,70 @@ $(call checks_graded,flat-timing-bad,$(CHECKS_ALL_GRADES)): flat-timing-bad-%: c
 # ----------------------------------------------------------------------------
 # Bus plan
 # ----------------------------------------------------------------------------
-# Until the plan takes both grades, it is written from the sessions of the
-# first grade of CHECKS_GRADES
-BUS_PLAN       := doc/bus_plan.rst
-BUS_PLAN_GRADE := $(firstword $(CHECKS_GRADES))
-FLAT_BUILD     := $(call checks_flat_build,$(BUS_PLAN_GRADE))
-CHECKS_SDC     := $(call checks_sdc,$(CHECKS_TOP),$(BUS_PLAN_GRADE))
-BUS_PLAN_RTL := $(wildcard $(CHECKS_RTL)/*.sv)
-# $(1) setup folder, $(2) output
+# The plan gives every segment's flat setup slack at the period of each grade,
+# 833 ps first, from the functional sessions of the flat timing check. With
+# both grades it is doc/bus_plan.rst, with one grade alone
+# build/checks/GRADE/bus_plan.rst.
+BUS_PLAN_DOC    := doc/bus_plan.rst
+BUS_PLAN_GRADES := $(filter 1200,$(CHECKS_GRADES)) $(filter 1000,$(CHECKS_GRADES))
+BUS_PLAN        := $(if $(filter-out $(CHECKS_GRADES),$(CHECKS_ALL_GRADES)),$(CHECKS_BUILD)/$(CHECKS_GRADES)/bus_plan.rst,$(BUS_PLAN_DOC))
+BUS_PLAN_RTL    := $(wildcard $(CHECKS_RTL)/*.sv)
+BUS_PLAN_SESSIONS = $(foreach grade,$(1),$(foreach corner,$(CHECKS_CORNERS),$(call checks_flat_build,$(grade))/func_$(corner).json))
+
+# $(1) grade and its flat folder of each grade, as GRADE=FOLDER
+bus_plan_grade  = $(firstword $(subst =, ,$(1)))
+bus_plan_folder = $(lastword $(subst =, ,$(1)))
+bus_plan_flats  = $(foreach grade,$(1),$(grade)=$(call checks_flat_build,$(grade)))
+bus_plan_setups = $(foreach pair,$(1),$(call bus_plan_grade,$(pair))=$(call bus_plan_folder,$(pair))/segments_func_SS)
+
+# $(1) grades with their flat folders, $(2) setup folder of each grade as
+# GRADE=FOLDER, $(3) output
 bus_plan_write = $(PYTHON) $(CHECKS_DIR)/bus_plan.py write \
   --top-netlist $(call checks_netlist,$(CHECKS_TOP)) \
   --partition-netlists $(foreach level,$(CHECKS_PARTITIONS),$(call checks_netlist,$(level))) \
   --levels $(CHECKS_LEVELS) --netlists $(CHECKS_NETLISTS) --defs $(foreach level,$(CHECKS_LEVELS),$(level)=$(call checks_def,$(level))) \
-  --setup-folder $(1) --hold-folders $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(FLAT_BUILD)/segments_func_$(corner)) \
-  --setup-summary $(FLAT_BUILD)/func_SS.json \
-  --hold-summaries $(foreach corner,$(CHECKS_CORNERS),$(corner)=$(FLAT_BUILD)/func_$(corner).json) \
-  --layouts $(foreach level,$(CHECKS_LEVELS),$(level)=$(dir $(call checks_stamp,$(level)))) --sdc $(CHECKS_SDC) \
+  --grades $(foreach pair,$(1),$(call bus_plan_grade,$(pair))=$(CHECKS_PERIOD_$(call bus_plan_grade,$(pair)))) \
+  --setup-folders $(2) \
+  --setup-summaries $(foreach pair,$(1),$(call bus_plan_grade,$(pair))=$(call bus_plan_folder,$(pair))/func_SS.json) \
+  --hold-folders $(foreach pair,$(1),$(foreach corner,$(CHECKS_CORNERS),$(call bus_plan_grade,$(pair)):$(corner)=$(call bus_plan_folder,$(pair))/segments_func_$(corner))) \
+  --hold-summaries $(foreach pair,$(1),$(foreach corner,$(CHECKS_CORNERS),$(call bus_plan_grade,$(pair)):$(corner)=$(call bus_plan_folder,$(pair))/func_$(corner).json)) \
+  --layouts $(foreach level,$(CHECKS_LEVELS),$(level)=$(dir $(call checks_stamp,$(level)))) \
+  --sdc $(foreach pair,$(1),$(call bus_plan_grade,$(pair))=$(call checks_sdc,$(CHECKS_TOP),$(call bus_plan_grade,$(pair)))) \
   --typical-macros $(CHECKS_TYPICAL_MACROS) --macro-libs $(foreach macro,$(CHECKS_TYPICAL_MACROS),$(CHECKS_LIB_DIR)/$(macro).lib) \
-  --revision-paths $(CHECKS_DIR) tools/checks.mk constraints $(CHECKS_RTL_SOURCES) --out $(2)
+  --revision-paths $(CHECKS_DIR) tools/checks.mk constraints $(CHECKS_RTL_SOURCES) --out $(3)
 
 $(CHECKS_SEGMENTS): $(CHECKS_DIR)/bus_plan.py $(BUS_PLAN_RTL) checks-force
 	@$(PYTHON) $(CHECKS_DIR)/bus_plan.py segments --rtl $(CHECKS_RTL) --top-netlist $(call checks_netlist,$(CHECKS_TOP)) \
 	  --partition-netlists $(foreach level,$(CHECKS_PARTITIONS),$(call checks_netlist,$(level))) --out $@
 
 .PHONY: bus-plan bus-plan-bad
-bus-plan: $(FLAT_BUILD)/func_SS.json $(FLAT_BUILD)/func_FF.json
-	@$(call bus_plan_write,$(FLAT_BUILD)/segments_func_SS,$(BUS_PLAN))
+bus-plan: $(call BUS_PLAN_SESSIONS,$(BUS_PLAN_GRADES))
+	@$(call bus_plan_write,$(call bus_plan_flats,$(BUS_PLAN_GRADES)),$(call bus_plan_setups,$(call bus_plan_flats,$(BUS_PLAN_GRADES))),$(BUS_PLAN))
 
-# A segment whose report holds no path must stop the document
-BUS_PLAN_BAD := $(CHECKS_BUILD)/bus_plan/bad_case
+# A segment whose report holds no path must stop the document, and so must
+# one grade's sessions given as the other grade's
+BUS_PLAN_BAD       := $(CHECKS_BUILD)/bus_plan/bad_case
+BUS_PLAN_BAD_GRADE := $(firstword $(BUS_PLAN_GRADES))
+BUS_PLAN_SWAPPED   := $(call checks_other_grade,$(BUS_PLAN_BAD_GRADE))
 
-bus-plan-bad: $(FLAT_BUILD)/func_SS.json $(FLAT_BUILD)/func_FF.json
-	@rm -rf $(BUS_PLAN_BAD) && mkdir -p $(BUS_PLAN_BAD) && cp $(FLAT_BUILD)/segments_func_SS/*.json $(BUS_PLAN_BAD)/
-	@cp $(CHECKS_CASES)/bus_plan_no_path.json $(BUS_PLAN_BAD)/F3_slice_2_setup.json
-	@$(call bus_plan_write,$(BUS_PLAN_BAD),$(BUS_PLAN_BAD)/bus_plan.rst) > $(BUS_PLAN_BAD).txt 2>&1; \
-	  status=$$?; sed 's/^/expected: /' $(BUS_PLAN_BAD).txt; \
-	  test $$status -ne 0 || { echo "bus-plan-bad: the bad case passed"; exit 1; }; \
-	  grep -q "F3_slice_2_setup.json: no path between the stations" $(BUS_PLAN_BAD).txt \
-	    || { echo "bus-plan-bad: the missing path is not reported"; exit 1; }; \
-	  echo "bus-plan-bad: failed as expected"
+# $(1) case, $(2) expected message; follows the case's command
+bus_plan_bad_case = status=$$?; sed 's/^/expected: /' $(BUS_PLAN_BAD)/$(1).txt; \
+  test $$status -ne 0 || { echo "bus-plan-bad: case $(1) passed"; exit 1; }; \
+  grep -qF "$(2)" $(BUS_PLAN_BAD)/$(1).txt || { echo "bus-plan-bad: case $(1) is not reported"; exit 1; }
+
+bus-plan-bad: $(call BUS_PLAN_SESSIONS,$(BUS_PLAN_GRADES))
+	@rm -rf $(BUS_PLAN_BAD) && mkdir -p $(BUS_PLAN_BAD)/no_path
+	@cp $(call checks_flat_build,$(BUS_PLAN_BAD_GRADE))/segments_func_SS/*.json $(BUS_PLAN_BAD)/no_path/
+	@cp $(CHECKS_CASES)/bus_plan_no_path.json $(BUS_PLAN_BAD)/no_path/F3_slice_2_setup.json
+	@$(call bus_plan_write,$(call bus_plan_flats,$(BUS_PLAN_GRADES)),$(BUS_PLAN_BAD_GRADE)=$(BUS_PLAN_BAD)/no_path \
+	  $(call bus_plan_setups,$(call bus_plan_flats,$(filter-out $(BUS_PLAN_BAD_GRADE),$(BUS_PLAN_GRADES)))),$(BUS_PLAN_BAD)/no_path.rst) \
+	  > $(BUS_PLAN_BAD)/no_path.txt 2>&1; \
+	  $(call bus_plan_bad_case,no_path,F3_slice_2_setup.json: no path between the stations)
+	@$(call bus_plan_write,$(BUS_PLAN_SWAPPED)=$(call checks_flat_build,$(BUS_PLAN_BAD_GRADE)), \
+	  $(call bus_plan_setups,$(BUS_PLAN_SWAPPED)=$(call checks_flat_build,$(BUS_PLAN_BAD_GRADE))),$(BUS_PLAN_BAD)/swapped.rst) \
+	  > $(BUS_PLAN_BAD)/swapped.txt 2>&1; \
+	  $(call bus_plan_bad_case,swapped,constraints of grade $(BUS_PLAN_BAD_GRADE) given as grade $(BUS_PLAN_SWAPPED))
+	@echo "bus-plan-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
 # Partition budgets

@@ -565,6 +565,51 @@ insertion-skew-bad:
 	  echo "insertion-skew-bad: failed as expected"
 
 # ----------------------------------------------------------------------------
+# Fill bandwidth
+# ----------------------------------------------------------------------------
+# Sign-off's bench figure bench_fill_gbps, from the workload run at the
+# grade's period, read from the grade's top sign-off run and held to the goal
+# of the grade's limits. The run's bench must have applied the grade's clk
+# period.
+FILL_BUILD   := $(CHECKS_BUILD)/fill_bandwidth
+FILL_FIGURE  := bench_fill_gbps
+# $(1) grade
+checks_fill_limits = signoff/$(CHECKS_TOP)$(CHECKS_SUFFIX_$(1)).limits.toml
+# $(1) grade, $(2) sign-off report, $(3) output
+fill_bandwidth = $(PYTHON) $(CHECKS_DIR)/fill_bandwidth.py --grade $(1) --period $(CHECKS_PERIOD_$(1)) \
+  --report $(2) --limits $(call checks_fill_limits,$(1)) --figure $(FILL_FIGURE) --out $(3)
+
+.PHONY: fill-bandwidth fill-bandwidth-bad $(call checks_graded,fill-bandwidth,$(CHECKS_ALL_GRADES))
+fill-bandwidth: $(call checks_graded,fill-bandwidth,$(CHECKS_GRADES))
+
+$(call checks_graded,fill-bandwidth,$(CHECKS_ALL_GRADES)): fill-bandwidth-%:
+	@mkdir -p $(CHECKS_BUILD)/$*
+	@$(call fill_bandwidth,$*,$(call checks_signoff,$(CHECKS_TOP),$*)/report.json,$(CHECKS_BUILD)/$*/fill_bandwidth.txt)
+
+# Reports of the case folder, each judged as the grade that it names, must
+# fail for the reason given: no report, no figure, a figure under the goal,
+# and a bench that applied the other grade's period
+FILL_CASES      := $(CHECKS_CASES)/fill_bandwidth
+FILL_BAD_CASES  := missing no_figure under_goal other_period
+FILL_BAD_missing      := 1200 $(FILL_CASES)/missing/report.json
+FILL_BAD_no_figure    := 1000 $(FILL_CASES)/no_figure/report.json
+FILL_BAD_under_goal   := 1200 $(FILL_CASES)/under_goal/report.json
+FILL_BAD_other_period := 1200 $(FILL_CASES)/other_period/report.json
+FILL_EXPECT_missing      := no sign-off report $(FILL_CASES)/missing/report.json
+FILL_EXPECT_no_figure    := no figure $(FILL_FIGURE)
+FILL_EXPECT_under_goal   := 45.00 GB/s$(checks_comma) under the goal of 50 GB/s
+FILL_EXPECT_other_period := the bench applied clk at 1 ns$(checks_comma) the grade's period is 0.833 ns
+
+fill-bandwidth-bad:
+	@rm -rf $(FILL_BUILD)/bad && mkdir -p $(FILL_BUILD)/bad
+	@$(foreach case,$(FILL_BAD_CASES),$(call fill_bandwidth,$(word 1,$(FILL_BAD_$(case))),$(word 2,$(FILL_BAD_$(case))),$(FILL_BUILD)/bad/$(case).out) \
+	  > $(FILL_BUILD)/bad/$(case).txt 2>&1; status=$$?; sed 's/^/expected: /' $(FILL_BUILD)/bad/$(case).txt; \
+	  test $$status -ne 0 || { echo "fill-bandwidth-bad: case $(case) passed"; exit 1; }; \
+	  grep -qF "$(FILL_EXPECT_$(case))" $(FILL_BUILD)/bad/$(case).txt \
+	    || { echo "fill-bandwidth-bad: case $(case) does not report: $(FILL_EXPECT_$(case))"; exit 1; }; ) true
+	@echo "fill-bandwidth-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 # The checks that do not depend on the period run once: the four-state run,
@@ -572,11 +617,12 @@ insertion-skew-bad:
 # constraints). Every other check runs for each grade, and the bus plan and
 # the budgets document take the figures of both.
 CHECKS_ONCE := xcheck scan-shift slvt-share insertion-skew
-CHECKS_GRADE_CHECKS := flat-timing worst-paths budgets
+CHECKS_GRADE_CHECKS := flat-timing worst-paths fill-bandwidth budgets
 
 .PHONY: checks checks-bad $(call checks_graded,checks,$(CHECKS_ALL_GRADES))
-checks: $(CHECKS_ONCE) flat-timing worst-paths bus-plan budgets
-checks-bad: xcheck-bad scan-shift-bad slvt-share-bad flat-timing-bad bus-plan-bad budgets-bad insertion-skew-bad
+checks: $(CHECKS_ONCE) flat-timing worst-paths fill-bandwidth bus-plan budgets
+checks-bad: xcheck-bad scan-shift-bad slvt-share-bad flat-timing-bad bus-plan-bad budgets-bad insertion-skew-bad \
+  fill-bandwidth-bad
 
 # Every check of one grade that depends on the period
 $(call checks_graded,checks,$(CHECKS_ALL_GRADES)): checks-%: $(addsuffix -%,$(CHECKS_GRADE_CHECKS))

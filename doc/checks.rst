@@ -22,42 +22,122 @@ repository's root through make and ends with a non-zero exit and a message
 when it fails, when an input, report section or figure is missing, or when
 its tool stops. The checks are listed below.
 
-====================  ===============================================  =================  =======================
-Target                Checks                                           Limit              Scripts in ``checks/``
-====================  ===============================================  =================  =======================
-``xcheck``            No control output is unknown after reset, in a   none unknown       ``xcheck_tb.sv``,
-                      four-state simulation of the RTL and of the                         ``xcheck.py``
-                      netlists
-``scan-shift``        A pattern shifts through every scan chain of     every chain as     ``scan_shift_tb.sv``,
-                      the netlists, with the length and output         tabled, 256 bits   ``scan_shift.py``
-                      polarity of the chain table                      intact
-``slvt-share``        Share of SLVT cells per level and over the       32% of cells       ``slvt_share.py``
-                      engine
-``flat-timing``       Setup and hold across both levels, each mode at  no negative slack  ``flat_load.tcl``,
-                      SS and FF                                                           ``flat_timing.tcl``,
-                                                                                          ``flat_timing.py``
-``insertion-skew``    Flat clock insertion delay and skew of ``clk``   600 ps, 100 ps     ``insertion_skew.tcl``,
-                      at every flip-flop and SRAM clock pin                               ``insertion_skew.py``
-``bus-plan``          Writes the bus plan with the flat slack of each  none, a document   ``bus_plan.py``
-                      fill bus and return lane segment
-``budgets``           Each partition's port budgets, as its            every budget met   ``budgets.py``,
-                      constraints give them, against the flat run at                      ``budget_joins.tcl``
-                      the partition pins, and each level's IR drop
-                      against its share
-``worst-paths``       The twenty worst flat paths over every path      none, a list       ``worst_paths.tcl``,
-                      group, setup at SS and hold at FF in both                           ``worst_paths.py``
-                      modes, each with its class and level
-====================  ===============================================  =================  =======================
+======================  ===============================================  =================  ======  =======================
+Target                  Checks                                           Limit              Grades  Scripts in ``checks/``
+======================  ===============================================  =================  ======  =======================
+``xcheck``              No control output is unknown after reset, in a   none unknown       once    ``xcheck_tb.sv``,
+                        four-state simulation of the RTL and of the                                 ``xcheck.py``
+                        netlists
+``scan-shift``          A pattern shifts through every scan chain of     every chain as     once    ``scan_shift_tb.sv``,
+                        the netlists, with the length and output         tabled, 256 bits           ``scan_shift.py``
+                        polarity of the chain table                      intact
+``slvt-share``          Share of SLVT cells per level and over the       32% of cells       once    ``slvt_share.py``
+                        engine
+``flat-timing``         Setup and hold across both levels, each mode at  no negative slack  each    ``flat_load.tcl``,
+                        SS and FF, at the grade's period                                            ``flat_timing.tcl``,
+                                                                                                    ``flat_timing.py``
+``insertion-skew``      Flat clock insertion delay and skew of ``clk``   600 ps, 100 ps     once    ``insertion_skew.tcl``,
+                        at every flip-flop and SRAM clock pin                                       ``insertion_skew.py``
+``bus-plan``            Writes the bus plan with the flat setup slack    none, a document   both    ``bus_plan.py``
+                        of each fill bus and return lane segment at
+                        833 ps and at 1000 ps
+``budgets``             Each partition's port budgets, as its            every budget met   each    ``budgets.py``,
+                        constraints of the grade give them, against                                 ``budget_joins.tcl``
+                        the grade's column of the budget table and the
+                        flat run at the partition pins at the grade's
+                        period, and each level's IR drop from the
+                        grade's sign-off run against its share; writes
+                        both grades into ``doc/budgets.rst``
+``worst-paths``         The twenty worst flat paths over every path      none, a list       each    ``worst_paths.tcl``,
+                        group, setup at SS and hold at FF in both                                   ``worst_paths.py``
+                        modes, each with its class and level
+``fill-bandwidth``      Sign-off's bench figure ``bench_fill_gbps`` of   the goal of the    each    ``fill_bandwidth.py``
+                        the workload run at the grade's period, from     grade's limits,
+                        the grade's top sign-off report                  50 GB/s
+======================  ===============================================  =================  ======  =======================
 
 Beside these, ``make latency-netlist`` runs the latency test on the routed
 netlists and fails on any figure that differs from the RTL's or passes the
 plan, and ``make check-routed`` holds the routed levels to their floorplan
-and scan targets, routed utilization within one point among them.
+and scan targets, routed utilization within one point among them. Neither
+depends on the period, so each runs once for both grades.
 
-``make -k checks`` runs all eight, and ``make -k checks-bad`` runs each check
-on its bad input, where it must fail. The simulator and the layout tool are
-called as ``tools/checks.mk`` gives them, with two threads each, and every run
-has a time-out of ten minutes.
+``make -k checks`` runs all nine, each that depends on the period for both
+grades (`Speed grades`_), and ``make -k checks-bad`` runs each check on its
+bad inputs, where it must fail. The simulator and the layout tool are called
+as ``tools/checks.mk`` gives them, with two threads each, and every run has a
+time-out of ten minutes.
+
+Speed grades
+============
+
+One set of layouts, built at 833 ps, is signed off at two speed grades: the
+1000 MHz grade, with ``clk`` at 1000 ps, and the 1200 MHz grade, with ``clk``
+at 833 ps. Each check that depends on the period runs for each grade on the
+same layouts, with the grade's inputs listed below, and writes under
+``build/checks/GRADE/``, so that the outputs of both grades stand side by
+side.
+
+=============================  =======================================  =======================================
+Input                          1000 MHz                                 1200 MHz
+=============================  =======================================  =======================================
+``clk`` period, func mode      1000 ps                                  833 ps
+Constraint files               ``constraints/LEVEL.sdc``                ``constraints/LEVEL_1200.sdc``
+Budget table column, func      ``func``                                 ``func_1200``
+Budget table column, shift     ``shift``                                ``shift``
+Sign-off runs, for parasitics  ``build/signoff/LEVEL``                  ``build/signoff/LEVEL_1200``
+and figures
+Sign-off configurations        ``signoff/LEVEL.toml``                   ``signoff/LEVEL_1200.toml``
+Limits, for the fill goal      ``signoff/pwe_top.limits.toml``          ``signoff/pwe_top_1200.limits.toml``
+Outputs                        ``build/checks/1000/``                   ``build/checks/1200/``
+=============================  =======================================  =======================================
+
+Such a check has a target for each grade, ``CHECK-1000`` and ``CHECK-1200``
+(``flat-timing-1200``, ``budgets-1000``), and the plain target ``CHECK`` runs
+it for both, or for the one grade that ``CHECKS_GRADE`` names
+(``make flat-timing CHECKS_GRADE=1200``). ``make checks-1000`` and ``make
+checks-1200`` run every check of one grade that depends on the period. Each
+flat session records the grade that its constraints chose (``pwe_grade``) and
+the period that they gave ``clk``, and ``flat-timing``, ``budgets`` and
+``bus-plan`` refuse a session of another grade or period. The per-grade
+targets are listed below.
+
+====================  =================================================================================
+Target of a grade     Output under ``build/checks/GRADE/``
+====================  =================================================================================
+``flat-timing-G``     ``flat/``: both modes at SS and FF, with the functional sessions' segment reports
+``worst-paths-G``     ``worst/worst_paths.txt``
+``budgets-G``         ``budgets/``: evaluated constraints, join reports and ``figures.json``, judged
+``fill-bandwidth-G``  ``fill_bandwidth.txt``
+``insertion-skew-G``  ``insertion/``
+====================  =================================================================================
+
+The documents take both grades. ``make bus-plan`` writes ``doc/bus_plan.rst``
+with each segment's setup slack at 833 ps and at 1000 ps, and ``make budgets``
+writes the generated section of ``doc/budgets.rst`` with both columns of the
+table and the margins at each grade's period. With ``CHECKS_GRADE`` set they
+are written as ``build/checks/GRADE/bus_plan.rst`` and
+``build/checks/GRADE/budgets.rst`` instead, so that ``doc/`` always holds both
+grades.
+
+The checks below do not depend on the period and run once for both grades.
+
+======================  ==========================================================================
+Check                   Why the period does not matter
+======================  ==========================================================================
+``xcheck``              A zero-delay simulation, judged on clock edges: reset and the samples
+                        count cycles, so the bench's 1 ns clock stands for both periods
+``scan-shift``          The shift mode runs at 10 ns in both grades, in a zero-delay simulation
+``slvt-share``          Cells of the DEFs, which both grades share
+``insertion-skew``      Clock arrivals do not depend on the period. It runs with the 1200 MHz
+                        grade's constraints and sign-off parasitics, or those of the grade that
+                        ``CHECKS_GRADE`` names; ``insertion-skew-1000`` runs it with the other's
+``latency-netlist``     Counts ``clk`` cycles in zero-delay runs of the RTL and the netlists; the
+                        bench's 1 ns clock stands for both periods, and a run of the RTL with
+                        ``clk`` at 833 ps gave the same 3, 3, 4, 4 and 2, 2, 3, 3 cycles
+``check-routed``,       Floorplan, scan, routing, fill and utilization targets of the DEFs
+``check-floorplan``
+======================  ==========================================================================
 
 Inputs
 ======
@@ -70,19 +150,24 @@ below.
 ==============================  ====================================================  ================================
 Variable                        Meaning                                               Default
 ==============================  ====================================================  ================================
+``CHECKS_GRADE``                The one speed grade that the checks of a grade run    both, 1000 and 1200
+                                for, 1000 or 1200
 ``CHECKS_STAGE``                Stage of the layout flow read at every level          ``final``
 ``CHECKS_NETLIST_LEVEL``        Netlist of one level                                  ``build/LEVEL/STAGE.v``
 ``CHECKS_DEF_LEVEL``            DEF of one level                                      ``build/LEVEL/STAGE.def``
 ``CHECKS_SPEF_LEVEL_CORNER``    Parasitics of one level at SS or FF                   as below
 ``CHECKS_SIGNOFF``              Folder of the sign-off runs                           ``build/signoff``
-``CHECKS_SIGNOFF_LEVEL``        Sign-off run of one level, for its SPEF and IR drop   ``CHECKS_SIGNOFF/LEVEL``
+``CHECKS_SIGNOFF_LEVEL_GRADE``  Sign-off run of one level for one grade, for its      ``CHECKS_SIGNOFF/LEVEL``,
+                                SPEF, IR drop and fill figure; without ``_GRADE``     ``CHECKS_SIGNOFF/LEVEL_1200``
+                                for both grades
 ``CHECKS_PARASITICS``           ``extracted``, ``signoff`` for sign-off's extraction  ``extracted``
                                 alone, or ``estimated`` for a placed stage
 ``CHECKS_CHAINS_LEVEL``         Chain table of one level                              ``build/LEVEL/scan_chains.tsv``
 ``CHECKS_STAMP_LEVEL``          Stage stamp of one level, whose constraint checksums  ``build/LEVEL/STAGE.stamp``
                                 the budgets compare; the bus plan reads every stamp
                                 in its folder
-``CHECKS_CONFIG_LEVEL``         Sign-off configuration of one level                   ``signoff/LEVEL.toml``
+``CHECKS_CONFIG_LEVEL_GRADE``   Sign-off configuration of one level for one grade;    ``signoff/LEVEL.toml``,
+                                without ``_GRADE`` for both grades                    ``signoff/LEVEL_1200.toml``
 ``CHECKS_DB_LEVEL``             Database of a placed stage, for the wire estimate     ``build/LEVEL/STAGE.odb``
 ``CHECKS_SLVT_LEVEL``           Netlist or DEF counted for the SLVT share             the level's DEF
 ``LEVEL``                       The one level that ``slvt-share`` counts              every level and the engine
@@ -105,8 +190,8 @@ with its kind, and every extraction passed over, with the reason.
 Rank  File                                          Kind          Taken when
 ====  ============================================  ============  ==========================================
 1     ``CHECKS_SPEF_LEVEL_CORNER``                  given         set
-2     ``CHECKS_SIGNOFF_LEVEL/parasitics/SS.spef``,  sign-off      present and no older than the DEF
-      ``FF.spef``
+2     the grade's sign-off run of the level,        sign-off      present and no older than the DEF
+      ``parasitics/SS.spef``, ``FF.spef``
 3     ``build/LEVEL/STAGE.spef``                    layout        present and no older than the DEF, and
                                                                   ``CHECKS_PARASITICS`` is not ``signoff``
 ====  ============================================  ============  ==========================================
@@ -114,9 +199,10 @@ Rank  File                                          Kind          Taken when
 Sign-off extracts its SS view with maximum and its FF view with minimum RC.
 The kit has a single set of extraction rules, so both files are the same on
 this design, and the layout's own extraction is one file for both corners.
-With ``CHECKS_PARASITICS=estimated``, for a stage before routing, every
+Both grades read the same layouts, so their sign-off runs extract the same
+wires. With ``CHECKS_PARASITICS=estimated``, for a stage before routing, every
 level's wires are estimated from its placed database instead and written as
-SPEF under ``build/checks/parasitics/``.
+SPEF under ``build/checks/parasitics/``, once for both grades.
 
 Four-state simulation after reset
 =================================
@@ -235,7 +321,8 @@ own. A session reads the corner's Liberty of the three threshold flavours and
 the SRAMs' typical views, links the netlists of the partitions and of the top
 as one design under ``pwe_top``, and reads the top's SPEF and each partition's
 SPEF under the path of every instance of it (``u_prefetch``, ``u_slice0`` to
-``u_slice3``). It then reads ``constraints/pwe_top.sdc`` for the mode, which
+``u_slice3``). It then reads the grade's ``constraints/pwe_top.sdc`` or
+``constraints/pwe_top_1200.sdc`` for the mode, which
 sets the 5% derates, and derates the SRAMs, whose views are typical only, by
 10%.
 
@@ -254,7 +341,9 @@ gives: the design is linked from Liberty alone, and fill, tap and decap cells
 become empty boxes. Any other cell that becomes an empty box fails the check.
 The failing endpoints of each session are listed once each, with their worst
 slack, and summed by level, register or macro pin, worst first. The reports,
-worst paths and endpoint lists lie under ``build/checks/flat/``.
+worst paths and endpoint lists lie under ``build/checks/GRADE/flat/``. The
+check also fails on a session whose constraints chose another grade than the
+one judged, or whose functional ``clk`` period is not the grade's.
 
 Insertion delay and skew
 ========================
@@ -272,24 +361,58 @@ Bus plan
 ========
 
 ``make bus-plan`` writes ``doc/bus_plan.rst`` from the functional sessions of
-the flat timing check: the worst setup path at SS and the worst hold path at
-SS and at FF of every fill bus and return lane segment, for each of its
-destinations. The stations at both ends are found by the register names that
+the flat timing check of both grades: the worst setup path at SS at 833 ps
+and at 1000 ps, and the worst hold path at SS and at FF, of every fill bus and
+return lane segment, for each of its destinations. The path, its repeaters
+and layers, and the hold slack are those of the 833 ps sessions, the layouts'
+own; the page lists any segment whose worst setup path moves at 1000 ps and
+any hold slack that differs between the grades. The stations at both ends are found by the register names that
 their RTL modules assign, under the partition instances that the top's
 netlist holds. Each segment's feedthroughs and its repeater chain, in path
 order and by level, are read from the cells on its worst setup path. Its
 layers are read from the routing of its nets in the DEF of each level, at the
 top and inside the partitions apart. F1 and F4, which end at SRAMs with
 typical-only views, are marked as estimates. The plan names the stage, the
-commit and every input with its time and checksum. It is a generated file,
-and its generator is ``checks/bus_plan.py``.
+commit and every input with its time and checksum, each grade's constraint
+file and parasitics among them. It is a generated file, and its generator is
+``checks/bus_plan.py``.
+
+Budgets
+=======
+
+``make budgets-GRADE`` evaluates each partition's constraint file of the
+grade on its netlist, runs the flat timing of the grade at every partition
+pin, and writes the grade's figures to ``build/checks/GRADE/budgets/``. Every
+budget that the constraints give, in both modes, must equal the budget
+table's column of the grade (``func`` or ``func_1200`` in the func mode,
+``shift`` in the shift mode), each group must meet its budget at the pins
+with a non-negative flat slack at the grade's period, the files that the
+constraints read must be those that the layout stamps record, and each
+level's IR drop in the grade's sign-off run must stay within its share.
+``make budgets`` writes the figures of both grades into the generated section
+of ``doc/budgets.rst``, both columns side by side with the margin at each
+grade's period, and fails when a grade misses.
+
+Fill bandwidth
+==============
+
+The fill bandwidth is sign-off's bench figure ``bench_fill_gbps``, measured by
+the testbench's workload run on the RTL in the top's sign-off run. ``make
+fill-bandwidth-GRADE`` reads it from the grade's top report,
+``build/signoff/pwe_top/report.json`` for 1000 MHz and
+``build/signoff/pwe_top_1200/report.json`` for 1200 MHz, and holds it to the
+goal of the grade's limits, 50 GB/s in both. The bench check's ``clk`` item
+must say that the runs applied the grade's period (1.0 or 0.833 ns), so that a
+figure measured at the other period cannot stand for the grade. A missing
+report, figure or item fails the check.
 
 Bad inputs
 ==========
 
 Each check is seen to fail on the input listed below, which lies under
 ``tests/cases/checks/``. Each target passes only when the check fails for the
-reason given.
+reason given. A target ending in ``-G`` runs for each grade (``-1000``,
+``-1200``), and the plain target for every grade of the run.
 
 ======================  ====================================  ==================================================
 Target                  Input                                 Expected failure
@@ -305,16 +428,34 @@ Target                  Input                                 Expected failure
                         slice netlist with ``scan_in[1]``     pattern, and no other chain fails
                         tied low
 ``slvt-share-bad``      ``slvt_over.def``                     40% of cells SLVT
-``flat-timing-bad``     ``flat_timing_uncertainty.sdc``,      negative setup slack
-                        730 ps of setup uncertainty
+``flat-timing-bad-G``   ``flat_timing_uncertainty.sdc``       negative setup slack at the grade's period; the
+                        (1000 MHz) or                         same session judged as the other grade's is
+                        ``flat_timing_uncertainty_1200.sdc``  refused for its grade and its ``clk`` period
+                        (1200 MHz): the grade's top
+                        constraints with 730 ps of setup
+                        uncertainty
 ``bus-plan-bad``        ``bus_plan_no_path.json`` in place    no path between the stations of F3 to slice 2
-                        of one segment's report
+                        of one segment's report at 833 ps
+``bus-plan-bad``        the 833 ps sessions given as the      constraints of grade 1200 given as grade 1000
+                        1000 MHz grade's
 ``insertion-skew-bad``  ``insertion_wide.tsv``                insertion delay of 655.5 ps and skew of 200.5 ps
-``budgets-bad``         the func join report with             ``u_slice1/fill_in_data[5]`` late against the
-                        ``u_slice1/fill_in_data[5]`` at       table's budget of its group (``Fill, west``)
-                        5000 ps
-``budgets-bad``         ``budgets_drops/not_measured`` as     no figure ``ir_drop_pct``
+``budgets-bad-G``       the grade's func join report with     ``u_slice1/fill_in_data[5]`` late against the
+                        ``u_slice1/fill_in_data[5]`` at       budget of its group (``Fill, west``) in the
+                        5000 ps                               grade's column
+``budgets-bad-G``       ``budgets_drops/not_measured`` as     no figure ``ir_drop_pct``
                         the top's sign-off run
+``budgets-bad-G``       a copy of the budget table with the   the constraints give the table's old budget, and
+                        prefetcher's status outputs moved     the copy's column gives another
+                        by 5 ps in the grade's column
+``budgets-bad-G``       the same move in the other grade's    no difference from the table reported: this case
+                        column                                must pass the comparison
+``fill-bandwidth-bad``  ``fill_bandwidth/missing``, absent    no sign-off report
+``fill-bandwidth-bad``  ``fill_bandwidth/no_figure``          no figure ``bench_fill_gbps``
+``fill-bandwidth-bad``  ``fill_bandwidth/under_goal``,        45.00 GB/s, under the goal of 50 GB/s
+                        45 GB/s
+``fill-bandwidth-bad``  ``fill_bandwidth/other_period``,      the bench applied ``clk`` at 1 ns, the grade's
+                        a bench at 1.0 ns judged as the       period is 0.833 ns
+                        1200 MHz grade's
 ======================  ====================================  ==================================================
 
 The bad netlists are written from the case files into
@@ -406,14 +547,12 @@ since each one plants its fault in a layout or reads a run on one:
 and are not run again. ``cts-window-bad`` reads the slice's clock tree stage,
 which the ECO on the routed database leaves unchanged.
 
-Fill bandwidth
---------------
+Fill bandwidth of release 1.2
+-----------------------------
 
-The fill bandwidth is not an own check. It is sign-off's bench figure
-``bench_fill_gbps``, measured by the testbench's workload run on the RTL in
-the top's run, against the goal of ``designs/pwe_top.json`` and the limit of
-50 GB/s in ``signoff/pwe_top.limits.toml``. For release 1.2 it is read from
-``build/signoff/pwe_top_eco1/report.json``.
+The fill bandwidth of release 1.2 was read from
+``build/signoff/pwe_top_eco1/report.json``. It is now an own check of each
+grade (`Fill bandwidth`_).
 
 Results on the routed levels
 ============================

@@ -17,7 +17,10 @@ LATENCY_TIMEOUT ?= 600
 LATENCY_SEEDS   ?= 1 2
 latency_script   = $(PYTHON) tb/latency_netlist.py
 
-# Bounds of the plan, in cycles of clk
+# The runs are zero-delay and count cycles of clk, so the bench's 1 ns clock
+# serves both speed grades: the latency does not depend on the period, and
+# the test runs once for the 1000 and 1200 MHz grades on the one set of
+# layouts. Bounds of the plan, in cycles of clk
 LATENCY_FILL_BOUND   := 6
 LATENCY_CREDIT_BOUND := 4
 

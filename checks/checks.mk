@@ -53,7 +53,7 @@ checks_sdc     = constraints/$(1)$(CHECKS_SUFFIX_$(2)).sdc
 checks_signoff = $(or $(CHECKS_SIGNOFF_$(1)_$(2)),$(CHECKS_SIGNOFF_$(1)),$(CHECKS_SIGNOFF)/$(1)$(CHECKS_SUFFIX_$(2)))
 checks_config  = $(or $(CHECKS_CONFIG_$(1)_$(2)),$(CHECKS_CONFIG_$(1)),signoff/$(1)$(CHECKS_SUFFIX_$(2)).toml)
 # $(1) check, $(2) grades: the check's target of each grade
-checks_graded  = $(foreach grade,$(2),$(1)-$(grade))
+checks_graded  = $(foreach check,$(1),$(foreach grade,$(2),$(check)-$(grade)))
 checks_comma  := ,
 
 # ----------------------------------------------------------------------------

@@ -231,6 +231,25 @@ layout-all:
 	@$(MAKE) --no-print-directory layout-pwe_top
 
 # ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+# Worst setup slack of each path class of a level at a saved stage, on
+# placement estimates or on a given extraction:
+#   make class-report-pwe_slice CLASS_STAGE=detail_place
+CLASS_STAGE ?= detail_place
+CLASS_SPEF  ?=
+
+define flow_class_report
+.PHONY: class-report-$(1)
+class-report-$(1): $(FLOW_BUILD)/$(1)/$(CLASS_STAGE).odb
+	@$$(call flow_env,$(1),class_report,$$<,SS) CLASS_STAGE=$(CLASS_STAGE) CLASS_SPEF=$(CLASS_SPEF) && \
+	  timeout $(FLOW_TIMEOUT) $$(call pnr_run,$(FLOW_DIR)/scripts/class_report.tcl,$(FLOW_BUILD)/$(1)/class_report.log) \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/class_report.log; exit 1; }
+	@sed -n '1,/^$$$$/p' $(FLOW_BUILD)/$(1)/class_report.txt
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_class_report,$(level))))
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The slice through global placement, held to its constraints, macros and

@@ -342,20 +342,26 @@ if {$late > $most || $spread > $most - $least} {
 # ----------------------------------------------------------------------------
 # Insertion
 # ----------------------------------------------------------------------------
-# A tree whose mean arrival comes out short of the aim gets delay buffers at
-# its root, which move every sink alike. One that ends above the window, or
-# further from the aim, is taken back.
+# A tree whose mean arrival comes out short of the aim, or whose earliest
+# register lies under the window, gets delay buffers at its root, which move
+# every sink alike. One that ends above the window, or further from the aim
+# while the earliest register is already inside, is taken back. At 833 ps the
+# prefetcher's own tree spread over 47.8 ps of the 50 ps window, and six
+# buffers towards the aim left its earliest register at 158 ps.
 set insertion [partition_tree $root_net]
 set padding 0
-set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
 set aim $::env(CTS_INSERTION_AIM)
-while {[dict get $insertion mean] < $aim && $padding < $::env(CTS_DELAY_MOST)} {
+# A delay cell that overshoots gives way to the next, faster one, for a finer
+# last step
+set delay_masters [lmap name $::env(CTS_DELAY_BUFFER) {[ord::get_db] findMaster $name}]
+while {([dict get $insertion mean] < $aim || [dict get $insertion min] < $least) &&
+       $padding < $::env(CTS_DELAY_MOST) && [llength $delay_masters]} {
   if {[llength [$root_net getITerms]] != 1} {
     error "the clock port drives more than the root of the tree"
   }
   set root_input [lindex [$root_net getITerms] 0]
   set root [$root_input getInst]
-  set delay [odb::dbInst_create $block $delay_master clock_delay_[incr padding]]
+  set delay [odb::dbInst_create $block [lindex $delay_masters 0] clock_delay_[incr padding]]
   set net [odb::dbNet_create $block clock_delay_net_$padding]
   $net setSigType CLOCK
   $root_input disconnect
@@ -367,14 +373,16 @@ while {[dict get $insertion mean] < $aim && $padding < $::env(CTS_DELAY_MOST)} {
   estimate_parasitics -placement
   set padded [partition_tree $root_net]
   if {[dict get $padded max] > $most ||
-      [dict get $padded mean] - $aim > $aim - [dict get $insertion mean]} {
+      ([dict get $insertion min] >= $least &&
+       [dict get $padded mean] - $aim > $aim - [dict get $insertion mean])} {
     $root_input disconnect
     odb::dbInst_destroy $delay
     odb::dbNet_destroy $net
     $root_input connect $root_net
     incr padding -1
     estimate_parasitics -placement
-    break
+    set delay_masters [lrange $delay_masters 1 end]
+    continue
   }
   set insertion $padded
 }

@@ -73,9 +73,14 @@ r18  84fbe6f   prefetcher  sign-off      +24.2    0       +6.2     0         0  
 r18  84fbe6f   top         sign-off      +116.2   0       +5.3     0         0      150,426
 r18  84fbe6f   slice ECO   sign-off      +19.5    0       +6.3     0         0      28,456
 r18  84fbe6f   top ECO     sign-off      +116.2   0       +5.3     0         0      150,426
+r19  3f5f21f   slice       routed        +3.1     0       +25.8    0         0      28,456
+r19  3f5f21f   prefetcher  routed        -3.9     n/a     +17.9    0         0      9,009
+r19  3f5f21f   top         routed        -35.7    -36     +22.4    0         62     150,426
+r19  3f5f21f   flat        routed        -56.3    n/a     -3.8     n/a       n/a    n/a
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
 
-The ECO rows are release 1.2's levels (``pwe_slice_eco1`` and
+The r19 rows are the flow's own figures at 833 ps on its own extraction, and
+the flat row the flat timing of both levels (setup at SS, hold at FF). The ECO rows are release 1.2's levels (``pwe_slice_eco1`` and
 ``pwe_top_eco1``), whose area is release 1.1's; r16 was run on r15's build at 2fb1d41,
 and the r17 top's run did not reach a result. The r13 and r14 rows are the flow's own figures at SS on its own extraction,
 the top's on the partitions' extracted views; r14 held the plan's budgets in
@@ -138,3 +143,5 @@ The runs that decided something have a record each:
   left unstreamed.
 * `r18 <r18_release.rst>`_: release 1.2, ``make signoff`` from a clean
   checkout of its own commit 84fbe6f, and the release runs.
+* `r19 <r19_first_833.rst>`_: the folded RTL laid out at 833 ps before any
+  change for the 1200 MHz grade, its failing path classes against the plan.

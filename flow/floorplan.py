@@ -279,6 +279,9 @@ def plan_slice(query, config, tracks):
     height_target = (macro_area + routed_area) / (utilization * width)
     height_least = 2 * (port_depth + sram_height) + float(config["FP_SPINE_MIN"])
     height = snap_up(max(height_target, height_least), ROW_HEIGHT)
+    held = config.get("FP_HEIGHT", "")
+    if held:
+        height = float(held)
 
     # Grow the spine until both edges hold the fill and return pins
     ports = {port["name"]: port for port in query["ports"]}
@@ -292,6 +295,8 @@ def plan_slice(query, config, tracks):
         assignment = share_slots(west, slots, (spine_low + spine_high) / 2)
         if assignment:
             break
+        if held:
+            raise SystemExit(f"the held slice height of {held} um leaves too few spine slots for the edge pins")
         height = round(height + ROW_HEIGHT, 4)
     plan.outline(width, height)
     plan.summary["estimate"] = {"macro_area": round(macro_area, 1), "routed_area": round(routed_area, 1),
@@ -440,6 +445,11 @@ def plan_prefetch(query, config, tracks, slice_plan):
     # Two sites more, since the columns are rounded onto the site grid
     width_least = 2 * sram_width + 3 * min_row + 4 * halo + 2 * SITE_WIDTH
     width = snap_up(max(width_target, width_least), SITE_WIDTH)
+    held = config.get("FP_WIDTH", "")
+    if held:
+        width = float(held)
+        if width < width_least:
+            raise SystemExit(f"the held prefetcher width of {held} um is under the least of {width_least:.3f} um")
     plan.outline(width, height)
     plan.summary["estimate"] = {"macro_area": round(macro_area, 1), "routed_area": round(routed_area, 1),
                                 "utilization": round((macro_area + routed_area) / (width * height), 4),

@@ -216,7 +216,8 @@ The plan of ECO 1 (Allanite-PWE ECO 1) was reviewed in the same way before
 the ECO stage was written, against the requirements, the specification, the
 interface change and the sign-off configurations of release 1.2. The review
 gave findings E1 to E9, listed below. E2 held only in part, and every other
-finding held.
+finding held. The ECO stage and the targets named below belong to release
+1.2 and stand at its commit, 84fbe6f.
 
 .. list-table::
    :header-rows: 1

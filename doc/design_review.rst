@@ -315,6 +315,90 @@ finding held. The ECO stage and the targets named below belong to release
      - CI runs the early checks of both configurations of release 1.2.
      - ``make early-eco1`` in ``make test``
 
+1200 MHz speed grade
+====================
+
+The plan of the 1200 MHz speed grade (release 2.0) was reviewed before its
+layouts were built, against the grade's targets, the specification and the
+runs of release 1.2, by working concrete cases through it. The review gave
+findings S1 to S5, listed below with their fixes. These IDs belong to this
+review and are not the second plan review's S1 to S4 of the Findings section.
+No run of release 2.0 is recorded yet, so the last column names the checks
+and runs that are to cover each finding, not results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The partition budgets keep floors that do not shrink with the period.
+       At 833 ps a partition path has 803 ps. With the 1000 MHz budgets the
+       slice's fill feedthrough (400 and 345 ps of budgets and about 90 ps of
+       wire) misses by 32 ps, the return feedthrough by 42 ps, the
+       prefetcher's ``ret_in`` lanes 2 and 3 by 63 ps and the slice's
+       ``rst_n`` by 15 ps, while the flat paths pass.
+     - high
+     - A budget column for 833 ps, derived from the flat run at 833 ps with
+       the same margins. The plan's fixed figures (100 ps register to pin,
+       25 ps a channel, 250 ps a feedthrough) are scaled by 833/1000 where
+       they serve as a floor. Every partition path is checked to fit its
+       input budget, inside delay and output budget in 803 ps.
+     - Budgets check at 1200 MHz (``make checks``), sign-off of
+       ``pwe_slice_1200`` and ``pwe_prefetch_1200``
+   * - S2
+     - Sign-off holds every port register within 5% of the period of the
+       mean clock arrival, 41.7 ps at 833 ps. Taking out the top's hold delay
+       ahead of the slices' handler inputs needs those registers advanced by
+       40 to 60 ps at FF, which fails the clocks check, as the prefetcher
+       did at 52 ps in r09. The slice 3 handler input path has +117 ps at
+       1000 ps and so about -50 ps at 833 ps.
+     - high
+     - Port registers are advanced by 35 ps at most. The top's own register
+       trees are brought level with the partitions' at FF, and the rest of
+       the path is closed inside the slice.
+     - Sign-off ``clocks`` at every level of both grades
+   * - S3
+     - Releases 1.1 and 1.2 cannot pass sign-off beside the new lock, which
+       holds release 1.2's testbench and cases and the 1200 MHz limits that
+       their commits lack.
+     - medium
+     - Old releases are reproduced from their own commits and judged by
+       their layout checksums (r15, r18). Their recorded verdicts stand, and
+       the README says so.
+     - None, a statement in the README
+   * - S4
+     - The handler change "capture whenever the skid is free" broke the
+       register-for-register proof and the interface. It loads the skid
+       command register in a cycle with ``head_valid`` 1, ``skid_valid`` 0
+       and ``cmd_valid`` 0, where release 1.2 holds it, which changes the
+       next state of 416 registers. ``cmd_ready`` is a register that falls at
+       the edge that accepts a command while another waits, so ``cmd_valid``
+       must still reach three D inputs.
+     - high
+     - Every RTL change falls in one of three classes, each proved equal to
+       release 1.2's RTL in its own way. Logic restructured behind unchanged
+       registers and registers duplicated for load are proved register for
+       register. A register whose next state changes only while it is unread
+       is proved sequentially, or under the constraint that makes it unread.
+     - Equivalence of the 2.0 RTL with release 1.2's (``make
+       equiv-release12``), the locked testbench
+   * - S5
+     - Release 1.2's own worst path was missing from the plan: +32.5 ps at
+       the error pulse registers, through the beat adder and two poison
+       lookups, about -135 ps at 833 ps. It cannot take a stage, because the
+       locked testbench checks ``sts_error`` in the cycle after the execute
+       edge.
+     - high
+     - The folded RTL is synthesized and placed at 833 ps before the failing
+       classes are fixed. The error event path is a class of its own, fixed
+       within its cycle.
+     - Run r19, the first placement at 833 ps, and its class table
+
 Checked and sound
 =================
 

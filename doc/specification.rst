@@ -114,11 +114,12 @@ prefetcher as a credit, and the prefetcher refills it with the packet half two
 ahead. A LOAD waits only while a half that it touches is still being filled.
 
 A LOAD returns ``ld_error`` when a beat that it touches is poisoned by an
-uncorrectable ECC error, or when no window is open. From release 1.2, every
-such LOAD also raises an error event at the edge at which it executes, which
-sets the core's sticky bit in CORE_ERROR. Release 1.1 raises no event for a
-LOAD of a poisoned beat in an open window. The change is made as an ECO on
-the routed slice and is described in `Allanite-PWE ECO 1 <eco1.html>`_.
+uncorrectable ECC error, or when no window is open. Every such LOAD also
+raises an error event at the edge at which it executes, which sets the core's
+sticky bit in CORE_ERROR, so chip error handling sees every load of poisoned
+data. Release 1.2 introduced the event of a poisoned LOAD in an open window,
+by an ECO on the routed slice (`Allanite-PWE ECO 1 <eco1.html>`_), and
+release 1.1 lacks it.
 
 The packet length, set by LENGTH before OPEN, limits every fetch to the beats
 inside the packet, so short packets use only their own beats of fill bus and
@@ -453,6 +454,6 @@ Release  Contents
 =======  =====================================================================
 1.1      The engine as specified here, without the error event of a LOAD of
          a poisoned beat
-1.2      Release 1.1 with ECO 1 on the slice: a LOAD that touches a poisoned
-         beat raises an error event
+1.2      Release 1.1 with the error event of a LOAD of a poisoned beat, made
+         by ECO 1 on the routed slice
 =======  =====================================================================

@@ -14,12 +14,13 @@ Design
 ======
 
 Allanite-PWE is the payload window engine of an 800G handler NIC, built in
-ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C. One engine serves one 400 Gb/s port
-and 16 handler cores. A handler opens a 4 KB window onto a packet held in the
-packet buffer, loads 16 bytes from it at any byte offset, and advances it by
-half a window at a time. The engine prefetches the packet into the window
-ahead of the handler, so a load that finds its half filled returns in a fixed
-4 cycles.
+ASAP7 for SS, 0.63 V, 100 C. It comes in two speed grades, with the core clock
+at 1.0 GHz or 1.2 GHz, which have the same function at every port, cycle for
+cycle. One engine serves one 400 Gb/s port and 16 handler cores. A handler
+opens a 4 KB window onto a packet held in the packet buffer, loads 16 bytes
+from it at any byte offset, and advances it by half a window at a time. The
+engine prefetches the packet into the window ahead of the handler, so a load
+that finds its half filled returns in a fixed 4 cycles.
 
 The main figures are listed below. The ports, commands and registers are
 specified in the Allanite-PWE Interface document.
@@ -27,13 +28,14 @@ specified in the Allanite-PWE Interface document.
 =================================  ==============================================
 Figure                             Value
 =================================  ==============================================
-Core clock                         1.0 GHz
+Core clock                         1.0 GHz, or 1.2 GHz in the 1200 MHz grade
 Configuration ring clock           100 MHz, asynchronous to the core clock
 Handler cores                      16, in 4 window slices of 4
 Window                             4 KB per core, two 2 KB halves
 Load                               16 bytes at any byte offset, 4 cycles
 Loads per cycle                    4 per slice (``ALIGN_LANES`` = 4)
-Fill bus                           one 64-byte beat per cycle, 64 GB/s
+Fill bus                           one 64-byte beat per cycle, 64 GB/s at
+                                   1.0 GHz and 76.8 GB/s at 1.2 GHz
 Line rate to sustain               50 GB/s
 Fill latency, slices 0 to 3        3, 3, 4, 4 cycles (bound 6)
 Credit latency, slices 0 to 3      2, 2, 3, 3 cycles (bound 4)
@@ -278,14 +280,15 @@ SRAM read, and later commands of the core slip with it.
 Throughput
 ----------
 
-The fill bus carries 64 bytes per cycle, 64 GB/s against 50 GB/s of line
-rate. A staging slot is held for at least ``L + 3`` cycles when the packet
-buffer answers in ``L`` cycles, so the 64 slots sustain about ``64 / (L + 3)``
-beats per cycle. Within 60 cycles this is one beat per cycle, and at a mean of
-75 cycles it is 0.82 beats per cycle (52 GB/s), just above line rate. These
-response times are a requirement on the packet buffer, given in the
-Allanite-PWE Integration Notes. The workload testbench answers in 16 to 48
-cycles.
+The fill bus carries 64 bytes per cycle, 64 GB/s at 1.0 GHz and 76.8 GB/s at
+1.2 GHz, against 50 GB/s of line rate. A staging slot is held for at least
+``L + 3`` cycles when the packet buffer answers in ``L`` cycles, so the 64
+slots sustain about ``64 / (L + 3)`` beats per cycle. Within 60 cycles this is
+one beat per cycle, and at a mean of 75 cycles it is 0.82 beats per cycle,
+52 GB/s at 1.0 GHz (just above line rate) and 63 GB/s at 1.2 GHz. These
+response times are counted in cycles of ``clk`` in both grades and are a
+requirement on the packet buffer, given in the Allanite-PWE Integration
+Notes. The workload testbench answers in 16 to 48 cycles.
 
 Clocks, resets and modes
 ========================
@@ -293,15 +296,16 @@ Clocks, resets and modes
 Clocks
 ------
 
-The two clocks are asynchronous to each other, and their settings in both
-modes are listed below.
+The two clocks are asynchronous to each other. Their periods in each speed
+grade and mode are listed below, with their uncertainties, which are the same
+in both grades.
 
-============  ============  ==========  ==========  =================  ================
-Clock         Port          Functional  Scan shift  Setup uncertainty  Hold uncertainty
-============  ============  ==========  ==========  =================  ================
-``clk``       ``clk``       1000 ps     10 ns       30 ps              10 ps
-``ring_clk``  ``ring_clk``  10 ns       10 ns       300 ps (3%)        10 ps
-============  ============  ==========  ==========  =================  ================
+============  ============  ==============  ==============  ==========  =================  ================
+Clock         Port          func, 1000 MHz  func, 1200 MHz  shift       Setup uncertainty  Hold uncertainty
+============  ============  ==============  ==============  ==========  =================  ================
+``clk``       ``clk``       1000 ps         833 ps          10 ns       30 ps              10 ps
+``ring_clk``  ``ring_clk``  10 ns           10 ns           10 ns       300 ps (3%)        10 ps
+============  ============  ==============  ==============  ==========  =================  ================
 
 Every flip-flop is a scan flip-flop with a synchronous reset or none, since no
 ASAP7 scan flip-flop has an asynchronous reset. The only crossings between the
@@ -410,9 +414,19 @@ partition's supply pins, the limit is shared out as a derived budget of 0.8%
 (5.0 mV) inside each partition, from its M6 supply pins to every cell, and
 2.2% (13.9 mV) at the top, from the bumps to those pins. The partitions get
 the smaller share because their grid spans at most 180 um and their current
-enters on M6 straps over the whole area. The macro power estimates at full
-rate are 3 mW per window SRAM and 1 mW per staging SRAM, 104 mW for the 40
-macros.
+enters on M6 straps over the whole area. The limits are the same in both
+speed grades.
+
+The macro power estimates at full rate, one access a cycle, are listed below
+for each grade.
+
+=================  ======  ================  ================
+Macro              Count   1000 MHz          1200 MHz
+=================  ======  ================  ================
+Window SRAM        32      3 mW              3.6 mW
+Staging SRAM       8       1 mW              1.2 mW
+All macros         40      104 mW            124.8 mW
+=================  ======  ================  ================
 
 Floorplan, power grid and clocking
 ==================================
@@ -429,7 +443,17 @@ Timing budgets
 The port budgets of each partition and the budgets of the fill and return
 bus segments are given in `Allanite-PWE Timing Budgets <budgets.html>`_.
 Every port budget counts from the mean clock arrival at the registers behind
-the port.
+the port. The top's port budgets, given in the Allanite-PWE Interface, are the
+same in both speed grades.
+
+The partitions have port budgets for each grade. The 1000 MHz budgets are
+derived from the flat runs at 1000 ps. The 1200 MHz budgets are derived in
+the same way from the flat run at 833 ps, with the same margins, and the
+plan's fixed figures (100 ps from a register to its pin, 25 ps a channel and
+250 ps a feedthrough) are scaled by 833/1000 where they serve as a floor.
+Every partition path must fit its input budget, the delay inside the
+partition and its output budget in 803 ps, the 833 ps period less 30 ps of
+setup uncertainty.
 
 Verification
 ============

@@ -466,12 +466,28 @@ Review. ``make latency`` measures the fill latency to each slice and the credit
 latency of each core cycle-exact and fails unless they equal the figures of
 the `Pipeline and latency`_ section.
 
+Release 2.0 keeps release 1.2's testbench and cases unchanged, held by
+sign-off's lock, and runs them on its own RTL. That RTL may differ from
+release 1.2's only where a timing report at 833 ps asks for it, and never by a
+cycle at a port. Each change falls in one of the classes below and is proved
+equal to release 1.2's RTL by the equivalence checker.
+
+==========================================================  ==========================================
+Class of change                                             Proof against release 1.2's RTL
+==========================================================  ==========================================
+Logic restructured behind unchanged registers               Register for register
+Register duplicated for load                                Register for register
+Register whose next state changes only while it is unread   Sequential, or under the constraint that
+                                                            makes the register unread
+==========================================================  ==========================================
+
 Releases
 ========
 
-Each release below is signed off as a whole. Release 1.2 differs from release
-1.1 only inside the window slice, so its ports, pins, views and integration
-are release 1.1's.
+Each release below is signed off as a whole. Every release has release 1.1's
+outline, SRAMs, ports and pins. Release 1.2 differs from release 1.1 only
+inside the window slice, and release 2.0 has release 1.2's function at every
+port, cycle for cycle.
 
 =======  =====================================================================
 Release  Contents
@@ -480,4 +496,27 @@ Release  Contents
          a poisoned beat
 1.2      Release 1.1 with the error event of a LOAD of a poisoned beat, made
          by ECO 1 on the routed slice
+2.0      Release 1.2's function in the 1000 MHz and 1200 MHz grades, from
+         sources that hold the error event in the RTL
 =======  =====================================================================
+
+The sources of release 2.0 no longer build release 1.1's database, on which
+ECO 1 worked. Releases 1.1 and 1.2 are therefore rebuilt from their own
+commits, a0b0cf5 and 84fbe6f, where ``make signoff`` gives the layout
+checksums of runs r15 and r18, and their recorded verdicts stand.
+
+Release 2.0 has one set of layouts, built with ``clk`` at 833 ps, and signs it
+off at each level twice, as listed below. Apart from the clock period, the
+SRAM power and the partitions' port budgets, every target is the same in both
+grades.
+
+==========  ==============================  ==============================
+Level       1000 MHz, ``clk`` at 1000 ps    1200 MHz, ``clk`` at 833 ps
+==========  ==============================  ==============================
+slice       ``pwe_slice``                   ``pwe_slice_1200``
+prefetcher  ``pwe_prefetch``                ``pwe_prefetch_1200``
+top         ``pwe_top``                     ``pwe_top_1200``
+==========  ==============================  ==============================
+
+Release 2.0 is not yet signed off, and its 1200 MHz figures in this document
+are targets.

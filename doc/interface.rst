@@ -471,20 +471,22 @@ Event                                  Effect on the command
 LOAD offset above 4080                 Load wraps and returns normally
 LOAD without an open window            Returns zero data with ``ld_error``
 LOAD that touches a poisoned beat      Returns its data with ``ld_error``
-(release 1.2)
 ADVANCE without an open window         Dropped
 ADVANCE into a half with no packet     Dropped, no credit
 beat
 =====================================  ==========================================
 
-From release 1.2, every LOAD that returns ``ld_error`` raises an error event.
-The condition is the one that sets ``ld_error``: at the edge at which the LOAD
-executes, the poison bit of its first or its last beat is set, or no window is
-open. The load itself is unchanged, with the same data, ``ld_error``, slot and
-latency. Release 1.1 lacks this event, so there a LOAD of a poisoned beat in
-an open window returns ``ld_error`` and raises an event only if its offset is
-above 4080. Ports, ECC counters, credits, fill, ring registers and reset
-values are the same in both releases.
+Every LOAD that returns ``ld_error`` raises an error event. The condition is
+the one that sets ``ld_error``. At the edge at which the LOAD executes, the
+poison bit of its first or its last beat is set, or no window is open. The
+event leaves the load itself as it is, with the same data, ``ld_error``, slot
+and latency.
+
+Release 1.2 introduced the event of a poisoned LOAD, by an ECO on the routed
+slice. In release 1.1 a LOAD of a poisoned beat in an open window returns
+``ld_error`` and raises an event only if its offset is above 4080. Ports, ECC
+counters, credits, fill, ring registers and reset values are the same in
+every release.
 
 Packet buffer interface
 =======================
@@ -721,20 +723,18 @@ address or resource, or states that their order is free.
        every later command of the core, waits until ENABLE is set again.
    * - Error event and CORE_ERROR clear of one core at one edge
      - The error wins, and the sticky bit stays set. This holds for the
-       event of a poisoned LOAD too (release 1.2).
+       event of a poisoned LOAD too.
    * - LOAD waiting behind a fill write of a poisoned beat to its SRAM pair
-       (release 1.2)
      - The write goes first and sets the beat's poison bit. The load
        executes at a later edge, so if it touches that beat it returns
        ``ld_error`` and raises an error event at that edge.
    * - LOAD whose first beat is poisoned and whose last beat is clean, or the
-       other way round (release 1.2)
+       other way round
      - The load returns ``ld_error`` and raises one error event.
    * - LOAD of a poisoned beat with its offset above 4080, or LOAD without an
-       open window (release 1.2)
+       open window
      - One error event, as for either condition alone.
    * - OPEN or ADVANCE ahead of a waiting LOAD, clearing poison bits
-       (release 1.2)
      - Commands of a core execute in order, one an edge, so the LOAD sees the
        poison bits as the OPEN or ADVANCE left them. After an OPEN, only
        beats written after it can poison the LOAD. An ADVANCE clears only the
@@ -743,7 +743,6 @@ address or resource, or states that their order is free.
        A LOAD into a half that the command invalidated waits until the half
        is valid again.
    * - Core reset after a poisoned LOAD executes and before it returns
-       (release 1.2)
      - The return is dropped, and the event is lost. ``sts_error`` pulses at
        the execute edge, but the reset reaches the slice and the hub at the
        same edge, which is the edge after the execute edge or the one after

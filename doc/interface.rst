@@ -26,7 +26,7 @@ The ports of ``pwe_top`` are listed below in the order of declaration. Core
 ``N`` runs from 0 to 15, and slice ``k`` serves cores ``4k`` to ``4k + 3``,
 with ``4k`` and ``4k + 1`` on the north edge and the others on the south edge.
 Every budget counts from the mean clock arrival at the registers behind the
-port.
+port, and is the same in both speed grades.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ port.
      - 1
      - west, south end
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.0 GHz, or 1.2 GHz in the 1200 MHz grade
    * - ``rst_n``
      - in
      - 1
@@ -190,7 +190,9 @@ Each ``pwe_slice`` has the ports below. The handler ports keep their top-level
 names with the local core index ``K`` from 0 to 3. A port of a partition that
 faces a top port has the top's budget plus what the top takes ahead of it,
 derived from the flat run in the Allanite-PWE Timing Budgets, section
-Derivation from the flat run. A multi-lane vector holds
+Derivation from the flat run. The partitions' port budgets differ between the
+speed grades and are given in the Allanite-PWE Timing Budgets (Slice ports,
+Prefetcher ports). A multi-lane vector holds
 lane ``l`` of width ``W`` in bits ``W*l + W - 1`` to ``W*l``.
 
 .. list-table::
@@ -221,7 +223,7 @@ lane ``l`` of width ``W`` in bits ``W*l + W - 1`` to ``W*l``.
      - 
      - as top
      - north, south
-     - Handler ports of local core ``K``, budgets 615 ps (``cmd_valid``), 640 ps (``cmd_data``) and 620 ps (outputs)
+     - Handler ports of local core ``K``
    * - ``fill_in_*``
      - in
      - 529
@@ -252,8 +254,7 @@ Prefetcher
 ----------
 
 ``pwe_prefetch`` has the ports below. Its packet buffer ports have the
-top's names and budgets of 500 ps (``pb_req_ready``), 600 ps (``pb_rsp_*``)
-and 525 ps (outputs).
+top's names.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +274,7 @@ and 525 ps (outputs).
      -
      - as top
      - west
-     - Packet buffer ports, budgets as above
+     - Packet buffer ports
    * - ``fill_out_*``
      - out
      - 529

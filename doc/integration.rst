@@ -207,26 +207,11 @@ and release of every file. The hand-off is complete only when ``MANIFEST``
 exists, because ``make handoff`` fails on any view that is missing, empty or
 fails its check.
 
-``make handoff`` gathers release 1.2 and ``make handoff HANDOFF_RELEASE=1.1``
-gathers release 1.1 into the same folder. Release 1.2 takes the views below
-from ECO 1 and every other view from release 1.1.
-
-=========================================  ====================================================
-Views of release 1.2                       Source
-=========================================  ====================================================
-Slice netlist, LEF, Liberty, chain table   ``build/eco1/pwe_slice/``
-Slice parasitics                           ``build/signoff/pwe_slice_eco1/parasitics/``
-Top GDS, assembled with the ECO'd slices   ``build/eco1/pwe_top/final.gds``
-Budgets and bus plan                       ``build/eco1/budgets.rst``, ``build/eco1/bus_plan.rst``
-=========================================  ====================================================
-
-The top's netlist, DEF and parasitics and the whole prefetcher are release
-1.1's. The slice's chain table is the ECO stage's copy of release 1.1's. The
-top's GDS is checked against the ECO'd slice's own GDS. ``checks/sources.txt``
+``make handoff`` gathers release 2.0, every view from the layouts and
+sign-off runs of the same build. Releases 1.1 and 1.2 are gathered by ``make
+handoff`` at their own commits, a0b0cf5 and 84fbe6f. ``checks/sources.txt``
 gives the release and source file of every view copied or written from a
-level's constraints, and a written SDC takes the release of its level's
-netlist. The check reports, written by the hand-off, take the release
-gathered.
+level's constraints, and ``MANIFEST`` reads it.
 
 The views, their corners and modes, and the checks that ``make handoff`` makes
 on them are listed below. Corners are SS, TT and FF, and modes are ``func``
@@ -268,12 +253,11 @@ File                         Levels              Corner, mode    Check
 Release 1.2
 -----------
 
-Release 1.2 changes only logic inside the window slice (ECO 1). The outline,
+Release 1.2 changed only logic inside the window slice (ECO 1). The outline,
 pins and their layers, the supply bumps, the slice's abstract, the port
-budgets, the reset sequences and every view format are those of release 1.1,
-and the top's own layout is unchanged. The views whose content changes are
-listed below. Each is taken from the ECO's slice or assembled with it, and
-``MANIFEST`` names the release that every view comes from.
+budgets, the reset sequences and every view format were those of release 1.1,
+and the top's own layout was unchanged. The views whose content changed are
+listed below. Each was taken from the ECO's slice or assembled with it.
 
 =========================  ====================================================
 View                       Change in release 1.2
@@ -284,21 +268,19 @@ View                       Change in release 1.2
 ``pwe_slice_CORNER.lib``   Written from the ECO's routed slice
 =========================  ====================================================
 
-The top's own netlist, abstract, timing views and parasitics are release
-1.1's, written with release 1.1's slice views. The sign-off of release 1.2's
-top reads the ECO's slice views. ``make handoff`` of r18 gathered 54 views,
-31 of release 1.1 and 23 of release 1.2.
+The top's own netlist, abstract, timing views and parasitics were release
+1.1's, written with release 1.1's slice views. ``make handoff`` of r18 at
+84fbe6f gathered 54 views, 31 of release 1.1 and 23 of release 1.2.
 
-Chip error handling sees one more event in CORE_ERROR, a LOAD of a poisoned
-beat. Software that counted such loads from ``ld_error`` alone can read them
-from CORE_ERROR in release 1.2.
+From release 1.2 on, chip error handling sees one more event in CORE_ERROR, a
+LOAD of a poisoned beat. Software that counted such loads from ``ld_error``
+alone can read them from CORE_ERROR.
 
 Parasitics
 ----------
 
 The SPEF of a level is the one that sign-off extracted in its run on that
-layout (``build/signoff/LEVEL/parasitics/CORNER.spef``, and
-``build/signoff/pwe_slice_eco1/`` for the slice of release 1.2), because those
+layout (``build/signoff/LEVEL/parasitics/CORNER.spef``), because those
 are the parasitics that the timing was signed off on. Sign-off extracts afresh
 from the routed DEF with the kit's via resistances. The layout's own
 extraction (``final.spef``) is made in the final stage from the database and

@@ -13,7 +13,10 @@ Allanite-PWE Integration Notes
 The engine is delivered as a hardened top level, ``pwe_top``, with its two
 partitions inside it. It is placed beside the packet buffer on its west edge,
 with its handler ports on the north and south edges next to the slices that
-serve them. The notes below cover what the chip must provide around it.
+serve them. The engine comes in a 1000 MHz and a 1200 MHz speed grade, which
+share one layout and differ in the period of ``clk`` and in the timing views
+and constraints that the chip times them with. The notes below cover what the
+chip must provide around it.
 
 Outline and pins
 ================
@@ -48,11 +51,14 @@ listed in ``pwe_top_power_sources.toml`` of the hand-off (1,410 for VDD and
 top's M7 straps through their M6 supply pins.
 
 The static IR drop limit of 3% per rail is shared as 0.8% inside a partition
-and 2.2% at the top. The measured drops are 0.46% in the slice, 0.78% in the prefetcher and 1.70% at the top (run r15 at a0b0cf5). Sign-off counts each
-SRAM's current as its Liberty power plus the specification's own figure for
-it (3 mW a window SRAM, 1 mW a staging SRAM), more than the specification
+and 2.2% at the top, in both speed grades. The measured drops are 0.46% in
+the slice, 0.78% in the prefetcher and 1.70% at the top (run r15 at a0b0cf5,
+1000 MHz). Sign-off counts each SRAM's current as its Liberty power plus the
+specification's own figure for it (3 mW a window SRAM and 1 mW a staging SRAM
+at 1000 MHz, 3.6 mW and 1.2 mW at 1200 MHz), more than the specification
 assumes, so these drops are on the safe side. They remain estimates, since
-the SRAM views are typical only.
+the SRAM views are typical only. The drops of release 2.0 have not been
+measured yet.
 
 Packet buffer response time
 ===========================
@@ -60,12 +66,15 @@ Packet buffer response time
 The staging buffer holds a slot from the request until its beat has left for
 the fill bus, at least ``L + 3`` cycles for a response time of ``L`` cycles.
 With 64 slots, the packet buffer must therefore keep the response times
-below.
+below, counted in cycles of ``clk`` in both speed grades. One beat per cycle
+is 64 GB/s at 1000 MHz and 76.8 GB/s at 1200 MHz. A packet buffer whose
+response time is fixed in nanoseconds takes 20% more cycles at 1200 MHz than
+at 1000 MHz.
 
 ================================================  ===============================
 Fill rate                                         Response time
 ================================================  ===============================
-One beat per cycle (64 GB/s)                      Every response within 60 cycles
+One beat per cycle                                Every response within 60 cycles
 Line rate (50 GB/s)                               Mean under about 75 cycles
 Correct operation at any rate                     Every response within 256 cycles
 ================================================  ===============================
@@ -82,21 +91,23 @@ Every port budget counts from the mean clock arrival at the registers behind
 the port, not from the clock pin, because the packet buffer and the handler
 cores are clocked by the same balanced tree. The budgets are 400 ps on the
 packet buffer ports, 450 ps on the handler ports and 5 ns on the ring ports,
-each for the logic outside the engine. The engine's constraints apply them as
-input and output delays against a reference pin, the clock pin of the
-register whose arrival lies nearest the mean, and the chip's timing must use
-the same reference. The partitions' own budgets, and how the top is built to
-them, are given in the Allanite-PWE Timing Budgets (Slice ports, Prefetcher
-ports, Top built to the budgets).
+each for the logic outside the engine, and they are the same in both speed
+grades. The engine's constraints apply them as input and output delays against
+a reference pin, the clock pin of the register whose arrival lies nearest the
+mean, and the chip's timing must use the same reference. The partitions' own
+budgets, and how the top is built to them, are given in the Allanite-PWE
+Timing Budgets (Slice ports, Prefetcher ports, Top built to the budgets).
 
 Clocks
 ======
 
-``clk`` enters at the south end of the west edge. A trunk of placed buffers in
+``clk`` runs at 1000 ps in the 1000 MHz grade and at 833 ps in the 1200 MHz
+grade, with 30 ps of setup and 10 ps of hold uncertainty in both. It enters
+at the south end of the west edge. A trunk of placed buffers in
 the south strip, on M6 with double width and spacing, feeds seven taps: one
 for the clock pin of each partition (the prefetcher and four slices), one for
 the hub and one for ST2. The taps and the trees below them are planned as
-listed below.
+listed below, for both grades.
 
 ==================================  ==================
 Quantity                            Plan
@@ -112,7 +123,8 @@ Skew (limit 100 ps)                 80 ps at most
 Measured on the layouts of run r15 at a0b0cf5 with sign-off's parasitics
 (``make insertion-skew``), the flat insertion from the clock pin to every
 flip-flop and SRAM is 481.2 to 530.5 ps at SS (skew 49.3 ps) and 319.8 to
-380.2 ps at FF (skew 60.4 ps).
+380.2 ps at FF (skew 60.4 ps). Release 2.0's layouts, built at 833 ps, have
+not been measured yet.
 
 ``ring_clk`` is asynchronous to ``clk`` and is used only by the ring node and
 the ring side of the transfers in the hub. The chip may stop neither clock
@@ -250,6 +262,40 @@ File                         Levels              Corner, mode    Check
                                                                  view, read into ``MANIFEST``
 ===========================  ==================  ==============  ==============================================
 
+Release 2.0
+-----------
+
+Release 2.0 adds the 1200 MHz speed grade to release 1.2's function, which is
+unchanged at every port, cycle for cycle. The outline, the pins and their
+layers, the supply bumps, the reset sequences, the top's port budgets and
+every view format stay as they were in release 1.2. One set of layouts, built
+with ``clk`` at 833 ps, serves both grades, so the views drawn from the layout
+come once and the constraints and timing views come once for each grade, as
+listed below.
+
+=======================================================  ======================================================
+View                                                     In release 2.0
+=======================================================  ======================================================
+Layout views                                             ``pwe_top.gds``, ``LEVEL.lef``, ``LEVEL.v``,
+                                                         ``LEVEL_CORNER.spef``, chain tables and supply
+                                                         sources, one set for both grades
+Level constraints                                        ``constraints/LEVEL.sdc`` at 1000 MHz, and
+                                                         ``constraints/LEVEL_1200.sdc``, which sets the 1200 MHz
+                                                         grade and reads the former
+``LEVEL_MODE_CORNER.sdc``                                One set for each grade
+``LEVEL_CORNER.lib``                                     One set for each grade
+=======================================================  ======================================================
+
+The chip must time the engine with the constraints and timing views of the
+grade that it runs at. Sign-off judges the layouts in each grade at levels of
+its own, ``pwe_slice_1200``, ``pwe_prefetch_1200`` and ``pwe_top_1200``
+against the 1200 MHz limits, and ``pwe_slice``, ``pwe_prefetch`` and
+``pwe_top`` against the 1000 MHz limits with 1000 ps constraints. The
+partitions' port budgets differ between the grades (Allanite-PWE Timing
+Budgets), while the top's are the same. The views hold the content of the new
+layouts, but no pin, outline or view format changes. No hand-off of release
+2.0 has been gathered yet.
+
 Release 1.2
 -----------
 
@@ -296,7 +342,8 @@ Constraints
 -----------
 
 The constraints in ``constraints/`` read the mode from the environment and
-source the sign-off command's helper, so they do not stand alone. Each mode is
+source the sign-off command's helper, so they do not stand alone. A 1200 MHz
+file sets the grade and reads the level's 1000 MHz file. Each mode is
 therefore read at each corner in the layout tool, on the hand-off netlist and
 parasitics with the clock tree propagated, and written out as SDC. Every port
 delay in the written file counts from the register clock pin nearest the mean

@@ -46,6 +46,10 @@ Partitions route on M1 to M6 and the top on M1 to M7, with M7 used only in
 the strips and channels, since it is the only layer above a partition and it
 runs north to south. M8 and M9 carry power only.
 
+The floorplan serves both speed grades unchanged. The layouts of release 2.0
+are built on it with ``clk`` at 833 ps, and the figures measured on layouts in
+this document come from earlier layouts built at 1000 ps, as each names.
+
 Sizes
 =====
 
@@ -243,7 +247,8 @@ East band                   14.968         Fill output register, return lanes
 ==========================  =============  ====================================
 
 The 512 fill output registers drive their pins through a single inverter
-within the 100 ps that the budget keeps for register and wire. Placed freely,
+within the 100 ps that the budget keeps for register and wire at 1000 MHz.
+At 1200 MHz the plan's figure scales to 83 ps. Placed freely,
 some stood 14 um from the edge and needed a buffer, and missed by 5.5 ps, so
 they are held in an inclusive region 12 um deep along the east edge, from
 3 um below the lowest ``fill_out_*`` pin to 3 um above the highest
@@ -294,13 +299,16 @@ Power grid
 ==========
 
 The static IR drop limit of 3% per rail is shared as 0.8% inside a partition
-and 2.2% at the top, as the Allanite-PWE Specification gives in its section
-on power and IR drop. Sign-off counts each SRAM's current as its Liberty
-power plus the specification's own figure for it (3 mW for a window SRAM and
-1 mW for a staging SRAM at full rate), so the drop is judged on more current
-than the specification assumes, about 5.8 mW for a window SRAM and 6.6 mW for
-a staging SRAM, and the limits hold on that higher figure. The grids are listed below. Each pair of straps is a
-VDD and a VSS strap, with the spacing between them.
+and 2.2% at the top, as the Allanite-PWE Specification gives in its section on
+power and IR drop. Sign-off counts each SRAM's current as its Liberty power
+plus the specification's own figure for it at full rate (3 mW for a window
+SRAM and 1 mW for a staging SRAM at 1000 MHz, 3.6 mW and 1.2 mW at 1200 MHz),
+so the drop is judged on more current than the specification assumes. At 1000
+MHz that came to about 5.8 mW for a window SRAM and 6.6 mW for a staging SRAM,
+and the limits hold on that higher figure. The figure that sign-off counts at
+1200 MHz has not been measured yet. The grids, which serve both grades, are
+listed below. Each pair of straps is a VDD and a VSS strap, with the spacing
+between them.
 
 ==========  =====  ============  ==========  ========  =========  ==================================
 Level       Layer  Direction     Width, um   Spacing   Pitch, um  Joins
@@ -344,7 +352,8 @@ the south strip, on M6 with double width and spacing, feeds one tap for each
 partition's clock pin, one for the hub and one for ST2. The slice clock pins
 are at the middle of their south edges and the prefetcher's at the middle of
 its south edge, facing the hub, so every tap lies at the south strip. The
-targets of the tree are listed below.
+targets of the tree, which are the same in both speed grades, are listed
+below.
 
 ==================================  ==================
 Quantity                            Target
@@ -372,9 +381,9 @@ tree came out at 345 and 240 ps. The tree builder aims at a skew of 15 ps in
 the slice and 35 ps in the prefetcher, and these are aims, not limits. The
 prefetcher's fill output registers are clocked ahead of the mean arrival on
 purpose: their gate is an ``ICGx4`` moved above the root buffer, once the
-root's delay buffers are in, because their 870 ps output budget leaves 100 ps
-for register and wire and their gated branch was otherwise the latest of the
-tree.
+root's delay buffers are in, because their output budget leaves only 100 ps
+for register and wire at 1000 MHz, and less at 1200 MHz, and their gated
+branch was otherwise the latest of the tree.
 
 The SRAM clock pins are taken off the clock net before the tree is built,
 since the tree builder would give them a macro tree of their own, clocked well

@@ -43,6 +43,8 @@ def main():
     parser.add_argument("--wall", type=int, default=1500)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--golden", help="a netlist to compare register by register, in place of the RTL")
+    parser.add_argument("--control-rule", action="store_true",
+                        help="with --golden, keep the pulse rule on clocks and resets, for a proof of equality")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -55,7 +57,8 @@ def main():
 
     # Two netlists of one synthesis script keep the same registers, so they
     # are paired by name and every register's next state is compared. The
-    # pulse rule is off, since it judges clocks and resets, not next states.
+    # pulse rule is off, since it judges clocks and resets, not next states,
+    # unless the job is to prove the two equal (--control-rule).
     if args.golden:
         golden = Path(args.golden).read_text()
         (inputs / "golden.v").write_text(strip_ports(golden, args.top, args.remove_port))
@@ -71,7 +74,7 @@ def main():
             "coarse_cells: false",
             f"clock: {quoted(args.clock)}",
             "constants: {scan_en: 0}",
-            "control_rule: off",
+            *([] if args.control_rule else ["control_rule: off"]),
             "max_reported_differences: 100000",
             "report_json: 'report.json'",
             "log_file: 'eqcheck.log'",

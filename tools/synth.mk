@@ -12,8 +12,10 @@ SYNTH_LEVELS   := pwe_slice pwe_prefetch pwe_top
 # Constraint file of a level at the layout's speed grade
 synth_sdc       = constraints/$(1)$(if $(filter 1200,$(FLOW_GRADE)),_1200).sdc
 
+# $(1) design file: the RTL files it lists, as written in it
+json_files   = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 # $(1) design file name, the level's own by default: the RTL files it lists
-design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+design_files = $(call json_files,designs/$(1).json)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -25,9 +27,9 @@ SYNTH_OPTIONS_pwe_top = blackbox=pwe_slice blackbox=pwe_prefetch \
   $(foreach block,pwe_slice pwe_prefetch,$(addprefix box_lib=,$(wildcard $(SYNTH_BUILD)/$(block)/$(block)_ss.lib)))
 
 # $(1) level, $(2) output folder, $(3) extra options, $(4) design file name
-# if not the level's
+# if not the level's, $(5) RTL files in place of a design file's
 synth_run = mkdir -p $(2) && \
-  timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl $(1) $(2) sdc=$(call synth_sdc,$(1)) $(SYNTH_OPTIONS_$(1)) $(3) -- $(call design_files,$(or $(4),$(1))) \
+  timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl $(1) $(2) sdc=$(call synth_sdc,$(1)) $(SYNTH_OPTIONS_$(1)) $(3) -- $(or $(5),$(call design_files,$(or $(4),$(1)))) \
     > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }; \
   grep -E 'FLOW-04[0-4]' $(2)/synth.log | sed 's/^/estimate         /' >> $(2)/synth_report.txt
 
@@ -69,11 +71,12 @@ EQUIV_REF_OPTIONS_pwe_top := --blackbox pwe_slice --blackbox pwe_prefetch
 # eqcheck refuses paths through a link and inputs in its working folder, so
 # the job runs in the real build folder with its inputs one folder below.
 # $(1) level, $(2) netlist, $(3) work folder under the build, $(4) design file
-# name if not the level's, $(5) synthesis folder of the hints if not the level's
+# name if not the level's, $(5) synthesis folder of the hints if not the level's,
+# $(6) RTL files of the reference in place of a design file's
 equiv_run = base=$$(realpath $(SYNTH_BUILD)) && [ -n "$$base" ] && work=$$base/$(3) && \
-  rm -rf $$work && mkdir -p $$work/in && echo "equivalence $(1): $(2)" && \
+  rm -rf $$work && mkdir -p $$work/in && echo "equivalence $(1): $(2) against $(if $(6),the RTL in $(dir $(firstword $(6))),the RTL of $(or $(4),$(1)))" && \
   $(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(EQUIV_REF_OPTIONS_$(1)) --remove-port scan_out \
-    --findings $$work/in/findings.txt -o $$work/in/ref.v $(call design_files,$(or $(4),$(1))) > $$work/ref.log 2>&1 && \
+    --findings $$work/in/findings.txt -o $$work/in/ref.v $(or $(6),$(call design_files,$(or $(4),$(1)))) > $$work/ref.log 2>&1 && \
   cp -r $(or $(5),$(SYNTH_BUILD)/$(1))/stages $$work/in/stages && \
   $(PYTHON) tools/equiv_prep.py --top $(1) --netlist $(2) --work $$work $(addprefix --lib ,$(EQUIV_LIBS)) \
     $(addprefix --clock ,$(EQUIV_CLOCKS_$(1))) --remove-port scan_out && \
@@ -93,3 +96,16 @@ equiv_changes_run = base=$$(realpath $(SYNTH_BUILD)) && [ -n "$$base" ] && work=
     status=$$?; grep -h 'Verdict' $$work/run.log; [ $$status -le 1 ] && \
     $(PYTHON) tools/equiv_changes.py --work $$work --record $(5) --expect $(6) --netlist $(3) --reference $(2) \
       $(if $(8),--proof $$base/$(8)) --out $(7); }
+
+# Register-by-register proof of two netlists of a level from the same
+# synthesis script, which keeps every register's name: the job pairs the
+# registers by name and compares every register's next state and every
+# output, with the pulse rule on. Only exit 0 passes; a difference (1) or no
+# answer (2) fails.
+# $(1) level, $(2) golden netlist, $(3) netlist, $(4) work folder under the build
+equiv_pair_run = base=$$(realpath $(SYNTH_BUILD)) && [ -n "$$base" ] && work=$$base/$(4) && \
+  rm -rf $$work && mkdir -p $$work && echo "register-by-register equivalence $(1): $(3) against $(2)" && \
+  $(PYTHON) tools/equiv_prep.py --top $(1) --netlist $(3) --golden $(2) --work $$work $(addprefix --lib ,$(EQUIV_LIBS)) \
+    $(addprefix --clock ,$(EQUIV_CLOCKS_$(1))) --remove-port scan_out --control-rule && \
+  cd $$work && timeout $(EQUIV_TIMEOUT) $(EQCHECK) --config job.yaml > run.log 2>&1; \
+  status=$$?; grep -h 'Verdict' $$work/run.log 2>/dev/null || tail -5 $$work/run.log 2>/dev/null; exit $$status

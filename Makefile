@@ -52,6 +52,78 @@ equiv-placed: $(BUILD)/pwe_slice/global_place.odb $(BUILD)/pwe_slice/synth.v
 	@$(call equiv_run,pwe_slice,$(BUILD)/pwe_slice/global_place.v,pwe_slice/equiv_global_place)
 
 # ----------------------------------------------------------------------------
+# Equivalence with release 1.2
+# ----------------------------------------------------------------------------
+
+# Release 2.0 keeps release 1.2's function at every port, cycle for cycle.
+# make equiv-release12 proves each level that 2.0 may change equal to release
+# 1.2's RTL, read from git at RELEASE12_COMMIT (the target fails if it cannot
+# be read). Each level passes four proofs, and only exit 0 of each passes:
+#   release     release 1.2's netlist, from the same synthesis script and
+#               constraints, against release 1.2's RTL
+#   registers   the level's netlist ($(SYNTH_BUILD)/LEVEL/synth.v) against
+#               release 1.2's netlist, register by register, paired by name
+#   netlist     the level's netlist against release 1.2's RTL
+#   own         the level's netlist against its own RTL, as make equiv
+# A register whose next state changes only while it is unread cannot pass
+# the register-by-register proof and needs a proof of its own.
+RELEASE12_COMMIT  ?= 7e979ef
+RELEASE12_LEVELS  ?= pwe_slice pwe_prefetch
+RELEASE12_DIR     := $(SYNTH_BUILD)/release12
+# Sources that the proofs read, and their work folder under the build
+RELEASE12_SOURCES ?= $(RELEASE12_DIR)/src
+RELEASE12_WORK    ?= release12
+
+# $(1) level, $(2) folder with release 1.2's rtl/ and designs/
+release12_files = $(addprefix $(2)/,$(call json_files,$(2)/designs/$(1).json))
+
+.PHONY: release12-sources equiv-release12 equiv-release12-bad
+release12-sources:
+	@rm -rf $(RELEASE12_DIR)/src && mkdir -p $(RELEASE12_DIR)/src
+	@git cat-file -e '$(RELEASE12_COMMIT)^{commit}' || { echo "release 1.2 commit $(RELEASE12_COMMIT) cannot be read"; exit 1; }
+	@files=$$(git ls-tree -r --name-only $(RELEASE12_COMMIT) -- rtl designs) && [ -n "$$files" ] || \
+	  { echo "release 1.2 commit $(RELEASE12_COMMIT) lists no rtl/ or designs/"; exit 1; }; \
+	for file in $$files; do \
+	  mkdir -p $(RELEASE12_DIR)/src/$$(dirname $$file) && \
+	  git show $(RELEASE12_COMMIT):$$file > $(RELEASE12_DIR)/src/$$file || exit 1; \
+	done; \
+	echo "release 1.2 sources from $(RELEASE12_COMMIT): $$(echo $$files | wc -w) files in $(RELEASE12_DIR)/src"
+
+equiv-release12: $(addprefix equiv-release12-,$(RELEASE12_LEVELS))
+
+define release12_level
+.PHONY: equiv-release12-$(1)
+equiv-release12-$(1): release12-sources $(SYNTH_BUILD)/$(1)/synth.v
+	@echo "synthesis $(1) of $(RELEASE12_SOURCES)"
+	@$$(call synth_run,$(1),$(SYNTH_BUILD)/$(RELEASE12_WORK)/$(1)/synth,,,$$(call release12_files,$(1),$(RELEASE12_SOURCES)))
+	@$$(call equiv_run,$(1),$(SYNTH_BUILD)/$(RELEASE12_WORK)/$(1)/synth/synth.v,$(RELEASE12_WORK)/$(1)/release,,$(SYNTH_BUILD)/$(RELEASE12_WORK)/$(1)/synth,$$(call release12_files,$(1),$(RELEASE12_SOURCES)))
+	@$$(call equiv_pair_run,$(1),$(SYNTH_BUILD)/$(RELEASE12_WORK)/$(1)/synth/synth.v,$(SYNTH_BUILD)/$(1)/synth.v,$(RELEASE12_WORK)/$(1)/registers)
+	@$$(call equiv_run,$(1),$(SYNTH_BUILD)/$(1)/synth.v,$(RELEASE12_WORK)/$(1)/netlist,,,$$(call release12_files,$(1),$(RELEASE12_SOURCES)))
+	@$$(call equiv_run,$(1),$(SYNTH_BUILD)/$(1)/synth.v,$(RELEASE12_WORK)/$(1)/own)
+	@echo "PASS equiv-release12-$(1): equal to release 1.2 ($(RELEASE12_COMMIT)), register by register"
+endef
+
+$(foreach level,$(RELEASE12_LEVELS),$(eval $(call release12_level,$(level))))
+
+# The bad case: release 1.2's slice with one operator of the error event
+# changed (a LOAD whose offset wraps no longer raises the event) must fail,
+# and fail on a difference that the register-by-register proof finds.
+RELEASE12_BAD_SOURCES := $(SYNTH_BUILD)/release12_bad/src
+RELEASE12_BAD_FILE    := rtl/pwe_slice_core.sv
+equiv-release12-bad: release12-sources
+	@rm -rf $(RELEASE12_BAD_SOURCES) && mkdir -p $(dir $(RELEASE12_BAD_SOURCES)) && \
+	  cp -r $(RELEASE12_DIR)/src $(RELEASE12_BAD_SOURCES) && \
+	  sed -i 's/(load_fire & (read_error | offset_wrap))/(load_fire \& read_error)/' $(RELEASE12_BAD_SOURCES)/$(RELEASE12_BAD_FILE) && \
+	  ! cmp -s $(RELEASE12_DIR)/src/$(RELEASE12_BAD_FILE) $(RELEASE12_BAD_SOURCES)/$(RELEASE12_BAD_FILE) || \
+	  { echo "equiv-release12-bad: the change to $(RELEASE12_BAD_FILE) was not made"; exit 1; }
+	@if $(MAKE) --no-print-directory equiv-release12-pwe_slice RELEASE12_SOURCES=$(RELEASE12_BAD_SOURCES) \
+	  RELEASE12_WORK=release12_bad; then \
+	  echo "equiv-release12-bad: the changed copy of $(RELEASE12_BAD_FILE) passed"; exit 1; fi
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(SYNTH_BUILD)/release12_bad/pwe_slice/registers/run.log || \
+	  { echo "equiv-release12-bad: the register-by-register proof did not find the difference"; exit 1; }
+	@echo "equiv-release12-bad: failed as expected, on the changed error event"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

@@ -109,3 +109,7 @@ equiv_pair_run = base=$$(realpath $(SYNTH_BUILD)) && [ -n "$$base" ] && work=$$b
     $(addprefix --clock ,$(EQUIV_CLOCKS_$(1))) --remove-port scan_out --control-rule && \
   cd $$work && timeout $(EQUIV_TIMEOUT) $(EQCHECK) --config job.yaml > run.log 2>&1; \
   status=$$?; grep -h 'Verdict' $$work/run.log 2>/dev/null || tail -5 $$work/run.log 2>/dev/null; exit $$status
+
+# Succeeds when the proof whose log is $(1) found a difference, as a bad
+# case needs
+equiv_found_difference = grep -q 'Verdict: NOT-EQUIVALENT' $(1)

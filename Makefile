@@ -119,7 +119,7 @@ equiv-release12-bad: release12-sources
 	@if $(MAKE) --no-print-directory equiv-release12-pwe_slice RELEASE12_SOURCES=$(RELEASE12_BAD_SOURCES) \
 	  RELEASE12_WORK=release12_bad; then \
 	  echo "equiv-release12-bad: the changed copy of $(RELEASE12_BAD_FILE) passed"; exit 1; fi
-	@grep -q 'Verdict: NOT-EQUIVALENT' $(SYNTH_BUILD)/release12_bad/pwe_slice/registers/run.log || \
+	@$(call equiv_found_difference,$(SYNTH_BUILD)/release12_bad/pwe_slice/registers/run.log) || \
 	  { echo "equiv-release12-bad: the register-by-register proof did not find the difference"; exit 1; }
 	@echo "equiv-release12-bad: failed as expected, on the changed error event"
 

@@ -26,7 +26,7 @@ The ports of ``pwe_top`` are listed below in the order of declaration. Core
 ``N`` runs from 0 to 15, and slice ``k`` serves cores ``4k`` to ``4k + 3``,
 with ``4k`` and ``4k + 1`` on the north edge and the others on the south edge.
 Every budget counts from the mean clock arrival at the registers behind the
-port.
+port, and is the same in both speed grades.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ port.
      - 1
      - west, south end
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.0 GHz, or 1.2 GHz in the 1200 MHz grade
    * - ``rst_n``
      - in
      - 1
@@ -190,7 +190,9 @@ Each ``pwe_slice`` has the ports below. The handler ports keep their top-level
 names with the local core index ``K`` from 0 to 3. A port of a partition that
 faces a top port has the top's budget plus what the top takes ahead of it,
 derived from the flat run in the Allanite-PWE Timing Budgets, section
-Derivation from the flat run. A multi-lane vector holds
+Derivation from the flat run. The partitions' port budgets differ between the
+speed grades and are given in the Allanite-PWE Timing Budgets (Slice ports,
+Prefetcher ports). A multi-lane vector holds
 lane ``l`` of width ``W`` in bits ``W*l + W - 1`` to ``W*l``.
 
 .. list-table::
@@ -221,7 +223,7 @@ lane ``l`` of width ``W`` in bits ``W*l + W - 1`` to ``W*l``.
      - 
      - as top
      - north, south
-     - Handler ports of local core ``K``, budgets 615 ps (``cmd_valid``), 640 ps (``cmd_data``) and 620 ps (outputs)
+     - Handler ports of local core ``K``
    * - ``fill_in_*``
      - in
      - 529
@@ -252,8 +254,7 @@ Prefetcher
 ----------
 
 ``pwe_prefetch`` has the ports below. Its packet buffer ports have the
-top's names and budgets of 500 ps (``pb_req_ready``), 600 ps (``pb_rsp_*``)
-and 525 ps (outputs).
+top's names.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +274,7 @@ and 525 ps (outputs).
      -
      - as top
      - west
-     - Packet buffer ports, budgets as above
+     - Packet buffer ports
    * - ``fill_out_*``
      - out
      - 529
@@ -471,20 +472,22 @@ Event                                  Effect on the command
 LOAD offset above 4080                 Load wraps and returns normally
 LOAD without an open window            Returns zero data with ``ld_error``
 LOAD that touches a poisoned beat      Returns its data with ``ld_error``
-(release 1.2)
 ADVANCE without an open window         Dropped
 ADVANCE into a half with no packet     Dropped, no credit
 beat
 =====================================  ==========================================
 
-From release 1.2, every LOAD that returns ``ld_error`` raises an error event.
-The condition is the one that sets ``ld_error``: at the edge at which the LOAD
-executes, the poison bit of its first or its last beat is set, or no window is
-open. The load itself is unchanged, with the same data, ``ld_error``, slot and
-latency. Release 1.1 lacks this event, so there a LOAD of a poisoned beat in
-an open window returns ``ld_error`` and raises an event only if its offset is
-above 4080. Ports, ECC counters, credits, fill, ring registers and reset
-values are the same in both releases.
+Every LOAD that returns ``ld_error`` raises an error event. The condition is
+the one that sets ``ld_error``. At the edge at which the LOAD executes, the
+poison bit of its first or its last beat is set, or no window is open. The
+event leaves the load itself as it is, with the same data, ``ld_error``, slot
+and latency.
+
+Release 1.2 introduced the event of a poisoned LOAD, by an ECO on the routed
+slice. In release 1.1 a LOAD of a poisoned beat in an open window returns
+``ld_error`` and raises an event only if its offset is above 4080. Ports, ECC
+counters, credits, fill, ring registers and reset values are the same in
+every release.
 
 Packet buffer interface
 =======================
@@ -721,20 +724,18 @@ address or resource, or states that their order is free.
        every later command of the core, waits until ENABLE is set again.
    * - Error event and CORE_ERROR clear of one core at one edge
      - The error wins, and the sticky bit stays set. This holds for the
-       event of a poisoned LOAD too (release 1.2).
+       event of a poisoned LOAD too.
    * - LOAD waiting behind a fill write of a poisoned beat to its SRAM pair
-       (release 1.2)
      - The write goes first and sets the beat's poison bit. The load
        executes at a later edge, so if it touches that beat it returns
        ``ld_error`` and raises an error event at that edge.
    * - LOAD whose first beat is poisoned and whose last beat is clean, or the
-       other way round (release 1.2)
+       other way round
      - The load returns ``ld_error`` and raises one error event.
    * - LOAD of a poisoned beat with its offset above 4080, or LOAD without an
-       open window (release 1.2)
+       open window
      - One error event, as for either condition alone.
    * - OPEN or ADVANCE ahead of a waiting LOAD, clearing poison bits
-       (release 1.2)
      - Commands of a core execute in order, one an edge, so the LOAD sees the
        poison bits as the OPEN or ADVANCE left them. After an OPEN, only
        beats written after it can poison the LOAD. An ADVANCE clears only the
@@ -743,7 +744,6 @@ address or resource, or states that their order is free.
        A LOAD into a half that the command invalidated waits until the half
        is valid again.
    * - Core reset after a poisoned LOAD executes and before it returns
-       (release 1.2)
      - The return is dropped, and the event is lost. ``sts_error`` pulses at
        the execute edge, but the reset reaches the slice and the hub at the
        same edge, which is the edge after the execute edge or the one after

@@ -81,7 +81,7 @@ module pwe_prefetch (
     logic [15:0][9:0]  last_beat;
     logic [15:0][4:0]  next_half;
     logic [15:0][1:0]  epoch;
-    logic [15:0]       take;
+    logic [1:0][15:0]  take_by_ready;
 
     pwe_prefetch_window u_window (
         .clk           (clk),
@@ -92,7 +92,8 @@ module pwe_prefetch (
         .ret_in_epoch  (ret_in_epoch),
         .ret_in_addr   (ret_in_addr),
         .ret_in_beats  (ret_in_beats),
-        .take          (take),
+        .pb_req_ready  (pb_req_ready),
+        .take_by_ready (take_by_ready),
         .open_hit      (open_hit),
         .has_credit    (has_credit),
         .base          (base),
@@ -128,7 +129,7 @@ module pwe_prefetch (
         .last_beat     (last_beat),
         .next_half     (next_half),
         .epoch         (epoch),
-        .take          (take),
+        .take_by_ready (take_by_ready),
         .pb_req_valid  (pb_req_valid),
         .pb_req_ready  (pb_req_ready),
         .pb_req_addr   (pb_req_addr),

@@ -17,7 +17,7 @@ module pwe_prefetch_scheduler (
     input  logic [15:0][9:0]  last_beat,
     input  logic [15:0][4:0]  next_half,
     input  logic [15:0][1:0]  epoch,
-    output logic [15:0]       take,
+    output logic [1:0][15:0]  take_by_ready,
 
     output logic              pb_req_valid,
     input  logic              pb_req_ready,
@@ -125,10 +125,6 @@ module pwe_prefetch_scheduler (
     logic [6:0] limit_clamped;
     logic       room;
     logic       want;
-    logic       port_free;
-    logic       issue;
-    logic       job_free;
-    logic       take_any;
 
     always_comb begin
         if (limit == 7'd0) begin
@@ -143,70 +139,161 @@ module pwe_prefetch_scheduler (
     // A slot read out of staging at this edge may be reserved again at it
     assign room = head_read ? (reserved <= limit_clamped) : (reserved < limit_clamped);
 
-    assign want      = job_active && !job_killed && enable && quiet_done && room;
-    assign port_free = !pb_req_valid || pb_req_ready;
-    assign issue     = want && port_free;
+    assign want = job_active && !job_killed && enable && quiet_done && room;
 
-    assign job_free  = !job_active || job_killed || (issue && job_is_last);
-    assign take_any  = job_free && (|has_credit);
-    assign take      = take_any ? picked : 16'd0;
+    // ------------------------------------------------------------------------
+    // Both outcomes of the ready
+    // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            job_active <= 1'b0;
-            last_core  <= 4'd15;
-        end else if (job_free) begin
-            job_active <= take_any && !picked_open;
-            if (take_any) begin
-                last_core <= picked_core;
+    // Every register that pb_req_ready steers has its next state built for
+    // both values of the ready, indexed by it, and the ready selects one just
+    // ahead of the register. The ready arrives late from the packet buffer and
+    // would otherwise pass through issue, job_free and take to reach them.
+    logic [1:0] port_free_by_ready;
+    logic [1:0] issue_by_ready;
+    logic [1:0] job_free_by_ready;
+    logic [1:0] take_any_by_ready;
+
+    always_comb begin
+        for (int ready = 0; ready < 2; ready++) begin
+            port_free_by_ready[ready] = !pb_req_valid || (ready == 1);
+            issue_by_ready[ready]     = want && port_free_by_ready[ready];
+            job_free_by_ready[ready]  = !job_active || job_killed || (issue_by_ready[ready] && job_is_last);
+            take_any_by_ready[ready]  = job_free_by_ready[ready] && (|has_credit);
+            take_by_ready[ready]      = take_any_by_ready[ready] ? picked : 16'd0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Job registers
+    // ------------------------------------------------------------------------
+
+    logic [1:0]        job_active_by_ready;
+    logic [1:0][3:0]   last_core_by_ready;
+    logic [1:0][3:0]   job_core_by_ready;
+    logic [1:0][23:0]  job_base_by_ready;
+    logic [1:0][9:0]   job_last_beat_by_ready;
+    logic [1:0][4:0]   job_half_by_ready;
+    logic [1:0][4:0]   job_beat_by_ready;
+    logic [1:0][1:0]   job_epoch_by_ready;
+
+    // The reset is applied to both outcomes, ahead of the select.
+    always_comb begin
+        for (int ready = 0; ready < 2; ready++) begin
+            job_active_by_ready[ready] = job_active;
+            last_core_by_ready[ready]  = last_core;
+            if (!rst_n) begin
+                job_active_by_ready[ready] = 1'b0;
+                last_core_by_ready[ready]  = 4'd15;
+            end else if (job_free_by_ready[ready]) begin
+                job_active_by_ready[ready] = take_any_by_ready[ready] && !picked_open;
+                if (take_any_by_ready[ready]) begin
+                    last_core_by_ready[ready] = picked_core;
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        for (int ready = 0; ready < 2; ready++) begin
+            job_core_by_ready[ready]      = job_core;
+            job_base_by_ready[ready]      = job_base;
+            job_last_beat_by_ready[ready] = job_last_beat;
+            job_half_by_ready[ready]      = job_half;
+            job_beat_by_ready[ready]      = job_beat;
+            job_epoch_by_ready[ready]     = job_epoch;
+            if (take_any_by_ready[ready]) begin
+                job_core_by_ready[ready]      = picked_core;
+                job_base_by_ready[ready]      = picked_base;
+                job_last_beat_by_ready[ready] = picked_last_beat;
+                job_half_by_ready[ready]      = picked_half;
+                job_beat_by_ready[ready]      = 5'd0;
+                job_epoch_by_ready[ready]     = picked_epoch;
+            end else if (issue_by_ready[ready]) begin
+                job_beat_by_ready[ready] = job_beat + 5'd1;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (take_any) begin
-            job_core      <= picked_core;
-            job_base      <= picked_base;
-            job_last_beat <= picked_last_beat;
-            job_half      <= picked_half;
-            job_beat      <= 5'd0;
-            job_epoch     <= picked_epoch;
-        end else if (issue) begin
-            job_beat <= job_beat + 5'd1;
-        end
+        job_active    <= job_active_by_ready[pb_req_ready];
+        last_core     <= last_core_by_ready[pb_req_ready];
+        job_core      <= job_core_by_ready[pb_req_ready];
+        job_base      <= job_base_by_ready[pb_req_ready];
+        job_last_beat <= job_last_beat_by_ready[pb_req_ready];
+        job_half      <= job_half_by_ready[pb_req_ready];
+        job_beat      <= job_beat_by_ready[pb_req_ready];
+        job_epoch     <= job_epoch_by_ready[pb_req_ready];
     end
 
     // ------------------------------------------------------------------------
     // Request port
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            pb_req_valid  <= 1'b0;
-            reserve_valid <= 1'b0;
-            tail          <= '0;
-            reserved      <= '0;
-        end else begin
-            if (port_free) begin
-                pb_req_valid <= want;
+    logic [1:0]        pb_req_valid_by_ready;
+    logic [1:0]        reserve_valid_by_ready;
+    logic [1:0][5:0]   tail_by_ready;
+    logic [1:0][6:0]   reserved_by_ready;
+    logic [1:0][23:0]  pb_req_addr_by_ready;
+    logic [1:0][5:0]   pb_req_tag_by_ready;
+    logic [1:0][5:0]   reserve_slot_by_ready;
+    logic [1:0][3:0]   reserve_core_by_ready;
+    logic [1:0]        reserve_half_by_ready;
+    logic [1:0][4:0]   reserve_beat_by_ready;
+    logic [1:0]        reserve_last_by_ready;
+    logic [1:0][1:0]   reserve_epoch_by_ready;
+
+    always_comb begin
+        for (int ready = 0; ready < 2; ready++) begin
+            pb_req_valid_by_ready[ready]  = port_free_by_ready[ready] ? want : pb_req_valid;
+            reserve_valid_by_ready[ready] = issue_by_ready[ready];
+            tail_by_ready[ready]          = tail + {5'd0, issue_by_ready[ready]};
+            reserved_by_ready[ready]      = reserved + {6'd0, issue_by_ready[ready]} - {6'd0, head_read};
+            if (!rst_n) begin
+                pb_req_valid_by_ready[ready]  = 1'b0;
+                reserve_valid_by_ready[ready] = 1'b0;
+                tail_by_ready[ready]          = '0;
+                reserved_by_ready[ready]      = '0;
             end
-            reserve_valid <= issue;
-            tail          <= tail + {5'd0, issue};
-            reserved      <= reserved + {6'd0, issue} - {6'd0, head_read};
+        end
+    end
+
+    always_comb begin
+        for (int ready = 0; ready < 2; ready++) begin
+            pb_req_addr_by_ready[ready]   = pb_req_addr;
+            pb_req_tag_by_ready[ready]    = pb_req_tag;
+            reserve_slot_by_ready[ready]  = reserve_slot;
+            reserve_core_by_ready[ready]  = reserve_core;
+            reserve_half_by_ready[ready]  = reserve_half;
+            reserve_beat_by_ready[ready]  = reserve_beat;
+            reserve_last_by_ready[ready]  = reserve_last;
+            reserve_epoch_by_ready[ready] = reserve_epoch;
+            if (issue_by_ready[ready]) begin
+                pb_req_addr_by_ready[ready]   = job_base + {14'd0, job_half, job_beat};
+                pb_req_tag_by_ready[ready]    = tail;
+                reserve_slot_by_ready[ready]  = tail;
+                reserve_core_by_ready[ready]  = job_core;
+                reserve_half_by_ready[ready]  = job_half[0];
+                reserve_beat_by_ready[ready]  = job_beat;
+                reserve_last_by_ready[ready]  = job_is_last;
+                reserve_epoch_by_ready[ready] = job_epoch;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (issue) begin
-            pb_req_addr   <= job_base + {14'd0, job_half, job_beat};
-            pb_req_tag    <= tail;
-            reserve_slot  <= tail;
-            reserve_core  <= job_core;
-            reserve_half  <= job_half[0];
-            reserve_beat  <= job_beat;
-            reserve_last  <= job_is_last;
-            reserve_epoch <= job_epoch;
-        end
+        pb_req_valid  <= pb_req_valid_by_ready[pb_req_ready];
+        reserve_valid <= reserve_valid_by_ready[pb_req_ready];
+        tail          <= tail_by_ready[pb_req_ready];
+        reserved      <= reserved_by_ready[pb_req_ready];
+        pb_req_addr   <= pb_req_addr_by_ready[pb_req_ready];
+        pb_req_tag    <= pb_req_tag_by_ready[pb_req_ready];
+        reserve_slot  <= reserve_slot_by_ready[pb_req_ready];
+        reserve_core  <= reserve_core_by_ready[pb_req_ready];
+        reserve_half  <= reserve_half_by_ready[pb_req_ready];
+        reserve_beat  <= reserve_beat_by_ready[pb_req_ready];
+        reserve_last  <= reserve_last_by_ready[pb_req_ready];
+        reserve_epoch <= reserve_epoch_by_ready[pb_req_ready];
     end
 
 endmodule

@@ -13,7 +13,8 @@ module pwe_prefetch_window (
     input  logic [95:0]       ret_in_addr,
     input  logic [43:0]       ret_in_beats,
 
-    input  logic [15:0]       take,
+    input  logic              pb_req_ready,
+    input  logic [1:0][15:0]  take_by_ready,
     output logic [15:0]       open_hit,
     output logic [15:0]       has_credit,
     output logic [15:0][23:0] base,
@@ -69,24 +70,41 @@ module pwe_prefetch_window (
     // Table
     // ------------------------------------------------------------------------
 
-    logic [15:0][1:0] credits;
+    logic [15:0][1:0]      credits;
+    logic [1:0][15:0][1:0] credits_by_ready;
+    logic [1:0][15:0][4:0] next_half_by_ready;
 
-    // Strobes enter the count with no register in between. An OPEN of the
-    // same cycle overrides the credit and the scheduler's take.
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            credits <= '0;
-        end else begin
+    // The scheduler's take depends on the late pb_req_ready, so the counts are
+    // built for both values of the ready, reset included, and the ready
+    // selects one at the register. Strobes enter the count with no register
+    // in between, and an OPEN of the same cycle overrides the credit and the
+    // take.
+    always_comb begin
+        for (int ready = 0; ready < 2; ready++) begin
             for (int core = 0; core < 16; core++) begin
+                credits_by_ready[ready][core]   = credits[core];
+                next_half_by_ready[ready][core] = next_half[core];
                 if (open_hit[core]) begin
-                    credits[core] <= lane_credits[core / 4];
-                end else if (ret_in_credit[core] && !take[core]) begin
-                    credits[core] <= credits[core] + 2'd1;
-                end else if (!ret_in_credit[core] && take[core]) begin
-                    credits[core] <= credits[core] - 2'd1;
+                    credits_by_ready[ready][core]   = lane_credits[core / 4];
+                    next_half_by_ready[ready][core] = 5'd0;
+                end else if (take_by_ready[ready][core]) begin
+                    next_half_by_ready[ready][core] = next_half[core] + 5'd1;
+                    if (!ret_in_credit[core]) begin
+                        credits_by_ready[ready][core] = credits[core] - 2'd1;
+                    end
+                end else if (ret_in_credit[core]) begin
+                    credits_by_ready[ready][core] = credits[core] + 2'd1;
+                end
+                if (!rst_n) begin
+                    credits_by_ready[ready][core] = '0;
                 end
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        credits   <= credits_by_ready[pb_req_ready];
+        next_half <= next_half_by_ready[pb_req_ready];
     end
 
     always_ff @(posedge clk) begin
@@ -94,10 +112,7 @@ module pwe_prefetch_window (
             if (open_hit[core]) begin
                 base[core]      <= lane_addr[core / 4];
                 last_beat[core] <= lane_last_beat[core / 4];
-                next_half[core] <= 5'd0;
                 epoch[core]     <= lane_epoch[core / 4];
-            end else if (take[core]) begin
-                next_half[core] <= next_half[core] + 5'd1;
             end
         end
     end

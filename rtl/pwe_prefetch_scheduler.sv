@@ -168,14 +168,16 @@ module pwe_prefetch_scheduler (
     // Job registers
     // ------------------------------------------------------------------------
 
-    logic [1:0]        job_active_by_ready;
-    logic [1:0][3:0]   last_core_by_ready;
-    logic [1:0][3:0]   job_core_by_ready;
-    logic [1:0][23:0]  job_base_by_ready;
-    logic [1:0][9:0]   job_last_beat_by_ready;
-    logic [1:0][4:0]   job_half_by_ready;
-    logic [1:0][4:0]   job_beat_by_ready;
-    logic [1:0][1:0]   job_epoch_by_ready;
+    // The outcomes are kept as nets, so that synthesis does not fold the ready
+    // back into an enable ahead of the register.
+    (* keep *) logic [1:0]        job_active_by_ready;
+    (* keep *) logic [1:0][3:0]   last_core_by_ready;
+    (* keep *) logic [1:0][3:0]   job_core_by_ready;
+    (* keep *) logic [1:0][23:0]  job_base_by_ready;
+    (* keep *) logic [1:0][9:0]   job_last_beat_by_ready;
+    (* keep *) logic [1:0][4:0]   job_half_by_ready;
+    (* keep *) logic [1:0][4:0]   job_beat_by_ready;
+    (* keep *) logic [1:0][1:0]   job_epoch_by_ready;
 
     // The reset is applied to both outcomes, ahead of the select.
     always_comb begin
@@ -230,18 +232,18 @@ module pwe_prefetch_scheduler (
     // Request port
     // ------------------------------------------------------------------------
 
-    logic [1:0]        pb_req_valid_by_ready;
-    logic [1:0]        reserve_valid_by_ready;
-    logic [1:0][5:0]   tail_by_ready;
-    logic [1:0][6:0]   reserved_by_ready;
-    logic [1:0][23:0]  pb_req_addr_by_ready;
-    logic [1:0][5:0]   pb_req_tag_by_ready;
-    logic [1:0][5:0]   reserve_slot_by_ready;
-    logic [1:0][3:0]   reserve_core_by_ready;
-    logic [1:0]        reserve_half_by_ready;
-    logic [1:0][4:0]   reserve_beat_by_ready;
-    logic [1:0]        reserve_last_by_ready;
-    logic [1:0][1:0]   reserve_epoch_by_ready;
+    (* keep *) logic [1:0]        pb_req_valid_by_ready;
+    (* keep *) logic [1:0]        reserve_valid_by_ready;
+    (* keep *) logic [1:0][5:0]   tail_by_ready;
+    (* keep *) logic [1:0][6:0]   reserved_by_ready;
+    (* keep *) logic [1:0][23:0]  pb_req_addr_by_ready;
+    (* keep *) logic [1:0][5:0]   pb_req_tag_by_ready;
+    (* keep *) logic [1:0][5:0]   reserve_slot_by_ready;
+    (* keep *) logic [1:0][3:0]   reserve_core_by_ready;
+    (* keep *) logic [1:0]        reserve_half_by_ready;
+    (* keep *) logic [1:0][4:0]   reserve_beat_by_ready;
+    (* keep *) logic [1:0]        reserve_last_by_ready;
+    (* keep *) logic [1:0][1:0]   reserve_epoch_by_ready;
 
     always_comb begin
         for (int ready = 0; ready < 2; ready++) begin

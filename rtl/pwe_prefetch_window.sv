@@ -70,15 +70,15 @@ module pwe_prefetch_window (
     // Table
     // ------------------------------------------------------------------------
 
-    logic [15:0][1:0]      credits;
-    logic [1:0][15:0][1:0] credits_by_ready;
-    logic [1:0][15:0][4:0] next_half_by_ready;
+    logic [15:0][1:0]                 credits;
+    (* keep *) logic [1:0][15:0][1:0] credits_by_ready;
+    (* keep *) logic [1:0][15:0][4:0] next_half_by_ready;
 
     // The scheduler's take depends on the late pb_req_ready, so the counts are
-    // built for both values of the ready, reset included, and the ready
-    // selects one at the register. Strobes enter the count with no register
-    // in between, and an OPEN of the same cycle overrides the credit and the
-    // take.
+    // built for both values of the ready, reset included, and kept as nets
+    // for the ready to select one at the register. Strobes enter the count
+    // with no register in between, and an OPEN of the same cycle overrides
+    // the credit and the take.
     always_comb begin
         for (int ready = 0; ready < 2; ready++) begin
             for (int core = 0; core < 16; core++) begin

@@ -9,6 +9,10 @@ import sys
 
 GENERATOR = "signoff/port_entries.py"
 MODES = ("func", "shift")
+# Column of the table that gives each speed grade's func budgets; the shift
+# mode's budgets serve both grades
+GRADES = {"1000": "func", "1200": "func_1200"}
+BUDGET_COLUMNS = ("func", "func_1200", "shift")
 LANE_WIDTHS = {"credit": 4, "valid": 1, "core": 2, "epoch": 2, "addr": 24, "beats": 11}
 PORT = re.compile(r"(input|output|inout)\s+(?:logic|wire|reg)?\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(\w+)\s*$")
 LINE_WIDTH = 110
@@ -19,7 +23,7 @@ def fail(message):
     sys.exit(1)
 
 
-def read_rows(path, level):
+def read_rows(path, level, column):
     try:
         handle = open(path)
     except OSError as error:
@@ -33,13 +37,14 @@ def read_rows(path, level):
             fields = line.split("\t")
             if len(fields) != 8:
                 fail(f"{path}:{number}: unparsed row")
-            row_level, group, direction, patterns, lanes, func, func_1200, shift = fields
+            row_level, group, direction, patterns, lanes, *values = fields
             if row_level != level:
                 continue
             if direction not in ("input", "output") or not patterns.split():
                 fail(f"{path}:{number}: unparsed row")
             try:
-                budgets = {"func": float(func), "shift": float(shift)}
+                values = dict(zip(BUDGET_COLUMNS, map(float, values)))
+                budgets = {"func": values[column], "shift": values["shift"]}
                 lanes = [int(lane) for lane in lanes.split()]
             except ValueError:
                 fail(f"{path}:{number}: unparsed budget or lane")
@@ -154,17 +159,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", required=True)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--grade", required=True, choices=sorted(GRADES), help="speed grade in MHz, which picks the func column")
     parser.add_argument("--rtl", required=True, help="source of the level's module, for its port widths")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    rows = read_rows(arguments.table, arguments.level)
+    column = GRADES[arguments.grade]
+    rows = read_rows(arguments.table, arguments.level, column)
     ports = read_ports(arguments.rtl, arguments.level)
     name = arguments.out.rsplit("/", 1)[-1]
     rule = "# " + "=" * 76
-    lines = [rule, f"# {name}: port budgets of {arguments.level}, generated", rule,
-             f"# Written by {GENERATOR} from {arguments.table}.",
-             "# Do not edit. Change the table and run make port-entries."]
+    lines = [rule, f"# {name}: port budgets of {arguments.level} at {arguments.grade} MHz, generated", rule,
+             f"# Written by {GENERATOR} --grade {arguments.grade} from {arguments.table},",
+             f"# columns {column} and shift. Do not edit. Change the table and run make port-entries."]
 
     # Entries, one group each
     groups = [row["group"] for row in rows]

@@ -1,8 +1,8 @@
 # ============================================================================
-# pwe_prefetch_ports.toml: port budgets of pwe_prefetch, generated
+# pwe_prefetch_ports.toml: port budgets of pwe_prefetch at 1000 MHz, generated
 # ============================================================================
-# Written by signoff/port_entries.py from constraints/port_budgets.tsv.
-# Do not edit. Change the table and run make port-entries.
+# Written by signoff/port_entries.py --grade 1000 from constraints/port_budgets.tsv,
+# columns func and shift. Do not edit. Change the table and run make port-entries.
 
 # Packet buffer, ready
 [[timing.port]]

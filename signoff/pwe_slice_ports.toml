@@ -1,8 +1,8 @@
 # ============================================================================
-# pwe_slice_ports.toml: port budgets of pwe_slice, generated
+# pwe_slice_ports.toml: port budgets of pwe_slice at 1000 MHz, generated
 # ============================================================================
-# Written by signoff/port_entries.py from constraints/port_budgets.tsv.
-# Do not edit. Change the table and run make port-entries.
+# Written by signoff/port_entries.py --grade 1000 from constraints/port_budgets.tsv,
+# columns func and shift. Do not edit. Change the table and run make port-entries.
 
 # Handler cores, valid
 [[timing.port]]

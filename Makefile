@@ -23,6 +23,7 @@ include tools/synth.mk
 -include tb/netlist.mk
 -include checks/worst_paths.mk
 -include signoff/ports.mk
+-include signoff/designs.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -9,6 +9,9 @@ BUILD   ?= build
 LEVELS  := pwe_slice pwe_prefetch pwe_top
 # Speed grade that the layouts are built at; both grades sign them off
 FLOW_GRADE ?= 1200
+# Sign-off levels: each layout level at 1000 MHz (LEVEL) and at 1200 MHz
+# (LEVEL_1200), both on the same layouts
+SIGNOFF_LEVELS := $(addsuffix _1200,$(LEVELS)) $(LEVELS)
 
 .PHONY: all
 all: synth
@@ -57,10 +60,15 @@ equiv-placed: $(BUILD)/pwe_slice/global_place.odb $(BUILD)/pwe_slice/synth.v
 # ----------------------------------------------------------------------------
 
 # The top's run draws the mutants over every module of both levels, so the
-# partitions, which the same bench tests where they stand, skip them.
-SIGNOFF_FN_CHECKS          ?= lock,design,bench
-SIGNOFF_FN_CHECKS_pwe_top  ?= lock,design,bench,coverage,mutants
-SIGNOFF_FN_THREADS_pwe_top ?= 6
+# partitions, which the same bench tests where they stand, skip them. Both
+# grades have the same RTL and bench, so the 1000 MHz levels check only their
+# lock here, and the 1200 MHz levels the rest.
+SIGNOFF_FN_CHECKS                ?= lock,design,bench
+SIGNOFF_FN_CHECKS_pwe_top_1200   ?= lock,design,bench,coverage,mutants
+SIGNOFF_FN_CHECKS_pwe_slice      ?= lock
+SIGNOFF_FN_CHECKS_pwe_prefetch   ?= lock
+SIGNOFF_FN_CHECKS_pwe_top        ?= lock
+SIGNOFF_FN_THREADS_pwe_top_1200  ?= 6
 signoff_fn_checks           = $(or $(SIGNOFF_FN_CHECKS_$(1)),$(SIGNOFF_FN_CHECKS))
 SIGNOFF_FN_THREADS         ?= 4
 signoff_fn_threads          = $(or $(SIGNOFF_FN_THREADS_$(1)),$(SIGNOFF_FN_THREADS))
@@ -83,10 +91,13 @@ HANDOFF_SIGNOFF = $(BUILD)/signoff
 signoff_run = mkdir -p $(dir $(3)) && $(SIGNOFF) run signoff/$(1).toml $(2) --out $(3) > $(3).log 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)|^ +(fail|error) ' $(3).log | cut -c1-240; exit $$status
 
-# Placed DEF of a level when the layout flow has one, else its netlist
-# or the netlist that a level names in EARLY_NETLIST_level
-early_netlist = $(or $(EARLY_NETLIST_$(1)),$(BUILD)/$(1)/synth.v)
-early_input   = $(firstword $(wildcard $(BUILD)/$(1)/global_place.def) $(call early_netlist,$(1)))
+# Layout level of a sign-off level: both grades read the same layouts
+signoff_layout = $(patsubst %_1200,%,$(1))
+
+# Placed DEF of a level's layout when the layout flow has one, else its
+# netlist or the netlist that a level names in EARLY_NETLIST_level
+early_netlist = $(or $(EARLY_NETLIST_$(1)),$(BUILD)/$(call signoff_layout,$(1))/synth.v)
+early_input   = $(firstword $(wildcard $(BUILD)/$(call signoff_layout,$(1))/global_place.def) $(call early_netlist,$(1)))
 
 define signoff_level
 .PHONY: signoff-fn-$(1) early-$(1) signoff-$(1)
@@ -103,22 +114,23 @@ signoff-$(1):
 	@$$(call signoff_run,$(1),-j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) -D layouts=$(SIGNOFF_LAYOUTS),$(BUILD)/signoff/$(1))
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_level,$(level))))
 
 .PHONY: signoff-fn early signoff
-# The top, with its mutants, runs beside the partitions' benches.
+# The 1200 MHz top, with its mutants, runs beside the partitions' benches and
+# the 1000 MHz levels' lock checks.
 signoff-fn:
-	@$(MAKE) --no-print-directory -k -j 2 signoff-fn-pwe_top signoff-fn-partitions
+	@$(MAKE) --no-print-directory -k -j 2 signoff-fn-pwe_top_1200 signoff-fn-partitions
 
 .PHONY: signoff-fn-partitions
 signoff-fn-partitions:
-	@status=0; for level in pwe_slice pwe_prefetch; do \
+	@status=0; for level in pwe_slice_1200 pwe_prefetch_1200 pwe_slice pwe_prefetch pwe_top; do \
 	  $(MAKE) --no-print-directory signoff-fn-$$level SIGNOFF_FN_THREADS=3 || status=1; \
 	done; exit $$status
 
-# The early runs side by side, each on one thread
+# The early runs of both grades side by side, each on one thread
 early:
-	@$(MAKE) --no-print-directory -k -j 3 $(addprefix early-,$(LEVELS))
+	@$(MAKE) --no-print-directory -k -j 6 $(addprefix early-,$(SIGNOFF_LEVELS))
 
 # Views of each level that sign-off reads
 signoff_views = synth.v final.def final.gds \
@@ -157,9 +169,11 @@ signoff-bumps: $(SIGNOFF_BUMPS)
 # The flow's target that lays out every level to GDS
 SIGNOFF_LAYOUT ?= layout-all
 
-# The partitions first, since the top reads their views and their verdicts.
-# At most two whole runs go side by side. The project's own checks of what
-# sign-off does not measure follow the runs whose parasitics they read.
+# Both grades sign off the same layouts. The partitions of both grades
+# first, a grade at a time, since each top reads its grade's partition runs
+# (their views and their verdicts); then both tops. At most two whole runs go
+# side by side. The project's own checks of what sign-off does not measure
+# follow the runs whose parasitics they read.
 SIGNOFF_CHECKS := checks scan-shift latency-netlist check-routed
 
 signoff:
@@ -167,15 +181,18 @@ signoff:
 	@$(MAKE) --no-print-directory $(SIGNOFF_LAYOUT)
 	@$(MAKE) --no-print-directory $(SIGNOFF_BUMPS)
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-pwe_slice signoff-pwe_prefetch SIGNOFF_THREADS=6 \
+	$(MAKE) --no-print-directory -k -j 2 signoff-pwe_slice_1200 signoff-pwe_prefetch_1200 SIGNOFF_THREADS=6 \
 	  SIGNOFF_RECORD=--record || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-pwe_top signoff-checks-partitions SIGNOFF_THREADS=9 \
+	$(MAKE) --no-print-directory -k -j 3 signoff-pwe_slice signoff-pwe_prefetch signoff-checks-partitions \
+	  SIGNOFF_THREADS=6 SIGNOFF_RECORD=--record || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-pwe_top_1200 signoff-pwe_top SIGNOFF_THREADS=7 \
 	  SIGNOFF_RECORD=--record || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
-# Checks that read no parasitics of the top's run: the bench in both
-# simulators, the latency test and the clock tree window's bad case
+# Checks that read no parasitics of any sign-off run: the bench in both
+# simulators, the latency test and the clock tree window's bad case, beside
+# the 1000 MHz partitions' runs
 .PHONY: signoff-checks-partitions
 signoff-checks-partitions:
 	@$(MAKE) --no-print-directory -k bench bench-4state latency cts-window-bad
@@ -189,7 +206,7 @@ signoff-checks-partitions:
 # check's own bad case.
 LAYOUT_CHECK ?= check-floorplan-bad check-floorplan-pwe_slice
 TEST_STEPS   ?= signoff-fn synth place-ci early equiv-placed layout-check xcheck-rtl latency \
-                port-entries-check port-entries-check-bad
+                port-entries-check port-entries-check-bad design-files-check design-files-check-bad
 
 .PHONY: layout-check test
 layout-check:

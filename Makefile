@@ -246,7 +246,7 @@ SIGNOFF_LAYOUT ?= layout-all
 # (their views and their verdicts); then both tops. At most two whole runs go
 # side by side. The project's own checks of what sign-off does not measure
 # follow the runs whose parasitics they read.
-SIGNOFF_CHECKS := checks scan-shift latency-netlist check-routed
+SIGNOFF_CHECKS := checks scan-shift latency-netlist check-routed equiv-release12 equiv-release12-bad
 
 signoff:
 	@$(MAKE) --no-print-directory synth

@@ -83,19 +83,6 @@ equiv_run = base=$$(realpath $(SYNTH_BUILD)) && [ -n "$$base" ] && work=$$base/$
   cd $$work && timeout $(EQUIV_TIMEOUT) $(EQCHECK) --config job.yaml > run.log 2>&1; \
   status=$$?; grep -h 'Verdict' $$work/run.log 2>/dev/null || tail -5 $$work/run.log $$work/ref.log 2>/dev/null; exit $$status
 
-# Register-by-register comparison of two netlists of a level, and the
-# registers whose next state differs, held against the list that a change is
-# built for. $(1) level, $(2) reference netlist, $(3) netlist, $(4) work folder
-# under the build, $(5) register record of the netlist, $(6) expected
-# registers, $(7) output file, $(8) work folder of the reference's proof
-equiv_changes_run = base=$$(realpath $(SYNTH_BUILD)) && [ -n "$$base" ] && work=$$base/$(4) && \
-  rm -rf $$work && mkdir -p $$work && echo "register comparison $(1): $(3) against $(2)" && \
-  $(PYTHON) tools/equiv_prep.py --top $(1) --netlist $(3) --golden $(2) --work $$work $(addprefix --lib ,$(EQUIV_LIBS)) \
-    $(addprefix --clock ,$(EQUIV_CLOCKS_$(1))) --remove-port scan_out && \
-  { (cd $$work && timeout $(EQUIV_TIMEOUT) $(EQCHECK) --config job.yaml > run.log 2>&1); \
-    status=$$?; grep -h 'Verdict' $$work/run.log; [ $$status -le 1 ] && \
-    $(PYTHON) tools/equiv_changes.py --work $$work --record $(5) --expect $(6) --netlist $(3) --reference $(2) \
-      $(if $(8),--proof $$base/$(8)) --out $(7); }
 
 # Register-by-register proof of two netlists of a level from the same
 # synthesis script, which keeps every register's name: the job pairs the

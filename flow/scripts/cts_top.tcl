@@ -231,7 +231,10 @@ set clock_nets [concat $tree_roots $gated [list $ring_net]]
 
 # The partitions' views carry their own tree latency; left to itself the tree
 # builder would delay the top's trees towards them for hold, which the tap
-# balance below does instead
+# balance below does instead. The tree's buffers may be of a threshold
+# voltage that the top's data cells are kept from.
+set tree_masters [concat $::env(CTS_BUFFERS) $::env(CTS_ROOT_BUFFER)]
+unset_dont_use $tree_masters
 clock_tree_synthesis \
   -clk_nets [lmap net $clock_nets {$net getName}] \
   -no_tree_balance \
@@ -240,6 +243,7 @@ clock_tree_synthesis \
   -max_slew $::env(CTS_MAX_SLEW) \
   -max_skew $::env(CTS_MAX_SKEW) \
   -apply_ndr $::env(CTS_NDR)
+set_dont_use $::env(PLACE_DONT_USE)
 
 # A clock gate that the tree builder hung below buffers of its tap's tree
 # goes back on the tap net, since its branch is the deepest and set the

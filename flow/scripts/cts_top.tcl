@@ -554,12 +554,54 @@ puts "latency below the taps: $below"
 # TRUNK_TAP_WINDOW below the latest tap, so that the taps keep to the plan's
 # spread. Delay cells between a tap and its trunk node close the gap from
 # below, then slower threshold voltages of the same cells trim it.
-set raw [tap_arrivals]
-puts "tap arrivals before the delay cells: [dict map {name value} $raw {format %.1f $value}]"
-set latest_flat [tcl::mathfunc::max {*}[lmap {name arrival} $raw {expr {$arrival + [dict get $below $name]}}]]
-set aims [dict map {name arrival} $raw {expr {$latest_flat - [dict get $below $name]}}]
-set highest [tcl::mathfunc::max {*}[dict values $aims]]
-set aims [dict map {name aim} $aims {expr {max($aim, $highest - $::env(TRUNK_TAP_WINDOW))}}]
+proc tap_aims {} {
+  set raw [tap_arrivals]
+  puts "tap arrivals before the delay cells: [dict map {name value} $raw {format %.1f $value}]"
+  set latest_flat [tcl::mathfunc::max {*}[lmap {name arrival} $raw {expr {$arrival + [dict get $::below $name]}}]]
+  set aims [dict map {name arrival} $raw {expr {$latest_flat - [dict get $::below $name]}}]
+  set highest [tcl::mathfunc::max {*}[dict values $aims]]
+  return [dict map {name aim} $aims {expr {max($aim, $highest - $::env(TRUNK_TAP_WINDOW))}}]
+}
+set aims [tap_aims]
+
+# Delay cells run faster at FF, against the trunk's wire, than the far taps'
+# trunk does: with the taps level at SS, the station and slice 1, six cells
+# each, came out 15 to 23 ps ahead of slice 3 at FF, and the station's
+# registers 11 ps ahead of the partitions'. A tap therefore moves to the next
+# trunk node away from the split, within a pitch, while it still arrives
+# under its aim, so that trunk wire stands in for some of its cells.
+proc nodes_beyond {x} {
+  set beyond {}
+  foreach node $::nodes {
+    set node_x [lindex $node 0]
+    if {abs($node_x - $x) <= $::pitch &&
+        (($x <= $::split && $node_x < $x) || ($x > $::split && $node_x > $x))} {
+      lappend beyond $node
+    }
+  }
+  return [lsort -real -index 0 {*}[expr {$x <= $::split ? "-decreasing" : "-increasing"}] $beyond]
+}
+set moved_taps 0
+dict for {name inst} $tap_cells {
+  set input [$inst findITerm A]
+  foreach node [nodes_beyond [dict get $taps $name x]] {
+    set from [$input getNet]
+    $input disconnect
+    $input connect [lindex $node 1]
+    estimate_parasitics -placement
+    if {[arrival [$inst findITerm Y]] > [dict get $aims $name]} {
+      $input disconnect
+      $input connect $from
+      estimate_parasitics -placement
+      break
+    }
+    incr moved_taps
+    puts "tap $name moved to [[lindex $node 1] getName]"
+  }
+}
+if {$moved_taps} {
+  set aims [tap_aims]
+}
 
 # The cells go in one at a time, each measured, since a delay cell on a tap
 # came out slower than planned and seven of them overshot their aim by 9 ps.
@@ -754,8 +796,8 @@ set handle [open $::env(FLOW_LEVEL_DIR)/cts_report.txt w]
 puts $handle "$::env(FLOW_DESIGN) clock trunk at SS, late arrivals at the tap outputs, derates included"
 puts $handle $built_line
 puts $handle [tap_line "after repair"]
-puts $handle [format "trunk %d feed, %d west, %d east buffers, split at x %.1f um; %d delay cells at the port" \
-  [llength $feed] [llength $west] [llength $east] [expr {$split / double($dbu)}] $root_pads]
+puts $handle [format "trunk %d feed, %d west, %d east buffers, split at x %.1f um; %d delay cells at the port; %d tap moves" \
+  [llength $feed] [llength $west] [llength $east] [expr {$split / double($dbu)}] $root_pads $moved_taps]
 dict for {name inst} $tap_cells {
   set net [[$inst findITerm Y] getNet]
   set line [format "tap %-10s %6.1f ps, %2d delay cells above, %6.1f ps below" $name [arrival [$inst findITerm Y]] \

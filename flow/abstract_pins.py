@@ -81,11 +81,13 @@ def main():
     keep = {}
     areas = {}
     cuts = {}
+    edge_pins = []
     count = 0
     for match in PIN.finditer(text[:start]):
         for layer, x1, y1, x2, y2 in rects(match.group(2)):
             if layer not in args.layers:
                 continue
+            pin_box = box(x1, y1, x2, y2)
             side, deep = args.cut_side, args.cut_keep
             if x1 <= 0:
                 cut = (x1, y1 - side, x2 + deep, y2 + side)
@@ -105,9 +107,23 @@ def main():
             level = int(layer[1:])
             for via in (f"V{level - 1}", f"V{level}"):
                 areas.setdefault(via, db.Region()).insert(box(*cut))
+            edge_pins.append((match.group(1), level, pin_box))
             count += 1
     for via, area in areas.items():
         cuts[via] = block_cuts(via, area)
+
+    # A cut that lies on a pin is the pin's own via, and is written in the
+    # pin's port. As an obstruction it has no net, and the top's router
+    # counted its own via on the same pin as a short with it (63 markers).
+    port_cuts = {}
+    for name, level, pin_box in edge_pins:
+        for via in (f"V{level - 1}", f"V{level}"):
+            if via not in cuts:
+                continue
+            on_pin = cuts[via].interacting(db.Region(pin_box))
+            if not on_pin.is_empty():
+                port_cuts.setdefault(name, []).append((via, on_pin))
+                cuts[via] -= on_pin
 
     # Obstructions by layer, in their order in the file
     order = []
@@ -136,11 +152,26 @@ def main():
             for piece in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids):
                 b = piece.bbox()
                 lines.append(f"     RECT  {b.left / units:g} {b.bottom / units:g} {b.right / units:g} {b.top / units:g} ;")
+    def with_cuts(match):
+        name, body = match.group(1), match.group(0)
+        if name not in port_cuts:
+            return body
+        added = []
+        for via, region in port_cuts[name]:
+            added.append(f"      LAYER {via} ;")
+            for polygon in region.each_merged():
+                b = polygon.bbox()
+                added.append(f"        RECT  {b.left / units:g} {b.bottom / units:g} {b.right / units:g} {b.top / units:g} ;")
+        at = body.index("\n    END\n", body.index("    PORT\n"))
+        return body[:at] + "\n" + "\n".join(added) + body[at:]
+
+    pins = PIN.sub(with_cuts, text[:start])
     with open(args.lef, "w") as handle:
-        handle.write(text[:start] + "\n".join(lines) + text[end:])
+        handle.write(pins + "\n".join(lines) + text[end:])
     shown = " ".join(f"{via} {cuts[via].count()}" for via in sorted(cuts))
+    in_ports = sum(region.count() for entries in port_cuts.values() for via, region in entries)
     print(f"{args.lef}: obstructions cleared at {count} pins, {args.behind} um behind each; "
-          f"the block's cuts within {args.cut_keep} um behind them shown: {shown}")
+          f"the block's cuts within {args.cut_keep} um behind them shown: {shown}; {in_ports} on pins, in their ports")
 
 
 if __name__ == "__main__":

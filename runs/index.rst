@@ -145,3 +145,6 @@ The runs that decided something have a record each:
   checkout of its own commit 84fbe6f, and the release runs.
 * `r19 <r19_first_833.rst>`_: the folded RTL laid out at 833 ps before any
   change for the 1200 MHz grade, its failing path classes against the plan.
+* `r20 <r20_top_clock.rst>`_: the top's SLVT share, the trunk's taps at FF
+  and the router markers at partition pins at 833 ps, and a port register
+  advance in the slice that was not kept.

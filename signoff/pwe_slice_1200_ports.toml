@@ -41,7 +41,7 @@ output_ns = [0.0, 0.620]
 [[timing.port]]
 name     = "fill_in_*"
 modes    = ["func"]
-input_ns = [0.0, 0.360]
+input_ns = [0.0, 0.340]
 
 [[timing.port]]
 name     = "fill_in_*"
@@ -52,7 +52,7 @@ input_ns = [0.0, 0.435]
 [[timing.port]]
 name      = "fill_out_*"
 modes     = ["func"]
-output_ns = [0.0, 0.310]
+output_ns = [0.0, 0.300]
 
 [[timing.port]]
 name      = "fill_out_*"
@@ -63,7 +63,7 @@ output_ns = [0.0, 0.375]
 [[timing.port]]
 name     = "ret_in_*"
 modes    = ["func"]
-input_ns = [0.0, 0.340]
+input_ns = [0.0, 0.330]
 
 [[timing.port]]
 name     = "ret_in_*"
@@ -84,7 +84,7 @@ name      = [
     "ret_out_beats[7]", "ret_out_beats[8]", "ret_out_beats[9]", "ret_out_beats[10]",
 ]
 modes     = ["func"]
-output_ns = [0.0, 0.725]
+output_ns = [0.0, 0.680]
 
 [[timing.port]]
 name      = [
@@ -133,7 +133,7 @@ name      = [
     "ret_out_beats[42]", "ret_out_beats[43]",
 ]
 modes     = ["func"]
-output_ns = [0.0, 0.320]
+output_ns = [0.0, 0.310]
 
 [[timing.port]]
 name      = [

@@ -364,11 +364,11 @@ def read_table(path, column):
         values = dict(zip(names, line.split("\t")))
         if len(line.split("\t")) != len(names):
             fail(f"{path}:{number}: {len(line.split(chr(9)))} fields, the header names {len(names)}")
-        for name in (column, "shift"):
+        for name in (column, "shift", "hold"):
             if name not in values:
                 fail(f"{path}: no column {name}, only {', '.join(names)}")
         try:
-            entry = {"func": float(values[column]), "shift": float(values["shift"])}
+            entry = {"func": float(values[column]), "shift": float(values["shift"]), "hold": float(values["hold"])}
         except ValueError:
             fail(f"{path}:{number}: unparsed budget in {line}")
         key = (values["level"], values["group"], values["direction"])
@@ -562,8 +562,10 @@ def measure(arguments):
                 elif len(values) > 1 or abs(listed["func" if mode == "func" else "shift"] - values[0]) > 0.0005:
                     misses.append(f"{name}: the constraints give {', '.join(f'{value:g}' for value in values)} ps, "
                                   f"the table's column {column} gives {listed['func' if mode == 'func' else 'shift']:g} ps")
-                if lows and lows != [0.0]:
-                    misses.append(f"{name}: minimum delays of {', '.join(f'{low:g}' for low in lows)} ps, not 0 ps")
+                hold = listed["hold"] if listed is not None else 0.0
+                if lows and lows != [hold]:
+                    misses.append(f"{name}: minimum delays of {', '.join(f'{low:g}' for low in lows)} ps, "
+                                  f"not the table's {hold:g} ps")
             for group, ports, high, low, clock in grouped:
                 name = f"{level} {mode} {group.name} ({group.direction})"
                 figure, margin, slack, states, worst, basis = flat_figures(group, ports, high, clock, constraints,

@@ -26,11 +26,11 @@ proc apply_port_budgets {level mode grade outside} {
             continue
         }
         set fields [split $line \t]
-        if {[llength $fields] != 8} {
+        if {[llength $fields] != 9} {
             close $handle
             error "port_budgets.tsv: unparsed row: $line"
         }
-        lassign $fields row_level group direction patterns lanes func func_1200 shift
+        lassign $fields row_level group direction patterns lanes func func_1200 shift hold
         if {$row_level ne $level} {
             continue
         }
@@ -47,7 +47,7 @@ proc apply_port_budgets {level mode grade outside} {
             set budget $func
         }
         set_${direction}_delay {*}$outside -max $budget $ports
-        set_${direction}_delay {*}$outside -min 0       $ports
+        set_${direction}_delay {*}$outside -min $hold   $ports
         incr rows
     }
     close $handle

@@ -27,9 +27,9 @@ def read_budgets(path, level, mode, grade):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split("\t")
-            if len(fields) != 8:
+            if len(fields) != 9:
                 fail(f"{path}:{number}: unparsed row")
-            row_level, group, direction, patterns, lanes, func, func_1200, shift = fields
+            row_level, group, direction, patterns, lanes, func, func_1200, shift, _hold = fields
             if row_level != level:
                 continue
             if direction not in ("input", "output"):

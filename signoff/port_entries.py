@@ -12,7 +12,7 @@ MODES = ("func", "shift")
 # Column of the table that gives each speed grade's func budgets; the shift
 # mode's budgets serve both grades
 GRADES = {"1000": "func", "1200": "func_1200"}
-BUDGET_COLUMNS = ("func", "func_1200", "shift")
+BUDGET_COLUMNS = ("func", "func_1200", "shift", "hold")
 LANE_WIDTHS = {"credit": 4, "valid": 1, "core": 2, "epoch": 2, "addr": 24, "beats": 11}
 PORT = re.compile(r"(input|output|inout)\s+(?:logic|wire|reg)?\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(\w+)\s*$")
 LINE_WIDTH = 110
@@ -35,7 +35,7 @@ def read_rows(path, level, column):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split("\t")
-            if len(fields) != 8:
+            if len(fields) != 9:
                 fail(f"{path}:{number}: unparsed row")
             row_level, group, direction, patterns, lanes, *values = fields
             if row_level != level:
@@ -45,11 +45,12 @@ def read_rows(path, level, column):
             try:
                 values = dict(zip(BUDGET_COLUMNS, map(float, values)))
                 budgets = {"func": values[column], "shift": values["shift"]}
+                hold = values["hold"]
                 lanes = [int(lane) for lane in lanes.split()]
             except ValueError:
                 fail(f"{path}:{number}: unparsed budget or lane")
             rows.append({"line": number, "group": group, "direction": direction,
-                         "patterns": patterns.split(), "lanes": lanes, "budgets": budgets})
+                         "patterns": patterns.split(), "lanes": lanes, "budgets": budgets, "hold": hold})
     if not rows:
         fail(f"{path}: no budget for {level}")
     return rows
@@ -146,11 +147,12 @@ def names_value(names):
     return "[\n" + "\n".join(lines) + "\n]"
 
 
-def entry(names, key, budget, modes):
+def entry(names, key, budget, modes, hold=0.0):
     pairs = [("name", names_value(names))]
     if modes:
         pairs.append(("modes", "[" + ", ".join(f'"{mode}"' for mode in modes) + "]"))
-    pairs.append((key, f"[0.0, {nanoseconds(budget)}]"))
+    least = nanoseconds(hold) if hold else "0.0"
+    pairs.append((key, f"[{least}, {nanoseconds(budget)}]"))
     width = max(len(key) for key, value in pairs)
     return ["[[timing.port]]"] + [f"{key.ljust(width)} = {value}" for key, value in pairs]
 
@@ -171,7 +173,7 @@ def main():
     rule = "# " + "=" * 76
     lines = [rule, f"# {name}: port budgets of {arguments.level} at {arguments.grade} MHz, generated", rule,
              f"# Written by {GENERATOR} --grade {arguments.grade} from {arguments.table},",
-             f"# columns {column} and shift. Do not edit. Change the table and run make port-entries."]
+             f"# columns {column}, shift and hold. Do not edit. Change the table and run make port-entries."]
 
     # Entries, one group each
     groups = [row["group"] for row in rows]
@@ -188,13 +190,13 @@ def main():
         label = row["group"] if groups.count(row["group"]) == 1 else f"{row['group']}, {row['direction']}s"
         lines += ["", f"# {label}"]
         if budgets["func"] == budgets["shift"]:
-            lines += entry(names, key, budgets["func"], None)
+            lines += entry(names, key, budgets["func"], None, row["hold"])
             entries += 1
             continue
         for mode in MODES:
             if mode != MODES[0]:
                 lines.append("")
-            lines += entry(names, key, budgets[mode], [mode])
+            lines += entry(names, key, budgets[mode], [mode], row["hold"])
             entries += 1
 
     with open(arguments.out, "w") as handle:

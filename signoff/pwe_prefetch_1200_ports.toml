@@ -2,24 +2,24 @@
 # pwe_prefetch_1200_ports.toml: port budgets of pwe_prefetch at 1200 MHz, generated
 # ============================================================================
 # Written by signoff/port_entries.py --grade 1200 from constraints/port_budgets.tsv,
-# columns func_1200 and shift. Do not edit. Change the table and run make port-entries.
+# columns func_1200, shift and hold. Do not edit. Change the table and run make port-entries.
 
 # Packet buffer, ready
 [[timing.port]]
 name     = "pb_req_ready"
 modes    = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [0.060, 0.545]
 
 [[timing.port]]
 name     = "pb_req_ready"
 modes    = ["shift"]
-input_ns = [0.0, 0.505]
+input_ns = [0.060, 0.505]
 
 # Packet buffer, response
 [[timing.port]]
 name     = "pb_rsp_*"
 modes    = ["func"]
-input_ns = [0.0, 0.580]
+input_ns = [0.0, 0.555]
 
 [[timing.port]]
 name     = "pb_rsp_*"
@@ -30,7 +30,7 @@ input_ns = [0.0, 0.695]
 [[timing.port]]
 name      = ["pb_req_valid", "pb_req_addr*", "pb_req_tag*"]
 modes     = ["func"]
-output_ns = [0.0, 0.435]
+output_ns = [0.0, 0.475]
 
 [[timing.port]]
 name      = ["pb_req_valid", "pb_req_addr*", "pb_req_tag*"]
@@ -41,7 +41,7 @@ output_ns = [0.0, 0.525]
 [[timing.port]]
 name      = "fill_out_*"
 modes     = ["func"]
-output_ns = [0.0, 0.685]
+output_ns = [0.0, 0.435]
 
 [[timing.port]]
 name      = "fill_out_*"
@@ -61,22 +61,6 @@ name     = [
     "ret_in_beats[2]", "ret_in_beats[3]", "ret_in_beats[4]", "ret_in_beats[5]", "ret_in_beats[6]",
     "ret_in_beats[7]", "ret_in_beats[8]", "ret_in_beats[9]", "ret_in_beats[10]",
 ]
-modes    = ["func"]
-input_ns = [0.0, 0.115]
-
-[[timing.port]]
-name     = [
-    "ret_in_credit[0]", "ret_in_credit[1]", "ret_in_credit[2]", "ret_in_credit[3]", "ret_in_valid[0]",
-    "ret_in_core[0]", "ret_in_core[1]", "ret_in_epoch[0]", "ret_in_epoch[1]", "ret_in_addr[0]",
-    "ret_in_addr[1]", "ret_in_addr[2]", "ret_in_addr[3]", "ret_in_addr[4]", "ret_in_addr[5]",
-    "ret_in_addr[6]", "ret_in_addr[7]", "ret_in_addr[8]", "ret_in_addr[9]", "ret_in_addr[10]",
-    "ret_in_addr[11]", "ret_in_addr[12]", "ret_in_addr[13]", "ret_in_addr[14]", "ret_in_addr[15]",
-    "ret_in_addr[16]", "ret_in_addr[17]", "ret_in_addr[18]", "ret_in_addr[19]", "ret_in_addr[20]",
-    "ret_in_addr[21]", "ret_in_addr[22]", "ret_in_addr[23]", "ret_in_beats[0]", "ret_in_beats[1]",
-    "ret_in_beats[2]", "ret_in_beats[3]", "ret_in_beats[4]", "ret_in_beats[5]", "ret_in_beats[6]",
-    "ret_in_beats[7]", "ret_in_beats[8]", "ret_in_beats[9]", "ret_in_beats[10]",
-]
-modes    = ["shift"]
 input_ns = [0.0, 0.140]
 
 # Return, lane 1
@@ -133,7 +117,7 @@ name     = [
     "ret_in_beats[41]", "ret_in_beats[42]", "ret_in_beats[43]",
 ]
 modes    = ["func"]
-input_ns = [0.0, 0.560]
+input_ns = [0.0, 0.565]
 
 [[timing.port]]
 name     = [
@@ -163,7 +147,7 @@ input_ns = [0.0, 0.675]
 [[timing.port]]
 name     = ["rst_n", "cfg_*"]
 modes    = ["func"]
-input_ns = [0.0, 0.225]
+input_ns = [0.0, 0.170]
 
 [[timing.port]]
 name     = ["rst_n", "cfg_*"]
@@ -174,7 +158,7 @@ input_ns = [0.0, 0.270]
 [[timing.port]]
 name      = "sts_*"
 modes     = ["func"]
-output_ns = [0.0, 0.120]
+output_ns = [0.0, 0.330]
 
 [[timing.port]]
 name      = "sts_*"
@@ -185,7 +169,7 @@ output_ns = [0.0, 0.145]
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["func"]
-input_ns = [0.0, 0.360]
+input_ns = [0.0, 0.305]
 
 [[timing.port]]
 name     = "scan_in*"
@@ -196,7 +180,7 @@ input_ns = [0.0, 2.230]
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.285]
+output_ns = [0.0, 0.295]
 
 [[timing.port]]
 name      = "scan_out*"

@@ -2,12 +2,12 @@
 # pwe_prefetch_ports.toml: port budgets of pwe_prefetch at 1000 MHz, generated
 # ============================================================================
 # Written by signoff/port_entries.py --grade 1000 from constraints/port_budgets.tsv,
-# columns func and shift. Do not edit. Change the table and run make port-entries.
+# columns func, shift and hold. Do not edit. Change the table and run make port-entries.
 
 # Packet buffer, ready
 [[timing.port]]
 name     = "pb_req_ready"
-input_ns = [0.0, 0.505]
+input_ns = [0.060, 0.505]
 
 # Packet buffer, response
 [[timing.port]]

@@ -2,35 +2,35 @@
 # pwe_slice_1200_ports.toml: port budgets of pwe_slice at 1200 MHz, generated
 # ============================================================================
 # Written by signoff/port_entries.py --grade 1200 from constraints/port_budgets.tsv,
-# columns func_1200 and shift. Do not edit. Change the table and run make port-entries.
+# columns func_1200, shift and hold. Do not edit. Change the table and run make port-entries.
 
 # Handler cores, valid
 [[timing.port]]
 name     = "core*_cmd_valid"
 modes    = ["func"]
-input_ns = [0.0, 0.540]
+input_ns = [0.060, 0.580]
 
 [[timing.port]]
 name     = "core*_cmd_valid"
 modes    = ["shift"]
-input_ns = [0.0, 0.650]
+input_ns = [0.060, 0.650]
 
 # Handler cores, data
 [[timing.port]]
 name     = "core*_cmd_data*"
 modes    = ["func"]
-input_ns = [0.0, 0.565]
+input_ns = [0.060, 0.575]
 
 [[timing.port]]
 name     = "core*_cmd_data*"
 modes    = ["shift"]
-input_ns = [0.0, 0.680]
+input_ns = [0.060, 0.680]
 
 # Handler cores
 [[timing.port]]
 name      = ["core*_cmd_ready", "core*_ld_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.515]
+output_ns = [0.0, 0.525]
 
 [[timing.port]]
 name      = ["core*_cmd_ready", "core*_ld_*"]
@@ -41,7 +41,7 @@ output_ns = [0.0, 0.620]
 [[timing.port]]
 name     = "fill_in_*"
 modes    = ["func"]
-input_ns = [0.0, 0.340]
+input_ns = [0.0, 0.335]
 
 [[timing.port]]
 name     = "fill_in_*"
@@ -52,7 +52,7 @@ input_ns = [0.0, 0.435]
 [[timing.port]]
 name      = "fill_out_*"
 modes     = ["func"]
-output_ns = [0.0, 0.300]
+output_ns = [0.0, 0.310]
 
 [[timing.port]]
 name      = "fill_out_*"
@@ -63,7 +63,7 @@ output_ns = [0.0, 0.375]
 [[timing.port]]
 name     = "ret_in_*"
 modes    = ["func"]
-input_ns = [0.0, 0.330]
+input_ns = [0.0, 0.335]
 
 [[timing.port]]
 name     = "ret_in_*"
@@ -84,7 +84,7 @@ name      = [
     "ret_out_beats[7]", "ret_out_beats[8]", "ret_out_beats[9]", "ret_out_beats[10]",
 ]
 modes     = ["func"]
-output_ns = [0.0, 0.680]
+output_ns = [0.0, 0.415]
 
 [[timing.port]]
 name      = [
@@ -133,7 +133,7 @@ name      = [
     "ret_out_beats[42]", "ret_out_beats[43]",
 ]
 modes     = ["func"]
-output_ns = [0.0, 0.310]
+output_ns = [0.0, 0.305]
 
 [[timing.port]]
 name      = [
@@ -172,7 +172,7 @@ output_ns = [0.0, 0.385]
 [[timing.port]]
 name     = "rst_n"
 modes    = ["func"]
-input_ns = [0.0, 0.380]
+input_ns = [0.0, 0.375]
 
 [[timing.port]]
 name     = "rst_n"
@@ -183,7 +183,7 @@ input_ns = [0.0, 0.455]
 [[timing.port]]
 name      = "sts_error*"
 modes     = ["func"]
-output_ns = [0.0, 0.425]
+output_ns = [0.0, 0.375]
 
 [[timing.port]]
 name      = "sts_error*"
@@ -194,7 +194,7 @@ output_ns = [0.0, 0.510]
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["func"]
-input_ns = [0.0, 0.350]
+input_ns = [0.0, 0.325]
 
 [[timing.port]]
 name     = "scan_in*"
@@ -205,7 +205,7 @@ input_ns = [0.0, 2.220]
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.280]
+output_ns = [0.0, 0.270]
 
 [[timing.port]]
 name      = "scan_out*"

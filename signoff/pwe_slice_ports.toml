@@ -2,17 +2,17 @@
 # pwe_slice_ports.toml: port budgets of pwe_slice at 1000 MHz, generated
 # ============================================================================
 # Written by signoff/port_entries.py --grade 1000 from constraints/port_budgets.tsv,
-# columns func and shift. Do not edit. Change the table and run make port-entries.
+# columns func, shift and hold. Do not edit. Change the table and run make port-entries.
 
 # Handler cores, valid
 [[timing.port]]
 name     = "core*_cmd_valid"
-input_ns = [0.0, 0.650]
+input_ns = [0.060, 0.650]
 
 # Handler cores, data
 [[timing.port]]
 name     = "core*_cmd_data*"
-input_ns = [0.0, 0.680]
+input_ns = [0.060, 0.680]
 
 # Handler cores
 [[timing.port]]

@@ -297,12 +297,13 @@ proc take_out_tree {} {
   }
 }
 
-# The builder's own clusters first, kept unless its mean arrival lies above
-# the window or it spreads wider than the window: delay cells at the root can
-# lift a tree, but nothing takes a level out of it. Its latest register may
-# lie a little above the window before repair (r12's slice, 220.55 ps here
-# and 218.4 ps after repair). A tree built again with the next sink cluster
-# size is kept once its latest register lies inside the window. r11's slice
+# The builder's own clusters first, kept unless its latest register lies
+# above the window or it spreads wider than the window: delay cells at the
+# root can lift a tree, but nothing takes a level out of it. Repair took r12's
+# slice from 220.55 ps to 218.4 ps, but left the slice of the 1200 MHz budget
+# column at 222.07 ps, so a tree built again with the next sink cluster size
+# is taken as soon as the latest register of the last one lies above the
+# window. r11's slice
 # came out at 266 to 304 ps with the builder's clusters, 2 levels deeper than
 # r12's, and at 190 to 216 ps with clusters of 32.
 lassign $::env(CTS_INSERTION) least most
@@ -330,7 +331,7 @@ foreach clusters [concat own $::env(CTS_SINK_CLUSTERS)] {
     [dict get $tree min] [dict get $tree max] [dict get $tree mean]]
   puts [insertion_line "tree, clusters $clusters" $tree]
   set spread [expr {[dict get $tree max] - [dict get $tree min]}]
-  set late [expr {$clusters eq "own" ? [dict get $tree mean] : [dict get $tree max]}]
+  set late [dict get $tree max]
   if {$late <= $most && $spread <= $most - $least} {
     break
   }

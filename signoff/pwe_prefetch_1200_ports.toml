@@ -41,7 +41,7 @@ output_ns = [0.0, 0.525]
 [[timing.port]]
 name      = "fill_out_*"
 modes     = ["func"]
-output_ns = [0.0, 0.435]
+output_ns = [0.0, 0.685]
 
 [[timing.port]]
 name      = "fill_out_*"

@@ -84,7 +84,7 @@ name      = [
     "ret_out_beats[7]", "ret_out_beats[8]", "ret_out_beats[9]", "ret_out_beats[10]",
 ]
 modes     = ["func"]
-output_ns = [0.0, 0.415]
+output_ns = [0.0, 0.690]
 
 [[timing.port]]
 name      = [

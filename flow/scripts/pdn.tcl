@@ -38,6 +38,66 @@ if {$::env(FLOW_PLAN_LEVEL) ne "top"} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
+  # Band straps between the core straps, beside the SRAM columns. They run
+  # the full height, so a band must hold no pin on M5.
+  if {[info exists ::env(PDN_BAND_M5_PITCH)] && $::env(PDN_BAND_M5_PITCH) > 0} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_left [expr {[$core xMin] / double($dbu)}]
+    set core_right [expr {[$core xMax] / double($dbu)}]
+
+    # SRAM columns with their halos
+    set srams [get_cells -quiet -filter "ref_name == $::env(FP_SRAM_MASTER)" *]
+    if {![llength $srams]} {
+      error "no $::env(FP_SRAM_MASTER) instance to set the band straps beside"
+    }
+    set column_left $core_right
+    set column_right $core_left
+    foreach sram $srams {
+      set box [[sta::sta_to_db_inst $sram] getBBox]
+      set column_left [expr {min($column_left, [$box xMin] / double($dbu) - $::env(FP_MACRO_HALO))}]
+      set column_right [expr {max($column_right, [$box xMax] / double($dbu) + $::env(FP_MACRO_HALO))}]
+    }
+
+    # M5 pins, which the straps must keep clear of
+    set pins {}
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M5"} {
+            lappend pins [list [$bterm getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+          }
+        }
+      }
+    }
+
+    set pair [expr {2 * $::env(PDN_M5_WIDTH) + $::env(PDN_M5_SPACING)}]
+    set ratio [expr {round($::env(PDN_M5_PITCH) / $::env(PDN_BAND_M5_PITCH))}]
+    set added 0
+    for {set index 1} {1} {incr index} {
+      set offset [expr {$::env(PDN_M5_OFFSET) + $index * $::env(PDN_BAND_M5_PITCH)}]
+      set left [expr {$core_left + $offset}]
+      set right [expr {$left + $pair}]
+      if {$right > $core_right} {
+        break
+      }
+      if {$index % $ratio == 0 || ($right > $column_left && $left < $column_right)} {
+        continue
+      }
+      foreach pin $pins {
+        lassign $pin name pin_left pin_right
+        if {$pin_right + $::env(PIN_STRAP_CLEARANCE) > $left && $pin_left - $::env(PIN_STRAP_CLEARANCE) < $right} {
+          error "band strap at x = $left um meets pin $name"
+        }
+      }
+      add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
+        -pitch $::env(PDN_M5_PITCH) -offset $offset -number_of_straps 1
+      incr added
+    }
+    puts "band straps: $added M5 pairs outside x = [format %.3f $column_left] to [format %.3f $column_right] um"
+  }
+
   # SRAM supply pins on M4, joined by the M5 straps that cross them. Where
   # the core straps cross a narrow SRAM only once or twice, the SRAM gets
   # straps of its own at a finer pitch, since its current then passes a few

@@ -38,64 +38,93 @@ if {$::env(FLOW_PLAN_LEVEL) ne "top"} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # Band straps between the core straps, beside the SRAM columns. They run
-  # the full height, so a band must hold no pin on M5.
+  # Band straps in the bands beside the SRAM columns: between the core
+  # straps wherever no M5 pin is in the way, and a pair against a halo whose
+  # rails would otherwise run more than half the band pitch to a strap.
   if {[info exists ::env(PDN_BAND_M5_PITCH)] && $::env(PDN_BAND_M5_PITCH) > 0} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set core_left [expr {[$core xMin] / double($dbu)}]
     set core_right [expr {[$core xMax] / double($dbu)}]
+    set pair [expr {2 * $::env(PDN_M5_WIDTH) + $::env(PDN_M5_SPACING)}]
+    set band_pitch $::env(PDN_BAND_M5_PITCH)
 
-    # SRAM columns with their halos
+    # SRAM columns with their halos, and the bands between them
     set srams [get_cells -quiet -filter "ref_name == $::env(FP_SRAM_MASTER)" *]
     if {![llength $srams]} {
       error "no $::env(FP_SRAM_MASTER) instance to set the band straps beside"
     }
-    set column_left $core_right
-    set column_right $core_left
+    set columns {}
     foreach sram $srams {
       set box [[sta::sta_to_db_inst $sram] getBBox]
-      set column_left [expr {min($column_left, [$box xMin] / double($dbu) - $::env(FP_MACRO_HALO))}]
-      set column_right [expr {max($column_right, [$box xMax] / double($dbu) + $::env(FP_MACRO_HALO))}]
+      dict set columns [expr {[$box xMin] / double($dbu) - $::env(FP_MACRO_HALO)}] \
+        [expr {[$box xMax] / double($dbu) + $::env(FP_MACRO_HALO)}]
     }
+    set bands {}
+    set left $core_left
+    foreach column_left [lsort -real [dict keys $columns]] {
+      lappend bands [list $left $column_left]
+      set left [dict get $columns $column_left]
+    }
+    lappend bands [list $left $core_right]
 
-    # M5 pins, which the straps must keep clear of
+    # M5 pins, which the straps keep clear of
     set pins {}
     foreach bterm [$block getBTerms] {
       foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
           if {[[$box getTechLayer] getName] eq "M5"} {
-            lappend pins [list [$bterm getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+            lappend pins [list [expr {[$box xMin] / double($dbu) - $::env(PIN_STRAP_CLEARANCE)}] \
+              [expr {[$box xMax] / double($dbu) + $::env(PIN_STRAP_CLEARANCE)}]]
           }
         }
       }
     }
-
-    set pair [expr {2 * $::env(PDN_M5_WIDTH) + $::env(PDN_M5_SPACING)}]
-    set ratio [expr {round($::env(PDN_M5_PITCH) / $::env(PDN_BAND_M5_PITCH))}]
-    set added 0
-    for {set index 1} {1} {incr index} {
-      set offset [expr {$::env(PDN_M5_OFFSET) + $index * $::env(PDN_BAND_M5_PITCH)}]
-      set left [expr {$core_left + $offset}]
-      set right [expr {$left + $pair}]
-      if {$right > $core_right} {
-        break
-      }
-      if {$index % $ratio == 0 || ($right > $column_left && $left < $column_right)} {
-        continue
-      }
-      foreach pin $pins {
-        lassign $pin name pin_left pin_right
-        if {$pin_right + $::env(PIN_STRAP_CLEARANCE) > $left && $pin_left - $::env(PIN_STRAP_CLEARANCE) < $right} {
-          error "band strap at x = $left um meets pin $name"
+    # A pair from its west edge x, unless it meets a pin. The offset of a
+    # stripe is its centre line.
+    proc flow_band_strap {x} {
+      foreach pin $::pins {
+        if {[lindex $pin 1] > $x && [lindex $pin 0] < $x + $::pair} {
+          return 0
         }
       }
       add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
-        -pitch $::env(PDN_M5_PITCH) -offset $offset -number_of_straps 1
-      incr added
+        -pitch $::env(PDN_M5_PITCH) -offset [expr {$x + $::env(PDN_M5_WIDTH) / 2 - $::core_left}] \
+        -number_of_straps 1
+      return 1
     }
-    puts "band straps: $added M5 pairs outside x = [format %.3f $column_left] to [format %.3f $column_right] um"
+
+    set ratio [expr {round($::env(PDN_M5_PITCH) / $band_pitch)}]
+    set added 0
+    foreach band $bands {
+      lassign $band band_left band_right
+      set straps {}
+      for {set index 0} {1} {incr index} {
+        set x [expr {$core_left + $::env(PDN_M5_OFFSET) - $::env(PDN_M5_WIDTH) / 2 + $index * $band_pitch}]
+        if {$x + $pair > $band_right} {
+          break
+        }
+        if {$x < $band_left} {
+          continue
+        }
+        if {$index % $ratio == 0 || [flow_band_strap $x]} {
+          lappend straps $x
+          incr added [expr {$index % $ratio != 0}]
+        }
+      }
+
+      # Pairs against the halos
+      set west [expr {$band_left + $::env(PDN_BAND_M5_GAP)}]
+      set east [expr {$band_right - $::env(PDN_BAND_M5_GAP) - $pair}]
+      if {$band_left > $core_left && (![llength $straps] || [lindex $straps 0] - $band_left > $band_pitch / 2)} {
+        incr added [flow_band_strap $west]
+      }
+      if {$band_right < $core_right && (![llength $straps] || $band_right - [lindex $straps end] - $pair > $band_pitch / 2)} {
+        incr added [flow_band_strap $east]
+      }
+    }
+    puts "band straps: $added M5 pairs in [llength $bands] bands"
   }
 
   # SRAM supply pins on M4, joined by the M5 straps that cross them. Where

@@ -117,6 +117,9 @@ if {$::env(FLOW_PLAN_LEVEL) ne "top"} {
       # Pairs against the halos
       set west [expr {$band_left + $::env(PDN_BAND_M5_GAP)}]
       set east [expr {$band_right - $::env(PDN_BAND_M5_GAP) - $pair}]
+      if {$west + $pair > $band_right} {
+        continue
+      }
       if {$band_left > $core_left && (![llength $straps] || [lindex $straps 0] - $band_left > $band_pitch / 2)} {
         incr added [flow_band_strap $west]
       }

@@ -305,10 +305,10 @@ plus the specification's own figure for it at full rate (3 mW for a window
 SRAM and 1 mW for a staging SRAM at 1000 MHz, 3.6 mW and 1.2 mW at 1200 MHz),
 so the drop is judged on more current than the specification assumes. At 1000
 MHz that came to about 5.8 mW for a window SRAM and 6.6 mW for a staging SRAM,
-and the limits hold on that higher figure. The figure that sign-off counts at
-1200 MHz has not been measured yet. The grids, which serve both grades, are
-listed below. Each pair of straps is a VDD and a VSS strap, with the spacing
-between them.
+and the limits hold on that higher figure. At 1200 MHz it comes to about
+7.0 mW for a window SRAM and 7.9 mW for a staging SRAM. The grids, which serve
+both grades, are listed below. Each pair of straps is a VDD and a VSS strap,
+with the spacing between them.
 
 ==========  =====  ============  ==========  ========  =========  ==================================
 Level       Layer  Direction     Width, um   Spacing   Pitch, um  Joins
@@ -316,7 +316,8 @@ Level       Layer  Direction     Width, um   Spacing   Pitch, um  Joins
 Partition   M1     Rails         0.018       none      0.54       Cells, to M2
 Partition   M2     Rails         0.018       none      0.54       M1, to M5
 Partition   M5     North-south   0.120       0.072     5.4        SRAM M4 pins, M2, M6
-Prefetcher  M5     Over SRAMs    0.120       0.072     1.08       Staging SRAM M4 pins, M6
+Prefetcher  M5     Over SRAMs    0.120       0.072     0.54       Staging SRAM M4 pins, M6
+Prefetcher  M5     Bands         0.120       0.072     2.7        M2, M6
 Partition   M6     East-west     0.288       0.096     10.8       Supply pins of the partition
 Top         M1     Rails         0.018       none      0.54       Top cells, to M2
 Top         M2     Rails         0.018       none      0.54       M1, to M7
@@ -335,11 +336,25 @@ straps cross them and join them with vias. A staging SRAM of the prefetcher
 is 8.36 um wide, so the core straps cross it only once or twice, and its
 current, about 10 mA at 0.63 V on the sign-off figure above, passed a few
 vias to M6 (3.8% of drop at sign-off).
-Each staging SRAM therefore has M5 straps of its own, eight pairs on a
-1.08 um pitch. The partition's M6 straps are its
-supply pins. The prefetcher's M6 straps start 7.38 um from its origin, so that
-across the 25.92 um hub they lie level with the slice straps, which start at
-0.9 um. The vias between the top's M7 straps and the partitions' M6 pins have
+Each staging SRAM therefore has M5 straps of its own, sixteen pairs on a
+0.54 um pitch. With eight pairs on a 1.08 um pitch, the SRAMs in the middle of
+each column, which meet only two of the partition's M6 straps, dropped 0.81%
+at 1200 MHz.
+
+The prefetcher's west and east bands hold the ECC, the fill output registers
+and their clock leaves, which draw most of its current. With one via stack
+every 5.4 um, their rails dropped up to 0.83% at 1200 MHz, so these bands
+have a strap pair halfway between the core straps as well. The middle band
+holds the south edge pins on M5 and gets no such straps, but a pair stands
+0.12 um from the east halo of the west column, where the rails beside the
+column otherwise ran 3.2 um to the first core strap. The grid script places
+these pairs from the SRAM positions and leaves out any pair that would meet
+an M5 pin. At the spacing rule's 0.072 um from the halo, the nearer strap was
+cut along the whole column.
+
+The partition's M6 straps are its supply pins. The prefetcher's M6 straps
+start 7.38 um from its origin, so that across the 25.92 um hub they lie level
+with the slice straps, which start at 0.9 um. The vias between the top's M7 straps and the partitions' M6 pins have
 a cut pitch of 0.34 by 0.08 um, because the default arrays stand closer than
 the cut spacing rule of V6 allows. At the top, the bumps on a 50 um pitch for
 each rail feed the M9 straps.

@@ -8,12 +8,12 @@
 [[timing.port]]
 name     = "pb_req_ready"
 modes    = ["func"]
-input_ns = [0.060, 0.545]
+input_ns = [0.045, 0.545]
 
 [[timing.port]]
 name     = "pb_req_ready"
 modes    = ["shift"]
-input_ns = [0.060, 0.505]
+input_ns = [0.045, 0.505]
 
 # Packet buffer, response
 [[timing.port]]

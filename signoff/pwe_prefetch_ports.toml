@@ -7,7 +7,7 @@
 # Packet buffer, ready
 [[timing.port]]
 name     = "pb_req_ready"
-input_ns = [0.060, 0.505]
+input_ns = [0.045, 0.505]
 
 # Packet buffer, response
 [[timing.port]]

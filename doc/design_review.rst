@@ -323,8 +323,8 @@ layouts were built, against the grade's targets, the specification and the
 runs of release 1.2, by working concrete cases through it. The review gave
 findings S1 to S5, listed below with their fixes. These IDs belong to this
 review and are not the second plan review's S1 to S4 of the Findings section.
-No run of release 2.0 is recorded yet, so the last column names the checks
-and runs that are to cover each finding, not results.
+The last column names the checks and runs that cover each finding. Their
+results are given in the run records r19 to r21 and in the README.
 
 .. list-table::
    :header-rows: 1

@@ -19,12 +19,12 @@ input_ns = [0.060, 0.650]
 [[timing.port]]
 name     = "core*_cmd_data*"
 modes    = ["func"]
-input_ns = [0.040, 0.575]
+input_ns = [0.0, 0.575]
 
 [[timing.port]]
 name     = "core*_cmd_data*"
 modes    = ["shift"]
-input_ns = [0.040, 0.680]
+input_ns = [0.0, 0.680]
 
 # Handler cores
 [[timing.port]]

@@ -12,7 +12,7 @@ input_ns = [0.060, 0.650]
 # Handler cores, data
 [[timing.port]]
 name     = "core*_cmd_data*"
-input_ns = [0.040, 0.680]
+input_ns = [0.0, 0.680]
 
 # Handler cores
 [[timing.port]]

@@ -38,9 +38,11 @@ if {$::env(FLOW_PLAN_LEVEL) ne "top"} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # Band straps in the bands beside the SRAM columns: between the core
-  # straps wherever no M5 pin is in the way, and a pair against a halo whose
-  # rails would otherwise run more than half the band pitch to a strap.
+  # Band straps in the bands beside the SRAM columns: M5 pairs between the
+  # core straps wherever no M5 pin is in the way, and a pair against a halo
+  # whose rails would otherwise run more than half the band pitch to a strap.
+  # The pairs between the core straps keep PDN_BAND_M5_EDGE_KEEP away from
+  # the edge of the PLACE_EDGE_PORTS pins, whose wires run there.
   if {[info exists ::env(PDN_BAND_M5_PITCH)] && $::env(PDN_BAND_M5_PITCH) > 0} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -69,8 +71,9 @@ if {$::env(FLOW_PLAN_LEVEL) ne "top"} {
     }
     lappend bands [list $left $core_right]
 
-    # M5 pins, which the straps keep clear of
+    # M5 pins, which the straps keep clear of, and the edge ports' side
     set pins {}
+    set edge_xs {}
     foreach bterm [$block getBTerms] {
       foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
@@ -78,9 +81,26 @@ if {$::env(FLOW_PLAN_LEVEL) ne "top"} {
             lappend pins [list [expr {[$box xMin] / double($dbu) - $::env(PIN_STRAP_CLEARANCE)}] \
               [expr {[$box xMax] / double($dbu) + $::env(PIN_STRAP_CLEARANCE)}]]
           }
+          foreach pattern $::env(PLACE_EDGE_PORTS) {
+            if {[string match $pattern [$bterm getName]]} {
+              lappend edge_xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+              break
+            }
+          }
         }
       }
     }
+    set clear_left $core_right
+    set clear_right $core_right
+    if {[llength $edge_xs]} {
+      if {[tcl::mathop::+ {*}$edge_xs] / [llength $edge_xs] > ($core_left + $core_right) / 2} {
+        set clear_left [expr {$core_right - $::env(PDN_BAND_M5_EDGE_KEEP)}]
+      } else {
+        set clear_left $core_left
+        set clear_right [expr {$core_left + $::env(PDN_BAND_M5_EDGE_KEEP)}]
+      }
+    }
+
     # A pair from its west edge x, unless it meets a pin. The offset of a
     # stripe is its centre line.
     proc flow_band_strap {x} {
@@ -108,9 +128,11 @@ if {$::env(FLOW_PLAN_LEVEL) ne "top"} {
         if {$x < $band_left} {
           continue
         }
-        if {$index % $ratio == 0 || [flow_band_strap $x]} {
+        if {$index % $ratio == 0} {
           lappend straps $x
-          incr added [expr {$index % $ratio != 0}]
+        } elseif {($x + $pair <= $clear_left || $x >= $clear_right) && [flow_band_strap $x]} {
+          lappend straps $x
+          incr added
         }
       }
 
@@ -128,6 +150,56 @@ if {$::env(FLOW_PLAN_LEVEL) ne "top"} {
       }
     }
     puts "band straps: $added M5 pairs in [llength $bands] bands"
+  }
+
+  # M6 pairs between the core M6 straps wherever no signal pin on M6 is in
+  # the way. They are supply pins too.
+  if {[info exists ::env(PDN_BAND_M6_PITCH)] && $::env(PDN_BAND_M6_PITCH) > 0} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_bottom [expr {[$core yMin] / double($dbu)}]
+    set core_top [expr {[$core yMax] / double($dbu)}]
+    set m6_pins {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M6"} {
+            lappend m6_pins [list [expr {[$box yMin] / double($dbu) - $::env(PIN_STRAP_CLEARANCE)}] \
+              [expr {[$box yMax] / double($dbu) + $::env(PIN_STRAP_CLEARANCE)}]]
+          }
+        }
+      }
+    }
+    set m6_pair [expr {2 * $::env(PDN_M6_WIDTH) + $::env(PDN_M6_SPACING)}]
+    set ratio [expr {round($::env(PDN_M6_PITCH) / $::env(PDN_BAND_M6_PITCH))}]
+    set m6_added 0
+    for {set index 1} {1} {incr index} {
+      set y [expr {$core_bottom + $::env(PDN_M6_OFFSET) - $::env(PDN_M6_WIDTH) / 2 \
+        + ($index - $ratio) * $::env(PDN_BAND_M6_PITCH)}]
+      if {$y + $m6_pair > $core_top} {
+        break
+      }
+      if {$index % $ratio == 0 || $y < $core_bottom} {
+        continue
+      }
+      set free 1
+      foreach pin $m6_pins {
+        if {[lindex $pin 1] > $y && [lindex $pin 0] < $y + $m6_pair} {
+          set free 0
+        }
+      }
+      if {$free} {
+        add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
+          -pitch $::env(PDN_M6_PITCH) -offset [expr {$y + $::env(PDN_M6_WIDTH) / 2 - $core_bottom}] \
+          -number_of_straps 1
+        incr m6_added
+      }
+    }
+    puts "band straps: $m6_added M6 pairs"
   }
 
   # SRAM supply pins on M4, joined by the M5 straps that cross them. Where

@@ -318,6 +318,7 @@ Partition   M2     Rails         0.018       none      0.54       M1, to M5
 Partition   M5     North-south   0.120       0.072     5.4        SRAM M4 pins, M2, M6
 Prefetcher  M5     Over SRAMs    0.120       0.072     0.54       Staging SRAM M4 pins, M6
 Prefetcher  M5     Bands         0.120       0.072     2.7        M2, M6
+Prefetcher  M6     East-west     0.288       0.096     5.4        Supply pins, outside the pin rows
 Partition   M6     East-west     0.288       0.096     10.8       Supply pins of the partition
 Top         M1     Rails         0.018       none      0.54       Top cells, to M2
 Top         M2     Rails         0.018       none      0.54       M1, to M7
@@ -341,22 +342,32 @@ Each staging SRAM therefore has M5 straps of its own, sixteen pairs on a
 each column, which meet only two of the partition's M6 straps, dropped 0.81%
 at 1200 MHz.
 
-The prefetcher's west and east bands hold the ECC, the fill output registers
-and their clock leaves, which draw most of its current. With one via stack
-every 5.4 um, their rails dropped up to 0.83% at 1200 MHz, so these bands
-have a strap pair halfway between the core straps as well. The middle band
-holds the south edge pins on M5 and gets no such straps, but a pair stands
-0.12 um from the east halo of the west column, where the rails beside the
-column otherwise ran 3.2 um to the first core strap. The grid script places
-these pairs from the SRAM positions and leaves out any pair that would meet
-an M5 pin. At the spacing rule's 0.072 um from the halo, the nearer strap was
-cut along the whole column.
+The prefetcher's west band holds the packet buffer port buffers and the ECC,
+and its east band the fill output registers and the root buffers of their
+clock tree, which draw most of its current. The west edge's VSS strap has no
+vias where the packet buffer pins stand on M4, so those rails ran 5.4 um to a
+strap. With one via stack every 5.4 um, these bands dropped up to 1.15% at
+1200 MHz, so they have a strap pair halfway between the core straps as well,
+except within 10 um of the fill output pins' edge. With a pair 5.4 um from
+that edge, the fill outputs missed setup by 42.7 ps at the first global
+route, against 4.2 ps without it, and the ECO's reroute left router markers. The middle band holds the
+south edge pins on M5 and gets no such straps, but a pair stands 0.12 um from
+the east halo of the west column, where the rails beside the column
+otherwise ran 3.2 um to the first core strap. At the spacing rule's 0.072 um
+from the halo, the nearer strap was cut along the whole column.
+
+The prefetcher also has an M6 pair halfway between the core M6 straps in
+every row that holds no signal pin on its east or west edge, below 38.9 um
+and above 95.1 um. These pairs are supply pins like the core straps. The
+grid script places every added pair from the SRAM and pin positions, and
+leaves out any that would meet a pin of its layer.
 
 The partition's M6 straps are its supply pins. The prefetcher's M6 straps
 start 7.38 um from its origin, so that across the 25.92 um hub they lie level
-with the slice straps, which start at 0.9 um. The vias between the top's M7 straps and the partitions' M6 pins have
-a cut pitch of 0.34 by 0.08 um, because the default arrays stand closer than
-the cut spacing rule of V6 allows. At the top, the bumps on a 50 um pitch for
+with the slice straps, which start at 0.9 um. The vias between the top's M7
+straps and the partitions' M6 pins have a cut pitch of 0.34 by 0.08 um,
+because the default arrays stand closer than the cut spacing rule of V6
+allows. At the top, the bumps on a 50 um pitch for
 each rail feed the M9 straps.
 
 Clock plan

@@ -25,24 +25,42 @@ HANDOFF_RELEASE ?= 2.0
 # $(1) level or engine, $(2) item
 handoff_release = $(HANDOFF_RELEASE)
 
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+# Both grades share one set of layouts, so only the constraints and the SDC
+# written from them come once for each grade. Every other view serves both.
+HANDOFF_GRADES := 1000 1200
+
+# $(1) grade: suffix of its sign-off levels, constraints and SDC views
+handoff_suffix    = $(if $(filter 1200,$(1)),_1200)
+# $(1) level, $(2) grade
+handoff_level_sdc = constraints/$(1)$(call handoff_suffix,$(2)).sdc
+# $(1) grade, $(2) mode: period of clk in ps
+handoff_period    = $(if $(filter shift,$(2)),10000,$(if $(filter 1200,$(1)),833,1000))
+
 # $(1) level
 handoff_layout  = $(BUILD)/$(1)
 handoff_chains  = $(BUILD)/$(1)/scan_chains.tsv
-handoff_run     = $(HANDOFF_SIGNOFF)/$(1)
 handoff_top_gds = $(BUILD)/pwe_top/final.gds
 HANDOFF_DOCS    = doc/budgets.rst doc/bus_plan.rst
 
-# Release and source of every view copied or written from a level's
+# Release, grade and source of every view copied or written from a level's
 # constraints, read into the manifest
 HANDOFF_SOURCES = $(HANDOFF_DIR)/checks/sources.txt
 
-# $(1) view in the hand-off, $(2) release, $(3) source
-handoff_copy = cp -p $(3) $(HANDOFF_DIR)/$(1) && printf '%s\t%s\t%s\n' $(1) $(2) $(3) >> $(HANDOFF_SOURCES)
+# $(1) view in the hand-off, $(2) release, $(3) grade, $(4) source
+handoff_copy = cp -p $(4) $(HANDOFF_DIR)/$(1) && \
+  printf '%s\t%s\t%s\t%s\n' $(1) $(2) $(3) $(4) >> $(HANDOFF_SOURCES)
 
-# Parasitics are sign-off's. A trial hand-off before a level's sign-off run
-# may take the layout's own extraction instead (HANDOFF_PARASITICS_LEVEL=layout).
-HANDOFF_PARASITICS ?= signoff
-handoff_parasitics  = $(or $(HANDOFF_PARASITICS_$(1)),$(HANDOFF_PARASITICS))
+# Parasitics are sign-off's, taken from the 1200 MHz runs for both grades
+# because both grades' runs extract the same layouts. A trial hand-off before
+# a level's sign-off run may take the layout's own extraction instead
+# (HANDOFF_PARASITICS_LEVEL=layout).
+HANDOFF_PARASITICS       ?= signoff
+HANDOFF_PARASITICS_GRADE := 1200
+handoff_parasitics = $(or $(HANDOFF_PARASITICS_$(1)),$(HANDOFF_PARASITICS))
+handoff_run        = $(HANDOFF_SIGNOFF)/$(1)$(call handoff_suffix,$(HANDOFF_PARASITICS_GRADE))
 
 handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
@@ -59,7 +77,8 @@ handoff_inputs = $(addprefix $(call handoff_layout,$(1))/,final.v final.def $(1)
 # Every level's abstract and chain table; the top also its GDS and bumps
 handoff_views = $(1)/$(1).v $(1)/$(1)_scan_chains.tsv \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(mode)_$(corner).sdc)) \
+  $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(1)/$(1)$(call handoff_suffix,$(grade))_$(mode)_$(corner).sdc))) \
   $(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).lib) \
   $(if $(filter $(1),$(HANDOFF_PARTITIONS)),,$(1)/$(1).gds $(1)/$(1)_power_sources.toml)
 
@@ -74,16 +93,17 @@ handoff-views:
 	done; exit $$missing
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@mkdir -p $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LEVELS) doc checks) $(HANDOFF_WORK)
-	@printf 'view\trelease\tsource\n' > $(HANDOFF_SOURCES)
+	@printf 'view\trelease\tgrade\tsource\n' > $(HANDOFF_SOURCES)
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach view,.v .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib), \
-	  $(call handoff_copy,$(level)/$(level)$(view),$(call handoff_release,$(level),layout), \
+	  $(call handoff_copy,$(level)/$(level)$(view),$(call handoff_release,$(level),layout),both, \
 	    $(call handoff_layout,$(level))/$(if $(filter .v,$(view)),final.v,$(level)$(view))) && ) \
-	  $(call handoff_copy,$(level)/$(level)_scan_chains.tsv,$(call handoff_release,$(level),chains),$(call handoff_chains,$(level))) && ) true
-	@$(call handoff_copy,pwe_top/pwe_top.gds,$(call handoff_release,pwe_top,gds),$(handoff_top_gds))
-	@$(call handoff_copy,pwe_top/pwe_top_power_sources.toml,$(call handoff_release,pwe_top,layout), \
+	  $(call handoff_copy,$(level)/$(level)_scan_chains.tsv,$(call handoff_release,$(level),chains),both, \
+	    $(call handoff_chains,$(level))) && ) true
+	@$(call handoff_copy,pwe_top/pwe_top.gds,$(call handoff_release,pwe_top,gds),both,$(handoff_top_gds))
+	@$(call handoff_copy,pwe_top/pwe_top_power_sources.toml,$(call handoff_release,pwe_top,layout),both, \
 	  $(call handoff_layout,pwe_top)/power_sources.toml)
-	@$(foreach doc,$(HANDOFF_DOCS),$(call handoff_copy,doc/$(notdir $(doc)),$(call handoff_release,engine,docs),$(doc)) && ) true
-	@echo "handoff: release $(HANDOFF_RELEASE), netlists, abstracts, timing views, top GDS and documents copied to $(HANDOFF_DIR)"
+	@$(foreach doc,$(HANDOFF_DOCS),$(call handoff_copy,doc/$(notdir $(doc)),$(call handoff_release,engine,docs),both,$(doc)) && ) true
+	@echo "handoff: release $(HANDOFF_RELEASE), netlists, abstracts, timing views, top GDS and documents for both grades copied to $(HANDOFF_DIR)"
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -111,7 +131,7 @@ handoff-spef: handoff-views
 	  echo "handoff: HANDOFF_PARASITICS of $(level) must be signoff or layout"; exit 1;))
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
 	  $(call handoff_spef_$(call handoff_parasitics,$(level)),$(level),$(corner)) && \
-	  $(call handoff_copy,$(level)/$(level)_$(corner).spef,$$release,$$spef) && \
+	  $(call handoff_copy,$(level)/$(level)_$(corner).spef,$$release,both,$$spef) && \
 	  echo "$(level)  $(call handoff_upper,$(corner))  $$kind  $$spef  $$(date -r $$spef '+%F %T')  $$(sha256sum < $$spef | cut -c1-12)" \
 	    >> $(HANDOFF_DIR)/checks/parasitics.txt && )) true
 	@sed 's/^/handoff: parasitics /' $(HANDOFF_DIR)/checks/parasitics.txt | cut -c1-150
@@ -131,50 +151,58 @@ handoff_libs = $(call kit_libs,$(call handoff_upper,$(2))) \
   $(foreach macro,$(FLOW_MACROS_$(1)),$(KIT_LIB_DIR)/$(macro).lib) \
   $(foreach block,$(FLOW_BLOCKS_$(1)),$(HANDOFF_DIR)/$(block)/$(block)_$(2).lib)
 
-# $(1) level, $(2) mode, $(3) corner, $(4) constraints, $(5) session name, $(6) SDC to write,
-# $(7) hand-off folder if not the built one
-handoff_session = export FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DESIGN=$(1) HANDOFF_CORNER=$(call handoff_upper,$(3)) \
-    HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" \
-    HANDOFF_NETLIST=$(or $(7),$(HANDOFF_DIR))/$(1)/$(1).v HANDOFF_SPEF=$(or $(7),$(HANDOFF_DIR))/$(1)/$(1)_$(3).spef \
-    HANDOFF_SDC=$(4) SIGNOFF_MODE=$(2) HANDOFF_RESULT=$(HANDOFF_WORK)/$(5).txt $(if $(6),HANDOFF_WRITE=$(6)) && \
-  $(call pnr_run,$(FLOW_DIR)/scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/$(5).log) \
-  || { tail -20 $(HANDOFF_WORK)/$(5).log; echo "handoff: session $(5) failed"; exit 1; }
+# $(1) level, $(2) grade, $(3) mode, $(4) corner, $(5) constraints, $(6) session name,
+# $(7) SDC to write, $(8) hand-off folder if not the built one
+handoff_session = export FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DESIGN=$(1) HANDOFF_GRADE=$(2) \
+    HANDOFF_CORNER=$(call handoff_upper,$(4)) \
+    HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(4))" \
+    HANDOFF_NETLIST=$(or $(8),$(HANDOFF_DIR))/$(1)/$(1).v HANDOFF_SPEF=$(or $(8),$(HANDOFF_DIR))/$(1)/$(1)_$(4).spef \
+    HANDOFF_SDC=$(5) SIGNOFF_MODE=$(3) HANDOFF_RESULT=$(HANDOFF_WORK)/$(6).txt $(if $(7),HANDOFF_WRITE=$(7)) && \
+  $(call pnr_run,$(FLOW_DIR)/scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/$(6).log) \
+  || { tail -20 $(HANDOFF_WORK)/$(6).log; echo "handoff: session $(6) failed"; exit 1; }
+
+# $(1) SDC, $(2) hand-off folder, $(3) grade, $(4) mode
+handoff_sdc_check = $(PYTHON) $(FLOW_DIR)/handoff.py sdc --sdc $(1) --folder $(2) \
+  --clock clk=$(call handoff_period,$(3),$(4))
 
 # The writer's own header names the libraries it read, which lie outside the
 # hand-off, so it gives way to a banner.
-# $(1) level, $(2) mode, $(3) corner
+# $(1) level, $(2) grade, $(3) mode, $(4) corner, $(5) view name
 handoff_banner = { printf '%s\n' \
   "\# ============================================================================" \
-  "\# $(1)_$(2)_$(3).sdc: $(1) constraints, $(2) mode at $(call handoff_upper,$(3)), generated" \
+  "\# $(5).sdc: $(1) constraints, $(2) MHz grade, $(3) mode at $(call handoff_upper,$(4)), generated" \
   "\# ============================================================================" \
-  "\# Generated by make handoff from the level's constraints; do not edit." \
+  "\# Generated by make handoff from the level's $(2) MHz constraints; do not edit." \
   "\# Times in ps and loads in fF, as in the kit's Liberty. Port delays count" \
   "\# from the register pin nearest the mean clock arrival, which was:"; \
-  sed -n 's/^arrival_ps *\([^ ]*\) \(.*\)/\#   \1 \2 ps/p' $(HANDOFF_WORK)/$(1)_$(2)_$(3)_original.txt; \
-  grep -v '^\# \(generated-by\|libraries\):' $(HANDOFF_WORK)/$(1)_$(2)_$(3)_raw.sdc; } > $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc
+  sed -n 's/^arrival_ps *\([^ ]*\) \(.*\)/\#   \1 \2 ps/p' $(HANDOFF_WORK)/$(5)_original.txt; \
+  grep -v '^\# \(generated-by\|libraries\):' $(HANDOFF_WORK)/$(5)_raw.sdc; } > $(HANDOFF_DIR)/$(1)/$(5).sdc
 
-# $(1) level, $(2) mode, $(3) corner
+# $(1) level, $(2) grade, $(3) mode, $(4) corner, $(5) view name
 define handoff_constraints
-.PHONY: handoff-sdc-$(1)-$(2)-$(3)
-handoff-sdc-$(1)-$(2)-$(3): handoff-spef
-	@echo "handoff: $(1) constraints, $(2) mode at $(call handoff_upper,$(3))"
-	@$$(call handoff_session,$(1),$(2),$(3),$(call flow_sdc,$(1)),$(1)_$(2)_$(3)_original,$(HANDOFF_WORK)/$(1)_$(2)_$(3)_raw.sdc)
-	@$$(call handoff_banner,$(1),$(2),$(3))
-	@printf '%s\t%s\t%s\n' $(1)/$(1)_$(2)_$(3).sdc $$(call handoff_release,$(1),layout) $(call flow_sdc,$(1)) \
+.PHONY: handoff-sdc-$(1)$(call handoff_suffix,$(2))-$(3)-$(4)
+handoff-sdc-$(1)$(call handoff_suffix,$(2))-$(3)-$(4): handoff-spef
+	@echo "handoff: $(1) constraints, $(2) MHz grade, $(3) mode at $(call handoff_upper,$(4))"
+	@$$(call handoff_session,$(1),$(2),$(3),$(4),$(call handoff_level_sdc,$(1),$(2)),$(5)_original,$(HANDOFF_WORK)/$(5)_raw.sdc)
+	@$$(call handoff_banner,$(1),$(2),$(3),$(4),$(5))
+	@printf '%s\t%s\t%s\t%s\n' $(1)/$(5).sdc $$(call handoff_release,$(1),layout) $(2) $(call handoff_level_sdc,$(1),$(2)) \
 	  >> $(HANDOFF_SOURCES)
-	@$(PYTHON) $(FLOW_DIR)/handoff.py sdc --sdc $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc --folder $(HANDOFF_DIR) \
-	  --report $(HANDOFF_DIR)/checks/sdc.txt
-	@$$(call handoff_session,$(1),$(2),$(3),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc,$(1)_$(2)_$(3)_written)
+	@$$(call handoff_sdc_check,$(HANDOFF_DIR)/$(1)/$(5).sdc,$(HANDOFF_DIR),$(2),$(3)) --report $(HANDOFF_DIR)/checks/sdc.txt
+	@$$(call handoff_session,$(1),$(2),$(3),$(4),$(HANDOFF_DIR)/$(1)/$(5).sdc,$(5)_written)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call handoff_constraints,$(level),$(mode),$(corner))))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES), \
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,$(level),$(grade),$(mode),$(corner),$(strip \
+    $(level)$(call handoff_suffix,$(grade))_$(mode)_$(corner))))))))
 
-handoff_sessions = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-  $(foreach kind,txt log,$(foreach role,original written,$(HANDOFF_WORK)/$(level)_$(mode)_$(corner)_$(role).$(kind))))))
+HANDOFF_SDC_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES), \
+  $(foreach corner,$(HANDOFF_CORNERS),$(level)$(call handoff_suffix,$(grade))_$(mode)_$(corner)))))
+
+handoff_sessions = $(foreach view,$(HANDOFF_SDC_VIEWS), \
+  $(foreach kind,txt log,$(foreach role,original written,$(HANDOFF_WORK)/$(view)_$(role).$(kind))))
 
 .PHONY: handoff-sdc
-handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-    handoff-sdc-$(level)-$(mode)-$(corner))))
+handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES), \
+    $(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-$(level)$(call handoff_suffix,$(grade))-$(mode)-$(corner)))))
 	@$(PYTHON) $(FLOW_DIR)/handoff.py slack --sessions $(handoff_sessions) --report $(HANDOFF_DIR)/checks/slack.txt
 
 # ----------------------------------------------------------------------------
@@ -195,36 +223,53 @@ handoff-gds: handoff-views
 # Hand-off
 # ----------------------------------------------------------------------------
 
+# The manifest's header says where the parasitics of each level came from.
+handoff_parasitics_levels = $(strip $(foreach level,$(HANDOFF_LEVELS),$(if $(filter $(1),$(call handoff_parasitics,$(level))),$(level))))
+HANDOFF_NOTES = --note "Parasitics serve both grades, whose sign-off runs extract the same layouts." \
+  $(if $(call handoff_parasitics_levels,signoff),--note "Parasitics of $(call handoff_parasitics_levels,signoff): sign-off's \
+    extraction in the $(HANDOFF_PARASITICS_GRADE) MHz runs ($(HANDOFF_SIGNOFF)/LEVEL$(call handoff_suffix,$(HANDOFF_PARASITICS_GRADE))/parasitics).") \
+  $(if $(call handoff_parasitics_levels,layout),--note "Parasitics of $(call handoff_parasitics_levels,layout): the layout's \
+    own extraction (final.spef) and not signed off.")
+
 .PHONY: handoff
 handoff: handoff-views handoff-spef handoff-sdc handoff-gds
 	@$(PYTHON) $(FLOW_DIR)/handoff.py views --folder $(HANDOFF_DIR) --expect $(HANDOFF_VIEWS) \
-	  --sources $(HANDOFF_SOURCES) --release $(HANDOFF_RELEASE)
+	  --sources $(HANDOFF_SOURCES) --release $(HANDOFF_RELEASE) --grades $(HANDOFF_GRADES) $(HANDOFF_NOTES)
 
 # ----------------------------------------------------------------------------
 # Bad case
 # ----------------------------------------------------------------------------
 
 # A copy of the hand-off, linked file by file, from which one view is taken,
-# whose top GDS lacks a cell that only the prefetcher uses, whose slice SDC has a changed uncertainty
-# and whose slice SPEF is the prefetcher's, and constraints that do not stand
-# alone. Each check must fail, and for the fault planted.
+# whose sources give one view an unknown grade, whose top GDS lacks a cell
+# that only the prefetcher uses, whose 1000 MHz slice SDC at TT is the 1200 MHz
+# one, whose 1200 MHz slice SDC at SS has a changed uncertainty and whose slice
+# SPEF is the prefetcher's, and constraints that do not stand alone. Each
+# check must fail, and for the fault planted.
 # The cells that only the prefetcher uses change with each build, so the
 # case's cell is dropped while it is one of them, else the first by name.
 HANDOFF_BAD_CASE := tests/cases/handoff
 HANDOFF_BAD_DIR  := $(BUILD)/handoff_cases
 include $(HANDOFF_BAD_CASE)/faults.mk
 
+# Files of the copy are links into the hand-off, so a planted fault replaces
+# its file and never writes through it.
 .PHONY: handoff-bad
 handoff-bad:
 	@test -s $(HANDOFF_DIR)/MANIFEST || { echo "handoff-bad: no hand-off in $(HANDOFF_DIR); run make handoff first"; exit 1; }
 	@rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR) && cp -al $(HANDOFF_DIR) $(HANDOFF_BAD_DIR)/handoff
 
-	@rm -f $(HANDOFF_BAD_DIR)/handoff/$(HANDOFF_BAD_VIEW)
+	@rm -f $(HANDOFF_BAD_DIR)/handoff/$(HANDOFF_BAD_VIEW) $(HANDOFF_BAD_DIR)/handoff/checks/sources.txt
+	@awk -F '\t' -v OFS='\t' '$$1 == "$(HANDOFF_BAD_GRADE_VIEW)" { $$3 = "$(HANDOFF_BAD_GRADE)" } { print }' \
+	  $(HANDOFF_SOURCES) > $(HANDOFF_BAD_DIR)/handoff/checks/sources.txt
 	@if $(PYTHON) $(FLOW_DIR)/handoff.py views --folder $(HANDOFF_BAD_DIR)/handoff --expect $(HANDOFF_VIEWS) \
+	    --sources $(HANDOFF_BAD_DIR)/handoff/checks/sources.txt --release $(HANDOFF_RELEASE) --grades $(HANDOFF_GRADES) \
 	    > $(HANDOFF_BAD_DIR)/views.txt 2>&1; then echo "handoff-bad: a hand-off without a view passed"; exit 1; fi
 	@sed 's/^/expected: /' $(HANDOFF_BAD_DIR)/views.txt
 	@grep -qxF "FAIL $(HANDOFF_BAD_VIEW): missing" $(HANDOFF_BAD_DIR)/views.txt || \
 	  { echo "handoff-bad: the removed view was not named"; exit 1; }
+	@grep -q "^FAIL $(HANDOFF_BAD_GRADE_VIEW): grade '$(HANDOFF_BAD_GRADE)' is none of" $(HANDOFF_BAD_DIR)/views.txt || \
+	  { echo "handoff-bad: the view of an unknown grade was not named"; exit 1; }
 
 	@rm -f $(HANDOFF_BAD_DIR)/handoff/pwe_top/pwe_top.gds
 	@cell=$$($(PYTHON) $(FLOW_DIR)/handoff.py only-cell --gds $(HANDOFF_DIR)/pwe_top/pwe_top.gds \
@@ -238,18 +283,27 @@ handoff-bad:
 	  grep -qxF "FAIL pwe_prefetch: cell $$cell of the partition is missing from the top" $(HANDOFF_BAD_DIR)/gds.txt || \
 	    { echo "handoff-bad: the missing cell was not named"; exit 1; }
 
-	@rm -f $(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_func_ss.sdc $(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_tt.spef
-	@sed '$(HANDOFF_BAD_SDC_EDIT)' $(HANDOFF_DIR)/pwe_slice/pwe_slice_func_ss.sdc > $(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_func_ss.sdc
+	@rm -f $(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_func_tt.sdc
+	@cp -p $(HANDOFF_DIR)/pwe_slice/pwe_slice_1200_func_tt.sdc $(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_func_tt.sdc
+	@if $(call handoff_sdc_check,$(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_func_tt.sdc,$(HANDOFF_BAD_DIR)/handoff,1000,func) \
+	    > $(HANDOFF_BAD_DIR)/grade.txt 2>&1; then echo "handoff-bad: a 1200 MHz SDC passed as the 1000 MHz one"; exit 1; fi
+	@sed 's/^/expected: /' $(HANDOFF_BAD_DIR)/grade.txt
+	@grep -qxF "FAIL pwe_slice_func_tt.sdc: clock clk has a period of 833.0000 ps, the grade's is 1000 ps" \
+	    $(HANDOFF_BAD_DIR)/grade.txt || { echo "handoff-bad: the SDC of the other grade was not found"; exit 1; }
+
+	@rm -f $(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_1200_func_ss.sdc $(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_tt.spef
+	@sed '$(HANDOFF_BAD_SDC_EDIT)' $(HANDOFF_DIR)/pwe_slice/pwe_slice_1200_func_ss.sdc \
+	  > $(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_1200_func_ss.sdc
 	@ln $(HANDOFF_DIR)/$(HANDOFF_BAD_SPEF) $(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_tt.spef
-	@$(call handoff_session,pwe_slice,func,ss,$(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_func_ss.sdc,pwe_slice_func_ss_bad_sdc,,$(HANDOFF_BAD_DIR)/handoff)
-	@$(call handoff_session,pwe_slice,func,tt,$(HANDOFF_DIR)/pwe_slice/pwe_slice_func_tt.sdc,pwe_slice_func_tt_bad_spef,,$(HANDOFF_BAD_DIR)/handoff)
+	@$(call handoff_session,pwe_slice,1200,func,ss,$(HANDOFF_BAD_DIR)/handoff/pwe_slice/pwe_slice_1200_func_ss.sdc,pwe_slice_1200_func_ss_bad_sdc,,$(HANDOFF_BAD_DIR)/handoff)
+	@$(call handoff_session,pwe_slice,1000,func,tt,$(HANDOFF_DIR)/pwe_slice/pwe_slice_func_tt.sdc,pwe_slice_func_tt_bad_spef,,$(HANDOFF_BAD_DIR)/handoff)
 	@if $(PYTHON) $(FLOW_DIR)/handoff.py slack --report $(HANDOFF_BAD_DIR)/slack.txt --sessions \
-	    $(foreach role,original.txt bad_sdc.txt original.log bad_sdc.log,$(HANDOFF_WORK)/pwe_slice_func_ss_$(role)) \
+	    $(foreach role,original.txt bad_sdc.txt original.log bad_sdc.log,$(HANDOFF_WORK)/pwe_slice_1200_func_ss_$(role)) \
 	    $(foreach role,original.txt bad_spef.txt original.log bad_spef.log,$(HANDOFF_WORK)/pwe_slice_func_tt_$(role)) \
 	    > $(HANDOFF_BAD_DIR)/slack_run.txt 2>&1; then echo "handoff-bad: a changed SDC and a foreign SPEF passed"; exit 1; fi
 	@sed 's/^/expected: /' $(HANDOFF_BAD_DIR)/slack_run.txt | cut -c1-160
-	@grep -q "^FAIL pwe_slice func SS: setup" $(HANDOFF_BAD_DIR)/slack_run.txt && \
-	  grep -q "^FAIL pwe_slice func TT: loaded nets without parasitics" $(HANDOFF_BAD_DIR)/slack_run.txt && \
+	@grep -q "^FAIL pwe_slice 1200 MHz func SS: setup" $(HANDOFF_BAD_DIR)/slack_run.txt && \
+	  grep -q "^FAIL pwe_slice 1000 MHz func TT: loaded nets without parasitics" $(HANDOFF_BAD_DIR)/slack_run.txt && \
 	  grep -q "^FAIL .*pwe_slice_func_tt_bad_spef.log: .* errors or unmatched objects" $(HANDOFF_BAD_DIR)/slack_run.txt || \
 	  { echo "handoff-bad: the changed SDC or the foreign SPEF was not found"; exit 1; }
 

@@ -31,19 +31,27 @@ def views(arguments):
             problems.append(f"FAIL {name}: missing")
         elif os.path.getsize(path) == 0:
             problems.append(f"FAIL {name}: empty")
-    if problems:
-        fail(problems + [f"handoff: {len(problems)} of {len(arguments.expect)} views missing or empty "
-                         f"in {arguments.folder}"])
+    missing = len(problems)
 
-    # Copied views carry the release of their source, and the files that the
-    # hand-off writes carry its own
+    # Copied views carry the release and grade of their source, and the files
+    # that the hand-off writes carry its own release and serve every grade
     releases = {}
+    grades = {}
     if arguments.sources:
         with open(arguments.sources) as handle:
             rows = list(csv.DictReader(handle, delimiter="\t"))
-        if not rows or set(rows[0]) != {"view", "release", "source"}:
-            fail([f"FAIL {arguments.sources}: no view, release and source columns"])
+        if not rows or set(rows[0]) != {"view", "release", "grade", "source"}:
+            fail([f"FAIL {arguments.sources}: no view, release, grade and source columns"])
+        allowed = set(arguments.grades) | {"both"}
+        for row in rows:
+            if row["grade"] not in allowed:
+                problems.append(f"FAIL {row['view']}: grade '{row['grade']}' is none of "
+                                f"{', '.join(sorted(allowed))}")
         releases = {row["view"]: row["release"] for row in rows}
+        grades = {row["view"]: row["grade"] for row in rows}
+    if problems:
+        fail(problems + [f"handoff: {missing} of {len(arguments.expect)} views missing or empty, "
+                         f"{len(problems) - missing} without a known grade in {arguments.folder}"])
 
     listed = []
     for root, _, files in os.walk(arguments.folder):
@@ -54,6 +62,11 @@ def views(arguments):
                 listed.append(relative)
     counts = collections.Counter()
     with open(os.path.join(arguments.folder, "MANIFEST"), "w") as manifest:
+        manifest.write(f"# Allanite-PWE hand-off, release {arguments.release}, "
+                       f"speed grades {' and '.join(arguments.grades)} MHz\n")
+        for note in arguments.note:
+            manifest.write(f"# {note}\n")
+        manifest.write(f"# {'sha256':<64}  {'bytes':>11}  {'release':<7}  {'grade':<5}  view\n")
         for relative in sorted(listed):
             digest = hashlib.sha256()
             with open(os.path.join(arguments.folder, relative), "rb") as handle:
@@ -61,11 +74,13 @@ def views(arguments):
                     digest.update(block)
             size = os.path.getsize(os.path.join(arguments.folder, relative))
             release = releases.get(relative, arguments.release)
-            counts[release] += 1
-            manifest.write(f"{digest.hexdigest()}  {size:>11}  {release:<7}  {relative}\n")
-    by_release = ", ".join(f"{count} of release {release}" for release, count in sorted(counts.items()))
-    print(f"handoff: {len(arguments.expect)} views present, {len(listed)} files listed in "
-          f"{os.path.join(arguments.folder, 'MANIFEST')} ({by_release})")
+            grade = grades.get(relative, "both")
+            counts[grade] += 1
+            manifest.write(f"{digest.hexdigest()}  {size:>11}  {release:<7}  {grade:<5}  {relative}\n")
+    by_grade = ", ".join(f"{counts[grade]} for {grade}" + ("" if grade == "both" else " MHz")
+                         for grade in arguments.grades + ["both"] if counts[grade])
+    print(f"handoff: {len(arguments.expect)} views present, {len(listed)} files of release "
+          f"{arguments.release} listed in {os.path.join(arguments.folder, 'MANIFEST')} ({by_grade})")
 
 
 # ----------------------------------------------------------------------------
@@ -116,6 +131,7 @@ def sdc_commands(path):
 
 def sdc(arguments):
     problems = []
+    periods = {}
     for number, line in sdc_commands(arguments.sdc):
         text = line.strip()
         where = f"{os.path.basename(arguments.sdc)}:{number}"
@@ -139,6 +155,8 @@ def sdc(arguments):
         if "$" in bare or "[" in bare or "]" in bare:
             problems.append(f"FAIL {where}: holds a variable or a command: {text[:100]}")
             continue
+        if command == "create_clock" and "-name" in words[:-1] and "-period" in words[:-1]:
+            periods[words[words.index("-name") + 1]] = words[words.index("-period") + 1]
         # A bare word may name the option's value or, last, the objects
         previous = command
         for position, word in enumerate(words[1:], 2):
@@ -153,10 +171,22 @@ def sdc(arguments):
                 problems.append(f"FAIL {where}: '{word}' is not a number: {text[:100]}")
                 break
             previous = word
+
+    # Each grade's files must carry that grade's period, so that a file of one
+    # grade cannot pass under the other's name
+    for item in arguments.clock:
+        name, _, period = item.partition("=")
+        where = os.path.basename(arguments.sdc)
+        if name not in periods:
+            problems.append(f"FAIL {where}: no clock {name}, which the grade sets at {period} ps")
+        elif not NUMBER.match(periods[name]) or float(periods[name]) != float(period):
+            problems.append(f"FAIL {where}: clock {name} has a period of {periods[name]} ps, "
+                            f"the grade's is {period} ps")
     if problems:
-        fail(problems + [f"handoff: {arguments.sdc} does not stand alone ({len(problems)} faults)"],
-             arguments.report)
-    line = f"PASS {arguments.sdc}: SDC commands alone, every value a number, no file, source or environment"
+        fail(problems + [f"handoff: {arguments.sdc} does not stand alone or is not of its grade "
+                         f"({len(problems)} faults)"], arguments.report)
+    clocks = "".join(f", {item.replace('=', ' at ')} ps" for item in arguments.clock)
+    line = f"PASS {arguments.sdc}: SDC commands alone, every value a number, no file, source or environment{clocks}"
     if arguments.report:
         with open(arguments.report, "a") as handle:
             handle.write(line + "\n")
@@ -177,7 +207,7 @@ def result(path):
                 fields.setdefault("arrival", {})[clock] = float(figure)
             elif key:
                 fields[key] = value.strip()
-    for key in ("setup_ps", "hold_ps", "unannotated"):
+    for key in ("grade", "setup_ps", "hold_ps", "unannotated"):
         if key not in fields:
             raise SystemExit(f"handoff: {path} has no {key}")
     return fields
@@ -197,7 +227,7 @@ def slack(arguments):
             if faults:
                 problems.append(f"FAIL {log}: {len(faults)} errors or unmatched objects")
         before, after = result(original), result(written)
-        label = f"{before['design']} {before['mode']} {before['corner']}"
+        label = f"{before['design']} {before['grade']} MHz {before['mode']} {before['corner']}"
         for fields, name in ((before, original), (after, written)):
             if int(fields["unannotated"].split()[0]):
                 problems.append(f"FAIL {label}: loaded nets without parasitics in {name}: "
@@ -209,10 +239,10 @@ def slack(arguments):
             problems.append(f"FAIL {label}: setup {before['setup_ps']} against {after['setup_ps']} ps, "
                             f"hold {before['hold_ps']} against {after['hold_ps']} ps")
         arrival = " ".join(f"{clock} {time:.1f}" for clock, time in sorted(before.get("arrival", {}).items()))
-        rows.append((verdict, before["design"], before["mode"], before["corner"], before["setup_ps"],
+        rows.append((verdict, before["design"], before["grade"], before["mode"], before["corner"], before["setup_ps"],
                      after["setup_ps"], before["hold_ps"], after["hold_ps"], arrival))
 
-    header = ("", "Level", "Mode", "Corner", "Setup, original", "Setup, written", "Hold, original",
+    header = ("", "Level", "Grade", "Mode", "Corner", "Setup, original", "Setup, written", "Hold, original",
               "Hold, written", "Mean arrival (ps)")
     widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
     with open(arguments.report, "w") as handle:
@@ -224,7 +254,7 @@ def slack(arguments):
                              f"PASS {len(rows)} session pairs agree within {arguments.tolerance} ps") + "\n")
     if problems:
         fail(problems + [f"handoff: the written SDC does not time as the constraints do, see {arguments.report}"])
-    print(f"handoff: the written SDC gives the same worst slack in {len(rows)} level, mode and corner pairs")
+    print(f"handoff: the written SDC gives the same worst slack in {len(rows)} level, grade, mode and corner pairs")
 
 
 # ----------------------------------------------------------------------------
@@ -365,11 +395,14 @@ def main():
     command.add_argument("--expect", nargs="+", required=True)
     command.add_argument("--sources", help="view, release and source of every copied view")
     command.add_argument("--release", default="none", help="release of the files that the hand-off writes")
+    command.add_argument("--grades", nargs="+", required=True, help="speed grades in MHz")
+    command.add_argument("--note", action="append", default=[], help="line for the manifest's header")
     command.set_defaults(run=views)
 
     command = commands.add_parser("sdc")
     command.add_argument("--sdc", required=True)
     command.add_argument("--folder", help="the hand-off, whose files the SDC may name")
+    command.add_argument("--clock", action="append", default=[], help="NAME=PERIOD that the grade sets, ps")
     command.add_argument("--report")
     command.set_defaults(run=sdc)
 

@@ -58,6 +58,7 @@ foreach name [split $text \n] {
 
 set result [open $::env(HANDOFF_RESULT) w]
 puts $result "design      $::env(HANDOFF_DESIGN)"
+puts $result "grade       $::env(HANDOFF_GRADE)"
 puts $result "mode        $::env(SIGNOFF_MODE)"
 puts $result "corner      $::env(HANDOFF_CORNER)"
 puts $result "sdc         $::env(HANDOFF_SDC)"

@@ -214,53 +214,66 @@ The engine is handed over as the views below, which ``make handoff`` gathers
 from the routed layouts into ``build/handoff/``, one folder for each level
 (``pwe_top``, ``pwe_prefetch`` and ``pwe_slice``). The top's GDS holds both
 partitions, so no partition GDS is handed over. The budgets and the bus plan
-are copied into ``doc/``, and ``MANIFEST`` gives the SHA-256 checksum, size
-and release of every file. The hand-off is complete only when ``MANIFEST``
-exists, because ``make handoff`` fails on any view that is missing, empty or
-fails its check.
+are copied into ``doc/``, and ``MANIFEST`` gives the SHA-256 checksum, size,
+release and speed grade of every file. The hand-off is complete only when
+``MANIFEST`` exists, because ``make handoff`` fails on any view that is
+missing, empty or fails its check.
 
-``make handoff`` gathers release 2.0, every view from the layouts and
-sign-off runs of the same build. Releases 1.1 and 1.2 are gathered by ``make
-handoff`` at their own commits, a0b0cf5 and 84fbe6f. ``checks/sources.txt``
-gives the release and source file of every view copied or written from a
-level's constraints, and ``MANIFEST`` reads it.
+``make handoff`` gathers release 2.0 for both speed grades, every view from
+the layouts and sign-off runs of the same build. Releases 1.1 and 1.2 are
+gathered by ``make handoff`` at their own commits, a0b0cf5 and 84fbe6f.
+``checks/sources.txt`` gives the release, grade and source file of every view
+copied or written from a level's constraints, and ``MANIFEST`` reads it. The
+grade is ``1000`` or ``1200`` for a view of one grade and ``both`` for a view
+that serves both, as every file is that the hand-off writes in ``checks/``.
 
-The views, their corners and modes, and the checks that ``make handoff`` makes
-on them are listed below. Corners are SS, TT and FF, and modes are ``func``
-and ``shift``.
+The views, their grades, corners and modes, and the checks that ``make
+handoff`` makes on them are listed below. Corners are SS, TT and FF, and modes
+are ``func`` and ``shift``. ``LEVEL`` is ``pwe_top``, ``pwe_prefetch`` or
+``pwe_slice``.
 
-===========================  ==================  ==============  ==============================================
-File                         Levels              Corner, mode    Check
-===========================  ==================  ==============  ==============================================
-``pwe_top.gds``              top                 all             Every cell of each partition's own GDS is held
-                                                                 under the partition in the top, with the same
-                                                                 instances and shapes on every layer, and each
-                                                                 partition is placed as often as the top's DEF
-                                                                 places it (``checks/gds.txt``)
-``LEVEL.lef``                every level         all             The partitions' are read with the top's
-                                                                 netlist in its SDC sessions; the top's is
-                                                                 present and not empty
-``LEVEL_CORNER.lib``         every level         each corner     The partitions' are read with the top's
-                                                                 netlist in its SDC sessions at the corner;
-                                                                 the top's are present and not empty
-``LEVEL_scan_chains.tsv``    every level         shift           Present and not empty; the chains are traced
-                                                                 by the scan shift simulation
-``pwe_top_power_sources``    top                 all             Present and not empty; the bumps that the
-``.toml``                                                        top's sign-off feeds the grid from
-``LEVEL.v``                  every level         all             Read and linked in every SDC session
-``LEVEL_CORNER.spef``        every level         each corner     Every loaded net annotated on ``LEVEL.v``, and
-                                                                 no net or pin unknown to it
-                                                                 (``checks/parasitics.txt`` gives the source)
-``LEVEL_MODE_CORNER.sdc``    every level         each corner     SDC commands alone, every value a number, no
-                             and mode            and mode        ``source``, environment or file outside the
-                                                                 hand-off (``checks/sdc.txt``), and the same
-                                                                 worst setup and hold slack as the original
-                                                                 constraints (``checks/slack.txt``)
-``doc/budgets.rst``,         engine              all             Present and not empty
+================================  ===========  ==========  ==============  =========================================
+File                              Levels       Grade       Corner, mode    Check
+================================  ===========  ==========  ==============  =========================================
+``pwe_top.gds``                   top          both        all             Every cell of each partition's own GDS
+                                                                           is held under the partition in the top,
+                                                                           with the same instances and shapes on
+                                                                           every layer, and each partition is
+                                                                           placed as often as the top's DEF places
+                                                                           it (``checks/gds.txt``)
+``LEVEL.lef``                     every level  both        all             The partitions' are read with the top's
+                                                                           netlist in its SDC sessions; the top's
+                                                                           is present and not empty
+``LEVEL_CORNER.lib``              every level  both        each corner     The partitions' are read with the top's
+                                                                           netlist in its SDC sessions at the
+                                                                           corner; the top's are present and not
+                                                                           empty
+``LEVEL_scan_chains.tsv``         every level  both        shift           Present and not empty; the chains are
+                                                                           traced by the scan shift simulation
+``pwe_top_power_sources.toml``    top          both        all             Present and not empty; the bumps that
+                                                                           the top's sign-off feeds the grid from
+``LEVEL.v``                       every level  both        all             Read and linked in every SDC session
+``LEVEL_CORNER.spef``             every level  both        each corner     Every loaded net annotated on
+                                                                           ``LEVEL.v``, and no net or pin unknown
+                                                                           to it (``checks/parasitics.txt`` gives
+                                                                           the source)
+``LEVEL_MODE_CORNER.sdc``         every level  1000        each corner     SDC commands alone, every value a
+                                                           and mode        number, no ``source``, environment or
+                                                                           file outside the hand-off, and ``clk``
+                                                                           at 1000 ps in ``func`` and 10 ns in
+                                                                           ``shift`` (``checks/sdc.txt``); the
+                                                                           same worst setup and hold slack as
+                                                                           ``constraints/LEVEL.sdc``
+                                                                           (``checks/slack.txt``)
+``LEVEL_1200_MODE_CORNER.sdc``    every level  1200        each corner     As above, with ``clk`` at 833 ps in
+                                                           and mode        ``func``, against
+                                                                           ``constraints/LEVEL_1200.sdc``
+``doc/budgets.rst``,              engine       both        all             Present and not empty
 ``doc/bus_plan.rst``
-``checks/sources.txt``       engine              all             Release and source of every copied or written
-                                                                 view, read into ``MANIFEST``
-===========================  ==================  ==============  ==============================================
+``checks/sources.txt``            engine       both        all             Release, grade and source of every
+                                                                           copied or written view, read into
+                                                                           ``MANIFEST``
+================================  ===========  ==========  ==============  =========================================
 
 Release 2.0
 -----------
@@ -269,32 +282,34 @@ Release 2.0 adds the 1200 MHz speed grade to release 1.2's function, which is
 unchanged at every port, cycle for cycle. The outline, the pins and their
 layers, the supply bumps, the reset sequences, the top's port budgets and
 every view format stay as they were in release 1.2. One set of layouts, built
-with ``clk`` at 833 ps, serves both grades, so the views drawn from the layout
-come once and the constraints and timing views come once for each grade, as
-listed below.
+with ``clk`` at 833 ps, serves both grades. The netlists, abstracts, Liberty
+views, parasitics and GDS therefore come once and serve both grades, and only
+the stand-alone constraints come once for each grade, as listed below.
 
 =======================================================  ======================================================
 View                                                     In release 2.0
 =======================================================  ======================================================
-Layout views                                             ``pwe_top.gds``, ``LEVEL.lef``, ``LEVEL.v``,
-                                                         ``LEVEL_CORNER.spef``, chain tables and supply
-                                                         sources, one set for both grades
+Layout and timing views                                  ``pwe_top.gds``, ``LEVEL.lef``, ``LEVEL.v``,
+                                                         ``LEVEL_CORNER.lib``, ``LEVEL_CORNER.spef``, chain
+                                                         tables and supply sources, one set for both grades
 Level constraints                                        ``constraints/LEVEL.sdc`` at 1000 MHz, and
                                                          ``constraints/LEVEL_1200.sdc``, which sets the 1200 MHz
                                                          grade and reads the former
-``LEVEL_MODE_CORNER.sdc``                                One set for each grade
-``LEVEL_CORNER.lib``                                     One set for each grade
+Stand-alone constraints, 1000 MHz                        ``LEVEL_MODE_CORNER.sdc``
+Stand-alone constraints, 1200 MHz                        ``LEVEL_1200_MODE_CORNER.sdc``
 =======================================================  ======================================================
 
-The chip must time the engine with the constraints and timing views of the
+The chip must time the engine with the stand-alone constraints of the
 grade that it runs at. Sign-off judges the layouts in each grade at levels of
 its own, ``pwe_slice_1200``, ``pwe_prefetch_1200`` and ``pwe_top_1200``
 against the 1200 MHz limits, and ``pwe_slice``, ``pwe_prefetch`` and
 ``pwe_top`` against the 1000 MHz limits with 1000 ps constraints. The
 partitions' port budgets differ between the grades (Allanite-PWE Timing
 Budgets), while the top's are the same. The views hold the content of the new
-layouts, but no pin, outline or view format changes. No hand-off of release
-2.0 has been gathered yet.
+layouts, but no pin, outline or view format changes. Each grade has 18 SDC
+views and 36 views serve both, 72 in all. No hand-off of release 2.0 has been
+gathered on sign-off's parasitics yet. A trial on the 833 ps layouts with
+their own extraction passed every check.
 
 Release 1.2
 -----------
@@ -325,9 +340,11 @@ alone can read them from CORE_ERROR.
 Parasitics
 ----------
 
-The SPEF of a level is the one that sign-off extracted in its run on that
-layout (``build/signoff/LEVEL/parasitics/CORNER.spef``), because those
-are the parasitics that the timing was signed off on. Sign-off extracts afresh
+The SPEF of a level is the one that sign-off extracted in its 1200 MHz run on
+that layout (``build/signoff/LEVEL_1200/parasitics/CORNER.spef``), because
+those are the parasitics that the timing was signed off on. The 1000 MHz run
+extracts the same layout, so this one SPEF serves both grades, and the header
+of ``MANIFEST`` says so. Sign-off extracts afresh
 from the routed DEF with the kit's via resistances. The layout's own
 extraction (``final.spef``) is made in the final stage from the database and
 does not give the same figures, so it is not handed over in its place. A level
@@ -343,9 +360,10 @@ Constraints
 
 The constraints in ``constraints/`` read the mode from the environment and
 source the sign-off command's helper, so they do not stand alone. A 1200 MHz
-file sets the grade and reads the level's 1000 MHz file. Each mode is
-therefore read at each corner in the layout tool, on the hand-off netlist and
-parasitics with the clock tree propagated, and written out as SDC. Every port
+file sets the grade and reads the level's 1000 MHz file. Each mode of each
+grade is therefore read at each corner in the layout tool, on the hand-off
+netlist and parasitics with the clock tree propagated, and written out as SDC.
+The period of ``clk`` in the written file must be that of its grade. Every port
 delay in the written file counts from the register clock pin nearest the mean
 clock arrival (``-reference_pin``), as the original constraints do, and the
 file's banner gives the mean arrival of each clock. That register can differ
@@ -358,9 +376,11 @@ Bad case
 --------
 
 ``make handoff-bad`` runs the checks on a linked copy of the hand-off, from
-which ``pwe_prefetch_ff.lib`` is removed, whose top GDS lacks a cell that only
-the prefetcher uses, whose slice SDC at SS has 45 ps of setup uncertainty in
-place of 30 ps, and whose slice SPEF at TT is the prefetcher's. It also checks
+which ``pwe_prefetch_ff.lib`` is removed, whose ``checks/sources.txt`` gives
+one prefetcher SDC the grade ``833``, whose top GDS lacks a cell that only the
+prefetcher uses, whose 1000 MHz slice SDC at TT is the 1200 MHz one, whose
+1200 MHz slice SDC at SS has 45 ps of setup uncertainty in place of 30 ps, and
+whose slice SPEF at TT is the prefetcher's. It also checks
 constraints that source a file, read the environment and hold variables
 (``tests/cases/handoff/``). The target passes only when every check fails and
 names the fault that was planted. The cell dropped from the top's GDS is the

@@ -143,6 +143,10 @@ The runs that decided something have a record each:
   left unstreamed.
 * `r18 <r18_release.rst>`_: release 1.2, ``make signoff`` from a clean
   checkout of its own commit 84fbe6f, and the release runs.
+* `r20 <r20_top_clock.rst>`_ and `r21 <r21_budgets_833.rst>`_: the top's clock
+  and SLVT share, the ready's restructuring and the 1200 MHz budget column.
+* `r22 <r22_release.rst>`_: ``make signoff`` of release 2.0 at e2ba677, the
+  partitions signed off at both grades, both tops 4.9 ps short of hold.
 * `r19 <r19_first_833.rst>`_: the folded RTL laid out at 833 ps before any
   change for the 1200 MHz grade, its failing path classes against the plan.
 * `r20 <r20_top_clock.rst>`_: the top's SLVT share, the trunk's taps at FF

@@ -124,6 +124,14 @@ FLOW_SCRIPT_pwe_top_cts_hold      := hold
 FLOW_SCRIPT_pwe_slice_eco_hold    := eco
 FLOW_SCRIPT_pwe_prefetch_eco_hold := eco
 FLOW_SCRIPT_pwe_top_eco_hold      := eco
+FLOW_SCRIPT_pwe_top_hold_last     := eco
+
+# Levels whose last repair is hold at FF again, after the one at SS: at the
+# top, the repair at SS sized the hold cells ahead of slice 3's handler
+# inputs up to fast buffers, and sign-off then read hold at FF 4.9 ps short
+# (r22). Elsewhere the final stage reads the design repaired at SS.
+FLOW_HOLD_LAST_LEVELS := pwe_top
+flow_final_input = $(if $(filter $(1),$(FLOW_HOLD_LAST_LEVELS)),hold_last,eco)
 
 flow_level_inputs_pwe_prefetch = $(FLOW_BUILD)/pwe_slice/floorplan.json
 # Every stage of the top reads the partitions' views
@@ -156,7 +164,9 @@ $(call flow_stage,$(1),eco_hold,$(FLOW_BUILD)/$(1)/detail_route.odb,$(call flow_
   $(FLOW_BUILD)/$(1)/detail_route.spef $(FLOW_DIR)/scripts/modes.tcl,FF)
 $(call flow_stage,$(1),eco,$(FLOW_BUILD)/$(1)/eco_hold.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) $(FLOW_BUILD)/$(1)/eco_hold.spef \
   $(FLOW_DIR)/scripts/modes.tcl)
-$(call flow_stage,$(1),final,$(FLOW_BUILD)/$(1)/eco.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) \
+$(call flow_stage,$(1),hold_last,$(FLOW_BUILD)/$(1)/eco.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) $(FLOW_BUILD)/$(1)/eco.spef \
+  $(FLOW_DIR)/scripts/modes.tcl,FF)
+$(call flow_stage,$(1),final,$(FLOW_BUILD)/$(1)/$(call flow_final_input,$(1)).odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) \
   $(FLOW_DIR)/scripts/modes.tcl)
 
 # Floorplan summary, read by the prefetcher and the checks; chain table
@@ -164,6 +174,7 @@ $(FLOW_BUILD)/$(1)/floorplan.json: $(FLOW_BUILD)/$(1)/floorplan.odb
 $(FLOW_BUILD)/$(1)/scan_chains.tsv: $(FLOW_BUILD)/$(1)/scan_stitch.odb
 $(FLOW_BUILD)/$(1)/detail_route.spef: $(FLOW_BUILD)/$(1)/detail_route.odb
 $(FLOW_BUILD)/$(1)/eco_hold.spef: $(FLOW_BUILD)/$(1)/eco_hold.odb
+$(FLOW_BUILD)/$(1)/eco.spef: $(FLOW_BUILD)/$(1)/eco.odb
 $(FLOW_BUILD)/$(1)/final.spef: $(FLOW_BUILD)/$(1)/final.odb
 
 # Placed timing at SS and the placed design's figures

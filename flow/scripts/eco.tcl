@@ -18,7 +18,10 @@ set drc $level/${stage}_drc.rpt
 # At SS every repair runs; at FF only hold, with a margin of its own, and
 # none on paths whose setup at FF is under its margin, since SS is not loaded
 set corner $::env(FLOW_CORNER)
-set hold_margin [expr {$corner eq "FF" ? $::env(HOLD_ECO_FF_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
+# The last hold stage, after the repair at SS, has a margin of its own
+set last [expr {$stage eq "hold_last"}]
+set hold_margin [expr {$corner ne "FF" ? $::env(ECO_HOLD_MARGIN) : \
+  ($last ? $::env(HOLD_LAST_FF_MARGIN) : $::env(HOLD_ECO_FF_MARGIN))}]
 set shift_margin [expr {$corner eq "FF" ? $::env(HOLD_FF_SHIFT_MARGIN) : $::env(REPAIR_SHIFT_HOLD)}]
 set setup_guard [expr {$corner eq "FF" ? $::env(HOLD_FF_SETUP_MARGIN) : 0}]
 # At FF, ends that meet the margin keep what they have where the level asks
@@ -115,7 +118,8 @@ if {$wns >= 0 && $whs >= 0 && $shift >= 0 && !$slews && !$caps} {
   # also feeds the next scan input, whose hold the removal takes away
   # (-3.3 ps at sign-off when it was done at SS).
   set behind {}
-  foreach inst [expr {$corner eq "FF" ? [$block getInsts] : {}}] {
+  # The last hold stage leaves them: the repair at SS has placed them since.
+  foreach inst [expr {$corner eq "FF" && !$last ? [$block getInsts] : {}}] {
     set name [$inst getName]
     if {![llength [lmap pattern $::env(PLACE_EDGE_CELLS) {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
       continue
@@ -145,6 +149,10 @@ if {$wns >= 0 && $whs >= 0 && $shift >= 0 && !$slews && !$caps} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   }
   set kept [expr {$corner eq "FF" ? [flow_hold_kept] : {}}]
+  # The last hold stage pads with the cells that its level allows there
+  if {$last && $::env(HOLD_LAST_DONT_USE) ne ""} {
+    set_dont_use $::env(HOLD_LAST_DONT_USE)
+  }
   repair_timing -hold -hold_margin $hold_margin {*}$hold_only -setup_margin $setup_guard
   flow_mode shift
   repair_timing -hold -hold_margin $shift_margin {*}$::flow_hold_missed_only -setup_margin $setup_guard

@@ -162,6 +162,36 @@ def ends_chain(unit, end_patterns):
         any(fnmatch.fnmatchcase(flop["name"], pattern) for pattern in end_patterns)
 
 
+def rebalance(slots, end_patterns):
+    """Chains of one clock within one flop of each other. Bisection cuts at
+    whole units, and each chain that took a register to end it from another
+    grew by one, which left the prefetcher's chains 533 to 537 flops long.
+    The longest chain gives the shortest, one flop at a time, the flop that
+    lies nearest to one of the shortest's, and keeps a register that may end
+    it."""
+    by_clock = {}
+    for slot, group in slots.items():
+        clocks = {unit.clock for unit in group}
+        if len(clocks) == 1:
+            by_clock.setdefault(clocks.pop(), []).append(slot)
+    for clock, members in sorted(by_clock.items()):
+        while len(members) > 1:
+            lengths = {slot: sum(unit.weight for unit in slots[slot]) for slot in members}
+            longest = max(members, key=lambda slot: (lengths[slot], -slot))
+            shortest = min(members, key=lambda slot: (lengths[slot], slot))
+            if lengths[longest] - lengths[shortest] <= 1:
+                break
+            ends = sum(ends_chain(unit, end_patterns) for unit in slots[longest])
+            movable = [unit for unit in slots[longest] if unit.weight == 1
+                       and not (ends == 1 and ends_chain(unit, end_patterns))]
+            if not movable:
+                raise SystemExit(f"scan plan: no flop of chain slot {longest} on {clock} may move")
+            unit = min(movable, key=lambda unit: min(distance((unit.x, unit.y), (other.x, other.y))
+                                                     for other in slots[shortest]))
+            slots[longest].remove(unit)
+            slots[shortest].append(unit)
+
+
 def plan(query, mix_clocks, first_pattern, first_word, second_word, end_patterns):
     flops = query["flops"]
     indices = query["chains"]
@@ -203,6 +233,8 @@ def plan(query, mix_clocks, first_pattern, first_word, second_word, end_patterns
         other, unit = min(donors, key=lambda pair: distance((pair[1].x, pair[1].y), scan_out))
         slots[other].remove(unit)
         group.append(unit)
+
+    rebalance(slots, end_patterns)
 
     chains = []
     for slot, group in sorted(slots.items()):

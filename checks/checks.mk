@@ -570,7 +570,8 @@ insertion-skew-bad:
 # Sign-off's bench figure bench_fill_gbps, from the workload run at the
 # grade's period, read from the grade's top sign-off run and held to the goal
 # of the grade's limits. The run's bench must have applied the grade's clk
-# period.
+# period, or that period lengthened by its whole-ps half periods (834 ps for
+# 833), at which the figure is a lower bound of the grade's.
 FILL_BUILD   := $(CHECKS_BUILD)/fill_bandwidth
 FILL_FIGURE  := bench_fill_gbps
 # $(1) grade
@@ -588,17 +589,22 @@ $(call checks_graded,fill-bandwidth,$(CHECKS_ALL_GRADES)): fill-bandwidth-%:
 
 # Reports of the case folder, each judged as the grade that it names, must
 # fail for the reason given: no report, no figure, a figure under the goal,
-# and a bench that applied the other grade's period
+# a bench that applied the other grade's period, a shorter one, and one
+# longer by more than the bench's whole-ps rounding
 FILL_CASES      := $(CHECKS_CASES)/fill_bandwidth
-FILL_BAD_CASES  := missing no_figure under_goal other_period
+FILL_BAD_CASES  := missing no_figure under_goal other_period faster two_ps_longer
 FILL_BAD_missing      := 1200 $(FILL_CASES)/missing/report.json
 FILL_BAD_no_figure    := 1000 $(FILL_CASES)/no_figure/report.json
 FILL_BAD_under_goal   := 1200 $(FILL_CASES)/under_goal/report.json
 FILL_BAD_other_period := 1200 $(FILL_CASES)/other_period/report.json
+FILL_BAD_faster        := 1200 $(FILL_CASES)/faster/report.json
+FILL_BAD_two_ps_longer := 1200 $(FILL_CASES)/two_ps_longer/report.json
 FILL_EXPECT_missing      := no sign-off report $(FILL_CASES)/missing/report.json
 FILL_EXPECT_no_figure    := no figure $(FILL_FIGURE)
 FILL_EXPECT_under_goal   := 45.00 GB/s$(checks_comma) under the goal of 50 GB/s
 FILL_EXPECT_other_period := the bench applied clk at 1 ns$(checks_comma) the grade's period is 0.833 ns
+FILL_EXPECT_faster        := the bench applied clk at 0.832 ns$(checks_comma) the grade's period is 0.833 ns
+FILL_EXPECT_two_ps_longer := the bench applied clk at 0.835 ns$(checks_comma) the grade's period is 0.833 ns
 
 fill-bandwidth-bad:
 	@rm -rf $(FILL_BUILD)/bad && mkdir -p $(FILL_BUILD)/bad

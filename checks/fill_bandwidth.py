@@ -11,6 +11,10 @@ import tomllib
 from pathlib import Path
 
 
+# Most by which the bench's whole-ps half periods lengthen the period
+BENCH_ROUNDING_NS = 0.001
+
+
 def fail(message):
     print(f"fill-bandwidth: {message}", file=sys.stderr)
     sys.exit(1)
@@ -72,14 +76,19 @@ def main():
     if not isinstance(value, (int, float)) or isinstance(value, bool):
         fail(f"{path}: no figure {arguments.figure}, so the fill bandwidth of grade {arguments.grade} is not measured")
 
-    # The figure must come from runs at the grade's period
+    # The figure must come from runs at the grade's period. The bench's clock
+    # toggles at whole picoseconds, so a period of an odd number of ps is
+    # applied one ps longer (833 ps as 834). A longer period moves no more
+    # bytes a second, so the figure is then a lower bound of the grade's and
+    # stands; a shorter period, or one more than that ps longer, does not.
     period_ns = arguments.period / 1000
     applied = applied_period(report, path)
-    if abs(applied - period_ns) > 0.0005:
+    if not (period_ns - 0.0005 <= applied <= period_ns + BENCH_ROUNDING_NS + 0.0005):
         fail(f"{path}: the bench applied clk at {applied:g} ns, the grade's period is {period_ns:g} ns")
 
     least = goal(arguments.limits, arguments.figure)
-    text = (f"grade {arguments.grade}: {arguments.figure} {value:.2f} GB/s at clk {period_ns:g} ns, "
+    at = f"clk {applied:g} ns" if applied == period_ns else f"clk {applied:g} ns (the grade's {period_ns:g} ns rounded to whole-ps half periods)"
+    text = (f"grade {arguments.grade}: {arguments.figure} {value:.2f} GB/s at {at}, "
             f"goal at least {least:g} GB/s, from {path} (sign-off verdict {report.get('verdict', 'none')})")
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     if value < least:

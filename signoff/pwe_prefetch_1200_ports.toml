@@ -8,7 +8,7 @@
 [[timing.port]]
 name     = "pb_req_ready"
 modes    = ["func"]
-input_ns = [0.045, 0.545]
+input_ns = [0.045, 0.560]
 
 [[timing.port]]
 name     = "pb_req_ready"
@@ -147,7 +147,7 @@ input_ns = [0.0, 0.675]
 [[timing.port]]
 name     = ["rst_n", "cfg_*"]
 modes    = ["func"]
-input_ns = [0.0, 0.170]
+input_ns = [0.0, 0.180]
 
 [[timing.port]]
 name     = ["rst_n", "cfg_*"]

@@ -7,6 +7,12 @@
 # Packet buffer, ready
 [[timing.port]]
 name     = "pb_req_ready"
+modes    = ["func"]
+input_ns = [0.045, 0.565]
+
+[[timing.port]]
+name     = "pb_req_ready"
+modes    = ["shift"]
 input_ns = [0.045, 0.505]
 
 # Packet buffer, response
@@ -86,6 +92,12 @@ input_ns = [0.0, 0.270]
 # Control, outputs
 [[timing.port]]
 name      = "sts_*"
+modes     = ["func"]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = "sts_*"
+modes     = ["shift"]
 output_ns = [0.0, 0.145]
 
 # Scan, inputs

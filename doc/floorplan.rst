@@ -524,7 +524,11 @@ In a partition that is a register which the reset port clears: ``rst_n``
 reaches its data input through its buffers and at most three cells, since
 registers that synthesis names for a synchronous clear may clear on data
 alone. A chain with none takes the nearest one on its clock from the chain
-that has the most. At the top the chains end on the hub's reset registers
+that has the most. Since each such move lengthens one chain, and bisection
+cuts at whole flops, the chains of one clock are then balanced: the longest
+gives the shortest, one flop at a time, the flop nearest to one of the
+shortest's, until they are within one flop of each other (the prefetcher's
+were 533 to 537 flops before, against the target of 3 apart). At the top the chains end on the hub's reset registers
 and the ring node's output register. The scan output ports, tied low by the RTL, are
 driven by the last flop of their chain through the port buffers that synthesis
 left. ``scan_en`` reaches every scan and clock gate enable through the buffer
@@ -596,6 +600,11 @@ eco           Repair at SS on the extracted wires: buffers behind the edge
               its case analysis), setup and hold repaired, the touched nets'
               wires destroyed, incremental global and detailed routing; it
               passes the design on unchanged when nothing fails
+hold_last     Top only: hold repair at FF once more on the extracted wires,
+              of the ends that miss hold, with 8 ps of margin and no delay
+              cell, HB or buffer under x4, since the repair at SS sized the
+              hold cells ahead of the slices' handler inputs up to fast
+              buffers (r22) and delay cells there broke setup at SS
 final         Fill in every row, supply check, final database, DEF and
               netlist, extraction to ``final.spef``, timing at SS
 gds           Stream of the final DEF with the cells' and partitions' layouts

@@ -403,8 +403,12 @@ fill-bandwidth-GRADE`` reads it from the grade's top report,
 ``build/signoff/pwe_top_1200/report.json`` for 1200 MHz, and holds it to the
 goal of the grade's limits, 50 GB/s in both. The bench check's ``clk`` item
 must say that the runs applied the grade's period (1.0 or 0.833 ns), so that a
-figure measured at the other period cannot stand for the grade. A missing
-report, figure or item fails the check.
+figure measured at the other period cannot stand for the grade. The bench
+toggles ``clk`` at whole picoseconds, so 833 ps is applied as 834 ps. A longer
+period moves no more bytes a second, so a figure measured at the grade's
+period lengthened by at most 1 ps is a lower bound of the grade's and stands,
+and the verdict names the period applied; a shorter period, or a longer one
+than that, fails. A missing report, figure or item fails the check.
 
 Bad inputs
 ==========
@@ -456,6 +460,12 @@ Target                  Input                                 Expected failure
 ``fill-bandwidth-bad``  ``fill_bandwidth/other_period``,      the bench applied ``clk`` at 1 ns, the grade's
                         a bench at 1.0 ns judged as the       period is 0.833 ns
                         1200 MHz grade's
+``fill-bandwidth-bad``  ``fill_bandwidth/faster``, a bench    the bench applied ``clk`` at 0.832 ns, the
+                        at 0.832 ns judged as the 1200 MHz    grade's period is 0.833 ns
+                        grade's
+``fill-bandwidth-bad``  ``fill_bandwidth/two_ps_longer``, a   the bench applied ``clk`` at 0.835 ns, the
+                        bench at 0.835 ns judged as the       grade's period is 0.833 ns
+                        1200 MHz grade's
 ======================  ====================================  ==================================================
 
 The bad netlists are written from the case files into
@@ -463,176 +473,10 @@ The bad netlists are written from the case files into
 ``xcheck-bad`` first runs the unchanged netlists, whose unknown outputs it
 allows, and fails if one of the case's named outputs is among them.
 
-Release 1.2
-===========
+Results
+=======
 
-Release 1.2 is the slice after ECO 1, placed four times, with the prefetcher
-and the top of release 1.1. ``make eco1-checks`` runs every own check on these
-layouts, all on the same files, and ``make eco1-checks-bad`` runs the bad
-cases that read them. Both apply the ECO's patches to the copy of the sources
-under ``build/eco1/src`` first (``make eco1-src``) and list every input with
-its time and checksum in ``build/eco1/checks/inputs.txt``.
-
-Inputs
-------
-
-The checks read the files of each level listed below. Only the slice's views
-and the sign-off runs of the slice and the top differ from release 1.1.
-
-================  ===================================  ============================================  ==================================
-Level             Netlist, DEF                         Parasitics, SS and FF                         Chain table
-================  ===================================  ============================================  ==================================
-``pwe_slice``     ``build/eco1/pwe_slice/final.v``,    ``build/signoff/pwe_slice_eco1/parasitics/``  ``build/eco1/pwe_slice/``
-                  ``final.def``                                                                      ``scan_chains.tsv``
-``pwe_prefetch``  ``build/pwe_prefetch/final.v``,      ``build/signoff/pwe_prefetch/parasitics/``    ``build/pwe_prefetch/``
-                  ``final.def``                                                                      ``scan_chains.tsv``
-``pwe_top``       ``build/pwe_top/final.v``,           ``build/signoff/pwe_top_eco1/parasitics/``    ``build/pwe_top/scan_chains.tsv``
-                  ``final.def``
-================  ===================================  ============================================  ==================================
-
-The parasitics are sign-off's alone (``CHECKS_PARASITICS=signoff``), so a
-level whose run is missing, or older than its DEF, stops every timing check.
-The budgets read each level's IR drop from the same runs. The RTL is the
-patched copy: ``xcheck-rtl`` runs ``designs/pwe_top_eco1.json``, the bus plan
-finds its stations in ``build/eco1/src/rtl`` and records the commit of
-``rtl/`` and ``eco/eco1/``, and the latency test runs the RTL and testbench of
-``build/eco1/src``. The ECO stage copies release 1.1's chain table beside its
-views, and the routed check holds the ECO'd DEF to it. The stage has no
-``final.stamp``, so the budgets compare the constraints that its
-``layout.stamp`` records, and the bus plan reads every stamp of
-``build/eco1/pwe_slice``. The slice's sign-off configuration is
-``signoff/pwe_slice_eco1.toml``.
-
-Steps
------
-
-Each step below is one make run with the inputs above, and its output goes
-to ``build/eco1/checks/logs/``. ``build/eco1/checks/summary.txt`` gives each
-step's verdict and time. Every check writes under ``build/eco1/checks/``, the
-bus plan to ``build/eco1/bus_plan.rst`` and the budgets to
-``build/eco1/budgets.rst``, so that ``build/checks/`` and ``doc/`` keep release
-1.1's. The steps run four make jobs of two threads each (``ECO1_JOBS``).
-
-==============================  ===============================================================
-Step                            Check on release 1.2
-==============================  ===============================================================
-``xcheck-rtl``                  Four-state run of the patched RTL
-``xcheck-netlist``              Four-state run of the three netlists
-``scan-shift``                  All 42 chains of the top's table through the three netlists
-``slvt-share``                  SLVT share of each level's DEF and of the engine
-``flat-timing``, ``bus-plan``   Both modes at SS and FF, and the bus plan from the same
-                                functional sessions
-``budgets``                     Every port budget at the partition pins, and each level's drop
-``insertion-skew``              Flat insertion delay and skew at SS and FF
-``worst-paths``                 The twenty worst flat paths of each mode
-``latency-netlist``             Fill and credit latency of the patched RTL and of the netlists,
-                                which must stay 3, 3, 4, 4 and 2, 2, 3, 3 cycles
-``eco1-routed-LEVEL``           Floorplan, scan, routing and fill targets of each level's
-                                routed DEF, as ``check-routed-LEVEL`` holds them
-==============================  ===============================================================
-
-``check-floorplan`` reads the placed DEF, which the ECO does not make, and
-every target that it checks is checked again on the routed DEF. The routed
-check of each level therefore stands for both.
-
-Bad cases
----------
-
-``make eco1-checks-bad`` runs the bad cases below on the release 1.2 inputs,
-since each one plants its fault in a layout or reads a run on one:
-``xcheck-bad``, ``scan-shift-bad``, ``flat-timing-bad``, ``bus-plan-bad``,
-``budgets-bad``, ``latency-netlist-bad`` and ``eco1-routed-bad``, which is
-``check-routed-bad`` on the ECO'd slice's DEF. ``slvt-share-bad``,
-``insertion-skew-bad`` and ``check-floorplan-bad`` read only their case files
-and are not run again. ``cts-window-bad`` reads the slice's clock tree stage,
-which the ECO on the routed database leaves unchanged.
-
-Fill bandwidth of release 1.2
------------------------------
-
-The fill bandwidth of release 1.2 was read from
-``build/signoff/pwe_top_eco1/report.json``. It is now an own check of each
-grade (`Fill bandwidth`_).
-
-Results on the routed levels
-============================
-
-The checks were run on the routed levels at commit ``89c395b``, each target
-on its own, with the defaults above. The inputs are listed below with their
-modification time (UTC) and the first digits of their SHA-256 checksum. They
-did not change during the run. The prefetcher's SPEF was sign-off's. The
-slice's sign-off SPEF was older than its DEF and the top had none, so both
-were timed on the layout's own extraction.
-
-================  =================================================  ====================  ============
-Level             File                                               Time                  Checksum
-================  =================================================  ====================  ============
-``pwe_slice``     ``build/pwe_slice/final.v``                        2026-12-22 06:45:52   0200fd5a4d0a
-``pwe_slice``     ``build/pwe_slice/final.def``                      2026-12-22 06:45:52   5d2cc2e26196
-``pwe_slice``     ``build/pwe_slice/final.spef``                     2026-12-22 06:45:55   6784147e79e2
-``pwe_prefetch``  ``build/pwe_prefetch/final.v``                     2026-12-22 06:46:00   85e44be3e8d8
-``pwe_prefetch``  ``build/pwe_prefetch/final.def``                   2026-12-22 06:45:59   8fa034fb2a8c
-``pwe_prefetch``  ``build/signoff/pwe_prefetch/parasitics/SS.spef``  2026-12-22 06:50:19   fc1f818610a9
-``pwe_top``       ``build/pwe_top/final.v``                          2026-12-22 06:50:43   76df9ea54c70
-``pwe_top``       ``build/pwe_top/final.def``                        2026-12-22 06:50:43   bc9fe670f02b
-``pwe_top``       ``build/pwe_top/final.spef``                       2026-12-22 06:50:45   03a8975835c9
-``pwe_top``       ``build/pwe_top/scan_chains.tsv``                  2026-12-22 06:48:20   288391a998a3
-================  =================================================  ====================  ============
-
-The figures are listed below. Slacks that end at an SRAM rest on its
-typical-only view and are estimates.
-
-====================  =========================================================  ===========  ========
-Target                Figures                                                    Verdict      Time, s
-====================  =========================================================  ===========  ========
-``xcheck-rtl``        no unknown output in 483 core and 43 ring samples          pass         1.8
-``xcheck-netlist``    36 of 42 scan outputs unknown in every sample after        fail         4.6
-                      reset, every other output known
-``scan-shift``        42 of 42 chains intact over 982 cycles, lengths 191 to     pass         6.3
-                      726 and polarities as tabled
-``slvt-share``        slice 10.89%, prefetcher 8.10%, top 4.80%, engine 9.64%    pass         2.5
-``flat-timing``       func SS setup +65.6 ps, hold +9.8 ps; func FF hold         fail         72.8
-                      -19.3 ps on 742 ends; shift SS setup -1524.8 ps, hold
-                      -29.7 ps; shift FF setup -1352.5 ps, hold -27.4 ps on
-                      743 ends
-``insertion-skew``    SS 482.8 to 524.8 ps, skew 42.0 ps; FF 327.9 to            pass         31.0
-                      360.9 ps, skew 33.0 ps, over 16,607 sinks
-``bus-plan``          worst segment setup +137.8 ps (R2); F4 hold -4.9 ps at     written      37.8
-                      FF in every slice, an estimate
-====================  =========================================================  ===========  ========
-
-Every bad case failed as expected: ``xcheck-bad`` in 7.0 s, ``scan-shift-bad``
-in 9.2 s, ``slvt-share-bad`` in 1.1 s, ``flat-timing-bad`` in 15.8 s,
-``bus-plan-bad`` in 38.3 s and ``insertion-skew-bad`` in 1.2 s.
-
-The misses and their causes are listed below.
-
-=================  ==========================================  ===============================================
-Check              Worst items                                 Cause
-=================  ==========================================  ===============================================
-``xcheck``         ``scan_out`` of every chain but 0, 15,      Each of these chains ends on a data register
-                   23, 31, 39 and 40                           without reset, such as
-                                                               ``u_core2.skid_cmd`` in the slice,
-                                                               ``u_window.base`` in the prefetcher and
-                                                               ``u_st2.fill_out_data`` at the top
-func FF hold       441 staging SRAM ``wdata_in`` ends, down    The SRAMs' write clock comes 27 ps after the
-                   to -19.3 ps                                 second ECC stage registers' once the common
-                                                               path is removed, and the SRAM view asks 50 ps
-                                                               of hold beside the 10 ps uncertainty, which the
-                                                               67 ps data path leaves short (estimate)
-func FF hold       handler command inputs into slices 2 and    Input paths with a 0 ps minimum delay from the
-                   3 (``head_cmd``, ``skid_cmd``), down to     mean clock arrival, into registers clocked 50
-                   -9.7 ps; packet buffer inputs down to       to 65 ps after it
-                   -12.8 ps; chain heads from ``scan_in``
-                   down to -15.0 ps
-shift setup        ``scan_in[40]`` to ``u_hub.u_ring_node``,   Chain 40's scan ports are constrained against
-                   -1524.8 ps; ``scan_out[40]``, -1235.2 ps    ``clk``, so the 1 ns bound of the clock
-                                                               crossing applies to its ``ring_clk`` flops
-shift hold         ``rst_n`` to ``u_hub.u_core_reset.u_sync``  In shift mode ``rst_n`` is timed as a port with
-                   stage 1, -29.7 ps                           a 0 ps minimum delay, into a synchronizer that
-                                                               ``test_mode`` bypasses
-=================  ==========================================  ===============================================
-
-The shift sessions show the functional hold misses as well, since hold does
-not depend on the period. Flat timing of these levels has not yet been run on
-sign-off's extraction of the slice and of the top.
+``make signoff`` runs every check above after the sign-off runs whose
+parasitics they read, for both grades, and ``make checks-bad`` runs the bad
+cases. The results of each whole run, with the inputs that it read, are in
+its run record in ``runs/``; the latest is named in the README.

@@ -324,7 +324,7 @@ runs of release 1.2, by working concrete cases through it. The review gave
 findings S1 to S5, listed below with their fixes. These IDs belong to this
 review and are not the second plan review's S1 to S4 of the Findings section.
 The last column names the checks and runs that cover each finding. Their
-results are given in the run records r19 to r21 and in the README.
+results are given in the run records r19 to r24 and in the README.
 
 .. list-table::
    :header-rows: 1

@@ -20,6 +20,8 @@ is the global placement density overflow until global routing exists. DRC is
 the router's marker count (at sign-off, the sign-off routing check's), and
 area is the core area. The r06 rows are the flow's own figures at SS on its
 own extraction, which reads setup some 20 ps worse than sign-off. Sign-off slack is the worst over modes and corners.
+The rows "sign-off 833" are the 1200 MHz levels of a run; its 1000 MHz levels
+are in its record.
 
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
 Run  Commit    Level       Stage         WNS, ps  TNS     Hold,    Overflow  DRC    Area, um2
@@ -77,6 +79,15 @@ r19  3f5f21f   slice       routed        +3.1     0       +25.8    0         0  
 r19  3f5f21f   prefetcher  routed        -3.9     n/a     +17.9    0         0      9,009
 r19  3f5f21f   top         routed        -35.7    -36     +22.4    0         62     150,426
 r19  3f5f21f   flat        routed        -56.3    n/a     -3.8     n/a       n/a    n/a
+r22  e2ba677   slice       sign-off 833  +16.9    0       +4.5     0         0      28,456
+r22  e2ba677   prefetcher  sign-off 833  +3.7     0       +0.7     0         0      8,986
+r22  e2ba677   top         sign-off 833  +45.0    0       -4.9     0         0      150,426
+r23  efb358a   slice       sign-off 833  +16.9    0       +4.5     0         0      28,456
+r23  efb358a   prefetcher  sign-off 833  +2.5     0       +5.7     0         0      8,986
+r23  efb358a   top         sign-off 833  +24.5    0       +2.4     0         0      150,426
+r24  8936873   slice       sign-off 833  +16.9    0       +4.5     0         0      28,456
+r24  8936873   prefetcher  sign-off 833  +7.8     0       +7.4     0         0      8,986
+r24  8936873   top         sign-off 833  +24.9    0       +2.5     0         0      150,426
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
 
 The r19 rows are the flow's own figures at 833 ps on its own extraction, and
@@ -147,6 +158,12 @@ The runs that decided something have a record each:
   and SLVT share, the ready's restructuring and the 1200 MHz budget column.
 * `r22 <r22_release.rst>`_: ``make signoff`` of release 2.0 at e2ba677, the
   partitions signed off at both grades, both tops 4.9 ps short of hold.
+* `r23 <r23_top_hold.rst>`_: the top's last hold stage at FF, with buffers
+  that drive the partition pins; ``make signoff`` at efb358a, SIGNOFF PASS
+  at all six levels, 7 budget groups missed at 833 ps and 1 at 1000 ps.
+* `r24 <r24_release.rst>`_: ``make signoff`` of the release 2.0 candidate at
+  8936873, SIGNOFF PASS at all six levels, every own check passing but 5 of
+  the slice's budget groups at 833 ps, and the release runs.
 * `r19 <r19_first_833.rst>`_: the folded RTL laid out at 833 ps before any
   change for the 1200 MHz grade, its failing path classes against the plan.
 * `r20 <r20_top_clock.rst>`_: the top's SLVT share, the trunk's taps at FF

@@ -1,30 +1,30 @@
 name,figure,value
 pwe_prefetch,bench_fill_gbps,60.19
-pwe_prefetch,cell_area_um2,2967.16
+pwe_prefetch,cell_area_um2,2957.48
 pwe_prefetch,core_area_um2,8985.95
 pwe_prefetch,die_area_um2,8985.95
 pwe_prefetch,excepted_endpoints,0
 pwe_prefetch,exceptions,2
-pwe_prefetch,hold_slack_ns,0.000692
+pwe_prefetch,hold_slack_ns,0.007371
 pwe_prefetch,period_ns,1
-pwe_prefetch,power_mw,65.3112
-pwe_prefetch,setup_slack_ns,0.011119
-pwe_prefetch,synth_cells,14584
+pwe_prefetch,power_mw,65.0945
+pwe_prefetch,setup_slack_ns,0.005268
+pwe_prefetch,synth_cells,14533
 pwe_prefetch,timed_endpoints,19596
-pwe_prefetch,wire_length_um,144282
+pwe_prefetch,wire_length_um,140694
 pwe_prefetch_1200,bench_fill_gbps,72.34
-pwe_prefetch_1200,cell_area_um2,2967.16
+pwe_prefetch_1200,cell_area_um2,2957.48
 pwe_prefetch_1200,core_area_um2,8985.95
 pwe_prefetch_1200,die_area_um2,8985.95
 pwe_prefetch_1200,excepted_endpoints,0
 pwe_prefetch_1200,exceptions,2
-pwe_prefetch_1200,hold_slack_ns,0.000692
+pwe_prefetch_1200,hold_slack_ns,0.007371
 pwe_prefetch_1200,period_ns,0.833
-pwe_prefetch_1200,power_mw,78.0457
-pwe_prefetch_1200,setup_slack_ns,0.003728
-pwe_prefetch_1200,synth_cells,14584
+pwe_prefetch_1200,power_mw,77.7867
+pwe_prefetch_1200,setup_slack_ns,0.007781
+pwe_prefetch_1200,synth_cells,14533
 pwe_prefetch_1200,timed_endpoints,19596
-pwe_prefetch_1200,wire_length_um,144282
+pwe_prefetch_1200,wire_length_um,140694
 pwe_slice,bench_fill_gbps,60.19
 pwe_slice,cell_area_um2,2483.76
 pwe_slice,core_area_um2,28455.5
@@ -65,33 +65,33 @@ pwe_slice_eco1,synth_cells,11902
 pwe_slice_eco1,timed_endpoints,18296
 pwe_slice_eco1,wire_length_um,392125
 pwe_top,bench_fill_gbps,60.19
-pwe_top,cell_area_um2,804.597
+pwe_top,cell_area_um2,923.249
 pwe_top,core_area_um2,150426
 pwe_top,die_area_um2,150426
 pwe_top,excepted_endpoints,320
 pwe_top,exceptions,10
-pwe_top,hold_slack_ns,-0.004924
+pwe_top,hold_slack_ns,0.002543
 pwe_top,max_delays_ns,11
 pwe_top,period_ns,1
-pwe_top,power_mw,278.786
-pwe_top,setup_slack_ns,0.212045
+pwe_top,power_mw,278.63
+pwe_top,setup_slack_ns,0.191906
 pwe_top,synth_cells,2276
 pwe_top,timed_endpoints,14730
-pwe_top,wire_length_um,110530
+pwe_top,wire_length_um,111957
 pwe_top_1200,bench_fill_gbps,72.34
-pwe_top_1200,cell_area_um2,804.597
+pwe_top_1200,cell_area_um2,923.249
 pwe_top_1200,core_area_um2,150426
 pwe_top_1200,die_area_um2,150426
 pwe_top_1200,excepted_endpoints,320
 pwe_top_1200,exceptions,10
-pwe_top_1200,hold_slack_ns,-0.004924
+pwe_top_1200,hold_slack_ns,0.002543
 pwe_top_1200,max_delays_ns,10.833
 pwe_top_1200,period_ns,0.833
-pwe_top_1200,power_mw,333.155
-pwe_top_1200,setup_slack_ns,0.045045
+pwe_top_1200,power_mw,332.969
+pwe_top_1200,setup_slack_ns,0.024907
 pwe_top_1200,synth_cells,2276
 pwe_top_1200,timed_endpoints,14730
-pwe_top_1200,wire_length_um,110530
+pwe_top_1200,wire_length_um,111957
 pwe_top_eco1,bench_fill_gbps,60.19
 pwe_top_eco1,cell_area_um2,760.099
 pwe_top_eco1,core_area_um2,150426

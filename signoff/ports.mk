@@ -60,7 +60,7 @@ PORTS_BAD_COLUMN_pwe_slice.1000     := 6
 PORTS_BAD_BUDGET_pwe_slice.1000     := input_ns = [0.0, 0.425]
 PORTS_BAD_ROW_pwe_prefetch.1200     := Packet buffer, ready input
 PORTS_BAD_COLUMN_pwe_prefetch.1200  := 7
-PORTS_BAD_BUDGET_pwe_prefetch.1200  := input_ns = [0.045, 0.550]
+PORTS_BAD_BUDGET_pwe_prefetch.1200  := input_ns = [0.045, 0.565]
 ports_bad_level = $(word 1,$(subst ., ,$(1)))
 ports_bad_file  = $(call ports_file,$(call ports_bad_level,$(1)),$(word 2,$(subst ., ,$(1))))
 # $(1) case: the row's fields 1 to 3 joined by tabs, as awk's $1 FS $2 FS $3

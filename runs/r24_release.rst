@@ -125,8 +125,22 @@ data input at 600 ps alone, the fill and data groups were met and the
 return lanes output missed by 8.9 ps, but the top's last hold stage then put
 two ``BUFx4`` on ``pb_req_ready``, which read 598.6 ps against 560 ps. Both were judged on the layouts' own extraction.
 
-What was not run
-================
+Release runs and hand-off
+=========================
 
-``signoff run --release`` and ``make handoff`` were run on this build
-afterwards; their results are in the README.
+``signoff run LEVEL --release`` was then run at all six levels on this
+build, each into a folder of its own, the partitions four side by side and
+then both tops. All six passed; the tops' last lines read:
+
+.. code-block:: text
+
+   SIGNOFF PASS pwe_top_1200: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS pwe_top: 31 passed; not applicable: frozen, antenna, faults
+
+``make handoff`` on the same build gathered 72 views, 36 of both grades and
+18 of each, in 1 min 45 s.
+
+The own checks' bad cases were not run on this build, except those that
+``make signoff`` runs: ``check-routed-bad``, ``cts-window-bad`` and
+``equiv-release12-bad``, which failed as expected. ``fill-bandwidth-bad``
+was run on its case files at bf417e4 and failed as expected.

@@ -307,9 +307,11 @@ against the 1200 MHz limits, and ``pwe_slice``, ``pwe_prefetch`` and
 partitions' port budgets differ between the grades (Allanite-PWE Timing
 Budgets), while the top's are the same. The views hold the content of the new
 layouts, but no pin, outline or view format changes. Each grade has 18 SDC
-views and 36 views serve both, 72 in all. No hand-off of release 2.0 has been
-gathered on sign-off's parasitics yet. A trial on the 833 ps layouts with
-their own extraction passed every check.
+views and 36 views serve both, 72 in all. ``make handoff`` gathered them on
+the build of r24 (8936873), with sign-off's parasitics of both grades, and
+every view was present. The partitions' budgets at 833 ps are met but for
+five of the slice's groups (Allanite-PWE Timing Budgets, The 1200 MHz
+column); the flat paths through those pins meet setup.
 
 Release 1.2
 -----------

@@ -123,7 +123,12 @@ rows were not kept. With both feedthroughs split anew and the data input at
 to 220 ps (the latest register at 225.5 ps). With the fill split anew and the
 data input at 600 ps alone, the fill and data groups were met and the
 return lanes output missed by 8.9 ps, but the top's last hold stage then put
-two ``BUFx4`` on ``pb_req_ready``, which read 598.6 ps against 560 ps. Both were judged on the layouts' own extraction.
+two ``BUFx4`` on ``pb_req_ready``, which read 598.6 ps against 560 ps. Both
+were judged on the layouts' own extraction. A third trial after r24 raised
+all five groups (handler inputs 605 and 600 ps, fill 315 and 345 ps, return
+350 and 330 ps): the slice's clock tree builder again found no tree within
+170 to 220 ps, with the builder's clusters (203.4 to 227.4 ps) and with ten
+other cluster sizes from 20 to 64, so the trial stopped at the tree.
 
 Release runs and hand-off
 =========================

@@ -48,6 +48,26 @@ def lane_of(port):
     return int(found.group(2)) // LANE_WIDTHS[found.group(1)]
 
 
+def tighten(rows, entries):
+    """Rows with the budgets that the layout of the top is held to: an input
+    comes earlier and an output leaves later by the ps of GROUP:DIRECTION=PS."""
+    wanted = {}
+    for entry in entries:
+        found = re.fullmatch(r"(.+):(input|output)=(\d+(?:\.\d+)?)", entry)
+        if not found:
+            fail(f"cannot read --tighten {entry}")
+        wanted[(found.group(1), found.group(2))] = float(found.group(3))
+    named = {(row[0], row[1]) for row in rows}
+    for key in wanted:
+        if key not in named:
+            fail(f"--tighten names no group {key[0]} ({key[1]})")
+    out = []
+    for group, direction, patterns, lanes, budget in rows:
+        more = wanted.get((group, direction), 0.0)
+        out.append((group, direction, patterns, lanes, budget - more if direction == "input" else budget + more))
+    return out
+
+
 def budget_of(rows, port, direction):
     found = [row for row in rows if row[1] == direction and any(fnmatch.fnmatchcase(port, p) for p in row[2])
              and (not row[3] or lane_of(port) in row[3])]
@@ -84,10 +104,12 @@ def main():
     parser.add_argument("--grade", type=int, choices=(1000, 1200), default=1000)
     parser.add_argument("--uncertainty", type=float, required=True)
     parser.add_argument("--late-derate", type=float, required=True)
+    parser.add_argument("--tighten", nargs="*", default=[], metavar="GROUP:DIRECTION=PS",
+                        help="hold the top's layout to a group's budget less so many ps")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    rows = read_budgets(arguments.table, arguments.level, arguments.mode, arguments.grade)
+    rows = tighten(read_budgets(arguments.table, arguments.level, arguments.mode, arguments.grade), arguments.tighten)
     mean = read_mean(arguments.clock)
     room = arguments.period - arguments.uncertainty
 
@@ -140,7 +162,8 @@ def main():
     if not counts["setup"] and not counts["output"]:
         fail(f"{arguments.lib}: no arc was set from the budgets")
     with open(arguments.out, "w") as handle:
-        handle.write(f"/* budget view of {arguments.lib}, written by flow/budget_view.py from {arguments.table}: "
+        tightened = f", tightened {' '.join(arguments.tighten)}" if arguments.tighten else ""
+        handle.write(f"/* budget view of {arguments.lib}, written by flow/budget_view.py from {arguments.table}{tightened}: "
                      f"mean clock arrival {mean:.2f} ps, {counts['setup']} setup arcs, {counts['output']} output arcs */\n")
         handle.write("\n".join(out))
     print(f"budget view {arguments.out}: mean clock arrival {mean:.2f} ps, {counts['setup']} setup arcs, "

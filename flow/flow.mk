@@ -86,6 +86,12 @@ FLOW_BUDGET_LEVELS  := pwe_top
 FLOW_BUDGET_PERIOD      := $(if $(filter 1200,$(FLOW_GRADE)),833,1000)
 FLOW_BUDGET_UNCERTAINTY := 30
 FLOW_BUDGET_LATE_DERATE := 1.05
+# Groups whose budget the top's layout is held to less some ps, as
+# GROUP:DIRECTION=PS, in that partition's budget views alone. The hub's
+# settings registers reached the prefetcher's control inputs 9.4 ps after
+# their 180 ps budget in the flat run while the top's own timing met it.
+FLOW_BUDGET_TIGHTEN_pwe_slice    :=
+FLOW_BUDGET_TIGHTEN_pwe_prefetch := Control:input=15
 flow_budgeted        = $(if $(filter $(1),$(FLOW_BUDGET_LEVELS)),$(filter-out final abstract,$(2)))
 
 # A level may run its own script for a stage
@@ -213,10 +219,10 @@ $(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1)_ss.lib $(FLOW_BUILD)/$(1)/$(
 # taken from the budget table and the mean clock arrival
 $(foreach c,$(FLOW_BUDGET_CORNERS),$(FLOW_BUILD)/$(1)/$(1)_budget_$(c).lib): \
     $(FLOW_BUILD)/$(1)/$(1)_budget_%.lib: $(FLOW_BUILD)/$(1)/$(1)_%.lib \
-    $(FLOW_BUILD)/$(1)/$(1)_%_clock.txt $(FLOW_DIR)/budget_view.py $(FLOW_BUDGETS)
+    $(FLOW_BUILD)/$(1)/$(1)_%_clock.txt $(FLOW_DIR)/budget_view.py $(FLOW_BUDGETS) $(FLOW_DIR)/flow.mk
 	@$(PYTHON) $(FLOW_DIR)/budget_view.py --lib $$< --clock $(FLOW_BUILD)/$(1)/$(1)_$$*_clock.txt \
 	  --table $(FLOW_BUDGETS) --level $(1) --grade $(FLOW_GRADE) --period $(FLOW_BUDGET_PERIOD) --uncertainty $(FLOW_BUDGET_UNCERTAINTY) \
-	  --late-derate $(FLOW_BUDGET_LATE_DERATE) --out $$@
+	  --late-derate $(FLOW_BUDGET_LATE_DERATE) $$(if $(FLOW_BUDGET_TIGHTEN_$(1)),--tighten $(FLOW_BUDGET_TIGHTEN_$(1))) --out $$@
 
 .PHONY: floorplan-$(1) place-$(1) stitch-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) abstract-$(1) layout-$(1)
 floorplan-$(1): $(FLOW_BUILD)/$(1)/pdn.odb

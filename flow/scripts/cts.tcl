@@ -229,6 +229,29 @@ proc move_macro_clocks {macro_cells} {
 # ----------------------------------------------------------------------------
 # Tree builds
 # ----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Clock gates of one master
+# ----------------------------------------------------------------------------
+# Where CTS_GATE_MASTER names a master, every clock gate takes it before the
+# tree is built, so that the builder balances the gates as they will stay.
+# The slice's handler inputs reach the command gates' enables, whose setup
+# at SS is 57 ps in the synthesized RVT gate and 34 ps in the SLVT one.
+if {$::env(CTS_GATE_MASTER) ne ""} {
+  set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_MASTER)]
+  if {$gate_master eq "NULL"} {
+    error "no master $::env(CTS_GATE_MASTER) for the clock gates"
+  }
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match $::env(CTS_GATE_PATTERN) $master] && $master ne $::env(CTS_GATE_MASTER)} {
+      $inst swapMaster $gate_master
+      incr swapped
+    }
+  }
+  puts "clock gates swapped to $::env(CTS_GATE_MASTER): $swapped"
+}
+
 # Cells, places and clock loads before the tree, so that a tree can be taken
 # out and the next one built from the same start. The tree builder moves the
 # clock gates, and a tree built over another came out 11 to 16 ps away from

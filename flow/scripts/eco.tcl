@@ -149,6 +149,9 @@ if {$wns >= 0 && $whs >= 0 && $shift >= 0 && !$slews && !$caps} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   }
   set kept [expr {$corner eq "FF" ? [flow_hold_kept] : {}}]
+  if {$corner eq "FF"} {
+    flow_hold_cells
+  }
   # The last hold stage pads with the cells that its level allows there
   if {$last && $::env(HOLD_LAST_DONT_USE) ne ""} {
     set_dont_use $::env(HOLD_LAST_DONT_USE)

@@ -39,7 +39,17 @@ proc other_port {iterm bterm} {
 if {$::env(PLACE_BARE_PORTS)} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(PLACE_PORT_BUFFER)]
+  # Ports that PLACE_PORT_FAST names take PLACE_PORT_FAST_BUFFER: the buffer
+  # is kept as placed, so repair cannot size it up on a path that needs it
+  set fast_master NULL
+  if {[llength $::env(PLACE_PORT_FAST)]} {
+    set fast_master [[ord::get_db] findMaster $::env(PLACE_PORT_FAST_BUFFER)]
+    if {$fast_master eq "NULL"} {
+      error "no master $::env(PLACE_PORT_FAST_BUFFER) for the ports of PLACE_PORT_FAST"
+    }
+  }
   set bare 0
+  set fast 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] eq $::env(PIN_CLOCK) ||
@@ -63,7 +73,15 @@ if {$::env(PLACE_BARE_PORTS)} {
     # The port keeps its net, so that the net's name stays the port's in the
     # netlist, DEF and parasitics; the cells move to the new one
     incr bare
-    set buffer [odb::dbInst_create $block $master port_buffer_$bare]
+    set port_master $master
+    foreach pattern $::env(PLACE_PORT_FAST) {
+      if {[string match $pattern [$bterm getName]]} {
+        set port_master $fast_master
+        incr fast
+        break
+      }
+    }
+    set buffer [odb::dbInst_create $block $port_master port_buffer_$bare]
     set inner [odb::dbNet_create $block port_net_$bare]
     foreach iterm [$net getITerms] {
       $iterm disconnect
@@ -81,7 +99,7 @@ if {$::env(PLACE_BARE_PORTS)} {
     $buffer setPlacementStatus PLACED
     set_dont_touch [get_cells port_buffer_$bare]
   }
-  puts "port buffers added at bare ports: $bare"
+  puts "port buffers added at bare ports: $bare, of which $fast are $::env(PLACE_PORT_FAST_BUFFER)"
 
   # New cells join the supplies here, not only at the final stage
   global_connect

@@ -40,6 +40,7 @@ set before [hold_figures]
 # took hold buffers here and lost 100 ps of setup at SS.
 set hold_only [expr {$::env(HOLD_FF_MISSED_ONLY) ? $::flow_hold_missed_only : {}}]
 set kept [flow_hold_kept]
+flow_hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_FF_MARGIN) {*}$hold_only -setup_margin $::env(HOLD_FF_SETUP_MARGIN)
 
 flow_mode shift

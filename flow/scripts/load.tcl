@@ -73,3 +73,16 @@ proc flow_hold_kept {} {
   }
   return $kept
 }
+
+# Cells of the hold sessions at FF: HOLD_FF_FREE_CELLS are freed and
+# HOLD_FF_DONT_USE barred there alone. An SLVT buffer takes 1.6 times its FF
+# delay at SS, an RVT or LVT delay cell 2.3 to 2.6 times, so a hold cell that
+# pads a path at FF costs that path less at SS in SLVT.
+proc flow_hold_cells {} {
+  if {$::env(HOLD_FF_FREE_CELLS) ne ""} {
+    unset_dont_use $::env(HOLD_FF_FREE_CELLS)
+  }
+  if {$::env(HOLD_FF_DONT_USE) ne ""} {
+    set_dont_use $::env(HOLD_FF_DONT_USE)
+  }
+}

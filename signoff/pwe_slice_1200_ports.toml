@@ -8,7 +8,7 @@
 [[timing.port]]
 name     = "core*_cmd_valid"
 modes    = ["func"]
-input_ns = [0.060, 0.580]
+input_ns = [0.060, 0.610]
 
 [[timing.port]]
 name     = "core*_cmd_valid"
@@ -19,7 +19,7 @@ input_ns = [0.060, 0.650]
 [[timing.port]]
 name     = "core*_cmd_data*"
 modes    = ["func"]
-input_ns = [0.0, 0.575]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name     = "core*_cmd_data*"
@@ -41,7 +41,7 @@ output_ns = [0.0, 0.620]
 [[timing.port]]
 name     = "fill_in_*"
 modes    = ["func"]
-input_ns = [0.0, 0.335]
+input_ns = [0.0, 0.310]
 
 [[timing.port]]
 name     = "fill_in_*"
@@ -52,7 +52,7 @@ input_ns = [0.0, 0.435]
 [[timing.port]]
 name      = "fill_out_*"
 modes     = ["func"]
-output_ns = [0.0, 0.310]
+output_ns = [0.0, 0.340]
 
 [[timing.port]]
 name      = "fill_out_*"
@@ -63,7 +63,7 @@ output_ns = [0.0, 0.375]
 [[timing.port]]
 name     = "ret_in_*"
 modes    = ["func"]
-input_ns = [0.0, 0.335]
+input_ns = [0.0, 0.320]
 
 [[timing.port]]
 name     = "ret_in_*"
@@ -133,7 +133,7 @@ name      = [
     "ret_out_beats[42]", "ret_out_beats[43]",
 ]
 modes     = ["func"]
-output_ns = [0.0, 0.305]
+output_ns = [0.0, 0.335]
 
 [[timing.port]]
 name      = [

@@ -41,7 +41,7 @@ output_ns = [0.0, 0.620]
 [[timing.port]]
 name     = "fill_in_*"
 modes    = ["func"]
-input_ns = [0.0, 0.310]
+input_ns = [0.0, 0.305]
 
 [[timing.port]]
 name     = "fill_in_*"
@@ -63,7 +63,7 @@ output_ns = [0.0, 0.375]
 [[timing.port]]
 name     = "ret_in_*"
 modes    = ["func"]
-input_ns = [0.0, 0.320]
+input_ns = [0.0, 0.315]
 
 [[timing.port]]
 name     = "ret_in_*"
@@ -133,7 +133,7 @@ name      = [
     "ret_out_beats[42]", "ret_out_beats[43]",
 ]
 modes     = ["func"]
-output_ns = [0.0, 0.335]
+output_ns = [0.0, 0.345]
 
 [[timing.port]]
 name      = [

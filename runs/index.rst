@@ -88,6 +88,12 @@ r23  efb358a   top         sign-off 833  +24.5    0       +2.4     0         0  
 r24  8936873   slice       sign-off 833  +16.9    0       +4.5     0         0      28,456
 r24  8936873   prefetcher  sign-off 833  +7.8     0       +7.4     0         0      8,986
 r24  8936873   top         sign-off 833  +24.9    0       +2.5     0         0      150,426
+r26  b5d49f6   slice       sign-off 833  +6.9     0       +7.2     0         0      28,456
+r26  b5d49f6   prefetcher  sign-off 833  +7.8     0       +7.4     0         0      8,986
+r26  b5d49f6   top         sign-off 833  +57.5    0       +3.7     0         0      150,426
+r27  34fe51c   slice       sign-off 833  +16.8    0       +6.0     0         0      28,456
+r27  34fe51c   prefetcher  sign-off 833  +7.8     0       +7.4     0         0      8,986
+r27  34fe51c   top         sign-off 833  +56.5    0       +3.0     0         0      150,426
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
 
 The r19 rows are the flow's own figures at 833 ps on its own extraction, and
@@ -164,6 +170,17 @@ The runs that decided something have a record each:
 * `r24 <r24_release.rst>`_: ``make signoff`` of the release 2.0 candidate at
   8936873, SIGNOFF PASS at all six levels, every own check passing but 5 of
   the slice's budget groups at 833 ps, and the release runs.
+* `r25 <r25_budgets_833.rst>`_: the slice's SLVT command gates and
+  feedthrough port buffers, the top's SLVT hold cells and the slice's budget
+  rows at 833 ps, in seven steps; 27 of 27 budget groups met on the layouts'
+  own extraction.
+* `r26 <r26_signoff.rst>`_: ``make signoff`` at b5d49f6, SIGNOFF PASS at
+  all six levels and every budget met, the slice's routed utilization at
+  53.15% over its target; the return inputs' SLVT port buffers alone.
+* `r27 <r27_release.rst>`_: release 2.0, ``make signoff`` from a clean
+  checkout at 34fe51c, SIGNOFF PASS at all six levels and every own check
+  passing at both periods, the budgets at 833 ps included; the release runs
+  and the hand-off.
 * `r19 <r19_first_833.rst>`_: the folded RTL laid out at 833 ps before any
   change for the 1200 MHz grade, its failing path classes against the plan.
 * `r20 <r20_top_clock.rst>`_: the top's SLVT share, the trunk's taps at FF

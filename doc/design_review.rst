@@ -324,7 +324,7 @@ runs of release 1.2, by working concrete cases through it. The review gave
 findings S1 to S5, listed below with their fixes. These IDs belong to this
 review and are not the second plan review's S1 to S4 of the Findings section.
 The last column names the checks and runs that cover each finding. Their
-results are given in the run records r19 to r24 and in the README.
+results are given in the run records r19 to r27 and in the README.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +361,12 @@ results are given in the run records r19 to r24 and in the README.
      - Port registers are advanced by 35 ps at most. The top's own register
        trees are brought level with the partitions' at FF, and the rest of
        the path is closed inside the slice.
-     - Sign-off ``clocks`` at every level of both grades
+     - Sign-off ``clocks`` at every level of both grades; the budgets check
+       at 1200 MHz on the handler inputs (r25 to r27). The port register
+       advance was tried in r20 and not kept, and the station's tree is
+       still 13.5 ps earlier at FF than the partitions' (r25). The top's
+       hold padding was made cheaper at SS instead (SLVT hold cells), and
+       the slice's command gates faster (SLVT gates).
    * - S3
      - Releases 1.1 and 1.2 cannot pass sign-off beside the new lock, which
        holds release 1.2's testbench and cases and the 1200 MHz limits that

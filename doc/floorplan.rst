@@ -286,7 +286,10 @@ Every switching port has a buffer or an inverter alone on its net. The top
 buffers all of its ports. A partition keeps the buffer or inverter that
 synthesis left at a port, and adds a ``BUFx4f`` LVT where the port's net
 reaches logic, more than one cell, or a cell that also drives another port
-(a lone feedthrough buffer). The added buffers are kept as placed through
+(a lone feedthrough buffer). The slice's return inputs take a ``BUFx12f``
+SLVT there instead, since that buffer drives the feedthrough wire across
+the slice (r25); on the 530 fill inputs as well it took the routed
+utilization over its target (r26). The added buffers are kept as placed through
 repair. After global placement each port's cell is moved to its pin, so
 that a partition pin presents a few femtofarads to the top (up to 32 fF of
 feedthrough wire before). The nets that join two partition pins directly
@@ -409,7 +412,11 @@ prefetcher's fill output registers are clocked ahead of the mean arrival on
 purpose: their gate is an ``ICGx4`` moved above the root buffer, once the
 root's delay buffers are in, because their output budget leaves only 100 ps
 for register and wire at 1000 MHz, and less at 1200 MHz, and their gated
-branch was otherwise the latest of the tree.
+branch was otherwise the latest of the tree. The slice's clock gates are
+all swapped to ``ICGx1`` SLVT before its tree is built, so that the builder
+balances them as they stay: the handler inputs end at the command gates'
+enables, whose setup at SS is 34 ps in SLVT against 57 ps in the
+synthesized RVT gate (r25).
 
 The SRAM clock pins are taken off the clock net before the tree is built,
 since the tree builder would give them a macro tree of their own, clocked well
@@ -425,15 +432,15 @@ builder puts it lower. A tree whose mean
 arrival falls short of 200 ps gets delay cells (``BUFx2`` SLVT) at its root,
 so that every partition meets the trunk at about the same latency.
 
-The trees as built are listed below, as late arrivals at SS from the first
-cell on the clock pin's net, derates included, after repair.
+The trees as built in r27 (34fe51c) are listed below, as late arrivals at SS
+from the first cell on the clock pin's net, derates included, after repair.
 
-==========  =====  ==============  =========  =====  =======  ===========
-Level       Sinks  Insertion, ps   Mean, ps   Depth  Buffers  Root delays
-==========  =====  ==============  =========  =====  =======  ===========
-Slice       2,895  187.1 to 217.7  195.9      4, 5   178      0
-Prefetcher  4,293  192.3 to 209.4  200.3      6      111      2
-==========  =====  ==============  =========  =====  =======  ===========
+==========  =====  ==============  =========  ======  =======  ===========
+Level       Sinks  Insertion, ps   Mean, ps   Depth   Buffers  Root delays
+==========  =====  ==============  =========  ======  =======  ===========
+Slice       2,895  176.3 to 209.8  191.7      4 to 6  171      0
+Prefetcher  4,293  186.5 to 207.0  197.2      6, 7    115      2
+==========  =====  ==============  =========  ======  =======  ===========
 
 The sinks include the eight SRAMs of each partition, hung on the register
 tree, and every sink lies inside the window.
@@ -633,7 +640,12 @@ corner, and FF is where they fail. These sessions cannot see setup at SS, so
 they pad no path that has less than 100 ps of setup at FF: without that
 bound, the early fill output registers of the prefetcher took hold buffers
 and lost 100 ps of setup at SS. The ECO at SS comes last, so that it repairs
-what the hold cells did to setup and slew.
+what the hold cells did to setup and slew. The top's sessions at FF pad with
+SLVT cells alone (``HOLD_FF_FREE_CELLS`` and ``HOLD_FF_DONT_USE`` in its
+settings): an SLVT buffer takes 1.6 times its FF delay at SS, the RVT and
+LVT delay cells and buffers 2.3 to 2.6 times, and the top's hold cells ahead
+of the handler and ready inputs lay on the partitions' tightest input
+budgets (r25). SLVT stays barred from the top's other repairs.
 
 The stream is written by KLayout with the platform's layer map, from the
 final DEF, with every cell kept as an instance of its own layout. The kit

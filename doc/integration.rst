@@ -308,10 +308,11 @@ partitions' port budgets differ between the grades (Allanite-PWE Timing
 Budgets), while the top's are the same. The views hold the content of the new
 layouts, but no pin, outline or view format changes. Each grade has 18 SDC
 views and 36 views serve both, 72 in all. ``make handoff`` gathered them on
-the build of r24 (8936873), with sign-off's parasitics of both grades, and
-every view was present. The partitions' budgets at 833 ps are met but for
-five of the slice's groups (Allanite-PWE Timing Budgets, The 1200 MHz
-column); the flat paths through those pins meet setup.
+the build of r27 (34fe51c), with sign-off's parasitics of both grades, and
+every view was present. The partitions' budgets are met at both grades, every
+group of both partitions (Allanite-PWE Timing Budgets). The slice's port
+budgets at 833 ps changed in release 2.0's last build (r25 to r27), and its
+clock gates and return port buffers are SLVT; no pin moved.
 
 Release 1.2
 -----------

@@ -36,3 +36,8 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max    = 28700
+
+# Power of the sustained workload with the SRAM clocks gated
+[[goal]]
+figure = "power_mw"
+max    = 44

@@ -78,3 +78,8 @@ min    = 50.0
 [[goal]]
 figure = "die_area_um2"
 max    = 151500
+
+# Power of the sustained workload with the SRAM clocks gated
+[[goal]]
+figure = "power_mw"
+max    = 205

@@ -3,6 +3,7 @@
   "files": [
     "rtl/pwe_secded_pkg.sv",
     "rtl/pwe_clock_gate.sv",
+    "rtl/pwe_sram_clock_gate.sv",
     "rtl/pwe_secded_syndrome.sv",
     "rtl/pwe_secded_correct.sv",
     "rtl/pwe_sram_staging.sv",

@@ -2,6 +2,7 @@
   "top": "pwe_slice",
   "files": [
     "rtl/pwe_clock_gate.sv",
+    "rtl/pwe_sram_clock_gate.sv",
     "rtl/pwe_sram_window.sv",
     "rtl/pwe_slice_fill.sv",
     "rtl/pwe_slice_core.sv",

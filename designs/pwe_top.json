@@ -3,6 +3,7 @@
   "files": [
     "rtl/pwe_secded_pkg.sv",
     "rtl/pwe_clock_gate.sv",
+    "rtl/pwe_sram_clock_gate.sv",
     "rtl/pwe_sram_window.sv",
     "rtl/pwe_slice_fill.sv",
     "rtl/pwe_slice_core.sv",

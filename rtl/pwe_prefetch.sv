@@ -194,6 +194,7 @@ module pwe_prefetch (
     pwe_prefetch_staging u_staging (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .reserve_valid (reserve_valid),
         .reserve_slot  (reserve_slot),
         .reserve_core  (reserve_core),

@@ -5,6 +5,7 @@
 module pwe_prefetch_staging (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         reserve_valid,
     input  logic [5:0]   reserve_slot,
@@ -139,13 +140,14 @@ module pwe_prefetch_staging (
 
     for (genvar bank = 0; bank < 8; bank++) begin : g_sram
         pwe_sram_staging u_sram (
-            .clk   (clk),
-            .ren   (head_read),
-            .raddr (head),
-            .rdata (read_data[64 * bank +: 64]),
-            .wen   (write_valid),
-            .waddr (write_tag),
-            .wdata (write_data[64 * bank +: 64])
+            .clk     (clk),
+            .scan_en (scan_en),
+            .ren     (head_read),
+            .raddr   (head),
+            .rdata   (read_data[64 * bank +: 64]),
+            .wen     (write_valid),
+            .waddr   (write_tag),
+            .wdata   (write_data[64 * bank +: 64])
         );
     end
 

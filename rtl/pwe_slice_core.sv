@@ -317,21 +317,23 @@ module pwe_slice_core (
     assign sram_addr_odd  = fill_write ? {fill_half, fill_beat} : read_addr_odd;
 
     pwe_sram_window u_sram_even (
-        .clk   (clk),
-        .ce    (sram_ce),
-        .we    (fill_write),
-        .addr  (sram_addr_even),
-        .wdata (fill_data[255:0]),
-        .rdata (rdata_even)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (sram_ce),
+        .we      (fill_write),
+        .addr    (sram_addr_even),
+        .wdata   (fill_data[255:0]),
+        .rdata   (rdata_even)
     );
 
     pwe_sram_window u_sram_odd (
-        .clk   (clk),
-        .ce    (sram_ce),
-        .we    (fill_write),
-        .addr  (sram_addr_odd),
-        .wdata (fill_data[511:256]),
-        .rdata (rdata_odd)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (sram_ce),
+        .we      (fill_write),
+        .addr    (sram_addr_odd),
+        .wdata   (fill_data[511:256]),
+        .rdata   (rdata_odd)
     );
 
     // ------------------------------------------------------------------------

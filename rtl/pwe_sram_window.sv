@@ -4,6 +4,7 @@
 
 module pwe_sram_window (
     input  logic         clk,
+    input  logic         scan_en,
     input  logic         ce,
     input  logic         we,
     input  logic [5:0]   addr,
@@ -11,8 +12,17 @@ module pwe_sram_window (
     output logic [255:0] rdata
 );
 
+    logic ram_clk;
+
+    pwe_sram_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (ce),
+        .scan_en   (scan_en),
+        .gated_clk (ram_clk)
+    );
+
     fakeram7_64x256 u_ram (
-        .clk     (clk),
+        .clk     (ram_clk),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),

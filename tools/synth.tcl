@@ -91,8 +91,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # estimated tree ahead of them.
 set_clock_latency 0 [all_clocks]
 
-# Instantiated clock gates stay, also one whose enable is constant.
-set gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
+# Instantiated clock gates stay, also one whose enable is constant, and the
+# SRAM gates keep their size.
+set gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R || ref_name == ICGx5_ASAP7_75t_R"]
 if {[llength $gates]} {
     set_dont_touch $gates
 }

@@ -632,3 +632,4 @@ checks-bad: xcheck-bad scan-shift-bad slvt-share-bad flat-timing-bad bus-plan-ba
 
 # Every check of one grade that depends on the period
 $(call checks_graded,checks,$(CHECKS_ALL_GRADES)): checks-%: $(addsuffix -%,$(CHECKS_GRADE_CHECKS))
+-include checks/power.mk

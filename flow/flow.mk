@@ -267,6 +267,27 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_class_report,$(level))))
 
 # ----------------------------------------------------------------------------
+# SRAM clock gates
+# ----------------------------------------------------------------------------
+# Delay, slew and enable slack of every SRAM clock gate at a saved stage and
+# corner, on placement estimates or on the stage's own extraction:
+#   make sram-gates-pwe_slice GATES_STAGE=detail_place
+#   make sram-gates-pwe_slice GATES_STAGE=final GATES_CORNER=FF
+GATES_STAGE  ?= detail_place
+GATES_CORNER ?= SS
+
+define flow_sram_gates
+.PHONY: sram-gates-$(1)
+sram-gates-$(1): $(FLOW_BUILD)/$(1)/$(GATES_STAGE).odb
+	@$$(call flow_env,$(1),sram_gates,$$<,$(GATES_CORNER)) GATES_STAGE=$(GATES_STAGE) \
+	  GATES_SPEF=$$(wildcard $(FLOW_BUILD)/$(1)/$(GATES_STAGE).spef) && \
+	  timeout $(FLOW_TIMEOUT) $$(call pnr_run,$(FLOW_DIR)/scripts/sram_gates.tcl,$(FLOW_BUILD)/$(1)/sram_gates.log) \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/sram_gates.log; exit 1; }
+	@cat $(FLOW_BUILD)/$(1)/sram_gates_$(GATES_STAGE).txt
+endef
+$(foreach level,pwe_slice pwe_prefetch,$(eval $(call flow_sram_gates,$(level))))
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The slice through global placement, held to its constraints, macros and

@@ -30,20 +30,59 @@ proc loads_of {net} {
 # ----------------------------------------------------------------------------
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well before the registers, so their clock pins join the register tree after.
+# A gated SRAM pin leaves the tree with its gate: the builder would time the
+# gate as a register leaf, and the SRAM pin would trail the registers by the
+# gate's delay.
+proc gate_of {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match $::env(CTS_GATE_PATTERN) [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
 set macro_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach pin $::env(CTS_MACRO_CLOCK_PINS) {
     set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] eq $root_net} {
-      $iterm disconnect
-      lappend macro_pins $iterm
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    set net [$iterm getNet]
+    if {$net eq $root_net} {
+      $iterm disconnect
+      lappend macro_pins $iterm $iterm
+      continue
+    }
+    set gate [gate_of $net]
+    if {$gate eq "NULL" || [[$gate findITerm CLK] getNet] ne $root_net ||
+        [llength [$net getITerms]] != 2} {
+      error "[$inst getName]/$pin is neither on the clock port's net nor the only load of a gate on it"
+    }
+    [$gate findITerm CLK] disconnect
+    lappend macro_pins [$gate findITerm CLK] $iterm
+    lappend macro_gates $gate
   }
 }
-puts "clock pins of macros held off the tree: [llength $macro_pins]"
+puts "clock pins of macros held off the tree: [expr {[llength $macro_pins] / 2}], [llength $macro_gates] of them behind a gate"
+
+# The SRAM gates drive 25 fF each and keep a master of their own, which the
+# swap of the register gates below leaves alone
+if {[llength $macro_gates]} {
+  set macro_gate_master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE_MASTER)]
+  if {$macro_gate_master eq "NULL"} {
+    error "no master $::env(CTS_MACRO_GATE_MASTER) for the SRAM clock gates"
+  }
+  foreach gate $macro_gates {
+    $gate swapMaster $macro_gate_master
+  }
+}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -128,7 +167,9 @@ proc move_early_gates {} {
 # from that leaf's parent, so it is clocked with the leaf's registers without
 # loading them. Placed at the macro pin instead, it hung up to 38 um of wire
 # on the parent, which made the macros and the parent's other leaves the
-# latest sinks of the tree. Returns each buffer with its macro pin.
+# latest sinks of the tree. A gated macro pin has its gate for that buffer,
+# placed at the pin, so that the gate drives no more than the pin's own wire.
+# Returns the clock input of each buffer or gate with its macro pin.
 proc clock_macros {} {
   set ungated {}
   set pending [list $::root_net]
@@ -157,7 +198,7 @@ proc clock_macros {} {
 
   set macro_buffers 0
   set macro_cells {}
-  foreach iterm $::macro_pins {
+  foreach {clock_input iterm} $::macro_pins {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -178,17 +219,36 @@ proc clock_macros {} {
         set parent [$leaf_iterm getNet]
       }
     }
-    set buffer [odb::dbInst_create $::block [$leaf getMaster] clock_macro_[incr macro_buffers]]
-    lappend macro_cells $buffer $iterm
-    set net [odb::dbNet_create $::block clock_macro_net_$macro_buffers]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation {*}[$leaf getLocation]
-    $buffer setPlacementStatus PLACED
-    puts [format "macro clock %s/%s beside %s, %.1f um away" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$leaf getName] [expr {$best_distance / double($::dbu)}]]
+    if {$clock_input eq $iterm} {
+      set buffer [odb::dbInst_create $::block [$leaf getMaster] clock_macro_[incr macro_buffers]]
+      set net [odb::dbNet_create $::block clock_macro_net_$macro_buffers]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+      set clock_input [$buffer findITerm A]
+      $buffer setLocation {*}[$leaf getLocation]
+      $buffer setPlacementStatus PLACED
+    } else {
+      set gate [$clock_input getInst]
+      if {[$clock_input getNet] ne "NULL"} {
+        $clock_input disconnect
+      }
+      # Outside the macro edge that holds the pin; legalizing takes it on
+      set macro_box [[$iterm getInst] getBBox]
+      set width [[$gate getMaster] getWidth]
+      if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+        set x [expr {[$macro_box xMin] - $width}]
+      } else {
+        set x [$macro_box xMax]
+      }
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+    }
+    $clock_input connect $parent
+    lappend macro_cells $clock_input $iterm
+    puts [format "macro clock %s/%s through %s beside %s, %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [[$clock_input getInst] getName] [$leaf getName] \
+      [expr {$best_distance / double($::dbu)}]]
   }
   return $macro_cells
 }
@@ -200,9 +260,8 @@ proc pin_arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 proc move_macro_clocks {macro_cells} {
-  foreach {buffer iterm} $macro_cells {
+  foreach {input iterm} $macro_cells {
     set mean [dict get [clock_insertion clk] mean]
-    set input [input_of $buffer]
     while {1} {
       set arrival [pin_arrival $iterm]
       set driver [driver_of [$input getNet]]
@@ -244,7 +303,8 @@ if {$::env(CTS_GATE_MASTER) ne ""} {
   set swapped 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match $::env(CTS_GATE_PATTERN) $master] && $master ne $::env(CTS_GATE_MASTER)} {
+    if {[string match $::env(CTS_GATE_PATTERN) $master] && $master ne $::env(CTS_GATE_MASTER) &&
+        [lsearch -exact $macro_gates $inst] < 0} {
       $inst swapMaster $gate_master
       incr swapped
     }
@@ -280,8 +340,14 @@ while {[llength $pending]} {
   dict set clock_loads [$net getName] [list [$net getSigType] [$net getNonDefaultRule] $loads]
 }
 
-# Removing a tree's nets frees the macro clock pins again
+# Removing a tree's nets frees the macro clock pins again, and the gated ones
+# are taken off by hand, since their gates may hang on a net that stays
 proc take_out_tree {} {
+  foreach {input iterm} $::macro_pins {
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+  }
   dict for {name kept} $::clock_loads {
     lassign $kept type rule loads
     set net [$::block findNet $name]

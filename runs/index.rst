@@ -94,7 +94,13 @@ r26  b5d49f6   top         sign-off 833  +57.5    0       +3.7     0         0  
 r27  34fe51c   slice       sign-off 833  +16.8    0       +6.0     0         0      28,456
 r27  34fe51c   prefetcher  sign-off 833  +7.8     0       +7.4     0         0      8,986
 r27  34fe51c   top         sign-off 833  +56.5    0       +3.0     0         0      150,426
+r28  34fe51c   slice       power         n/a      n/a     n/a      n/a       n/a    n/a
+r28  34fe51c   prefetcher  power         n/a      n/a     n/a      n/a       n/a    n/a
+r28  34fe51c   top         power         n/a      n/a     n/a      n/a       n/a    n/a
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
+
+The r28 rows read r27's sign-off reports for power alone, at both grades, and
+its figures are in its record.
 
 The r19 rows are the flow's own figures at 833 ps on its own extraction, and
 the flat row the flat timing of both levels (setup at SS, hold at FF). The ECO rows are release 1.2's levels (``pwe_slice_eco1`` and
@@ -181,6 +187,9 @@ The runs that decided something have a record each:
   checkout at 34fe51c, SIGNOFF PASS at all six levels and every own check
   passing at both periods, the budgets at 833 ps included; the release runs
   and the hand-off.
+* `r28 <r28_power_20.rst>`_: the power of release 2.0 by class at all six
+  levels, read from r27's sign-off reports, and the SRAM enables' duty in
+  the workload.
 * `r19 <r19_first_833.rst>`_: the folded RTL laid out at 833 ps before any
   change for the 1200 MHz grade, its failing path classes against the plan.
 * `r20 <r20_top_clock.rst>`_: the top's SLVT share, the trunk's taps at FF

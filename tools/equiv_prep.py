@@ -32,6 +32,78 @@ def strip_ports(text, top, ports):
     return text[:match.start()] + f"module {top}({kept});" + body + text[body_end:]
 
 
+# A gated SRAM clock pin is left out of the comparison by wiring it to the
+# clock ahead of its gate and taking the gate out. This is done only where the
+# gate's enable is the net on the SRAM's own enable pin, so that the gate
+# removes only edges at which the SRAM does nothing. The checker compares a
+# box at its pins and cannot show that part.
+INSTANCE = re.compile(r"^[ \t]*(?P<cell>[A-Za-z_]\w*)\s+(?P<name>\\\S+|[A-Za-z_][\w$]*)\s*"
+                      r"\((?P<pins>[^;]*)\)\s*;[ \t]*\n?", re.M)
+PIN = re.compile(r"\.(?P<pin>\w+)\s*\(\s*(?P<net>[^()]*?)\s*\)")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
+GATE_CLOCK, GATE_ENABLE, GATE_OUTPUT = "CLK", "ENA", "GCLK"
+
+
+def instances(text):
+    """Each instance of the netlist as (match, cell, name, pins)."""
+    found = []
+    for match in INSTANCE.finditer(text):
+        if match["cell"] in KEYWORDS:
+            continue
+        pins = {pin["pin"]: " ".join(pin["net"].split()) for pin in PIN.finditer(match["pins"])}
+        found.append((match, match["cell"], match["name"].strip().lstrip("\\"), pins))
+    return found
+
+
+def ungate_clock_pins(text, maps):
+    """The netlist with the gated SRAM clock pins of maps (cell, clock pin,
+    enable pin) taken ahead of their gates, and the lines that name them."""
+    found = instances(text)
+    drivers = {pins[GATE_OUTPUT]: (match, name, pins)
+               for match, cell, name, pins in found if GATE_OUTPUT in pins}
+    readers = {}
+    for match, cell, name, pins in found:
+        for pin, net in pins.items():
+            if pin != GATE_OUTPUT:
+                readers[net] = readers.get(net, 0) + 1
+
+    edits, dropped, lines = {}, set(), []
+    for match, cell, name, pins in found:
+        for map_cell, clock, enable in maps:
+            if cell != map_cell or clock not in pins:
+                continue
+            gate = drivers.get(pins[clock])
+            if gate is None:
+                lines.append(f"{name}.{clock}  compared, on {pins[clock]}")
+                continue
+            gate_match, gate_name, gate_pins = gate
+            if GATE_CLOCK not in gate_pins or GATE_ENABLE not in gate_pins:
+                sys.exit(f"equiv_prep: {gate_name}, which drives {name}.{clock}, is no clock gate")
+            if gate_pins[GATE_ENABLE] != pins.get(enable):
+                sys.exit(f"equiv_prep: the gate {gate_name} of {name}.{clock} is enabled by "
+                         f"{gate_pins[GATE_ENABLE]}, not by the net on {enable} "
+                         f"({pins.get(enable)}), so the pin cannot be left out")
+            edits.setdefault(match.start(), (match.end(), {}))[1][clock] = gate_pins[GATE_CLOCK]
+            if readers.get(pins[clock], 0) == 1:
+                dropped.add((gate_match.start(), gate_match.end()))
+            lines.append(f"{name}.{clock}  left out, taken ahead of the gate {gate_name} "
+                         f"on {gate_pins[GATE_CLOCK]}")
+
+    cuts = sorted([(start, end, clocks) for start, (end, clocks) in edits.items()]
+                  + [(start, end, None) for start, end in dropped])
+    pieces, last = [], 0
+    for start, end, clocks in cuts:
+        pieces.append(text[last:start])
+        block = text[start:end]
+        for clock, net in (clocks or {}).items():
+            block = re.sub(rf"\.{clock}\s*\([^()]*\)", lambda _: f".{clock}({net})", block, count=1)
+        if clocks:
+            pieces.append(block)
+        last = end
+    pieces.append(text[last:])
+    return "".join(pieces), lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -45,13 +117,36 @@ def main():
     parser.add_argument("--golden", help="a netlist to compare register by register, in place of the RTL")
     parser.add_argument("--control-rule", action="store_true",
                         help="with --golden, keep the pulse rule on clocks and resets, for a proof of equality")
+    parser.add_argument("--golden-boxes", help="with --golden, the ports of the golden's black boxes")
+    parser.add_argument("--boxes", help="with --golden, the ports of the netlist's black boxes")
+    parser.add_argument("--sram-clock", action="append", default=[], metavar="CELL/CLOCK/ENABLE",
+                        help="an SRAM clock pin left out of the comparison where a gate that its own "
+                             "enable pin's net enables drives it")
     args = parser.parse_args()
+
+    maps = []
+    for item in args.sram_clock:
+        parts = item.split("/")
+        if len(parts) != 3 or not all(parts):
+            sys.exit(f"equiv_prep: --sram-clock {item} is not CELL/CLOCK/ENABLE")
+        maps.append(tuple(parts))
 
     work = Path(args.work)
     inputs = work / "in"
     inputs.mkdir(parents=True, exist_ok=True)
-    text = Path(args.netlist).read_text()
-    (inputs / "net.v").write_text(strip_ports(text, args.top, args.remove_port))
+    designs = [("net.v", args.netlist)] + ([("golden.v", args.golden)] if args.golden else [])
+    record = []
+    for name, source in designs:
+        text = strip_ports(Path(source).read_text(), args.top, args.remove_port)
+        if maps:
+            text, lines = ungate_clock_pins(text, maps)
+            left_out = sum("left out" in line for line in lines)
+            record += [f"{name}  {line}" for line in lines]
+            print(f"{args.top} {name}: {left_out} of {len(lines)} SRAM clock pins left out of the comparison, "
+                  f"each taken ahead of its clock gate (sram_clock_pins.txt)")
+        (inputs / name).write_text(text)
+    if maps:
+        (work / "sram_clock_pins.txt").write_text("".join(line + "\n" for line in record))
 
     quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -60,12 +155,16 @@ def main():
     # pulse rule is off, since it judges clocks and resets, not next states,
     # unless the job is to prove the two equal (--control-rule).
     if args.golden:
-        golden = Path(args.golden).read_text()
-        (inputs / "golden.v").write_text(strip_ports(golden, args.top, args.remove_port))
+        paths = {"golden.v": ["in/golden.v"], "net.v": ["in/net.v"]}
+        for name, boxes in (("golden.v", args.golden_boxes), ("net.v", args.boxes)):
+            if boxes:
+                copy = inputs / f"{Path(name).stem}_boxes.v"
+                copy.write_text(Path(boxes).read_text())
+                paths[name].append(f"in/{copy.name}")
         job = [
             "input_paths:",
-            "  - ['in/golden.v']",
-            "  - ['in/net.v']",
+            f"  - {quoted(paths['golden.v'])}",
+            f"  - {quoted(paths['net.v'])}",
             f"verilog_design1_top: '{args.top}'",
             f"verilog_design2_top: '{args.top}'",
             f"liberty_files: {quoted(args.lib)}",

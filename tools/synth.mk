@@ -68,18 +68,28 @@ EQUIV_CLOCKS_pwe_prefetch := clk
 EQUIV_CLOCKS_pwe_top      := clk ring_clk
 EQUIV_REF_OPTIONS_pwe_top := --blackbox pwe_slice --blackbox pwe_prefetch
 
+# Release 2.1 gates each SRAM clock pin by the SRAM's own enable. A proof
+# against an earlier release takes these pins ahead of their gates, which
+# leaves them out of the comparison. Every other SRAM pin is compared, and the
+# script refuses a gate whose enable is not the net on the SRAM's enable pin.
+EQUIV_SRAM_CLOCKS := fakeram7_64x256/clk/ce_in fakeregfile_64x64/rclk/ren_in fakeregfile_64x64/wclk/wen_in
+
+# $(1) the word sram_clocks: the options that leave out the gated SRAM clock pins
+equiv_sram_clock_options = $(if $(filter sram_clocks,$(1)),$(addprefix --sram-clock ,$(EQUIV_SRAM_CLOCKS)))
+
 # eqcheck refuses paths through a link and inputs in its working folder, so
 # the job runs in the real build folder with its inputs one folder below.
 # $(1) level, $(2) netlist, $(3) work folder under the build, $(4) design file
 # name if not the level's, $(5) synthesis folder of the hints if not the level's,
-# $(6) RTL files of the reference in place of a design file's
+# $(6) RTL files of the reference in place of a design file's, $(7) sram_clocks
+# to leave out the netlist's gated SRAM clock pins
 equiv_run = base=$$(realpath $(SYNTH_BUILD)) && [ -n "$$base" ] && work=$$base/$(3) && \
   rm -rf $$work && mkdir -p $$work/in && echo "equivalence $(1): $(2) against $(if $(6),the RTL in $(dir $(firstword $(6))),the RTL of $(or $(4),$(1)))" && \
   $(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) $(EQUIV_REF_OPTIONS_$(1)) --remove-port scan_out \
     --findings $$work/in/findings.txt -o $$work/in/ref.v $(or $(6),$(call design_files,$(or $(4),$(1)))) > $$work/ref.log 2>&1 && \
   cp -r $(or $(5),$(SYNTH_BUILD)/$(1))/stages $$work/in/stages && \
   $(PYTHON) tools/equiv_prep.py --top $(1) --netlist $(2) --work $$work $(addprefix --lib ,$(EQUIV_LIBS)) \
-    $(addprefix --clock ,$(EQUIV_CLOCKS_$(1))) --remove-port scan_out && \
+    $(addprefix --clock ,$(EQUIV_CLOCKS_$(1))) --remove-port scan_out $(call equiv_sram_clock_options,$(7)) && \
   cd $$work && timeout $(EQUIV_TIMEOUT) $(EQCHECK) --config job.yaml > run.log 2>&1; \
   status=$$?; grep -h 'Verdict' $$work/run.log 2>/dev/null || tail -5 $$work/run.log $$work/ref.log 2>/dev/null; exit $$status
 
@@ -89,14 +99,24 @@ equiv_run = base=$$(realpath $(SYNTH_BUILD)) && [ -n "$$base" ] && work=$$base/$
 # registers by name and compares every register's next state and every
 # output, with the pulse rule on. Only exit 0 passes; a difference (1) or no
 # answer (2) fails.
-# $(1) level, $(2) golden netlist, $(3) netlist, $(4) work folder under the build
+# $(1) level, $(2) golden netlist, $(3) netlist, $(4) work folder under the
+# build, $(5) sram_clocks to leave out the gated SRAM clock pins of both,
+# $(6) and $(7) work folders of the proofs of the golden and of the netlist
+# against their RTL, whose references give the ports of black boxes
 equiv_pair_run = base=$$(realpath $(SYNTH_BUILD)) && [ -n "$$base" ] && work=$$base/$(4) && \
   rm -rf $$work && mkdir -p $$work && echo "register-by-register equivalence $(1): $(3) against $(2)" && \
   $(PYTHON) tools/equiv_prep.py --top $(1) --netlist $(3) --golden $(2) --work $$work $(addprefix --lib ,$(EQUIV_LIBS)) \
-    $(addprefix --clock ,$(EQUIV_CLOCKS_$(1))) --remove-port scan_out --control-rule && \
+    $(addprefix --clock ,$(EQUIV_CLOCKS_$(1))) --remove-port scan_out --control-rule $(call equiv_sram_clock_options,$(5)) \
+    $(if $(6),--golden-boxes $$base/$(6)/in/ref.v.boxes) $(if $(7),--boxes $$base/$(7)/in/ref.v.boxes) && \
   cd $$work && timeout $(EQUIV_TIMEOUT) $(EQCHECK) --config job.yaml > run.log 2>&1; \
   status=$$?; grep -h 'Verdict' $$work/run.log 2>/dev/null || tail -5 $$work/run.log 2>/dev/null; exit $$status
 
 # Succeeds when the proof whose log is $(1) found a difference, as a bad
 # case needs
 equiv_found_difference = grep -q 'Verdict: NOT-EQUIVALENT' $(1)
+
+# Succeeds when the proof whose log is $(1) found differences, and only at
+# points whose names match the pattern $(2)
+equiv_found_difference_at = grep -q 'Verdict: NOT-EQUIVALENT' $(1) && \
+  grep 'Found difference for PO' $(1) | grep -qE '$(2)' && \
+  ! grep 'Found difference for PO' $(1) | grep -vqE '$(2)'

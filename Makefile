@@ -70,7 +70,9 @@ equiv-placed: $(BUILD)/pwe_slice/global_place.odb $(BUILD)/pwe_slice/synth.v
 #   netlist     the level's netlist against release 1.2's RTL
 #   own         the level's netlist against its own RTL, as make equiv
 # A register whose next state changes only while it is unread cannot pass
-# the register-by-register proof and needs a proof of its own.
+# the register-by-register proof and needs a proof of its own. The 2.1 RTL
+# fails these proofs at the gated SRAM clock pins, so sign-off runs
+# equiv-release20 in their place.
 RELEASE12_COMMIT  ?= 7e979ef
 RELEASE12_LEVELS  ?= pwe_slice pwe_prefetch
 RELEASE12_DIR     := $(SYNTH_BUILD)/release12
@@ -126,6 +128,82 @@ equiv-release12-bad: release12-sources
 	@$(call equiv_found_difference,$(SYNTH_BUILD)/release12_bad/pwe_slice/registers/run.log) || \
 	  { echo "equiv-release12-bad: the register-by-register proof did not find the difference"; exit 1; }
 	@echo "equiv-release12-bad: failed as expected, on the changed error event"
+
+# ----------------------------------------------------------------------------
+# Equivalence with release 2.0
+# ----------------------------------------------------------------------------
+
+# Release 2.1 adds a clock gate ahead of every SRAM clock pin, enabled by the
+# SRAM's own enable, and changes nothing else. make equiv-release20 proves
+# each level equal to release 2.0's RTL, read from git at RELEASE20_COMMIT,
+# by the four proofs of equiv-release12, with the SRAMs as black boxes
+# compared at their pins. Only exit 0 of each proof passes.
+#
+# The registers and netlist proofs leave out one difference, the SRAM clock
+# pins (clk of the window SRAM, rclk and wclk of the staging SRAM). Each is
+# compared as the clock ahead of its gate, and a gate whose enable is not the
+# net on its SRAM's ce_in, ren_in or wen_in fails the proof. The gate then
+# removes only edges at which the SRAM does nothing, which the proof cannot
+# show and the locked testbench checks on the RTL and the routed netlists.
+# Every other SRAM pin and every register is compared, and the own proof
+# compares the gated pins against the 2.1 RTL.
+RELEASE20_COMMIT  ?= 34fe51c
+RELEASE20_LEVELS  ?= pwe_slice pwe_prefetch pwe_top
+RELEASE20_DIR     := $(SYNTH_BUILD)/release20
+RELEASE20_SOURCES ?= $(RELEASE20_DIR)/src
+RELEASE20_WORK    ?= release20
+
+# $(1) level, $(2) folder with release 2.0's rtl/ and designs/
+release20_files = $(addprefix $(2)/,$(call json_files,$(2)/designs/$(1).json))
+
+.PHONY: release20-sources equiv-release20 equiv-release20-bad
+release20-sources:
+	@rm -rf $(RELEASE20_DIR)/src && mkdir -p $(RELEASE20_DIR)/src
+	@git cat-file -e '$(RELEASE20_COMMIT)^{commit}' || { echo "release 2.0 commit $(RELEASE20_COMMIT) cannot be read"; exit 1; }
+	@files=$$(git ls-tree -r --name-only $(RELEASE20_COMMIT) -- rtl designs) && [ -n "$$files" ] || \
+	  { echo "release 2.0 commit $(RELEASE20_COMMIT) lists no rtl/ or designs/"; exit 1; }; \
+	for file in $$files; do \
+	  mkdir -p $(RELEASE20_DIR)/src/$$(dirname $$file) && \
+	  git show $(RELEASE20_COMMIT):$$file > $(RELEASE20_DIR)/src/$$file || exit 1; \
+	done; \
+	echo "release 2.0 sources from $(RELEASE20_COMMIT): $$(echo $$files | wc -w) files in $(RELEASE20_DIR)/src"
+
+equiv-release20: $(addprefix equiv-release20-,$(RELEASE20_LEVELS))
+
+define release20_level
+.PHONY: equiv-release20-$(1)
+equiv-release20-$(1): release20-sources $(SYNTH_BUILD)/$(1)/synth.v
+	@echo "synthesis $(1) of $(RELEASE20_SOURCES)"
+	@$$(call synth_run,$(1),$(SYNTH_BUILD)/$(RELEASE20_WORK)/$(1)/synth,,,$$(call release20_files,$(1),$(RELEASE20_SOURCES)))
+	@$$(call equiv_run,$(1),$(SYNTH_BUILD)/$(RELEASE20_WORK)/$(1)/synth/synth.v,$(RELEASE20_WORK)/$(1)/release,,$(SYNTH_BUILD)/$(RELEASE20_WORK)/$(1)/synth,$$(call release20_files,$(1),$(RELEASE20_SOURCES)))
+	@$$(call equiv_run,$(1),$(SYNTH_BUILD)/$(1)/synth.v,$(RELEASE20_WORK)/$(1)/own)
+	@$$(call equiv_pair_run,$(1),$(SYNTH_BUILD)/$(RELEASE20_WORK)/$(1)/synth/synth.v,$(SYNTH_BUILD)/$(1)/synth.v,$(RELEASE20_WORK)/$(1)/registers,sram_clocks,$(RELEASE20_WORK)/$(1)/release,$(RELEASE20_WORK)/$(1)/own)
+	@$$(call equiv_run,$(1),$(SYNTH_BUILD)/$(1)/synth.v,$(RELEASE20_WORK)/$(1)/netlist,,,$$(call release20_files,$(1),$(RELEASE20_SOURCES)),sram_clocks)
+	@pins=$(SYNTH_BUILD)/$(RELEASE20_WORK)/$(1)/registers/sram_clock_pins.txt && [ -f $$$$pins ] && \
+	  echo "PASS equiv-release20-$(1): equal to release 2.0 ($(RELEASE20_COMMIT)), register by register," \
+	  "with $$$$(grep -c '^net.v .* left out' $$$$pins) gated SRAM clock pins (clk, rclk, wclk) left out" \
+	  "and every other SRAM pin compared"
+endef
+
+$(foreach level,$(RELEASE20_LEVELS),$(eval $(call release20_level,$(level))))
+
+# The bad case: release 2.0's slice with one operator of the window SRAM's
+# enable changed (every LOAD and every cycle with the window open enable the
+# SRAM) must fail, and fail at the window SRAMs' ce_in pins alone.
+RELEASE20_BAD_SOURCES := $(SYNTH_BUILD)/release20_bad/src
+RELEASE20_BAD_FILE    := rtl/pwe_slice_core.sv
+equiv-release20-bad: release20-sources
+	@rm -rf $(RELEASE20_BAD_SOURCES) && mkdir -p $(dir $(RELEASE20_BAD_SOURCES)) && \
+	  cp -r $(RELEASE20_DIR)/src $(RELEASE20_BAD_SOURCES) && \
+	  sed -i 's/fill_write | (load_fire & window_open)/fill_write | (load_fire | window_open)/' $(RELEASE20_BAD_SOURCES)/$(RELEASE20_BAD_FILE) && \
+	  ! cmp -s $(RELEASE20_DIR)/src/$(RELEASE20_BAD_FILE) $(RELEASE20_BAD_SOURCES)/$(RELEASE20_BAD_FILE) || \
+	  { echo "equiv-release20-bad: the change to $(RELEASE20_BAD_FILE) was not made"; exit 1; }
+	@if $(MAKE) --no-print-directory equiv-release20-pwe_slice RELEASE20_SOURCES=$(RELEASE20_BAD_SOURCES) \
+	  RELEASE20_WORK=release20_bad; then \
+	  echo "equiv-release20-bad: the changed copy of $(RELEASE20_BAD_FILE) passed"; exit 1; fi
+	@$(call equiv_found_difference_at,$(SYNTH_BUILD)/release20_bad/pwe_slice/registers/run.log,u_sram_(even|odd)\.u_ram\.ce_in) || \
+	  { echo "equiv-release20-bad: the registers proof did not find the difference at the SRAM enable"; exit 1; }
+	@echo "equiv-release20-bad: failed as expected, on the changed SRAM enable"
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -246,7 +324,7 @@ SIGNOFF_LAYOUT ?= layout-all
 # (their views and their verdicts); then both tops. At most two whole runs go
 # side by side. The project's own checks of what sign-off does not measure
 # follow the runs whose parasitics they read.
-SIGNOFF_CHECKS := checks scan-shift latency-netlist check-routed equiv-release12 equiv-release12-bad
+SIGNOFF_CHECKS := checks scan-shift latency-netlist check-routed equiv-release20 equiv-release20-bad
 
 signoff:
 	@$(MAKE) --no-print-directory synth
@@ -277,8 +355,8 @@ signoff-checks-partitions:
 # check of the placed slice against its floorplan and scan targets, with the
 # check's own bad case.
 LAYOUT_CHECK ?= check-floorplan-bad check-floorplan-pwe_slice
-TEST_STEPS   ?= signoff-fn synth place-ci early equiv-placed layout-check xcheck-rtl latency \
-                port-entries-check port-entries-check-bad design-files-check design-files-check-bad
+TEST_STEPS   ?= signoff-fn synth place-ci early equiv-placed equiv-release20 equiv-release20-bad layout-check \
+                xcheck-rtl latency port-entries-check port-entries-check-bad design-files-check design-files-check-bad
 
 .PHONY: layout-check test
 layout-check:

@@ -410,6 +410,70 @@ period lengthened by at most 1 ps is a lower bound of the grade's and stands,
 and the verdict names the period applied; a shorter period, or a longer one
 than that, fails. A missing report, figure or item fails the check.
 
+Equivalence with release 2.0
+============================
+
+Release 2.1 puts a clock gate ahead of each SRAM clock pin, enabled by that
+SRAM's own enable, and changes nothing else. ``make equiv-release20`` proves
+the 2.1 RTL equal to release 2.0's RTL, read from git at 34fe51c, register for
+register. It runs for the slice and the prefetcher, which hold the SRAMs, and
+for the top, where the partitions are black boxes compared at their pins. The
+SRAMs are black boxes as well, compared at their pins. Each level passes the
+four proofs below, and a proof passes only when the equivalence checker ends
+with equality. A difference, an undecided proof or a time-out fails.
+
+=========  =====================================================================
+Proof      Compares
+=========  =====================================================================
+release    Release 2.0's netlist, from the current synthesis script, with
+           release 2.0's RTL
+own        The 2.1 netlist with the 2.1 RTL, every SRAM pin included
+registers  The 2.1 netlist with release 2.0's netlist, registers paired by name,
+           every register's next state and every SRAM pin compared
+netlist    The 2.1 netlist with release 2.0's RTL
+=========  =====================================================================
+
+The registers and netlist proofs leave out one difference, the SRAM clock
+pins. These are ``clk`` of each window SRAM and ``rclk`` and ``wclk`` of each
+staging SRAM. Each such pin is compared as the clock ahead of its gate, and
+the proof stops with an error where a gate's enable is not the net on its
+SRAM's ``ce_in``, ``ren_in`` or ``wen_in``. Every other SRAM pin, the enables,
+write enables, addresses and write data among them, is compared, and so is
+every register. The gate removes only edges at which the SRAM's
+enable is low, and at such an edge the SRAM does nothing. The proof compares
+pins and cannot see inside a black box, so that part rests on the SRAM's
+behaviour, which the locked testbench checks on the RTL and the routed
+netlists. Each run prints how many clock pins it left out at each level and
+lists them in ``sram_clock_pins.txt`` in the proof's work folder.
+
+The 2.1 RTL no longer passes ``make equiv-release12``, which compares the SRAM
+clock pins with release 1.2's. Release 2.0 passed that proof at its own
+commit, so ``make signoff`` now runs ``equiv-release20`` and its bad case in
+its place, and both also run in CI.
+
+``make equiv-release20-bad`` changes one operator of the window SRAM's enable
+in a copy of release 2.0's slice, so that every LOAD and every cycle with the
+window open enable the SRAM (``load_fire | window_open`` in place of
+``load_fire & window_open``). It passes only when the slice's proofs fail, and the
+registers proof finds differences at the window SRAMs' ``ce_in`` pins and at
+no other point.
+
+Both targets were run at 0976a86 from an empty build folder, with four
+threads, beside other jobs on the machine, and gave the results below. Each
+time includes the synthesis of both releases, although in CI the synthesis
+step has built the 2.1 netlists before. The levels were run one by one, and
+the whole target and its bad case twice through ``make test``.
+
+================================  =============================================  ========
+Target                            Result                                         Time
+================================  =============================================  ========
+``equiv-release20-pwe_slice``     equal, 8 SRAM clock pins left out              17 s
+``equiv-release20-pwe_prefetch``  equal, 16 SRAM clock pins left out             20 s
+``equiv-release20-pwe_top``       equal, no SRAM at this level                   9 s
+``equiv-release20``               all three levels equal                         43, 48 s
+``equiv-release20-bad``           failed as expected, at the 8 ``ce_in`` pins    10, 11 s
+================================  =============================================  ========
+
 Bad inputs
 ==========
 

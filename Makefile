@@ -20,6 +20,7 @@ include tools/synth.mk
 -include tools/pnr.mk
 -include flow/flow.mk
 -include tb/tb.mk
+-include tb/ready.mk
 -include model/model.mk
 -include checks/checks.mk
 -include flow/handoff.mk

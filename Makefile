@@ -357,7 +357,7 @@ signoff-checks-partitions:
 # check's own bad case.
 LAYOUT_CHECK ?= check-floorplan-bad check-floorplan-pwe_slice
 TEST_STEPS   ?= signoff-fn synth place-ci early equiv-placed equiv-release20 equiv-release20-bad layout-check \
-                xcheck-rtl latency port-entries-check port-entries-check-bad design-files-check design-files-check-bad
+                xcheck-rtl latency port-entries-check port-entries-check-bad design-files-check design-files-check-bad bench-ready bench-ready-bad
 
 .PHONY: layout-check test
 layout-check:

@@ -449,3 +449,5 @@ $(FLOW_BUILD)/pwe_top/power_sources.toml: $(FLOW_BUILD)/pwe_top/final.odb $(FLOW
 
 .PHONY: bumps
 bumps: $(FLOW_BUILD)/pwe_top/power_sources.toml
+
+-include flow/releases.mk

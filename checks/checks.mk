@@ -111,7 +111,7 @@ xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
 	@$(PYTHON) $(CHECKS_DIR)/xcheck.py rtl --design $(XCHECK_DESIGN) \
-	  --models macros/ICGx1_ASAP7_75t_R.v $(XCHECK_MACRO_MODELS) --bench $(XCHECK_BENCH) --out $(XCHECK_BUILD)/rtl.f
+	  --models macros/ICGx1_ASAP7_75t_R.v macros/ICGx5_ASAP7_75t_R.v $(XCHECK_MACRO_MODELS) --bench $(XCHECK_BENCH) --out $(XCHECK_BUILD)/rtl.f
 	@$(call xcheck_run,xcheck rtl,checks_simulate_rtl,$(XCHECK_BUILD)/rtl.f,$(XCHECK_BUILD)/rtl.log)
 
 xcheck-netlist:

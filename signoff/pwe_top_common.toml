@@ -121,3 +121,17 @@ output_ns = [0.0, 2.0]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Benches beside the locked one
+# ----------------------------------------------------------------------------
+
+# The request port bench holds pb_req_ready low while the scheduler takes a
+# core, for every core, and checks the credits and the refill order. The
+# locked bench leaves the credit select of a take with the ready low
+# unchecked. Sign-off counts this bench for coverage and mutants, and not at
+# a release.
+[[extra_bench]]
+top      = "pwe_ready_tb"
+files    = ["tb/pwe_ready_tb.sv"]
+plusargs = ["+test=idle_take", "+test=busy_take", "+test=mixed_ready"]

@@ -325,7 +325,8 @@ SIGNOFF_LAYOUT ?= layout-all
 # (their views and their verdicts); then both tops. At most two whole runs go
 # side by side. The project's own checks of what sign-off does not measure
 # follow the runs whose parasitics they read.
-SIGNOFF_CHECKS := checks scan-shift latency-netlist check-routed equiv-release20 equiv-release20-bad
+SIGNOFF_CHECKS := checks scan-shift latency-netlist check-routed equiv-release20 equiv-release20-bad \
+                  power-classes power-classes-bad
 
 signoff:
 	@$(MAKE) --no-print-directory synth
@@ -346,7 +347,7 @@ signoff:
 # the 1000 MHz partitions' runs
 .PHONY: signoff-checks-partitions
 signoff-checks-partitions:
-	@$(MAKE) --no-print-directory -k bench bench-4state latency cts-window-bad
+	@$(MAKE) --no-print-directory -k bench bench-4state latency cts-window-bad bench-ready
 
 # ----------------------------------------------------------------------------
 # Continuous integration

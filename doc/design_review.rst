@@ -15,7 +15,8 @@ Findings
 
 The plan was reviewed twice before design work, each time against the
 requirements and the plan alone, by working concrete cases through it. The
-first review gave findings R1 to R7 and the second gave S1 to S4. Every finding
+first review gave findings R1 to R7 and the second gave S1 to S4. The SRAM
+clock gating of release 2.1 was reviewed the same way and gave G1 to G3. Every finding
 below held, and its fix is part of the specification. The runs named are
 those of the top-level testbench (``+test=NAME``), ``make latency``, ``make
 model``, and the flow's floorplan check script, flat insertion and skew
@@ -403,6 +404,48 @@ results are given in the run records r19 to r27 and in the README.
        classes are fixed. The error event path is a class of its own, fixed
        within its cycle.
      - Run r19, the first placement at 833 ps, and its class table
+
+   * - G1
+     - The register gates' ``ICGx1``, to which the slice's flow swaps every
+       gate, drives an SRAM clock pin of 25 fF in about 122 ps with 255 ps
+       of slew at SS (SLVT), or 185 ps and 365 ps (RVT), against the pin's
+       227 ps slew limit. All 8 gated pins of a slice and all 16 of the
+       prefetcher fail the slew check.
+     - high
+     - The SRAM gates are a wrapper of their own, ``pwe_sram_clock_gate``
+       on ``ICGx5``, which the layout takes in SLVT, and the swap of the
+       register gates leaves them alone. The routed gates give 43 to 48 ps
+       of delay and at most 46 ps of slew at SS.
+     - Sign-off's electrical check at every level (r30); the gates' delay
+       and slew at each corner in the Allanite-PWE Floorplan (``make
+       sram-gates-LEVEL``)
+   * - G2
+     - The worst window ``ce`` path keeps +60.6 ps at SS in release 2.0.
+       Behind a balanced ``ICGx1`` SLVT gate its enable must meet the gate's
+       37.8 ps of setup 122 ps ahead of the SRAM's edge, about -43 ps.
+     - high
+     - Gate delay and setup are budgeted at 110 ps at SS, and the
+       ``ICGx5`` SLVT gate leaves the window enables positive. The gate
+       takes ``ce`` itself, and the wider enable of the same cycle was not
+       needed. The enables were measured at placement before any fix:
+       +115.7 ps at the worst window gate with the gate's delay taken off,
+       and +41.1 ps after the tree at the same gate.
+     - Run r29 (the enable class at placement and after the tree), sign-off
+       setup at SS (r30)
+   * - G3
+     - The tree script took an SRAM clock pin off the tree only while it sat
+       on the clock port's net. A gated pin sits on its gate's output, so the
+       builder would time the gate as a register leaf, and the SRAM pins
+       would trail the registers by the gate's delay, up to 156 ps behind
+       the slice's earliest register and about 660 ps flat.
+     - high
+     - The clock tree script finds each SRAM through its gate, takes the
+       gate off the tree, hangs it where the SRAM's buffer hung, places it
+       at the SRAM's clock pin and moves it up the tree while that brings the
+       SRAM pin nearer the registers' mean.
+     - The tree window check of each partition, flat insertion and skew at
+       SS and FF counting the SRAM clock pins, sign-off hold at FF (r29,
+       r30)
 
 Checked and sound
 =================

@@ -420,30 +420,64 @@ synthesized RVT gate (r25).
 
 The SRAM clock pins are taken off the clock net before the tree is built,
 since the tree builder would give them a macro tree of their own, clocked well
-before the registers. Each SRAM then gets a buffer of its own beside the
-nearest leaf of the ungated tree, driven by that leaf's parent, so it is
-clocked with the leaf's registers without loading them. That buffer drives
-the wire to its SRAM, up to 38 um in the slice, so it is then moved up the
-tree, one level at a time, while that brings the SRAM nearer the mean arrival
-of the sinks. In the prefetcher, the clock gate of the fill output registers
+before the registers. From release 2.1 each SRAM clock pin sits behind a gate
+of its own, so the flow finds the SRAM through its gate and takes the gate's
+clock pin off the net instead. Left on the net, the gate would be timed as a
+register leaf, and its SRAM would trail the registers by the gate's delay.
+Each gate is then driven by the parent of the nearest leaf of the ungated
+tree, so that it is clocked with the leaf's registers without loading them,
+and it is placed at its SRAM's clock pin, where it drives only the pin's own
+wire. The gate is then moved up the tree, one level at a time, while that
+brings the SRAM pin nearer the mean arrival of the sinks. An SRAM without a
+gate gets a buffer of its own beside that leaf in the same way. In the prefetcher, the clock gate of the fill output registers
 must hang on the first level of the tree, because its branch is the latest
 one and those registers drive ports; the flow moves it up when the tree
 builder puts it lower. A tree whose mean
 arrival falls short of 200 ps gets delay cells (``BUFx2`` SLVT) at its root,
 so that every partition meets the trunk at about the same latency.
 
-The trees as built in r27 (34fe51c) are listed below, as late arrivals at SS
-from the first cell on the clock pin's net, derates included, after repair.
+The trees as built in r30 are listed below, as late arrivals at SS from the
+first cell on the clock pin's net, derates included, after repair.
 
 ==========  =====  ==============  =========  ======  =======  ===========
 Level       Sinks  Insertion, ps   Mean, ps   Depth   Buffers  Root delays
 ==========  =====  ==============  =========  ======  =======  ===========
-Slice       2,895  176.3 to 209.8  191.7      4 to 6  171      0
-Prefetcher  4,293  186.5 to 207.0  197.2      6, 7    115      2
+Slice       2,895  184.7 to 210.8  190.9      5 to 7  132      0
+Prefetcher  4,293  179.3 to 218.4  188.9      6       94       2
 ==========  =====  ==============  =========  ======  =======  ===========
 
-The sinks include the eight SRAMs of each partition, hung on the register
-tree, and every sink lies inside the window.
+Every register lies inside the window. The SRAM clock pins, counted from the
+clock pin, land 5.5 ps under to 13.1 ps over the registers' mean arrival in
+the slice and 15.6 to 29.6 ps over it in the prefetcher, where the move up
+the tree stops a level under the root. The flat insertion and skew,
+which count every SRAM clock pin, are given in the Allanite-PWE Own Checks.
+
+SRAM clock gates
+----------------
+
+An SRAM clock pin is 25 fF with a slew limit of 227 ps. The register gates'
+``ICGx1`` drives it in about 122 ps with 255 ps of slew at SS even in SLVT, so
+each SRAM clock pin has an ``ICGx5`` gate, synthesized in RVT and taken in
+SLVT by the clock tree step, whose swap of the register gates to ``ICGx1``
+leaves it alone. The routed gates' delay from clock to gated clock and the
+slew at the SRAM pins are listed below for each corner, as ``make
+sram-gates-LEVEL GATES_STAGE=final GATES_CORNER=CORNER`` reads them on the
+flow's extraction in r30, with the enable slack of the worst gate.
+
+==========  ======  =====  =============  =============  ==================
+Level       Corner  Gates  Delay, ps      Slew, ps       Worst enable, ps
+==========  ======  =====  =============  =============  ==================
+Slice       SS      8      43.1 to 48.0   44.3 to 45.8   +161.4
+Slice       TT      8      30.6 to 34.4   30.4 to 31.7   +349.8
+Slice       FF      8      23.5 to 27.0   23.0 to 24.4   +455.9
+Prefetcher  SS      16     45.2 to 47.2   44.6 to 45.1   +210.3
+Prefetcher  TT      16     32.0 to 33.5   30.6 to 31.0   +401.7
+Prefetcher  FF      16     24.6 to 26.0   23.2 to 23.7   +507.1
+==========  ======  =====  =============  =============  ==================
+
+The enable must meet the gate's setup at the gate's clock pin, one gate
+delay ahead of the SRAM's edge. Gate delay and gate setup are budgeted at
+110 ps at SS on that path, and the gates take the SRAMs' own enables.
 
 Top trunk
 ---------

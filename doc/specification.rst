@@ -83,8 +83,18 @@ hub         ``pwe_handshake``             Repeating four-phase transfer between 
 ==========  ============================  ===============================================
 
 Clock gates, synchronizers and SRAMs are used only through wrappers
-(``pwe_clock_gate`` on ``ICGx1``, ``pwe_sync``, ``pwe_sram_window`` and
-``pwe_sram_staging``).
+(``pwe_clock_gate`` on ``ICGx1``, ``pwe_sram_clock_gate`` on ``ICGx5``,
+``pwe_sync``, ``pwe_sram_window`` and ``pwe_sram_staging``).
+
+From release 2.1 every SRAM clock pin has a clock gate of its own inside the
+SRAM wrapper. The window SRAM's ``clk`` is enabled by the signal on its
+``ce_in``, and the staging SRAM's ``rclk`` by ``ren_in`` and ``wclk`` by
+``wen_in``. The SRAM's enable pins stay connected, so a gate removes only the
+edges at which the SRAM neither reads nor writes and holds its read data.
+Nothing changes at a port, cycle for cycle. A slice has 8 such gates and the
+prefetcher 16. Each drives its SRAM's clock pin alone and is sized for its
+25 fF and 227 ps slew limit, as the Allanite-PWE Floorplan gives in its clock
+tree section.
 
 The slice parameter ``ALIGN_LANES`` sets the number of aligner lanes per slice,
 from 2 to 4. It is 4 as planned, and it is the parameter that moves the slice
@@ -364,7 +374,8 @@ Modes and scan
 The engine has two modes. In ``func`` both clocks run at their functional
 periods, and in ``shift`` the scan chains shift at 100 MHz on both clocks.
 Every flip-flop is scanned and every wide register group with an enable is
-clock gated. ``scan_en`` drives the test enable of every clock gate, and
+clock gated, and so is every SRAM clock pin. ``scan_en`` drives the test
+enable of every clock gate, the SRAM gates included, and
 ``test_mode`` makes the reset synchronizers pass the reset ports through
 directly. Each partition has 8 scan chains and the top 2, 42 in total, whose
 numbering is given in the Allanite-PWE Integration Notes. The RTL ties every
@@ -427,6 +438,18 @@ Window SRAM        32      3 mW              3.6 mW
 Staging SRAM       8       1 mW              1.2 mW
 All macros         40      104 mW            124.8 mW
 =================  ======  ================  ================
+
+The power of the sustained workload, as sign-off computes it at TT with the
+macro estimates above added, has a goal at each level from release 2.1 on. It
+is listed below.
+
+============  =================  =================
+Level         1000 MHz, at most  1200 MHz, at most
+============  =================  =================
+slice         37 mW              44 mW
+prefetcher    62 mW              74 mW
+top           205 mW             245 mW
+============  =================  =================
 
 Floorplan, power grid and clocking
 ==================================

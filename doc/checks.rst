@@ -474,6 +474,46 @@ Target                            Result                                        
 ``equiv-release20-bad``           failed as expected, at the 8 ``ce_in`` pins    10, 11 s
 ================================  =============================================  ========
 
+Power by class
+==============
+
+``make power-classes`` splits the workload power that sign-off computed at
+each of the six levels into SRAM, the SRAM power that sign-off adds, SRAM
+clock gates, flops, clock tree, logic and leakage, from sign-off's
+instance power table of the level (``POWER_SIGNOFF``, ``build/signoff`` by
+default). The top counts its own cells and each partition at its own run's
+figure, as sign-off does. It also lists the duty of every SRAM enable and
+the activity of every SRAM clock pin as sign-off annotated them. It judges
+no limit, since sign-off's goals do, but it fails when a table, column or
+line cannot be read, or when the classes do not sum to sign-off's
+``power_mw`` within 0.01 mW. ``make power-classes-bad`` cuts the slice's
+instance table in the middle of a line and after a whole line, and must see
+it stop on each.
+
+Request port bench
+==================
+
+``make bench-ready`` runs ``tb/pwe_ready_tb.sv`` on the RTL, a bench of its
+own beside the locked testbench. It holds ``pb_req_ready`` low while the
+prefetch scheduler takes each of the 16 cores, and checks the credits, the
+order of every half's requests, their tags, the round-robin order and the
+fills, read back through loads (runs ``idle_take``, ``busy_take`` and
+``mixed_ready``). Sign-off counts it as an extra bench of both tops for
+coverage and mutants, and with it the mutant draw at ``pwe_top_1200`` is
+caught whole. ``make bench-ready-bad`` runs it on a copy of the RTL whose
+window credits ignore core 6's take while the ready is low, and must see
+``idle_take`` and ``busy_take`` fail.
+
+Release 2.0 layouts
+===================
+
+Release 2.0 misses the power goals of release 2.1, so it is reproduced from
+its own commit, 34fe51c. ``make release20-check RELEASE20_BUILD=DIR`` holds
+the six routed DEF and GDS files of a build of that commit to the checksums
+of r27 in ``releases/release_2.0.sha256``, and ``make release20-check-bad``
+must see a copy with one byte of the top's stream changed fail on that file
+alone.
+
 Bad inputs
 ==========
 

@@ -416,7 +416,7 @@ results are given in the run records r19 to r27 and in the README.
        on ``ICGx5``, which the layout takes in SLVT, and the swap of the
        register gates leaves them alone. The routed gates give 43 to 48 ps
        of delay and at most 46 ps of slew at SS.
-     - Sign-off's electrical check at every level (r30); the gates' delay
+     - Sign-off's electrical check at every level (r31); the gates' delay
        and slew at each corner in the Allanite-PWE Floorplan (``make
        sram-gates-LEVEL``)
    * - G2
@@ -431,7 +431,7 @@ results are given in the run records r19 to r27 and in the README.
        +115.7 ps at the worst window gate with the gate's delay taken off,
        and +41.1 ps after the tree at the same gate.
      - Run r29 (the enable class at placement and after the tree), sign-off
-       setup at SS (r30)
+       setup at SS (r31)
    * - G3
      - The tree script took an SRAM clock pin off the tree only while it sat
        on the clock port's net. A gated pin sits on its gate's output, so the
@@ -445,7 +445,7 @@ results are given in the run records r19 to r27 and in the README.
        SRAM pin nearer the registers' mean.
      - The tree window check of each partition, flat insertion and skew at
        SS and FF counting the SRAM clock pins, sign-off hold at FF (r29,
-       r30)
+       r31)
 
 Checked and sound
 =================

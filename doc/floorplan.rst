@@ -436,7 +436,7 @@ builder puts it lower. A tree whose mean
 arrival falls short of 200 ps gets delay cells (``BUFx2`` SLVT) at its root,
 so that every partition meets the trunk at about the same latency.
 
-The trees as built in r30 are listed below, as late arrivals at SS from the
+The trees as built in r31 are listed below, as late arrivals at SS from the
 first cell on the clock pin's net, derates included, after repair.
 
 ==========  =====  ==============  =========  ======  =======  ===========
@@ -462,7 +462,7 @@ SLVT by the clock tree step, whose swap of the register gates to ``ICGx1``
 leaves it alone. The routed gates' delay from clock to gated clock and the
 slew at the SRAM pins are listed below for each corner, as ``make
 sram-gates-LEVEL GATES_STAGE=final GATES_CORNER=CORNER`` reads them on the
-flow's extraction in r30, with the enable slack of the worst gate.
+flow's extraction in r31, with the enable slack of the worst gate.
 
 ==========  ======  =====  =============  =============  ==================
 Level       Corner  Gates  Delay, ps      Slew, ps       Worst enable, ps

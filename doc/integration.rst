@@ -51,14 +51,23 @@ listed in ``pwe_top_power_sources.toml`` of the hand-off (1,410 for VDD and
 top's M7 straps through their M6 supply pins.
 
 The static IR drop limit of 3% per rail is shared as 0.8% inside a partition
-and 2.2% at the top, in both speed grades. The measured drops are 0.46% in
-the slice, 0.78% in the prefetcher and 1.70% at the top (run r15 at a0b0cf5,
-1000 MHz). Sign-off counts each SRAM's current as its Liberty power plus the
-specification's own figure for it (3 mW a window SRAM and 1 mW a staging SRAM
-at 1000 MHz, 3.6 mW and 1.2 mW at 1200 MHz), more than the specification
-assumes, so these drops are on the safe side. They remain estimates, since
-the SRAM views are typical only. The drops of release 2.0 have not been
-measured yet.
+and 2.2% at the top, in both speed grades. Sign-off counts each SRAM's
+current as its Liberty power plus the specification's own figure for it (3 mW
+a window SRAM and 1 mW a staging SRAM at 1000 MHz, 3.6 mW and 1.2 mW at 1200
+MHz), more than the specification assumes, so the drops are on the safe
+side. They remain estimates, since the SRAM views are typical only. The power
+of the sustained workload and the drops of release 2.1 (run r31) are listed
+below. Release 2.1 gates every SRAM clock pin by its enable, which took the
+top's power from 334.7 to 229.6 mW at 1200 MHz.
+
+=============  ==========  ==========  ==========  ==========
+Level          Power,      Drop,       Power,      Drop,
+               1200 MHz    1200 MHz    1000 MHz    1000 MHz
+=============  ==========  ==========  ==========  ==========
+Slice          39.4 mW     0.42%       33.0 mW     0.35%
+Prefetcher     69.8 mW     0.47%       58.7 mW     0.39%
+Top            229.6 mW    1.29%       192.7 mW    1.08%
+=============  ==========  ==========  ==========  ==========
 
 Packet buffer response time
 ===========================
@@ -219,9 +228,10 @@ release and speed grade of every file. The hand-off is complete only when
 ``MANIFEST`` exists, because ``make handoff`` fails on any view that is
 missing, empty or fails its check.
 
-``make handoff`` gathers release 2.0 for both speed grades, every view from
-the layouts and sign-off runs of the same build. Releases 1.1 and 1.2 are
-gathered by ``make handoff`` at their own commits, a0b0cf5 and 84fbe6f.
+``make handoff`` gathers release 2.1 for both speed grades, every view from
+the layouts and sign-off runs of the same build. Releases 1.1, 1.2 and 2.0
+are gathered by ``make handoff`` at their own commits, a0b0cf5, 84fbe6f and
+34fe51c.
 ``checks/sources.txt`` gives the release, grade and source file of every view
 copied or written from a level's constraints, and ``MANIFEST`` reads it. The
 grade is ``1000`` or ``1200`` for a view of one grade and ``both`` for a view
@@ -274,6 +284,18 @@ File                              Levels       Grade       Corner, mode    Check
                                                                            copied or written view, read into
                                                                            ``MANIFEST``
 ================================  ===========  ==========  ==============  =========================================
+
+Release 2.1
+-----------
+
+Release 2.1 gates every SRAM clock pin by the SRAM's own enable, inside the
+partitions, with release 2.0's function at every port, cycle for cycle. The
+outline, the pins and their layers, the supply bumps, the reset sequences,
+the port budgets of both grades and every view format stay as in release
+2.0, and the views hold the content of the new layouts. Only the power and
+drop figures above change for chip integration. ``make handoff`` gathers
+release 2.1's views in the same way as release 2.0's. It had not yet been
+run to its end on r31's build when these notes were written.
 
 Release 2.0
 -----------

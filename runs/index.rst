@@ -97,6 +97,12 @@ r27  34fe51c   top         sign-off 833  +56.5    0       +3.0     0         0  
 r28  34fe51c   slice       power         n/a      n/a     n/a      n/a       n/a    n/a
 r28  34fe51c   prefetcher  power         n/a      n/a     n/a      n/a       n/a    n/a
 r28  34fe51c   top         power         n/a      n/a     n/a      n/a       n/a    n/a
+r29  4591bbb   slice       sign-off 833  +12.0    0       +4.3     0         0      28,456
+r29  4591bbb   prefetcher  sign-off 833  +6.3     0       +2.5     0         0      8,986
+r29  4591bbb   top         sign-off 833  +40.1    0       +2.4     0         0      150,426
+r31  2be1d26   slice       sign-off 833  +12.0    0       +4.3     0         0      28,456
+r31  2be1d26   prefetcher  sign-off 833  +6.3     0       +2.5     0         0      8,986
+r31  2be1d26   top         sign-off 833  +40.1    0       +2.4     0         0      150,426
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
 
 The r28 rows read r27's sign-off reports for power alone, at both grades, and
@@ -190,6 +196,16 @@ The runs that decided something have a record each:
 * `r28 <r28_power_20.rst>`_: the power of release 2.0 by class at all six
   levels, read from r27's sign-off reports, and the SRAM enables' duty in
   the workload.
+* `r29 <r29_sram_gates.rst>`_: the first layouts of release 2.1 with the
+  SRAM clock gates, the gate enables at placement and after the tree, and
+  every level signed off but for the record, with the power goals met.
+* `r30 <r30_signoff.rst>`_: ``make signoff`` at 2be1d26 in a clone without
+  the lock beside it, stopped after the partitions passed; its layouts
+  equalled r29's.
+* `r31 <r31_release.rst>`_: release 2.1, ``make signoff`` from a clean
+  checkout at 2be1d26, SIGNOFF PASS at all six levels with the power goals
+  met and every own check passing at both periods; the release runs and the
+  hand-off not finished.
 * `r19 <r19_first_833.rst>`_: the folded RTL laid out at 833 ps before any
   change for the 1200 MHz grade, its failing path classes against the plan.
 * `r20 <r20_top_clock.rst>`_: the top's SLVT share, the trunk's taps at FF

@@ -113,4 +113,4 @@ Left open
 The prefetcher's setup at 1000 ps, +1.2 ps, is 4.1 ps less than r27's, and
 its hold, +2.5 ps, 4.9 ps less. Both are met and were left as built, since
 no change of the layout's inputs was justified by a miss. The release run
-r30 rebuilt the same layouts from a clean checkout.
+r31 rebuilt the same layouts from a clean checkout.

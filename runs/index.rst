@@ -204,8 +204,8 @@ The runs that decided something have a record each:
   equalled r29's.
 * `r31 <r31_release.rst>`_: release 2.1, ``make signoff`` from a clean
   checkout at 2be1d26, SIGNOFF PASS at all six levels with the power goals
-  met and every own check passing at both periods; the release runs and the
-  hand-off not finished.
+  met and every own check passing at both periods; ``signoff run
+  --release`` passing at all six levels on its build, and the hand-off.
 * `r19 <r19_first_833.rst>`_: the folded RTL laid out at 833 ps before any
   change for the 1200 MHz grade, its failing path classes against the plan.
 * `r20 <r20_top_clock.rst>`_: the top's SLVT share, the trunk's taps at FF

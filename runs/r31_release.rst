@@ -53,10 +53,46 @@ bandwidth (72.34 and 60.19 GB/s), the routed floorplan check (52.97% and
 bench and the power by class with its bad case. ``doc/budgets.rst`` and
 ``doc/bus_plan.rst`` were written again by this run.
 
-Not done at this stop
-=====================
+Release runs and hand-off
+=========================
 
-``signoff run --release`` at all six levels and ``make handoff`` on this
-build were started after the run, and had not finished when the work
-stopped, so neither is recorded as passed. They are the next step for the
-release.
+``signoff run LEVEL --release`` was then run at all six levels on this
+build (sign-off 1.6d), from the same clone beside the lock, with its
+record (``runs/signoff.csv`` as this run wrote it) and with ``-D layouts``
+naming the build, each into a folder of its own. The four partition levels
+were started side by side with three threads each; the two slice runs were
+cut short unfinished when a work session ended, and were run again with
+four threads each beside ``pwe_top_1200`` with seven, then ``pwe_top`` with
+seven. All six passed, with the lock, the record and the power goals compared, and
+their figures equal those of the run above. Their last lines read:
+
+.. code-block:: text
+
+   SIGNOFF PASS pwe_slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pwe_prefetch_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pwe_top_1200: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS pwe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pwe_prefetch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pwe_top: 31 passed; not applicable: frozen, antenna, faults
+
+At ``pwe_top_1200`` the release run counts the locked testbench alone for
+mutants. Its draw caught 30 of 30 mutants in all logic and 19 of 20 in
+control logic (bars 85% and 70%), and the survivor is 107, as
+``tb/pending`` says:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1125 s
+           note: survivor 107 (control): rtl/pwe_prefetch_window.sv:90: u_prefetch.u_scheduler.take_by_ready[6] stuck at 0 [...]
+
+``make handoff`` in the same clone (release 2.1, as its commit names it)
+gathered 72 views from this build in 2 min 14 s, 36 of both grades and 18
+of each, with sign-off's parasitics from the 1200 MHz runs. The written
+constraints gave the same worst slack as the level constraints in all 36
+level, grade, mode and corner pairs, and the top's GDS holds every cell of
+both partitions' GDS, none missing, extra or differing:
+
+.. code-block:: text
+
+   handoff: the written SDC gives the same worst slack in 36 level, grade, mode and corner pairs
+   handoff: 72 views present, 72 files of release 2.1 listed in build/handoff/MANIFEST (18 for 1000 MHz, 18 for 1200 MHz, 36 for both)

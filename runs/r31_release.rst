@@ -63,8 +63,9 @@ naming the build, each into a folder of its own. The four partition levels
 were started side by side with three threads each; the two slice runs were
 cut short unfinished when a work session ended, and were run again with
 four threads each beside ``pwe_top_1200`` with seven, then ``pwe_top`` with
-seven. All six passed, with the lock, the record and the power goals compared, and
-their figures equal those of the run above. Their last lines read:
+seven. All six passed, with the lock, the record and the power goals
+compared, and their figures equal those of the run above. Their last lines
+read:
 
 .. code-block:: text
 

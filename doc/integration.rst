@@ -165,6 +165,28 @@ Responses to requests issued before a core reset are ignored until the quiet
 period ends, 256 cycles after the prefetcher leaves reset. In ``test_mode``
 the synchronizers are bypassed and each edge above comes 2 cycles earlier.
 
+The assertion of a reset is counted from edge ``F``, the first edge of the
+reset's own clock that samples the port low, as the table below gives.
+
+=============================================  ======================
+Event after the reset port falls               Edge
+=============================================  ======================
+Partition reset inputs asserted                F + 2
+Core logic in reset, ``cmd_ready``,            F + 3
+``ld_valid``, ``ld_error`` and
+``pb_req_valid`` low
+Ring node in reset                             F + 2 (ring clock)
+``ring_out`` idle                              F + 3 (ring clock)
+=============================================  ======================
+
+An edge in these tables is the edge that samples the event, so a port given
+as low at ``F + 3`` is low at that edge and at every edge of the reset after
+it.
+
+A command or request can still be taken at edges ``F + 1`` and ``F + 2``, and
+is then dropped by the reset. In ``test_mode`` the core edges come 2 cycles
+earlier.
+
 A reset of one domain alone leaves the other running. A core reset closes
 every window, drops the loads accepted before it without an answer, holds
 ``cmd_ready`` and ``pb_req_valid`` low, and keeps the ring node answering with

@@ -341,10 +341,12 @@ responses and issues no requests, because a request issued before the reset
 may still be answered within the packet buffer's longest response time of 256
 cycles. The sticky error bits and the ECC counters, which live in the core
 domain, are cleared. The ring domain keeps serving frames. Ring reads return
-the status copy last transferred until the first status transfer after the
-reset, which brings zeros, and the settings held in the ring domain are
+the status copy last transferred until the first status transfer loaded after
+the reset, which brings zeros, and the settings held in the ring domain are
 transferred again into the core domain within 8 ring cycles, long before the
-quiet period ends.
+quiet period ends. A status transfer that was under way when the reset began
+can still complete after a reset shorter than three ring cycles, with counts
+sampled before the reset.
 
 A ring reset returns the ring registers to their reset values, sets the
 status copies to zero and drops the bytes arriving on ``ring_in``. The core
@@ -354,8 +356,17 @@ transfer after the ring reset, which brings the reset values (enabled, limit
 error bits and the ECC counters are kept in the core domain and reach the
 status copies again with the first status transfer, within 8 ring cycles.
 
+In each handshake the receiving side holds its acknowledge high while its
+domain is in reset. The sending side then drops any request that it raised
+before, so the first transfer after the reset carries data loaded after the
+reset ended.
+
 No port accepts a transfer while the logic behind it is in reset. The
-behaviour of every port during each reset is listed below.
+partition's own reset gates ``coreN_cmd_ready``, ``coreN_ld_valid``,
+``coreN_ld_error`` and ``pb_req_valid``, so each is low from the first edge at
+which the logic behind it samples the reset, 3 cycles after the first edge
+that samples ``rst_n`` low (1 cycle in ``test_mode``). The behaviour of every
+port during each reset is listed below.
 
 =======================  ======================================  ==============================
 Port                     Core reset (``rst_n``)                  Ring reset (``ring_rst_n``)

@@ -99,10 +99,12 @@ module pwe_handshake #(
 
     assign dst_capture = dst_req_synced && !dst_ack;
 
-    // acknowledge follows the request
+    // The acknowledge is held high in reset, so that the source drops any
+    // request raised before the reset ends and loads a fresh payload once it
+    // sees the acknowledge fall.
     always_ff @(posedge dst_clk) begin
         if (!dst_rst_n) begin
-            dst_ack <= 1'b0;
+            dst_ack <= 1'b1;
         end else begin
             dst_ack <= dst_req_synced;
         end

@@ -156,7 +156,7 @@ module pwe_prefetch_scheduler (
 
     always_comb begin
         for (int ready = 0; ready < 2; ready++) begin
-            port_free_by_ready[ready] = !pb_req_valid || (ready == 1);
+            port_free_by_ready[ready] = !pb_req_valid_q || (ready == 1);
             issue_by_ready[ready]     = want && port_free_by_ready[ready];
             job_free_by_ready[ready]  = !job_active || job_killed || (issue_by_ready[ready] && job_is_last);
             take_any_by_ready[ready]  = job_free_by_ready[ready] && (|has_credit);
@@ -232,6 +232,12 @@ module pwe_prefetch_scheduler (
     // Request port
     // ------------------------------------------------------------------------
 
+    // The valid falls with the partition's reset itself, since its register
+    // only clears at the edge that already resets the request state.
+    logic pb_req_valid_q;
+
+    assign pb_req_valid = pb_req_valid_q & rst_n;
+
     (* keep *) logic [1:0]        pb_req_valid_by_ready;
     (* keep *) logic [1:0]        reserve_valid_by_ready;
     (* keep *) logic [1:0][5:0]   tail_by_ready;
@@ -247,7 +253,7 @@ module pwe_prefetch_scheduler (
 
     always_comb begin
         for (int ready = 0; ready < 2; ready++) begin
-            pb_req_valid_by_ready[ready]  = port_free_by_ready[ready] ? want : pb_req_valid;
+            pb_req_valid_by_ready[ready]  = port_free_by_ready[ready] ? want : pb_req_valid_q;
             reserve_valid_by_ready[ready] = issue_by_ready[ready];
             tail_by_ready[ready]          = tail + {5'd0, issue_by_ready[ready]};
             reserved_by_ready[ready]      = reserved + {6'd0, issue_by_ready[ready]} - {6'd0, head_read};
@@ -284,18 +290,18 @@ module pwe_prefetch_scheduler (
     end
 
     always_ff @(posedge clk) begin
-        pb_req_valid  <= pb_req_valid_by_ready[pb_req_ready];
-        reserve_valid <= reserve_valid_by_ready[pb_req_ready];
-        tail          <= tail_by_ready[pb_req_ready];
-        reserved      <= reserved_by_ready[pb_req_ready];
-        pb_req_addr   <= pb_req_addr_by_ready[pb_req_ready];
-        pb_req_tag    <= pb_req_tag_by_ready[pb_req_ready];
-        reserve_slot  <= reserve_slot_by_ready[pb_req_ready];
-        reserve_core  <= reserve_core_by_ready[pb_req_ready];
-        reserve_half  <= reserve_half_by_ready[pb_req_ready];
-        reserve_beat  <= reserve_beat_by_ready[pb_req_ready];
-        reserve_last  <= reserve_last_by_ready[pb_req_ready];
-        reserve_epoch <= reserve_epoch_by_ready[pb_req_ready];
+        pb_req_valid_q <= pb_req_valid_by_ready[pb_req_ready];
+        reserve_valid  <= reserve_valid_by_ready[pb_req_ready];
+        tail           <= tail_by_ready[pb_req_ready];
+        reserved       <= reserved_by_ready[pb_req_ready];
+        pb_req_addr    <= pb_req_addr_by_ready[pb_req_ready];
+        pb_req_tag     <= pb_req_tag_by_ready[pb_req_ready];
+        reserve_slot   <= reserve_slot_by_ready[pb_req_ready];
+        reserve_core   <= reserve_core_by_ready[pb_req_ready];
+        reserve_half   <= reserve_half_by_ready[pb_req_ready];
+        reserve_beat   <= reserve_beat_by_ready[pb_req_ready];
+        reserve_last   <= reserve_last_by_ready[pb_req_ready];
+        reserve_epoch  <= reserve_epoch_by_ready[pb_req_ready];
     end
 
 endmodule

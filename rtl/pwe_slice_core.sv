@@ -71,6 +71,11 @@ module pwe_slice_core (
     logic        skid_load;
     logic        skid_clk;
     logic        accept;
+    logic        cmd_ready_q;
+
+    // The ports fall with the partition's reset itself, since their registers
+    // only clear at the edge that already resets the logic behind them.
+    assign cmd_ready = cmd_ready_q & rst_n;
 
     assign accept    = cmd_valid & cmd_ready;
     assign head_load = ~head_valid | head_fire;
@@ -102,13 +107,13 @@ module pwe_slice_core (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            head_valid <= 1'b0;
-            skid_valid <= 1'b0;
-            cmd_ready  <= 1'b0;
+            head_valid  <= 1'b0;
+            skid_valid  <= 1'b0;
+            cmd_ready_q <= 1'b0;
         end else begin
-            head_valid <= skid_valid | accept | (head_valid & ~head_fire);
-            skid_valid <= skid_next;
-            cmd_ready  <= ~skid_next;
+            head_valid  <= skid_valid | accept | (head_valid & ~head_fire);
+            skid_valid  <= skid_next;
+            cmd_ready_q <= ~skid_next;
         end
     end
 
@@ -341,6 +346,11 @@ module pwe_slice_core (
     // ------------------------------------------------------------------------
 
     logic load_clk;
+    logic ld_valid_q;
+    logic ld_error_q;
+
+    assign ld_valid = ld_valid_q & rst_n;
+    assign ld_error = ld_error_q & rst_n;
 
     pwe_clock_gate u_gate_load (
         .clk       (clk),
@@ -355,11 +365,11 @@ module pwe_slice_core (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            ld_valid <= 1'b0;
-            ld_error <= 1'b0;
+            ld_valid_q <= 1'b0;
+            ld_error_q <= 1'b0;
         end else begin
-            ld_valid <= lane_valid;
-            ld_error <= lane_valid & lane_error;
+            ld_valid_q <= lane_valid;
+            ld_error_q <= lane_valid & lane_error;
         end
     end
 

@@ -58,7 +58,9 @@ class Group:
 GROUPS = [
     Group("pwe_slice", "Handler cores, valid", "input", ("core*_cmd_valid",)),
     Group("pwe_slice", "Handler cores, data", "input", ("core*_cmd_data*",)),
-    Group("pwe_slice", "Handler cores", "output", ("core*_cmd_ready", "core*_ld_*")),
+    Group("pwe_slice", "Handler cores, ready and valid", "output", ("core*_cmd_ready", "core*_ld_valid",
+                                                                   "core*_ld_error")),
+    Group("pwe_slice", "Handler cores, load data", "output", ("core*_ld_data*",)),
     Group("pwe_slice", "Fill, west", "input", ("fill_in_*",)),
     Group("pwe_slice", "Fill, east", "output", ("fill_out_*",)),
     Group("pwe_slice", "Return, east", "input", ("ret_in_*",)),

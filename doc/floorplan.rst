@@ -280,7 +280,16 @@ The hub's logic is placed in the hub box and the station's in the station
 channel. Each box takes the instances under its hierarchy name (``u_hub``,
 ``u_st2``) and the unnamed logic between them, which synthesis leaves without
 a hierarchy name: a cell joins when most of the cells on its nets of 16 pins
-or fewer are members already, in four passes.
+or fewer are members already, in four passes. Each slice's reset register in
+the hub, with the inverter that it drives, is placed instead in a box 10.8 um
+wide in the south strip under the slice's ``rst_n`` pin, ahead of the hub's
+box. The slice's reset gates its handler ready and valid outputs within the
+cycle, so the register must reach the pin about 100 ps after the mean clock
+edge.
+
+In the slice, the gates by which ``rst_n`` holds the handler ports low take it
+from an ``INVx8`` SLVT of their own at the pin, on the port's own net, and
+repair buffers the wire from there to the handler pins on both edges.
 
 Every switching port has a buffer or an inverter alone on its net. The top
 buffers all of its ports. A partition keeps the buffer or inverter that
@@ -378,7 +387,8 @@ Clock plan
 
 ``clk`` enters at the south end of the west edge. A trunk of placed buffers in
 the south strip, on M6 with double width and spacing, feeds one tap for each
-partition's clock pin, one for the hub and one for ST2. The slice clock pins
+partition's clock pin, one for the hub, one for ST2 and one for each slice's
+reset register. The slice clock pins
 are at the middle of their south edges and the prefetcher's at the middle of
 its south edge, facing the hub, so every tap lies at the south strip. The
 targets of the tree, which are the same in both speed grades, are listed
@@ -395,9 +405,9 @@ and SRAM (limit 600 ps)
 Skew (limit 100 ps)                 80 ps at most
 ==================================  ==================
 
-The top's own registers (hub and ST2) get trees of the same insertion as a
-partition's, so that they are clocked with the partition registers that they
-exchange data with.
+The top's own registers (hub, ST2 and the slice reset registers) get trees
+of the same insertion as a partition's, so that they are clocked with the
+partition registers that they exchange data with.
 
 Partition trees
 ---------------

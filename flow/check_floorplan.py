@@ -437,8 +437,31 @@ class Checker:
         self.check_joins(macros)
 
         prefetch = self.box(self.config["FP_PREFETCH_INSTANCE"])
+        reset = self.config["FP_SLICE_RESET_REGISTER"]
         self.check_inside(self.config["FP_HUB_INSTANCES"], "hub",
-                          (prefetch[0], die[1] + south, prefetch[2], prefetch[1]))
+                          (prefetch[0], die[1] + south, prefetch[2], prefetch[1]), reset)
+        self.check_slice_resets(reset, macros, slices, die[1] + south)
+
+    # Each slice's reset register in the south strip under its reset pin
+    def check_slice_resets(self, prefix, macros, slices, strip_top):
+        pins = read_lef_pins(self.lef_paths, {macros[box[4]]["master"] for box in slices})
+        reach = float(self.config["FP_RESET_REGION_WIDTH"]) / 2 + 0.5
+        for index, box in enumerate(slices):
+            key = (macros[box[4]]["master"], "rst_n")
+            if key not in pins:
+                self.fault(f"no abstract pin rst_n of {key[0]}")
+                continue
+            centre = box[0] + pins[key][1]
+            name = f"{prefix}[{index}]"
+            found = [component for key_name, component in self.design.components.items()
+                     if key_name.replace("\\", "").startswith(name)]
+            if len(found) != 1:
+                self.fault(f"{len(found)} instances named {name}, expected 1")
+            elif abs(found[0]["x"] - centre) > reach or found[0]["y"] >= strip_top:
+                self.fault(f"{name} at ({found[0]['x']:.3f}, {found[0]['y']:.3f}), not in the south strip "
+                           f"within {reach} um of {box[4]}'s rst_n at x {centre:.3f}")
+            else:
+                self.notes.append(f"{name} under {box[4]}'s rst_n")
 
     # Nets from partition to partition join pins at one height and layer
     def check_joins(self, macros):
@@ -466,11 +489,13 @@ class Checker:
         if joins == 0:
             self.fault("no nets join two partitions")
 
-    def check_inside(self, prefix, region, box):
+    def check_inside(self, prefix, region, box, exempt=None):
         outside = 0
         count = 0
         for name, component in self.design.components.items():
             if not name.startswith(prefix + "."):
+                continue
+            if exempt and name.replace("\\", "").startswith(exempt):
                 continue
             count += 1
             if not (box[0] - 1e-6 <= component["x"] < box[2] and box[1] - 1e-6 <= component["y"] < box[3]):

@@ -179,6 +179,12 @@ class Plan:
         self.lines.append("odb::dbBlockage_create [ord::get_db_block] " + " ".join(
             str(int(round(v * 1000))) for v in box))
 
+    def cell_region(self, name, box, prefix):
+        self.summary.setdefault("regions", []).append({"name": name, "box": [round(v, 4) for v in box],
+                                                       "cells": prefix})
+        self.lines.append(f"flow_cell_region {name} {{{prefix}}} " + " ".join(
+            str(int(round(v * 1000))) for v in box))
+
     def region(self, name, box, prefix):
         self.summary.setdefault("regions", []).append({"name": name, "box": [round(v, 4) for v in box],
                                                        "instances": prefix})
@@ -590,13 +596,27 @@ def plan_top(query, config, tracks):
         plan.blockage((low, bottom, high, y_slices + slice_height), "channel")
 
 
+    # Each slice's reset register under the slice's reset pin, ahead of the
+    # hub's region, since the register also gates the slice's handler ports
+    # within the cycle
+    masters = query["masters"]
+    plan.lines += ["", "# Slice reset registers"]
+    reset_width = float(config["FP_RESET_REGION_WIDTH"])
+    for index, name in enumerate(slice_names):
+        master = masters[blocks[name]["master"]]
+        if "rst_n" not in master["pins"]:
+            raise SystemExit(f"{name} has no pin rst_n")
+        centre = placed[name][0] + master["pins"]["rst_n"][1]
+        box = (snap_down(centre - reset_width / 2, SITE_WIDTH), 0.0,
+               snap_up(centre + reset_width / 2, SITE_WIDTH), y_slices)
+        plan.cell_region(f"slice_reset{index}", box, f"{config['FP_SLICE_RESET_REGISTER']}[{index}]")
+
     # The hub's logic in its box, the station's in its channel
     plan.lines += ["", "# Hub and station"]
     plan.region("hub", hub_box, config["FP_HUB_INSTANCES"])
     plan.region("station", station_box, config["FP_STATION_INSTANCES"])
 
     # Ports level with the partition pins that they feed
-    masters = query["masters"]
     plan.lines += ["", "# Ports at partition pins"]
     for port in query["ports"]:
         links = [link for link in port["links"] if link[0] in placed]

@@ -71,7 +71,7 @@ flow_env = eval "$$($(PYTHON) $(FLOW_DIR)/settings.py $(FLOW_DIR)/$(1).cfg)" && 
     FLOW_SDC=$(call flow_sdc,$(1)) SIGNOFF_MODE=$(FLOW_MODE) FLOW_CORNER=$(4) \
     FLOW_LEFS="$(KIT_LEFS) $(call flow_macro_lefs,$(1))" \
     FLOW_LIBS="$(call kit_libs,$(4)) $(call flow_macro_libs,$(1),$(call flow_lower,$(4)),$(call flow_budgeted,$(1),$(2)))" \
-    PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) $(if $(3),FLOW_INPUT=$(3)) \
+    PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) $(if $(3),FLOW_INPUT=$(3)) FLOW_SWAPS=$(FLOW_DIR)/eco/$(1)_swaps.tsv \
     $(if $(filter pwe_prefetch,$(1)),FLOW_SLICE_PLAN=$(FLOW_BUILD)/pwe_slice/floorplan.json)
 
 # The top is placed, clocked, routed and repaired on budget views of the
@@ -89,8 +89,10 @@ FLOW_BUDGET_LATE_DERATE := 1.05
 # Groups whose budget the top's layout is held to less some ps, as
 # GROUP:DIRECTION=PS, in that partition's budget views alone. The hub's
 # settings registers reached the prefetcher's control inputs 9.4 ps after
-# their 180 ps budget in the flat run while the top's own timing met it.
-FLOW_BUDGET_TIGHTEN_pwe_slice    :=
+# their 180 ps budget in the flat run while the top's own timing met it, and
+# the slices' reset registers reached slice 3's reset pin at its 100 ps
+# budget with nothing to spare (r32).
+FLOW_BUDGET_TIGHTEN_pwe_slice    := Control:input=15
 FLOW_BUDGET_TIGHTEN_pwe_prefetch := Control:input=15
 flow_budgeted        = $(if $(filter $(1),$(FLOW_BUDGET_LEVELS)),$(filter-out final abstract,$(2)))
 
@@ -137,7 +139,11 @@ FLOW_SCRIPT_pwe_top_hold_last     := eco
 # inputs up to fast buffers, and sign-off then read hold at FF 4.9 ps short
 # (r22). Elsewhere the final stage reads the design repaired at SS.
 FLOW_HOLD_LAST_LEVELS := pwe_top
-flow_final_input = $(if $(filter $(1),$(FLOW_HOLD_LAST_LEVELS)),hold_last,eco)
+# Levels whose routed design takes the threshold swaps of flow/eco/LEVEL_swaps.tsv
+# after the last repair
+FLOW_SWAP_LEVELS := pwe_prefetch
+flow_repaired    = $(if $(filter $(1),$(FLOW_HOLD_LAST_LEVELS)),hold_last,eco)
+flow_final_input = $(if $(filter $(1),$(FLOW_SWAP_LEVELS)),swap,$(call flow_repaired,$(1)))
 
 flow_level_inputs_pwe_prefetch = $(FLOW_BUILD)/pwe_slice/floorplan.json
 # Every stage of the top reads the partitions' views
@@ -172,6 +178,7 @@ $(call flow_stage,$(1),eco,$(FLOW_BUILD)/$(1)/eco_hold.odb,$(call flow_sdc,$(1))
   $(FLOW_DIR)/scripts/modes.tcl)
 $(call flow_stage,$(1),hold_last,$(FLOW_BUILD)/$(1)/eco.odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) $(FLOW_BUILD)/$(1)/eco.spef \
   $(FLOW_DIR)/scripts/modes.tcl,FF)
+$(call flow_stage,$(1),swap,$(FLOW_BUILD)/$(1)/$(call flow_repaired,$(1)).odb,$(FLOW_DIR)/eco/$(1)_swaps.tsv)
 $(call flow_stage,$(1),final,$(FLOW_BUILD)/$(1)/$(call flow_final_input,$(1)).odb,$(call flow_sdc,$(1)) $(FLOW_SDC_SOURCES) \
   $(FLOW_DIR)/scripts/modes.tcl)
 

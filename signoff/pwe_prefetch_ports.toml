@@ -28,6 +28,12 @@ output_ns = [0.0, 0.525]
 # Fill
 [[timing.port]]
 name      = "fill_out_*"
+modes     = ["func"]
+output_ns = [0.0, 0.852]
+
+[[timing.port]]
+name      = "fill_out_*"
+modes     = ["shift"]
 output_ns = [0.0, 0.870]
 
 # Return, lane 0

@@ -26,14 +26,25 @@ name     = "core*_cmd_data*"
 modes    = ["shift"]
 input_ns = [0.0, 0.680]
 
-# Handler cores
+# Handler cores, ready and valid
 [[timing.port]]
-name      = ["core*_cmd_ready", "core*_ld_*"]
+name      = ["core*_cmd_ready", "core*_ld_valid", "core*_ld_error"]
+modes     = ["func"]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name      = ["core*_cmd_ready", "core*_ld_valid", "core*_ld_error"]
+modes     = ["shift"]
+output_ns = [0.0, 0.620]
+
+# Handler cores, load data
+[[timing.port]]
+name      = "core*_ld_data*"
 modes     = ["func"]
 output_ns = [0.0, 0.525]
 
 [[timing.port]]
-name      = ["core*_cmd_ready", "core*_ld_*"]
+name      = "core*_ld_data*"
 modes     = ["shift"]
 output_ns = [0.0, 0.620]
 
@@ -172,7 +183,7 @@ output_ns = [0.0, 0.385]
 [[timing.port]]
 name     = "rst_n"
 modes    = ["func"]
-input_ns = [0.0, 0.375]
+input_ns = [0.0, 0.100]
 
 [[timing.port]]
 name     = "rst_n"

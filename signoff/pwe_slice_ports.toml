@@ -14,9 +14,20 @@ input_ns = [0.060, 0.650]
 name     = "core*_cmd_data*"
 input_ns = [0.0, 0.680]
 
-# Handler cores
+# Handler cores, ready and valid
 [[timing.port]]
-name      = ["core*_cmd_ready", "core*_ld_*"]
+name      = ["core*_cmd_ready", "core*_ld_valid", "core*_ld_error"]
+modes     = ["func"]
+output_ns = [0.0, 0.580]
+
+[[timing.port]]
+name      = ["core*_cmd_ready", "core*_ld_valid", "core*_ld_error"]
+modes     = ["shift"]
+output_ns = [0.0, 0.620]
+
+# Handler cores, load data
+[[timing.port]]
+name      = "core*_ld_data*"
 output_ns = [0.0, 0.620]
 
 # Fill, west
@@ -85,6 +96,12 @@ output_ns = [0.0, 0.385]
 # Control, inputs
 [[timing.port]]
 name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.150]
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["shift"]
 input_ns = [0.0, 0.455]
 
 # Control, outputs

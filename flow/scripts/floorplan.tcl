@@ -99,7 +99,8 @@ proc flow_region {name prefix xl yl xh yh} {
   odb::dbBox_create $region $xl $yl $xh $yh
   set members [dict create]
   foreach inst [$block getInsts] {
-    if {[string match "$prefix.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    if {[string match "$prefix.*" [$inst getName]] && ![[$inst getMaster] isBlock] &&
+        [$inst getRegion] eq "NULL"} {
       dict set members [$inst getName] 1
     }
   }
@@ -139,6 +140,43 @@ proc flow_region {name prefix xl yl xh yh} {
     $region addInst [$block findInst $member]
   }
   puts "region $name: $named named and [expr {[dict size $members] - $named}] joined instances"
+}
+
+# A cell region takes the registers whose names, unescaped, begin with the
+# prefix and the cells that their outputs drive, up to a partition pin.
+proc flow_cell_region {name prefix xl yl xh yh} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $xl $yl $xh $yh
+  set members {}
+  foreach inst [$block getInsts] {
+    set unescaped [string map {\\ {}} [$inst getName]]
+    if {[string equal -length [string length $prefix] $prefix $unescaped] && ![[$inst getMaster] isBlock]} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] == 0} {
+    error "cell region $name: no instance named $prefix"
+  }
+  set named [llength $members]
+  foreach inst [lrange $members 0 end] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set sink [$other getInst]
+        if {$sink ne $inst && ![[$sink getMaster] isBlock] && $sink ni $members} {
+          lappend members $sink
+        }
+      }
+    }
+  }
+  foreach inst $members {
+    $region addInst $inst
+  }
+  puts "cell region $name: $named named and [expr {[llength $members] - $named}] driven instances"
 }
 
 set plan_tcl $::env(FLOW_LEVEL_DIR)/floorplan_plan.tcl

@@ -105,6 +105,106 @@ if {$::env(PLACE_BARE_PORTS)} {
   global_connect
 }
 
+# ----------------------------------------------------------------------------
+# Port gates
+# ----------------------------------------------------------------------------
+# The gates by which an input of PLACE_GATED_PORTS holds output ports low
+# take it from a cell of their own at the pin, a buffer or an inverter as the
+# gate's polarity needs, so that they do not sit at the leaves of the input's
+# fanout tree. The cell is kept as placed on the port's own net, which repair
+# leaves as it is, and repair buffers the net behind the cell.
+proc output_net {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc drives_output {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[output_net $net]} {
+      return 1
+    }
+    foreach sink [$net getITerms] {
+      set buffer [$sink getInst]
+      if {$buffer ne $inst && [string match port_buffer_* [$buffer getName]] &&
+          [output_net [[$buffer findITerm Y] getNet]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Gate inputs reached from a net through buffers and inverters, with the
+# number of inversions on the way
+proc port_gates {net parity} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp $::env(PLACE_PORT_CELLS) $master]} {
+      set inverts [regexp $::env(CHAIN_INVERTER) $master]
+      set gates [concat $gates [port_gates [[$inst findITerm Y] getNet] [expr {$parity ^ $inverts}]]]
+    } elseif {[drives_output $inst]} {
+      lappend gates [list $iterm $parity]
+    }
+  }
+  return $gates
+}
+
+set block [ord::get_db_block]
+foreach name $::env(PLACE_GATED_PORTS) {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name of PLACE_GATED_PORTS"
+  }
+  set net [$bterm getNet]
+  set gates [port_gates $net 0]
+  if {![llength $gates]} {
+    error "port $name of PLACE_GATED_PORTS gates no output port"
+  }
+  set box [$bterm getBBox]
+  foreach parity {0 1} master_name [list $::env(PLACE_GATED_BUFFER) $::env(PLACE_GATED_INVERTER)] {
+    set moved {}
+    foreach gate $gates {
+      if {[lindex $gate 1] == $parity} {
+        lappend moved [lindex $gate 0]
+      }
+    }
+    if {![llength $moved]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "no master $master_name for the gates of PLACE_GATED_PORTS"
+    }
+    set cell [odb::dbInst_create $block $master gate_cell_${name}_$parity]
+    set branch [odb::dbNet_create $block gate_net_${name}_$parity]
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $branch
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    set_dont_touch [get_cells gate_cell_${name}_$parity]
+    puts "port $name: [llength $moved] gates of output ports on a $master_name of their own"
+  }
+  set_dont_touch [get_nets [$net getName]]
+}
+global_connect
+
 # Nets from partition pin to partition pin cross a channel without rows as
 # straight wires. A repair buffer on them could only sit in a distant strip.
 set joins 0

@@ -136,11 +136,12 @@ top      = "pwe_ready_tb"
 files    = ["tb/pwe_ready_tb.sv"]
 plusargs = ["+test=idle_take", "+test=busy_take", "+test=mixed_ready"]
 
-# The reset bench resets each domain alone in mid-traffic: status reads from
-# the first frame after a ring reset, held to the 16-cycle bound, and the
-# handler and request ports at every edge of a core reset, in both modes.
+# The reset bench resets each domain alone and both together in mid-traffic,
+# down to four cycles: status reads from the first frame after a ring reset,
+# held to the 16-cycle bound, and the handler and request ports at every edge
+# of a core reset, in both modes.
 # Sign-off counts it for coverage and mutants, and not at a release.
 [[extra_bench]]
 top      = "pwe_reset_tb"
 files    = ["tb/pwe_tb_pkg.sv", "tb/pwe_reset_tb.sv"]
-plusargs = ["+test=ring_reset_status", "+test=core_reset", "+test=core_reset_test"]
+plusargs = ["+test=ring_reset_status", "+test=core_reset", "+test=core_reset_test", "+test=both_resets"]

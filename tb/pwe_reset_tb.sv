@@ -19,9 +19,13 @@ module pwe_reset_tb;
 
     localparam int CORE_RESETS  = 10;
     localparam int IDLE_CORES   = 3;
-    localparam int RING_RESETS  = 10;
+    localparam int RING_RESETS  = 12;
+    localparam int BOTH_RESETS  = 18;
     localparam int READS_AFTER  = 5;
     localparam int READS_BEFORE = 2;
+
+    // Shortest reset of either port, in cycles of its own clock
+    localparam int RESET_MIN    = 4;
 
     // Edges from F, the first clk edge that samples rst_n low, to the edge at
     // which the logic samples its reset: two synchronizer stages and the
@@ -36,8 +40,11 @@ module pwe_reset_tb;
     localparam int  NODE_START     = 2;
     localparam int  STATUS_ZERO    = 8;
 
-    // Least beats counted during a ring reset
-    localparam int  COUNT_RISE_MIN = 50;
+    // Least beats counted during a ring reset of 16 ring cycles or more. A
+    // shorter reset needs its share of them, so that the minimum still
+    // shows a stall.
+    localparam int  COUNT_RISE_MIN    = 50;
+    localparam int  COUNT_RISE_CYCLES = 16;
 
     // Core cycles from the edge E that samples a beat at pb_rsp_* to the
     // count that the status transfer samples. The beat passes the port
@@ -52,15 +59,16 @@ module pwe_reset_tb;
     // Clocks and resets
     // ========================================================================
 
-    real    period_ns   = 0.833;
-    logic   clk         = 1'b0;
-    logic   ring_clk    = 1'b0;
-    logic   rst_n       = 1'b0;
-    logic   ring_rst_n  = 1'b0;
-    logic   test_mode   = 1'b0;
-    longint cycle       = 0;
-    longint ring_edge   = 0;
-    int     reset_edges = RESET_EDGES;
+    real    period_ns      = 0.833;
+    logic   clk            = 1'b0;
+    logic   ring_clk       = 1'b0;
+    logic   rst_n          = 1'b0;
+    logic   ring_rst_n     = 1'b0;
+    logic   test_mode      = 1'b0;
+    longint cycle          = 0;
+    longint ring_edge      = 0;
+    real    core_edge_time = 0.0;
+    int     reset_edges    = RESET_EDGES;
 
     // ========================================================================
     // Ports
@@ -578,7 +586,8 @@ module pwe_reset_tb;
     // ========================================================================
 
     always @(posedge clk) begin
-        cycle = cycle + 1;
+        cycle          = cycle + 1;
+        core_edge_time = $realtime;
 
         // Edges F and P
         if (!rst_n && rst_seen) begin
@@ -624,14 +633,45 @@ module pwe_reset_tb;
 
     // Beats in a core reset or its quiet period are ignored, and the count
     // starts again at the edge at which the prefetcher samples the reset.
+    // Every beat is kept, so that a count held over a core reset can still
+    // be looked up after it.
     real beat_time [$];
 
+    // Core resets as the count sees them, index 0 the start-up
+    real clear_time   [$];
+    int  clear_beats  [$];
+    real release_time [$];
+
+    // Release of a reset in progress, and the time precision
+    localparam real NEVER     = 1.0e18;
+    localparam real TIME_STEP = 0.001;
+
     task automatic count_step();
-        if (cycle == fall_edge + reset_edges)
-            beat_time.delete();
+        if (cycle == fall_edge + reset_edges) begin
+            clear_time.push_back($realtime);
+            clear_beats.push_back(beat_time.size());
+            release_time.push_back(NEVER);
+        end
+        if (rise_edge >= 0 && cycle == rise_edge + reset_edges)
+            release_time[release_time.size() - 1] = $realtime;
         if (pb_rsp_valid === 1'b1 && !requests_held(cycle))
             beat_time.push_back($realtime);
     endtask
+
+    // Latest core reset at or before time t
+    function automatic int last_clear(input real t);
+        for (int k = clear_time.size() - 1; k >= 0; k--)
+            if (clear_time[k] <= t)
+                return k;
+        return -1;
+    endfunction
+
+    // First beat of the count that runs at time t
+    function automatic int count_start(input real t);
+        int k;
+        k = last_clear(t);
+        return (k < 0) ? 0 : clear_beats[k];
+    endfunction
 
     // Count at time t, saturating
     function automatic int count_at(input real t);
@@ -647,7 +687,26 @@ module pwe_reset_tb;
             else
                 high = middle - 1;
         end
+        low = low - count_start(t);
         return (low > COUNT_MAX) ? COUNT_MAX : low;
+    endfunction
+
+    // The count was the value at some time from low_time to high_time. The
+    // count steps by one, so within one count it is enough to compare the
+    // ends, and every clear in between starts a new one from zero.
+    function automatic bit counted_between(input int value, input real low_time, input real high_time);
+        real from;
+        if (high_time < low_time)
+            return 1'b0;
+        from = low_time;
+        for (int k = 0; k < clear_time.size(); k++) begin
+            if (clear_time[k] > from && clear_time[k] <= high_time) begin
+                if (value >= count_at(from) && value <= count_at(clear_time[k] - TIME_STEP))
+                    return 1'b1;
+                from = clear_time[k];
+            end
+        end
+        return value >= count_at(from) && value <= count_at(high_time);
     endfunction
 
     function automatic real latency_ns(input int core_cycles);
@@ -661,7 +720,7 @@ module pwe_reset_tb;
             return -1.0;
         if (value >= count_at(t - latency_ns(COUNT_LATENCY_MAX)))
             return 0.0;
-        return (t - latency_ns(COUNT_LATENCY_MAX) - beat_time[value]) / RING_PERIOD_NS;
+        return (t - latency_ns(COUNT_LATENCY_MAX) - beat_time[count_start(t - latency_ns(COUNT_LATENCY_MAX)) + value]) / RING_PERIOD_NS;
     endfunction
 
     // ========================================================================
@@ -669,7 +728,9 @@ module pwe_reset_tb;
     // ========================================================================
 
     bit     ring_seen     = 1'b0;
+    longint ring_fall     = -1;
     longint ring_rise     = -1;
+    real    ring_low_time = 0.0;
     real    edge_time     = 0.0;
     real    previous_time = 0.0;
 
@@ -679,6 +740,7 @@ module pwe_reset_tb;
     logic [31:0] reply_value    = '0;
 
     // Reads of the trial in progress
+    int    trial_index   = 0;
     bit    reads_after   = 1'b0;
     int    reads_judged  = 0;
     int    reads_seen    = 0;
@@ -690,6 +752,7 @@ module pwe_reset_tb;
     int    out_of_bound  = 0;
     int    first_zero    = 0;
     int    first_fresh   = 0;
+    int    first_held    = 0;
     int    first_stale   = 0;
     string first_ages    = "";
 
@@ -711,26 +774,74 @@ module pwe_reset_tb;
     // The read is the ring_clk edge at which the node takes the frame's
     // address byte, since the register is read there. Its value must have
     // been sampled in the core domain at some instant in the 16 ring cycles
-    // up to that edge, which the count at the ports gives within the count
-    // latency. Zero is also taken within 8 ring cycles after the node leaves
-    // reset, because the status copies reset to zero.
+    // up to that edge, and after ring_rst_n last fell, which the count at
+    // the ports gives within the count latency. Zero is also taken within 8
+    // ring cycles after the node leaves reset, because the status copies
+    // reset to zero.
+    //
+    // A core reset holds the copy last transferred until the first status
+    // transfer loaded after it, and the count restarts. A read from the
+    // edge at which the logic samples the reset to 16 ring cycles (two
+    // transfers) after the edge at which it leaves it may therefore also
+    // return a count of the last 16 ring cycles before the reset, again
+    // sampled after ring_rst_n last fell.
     task automatic judge_read(input logic [31:0] value, input longint read_at, input real t);
         int    low;
         int    high;
         int    since;
+        int    held_over;
+        int    current;
         bit    zero_allowed;
+        bit    fresh;
+        bit    current_count;
         bit    good;
         real   age;
+        real   window_low;
+        real   window_high;
+        real   ring_low;
+        real   held_low;
+        real   current_low;
         string note;
         string place;
-        low   = count_at(t - STATUS_AGE * RING_PERIOD_NS - latency_ns(COUNT_LATENCY_MAX));
-        high  = count_at(t - latency_ns(COUNT_LATENCY_MIN));
+        string counts;
+        ring_low    = ring_low_time - latency_ns(COUNT_LATENCY_MAX);
+        window_low  = t - STATUS_AGE * RING_PERIOD_NS - latency_ns(COUNT_LATENCY_MAX);
+        window_high = t - latency_ns(COUNT_LATENCY_MIN);
+        if (window_low < ring_low)
+            window_low = ring_low;
+        low   = count_at(window_low);
+        high  = count_at(window_high);
         since = int'(read_at - ring_rise);
         zero_allowed = since <= NODE_START + STATUS_ZERO;
+        fresh = counted_between(int'(value), window_low, window_high);
+
+        // Copies held over a core reset
+        held_over = -1;
+        for (int k = 0; k < clear_time.size(); k++) begin
+            held_low = clear_time[k] - STATUS_AGE * RING_PERIOD_NS - latency_ns(COUNT_LATENCY_MAX);
+            if (held_low < ring_low)
+                held_low = ring_low;
+            if (clear_time[k] <= t && t <= release_time[k] + STATUS_AGE * RING_PERIOD_NS &&
+                counted_between(int'(value), held_low, clear_time[k] - latency_ns(COUNT_LATENCY_MIN)))
+                held_over = k;
+        end
+
+        // Counts since the latest core reset, for the notes
+        current = last_clear(window_high);
+        if (current >= 0 && clear_time[current] > window_low)
+            current_low = clear_time[current];
+        else
+            current_low = window_low;
+        current_count = counted_between(int'(value), current_low, window_high);
+
+        good = value[31:16] == 16'd0 && ((value == 0 && zero_allowed) || fresh || held_over >= 0);
         age  = count_age(int'(value[15:0]), t);
-        good = value[31:16] == 16'd0 && ((value == 0 && zero_allowed) || (int'(value) >= low && int'(value) <= high));
         if (value == 0 && zero_allowed)
             note = "zero";
+        else if (!fresh && held_over >= 0)
+            note = $sformatf("held over core reset %0d", held_over);
+        else if (fresh && !current_count)
+            note = "counted before the core reset";
         else if (age < 0.0)
             note = "never held";
         else
@@ -743,18 +854,26 @@ module pwe_reset_tb;
         if (reads_after && reads_seen == 0) begin
             if (value == 0 && zero_allowed)
                 first_zero++;
-            else if (good)
+            else if (fresh)
                 first_fresh++;
+            else if (good)
+                first_held++;
             else
                 first_stale++;
-            first_ages = {first_ages, $sformatf(" %0s", (value == 0 && zero_allowed) ? "zero" : $sformatf("%0.0f", age))};
+            first_ages = {first_ages, $sformatf(" %0s", (value == 0 && zero_allowed) ? "zero" :
+                                                        (!fresh && good) ? "held" : $sformatf("%0.0f", age))};
         end
         reads_seen++;
         reads_judged++;
         if (!good) begin
             out_of_bound++;
-            fail($sformatf("ring reset %0d: ECC_CORRECTED read %0s returned %0d, %0s, outside the count of %0d to %0d over the 16 ring cycles before it, %0d to %0d core cycles after the port",
-                           reset_index, place, value, note, low, high, COUNT_LATENCY_MIN, COUNT_LATENCY_MAX));
+            if (current_low > window_low)
+                counts = $sformatf("%0d to %0d and, after core reset %0d, 0 to %0d", low,
+                                   count_at(current_low - TIME_STEP), current, high);
+            else
+                counts = $sformatf("%0d to %0d", low, high);
+            fail($sformatf("ring reset %0d: ECC_CORRECTED read %0s returned %0d, %0s, outside the count of %0s over the 16 ring cycles before it, %0d to %0d core cycles after the port",
+                           trial_index, place, value, note, counts, COUNT_LATENCY_MIN, COUNT_LATENCY_MAX));
         end
     endtask
 
@@ -785,6 +904,8 @@ module pwe_reset_tb;
         ring_edge = ring_edge + 1;
         previous_time = edge_time;
         edge_time     = $realtime;
+        if (!ring_rst_n && ring_seen)
+            ring_fall = ring_edge;
         if (ring_rst_n && !ring_seen)
             ring_rise = ring_edge;
         ring_seen = ring_rst_n;
@@ -824,21 +945,7 @@ module pwe_reset_tb;
     // Runs
     // ========================================================================
 
-    task automatic core_reset_trial();
-        // Reset between two edges
-        cycles(random_between(50, 400));
-        @(posedge clk);
-        #(between_edges(period_ns));
-        rst_n = 1'b0;
-        low_edges = random_between(4, 40);
-        repeat (low_edges) @(posedge clk);
-        #(between_edges(period_ns));
-        rst_n = 1'b1;
-        cycles(reset_edges + QUIET + 8);
-        wait_served();
-
-        // Figures
-
+    task automatic core_reset_figures();
         if (first_loads == 0)
             fail($sformatf("reset %0d: no load without a window taken in the first two edges after it", reset_index));
         $display("reset %0d: rst_n low %0d edges, F at edge %0d; taken in reset: %0d commands, %0d requests, %0d loads answered; pb_req_valid at F+%0d %0d, at F+%0d %0d; %0d of %0d commands taken at P+%0d, %0d loads without a window served",
@@ -856,28 +963,48 @@ module pwe_reset_tb;
         resets_load    += answered_loads > 0;
     endtask
 
+    task automatic core_reset_totals(input int resets);
+        // Resets with no request on the port before them test nothing there
+        if (resets_busy < resets / 2)
+            fail($sformatf("pb_req_valid high before only %0d of %0d resets", resets_busy, resets));
+        $display("%s: %0d resets, %0d cores idle between them; taken in reset: %0d commands in %0d resets, %0d requests, %0d loads answered in %0d resets",
+                 test, resets, IDLE_CORES, total_commands, resets_command, total_requests, total_loads, resets_load);
+        $display("%s: pb_req_valid high at F+%0d in %0d of %0d resets, at F+%0d in %0d; %0d of %0d commands taken at P+%0d, %0d loads without a window served",
+                 test, reset_edges - 1, resets_busy, resets, reset_edges, resets_request,
+                 total_accepts, CORES * resets, reset_edges + 1, total_first);
+    endtask
+
+    task automatic core_reset_trial(input int trial);
+        // Reset between two edges
+        cycles(random_between(50, 400));
+        @(posedge clk);
+        #(between_edges(period_ns));
+        rst_n = 1'b0;
+        low_edges = (trial == 0) ? RESET_MIN : random_between(RESET_MIN, 40);
+        repeat (low_edges) @(posedge clk);
+        #(between_edges(period_ns));
+        rst_n = 1'b1;
+        cycles(reset_edges + QUIET + 8);
+        wait_served();
+        core_reset_figures();
+    endtask
+
     task automatic run_core_reset();
         idle_cores = IDLE_CORES;
         wait_served();
         for (int r = 0; r < CORE_RESETS; r++)
-            core_reset_trial();
-
-        // Resets with no request on the port before them test nothing there
-        if (resets_busy < CORE_RESETS / 2)
-            fail($sformatf("pb_req_valid high before only %0d of %0d resets", resets_busy, CORE_RESETS));
-        $display("%s: %0d resets, %0d cores idle between them; taken in reset: %0d commands in %0d resets, %0d requests, %0d loads answered in %0d resets",
-                 test, CORE_RESETS, IDLE_CORES, total_commands, resets_command, total_requests, total_loads, resets_load);
-        $display("%s: pb_req_valid high at F+%0d in %0d of %0d resets, at F+%0d in %0d; %0d of %0d commands taken at P+%0d, %0d loads without a window served",
-                 test, reset_edges - 1, resets_busy, CORE_RESETS, reset_edges, resets_request,
-                 total_accepts, CORES * CORE_RESETS, reset_edges + 1, total_first);
+            core_reset_trial(r);
+        core_reset_totals(CORE_RESETS);
     endtask
 
     task automatic ring_reset_trial(input int index, input int length_edges);
         int  count_fall;
         int  count_rise;
+        int  rise_min;
 
         // Reads before the reset
         reset_index = index;
+        trial_index = index;
         ring_cycles(random_between(8, 24));
         reads_after  = 1'b0;
         reads_seen   = 0;
@@ -893,8 +1020,9 @@ module pwe_reset_tb;
         // Ring reset
         ring_cycles(random_between(2, 10));
         @(negedge ring_clk);
-        ring_rst_n = 1'b0;
-        count_fall = count_at($realtime);
+        ring_rst_n    = 1'b0;
+        ring_low_time = $realtime;
+        count_fall    = count_at($realtime);
         repeat (length_edges) @(negedge ring_clk);
         ring_rst_n = 1'b1;
         count_rise = count_at($realtime);
@@ -909,7 +1037,10 @@ module pwe_reset_tb;
         ring_cycles(4);
         if (reads_judged != READS_AFTER)
             fail($sformatf("ring reset %0d: %0d of %0d reads came back after it", index, reads_judged, READS_AFTER));
-        if (count_rise - count_fall < COUNT_RISE_MIN)
+        rise_min = COUNT_RISE_MIN;
+        if (length_edges < COUNT_RISE_CYCLES)
+            rise_min = (COUNT_RISE_MIN * length_edges + COUNT_RISE_CYCLES - 1) / COUNT_RISE_CYCLES;
+        if (count_rise - count_fall < rise_min)
             fail($sformatf("ring reset %0d: %0d corrected beats during it, the traffic stalled", index,
                            count_rise - count_fall));
         total_reads += reads_judged;
@@ -925,7 +1056,13 @@ module pwe_reset_tb;
         start_time  = $realtime;
         start_count = count_at(start_time);
         for (int r = 1; r <= RING_RESETS; r++) begin
-            length_edges = (r == 1) ? 16 : (r == 2) ? 101 : random_between(17, 100);
+            case (r)
+                1:       length_edges = RESET_MIN;
+                2:       length_edges = RESET_MIN + 1;
+                3:       length_edges = 16;
+                4:       length_edges = 101;
+                default: length_edges = random_between(17, 100);
+            endcase
             ring_reset_trial(r, length_edges);
         end
         wait_served();
@@ -934,6 +1071,292 @@ module pwe_reset_tb;
                  real'(count_at($realtime) - start_count) * RING_PERIOD_NS / ($realtime - start_time));
         $display("%s: first read after each reset: %0d zero, %0d in bound, %0d stale; age in ring cycles, allowing %0d core cycles from the port to the count:%0s",
                  test, first_zero, first_fresh, first_stale, COUNT_LATENCY_MAX, first_ages);
+    endtask
+
+    // ========================================================================
+    // Resets of both domains
+    // ========================================================================
+
+    // Orders of the two resets, by the port that falls first and the port
+    // that rises first
+    typedef enum int {
+        SAME_FALL_SAME_RISE,
+        SAME_FALL_CORE_RISES_FIRST,
+        SAME_FALL_RING_RISES_FIRST,
+        CORE_FIRST_CORE_RISES_FIRST,
+        CORE_FIRST_RING_INSIDE,
+        RING_FIRST_CORE_INSIDE,
+        RING_FIRST_RING_RISES_FIRST,
+        RING_THEN_CORE,
+        CORE_THEN_RING
+    } order_t;
+
+    localparam int ORDERS = int'(CORE_THEN_RING) + 1;
+
+    // When a port falls, and what holds it low past its own length
+    typedef enum int {FALL_AT_START, FALL_AFTER_FALL, FALL_AFTER_RISE} fall_t;
+    typedef enum int {RISE_OWN, RISE_AFTER_FALL, RISE_AFTER_RISE, RISE_BOTH, RISE_WITH} rise_t;
+
+    typedef struct {
+        fall_t fall;
+        int    delay;
+        int    hold;
+        rise_t rise;
+        int    tail;
+    } drive_t;
+
+    // Port changes of the trial in progress, index 0 rst_n and 1 ring_rst_n
+    bit   fell    [2];
+    bit   rose    [2];
+    real  fell_at [2];
+    real  rose_at [2];
+    event port_change;
+
+    // Shortest resets of the run
+    int   shortest_core = 0;
+    int   shortest_ring = 0;
+
+    function automatic real own_period(input bit ring);
+        return ring ? RING_PERIOD_NS : period_ns;
+    endfunction
+
+    task automatic own_edges(input bit ring, input int count);
+        repeat (count) begin
+            if (ring)
+                @(posedge ring_clk);
+            else
+                @(posedge clk);
+        end
+    endtask
+
+    function automatic bit clear_of_edges();
+        real core_since;
+        real ring_since;
+        core_since = $realtime - core_edge_time;
+        ring_since = $realtime - edge_time;
+        return core_since >= 0.1 * period_ns && core_since <= 0.9 * period_ns &&
+               ring_since >= 0.1 * RING_PERIOD_NS && ring_since <= 0.9 * RING_PERIOD_NS;
+    endfunction
+
+    // Both ports change at one instant only away from the edges of both
+    // clocks, so that neither clock samples a port in the act of changing.
+    task automatic move_clear_of_edges();
+        while (!clear_of_edges())
+            #(period_ns / 4.0);
+    endtask
+
+    task automatic set_reset(input bit ring, input logic value);
+        if (ring) begin
+            ring_rst_n = value;
+            if (!value)
+                ring_low_time = $realtime;
+        end else begin
+            rst_n = value;
+        end
+        if (!value) begin
+            fell[ring]    = 1'b1;
+            fell_at[ring] = $realtime;
+        end else begin
+            rose[ring]    = 1'b1;
+            rose_at[ring] = $realtime;
+        end
+        -> port_change;
+    endtask
+
+    task automatic drive_reset(input bit ring, input drive_t drive);
+        // Fall
+        if (drive.fall != FALL_AT_START) begin
+            while (!(drive.fall == FALL_AFTER_FALL ? fell[!ring] : rose[!ring]))
+                @(port_change);
+            own_edges(ring, 1 + drive.delay);
+            #(between_edges(own_period(ring)));
+        end
+        set_reset(ring, 1'b0);
+
+        // Rise
+        own_edges(ring, drive.hold);
+        if (drive.rise == RISE_WITH) begin
+            while (!rose[ring])
+                @(port_change);
+            return;
+        end
+        if ((drive.rise == RISE_AFTER_FALL && !fell[!ring]) || (drive.rise == RISE_AFTER_RISE && !rose[!ring])) begin
+            while (!(drive.rise == RISE_AFTER_FALL ? fell[!ring] : rose[!ring]))
+                @(port_change);
+            own_edges(ring, 1 + drive.tail);
+        end
+        #(between_edges(own_period(ring)));
+        if (drive.rise == RISE_BOTH) begin
+            move_clear_of_edges();
+            set_reset(!ring, 1'b1);
+        end
+        set_reset(ring, 1'b1);
+    endtask
+
+    function automatic bit order_seen(input order_t order);
+        case (order)
+            SAME_FALL_SAME_RISE:         return fell_at[0] == fell_at[1] && rose_at[0] == rose_at[1];
+            SAME_FALL_CORE_RISES_FIRST:  return fell_at[0] == fell_at[1] && rose_at[0] < rose_at[1];
+            SAME_FALL_RING_RISES_FIRST:  return fell_at[0] == fell_at[1] && rose_at[1] < rose_at[0];
+            CORE_FIRST_CORE_RISES_FIRST: return fell_at[0] < fell_at[1] && fell_at[1] < rose_at[0] && rose_at[0] < rose_at[1];
+            CORE_FIRST_RING_INSIDE:      return fell_at[0] < fell_at[1] && rose_at[1] < rose_at[0];
+            RING_FIRST_CORE_INSIDE:      return fell_at[1] < fell_at[0] && rose_at[0] < rose_at[1];
+            RING_FIRST_RING_RISES_FIRST: return fell_at[1] < fell_at[0] && fell_at[0] < rose_at[1] && rose_at[1] < rose_at[0];
+            RING_THEN_CORE:              return rose_at[1] < fell_at[0];
+            default:                     return rose_at[0] < fell_at[1];
+        endcase
+    endfunction
+
+    // The first pass through the orders holds each port for its shortest
+    // reset, unless the order itself needs it longer. The second draws
+    // lengths and offsets.
+    task automatic both_reset_trial(input int index);
+        order_t order;
+        bit     shortest;
+        int     core_cycles_per_ring;
+        drive_t core;
+        drive_t ring;
+        int     core_length;
+        int     ring_length;
+
+        trial_index = index;
+        order       = order_t'((index - 1) % ORDERS);
+        shortest    = index <= ORDERS;
+        core_cycles_per_ring = int'(RING_PERIOD_NS / period_ns);
+
+        // Reads before the resets
+        ring_cycles(random_between(8, 24));
+        reads_after  = 1'b0;
+        reads_seen   = 0;
+        reads_judged = 0;
+        reads_text   = "";
+        send_reads(READS_BEFORE);
+        ring_cycles(4);
+        if (reads_judged != READS_BEFORE)
+            fail($sformatf("ring reset %0d: %0d of %0d reads came back before it", index, reads_judged, READS_BEFORE));
+        total_before += reads_judged;
+        $display("ring reset %0d, reads before:%0s", index, reads_text);
+
+        // Lengths and offsets
+        core.fall  = FALL_AT_START;
+        core.rise  = RISE_OWN;
+        ring.fall  = FALL_AT_START;
+        ring.rise  = RISE_OWN;
+        if (shortest) begin
+            core.hold  = RESET_MIN;
+            ring.hold  = RESET_MIN + index % 2;
+            core.delay = random_between(0, 20);
+            ring.delay = random_between(0, 2);
+            core.tail  = random_between(0, 3);
+            ring.tail  = random_between(0, 3);
+        end else begin
+            core.hold  = (index % 2) ? random_between(RESET_MIN + 1, 40) : random_between(41, 900);
+            ring.hold  = random_between(6, 60);
+            core.delay = random_between(0, 300);
+            ring.delay = random_between(0, 20);
+            core.tail  = random_between(0, 20);
+            ring.tail  = random_between(0, 20);
+        end
+        case (order)
+            SAME_FALL_SAME_RISE: begin
+                core.hold = 0;
+                core.rise = RISE_WITH;
+                ring.rise = RISE_BOTH;
+            end
+            SAME_FALL_CORE_RISES_FIRST:
+                ring.rise = RISE_AFTER_RISE;
+            SAME_FALL_RING_RISES_FIRST:
+                core.rise = RISE_AFTER_RISE;
+            CORE_FIRST_CORE_RISES_FIRST: begin
+                core.rise = RISE_AFTER_FALL;
+                ring.fall = FALL_AFTER_FALL;
+                ring.rise = RISE_AFTER_RISE;
+            end
+            CORE_FIRST_RING_INSIDE: begin
+                core.rise = RISE_AFTER_RISE;
+                ring.fall = FALL_AFTER_FALL;
+            end
+            RING_FIRST_CORE_INSIDE: begin
+                core.fall = FALL_AFTER_FALL;
+                ring.rise = RISE_AFTER_RISE;
+            end
+            RING_FIRST_RING_RISES_FIRST: begin
+                core.fall = FALL_AFTER_FALL;
+                core.rise = RISE_AFTER_RISE;
+                ring.rise = RISE_AFTER_FALL;
+            end
+            RING_THEN_CORE: begin
+                // The core reset falls among the reads after the ring reset.
+                // The second time it falls just after the first status
+                // transfer, near P + 8, and lasts past the reads, so that the
+                // last of them sees a copy held for more than 16 ring cycles.
+                core.fall  = FALL_AFTER_RISE;
+                core.delay = core_cycles_per_ring * (shortest ? random_between(0, 20) : random_between(6, 9));
+                if (!shortest)
+                    core.hold = random_between(400, 900);
+            end
+            default: begin
+                // The ring reset falls in or after the core's quiet period
+                ring.fall  = FALL_AFTER_RISE;
+                ring.delay = random_between(0, 40);
+            end
+        endcase
+
+        // Resets, and reads from the first frame after the ring reset
+        ring_cycles(random_between(2, 10));
+        @(posedge clk);
+        #(between_edges(period_ns));
+        move_clear_of_edges();
+        fell = '{1'b0, 1'b0};
+        rose = '{1'b0, 1'b0};
+        fork
+            drive_reset(1'b0, core);
+            begin
+                drive_reset(1'b1, ring);
+                reads_after  = 1'b1;
+                reads_seen   = 0;
+                reads_judged = 0;
+                reads_text   = "";
+                @(posedge ring_clk);
+                @(negedge ring_clk);
+                send_reads(READS_AFTER);
+                ring_cycles(4);
+            end
+        join
+        cycles(reset_edges + QUIET + 8);
+        wait_served();
+
+        // Figures
+        if (reads_judged != READS_AFTER)
+            fail($sformatf("ring reset %0d: %0d of %0d reads came back after it", index, reads_judged, READS_AFTER));
+        if (!order_seen(order))
+            fail($sformatf("trial %0d: resets not in the order %0s", index, order.name()));
+        total_reads += reads_judged;
+        core_length = int'(rise_edge - fall_edge);
+        ring_length = int'(ring_rise - ring_fall);
+        if (shortest_core == 0 || core_length < shortest_core)
+            shortest_core = core_length;
+        if (shortest_ring == 0 || ring_length < shortest_ring)
+            shortest_ring = ring_length;
+        $display("ring reset %0d, %0s: ring_rst_n low %0d ring edges, rst_n low %0d edges, rst_n fell %0.1f ns and rose %0.1f ns after ring_rst_n, reads after:%0s",
+                 index, order.name(), ring_length, core_length, fell_at[0] - fell_at[1], rose_at[0] - rose_at[1], reads_text);
+        low_edges = core_length;
+        core_reset_figures();
+    endtask
+
+    task automatic run_both_resets();
+        idle_cores = IDLE_CORES;
+        wait_served();
+        for (int r = 1; r <= BOTH_RESETS; r++)
+            both_reset_trial(r);
+        if (shortest_core != RESET_MIN || shortest_ring != RESET_MIN)
+            fail($sformatf("shortest resets %0d core edges and %0d ring edges, expected %0d of each",
+                           shortest_core, shortest_ring, RESET_MIN));
+        core_reset_totals(BOTH_RESETS);
+        $display("%s: %0d ring resets, %0d reads after them and %0d before, %0d out of bound; shortest resets %0d edges of rst_n, %0d of ring_rst_n",
+                 test, BOTH_RESETS, total_reads, total_before, out_of_bound, shortest_core, shortest_ring);
+        $display("%s: first read after each ring reset: %0d zero, %0d in bound, %0d held over a core reset, %0d stale; age in ring cycles:%0s",
+                 test, first_zero, first_fresh, first_held, first_stale, first_ages);
     endtask
 
     // ========================================================================
@@ -989,6 +1412,7 @@ module pwe_reset_tb;
             "ring_reset_status": run_ring_reset_status();
             "core_reset":        run_core_reset();
             "core_reset_test":   run_core_reset();
+            "both_resets":       run_both_resets();
             default:             fail($sformatf("unknown run %s", test));
         endcase
 

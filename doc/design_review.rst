@@ -16,7 +16,8 @@ Findings
 The plan was reviewed twice before design work, each time against the
 requirements and the plan alone, by working concrete cases through it. The
 first review gave findings R1 to R7 and the second gave S1 to S4. The SRAM
-clock gating of release 2.1 was reviewed the same way and gave G1 to G3. Every finding
+clock gating of release 2.1 was reviewed the same way and gave G1 to G3, and
+the reset changes of release 2.1.1 gave H1 to H7. Every finding
 below held, and its fix is part of the specification. The runs named are
 those of the top-level testbench (``+test=NAME``), ``make latency``, ``make
 model``, and the flow's floorplan check script, flat insertion and skew
@@ -67,12 +68,13 @@ script, and bus plan.
        to 550 ps, skew at most 80 ps.
      - Flat insertion and skew script, bus plan (F2 and F3 slack)
    * - R5
-     - A slot is held at least ``L + 3`` cycles. A packet buffer answering
-       in up to 256 cycles gives about 31 GB/s, under line rate.
+     - A slot is held ``L + 5`` cycles. A packet buffer answering in up to
+       256 cycles gives as little as 15.7 GB/s, under line rate.
      - medium
      - The response time is an integration requirement: one beat per cycle
-       within 60 cycles, 50 GB/s with a mean under about 75. The 256 cycles
-       only set the quiet period. The workload answers in 16 to 48 cycles.
+       with every response within 59 cycles, 50 GB/s with every response
+       within 76 cycles (93 at 1200 MHz). The 256 cycles only set the quiet
+       period. The workload answers in 16 to 48 cycles.
      - ``workload`` (``FIGURE fill_gbps``)
    * - R6
      - Read against the clock pin, the 450 ps output budget misses slice 3's
@@ -446,6 +448,68 @@ results are given in the run records r19 to r27 and in the README.
      - The tree window check of each partition, flat insertion and skew at
        SS and FF counting the SRAM clock pins, sign-off hold at FF (r29,
        r31)
+   * - H1
+     - The reset sequencing notes said that every edge in their tables is the
+       edge that samples the event, but ``cmd_ready`` set at P+3 is first
+       sampled high at P+4, and ``test_mode`` moves the ring edges too.
+     - medium
+     - Each row states its own event, the assertion table gives the ports as
+       low when sampled from F+3, and every edge moves by 2 in
+       ``test_mode``.
+     - ``core_reset`` and ``core_reset_test`` runs of the reset bench
+       (commands taken at P+4, P+2 in ``test_mode``)
+   * - H2
+     - After a core reset shorter than a ring cycle, the ring side can load
+       the settings transfer while the reset lasts, so the first transfer
+       after it carries data loaded before the reset ended.
+     - low
+     - None in the RTL, since such a transfer carries the ring domain's
+       current settings. The specification states it.
+     - Not observable at the ports, since the prefetcher is quiet for 256
+       cycles after the reset; worked through the handshake alone
+   * - H3
+     - With the acknowledge held high, a request raised before a core reset
+       completes its handshake before the settings are sent again, which
+       takes up to 8.1 ring cycles with late synchronizer edges, over the
+       8 stated.
+     - low
+     - The interface gives 9 ring cycles after a core reset and keeps 8
+       after a ring reset.
+     - As H2
+   * - H4
+     - A LOAD without a window at P+4 sets an error bit at P+6, so the
+       first status transfer after a core reset, at P+43, need not bring
+       zeros.
+     - low
+     - The documents say the first transfer loaded after the reset brings
+       the counts and error bits gathered since the reset.
+     - Documents only
+   * - H5
+     - Loads accepted at F-3 and F-2 are answered at F+1 and F+2, so not
+       every load accepted before the reset goes unanswered.
+     - low
+     - Loads not answered by the edge at which the logic samples the reset
+       are never answered, and the integration notes list the answers at
+       F+1 and F+2.
+     - ``core_reset`` runs of the reset bench (every answer checked for
+       its data, ``ld_valid`` low from F+3)
+   * - H6
+     - The interface called ``cmd_ready`` and ``pb_req_valid`` registers,
+       but each is now a register gated by the partition's reset and can
+       fall within a cycle.
+     - low
+     - The interface describes them as gated registers, settled at every
+       edge.
+     - Reset bench, sign-off timing of the paths from ``rst_n`` to the
+       ports (r33)
+   * - H7
+     - The integration notes gave seven clock taps, where the reset
+       registers add four, and the plan's release 2.2 keeps release 2.1's
+       RTL file for file.
+     - low
+     - The notes and the floorplan give eleven taps, and the reset change
+       is release 2.1.1.
+     - The top's clock tree report and flat insertion and skew (r33)
 
 Checked and sound
 =================
@@ -455,4 +519,8 @@ window end, the slice select and lane shifts in all four positions, the 2-bit
 epoch with one OPEN in flight, tag reuse with a full or empty staging buffer
 and long request stalls, the fill latency of 3 and 4 cycles, macro packing in
 both partitions, pin counts on every edge, the feedthrough and F2 timing with
-ST2, and the partitions' share of IR drop. They found no fault there.
+ST2, and the partitions' share of IR drop. They found no fault there. The
+review of release 2.1.1 also worked through random and overlapping resets of
+either domain down to four cycles, the 40-cycle settle of the status source,
+the gated ports at reset release, in ``test_mode`` and at power-up, and the
+budget sums of the new feedthrough at both grades, and found no fault.

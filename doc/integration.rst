@@ -73,9 +73,12 @@ Packet buffer response time
 ===========================
 
 The staging buffer holds a slot from the request until its beat has left for
-the fill bus, at least ``L + 3`` cycles for a response time of ``L`` cycles.
-With 64 slots, the packet buffer must therefore keep the response times
-below, counted in cycles of ``clk`` in both speed grades. One beat per cycle
+the fill bus. With ``pb_req_ready`` high that is ``L + 5`` cycles from the
+edge that raises the request, where the response time ``L`` counts from the
+edge that accepts the request to the edge that samples its response. The
+buffer is read in order, so one late response holds up every later slot, and
+the packet buffer must keep every response within the times below, counted
+in cycles of ``clk`` in both speed grades. One beat per cycle
 is 64 GB/s at 1000 MHz and 76.8 GB/s at 1200 MHz. A packet buffer whose
 response time is fixed in nanoseconds takes 20% more cycles at 1200 MHz than
 at 1000 MHz.
@@ -83,8 +86,9 @@ at 1000 MHz.
 ================================================  ===============================
 Fill rate                                         Response time
 ================================================  ===============================
-One beat per cycle                                Every response within 60 cycles
-Line rate (50 GB/s)                               Mean under about 75 cycles
+One beat per cycle                                Every response within 59 cycles
+Line rate (50 GB/s)                               Every response within 76 cycles
+                                                  at 1000 MHz, 93 at 1200 MHz
 Correct operation at any rate                     Every response within 256 cycles
 ================================================  ===============================
 
@@ -113,9 +117,10 @@ Clocks
 ``clk`` runs at 1000 ps in the 1000 MHz grade and at 833 ps in the 1200 MHz
 grade, with 30 ps of setup and 10 ps of hold uncertainty in both. It enters
 at the south end of the west edge. A trunk of placed buffers in
-the south strip, on M6 with double width and spacing, feeds seven taps: one
+the south strip, on M6 with double width and spacing, feeds eleven taps: one
 for the clock pin of each partition (the prefetcher and four slices), one for
-the hub and one for ST2. The taps and the trees below them are planned as
+the hub, one for ST2 and one for each slice's reset register, which stands in
+the south strip under the slice's ``rst_n`` pin. The taps and the trees below them are planned as
 listed below, for both grades.
 
 ==================================  ==================
@@ -172,25 +177,23 @@ reset's own clock that samples the port low, as the table below gives.
 Event after the reset port falls               Edge
 =============================================  ======================
 Partition reset inputs asserted                F + 2
-Core logic in reset, ``cmd_ready``,            F + 3
-``ld_valid``, ``ld_error`` and
-``pb_req_valid`` low
-Ring node in reset                             F + 2 (ring clock)
-``ring_out`` idle                              F + 3 (ring clock)
+Core logic samples its reset                   F + 3
+``cmd_ready``, ``ld_valid``, ``ld_error`` and  F + 3 and every later
+``pb_req_valid`` low when sampled              edge of the reset
+Ring node samples its reset                    F + 2 (ring clock)
+``ring_out`` idle when sampled                 F + 3 (ring clock)
 =============================================  ======================
 
-An edge in these tables is the edge that samples the event, so a port given
-as low at ``F + 3`` is low at that edge and at every edge of the reset after
-it.
-
 A command or request can still be taken at edges ``F + 1`` and ``F + 2``, and
-is then dropped by the reset. In ``test_mode`` the core edges come 2 cycles
+is then dropped by the reset, and a load accepted before ``F`` can still be
+answered at those edges. In ``test_mode`` each edge above comes 2 cycles
 earlier.
 
 A reset of one domain alone leaves the other running. A core reset closes
-every window, drops the loads accepted before it without an answer, holds
-``cmd_ready`` and ``pb_req_valid`` low, and keeps the ring node answering with
-the settings it holds, which the core domain takes back once it leaves reset.
+every window, drops the loads not yet answered, holds ``cmd_ready`` and
+``pb_req_valid`` low, and keeps the ring node answering with the settings it
+holds, which the core domain takes back within 9 ring cycles of leaving
+reset.
 A ring reset returns every setting to its reset value in the ring domain and
 passes them to the core domain within 8 ring cycles, while ``ring_out`` stays
 idle, and the cores go on loading with the windows they have.

@@ -357,8 +357,10 @@ Command port
 ------------
 
 A core takes at most one command per cycle and holds up to two: the command
-being executed and one accepted behind it. ``cmd_ready`` is a register output.
-It falls at the edge that accepts a command while an earlier one still waits,
+being executed and one accepted behind it. ``cmd_ready`` is a register
+gated by the slice's reset, so it can fall within the cycle in which the reset
+arrives, and is settled at every edge. It falls at the edge that accepts a
+command while an earlier one still waits,
 and it rises again at the edge at which the waiting command completes. It is
 low in reset and rises at the first edge at which the slice samples its reset
 released. ``cmd_valid`` may be raised whatever the state of ``cmd_ready``, and
@@ -431,7 +433,8 @@ window that is open keeps the length latched at its OPEN.
 
 Without an open window, after reset, a LOAD returns in its normal slot with
 ``ld_data`` zero and ``ld_error`` set, an ADVANCE is dropped, and both raise an
-error event. Neither waits.
+error event. Neither waits for a half, and with ALIGN_LANES below 4 such a
+LOAD still takes its turn at its aligner lane.
 
 Load timing
 -----------
@@ -495,7 +498,8 @@ Packet buffer interface
 Requests
 --------
 
-``pb_req_valid``, ``pb_req_addr`` and ``pb_req_tag`` are registers. Once
+``pb_req_addr`` and ``pb_req_tag`` are registers, and ``pb_req_valid`` is a
+register gated by the prefetcher's reset. Once
 ``pb_req_valid`` is high, the request is held unchanged until
 ``pb_req_ready`` is sampled high, whatever ENABLE, LIMIT or an OPEN do
 meanwhile. A request is raised only while ENABLE is set, the quiet period
@@ -553,8 +557,8 @@ The word is decoded as the table below gives.
 0      not 0               Uncorrectable (double error)
 =====  ==================  ==================================================
 
-A beat with an uncorrectable word is passed on as received, with ``poison``
-set. When the beat is written into staging, ECC_CORRECTED counts it if it has
+In a beat with an uncorrectable word, that word is passed on as received,
+every other word is corrected, and ``poison`` is set. When the beat is written into staging, ECC_CORRECTED counts it if it has
 a corrected word and no uncorrectable one, and ECC_UNCORRECTABLE counts it if
 it has an uncorrectable word. Both counters are 16 bits and saturate.
 
@@ -652,8 +656,10 @@ Write of CONTROL or LIMIT                     In force in the core domain within
                                               cycles after the frame's last byte
 Write of CLEAR or CORE_ERROR                  Carried out in the core domain with the next
                                               settings transfer, within 16 ring cycles
-Settings after a reset of either domain       Restored within 8 ring cycles after the
-                                              domain leaves reset
+Settings after a ring reset                   Restored within 8 ring cycles after the
+                                              ring domain leaves reset
+Settings after a core reset                   Restored within 9 ring cycles after the
+                                              core domain leaves reset
 ============================================  ===============================================
 
 The core-domain copies reset to ENABLE 1 and LIMIT 64, and the ring-domain
@@ -711,7 +717,8 @@ address or resource, or states that their order is free.
        carried it.
    * - Ring read of status while the core domain is in reset
      - Returns the copy last transferred, with no wait. The first transfer
-       after the reset brings zeros.
+       loaded after the reset brings the counts and error bits gathered since
+       the reset.
    * - Ring write while the core domain is in reset
      - Taken in the ring domain at once. It reaches the core with the
        first transfer after the reset.
@@ -751,12 +758,12 @@ address or resource, or states that their order is free.
        set, and holds the status source, so no status transfer can carry the
        event. The ring copy of CORE_ERROR keeps the value of the last transfer
        before the reset, which can hold bits of earlier events, until the
-       first status transfer after the reset brings zeros.
+       first status transfer loaded after the reset replaces it.
    * - Core reset alone in mid-traffic
      - Every window closes, loads in flight are dropped, and the sticky bits
        of the core domain return to zero. The ring copy of CORE_ERROR keeps
-       the last transferred value until the first status transfer after the
-       reset, which brings zeros.
+       the last transferred value until the first status transfer loaded
+       after the reset, which brings the bits set since the reset.
    * - Ring reset alone in mid-traffic
      - Loads, fills and error events carry on, and the core domain keeps its
        sticky bits, including those of poisoned LOADs. The ring copies read

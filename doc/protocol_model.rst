@@ -124,8 +124,10 @@ RTL and the testbench must follow them.
    pair from a load. A dropped beat does not stall the load.
 5. A command enters the core's command register at the accepting edge and
    executes at the next edge at the earliest, which is where its wait is
-   decided. The credit strobe, the invalidation and the OPEN message register
-   are set at that edge, and a self-validation one edge later.
+   decided. The credit strobe, the invalidation, the OPEN message register
+   and, in the RTL, the self-validation of a half that holds no packet beat
+   are set at that edge. The pipeline model still self-validates one edge
+   later.
 
 The rule that a credit is applied before an OPEN of the same core in the same
 cycle cannot be reached. An OPEN message reaches the prefetcher two cycles
@@ -214,9 +216,10 @@ runs.
 
 LENGTH 4096, OPEN packet A, wait until both halves are valid, ADVANCE at
 cycle n and OPEN packet B at cycle n+1, then LOAD at offset 0. The ADVANCE
-executes at edge n+1 and schedules the self-validation of physical half 0 for
-edge n+2, where the OPEN executes. If the self-validation wins, half 0 of
-window B is valid with A's data and the LOAD returns it. Rule: decision 1.
+executes at edge n+1, where the RTL self-validates physical half 0, and the
+OPEN executes at edge n+2. The pipeline model self-validates at n+2, where
+the OPEN executes, and if the self-validation wins there, half 0 of window B
+is valid with A's data and the LOAD returns it. Rule: decision 1.
 The LOAD must wait for B's first half and return B's bytes. This is a new case
 for the ``reopen`` run.
 

@@ -214,9 +214,13 @@ Fill path
 ---------
 
 The fill path is counted in edges of ``clk`` from the edge at which the
-staging SRAMs sample the head slot's read address. Slices 0 and 1 capture the
-beat directly from the prefetcher fill output register, and slices 2 and 3 one
-cycle later from ST2, as the table below shows.
+staging SRAMs sample the head slot's read address. A response sampled at edge
+``t`` is written into its slot at ``t + 3``, and a head slot is read at
+``t + 4`` at the earliest, which is edge 0 below. A beat that finds its slot
+at the head is therefore written into the window 7 cycles after its response
+in slices 0 and 1 and 8 cycles after it in slices 2 and 3. Slices 0 and 1
+capture the beat directly from the prefetcher fill output register, and
+slices 2 and 3 one cycle later from ST2, as the table below shows.
 
 ====  ==================================  ==================================
 Edge  Slices 0 and 1                      Slices 2 and 3
@@ -291,14 +295,20 @@ Throughput
 ----------
 
 The fill bus carries 64 bytes per cycle, 64 GB/s at 1.0 GHz and 76.8 GB/s at
-1.2 GHz, against 50 GB/s of line rate. A staging slot is held for at least
-``L + 3`` cycles when the packet buffer answers in ``L`` cycles, so the 64
-slots sustain about ``64 / (L + 3)`` beats per cycle. Within 60 cycles this is
-one beat per cycle, and at a mean of 75 cycles it is 0.82 beats per cycle,
-52 GB/s at 1.0 GHz (just above line rate) and 63 GB/s at 1.2 GHz. These
-response times are counted in cycles of ``clk`` in both grades and are a
-requirement on the packet buffer, given in the Allanite-PWE Integration
-Notes. The workload testbench answers in 16 to 48 cycles.
+1.2 GHz, against 50 GB/s of line rate. The response time ``L`` is counted
+as in the Responses section of the Allanite-PWE Interface, from the edge that
+accepts a request to the edge that samples its response. With
+``pb_req_ready`` high a staging slot is held ``L + 5`` cycles from the edge
+that raises its request, so the 64 slots give ``64 / (L + 5)`` beats per
+cycle. Every response within 59 cycles gives one beat per cycle, and every
+response at 75 cycles gives 0.800 beats per cycle, 51.2 GB/s at 1.0 GHz and
+61.4 GB/s at 1.2 GHz. The staging buffer is read in order, so one late
+response holds up every later slot, and a mean response time sets no rate:
+responses spread evenly over 1 to 149 cycles (mean 75) give 0.45 beats per
+cycle, 29 GB/s at 1.0 GHz. These response times are counted in cycles of
+``clk`` in both grades and are a requirement on the packet buffer, given in
+the Allanite-PWE Integration Notes. The workload testbench answers in 16 to
+48 cycles.
 
 Clocks, resets and modes
 ========================
@@ -335,16 +345,17 @@ synchronizers are bypassed. Each domain can be reset alone while the other
 keeps running.
 
 A core reset closes every window and returns all core-domain state to its
-reset values. Loads accepted before the reset are never answered. For 256
+reset values. Loads not answered by the edge at which the logic samples the
+reset are never answered. For 256
 cycles after the reset ends (the quiet period), the prefetcher ignores
 responses and issues no requests, because a request issued before the reset
 may still be answered within the packet buffer's longest response time of 256
 cycles. The sticky error bits and the ECC counters, which live in the core
 domain, are cleared. The ring domain keeps serving frames. Ring reads return
 the status copy last transferred until the first status transfer loaded after
-the reset, which brings zeros, and the settings held in the ring domain are
-transferred again into the core domain within 8 ring cycles, long before the
-quiet period ends. A status transfer that was under way when the reset began
+the reset, which brings the counts and error bits gathered since the reset,
+and the settings held in the ring domain are transferred again into the core
+domain within 9 ring cycles, long before the quiet period ends. A status transfer that was under way when the reset began
 can still complete after a reset shorter than three ring cycles, with counts
 sampled before the reset.
 
@@ -359,7 +370,9 @@ status copies again with the first status transfer, within 8 ring cycles.
 In each handshake the receiving side holds its acknowledge high while its
 domain is in reset. The sending side then drops any request that it raised
 before, so the first transfer after the reset carries data loaded after the
-reset ended.
+reset began. After a core reset shorter than a ring cycle, the ring side can
+load the settings transfer while the reset lasts, with the ring domain's
+current settings.
 
 No port accepts a transfer while the logic behind it is in reset. The
 partition's own reset gates ``coreN_cmd_ready``, ``coreN_ld_valid``,
@@ -532,6 +545,8 @@ Release  Contents
          by ECO 1 on the routed slice
 2.0      Release 1.2's function in the 1000 MHz and 1200 MHz grades, from
          sources that hold the error event in the RTL
+2.1      Release 2.0's function with every SRAM clock pin gated by the
+         SRAM's own enable
 =======  =====================================================================
 
 The sources of release 2.0 no longer build release 1.1's database, on which
@@ -552,5 +567,4 @@ prefetcher  ``pwe_prefetch``                ``pwe_prefetch_1200``
 top         ``pwe_top``                     ``pwe_top_1200``
 ==========  ==============================  ==============================
 
-Release 2.0 is not yet signed off, and its 1200 MHz figures in this document
-are targets.
+Releases 2.0 and 2.1 are signed off at both grades, by runs r27 and r31.

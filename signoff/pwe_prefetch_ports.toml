@@ -49,7 +49,7 @@ name     = [
     "ret_in_beats[2]", "ret_in_beats[3]", "ret_in_beats[4]", "ret_in_beats[5]", "ret_in_beats[6]",
     "ret_in_beats[7]", "ret_in_beats[8]", "ret_in_beats[9]", "ret_in_beats[10]",
 ]
-input_ns = [0.0, 0.165]
+input_ns = [0.0, 0.140]
 
 # Return, lane 1
 [[timing.port]]

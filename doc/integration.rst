@@ -134,11 +134,10 @@ and SRAM (limit 600 ps)
 Skew (limit 100 ps)                 80 ps at most
 ==================================  ==================
 
-Measured on the layouts of run r15 at a0b0cf5 with sign-off's parasitics
+Measured on release 2.1.1's layouts (r33) with sign-off's parasitics
 (``make insertion-skew``), the flat insertion from the clock pin to every
-flip-flop and SRAM is 481.2 to 530.5 ps at SS (skew 49.3 ps) and 319.8 to
-380.2 ps at FF (skew 60.4 ps). Release 2.0's layouts, built at 833 ps, have
-not been measured yet.
+flip-flop and SRAM clock pin is 488.4 to 527.8 ps at SS (skew 39.4 ps) and
+322.1 to 370.4 ps at FF (skew 48.3 ps).
 
 ``ring_clk`` is asynchronous to ``clk`` and is used only by the ring node and
 the ring side of the transfers in the hub. The chip may stop neither clock
@@ -309,6 +308,24 @@ File                              Levels       Grade       Corner, mode    Check
                                                                            copied or written view, read into
                                                                            ``MANIFEST``
 ================================  ===========  ==========  ==============  =========================================
+
+Release 2.1.1
+-------------
+
+Release 2.1.1 is release 2.1 with its reset faults at the ports mended. A
+core reset now holds ``coreN_cmd_ready``, ``coreN_ld_valid``,
+``coreN_ld_error`` and ``pb_req_valid`` low from the edge at which the logic
+samples it, and the first status read after a ring reset returns zero or a
+count sampled after the reset began, as the Reset sequencing section
+gives. The
+outline, the pins and their layers, the supply bumps, the top's port budgets
+and every view format stay as in release 2.1. Inside the engine the slice's
+``rst_n`` budget, the handler ready and valid group and the prefetcher's fill
+output budget at 1000 MHz change, and the views hold the content of the new
+layouts. ``make handoff`` gathers release 2.1.1's views in the same way as
+release 2.1's. On r33's build it gathered 72 views, 36 of both grades and 18
+of each, with the manifest naming release 2.1.1 and the grade of every
+view.
 
 Release 2.1
 -----------

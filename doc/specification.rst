@@ -547,6 +547,8 @@ Release  Contents
          sources that hold the error event in the RTL
 2.1      Release 2.0's function with every SRAM clock pin gated by the
          SRAM's own enable
+2.1.1    Release 2.1 with the core-domain ports gated by the partitions'
+         resets and each handshake's acknowledge held high in reset
 =======  =====================================================================
 
 The sources of release 2.0 no longer build release 1.1's database, on which
@@ -567,4 +569,5 @@ prefetcher  ``pwe_prefetch``                ``pwe_prefetch_1200``
 top         ``pwe_top``                     ``pwe_top_1200``
 ==========  ==============================  ==============================
 
-Releases 2.0 and 2.1 are signed off at both grades, by runs r27 and r31.
+Releases 2.0, 2.1 and 2.1.1 are signed off at both grades, by runs r27, r31
+and r33.

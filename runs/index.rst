@@ -206,6 +206,16 @@ The runs that decided something have a record each:
   checkout at 2be1d26, SIGNOFF PASS at all six levels with the power goals
   met and every own check passing at both periods; ``signoff run
   --release`` passing at all six levels on its build, and the hand-off.
+* `r32 <r32_reset_ports.rst>`_: the first layouts of release 2.1.1 with the
+  reset-gated ports, the feedthrough from the slice's ``rst_n`` to its
+  handler pins, the slice reset registers under their pins, and the
+  prefetcher's two misses mended.
+* `r33 <r33_release.rst>`_: release 2.1.1, ``make signoff`` from a clean
+  checkout at 31d024c, SIGNOFF PASS at all six levels with the power goals
+  met, and every own check passing but one partition budget.
+* `r34 <r34_signoff.rst>`_: ``make signoff`` with that budget raised, whose
+  prefetcher came out reshaped and failed its clock slew; stopped, and the
+  budget set back.
 * `r19 <r19_first_833.rst>`_: the folded RTL laid out at 833 ps before any
   change for the 1200 MHz grade, its failing path classes against the plan.
 * `r20 <r20_top_clock.rst>`_: the top's SLVT share, the trunk's taps at FF

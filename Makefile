@@ -150,17 +150,20 @@ equiv-release12-bad: release12-sources
 # Every other SRAM pin and every register is compared, and the own proof
 # compares the gated pins against the 2.1 RTL.
 #
-# Release 2.1.1 changes the reset behaviour of the handshakes and the core
-# ports, and RELEASE211_PATCH holds that change. It is applied to release
+# Release 2.1.2 changes the reset behaviour of the handshakes and the core
+# ports, and RELEASE212_PATCH holds that change. It is applied to release
 # 2.0's sources before every proof, so the proofs compare against release 2.0
 # with these registers and ports changed and nothing else:
 #   u_hub.u_settings.dst_ack, u_hub.u_status.dst_ack   reset to 1, not 0
-#   coreN_cmd_ready, coreN_ld_valid, coreN_ld_error     register renamed _q,
+#   coreN_cmd_ready                                     register renamed _q,
 #                                                       port gated by rst_n
+#   coreN_ld_data                                       loads only out of reset
 #   pb_req_valid                                        register renamed _q,
 #                                                       port gated by rst_n
+# Release 2.1.1's patch, which also gated ld_valid and ld_error, stays in
+# releases/ as the record of that release.
 RELEASE20_COMMIT  ?= 34fe51c
-RELEASE211_PATCH  ?= releases/release_2.1.1_resets.patch
+RELEASE212_PATCH  ?= releases/release_2.1.2_resets.patch
 RELEASE20_LEVELS  ?= pwe_slice pwe_prefetch pwe_top
 RELEASE20_DIR     := $(SYNTH_BUILD)/release20
 RELEASE20_SOURCES ?= $(RELEASE20_DIR)/src
@@ -180,9 +183,9 @@ release20-sources:
 	  git show $(RELEASE20_COMMIT):$$file > $(RELEASE20_DIR)/src/$$file || exit 1; \
 	done; \
 	echo "release 2.0 sources from $(RELEASE20_COMMIT): $$(echo $$files | wc -w) files in $(RELEASE20_DIR)/src"
-	@patch -p1 --batch --forward --no-backup-if-mismatch -d $(RELEASE20_DIR)/src < $(RELEASE211_PATCH) > $(RELEASE20_DIR)/patch.log 2>&1 || \
-	  { cat $(RELEASE20_DIR)/patch.log; echo "$(RELEASE211_PATCH) does not apply to release 2.0's sources"; exit 1; }
-	@echo "release 2.1.1's reset changes applied from $(RELEASE211_PATCH): $$(grep -c '^patching file' $(RELEASE20_DIR)/patch.log) files"
+	@patch -p1 --batch --forward --no-backup-if-mismatch -d $(RELEASE20_DIR)/src < $(RELEASE212_PATCH) > $(RELEASE20_DIR)/patch.log 2>&1 || \
+	  { cat $(RELEASE20_DIR)/patch.log; echo "$(RELEASE212_PATCH) does not apply to release 2.0's sources"; exit 1; }
+	@echo "release 2.1.2's reset changes applied from $(RELEASE212_PATCH): $$(grep -c '^patching file' $(RELEASE20_DIR)/patch.log) files"
 
 equiv-release20: $(addprefix equiv-release20-,$(RELEASE20_LEVELS))
 
@@ -198,8 +201,8 @@ equiv-release20-$(1): release20-sources $(SYNTH_BUILD)/$(1)/synth.v
 	@pins=$(SYNTH_BUILD)/$(RELEASE20_WORK)/$(1)/registers/sram_clock_pins.txt && [ -f $$$$pins ] && \
 	  echo "PASS equiv-release20-$(1): equal to release 2.0 ($(RELEASE20_COMMIT)), register by register," \
 	  "with $$$$(grep -c '^net.v .* left out' $$$$pins) gated SRAM clock pins (clk, rclk, wclk) left out" \
-	  "and every other SRAM pin compared, after release 2.1.1's reset changes to dst_ack, cmd_ready, ld_valid," \
-	  "ld_error and pb_req_valid"
+	  "and every other SRAM pin compared, after release 2.1.2's reset changes to dst_ack, cmd_ready, ld_data" \
+	  "and pb_req_valid"
 endef
 
 $(foreach level,$(RELEASE20_LEVELS),$(eval $(call release20_level,$(level))))
@@ -375,7 +378,7 @@ signoff-checks-partitions:
 LAYOUT_CHECK ?= check-floorplan-bad check-floorplan-pwe_slice
 TEST_STEPS   ?= signoff-fn synth place-ci early equiv-placed equiv-release20 equiv-release20-bad layout-check \
                 xcheck-rtl latency port-entries-check port-entries-check-bad design-files-check design-files-check-bad bench-ready bench-ready-bad \
-                bench-reset bench-reset-bad
+                bench-reset bench-reset-bad bench-reset-load-bad
 
 .PHONY: layout-check test
 layout-check:

@@ -20,7 +20,7 @@ HANDOFF_SIGNOFF    ?= $(BUILD)/signoff
 # ----------------------------------------------------------------------------
 # Every view comes from the layouts and sign-off runs of this build, and the
 # manifest gives the release that they make.
-HANDOFF_RELEASE ?= 2.1.1
+HANDOFF_RELEASE ?= 2.1.2
 
 # $(1) level or engine, $(2) item
 handoff_release = $(HANDOFF_RELEASE)

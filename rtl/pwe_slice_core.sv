@@ -346,15 +346,15 @@ module pwe_slice_core (
     // ------------------------------------------------------------------------
 
     logic load_clk;
-    logic ld_valid_q;
-    logic ld_error_q;
+    logic load_enable;
 
-    assign ld_valid = ld_valid_q & rst_n;
-    assign ld_error = ld_error_q & rst_n;
+    // A load still in the lane at the reset edge is dropped, so ld_data keeps
+    // the last answered load's data while ld_valid is low.
+    assign load_enable = lane_valid & rst_n;
 
     pwe_clock_gate u_gate_load (
         .clk       (clk),
-        .enable    (lane_valid),
+        .enable    (load_enable),
         .scan_en   (scan_en),
         .gated_clk (load_clk)
     );
@@ -365,11 +365,11 @@ module pwe_slice_core (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            ld_valid_q <= 1'b0;
-            ld_error_q <= 1'b0;
+            ld_valid <= 1'b0;
+            ld_error <= 1'b0;
         end else begin
-            ld_valid_q <= lane_valid;
-            ld_error_q <= lane_valid & lane_error;
+            ld_valid <= lane_valid;
+            ld_error <= lane_valid & lane_error;
         end
     end
 

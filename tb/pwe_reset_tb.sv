@@ -17,12 +17,16 @@ module pwe_reset_tb;
     localparam int ERRORS_SHOWN = 20;
     localparam int ERRORS_MAX   = 200;
 
-    localparam int CORE_RESETS  = 10;
+    localparam int CORE_RESETS  = 20;
     localparam int IDLE_CORES   = 3;
     localparam int RING_RESETS  = 12;
     localparam int BOTH_RESETS  = 18;
     localparam int READS_AFTER  = 5;
     localparam int READS_BEFORE = 2;
+
+    // Answers on consecutive edges, each 4 edges after its accept, that make
+    // a core count as streaming loads
+    localparam int STREAM_EDGES = 8;
 
     // Shortest reset of either port, in cycles of its own clock
     localparam int RESET_MIN    = 4;
@@ -279,9 +283,11 @@ module pwe_reset_tb;
     // F is the first clk edge that samples rst_n low and P the first that
     // samples it high again. The logic is in reset at the edges from
     // F + reset_edges to P + reset_edges, so cmd_ready must be low there.
-    // ld_valid stays low until P + reset_edges + 4, the first edge that can
-    // answer a load accepted after the reset, since loads accepted before it
-    // are never answered. pb_req_valid stays low through the quiet period.
+    // ld_valid can still answer a load accepted before F at F + reset_edges,
+    // and is then low through P + reset_edges + 4, since the loads left in
+    // flight are dropped and P + reset_edges + 5 is the first edge that can
+    // answer a load accepted after the reset. pb_req_valid stays low through
+    // the quiet period.
     longint fall_edge = 0;
     longint rise_edge = -1;
     bit     rst_seen  = 1'b0;
@@ -291,7 +297,18 @@ module pwe_reset_tb;
     endfunction
 
     function automatic bit loads_held(input longint e);
-        return e >= fall_edge + reset_edges && (rise_edge < 0 || e <= rise_edge + reset_edges + 4);
+        return e > fall_edge + reset_edges && (rise_edge < 0 || e <= rise_edge + reset_edges + 4);
+    endfunction
+
+    // From F to the end of loads_held, start-up left out
+    function automatic bit in_core_reset(input longint e);
+        return reset_index > 0 && e >= fall_edge && (rise_edge < 0 || e <= rise_edge + reset_edges + 4);
+    endfunction
+
+    function automatic string reset_place(input longint e);
+        if (rise_edge < 0)
+            return $sformatf("F+%0d", e - fall_edge);
+        return $sformatf("F+%0d, P+%0d", e - fall_edge, e - rise_edge);
     endfunction
 
     function automatic bit requests_held(input longint e);
@@ -312,6 +329,11 @@ module pwe_reset_tb;
     int first_loads     = 0;
     bit request_before  = 1'b0;
     bit request_at      = 1'b0;
+    bit streamed        = 1'b0;
+    int streaming_cores = 0;
+    int stream_answers  = 0;
+    int last_answers    = 0;
+    int held_in_reset   = 0;
 
     // Run totals, start-up left out
     int total_commands  = 0;
@@ -323,6 +345,9 @@ module pwe_reset_tb;
     int resets_request  = 0;
     int resets_command  = 0;
     int resets_load     = 0;
+    int resets_streamed = 0;
+    int total_last      = 0;
+    int total_held      = 0;
 
     // ========================================================================
     // Packet buffer model
@@ -412,6 +437,21 @@ module pwe_reset_tb;
     bit           idle        [CORES];
     int           idle_cores  = 0;
 
+    // A streaming core loads in its open window at every edge and neither
+    // advances nor opens, so that its halves stay valid and no load waits.
+    // stream_run counts its answers on consecutive edges 4 edges after their
+    // accepts.
+    bit           streaming   [CORES];
+    int           stream_run  [CORES];
+    int           last_offset [CORES];
+
+    // Last answer of each core, which ld_data must hold while ld_valid is
+    // low. It is kept over a reset, since the reset must not move ld_data.
+    logic [127:0] held_data   [CORES];
+    bit           held_known  [CORES];
+    longint       held_edge   [CORES];
+    longint       held_checked = 0;
+
     // Loads in flight. A blind load found no window, so it returns zero data
     // with ld_error exactly 4 edges after its accept.
     logic [127:0] load_data   [CORES][$];
@@ -448,6 +488,17 @@ module pwe_reset_tb;
         return random_between(0, high);
     endfunction
 
+    // A streaming core never loads the same offset twice in a row, so that
+    // a stray write of ld_data shows.
+    function automatic int stream_offset(input int c);
+        int offset;
+        offset = load_offset(c);
+        if (offset == last_offset[c])
+            offset = (offset > 0) ? offset - 1 : 1;
+        last_offset[c] = offset;
+        return offset;
+    endfunction
+
     function automatic logic [31:0] command_word(input logic [1:0] code, input int operand);
         return {code, 30'(operand)};
     endfunction
@@ -459,6 +510,8 @@ module pwe_reset_tb;
             probe[c] = 1'b0;
             return command_word(CMD_LOAD, random_below(WINDOW - 15));
         end
+        if (streaming[c] && window_open[c])
+            return command_word(CMD_LOAD, stream_offset(c));
         if (idle[c] && window_open[c])
             return command_word(CMD_LOAD, load_offset(c));
         if (idle[c] && random_below(4) == 0)
@@ -519,6 +572,7 @@ module pwe_reset_tb;
         loads_checked++;
         if (blind) begin
             blind_checked++;
+            stream_run[c] = 0;
             if (ld_data[c] !== '0 || ld_error[c] !== 1'b1 || latency != 4)
                 fail($sformatf("core %0d: load without a window returned %032h ld_error %b after %0d edges, expected zero data with ld_error after 4",
                                c, ld_data[c], ld_error[c], latency));
@@ -528,7 +582,8 @@ module pwe_reset_tb;
             if (ld_data[c] !== expected || ld_error[c] !== 1'b0 || latency < 4)
                 fail($sformatf("core %0d: load returned %032h ld_error %b after %0d edges, expected %032h without ld_error",
                                c, ld_data[c], ld_error[c], latency, expected));
-            served[c] = 1'b1;
+            served[c]     = 1'b1;
+            stream_run[c] = (latency == 4) ? stream_run[c] + 1 : 0;
         end
     endtask
 
@@ -536,6 +591,7 @@ module pwe_reset_tb;
     // command on the port is held through the reset, as the protocol asks.
     task automatic model_reset();
         for (int c = 0; c < CORES; c++) begin
+            streaming[c]   = 1'b0;
             window_open[c] = 1'b0;
             length[c]      = 65535;
             first_half[c]  = 0;
@@ -550,15 +606,41 @@ module pwe_reset_tb;
             idle[(3 * reset_index + 5 * k) % CORES] = 1'b1;
     endtask
 
+    // ld_data holds the last answer and ld_error is low while ld_valid is
+    // low, through a reset as well. ld_error is only judged once the
+    // start-up reset has reached the logic.
+    task automatic hold_step(input int c);
+        if (cycle > reset_edges && ld_error[c] !== 1'b0)
+            fail($sformatf("reset %0d: core%0d_ld_error %b with ld_valid low at %0s",
+                           reset_index, c, ld_error[c], reset_place(cycle)));
+        if (!held_known[c])
+            return;
+        held_checked++;
+        if (in_core_reset(cycle))
+            held_in_reset++;
+        if (ld_data[c] !== held_data[c])
+            fail($sformatf("reset %0d: core%0d_ld_data changed with ld_valid low at %0s, %032h where the answer at edge %0d left %032h",
+                           reset_index, c, reset_place(cycle), ld_data[c], held_edge[c], held_data[c]));
+    endtask
+
     task automatic core_step(input int c);
         // Load port
         if (ld_valid[c] === 1'b1) begin
             if (loads_held(cycle)) begin
                 answered_loads++;
+                stream_run[c] = 0;
                 fail($sformatf("reset %0d: core%0d_ld_valid high at F+%0d", reset_index, c, cycle - fall_edge));
             end else begin
+                if (cycle == fall_edge + reset_edges)
+                    last_answers++;
                 answer_load(c);
             end
+            held_data[c]  = ld_data[c];
+            held_known[c] = 1'b1;
+            held_edge[c]  = cycle;
+        end else begin
+            stream_run[c] = 0;
+            hold_step(c);
         end
 
         // Command port
@@ -601,22 +683,40 @@ module pwe_reset_tb;
             first_loads    = 0;
             request_before = 1'b0;
             request_at     = 1'b0;
+            last_answers   = 0;
+            held_in_reset  = 0;
         end
         if (rst_n && !rst_seen)
             rise_edge = cycle;
         rst_seen = rst_n;
 
-        // Reset reaches the logic
+        // Request before the reset
         if (cycle == fall_edge + reset_edges - 1)
             request_before = pb_req_valid === 1'b1;
-        if (cycle == fall_edge + reset_edges)
-            model_reset();
 
         // Ports
         count_step();
         request_step();
         for (int c = 0; c < CORES; c++)
             core_step(c);
+
+        // Cores streaming at the reset
+        if (cycle == fall_edge + reset_edges - 1) begin
+            streaming_cores = 0;
+            for (int c = 0; c < CORES; c++)
+                streaming_cores += stream_run[c] >= STREAM_EDGES;
+        end
+        if (cycle == fall_edge + reset_edges) begin
+            stream_answers = 0;
+            for (int c = 0; c < CORES; c++)
+                stream_answers += stream_run[c] > STREAM_EDGES;
+        end
+
+        // Reset reaches the logic. The model drops its loads only after the
+        // answers of this edge, which may still come from loads accepted
+        // before F.
+        if (cycle == fall_edge + reset_edges)
+            model_reset();
     end
 
     always @(negedge clk) begin
@@ -941,6 +1041,27 @@ module pwe_reset_tb;
             fail($sformatf("reset %0d: traffic not back on every core %0d edges on", reset_index, waited));
     endtask
 
+    // Every core loads at every edge in an open window
+    task automatic start_streams();
+        int  waited;
+        bit  all;
+        for (int c = 0; c < CORES; c++) begin
+            streaming[c] = 1'b1;
+            idle[c]      = 1'b0;
+        end
+        waited = 0;
+        all    = 1'b0;
+        while (!all && waited < SERVE_WAIT) begin
+            cycles(1);
+            waited++;
+            all = 1'b1;
+            for (int c = 0; c < CORES; c++)
+                all = all && stream_run[c] >= STREAM_EDGES;
+        end
+        if (!all)
+            fail($sformatf("reset %0d: loads not streaming on every core %0d edges on", reset_index, waited));
+    endtask
+
     // ========================================================================
     // Runs
     // ========================================================================
@@ -952,6 +1073,10 @@ module pwe_reset_tb;
                  reset_index, low_edges, fall_edge, taken_commands, taken_requests, answered_loads,
                  reset_edges - 1, request_before, reset_edges, request_at, first_accepts, CORES,
                  reset_edges + 1, first_loads);
+        $display("reset %0d: %0d cores streaming at F+%0d, %0d loads answered at F+%0d, ld_data held at %0d core edges up to P+%0d",
+                 reset_index, streaming_cores, reset_edges - 1, last_answers, reset_edges, held_in_reset, reset_edges + 4);
+        total_last     += last_answers;
+        total_held     += held_in_reset;
         total_commands += taken_commands;
         total_requests += taken_requests;
         total_loads    += answered_loads;
@@ -964,28 +1089,53 @@ module pwe_reset_tb;
     endtask
 
     task automatic core_reset_totals(input int resets);
-        // Resets with no request on the port before them test nothing there
-        if (resets_busy < resets / 2)
-            fail($sformatf("pb_req_valid high before only %0d of %0d resets", resets_busy, resets));
+        // Resets with no request on the port before them test nothing there.
+        // No fill is due while every core streams, so those resets are left
+        // out of the count.
+        if (resets_busy < (resets - resets_streamed) / 2)
+            fail($sformatf("pb_req_valid high before only %0d of %0d resets, %0d of them streamed",
+                           resets_busy, resets, resets_streamed));
         $display("%s: %0d resets, %0d cores idle between them; taken in reset: %0d commands in %0d resets, %0d requests, %0d loads answered in %0d resets",
                  test, resets, IDLE_CORES, total_commands, resets_command, total_requests, total_loads, resets_load);
         $display("%s: pb_req_valid high at F+%0d in %0d of %0d resets, at F+%0d in %0d; %0d of %0d commands taken at P+%0d, %0d loads without a window served",
                  test, reset_edges - 1, resets_busy, resets, reset_edges, resets_request,
                  total_accepts, CORES * resets, reset_edges + 1, total_first);
+        $display("%s: %0d resets with every core streaming; %0d loads answered at F+%0d; ld_data held with ld_valid low at %0d core edges from F to P+%0d",
+                 test, resets_streamed, total_last, reset_edges, total_held, reset_edges + 4);
     endtask
 
+    // Every second reset lands while every core streams loads, the others
+    // in the traffic of open, load and advance with the idle cores.
     task automatic core_reset_trial(input int trial);
-        // Reset between two edges
+        streamed = trial % 2 == 1;
         cycles(random_between(50, 400));
+        if (streamed) begin
+            start_streams();
+            cycles(random_between(0, 30));
+        end
+
+        // Reset between two edges
         @(posedge clk);
         #(between_edges(period_ns));
         rst_n = 1'b0;
-        low_edges = (trial == 0) ? RESET_MIN : random_between(RESET_MIN, 40);
+        low_edges = (trial < 2) ? RESET_MIN : random_between(RESET_MIN, 40);
         repeat (low_edges) @(posedge clk);
         #(between_edges(period_ns));
         rst_n = 1'b1;
         cycles(reset_edges + QUIET + 8);
         wait_served();
+
+        // A streaming core answers the load accepted 4 edges before the
+        // logic samples the reset, and drops the rest
+        if (streamed) begin
+            resets_streamed++;
+            if (streaming_cores != CORES)
+                fail($sformatf("reset %0d: %0d of %0d cores streaming loads at F+%0d",
+                               reset_index, streaming_cores, CORES, reset_edges - 1));
+            else if (stream_answers != CORES)
+                fail($sformatf("reset %0d: %0d of %0d streaming cores answered the load accepted at F%0d at F+%0d",
+                               reset_index, stream_answers, CORES, reset_edges - 4, reset_edges));
+        end
         core_reset_figures();
     endtask
 
@@ -995,6 +1145,9 @@ module pwe_reset_tb;
         for (int r = 0; r < CORE_RESETS; r++)
             core_reset_trial(r);
         core_reset_totals(CORE_RESETS);
+        if (resets_streamed == 0 || total_held == 0)
+            fail($sformatf("ld_data hold checked at %0d core edges of resets, %0d resets streamed",
+                           total_held, resets_streamed));
     endtask
 
     task automatic ring_reset_trial(input int index, input int length_edges);
@@ -1418,6 +1571,9 @@ module pwe_reset_tb;
 
         $display("%s: %0d commands, %0d loads checked (%0d without a window), %0d requests, %0d responses, %0d edges",
                  test, commands, loads_checked, blind_checked, requests, responses, cycle);
+        $display("%s: ld_data held with ld_valid low at %0d core edges", test, held_checked);
+        if (held_checked == 0)
+            fail("ld_data hold checked at no edge");
         finish_run();
     end
 

@@ -141,7 +141,7 @@ FLOW_SCRIPT_pwe_top_hold_last     := eco
 FLOW_HOLD_LAST_LEVELS := pwe_top
 # Levels whose routed design takes the threshold swaps of flow/eco/LEVEL_swaps.tsv
 # after the last repair
-FLOW_SWAP_LEVELS := pwe_prefetch
+FLOW_SWAP_LEVELS := pwe_prefetch pwe_top
 flow_repaired    = $(if $(filter $(1),$(FLOW_HOLD_LAST_LEVELS)),hold_last,eco)
 flow_final_input = $(if $(filter $(1),$(FLOW_SWAP_LEVELS)),swap,$(call flow_repaired,$(1)))
 

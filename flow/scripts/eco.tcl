@@ -116,12 +116,14 @@ if {$wns >= 0 && $whs >= 0 && $shift >= 0 && !$slews && !$caps} {
   # that the register drives its port's inverter itself. That is done in the
   # session at FF, ahead of its hold repair, because the register's output
   # also feeds the next scan input, whose hold the removal takes away
-  # (-3.3 ps at sign-off when it was done at SS).
+  # (-3.3 ps at sign-off when it was done at SS). ECO_EDGE_CELLS names more
+  # such registers, which no placement band holds.
   set behind {}
+  set edge_cells [concat $::env(PLACE_EDGE_CELLS) $::env(ECO_EDGE_CELLS)]
   # The last hold stage leaves them: the repair at SS has placed them since.
   foreach inst [expr {$corner eq "FF" && !$last ? [$block getInsts] : {}}] {
     set name [$inst getName]
-    if {![llength [lmap pattern $::env(PLACE_EDGE_CELLS) {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+    if {![llength [lmap pattern $edge_cells {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
       continue
     }
     foreach iterm [$inst getITerms] {

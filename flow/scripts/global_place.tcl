@@ -5,8 +5,12 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 flow_constraints
 
+# Output ports take a buffer that drives the pin load at speed. Left to the
+# smallest buffer (HB1xp67, 58 ps at 95 ps slew), the handler outputs hung on
+# whatever the global route repair sized up.
 if {$::env(PLACE_BUFFER_PORTS)} {
-  buffer_ports -inputs -outputs
+  buffer_ports -inputs
+  buffer_ports -outputs -buffer_cell $::env(PLACE_OUTPUT_BUFFER)
 }
 
 # ----------------------------------------------------------------------------

@@ -453,8 +453,9 @@ results are given in the run records r19 to r27 and in the README.
        edge that samples the event, but ``cmd_ready`` set at P+3 is first
        sampled high at P+4, and ``test_mode`` moves the ring edges too.
      - medium
-     - Each row states its own event, the assertion table gives the ports as
-       low when sampled from F+3, and every edge moves by 2 in
+     - Each row states its own event, the assertion table gives
+       ``cmd_ready`` and ``pb_req_valid`` as low when sampled from F+3 and
+       ``ld_valid`` and ``ld_error`` from F+4, and every edge moves by 2 in
        ``test_mode``.
      - ``core_reset`` and ``core_reset_test`` runs of the reset bench
        (commands taken at P+4, P+2 in ``test_mode``)
@@ -489,10 +490,11 @@ results are given in the run records r19 to r27 and in the README.
        every load accepted before the reset goes unanswered.
      - low
      - Loads not answered by the edge at which the logic samples the reset
-       are never answered, and the integration notes list the answers at
-       F+1 and F+2.
+       are never answered, and the integration notes list the answers up to
+       F+3.
      - ``core_reset`` runs of the reset bench (every answer checked for
-       its data, ``ld_valid`` low from F+3)
+       its data, ``ld_valid`` low from F+4, ``ld_data`` held while
+       ``ld_valid`` is low)
    * - H6
      - The interface called ``cmd_ready`` and ``pb_req_valid`` registers,
        but each is now a register gated by the partition's reset and can
@@ -508,7 +510,7 @@ results are given in the run records r19 to r27 and in the README.
        RTL file for file.
      - low
      - The notes and the floorplan give eleven taps, and the reset change
-       is release 2.1.1.
+       is a release of its own, 2.1.2.
      - The top's clock tree report and flat insertion and skew (r33)
 
 Checked and sound
@@ -523,4 +525,7 @@ ST2, and the partitions' share of IR drop. They found no fault there. The
 review of release 2.1.1 also worked through random and overlapping resets of
 either domain down to four cycles, the 40-cycle settle of the status source,
 the gated ports at reset release, in ``test_mode`` and at power-up, and the
-budget sums of the new feedthrough at both grades, and found no fault.
+budget sums of the new feedthrough at both grades, and found no fault. It
+did not look at ``ld_data`` at the start of a core reset, which in release
+2.1.1 changed while ``ld_valid`` was low. Release 2.1.2 holds it, and the
+reset bench checks it at every edge.

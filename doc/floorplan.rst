@@ -426,7 +426,11 @@ branch was otherwise the latest of the tree. The slice's clock gates are
 all swapped to ``ICGx1`` SLVT before its tree is built, so that the builder
 balances them as they stay: the handler inputs end at the command gates'
 enables, whose setup at SS is 34 ps in SLVT against 57 ps in the
-synthesized RVT gate (r25).
+synthesized RVT gate (r25). The slice's return lane gate, an ``ICGx4``, is
+clocked from the net above its leaf buffer, so that the lane registers,
+which drive the west return pins through one inverter, reach the prefetcher's
+lane 0 inputs within their 140 ps budget: they come about 20 ps after the
+slice's mean arrival, against 51 ps from the leaf (r33, r35).
 
 The SRAM clock pins are taken off the clock net before the tree is built,
 since the tree builder would give them a macro tree of their own, clocked well
@@ -627,8 +631,9 @@ floorplan     Outline, macro and pin plan computed from the netlist, tracks
 scan_swap     Scan flip-flops in place of plain ones
 tapcells      Rows cut around macros, end caps and taps every 25 um
 pdn           Power grid and supply pins
-global_place  Port buffers, timing-driven global placement, port cells moved
-              to their pins, repair of slew, load and setup
+global_place  Port buffers (BUFx4f on the top's outputs), timing-driven
+              global placement, port cells moved to their pins, repair of
+              slew, load and setup
 scan_stitch   Chains stitched by placement, chain table, scan enable tree
               checked, setup repaired
 detail_place  Legal placement, improvement and mirroring, every cell checked
@@ -644,10 +649,11 @@ global_route  Global routing, which stops the flow on overflow; setup and
               the slice and 20 ps in the prefetcher for what extraction adds
 detail_route  Detailed routing, antenna check, parasitics extracted for the
               ECO
-eco_hold      Hold repair at FF on the extracted wires, 8 ps of margin, the
+eco_hold      Buffers behind the edge registers removed (the prefetcher's
+              fill output registers, the top's slice reset registers), hold
+              repair at FF on the extracted wires, 8 ps of margin, the
               touched nets routed again as in the ECO
-eco           Repair at SS on the extracted wires: buffers behind the edge
-              registers removed, slew and load (with the scan enable free of
+eco           Repair at SS on the extracted wires: slew and load (with the scan enable free of
               its case analysis), setup and hold repaired, the touched nets'
               wires destroyed, incremental global and detailed routing; it
               passes the design on unchanged when nothing fails
@@ -656,6 +662,8 @@ hold_last     Top only: hold repair at FF once more on the extracted wires,
               cell, HB or buffer under x4, since the repair at SS sized the
               hold cells ahead of the slices' handler inputs up to fast
               buffers (r22) and delay cells there broke setup at SS
+swap          Prefetcher and top only: the threshold swaps that
+              ``flow/eco/LEVEL_swaps.tsv`` lists, on the routed design
 final         Fill in every row, supply check, final database, DEF and
               netlist, extraction to ``final.spef``, timing at SS
 gds           Stream of the final DEF with the cells' and partitions' layouts

@@ -134,10 +134,10 @@ and SRAM (limit 600 ps)
 Skew (limit 100 ps)                 80 ps at most
 ==================================  ==================
 
-Measured on release 2.1.1's layouts (r33) with sign-off's parasitics
+Measured on release 2.1.2's layouts (r36) with sign-off's parasitics
 (``make insertion-skew``), the flat insertion from the clock pin to every
-flip-flop and SRAM clock pin is 488.4 to 527.8 ps at SS (skew 39.4 ps) and
-322.1 to 370.4 ps at FF (skew 48.3 ps).
+flip-flop and SRAM clock pin is 468.3 to 517.8 ps at SS (skew 49.5 ps) and
+304.6 to 360.7 ps at FF (skew 56.1 ps).
 
 ``ring_clk`` is asynchronous to ``clk`` and is used only by the ring node and
 the ring side of the transfers in the hub. The chip may stop neither clock
@@ -177,16 +177,19 @@ Event after the reset port falls               Edge
 =============================================  ======================
 Partition reset inputs asserted                F + 2
 Core logic samples its reset                   F + 3
-``cmd_ready``, ``ld_valid``, ``ld_error`` and  F + 3 and every later
-``pb_req_valid`` low when sampled              edge of the reset
+``cmd_ready`` and ``pb_req_valid`` low when    F + 3 and every later
+sampled                                        edge of the reset
+``ld_valid`` and ``ld_error`` low when         F + 4 and every later
+sampled                                        edge of the reset
 Ring node samples its reset                    F + 2 (ring clock)
 ``ring_out`` idle when sampled                 F + 3 (ring clock)
 =============================================  ======================
 
 A command or request can still be taken at edges ``F + 1`` and ``F + 2``, and
-is then dropped by the reset, and a load accepted before ``F`` can still be
-answered at those edges. In ``test_mode`` each edge above comes 2 cycles
-earlier.
+is then dropped by the reset. A load accepted before ``F`` can still be
+answered up to ``F + 3``, and ``ld_data`` then holds its data until the first
+load answered after the reset. In ``test_mode`` each edge above comes 2
+cycles earlier.
 
 A reset of one domain alone leaves the other running. A core reset closes
 every window, drops the loads not yet answered, holds ``cmd_ready`` and
@@ -309,23 +312,29 @@ File                              Levels       Grade       Corner, mode    Check
                                                                            ``MANIFEST``
 ================================  ===========  ==========  ==============  =========================================
 
-Release 2.1.1
+Release 2.1.2
 -------------
 
-Release 2.1.1 is release 2.1 with its reset faults at the ports mended. A
-core reset now holds ``coreN_cmd_ready``, ``coreN_ld_valid``,
-``coreN_ld_error`` and ``pb_req_valid`` low from the edge at which the logic
-samples it, and the first status read after a ring reset returns zero or a
-count sampled after the reset began, as the Reset sequencing section
-gives. The
-outline, the pins and their layers, the supply bumps, the top's port budgets
-and every view format stay as in release 2.1. Inside the engine the slice's
-``rst_n`` budget, the handler ready and valid group and the prefetcher's fill
-output budget at 1000 MHz change, and the views hold the content of the new
-layouts. ``make handoff`` gathers release 2.1.1's views in the same way as
-release 2.1's. On r33's build it gathered 72 views, 36 of both grades and 18
-of each, with the manifest naming release 2.1.1 and the grade of every
-view.
+Release 2.1.2 has release 2.1's function with the reset behaviour at the
+ports that the Reset sequencing section gives. A core reset holds
+``coreN_cmd_ready`` and ``pb_req_valid`` low from the edge at which the
+logic samples it and ``coreN_ld_valid`` and ``coreN_ld_error`` from the edge
+after, ``coreN_ld_data`` keeps the last answered load's data, and the first
+status read after a ring reset returns zero or a count sampled after the
+reset began. The outline, the pins and their layers, the supply bumps, the
+top's port budgets and every view format stay as in release 2.1. Inside the
+engine the slice's ``rst_n`` budget, the handler ready and valid group and
+the prefetcher's fill output budget at 1000 MHz differ from release 2.1's,
+and the views hold the content of the new layouts. ``make handoff`` gathers
+release 2.1.2's views in the same way as release 2.1's. On r36's build it
+gathered 72 views, 36 of both grades and 18 of each, with the manifest
+naming release 2.1.2 and the grade of every view.
+
+Release 2.1.1, built at 31d024c, is not signed off. Its ``make signoff`` run
+(r33) failed the budgets check on lane 0 of the prefetcher's return inputs
+(143.2 ps flat against 140 ps), and its ``coreN_ld_data`` can change while
+``coreN_ld_valid`` is low at the start of a core reset. Release 2.1.2
+replaces it.
 
 Release 2.1
 -----------

@@ -444,8 +444,9 @@ executes at edge ``n + 1``, when the SRAM pair samples its address, and sets
 ``ld_valid``, ``ld_data`` and ``ld_error`` in the output register at edge
 ``n + 3``. The handler samples ``ld_valid`` at edge ``n + 4``, so the latency
 is 4 cycles when nothing stalls. ``ld_valid`` is high for exactly one cycle
-per load, and loads return in command order. ``ld_error`` is low and ``ld_data`` holds the
-previous load's data while ``ld_valid`` is low. A stall adds its cycles to the
+per load, and loads return in command order. ``ld_error`` is low and
+``ld_data`` holds the previous load's data while ``ld_valid`` is low, through
+a core reset too. A stall adds its cycles to the
 latency of the LOAD that waits and of every later command of the core. A LOAD
 stalls for:
 

@@ -375,17 +375,23 @@ load the settings transfer while the reset lasts, with the ring domain's
 current settings.
 
 No port accepts a transfer while the logic behind it is in reset. The
-partition's own reset gates ``coreN_cmd_ready``, ``coreN_ld_valid``,
-``coreN_ld_error`` and ``pb_req_valid``, so each is low from the first edge at
-which the logic behind it samples the reset, 3 cycles after the first edge
-that samples ``rst_n`` low (1 cycle in ``test_mode``). The behaviour of every
-port during each reset is listed below.
+partition's own reset gates ``coreN_cmd_ready`` and ``pb_req_valid``, so each
+is low from the first edge at which the logic behind it samples the reset, 3
+cycles after the first edge that samples ``rst_n`` low (1 cycle in
+``test_mode``). ``coreN_ld_valid`` and ``coreN_ld_error`` take no transfer and
+are plain registers, so at that edge they can still present a load accepted
+before the reset, with its data, and they are low from the next edge.
+``coreN_ld_data`` is loaded only outside reset and holds the last answered
+load's data through the reset. The behaviour of every port during each reset
+is listed below.
 
 =======================  ======================================  ==============================
 Port                     Core reset (``rst_n``)                  Ring reset (``ring_rst_n``)
 =======================  ======================================  ==============================
 ``coreN_cmd_ready``      Low                                     Unaffected
-``coreN_ld_valid``       Low, pending loads never answered       Unaffected
+``coreN_ld_valid``       Low one edge after ``cmd_ready``,       Unaffected
+                         pending loads never answered
+``coreN_ld_data``        Holds the last answered load's data     Unaffected
 ``pb_req_valid``         Low, and during the quiet period        Unaffected
 ``pb_rsp_*``             Ignored, and during the quiet period    Unaffected
 ``ring_in``              Frames served, status copy held         Bytes dropped
@@ -548,7 +554,12 @@ Release  Contents
 2.1      Release 2.0's function with every SRAM clock pin gated by the
          SRAM's own enable
 2.1.1    Release 2.1 with the core-domain ports gated by the partitions'
-         resets and each handshake's acknowledge held high in reset
+         resets and each handshake's acknowledge held high in reset; not
+         signed off
+2.1.2    Release 2.1 with the reset behaviour at the ports given in the
+         Resets section: ``coreN_cmd_ready`` and ``pb_req_valid`` gated by
+         the partitions' resets, ``coreN_ld_data`` held through a core
+         reset, and each handshake's acknowledge held high in reset
 =======  =====================================================================
 
 The sources of release 2.0 no longer build release 1.1's database, on which
@@ -569,5 +580,8 @@ prefetcher  ``pwe_prefetch``                ``pwe_prefetch_1200``
 top         ``pwe_top``                     ``pwe_top_1200``
 ==========  ==============================  ==============================
 
-Releases 2.0, 2.1 and 2.1.1 are signed off at both grades, by runs r27, r31
-and r33.
+Releases 2.0, 2.1 and 2.1.2 are signed off at both grades, by runs r27, r31
+and r36. Release 2.1.1 is not signed off. Its run, r33, gave SIGNOFF PASS at
+all six levels, but the budgets check failed on lane 0 of the prefetcher's
+return inputs (143.2 ps flat against 140 ps), and its ``coreN_ld_data`` can
+change while ``coreN_ld_valid`` is low at the start of a core reset.

@@ -103,6 +103,15 @@ r29  4591bbb   top         sign-off 833  +40.1    0       +2.4     0         0  
 r31  2be1d26   slice       sign-off 833  +12.0    0       +4.3     0         0      28,456
 r31  2be1d26   prefetcher  sign-off 833  +6.3     0       +2.5     0         0      8,986
 r31  2be1d26   top         sign-off 833  +40.1    0       +2.4     0         0      150,426
+r33  31d024c   slice       sign-off 833  +4.2     0       +4.2     0         0      28,456
+r33  31d024c   prefetcher  sign-off 833  +2.5     0       +1.0     0         0      8,986
+r33  31d024c   top         sign-off 833  +66.4    0       +3.0     0         0      150,426
+r35  8120d93   slice       sign-off 833  +8.8     0       +5.8     0         0      28,456
+r35  8120d93   prefetcher  sign-off 833  +2.5     0       +1.0     0         0      8,986
+r35  8120d93   top         sign-off 833  +40.3    0       +2.8     0         0      150,426
+r36  c86e047   slice       sign-off 833  +8.8     0       +5.8     0         0      28,456
+r36  c86e047   prefetcher  sign-off 833  +2.5     0       +1.0     0         0      8,986
+r36  c86e047   top         sign-off 833  +43.2    0       +2.5     0         0      150,426
 ===  ========  ==========  ============  =======  ======  =======  ========  =====  ==========
 
 The r28 rows read r27's sign-off reports for power alone, at both grades, and
@@ -216,6 +225,13 @@ The runs that decided something have a record each:
 * `r34 <r34_signoff.rst>`_: ``make signoff`` with that budget raised, whose
   prefetcher came out reshaped and failed its clock slew; stopped, and the
   budget set back.
+* `r35 <r35_signoff.rst>`_: ``make signoff`` with the load port held through
+  a core reset and the slice's return lane gate moved up the tree: SIGNOFF
+  PASS at all six levels and lane 0 met, but five other budgets missed at
+  833 ps after the top's repair came out different.
+* `r36 <r36_release.rst>`_: release 2.1.2, ``make signoff`` from a clean
+  checkout at c86e047 with the top's output buffers, the slice reset
+  registers unbuffered and the top's threshold swaps.
 * `r19 <r19_first_833.rst>`_: the folded RTL laid out at 833 ps before any
   change for the 1200 MHz grade, its failing path classes against the plan.
 * `r20 <r20_top_clock.rst>`_: the top's SLVT share, the trunk's taps at FF

@@ -71,8 +71,31 @@ at the top, which the threshold swaps and the output buffers raised from
 the reset bench passed its 8 runs. ``make equiv-release20`` proved all three
 levels equal to release 2.0 with release 2.1.2's patch applied.
 
-Not run here
-============
+Release runs and hand-off
+=========================
 
-``make handoff`` and the release runs (``signoff run --release``) are
-recorded in the README with the commit that records this run.
+``signoff run LEVEL --release`` was then run at all six levels on this
+build, from the same clone beside the lock, with its record and with ``-D
+layouts`` naming the build, each into a folder of its own: the four
+partition levels side by side with three threads each, then both tops with
+four. All six passed, with the lock, the record and the power goals
+compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS pwe_slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pwe_prefetch_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pwe_top_1200: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS pwe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pwe_prefetch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pwe_top: 31 passed; not applicable: frozen, antenna, faults
+
+``make handoff`` in the same clone gathered 72 views in 1 min 37 s, 36 of
+both grades and 18 of each, and the written constraints gave the same worst
+slack as the level constraints in all 36 pairs:
+
+.. code-block:: text
+
+   handoff: 72 views present, 72 files of release 2.1.2 listed in build/handoff/MANIFEST (18 for 1000 MHz, 18 for 1200 MHz, 36 for both)
+
+``make test`` passed in a clean clone at b3bb5c3 (19 passed, 0 failed).
